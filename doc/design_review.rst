@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan step by step, recomputed its
+budgets and reported only faults that it could show with a failing case. The
+faults below were fixed in the plan, and each high finding is covered by a
+test or run. One finding (R3.2) was checked and needed no change. Later work
+that changes the architecture is reviewed in the same way.
+
+Bench runs are selected by plusarg, and the Murphi models are run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1.1
+     - The top learns that a slot is free in the cycle it takes the bank's
+       result, but the bank sees a registered ready a cycle later and offers the
+       result again. A second free slot sends it twice, and the snooped stops
+       acknowledge twice.
+     - high
+     - Result ports run on credits, with three entries per port in the top at
+       the injection point and one registered credit returned per flit sent on.
+     - ``+test=latency`` and ``+test=workload``, scoreboard check that every
+       result flit leaves exactly once
+   * - R1.2
+     - Stop S holds L shared and has ``READ_UNIQUE`` for L outstanding when L
+       is chosen as victim. If S holds back an evict, its own grant counts it as
+       a snoop target and it waits forever. If it sends one, the evict clears S
+       from the new exclusive entry.
+     - high
+     - A separate ``BINV_ACK``, sent at once, clears only the eviction record. A
+       requester found in a record is left out of its own snoop mask and count.
+     - ``model/ring_messages.m``, and ``+test=full_sets`` with the victim
+       sharer's request outstanding
+   * - R1.3
+     - In full sets a read and the victim's answer need three flits for two
+       slots. Records live about 53 cycles, so 0.25 allocations per bank per
+       cycle need 13 records, more than half of a 24-entry PUT.
+     - high
+     - The acknowledgement produces no flit, and records may take every PUT
+       entry but eight.
+     - Occupancy derived in the specification (sizes and margins), and
+       ``+test=full_sets`` reports records in use and retries
+   * - R1.4
+     - Both ingresses carry bank-interleaved streams in phase and select the
+       same bank every cycle, so the second request has no lane.
+     - medium
+     - Two lookup lanes per bank and a lookup queue that takes two entries a
+       cycle.
+     - ``+test=workload``, both directions in phase on one bank sequence
+   * - R1.5
+     - A request of the local pair homed at its own stop passes 31 stops
+       (64 cycles) before its own ingress takes it, and bounces instead of
+       stalling.
+     - medium
+     - A third dispatch input takes flits from the agent-to-ring queue that
+       address only the own stop.
+     - ``+test=local`` checks that no local home request reaches a ring egress
+   * - R2.1
+     - Every other stop requests lines of home H. H's results need more slots
+       than its arrivals free, so its result queues, banks and lookup queues
+       fill, every slot then carries a request that H bounces, and no result
+       leaves.
+     - high
+     - A home never bounces a request but answers it with a retry in the same
+       slot. A stop whose injection has waited 32 cycles reserves a passing
+       slot, which comes back empty.
+     - ``model/ring_messages.m`` with a flooded home, and ``+test=flood`` with
+       both lookup queues full, checking that results keep leaving
+   * - R2.2
+     - A ring reset of one stop destroys the passing flits of other stops, and
+       the cleared directory grants a line that another stop still holds.
+     - high
+     - The ring reset is chip-wide, the ring is empty after it and the core
+       pairs are reset or flushed with it. Each bank clears its sets, and
+       requests are retried until it is done.
+     - ``+test=reset_ring``, reset in mid-traffic, ports idle during the reset
+       and a request in the first cycle after it
+   * - R2.3
+     - An agent reset throws away snoops and back-invalidations already taken
+       off the ring, so a requester never gets its acknowledgement and an
+       eviction record never frees.
+     - high
+     - Queue pointers reset only with the ring reset. An agent reset alone keeps
+       the queued flits and holds the agent ports until it ends.
+     - ``+test=reset_agent`` with queued snoops, checking that each is delivered
+       after the reset
+   * - R2.4
+     - Four lookups between the bank input and the result stage each may add
+       two PUT entries and two flits per direction, so a 24-entry PUT reaches
+       25 entries and a result queue with room for one result loses three.
+     - high
+     - Each lookup reserves two PUT entries and its worst-case result credits
+       at issue and returns the unused ones at the result stage.
+     - ``model/bank_pipeline.m`` at the smallest PUT, and a bench assertion that
+       the PUT and the result buffers never overflow, in every run at the chosen
+       ``PUT_ENTRIES``
+   * - R2.5
+     - A short reset clears one side's queue pointer before the other. The agent
+       side then offers stale entries and the Gray pointer jumps by several
+       bits.
+     - high
+     - Each queue is reset as one unit. Both sides hold their ports inactive as
+       soon as either sees the reset and leave it only after a handshake. The
+       minimum reset width is specified.
+     - ``+test=reset_ring`` with a minimum-width ring reset during agent
+       traffic, checking that no stale flit is delivered
+   * - R2.6
+     - The port-register rule makes ``scan_en`` a scan flop in the chain, so
+       the clock gate test enables carry chain data and gated flops miss shift
+       clocks.
+     - medium
+     - Scan ports are exempt, and ``scan_en`` reaches the flops and gates
+       through a buffer tree only.
+     - Scan shift simulation through every chain at both levels
+   * - R2.7
+     - A register write disables every way of a bank, after which every miss is
+       retried forever.
+     - medium
+     - Such a write is ignored.
+     - ``+test=registers`` attempts it and reads back an enabled way
+   * - R3.1
+     - Partitions at 53% need about 18,100 um\ :sup:`2` each, so 12 um
+       channels leave about 6,700 um\ :sup:`2` to a top that holds about
+       2,470 um\ :sup:`2` (37%).
+     - high
+     - The result buffers move from the banks into the top at the injection
+       points, and both outlines are derived from the first synthesis with that
+       split.
+     - ``scripts/check_floorplan.py`` measures utilization at both levels and
+       the channel widths
+   * - R3.2
+     - The case adds the full clock insertion delay to the 470 ps ring output
+       budget.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, so insertion does not enter them. The ring port registers at
+       both edges must lie within 30 ps of their mean.
+     - Sign-off port budget and skew check at the port registers
+   * - R3.3
+     - Same fault as R2.4 from the result side. Four lookups pass a room check
+       on successive cycles while passing traffic holds the egress.
+     - high
+     - As R2.4.
+     - ``model/bank_pipeline.m``, and ``+test=backpressure`` with the egress
+       held by passing traffic and the buffer assertion on
+   * - R3.4
+     - With requesters spread evenly, two lookups per cycle send one grant per
+       cycle each way. The near-bank injection point sees every free slot first,
+       so the agent and the far banks wait without bound.
+     - high
+     - A rotating claim across the injection points of each bus, and the slot
+       reservation of R2.1.
+     - ``+test=workload`` with full-rate grants and agent injection asserts the
+       bound on the agent's wait and keeps one result flit per lookup
+   * - R3.5
+     - Same fault as R1.4, costed. A quarter of the cycles with two arrivals
+       select one bank, which limits the stop to 1.75 lookups per cycle.
+     - high
+     - As R1.4.
+     - ``+test=workload`` measures lookups per 1,000 cycles

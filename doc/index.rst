@@ -1,0 +1,15 @@
+Skua-RS
+=======
+
+Skua-RS is the snoop-filter ring stop of the chip's 32-stop snoop ring. It
+passes ring flits in one cycle, delivers copies to its core pair and homes 1/32
+of the line addresses in four filter banks.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   models
+   design_review

@@ -1,0 +1,839 @@
+Interface
+=========
+
+This chapter gives everything that is seen at the ports and registers of
+``skua_rs`` and ``filter_bank``. A port is sampled and driven on the rising edge
+of the clock in its row. The obligations of the agent and of the neighbour stops
+are in :doc:`integration`.
+
+
+Ports of skua_rs
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 6 12 10 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - south, west end
+     - ring clock
+   * - ``clk_agent``
+     - in
+     - 1
+     -
+     - north
+     - agent clock
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - south
+     - register port clock
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - asynchronous
+     - south, west end
+     - ring reset, active low, chip-wide
+   * - ``rst_agent_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - agent reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - register port reset, active low
+   * - ``ring_stop_id``
+     - in
+     - 5
+     - static
+     - south
+     - number of this stop
+   * - ``ring_cw_in_valid``, ``ring_cw_in_reserved``
+     - in
+     - 1, 1
+     - ``clk_ring``
+     - west
+     - clockwise slot header from the counterclockwise neighbour
+   * - ``ring_cw_in_owner``
+     - in
+     - 5
+     - ``clk_ring``
+     - west
+     - stop that reserved the slot
+   * - ``ring_cw_in_flit``
+     - in
+     - 112
+     - ``clk_ring``
+     - west
+     - clockwise flit
+   * - ``ring_ccw_out_valid``, ``_reserved``, ``_owner``, ``_flit``
+     - out
+     - 1, 1, 5, 112
+     - ``clk_ring``
+     - west
+     - counterclockwise slot to the counterclockwise neighbour
+   * - ``ring_ccw_in_valid``, ``_reserved``, ``_owner``, ``_flit``
+     - in
+     - 1, 1, 5, 112
+     - ``clk_ring``
+     - east
+     - counterclockwise slot from the clockwise neighbour
+   * - ``ring_cw_out_valid``, ``_reserved``, ``_owner``, ``_flit``
+     - out
+     - 1, 1, 5, 112
+     - ``clk_ring``
+     - east
+     - clockwise slot to the clockwise neighbour (stop + 1)
+   * - ``agent_in_valid``
+     - in
+     - 1
+     - ``clk_agent``
+     - north
+     - agent offers a flit
+   * - ``agent_in_ready``
+     - out
+     - 1
+     - ``clk_agent``
+     - north
+     - stop accepts a flit
+   * - ``agent_in_flit``
+     - in
+     - 112
+     - ``clk_agent``
+     - north
+     - flit from the agent
+   * - ``agent_out_valid``
+     - out
+     - 1
+     - ``clk_agent``
+     - north
+     - stop offers a flit
+   * - ``agent_out_ready``
+     - in
+     - 1
+     - ``clk_agent``
+     - north
+     - agent accepts a flit
+   * - ``agent_out_flit``
+     - out
+     - 112
+     - ``clk_agent``
+     - north
+     - flit to the agent
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1, 1
+     - ``clk_reg``
+     - south
+     - request, write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - south
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - south
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - south
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - 1 in the shift mode, 0 in the functional mode
+   * - ``scan_in``
+     - in
+     - 6
+     -
+     - south
+     - chains 0 to 3 in ``clk_ring``, 4 in ``clk_agent``, 5 in ``clk_reg``
+   * - ``scan_out``
+     - out
+     - 6
+     -
+     - south
+     - chain outputs, 0 in the RTL (chains are stitched after synthesis)
+
+Ring chain k runs through the top's ring-domain flops of chain k and then
+through chain k of banks 0, 1, 2 and 3 in that order.
+
+Every ring output is driven straight from a flop and every ring input is
+captured straight into the ingress register. The slot header travels with the
+flit. A slot is empty when ``valid`` is 0, and ``reserved`` and ``owner`` are
+meaningful in an empty slot too. When ``reserved`` is 0, ``owner`` carries no
+meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port class
+     - Input and output delay
+   * - ``ring_*``
+     - 470 ps
+   * - ``agent_*``
+     - 330 ps
+   * - ``reg_*``
+     - 4 ns
+   * - ``scan_*`` (shift mode)
+     - 4 ns
+
+
+Ports of filter_bank
+--------------------
+
+Every port other than the scan ports is registered inside the partition. All
+ports are in ``clk_ring``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_ring``
+     - in
+     - 1
+     - ring clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized ring reset, active low
+   * - ``stop_id``
+     - in
+     - 5
+     - static number of the stop
+   * - ``lookup_valid``
+     - in
+     - 2
+     - bit 0 for lane 0, bit 1 for lane 1
+   * - ``lookup_req0``, ``lookup_req1``
+     - in
+     - 58
+     - ``{opcode[3:0], src_stop[4:0], src_core, txn_id[7:0], line_addr[39:0]}``
+   * - ``lookup_credit``
+     - out
+     - 1
+     - one pulse per lookup queue entry freed, and ``LOOKUP_QUEUE_DEPTH``
+       pulses after reset once the directory clear is done
+   * - ``result_cw_valid``, ``result_ccw_valid``, ``result_local_valid``
+     - out
+     - 1
+     - result flit offered on the port
+   * - ``result_cw_flit``, ``result_ccw_flit``, ``result_local_flit``
+     - out
+     - 112
+     - result or back-invalidation flit
+   * - ``result_cw_credit``, ``result_ccw_credit``, ``result_local_credit``
+     - in
+     - 1
+     - one pulse per flit the top buffer sent on, with
+       ``RESULT_BUFFER_DEPTH`` credits per port after reset
+   * - ``csr_req``
+     - in
+     - 1
+     - one-cycle request pulse
+   * - ``csr_write``
+     - in
+     - 1
+     - write (1) or read (0)
+   * - ``csr_addr``
+     - in
+     - 4
+     - bank register number r
+   * - ``csr_wdata``
+     - in
+     - 32
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - one-cycle pulse, a fixed number of cycles after ``csr_req``, the same
+       for every register
+   * - ``csr_rdata``
+     - out
+     - 32
+     - read data, valid with ``csr_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, not registered
+   * - ``scan_in``
+     - in
+     - 4
+     - chains 0 to 3
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, 0 in the RTL
+
+A flit is valid on a result port in exactly the cycles when its valid bit is 1,
+and every such cycle transfers one flit. The top never refuses a flit that the
+bank sends against a credit. The top sends ``csr_req`` only when no request is
+outstanding at that bank.
+
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 111:80
+     - ``dest_mask``
+     - bit i addresses stop i
+   * - 79:76
+     - ``opcode``
+     - see below
+   * - 75:71
+     - ``src_stop``
+     - requesting stop
+   * - 70
+     - ``src_core``
+     - core within the requesting pair
+   * - 69:62
+     - ``txn_id``
+     - requester's transaction tag
+   * - 61:22
+     - ``line_addr``
+     - physical address bits 45:6
+   * - 21:0
+     - ``payload``
+     - opcode-specific
+
+The home stop of a line is ``line_addr[4:0]``, its bank ``line_addr[6:5]``, its
+set ``line_addr[14:7]`` and its tag ``line_addr[39:15]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Sent by
+     - To
+     - Meaning
+   * - 0x1
+     - ``READ_SHARED``
+     - agent
+     - home
+     - request a shared copy
+   * - 0x2
+     - ``READ_UNIQUE``
+     - agent
+     - home
+     - request an exclusive copy
+   * - 0x3
+     - ``EVICT``
+     - agent
+     - home
+     - the requester drops the line
+   * - 0x4
+     - ``BINV_ACK``
+     - agent
+     - home
+     - back-invalidation acknowledgement (``src_stop`` is the acknowledging
+       stop and ``line_addr`` the victim)
+   * - 0x8
+     - ``RESULT_SHARED``
+     - bank
+     - requester and snooped stops
+     - grant for ``READ_SHARED``, downgrade for a snooped stop
+   * - 0x9
+     - ``RESULT_UNIQUE``
+     - bank
+     - requester and snooped stops
+     - grant for ``READ_UNIQUE``, invalidation for a snooped stop
+   * - 0xA
+     - ``RESULT_EVICT``
+     - bank
+     - requester
+     - evict done
+   * - 0xB
+     - ``RETRY``
+     - dispatch or bank
+     - requester
+     - send the request again later
+   * - 0xC
+     - ``BACK_INV``
+     - bank
+     - victim's sharers
+     - invalidate the victim line
+   * - 0xD
+     - ``SNOOP_ACK``
+     - agent
+     - requester
+     - snoop acknowledgement, delivered as other traffic
+   * - 0x0, 0x5 to 0x7, 0xE, 0xF
+     - other
+     - agent
+     - any stop
+     - other traffic, delivered like ``SNOOP_ACK``
+
+The home-bound opcodes are exactly 0x1 to 0x4.
+
+Messages from the home
+~~~~~~~~~~~~~~~~~~~~~~
+
+A result copies ``src_stop``, ``src_core``, ``txn_id`` and ``line_addr`` from its
+request. A ``BACK_INV`` has ``src_stop`` set to the home, ``src_core`` and
+``txn_id`` 0, and ``line_addr`` set to the victim. A ``RETRY`` from the dispatch
+replaces the request in its own slot, keeps the slot header and the fields
+above, and is addressed to ``src_stop`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload bits
+     - ``RESULT_SHARED``, ``RESULT_UNIQUE``
+     - ``RESULT_EVICT``, ``BACK_INV``
+     - ``RETRY``
+   * - 1:0
+     - granted state (1 shared, 2 exclusive)
+     - 0
+     - 0
+   * - 7:2
+     - snoop count
+     - 0
+     - 0
+   * - 11:8
+     - 0
+     - 0
+     - original opcode
+   * - 21:12
+     - 0
+     - 0
+     - 0
+
+The snoop count is the number of stops snooped by the whole message, which is
+the number of mask bits other than the requester's.
+
+A message with several destinations is split into one flit per direction, and
+each flit carries only that direction's mask bits. For a destination d other
+than the own stop, the distance is (d - own) mod 32. Distances 1 to 16 go
+clockwise and 17 to 31 counterclockwise, and the own stop goes to the local
+port. The clockwise neighbour is stop own + 1.
+
+
+Directory outcomes
+------------------
+
+Each directory entry holds a tag, a state (0 invalid, 1 shared, 2 exclusive) and
+a sharer vector with one bit per stop. An exclusive entry has exactly one
+sharer, its owner. In the table, r is the requesting stop, S the sharers of the
+line before the lookup and o the owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 24 8 10
+
+   * - Request
+     - Directory before
+     - Directory after
+     - Result to
+     - Grant
+     - Snoop count
+   * - ``READ_SHARED``
+     - shared, S
+     - shared, S + r
+     - r
+     - 1
+     - 0
+   * - ``READ_SHARED``
+     - exclusive, o not r
+     - shared, {o, r}
+     - r and o (o downgrades)
+     - 1
+     - 1
+   * - ``READ_SHARED``
+     - exclusive, owner r
+     - shared, {r}
+     - r
+     - 1
+     - 0
+   * - ``READ_UNIQUE``
+     - shared or exclusive, S
+     - exclusive, {r}
+     - r and S - r (they invalidate)
+     - 2
+     - size of S - r
+   * - ``READ_SHARED``
+     - miss
+     - allocated, shared, {r}
+     - r
+     - 1
+     - 0
+   * - ``READ_UNIQUE``
+     - miss
+     - allocated, exclusive, {r}
+     - r
+     - 2
+     - 0
+   * - ``READ_SHARED``, ``READ_UNIQUE``
+     - miss, a record is needed and ``PUT_ENTRIES - 8`` records are in use
+     - unchanged
+     - ``RETRY`` to r
+     -
+     -
+   * - ``EVICT``
+     - shared or exclusive, r in S
+     - S - r, invalid when empty
+     - ``RESULT_EVICT`` to r
+     - 0
+     - 0
+   * - ``EVICT``
+     - r not in S, or miss
+     - unchanged
+     - ``RESULT_EVICT`` to r
+     - 0
+     - 0
+   * - ``BINV_ACK`` from s for V
+     - a record of V lists s
+     - s cleared from the record, record freed when empty
+     - none
+     -
+     -
+   * - ``BINV_ACK``
+     - no record of V lists s
+     - unchanged, acknowledgement dropped
+     - none
+     -
+     -
+
+The following rules add to the table.
+
+Allocation
+   A miss allocates into the lowest-numbered enabled way that is invalid. With
+   no such way it takes a victim. The bank has one victim pointer, which resets
+   to way 0. The victim is the first enabled way at or after the pointer, and the
+   pointer then moves to the way after the victim. A valid victim leaves an
+   eviction record of its line and sharers and sends ``BACK_INV`` to all of those
+   sharers, r included when r is one of them.
+
+Eviction record hit
+   A ``READ_SHARED`` or ``READ_UNIQUE`` whose line is in an eviction record adds
+   the record's remaining sharers other than r to its destinations and snoop
+   count (a stop already snooped is counted once). The record is not changed.
+   ``EVICT`` does not look at records.
+
+Parity error
+   A lookup whose set holds a way with bad parity treats that way as invalid. A
+   ``READ_SHARED`` then snoops every stop but r and leaves the line shared with
+   all 32 stops as sharers. A ``READ_UNIQUE`` snoops every stop but r and leaves
+   the line exclusive to r. Both carry a snoop count of 31. ``EVICT`` and
+   ``BINV_ACK`` are handled normally on the remaining ways. When the lookup
+   writes the row that holds the bad way, that way is written as all zero (good
+   parity). ``PARITY_ERRORS`` counts one per lookup that saw bad parity.
+
+Way word
+   A way is 64 bits, ``{parity[4:0], sharers[31:0], state[1:0], tag[24:0]}``.
+   Parity bit i is the XOR of the data bits j (58 to 0) with j mod 5 = i, so an
+   all-zero word has good parity. Macro m holds way 2m in bits 63:0 and way 2m+1
+   in bits 127:64 of the row of the set.
+
+Way disable
+   A disabled way is never allocated and never taken as victim. An entry in it
+   keeps hitting and updating until its sharers evict it.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two ring requests for one line (or one bank) in one cycle, one on each
+       ingress
+     - The clockwise request takes lane 0 and is handled first, the
+       counterclockwise one lane 1. If the bank has only one credit, the
+       counterclockwise request is retried.
+   * - A ring request and a local request for one bank in one cycle
+     - Ring requests go first. The local request takes a free lane if a credit
+       remains after them, and otherwise waits at the head of the agent-to-ring
+       queue. It is never retried.
+   * - Requests in one bank's queue, to the same set or the same line
+     - Handled in queue order. A lookup waits until the older lookup to its set
+       has inserted its update, and the outcome is the same as handling them one
+       after the other. Lookups in different banks are independent, and the
+       order of their results is free.
+   * - A request from s for a line while s's ``BINV_ACK`` for that line is also
+       on its way
+     - Handled in queue order. If the acknowledgement is first, s is cleared
+       before the request and not snooped. If the request is first, s is in the
+       record and, being the requester, is left out of its own snoops. Either
+       way the directory ends the same.
+   * - A request from r for a line in an eviction record
+     - The record's remaining sharers other than r are snooped as well. When r
+       itself is in the record, r's own acknowledgement clears it.
+   * - A request from another stop while the line's record waits for
+       acknowledgements
+     - The record's sharers are snooped by that request too, and each answers
+       both the ``BACK_INV`` and the snoop.
+   * - A back-invalidation, or a snoop, reaching an agent with a request of its
+       own for that line outstanding
+     - Handled by the agent as stated in :doc:`integration`. The order of grant,
+       snoop and ``BACK_INV`` at a destination is free after a bounce.
+   * - Two eviction records for one line (the line was reallocated and evicted
+       again)
+     - An acknowledgement from s clears s from the oldest record that lists s.
+   * - An allocation when records are at their cap
+     - ``RETRY`` from the bank, directory unchanged, counted in ``RETRIES``.
+   * - A request while the bank clears its directory
+     - Ring requests are retried by the dispatch. A local request waits at the
+       head of the agent-to-ring queue.
+   * - No lookup credit for a ring request
+     - ``RETRY`` in the same slot, counted in ``HOME_RETRIES``.
+   * - Injection points competing for one free slot
+     - The claim holder goes first, then the others in ring order. A waiting
+       injection point gets one of the next three slots filled on its bus, and a
+       bank with a waiting flit one of the next six.
+   * - A slot reserved by another stop becomes empty here
+     - It passes on empty with its mark.
+   * - Staging buffer full
+     - A ring copy keeps its mask bit and passes on (counted in ``BOUNCES``). A
+       local result waits in its top buffer and holds the bank's credit.
+   * - Ring-to-agent queue full
+     - The staging buffer stops draining, with the outcome above.
+   * - Agent-to-ring queue full
+     - ``agent_in_ready`` is low.
+   * - Result buffer full
+     - The bank issues no request until a credit returns on that port, and the
+       lookups behind it wait in the queue in order.
+   * - ``WAY_DISABLE`` written while lookups are in flight
+     - Takes effect for lookups issued after the write reaches the bank. Which
+       lookups those are is free.
+   * - A counter read while it counts
+     - Returns its value in one cycle of the access. Reads of several counters
+       are not taken together.
+   * - A register request during a reset
+     - During the register reset ``reg_ack`` stays low. During the ring reset the
+       request is not acknowledged until the ring domain is out of reset and is
+       then performed. A request still held high when a reset ends is served.
+
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``clk_reg``.
+
+1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The stop performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester drops ``reg_req``.
+4. The stop drops ``reg_ack``. The next request may be raised once ``reg_ack``
+   is low.
+
+With both domains out of reset and ``clk_ring`` running, ``reg_ack`` rises
+within 8 ``clk_reg`` cycles of the edge that samples ``reg_req``. Every address
+is acknowledged. Unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ``STOP_ID``
+     - RO
+     - [4:0] ``ring_stop_id``
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - [3:0] directory clear done, bit b for bank b
+   * - 0x0010
+     - ``CW_INJECTED``
+     - RO
+     - flits injected on the clockwise bus
+   * - 0x0011
+     - ``CCW_INJECTED``
+     - RO
+     - flits injected on the counterclockwise bus
+   * - 0x0012
+     - ``AGENT_COPIES``
+     - RO
+     - ring copies taken into the staging buffer
+   * - 0x0013
+     - ``BOUNCES``
+     - RO
+     - copies passed on with the own bit set
+   * - 0x0014
+     - ``HOME_RETRIES``
+     - RO
+     - requests answered with ``RETRY`` by the dispatch
+   * - 0x0015
+     - ``SLOT_MARKS``
+     - RO
+     - slots this stop reserved
+   * - 0x0016
+     - ``QUEUE_PARITY_ERRORS``
+     - RO
+     - agent queue reads with bad byte parity
+   * - 0x0017
+     - ``LOCAL_REQUESTS``
+     - RO
+     - local home requests dispatched
+   * - 0x0100 + 0x10 b + r
+     - bank b register r
+     -
+     - see below
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Contents
+   * - 0
+     - ``WAY_DISABLE``
+     - RW
+     - [7:0] way disables, reset 0. A write with all eight bits set is
+       ignored.
+   * - 1
+     - ``LOOKUPS``
+     - RO
+     - lookups issued, requests and acknowledgements
+   * - 2
+     - ``HITS``
+     - RO
+     - lookups that hit
+   * - 3
+     - ``MISSES``
+     - RO
+     - allocations
+   * - 4
+     - ``RETRIES``
+     - RO
+     - ``RETRY`` results from the bank
+   * - 5
+     - ``BACK_INVALIDATIONS``
+     - RO
+     - eviction records made
+   * - 6
+     - ``PARITY_ERRORS``
+     - RO
+     - lookups that saw bad parity
+   * - 7
+     - ``ERROR_INJECT``
+     - RW
+     - Bit 0 arms it. The next row the bank writes to an SRAM gets parity bit 0
+       of its lower way inverted, and the bit then clears.
+   * - 8
+     - ``PUT_USAGE``
+     - RO
+     - [7:0] PUT entries in use (rows and records), [15:8] eviction records in
+       use
+
+Counters are 32 bits wide and wrap. Every register is in the ring domain and
+only the ring reset returns it to its reset value (0 for counters). Unused bits
+read 0.
+
+
+Agent ports
+-----------
+
+Both agent ports use a valid/ready handshake in ``clk_agent``. A flit moves on a
+rising edge at which valid and ready are both 1. The sender holds valid and the
+flit unchanged from the cycle it raises valid until the transfer. The receiver
+may raise and drop ready freely.
+
+``agent_out`` delivers flits in the order they entered the ring-to-agent queue.
+The order between flits that enter the staging buffer in the same cycle is not
+specified. ``agent_in`` flits leave the agent-to-ring queue in order, and a head
+flit that waits (for a slot, or a local request for a lookup credit) holds back
+the flits behind it.
+
+Each flit from the agent must address exactly one stop. A home-bound opcode for
+the own stop goes to the local dispatch, a flit for another stop is injected
+towards it, and any other opcode for the own stop is discarded. The agent's
+other obligations are listed in :ref:`agent-obligations`.
+
+
+Reset behaviour at the ports
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_ring_n``
+     - Ring outputs carry empty slots (``valid``, ``reserved``, ``owner`` and
+       ``flit`` all 0) from the second ``clk_ring`` edge after assertion at the
+       latest. Ring inputs are ignored. ``agent_in_ready`` and ``agent_out_valid`` are 0.
+       ``reg_ack`` does not rise.
+     - Ring inputs are taken from the fourth ``clk_ring`` edge after release
+       at the latest. The stop injects nothing in the first 8 ring cycles. Each
+       bank clears its directory within 1,100 ring cycles, and until then its
+       home requests are retried. The agent ports resume when the queue reset
+       handshake completes. Every counter and register reads its reset value.
+   * - ``rst_agent_n``
+     - ``agent_in_ready`` and ``agent_out_valid`` are 0. The ring side runs on,
+       and copies bounce once the ring-to-agent queue and staging buffer are
+       full.
+     - Delivery resumes with every queued flit. A flit that was offered on
+       ``agent_out`` and not taken is offered again, and none is delivered
+       twice.
+   * - ``rst_reg_n``
+     - ``reg_ack`` is 0 and requests are ignored.
+     - Requests are served again. A write whose acknowledgement had not been
+       seen may or may not have taken effect.
+
+No port accepts a transfer while the logic behind it is in reset. The minimum
+reset widths are given in :doc:`specification` (clocks, resets and modes).
+
+
+Throughput and latency
+----------------------
+
+The stop sustains two home lookups per ring cycle on interleaved addresses, with
+requesters spread evenly over both directions and each lookup producing one
+result flit. Over a steady window of at least 4,000 ring cycles this must give at
+least 1,995 lookups per 1,000 cycles.
+
+A home lookup without contention takes 7 ring cycles from the edge that captures
+the request in the ingress register to the edge that loads its result into the
+egress register. A request on ``ring_*_in_*`` before edge t therefore appears as
+a result on ``ring_*_out_*`` after edge t + 7. Without contention means that the
+bank's queue is empty, nothing stalls its issue, and the slot at the egress is
+free.

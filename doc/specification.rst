@@ -1,0 +1,808 @@
+Design specification
+====================
+
+Skua-RS is the ring stop of the snoop ring that connects the 32 core pairs of
+the chip. Each stop passes ring flits from its ingress to its egress register in
+one cycle, delivers copies to its own core pair, and is the home of 1/32 of the
+line addresses. The home keeps a snoop filter of four identical banks, each with
+256 sets of 8 ways in four 256x128 SRAMs. A bank compares tags, builds the
+destination mask of the result, splits it by ring direction and hands it back to
+the ring. The stop sustains two home lookups per ring cycle on interleaved
+addresses.
+
+What is seen at the ports and registers is specified in :doc:`interface`, and
+what the surrounding chip must do is in :doc:`integration`.
+
+
+Levels and names
+----------------
+
+The stop is built at two levels. The partition is hardened once and placed four
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+   * - top
+     - ``skua_rs``
+     - 1
+     - 4 x ``fakeregfile_64x64``
+   * - partition
+     - ``filter_bank``
+     - ``u_bank0`` (south-west, R0), ``u_bank1`` (south-east, MY),
+       ``u_bank2`` (north-west, MX), ``u_bank3`` (north-east, R180)
+     - 4 x ``fakeram_256x128`` in each
+
+The bank is selected by ``line_addr[6:5]``. Every macro, clock gate and
+synchronizer sits behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``sram_256x128``
+     - one ``fakeram_256x128``
+   * - ``regfile_64x64_2clk``
+     - one ``fakeregfile_64x64`` with separate write and read clocks, read data
+       after the read clock edge that samples the address
+   * - ``clock_gate``
+     - the kit's integrated clock gate, test enable on ``scan_en``
+   * - ``sync_2ff``
+     - two-flop synchronizer
+   * - ``reset_sync``
+     - reset synchronizer with asynchronous assertion and two-stage release
+
+Shared widths, field positions, opcodes and depths are in the package
+``skua_pkg``. ``PUT_ENTRIES`` is a parameter of ``filter_bank``. It is 32 until
+the first synthesis and may then be set between 24 and 40 to bring the partition
+nearest 25,000 cells. Only the default in ``filter_bank`` changes, and no
+instance overrides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - ``FLIT_W``
+     - 112
+   * - ``REQ_W``
+     - 58
+   * - ``LOOKUP_QUEUE_DEPTH``
+     - 8
+   * - ``RESULT_BUFFER_DEPTH``
+     - 3
+   * - ``PUT_ENTRIES``
+     - 32 (24 to 40)
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Source
+     - Contents
+   * - ``clk_ring``
+     - 943 ps
+     - 28 / 8 ps
+     - chip clock spine, south-west corner
+     - ring buses, dispatch, result buffers, banks, ring side of both agent
+       queues, counters, ring side of the register port
+   * - ``clk_agent``
+     - 833 ps
+     - 25 / 8 ps
+     - core-pair agent, north edge
+     - agent side of both queues, agent ports
+   * - ``clk_reg``
+     - 10 ns
+     - 28 / 8 ps
+     - register port, south edge
+     - register port front end
+
+The three clocks are asynchronous to each other. The register port states no
+setup uncertainty of its own, so the ring clock's 28 ps is used.
+
+Each domain has an active-low reset (``rst_ring_n``, ``rst_agent_n``,
+``rst_reg_n``) that is asserted asynchronously and passes a ``reset_sync`` in
+every domain it reaches. All other flops take a synchronous reset from a
+synchronizer output, because the kit's scan flops have no asynchronous reset.
+The partition receives the synchronized ring reset on ``rst_n``, driven from a
+flop in the top's ring domain.
+
+A reset of one domain alone has the effects below. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Effect
+   * - ``rst_ring_n``
+     - ``clk_ring``, ``clk_agent``
+     - Clears the whole ring domain: ring registers, dispatch, result buffers,
+       banks, counters, bank registers and the ring side of the register port.
+       Both agent queues are reset, each as one unit on both sides, so queued
+       flits are lost. Afterwards each bank clears its 256 sets and the home
+       answers requests with retries until the clear is done. The ring reset is
+       chip-wide and the core pairs are reset or flushed with it.
+   * - ``rst_agent_n``
+     - ``clk_agent``
+     - Holds ``agent_in_ready`` and ``agent_out_valid`` low until it ends. Both
+       queues keep every flit, and delivery resumes after the reset. The ring
+       side goes on working, so copies bounce once the ring-to-agent queue and
+       staging buffer are full.
+   * - ``rst_reg_n``
+     - ``clk_reg``, ``clk_ring``
+     - Resets the register front end and the ring-side handshake state and
+       holds ``reg_ack`` low. Registers and counters keep their values.
+
+Each reset must be held low for at least four cycles of the slowest clock it
+reaches, with every clock running. In the functional mode this is 3.8 ns for
+``rst_ring_n``, 3.4 ns for ``rst_agent_n`` and 40 ns for ``rst_reg_n``. In the
+shift mode it is 40 ns for all three.
+
+The ring reset resets each agent queue as one unit. Both sides hold their ports
+inactive from the moment either side sees the reset, and each side leaves reset
+only after a handshake shows that both sides have been in it. A short reset
+therefore never clears one pointer while the other side still offers entries.
+The register port is handled the same way. Its ring-side handshake state resets
+with either the ring or the register reset, each seen through a synchronizer,
+and a request is acknowledged only when both domains are out of reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns and
+``scan_en`` is 1. Scan chains never mix clock domains, so no lockup latch is
+needed. ``scan_en`` reaches the scan flops and the clock gate test enables
+through a buffer tree only, because a register on it would itself be a link of
+a chain.
+
+
+Ring protocol
+-------------
+
+Each ring direction is a bus of fixed slots, one per ring cycle. A slot carries
+a header (``valid``, ``reserved``, ``owner``) and a 112-bit flit with a 32-bit
+destination mask. Ring traffic always goes ahead of injection. A stop whose mask
+bit is set takes a copy, clears the bit and drops the flit when no bit remains,
+which leaves the slot empty for injection downstream.
+
+Requests are read-shared, read-unique and evict. Each request gets exactly one
+result message, sent to the requester and to every other stop that must act on
+it. The requester reads the message as its grant and the other destinations
+read it as a snoop (a downgrade for read-shared, an invalidation for
+read-unique). The grant carries the number of snooped stops, and the requester
+collects their acknowledgements, which travel as other traffic. An allocation
+that evicts a valid line sends a back-invalidation to the victim's sharers. Each
+sharer answers it at once with a back-invalidation acknowledgement to the home,
+which goes through the bank like a request and produces no result. The bank
+splits every message by direction. A destination at clockwise distance 1 to 16
+goes clockwise, 17 to 31 counterclockwise, and the own stop goes to the local
+agent queue.
+
+A home never bounces a request. When the target bank has no lookup credit, the
+request is answered in the same slot with a retry to the requester, which sends
+it again later. A copy for the core pair that the staging buffer cannot take
+keeps its mask bit, passes on and comes back after one circulation. Delivery
+order between a home and a destination is therefore not kept. The agent must
+treat a snoop for a line whose grant has not arrived as applying after that
+grant: it acknowledges the snoop once the grant has arrived and applies the
+downgrade or invalidation then. The message model in :doc:`models` checks this
+rule.
+
+A stop can starve while ring traffic fills every slot. A stop whose injection
+has waited 32 cycles reserves the next passing slot, and that slot comes back
+to it empty. The flit format, opcodes and every directory outcome are in
+:doc:`interface`.
+
+
+Units and pipeline
+------------------
+
+The top holds the two ring buses with their ingress and egress registers and
+injection points, the home dispatch, the twelve result buffers, the agent
+queues with their staging buffer, the register port and the top counters. Each
+bank holds a lookup queue, the directory array of four SRAMs, the tag compare,
+the pending-update table (PUT), the result builder with its three result
+registers (clockwise, counterclockwise, local), its counters and its way
+disables.
+
+A home lookup takes seven ring cycles from ingress to egress without contention.
+The table gives the register at each clock edge, counted from the edge that
+captures the request at the ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Work ahead of it
+   * - 0
+     - ingress
+     - top
+     - ring port to register
+   * - 1
+     - dispatch
+     - top
+     - own-bit test, opcode decode, bank select, lookup credit
+   * - 2
+     - bank input
+     - partition
+     - queue bypass when the queue is empty
+   * - 3
+     - SRAM address
+     - partition
+     - issue, read or PUT-drain write select
+   * - 4
+     - way data
+     - partition
+     - SRAM access (218 ps), parity check
+   * - 5
+     - compare
+     - partition
+     - eight-way tag compare, PUT search and forward
+   * - 6
+     - result
+     - partition
+     - next state, PUT insert, mask build, direction split
+   * - 7
+     - egress
+     - top
+     - injection against the passing flit
+
+The dispatch and result ports cross the partition boundary between registers on
+both sides. The SRAM access time comes from a typical-only view of the macro,
+so the stage margins of edges 3 and 4 are estimates.
+
+
+Bank operation
+--------------
+
+Lookup queue and issue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup port has two lanes, and the lookup queue takes both in one cycle,
+lane 0 ahead of lane 1. When the queue is empty a request goes straight into the
+bank input register. The bank returns one ``lookup_credit`` pulse for each entry
+that leaves the queue, and after reset it returns ``LOOKUP_QUEUE_DEPTH`` pulses
+once the directory clear is done.
+
+The bank makes exactly one SRAM access per cycle, either a lookup read of all
+four macros at one set or a write of one row from the PUT. The oldest queued
+lookup issues when all of the following hold:
+
+- two PUT entries are free and unreserved,
+- one result credit is free and unreserved on each of the three result ports,
+  or two on a port where an eviction record still owes a back-invalidation,
+- no older lookup to the same set is in flight without having inserted its
+  update into the PUT,
+- no PUT drain is forced in this cycle.
+
+An issued lookup reserves its two PUT entries (a row update and an eviction
+record) and one credit on each result port. The result stage releases what it
+did not use. A back-invalidation acknowledgement issues without PUT or credit
+reservation, because it produces no flit and never allocates. The four lookups
+between the bank input and the result register can therefore never overflow the
+PUT or a result buffer. A result port sends a flit only against a credit, and
+the top returns one credit for each flit that its buffer sends on.
+
+Pending-update table
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM has no write mask, so an entry holds a whole row: the set, the macro
+and both 64-bit ways. A lookup that changes the directory inserts the new row
+into the PUT at its result stage, and a later update to the same row merges into
+the existing entry. Later lookups search the PUT at their compare stage and take
+a matching row from it in place of the SRAM data.
+
+Rows drain to the SRAM in cycles without a read. A drain is forced, and takes
+the SRAM ahead of a waiting lookup, when that lookup cannot reserve its two
+entries. A drained entry stays searchable until every lookup that read the old
+row has passed its PUT search. An update that merges into an entry that has
+already been written marks it for another write.
+
+Eviction records
+~~~~~~~~~~~~~~~~
+
+An allocation that takes a valid victim with sharers leaves an eviction record
+in the PUT with the victim's line and sharers, and sends a back-invalidation to
+those sharers. Each acknowledgement clears its stop from the record, and the
+record is freed when no sharer remains. A lookup that finds its line in an
+eviction record adds the remaining sharers, other than the requester, to its
+snoop mask and count. Records may take every PUT entry except eight, which are
+kept for the row updates of the lookups in flight. An allocation that needs a
+record when ``PUT_ENTRIES - 8`` records are in use is answered with a retry and
+changes nothing, so the acknowledgements that free records never queue behind a
+lookup that waits for one.
+
+Back-invalidations
+~~~~~~~~~~~~~~~~~~
+
+A record remembers which of its directions (clockwise, counterclockwise, local)
+still owe their back-invalidation flit. Such a flit takes its result port in a
+cycle when the result stage does not use that port and an unreserved credit is
+free. The rule that a new lookup needs two unreserved credits on a port with a
+flit owed guarantees that the owed flit gets a credit.
+
+Hazards
+~~~~~~~
+
+Two hazards come from the PUT. A lookup to a set that an older lookup has read
+but not yet written into the PUT waits at the bank input until that insert is
+done. A drained entry stays searchable as described above. Both are checked
+cycle by cycle in the pipeline model (:doc:`models`).
+
+Parity
+~~~~~~
+
+A way word carries five even parity bits over interleaved groups of its data
+bits. A lookup whose set holds a way with bad parity treats that way as invalid
+(it never hits), writes it back as invalid when the lookup writes that row, and
+snoops every stop but the requester, since the holders of the line are unknown.
+The bank counts one parity error per such lookup. ``ERROR_INJECT`` lets
+software corrupt one parity bit to test this path.
+
+Way disables
+~~~~~~~~~~~~
+
+A disabled way is never allocated and never chosen as victim. An entry that is
+already in it keeps working (hit, update, evict) until the line is evicted by
+its sharers. A register write that would disable all eight ways of a bank is
+ignored, so a miss always has a way to go to.
+
+Directory clear
+~~~~~~~~~~~~~~~
+
+After the ring reset each bank writes all 256 sets to zero before it takes a
+lookup. It returns no lookup credit until it is done, so the dispatch answers
+its home requests with retries meanwhile. ``STATUS`` shows the clear done for
+each bank.
+
+
+Top operation
+-------------
+
+Ingress
+~~~~~~~
+
+Each bus runs from its ingress register to its egress register in one cycle
+(clockwise from the west edge to the east edge, counterclockwise the reverse
+way). The ingress register captures the slot straight from the port. When the
+slot is valid and its own mask bit is set, a home-bound opcode goes to the
+dispatch and any other opcode goes to the staging buffer. The own bit is cleared
+when the flit is taken, and a flit whose mask is then zero is dropped, leaving
+the slot empty. A copy that the staging buffer cannot take in that cycle keeps
+its bit and passes on.
+
+Dispatch
+~~~~~~~~
+
+The dispatch takes up to three home requests a cycle: one from each ingress and
+one local request from the head of the agent-to-ring queue. Ring requests come
+first, clockwise in lane 0 and counterclockwise in lane 1 when both go to one
+bank. The local request takes a free lane of its bank if a credit remains after
+the ring requests, and otherwise waits at the head of the agent-to-ring queue.
+It is never retried and never sent round the ring. A ring request whose bank has
+no credit or no free lane is replaced in its slot by a retry to its requester.
+
+Injection
+~~~~~~~~~
+
+Along each bus there are three injection points, in ring order the near banks,
+the agent queue at the centre and the far banks. On the clockwise bus the near
+banks are 0 and 2 and the far banks 1 and 3, and on the counterclockwise bus
+the reverse. The two banks of one point are served round robin. An injection
+point fills a slot only when it is empty on arrival or emptied at the ingress.
+A rotating claim, registered at the centre, gives each of the three points in
+turn the first right to the next free slot. After the claim holder the others
+follow in ring order, and the claim moves on each time a slot is filled, so an
+upstream point cannot starve a downstream one. A result buffer in the top at
+each injection point holds up to ``RESULT_BUFFER_DEPTH`` flits of its bank port
+and injects straight from the port when empty.
+
+Slot reservation
+~~~~~~~~~~~~~~~~
+
+A stop whose injection on a bus has waited 32 cycles marks the next passing
+slot that is valid and not reserved, setting ``reserved`` and writing its number
+into ``owner``. It then waits for that slot and marks no other. A reserved slot
+of another stop that becomes empty here is not filled and passes on empty with
+its mark. A reserved slot of this stop that is empty here is unmarked and filled
+by the waiting source that the claim order selects. The wait count restarts
+when the stop injects on that bus. A home flooded with requests gets slots back
+this way from its own retries, so a full lookup queue cannot hold its results
+off the ring.
+
+Staging and agent queues
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging buffer in front of the ring-to-agent queue takes up to two ring
+copies and one local result per cycle and drains one entry per cycle into the
+queue. Local results enter it round robin from the four banks' local ports, one
+per cycle. Each agent queue holds 64 entries of 128 bits in two register files
+and crosses its clock domain with Gray-coded pointers through ``sync_2ff``. An
+entry holds the flit and 14 even byte-parity bits. A parity error on a read is
+counted and the flit is still delivered.
+
+The head of the agent-to-ring queue is routed by its single destination. A
+home-bound opcode for the own stop goes to the local dispatch, a flit for another
+stop goes to the clockwise or counterclockwise injection point by distance, and
+any other opcode for the own stop is discarded.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end registers a request in ``clk_reg``, passes a level handshake into
+``clk_ring`` through ``sync_2ff``, performs the access there and returns the
+acknowledgement the same way. Bank registers are reached over each partition's
+``csr_`` port, which answers a fixed number of cycles after the request.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - directory
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 4 per bank, 16 in all
+     - one set per row, two ways per macro
+   * - ring-to-agent queue
+     - ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 2
+     - 64 entries of 128 bits, write ``clk_ring``, read ``clk_agent``
+   * - agent-to-ring queue
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 entries of 128 bits, write ``clk_agent``, read ``clk_ring``
+
+The way word and its place in the row are given in :doc:`interface`. A queue
+entry is ``{2'b00, parity[13:0], flit[111:0]}`` split over the two macros,
+bits 63:0 in one and 127:64 in the other. The shipped simulation model of
+``fakeregfile_64x64`` has the wrong ports, so the project keeps its own with the
+macro's real pins.
+
+
+Floorplan and clocking
+----------------------
+
+The top is a rectangle of about 1.4:1, longer north-south. The four partitions
+stand in a 2 x 2 array with the ring channel running west to east between the
+rows and a vertical channel between the columns, each at most 12 um wide. The
+orientations turn every partition's pin edge towards the ring channel and put
+every partition clock pin at the inner corner by the die centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top edge
+     - Pins
+   * - west, at the ring channel
+     - ``ring_cw_in_*``, ``ring_ccw_out_*``
+   * - east, at the ring channel
+     - ``ring_ccw_in_*``, ``ring_cw_out_*``
+   * - north, at the vertical channel
+     - ``agent_*``, ``clk_agent``, ``rst_agent_n``
+   * - south, at the vertical channel
+     - ``reg_*``, ``ring_stop_id``, ``scan_*``, ``clk_reg``, ``rst_reg_n``
+   * - south, west end
+     - ``clk_ring``, ``rst_ring_n``
+
+The ingress and egress registers and the injection points sit in the ring
+channel at their edges. The dispatch sits at the centre, with the dispatch
+register of each bank placed over that bank's lookup pins, so the lanes leave
+the channel vertically. The four register files sit at the north end of the
+vertical channel with the agent logic, and the register port with its front end
+sits at the south end.
+
+Inside the partition the ports are on the north edge and the four SRAMs stand
+along the south edge in two pairs, each pair with its pin edges facing across a
+channel that holds the read-data and compare logic.
+
+Signal routing uses M1 to M6 in the partitions and M1 to M7 at the top, and M8
+and M9 carry power only. M7 is vertical, so the top crosses the partitions only
+north-south and every horizontal top wire runs in the ring channel. The 12 um
+channel has about 430 horizontal tracks on M4 and M6. The two buses take 238 of
+them across the whole width, and the other top nets in the channel are short.
+
+``clk_ring`` enters on M7 at the south-west corner, runs north over the
+south-west partition to the root buffer at the west end of the ring channel, and
+is buffered east along the channel to the four partition clock pins and the top
+registers. The SRAM clock pins are taken off the macro tree and hung on the
+register tree. ``clk_agent`` is local to the north end and ``clk_reg`` to the
+south end. The insertion delay and skew budgets are derived in
+`Sizes and margins`_.
+
+
+Power
+-----
+
+The stop has one supply. The partition grid uses M1 and M2 rails and M5 and M6
+straps, with its supply pins on M6. The top adds M7 straps over the partitions
+and a mesh on M8 and M9 that carries power only. The static drop is shared
+between the levels because the drops add (see `IR drop`_). The drop analysis
+assumes 5 mW for each ``fakeram_256x128`` (20 mW per partition) and 2 mW for
+each ``fakeregfile_64x64`` (8 mW at the top).
+
+Clock gates are placed on wide registers that load rarely, such as PUT entries,
+queue and result buffer entries and counters. The sustained workload gives the
+activity for the power analysis.
+
+
+Sizes and margins
+-----------------
+
+The figures below use the slow corner (SS, 0.63 V, 100 C). Figures that rest on
+the typical-only SRAM view or on cell estimates are marked as estimates and are
+replaced after the first synthesis.
+
+Eviction records and PUT_ENTRIES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every set full, each read allocates and evicts a line. With one sharer per
+victim, an allocation sends two flits (its result and a back-invalidation), and
+its acknowledgement comes back as a lookup without a flit. The two egress slots
+per cycle then carry one allocation per cycle, and with the acknowledgements the
+stop still runs two lookups per cycle. That is 0.25 allocations per bank per
+cycle.
+
+A record lives from its result stage until the last acknowledgement passes the
+result stage. For a sharer 16 stops away this is 32 cycles on the ring, 7 cycles
+in the home pipeline (result to egress, and the acknowledgement from ingress to
+result) and about 11 to 14 cycles for the two queue crossings and the agent's
+reply, so 50 to 53 cycles in all.
+
+.. math::
+
+   N_{records} = 0.25 \times 53 \approx 13
+
+The row updates of the four lookups between issue and result reserve at most
+eight entries, which is why eight are kept back. The record cap is
+``PUT_ENTRIES - 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PUT_ENTRIES``
+     - Record cap
+     - Records in use (average)
+     - Headroom
+   * - 24
+     - 16
+     - 13
+     - 3
+   * - 32
+     - 24
+     - 13
+     - 11
+   * - 40
+     - 32
+     - 13
+     - 19
+
+At 24 entries the cap lies within one standard deviation of the average
+(a Poisson spread of about 3.6), so retries become frequent in bursts of full
+sets and local requests stall. At 32 entries the cap is three deviations above
+the average. The full-set bench run reports the records in use and the retries.
+
+Lookup queue and credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup credit is held from the dispatch until it can be used for another
+dispatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - dispatch register loaded, credit count decremented
+   * - 2
+     - bank input register loaded
+   * - 3
+     - lookup issued, entry freed, ``lookup_credit`` register set
+   * - 4
+     - top credit register set
+   * - 5
+     - credit count incremented
+   * - 6
+     - earliest dispatch that uses the credit
+
+A credit is thus held for five cycles when the bank issues at once. The
+workload sends both ring directions in phase on one bank sequence, so a bank
+receives two requests in one cycle and then none for three. At the next pair two
+credits are still held, so four credits carry the stream without a retry. Each
+cycle in which the bank cannot issue holds the credits of the requests behind
+it. At 0.5 requests per bank per cycle, a same-set wait of up to three cycles
+and a forced drain hold about two more. Eight entries cover both with two to
+spare and keep the queue pointers a power of two.
+
+Result buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+A result credit is taken at issue (edge i) and returned by one of two routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Credit used by a flit
+     - Credit not used
+   * - i
+     - taken at issue
+     - taken at issue
+   * - i+3
+     - flit in the result register
+     - returned to the count
+   * - i+4
+     - flit in the egress register, or in the top buffer when no slot was free,
+       and the top credit register set when the flit is sent on
+     - next issue that can use the credit
+   * - i+5
+     - bank credit register set, counted by the issue rule in this cycle
+     -
+   * - i+6
+     - next issue that can use the credit
+     -
+
+A used credit is out for six cycles and an unused one for four. In the
+sustained workload every lookup sends one flit, half of them clockwise and half
+counterclockwise, so a direction port holds a credit for 0.5 x 6 + 0.5 x 4 =
+5 cycles per lookup. At 0.5 lookups per bank per cycle a port needs 2.5
+credits. Two entries would limit a bank to 0.4 lookups per cycle (1.6 per stop),
+and three allow 0.6 (2.4 per stop). ``RESULT_BUFFER_DEPTH`` is 3. A flit that
+waits in the buffer for a slot holds its credit longer, which uses up the 20%
+margin quickly, so the workload run is the check.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port except the scan ports is registered inside the partition,
+and the top side of each is a register as well, so every boundary path runs
+from a register at one level to a register at the other within one ring cycle.
+Of the 943 ps, 28 ps go to setup uncertainty. Budgets count from the mean clock
+arrival at the port registers, like the ring port budgets. Wire lengths come from
+the outline below, with a partition 114 um wide and the die 240 um wide. The
+estimates use about 90 ps for clock to output, 35 ps of setup and 0.8 ps/um for
+a buffered wire, and are replaced by the figures of the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top wire
+     - Top estimate
+     - Partition estimate
+     - Budget
+   * - dispatch register to bank input (``lookup_*``, ``result_*_credit``,
+       ``csr_*`` in, ``stop_id``, ``rst_n``)
+     - under 20 um, the register sits over the pins
+     - 110 ps
+     - 210 ps (pin, bypass select and queue fan-out, setup)
+     - input delay 300 ps, partition keeps 615 ps
+   * - result register to egress (``result_*``, ``lookup_credit``, ``csr_ack``,
+       ``csr_rdata``)
+     - up to 240 um, from a near bank's pins along the bus to the far edge
+     - 350 ps (wire 190, injection selects 125, setup 35)
+     - 110 ps (clock to output and the last 20 um)
+     - output delay 690 ps, partition keeps 225 ps
+
+On the dispatch path the partition gets the larger share, because the
+bank input fans out to the queue entries and the bypass select. On the result
+path the top gets it, because the flit may still cross the whole die after the
+boundary. The margins on each side exceed the 100 ps skew budget.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring clock runs about 160 um north over the south-west partition to the root
+and about 120 um east along the channel to the partition clock pins, about
+280 um of trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - top trunk, clock port to partition clock pin
+     - 250 ps
+   * - partition, clock pin to flop and SRAM clock pins
+     - 300 ps
+   * - total insertion delay
+     - 600 ps (50 ps unallocated)
+   * - skew across the hierarchy, ring domain
+     - 100 ps
+   * - ring port registers at both edges, from their mean arrival
+     - within 30 ps
+
+The top's own ring registers are balanced to the partition leaves, not to the
+partition pins, to keep the skew across the boundary within 100 ps. The west
+edge registers lie near the root and are delayed to match the east edge.
+
+IR drop
+~~~~~~~
+
+The 3% static drop allowed per rail (18.9 mV at 0.63 V) is split as 1.0% inside
+a partition, from its M6 supply pins to any cell, and 2.0% at the top, from the
+M9 sources to the partition pins and the top's own cells. The top takes the
+larger share because its straps carry the current of all four partitions.
+
+Outlines
+~~~~~~~~
+
+Utilization at each level is the area of that level's own standard cells and
+macros over its core area less the partitions' footprints, 53% at the start
+(synthesized netlist with scan flops, before repair and clock tree). For a
+partition of width W and height 1.4 W:
+
+.. math::
+
+   A_p = \frac{N_p a_p + 4 A_{sram}}{0.53}, \qquad W = \sqrt{A_p / 1.4}
+
+The top's core is the partition array plus the two channels of width c. Its own
+area must fill the channels at 53%:
+
+.. math::
+
+   c \, (2W + 2H + c) = \frac{N_t a_t + 4 A_{rf}}{0.53}
+
+The estimate below rests on the estimated sizes of 25,000 cells per partition
+and 11,000 at the top, and on average cell areas from the cell library (a scan
+flop is 0.36 um\ :sup:`2` and a typical logic cell about 0.085 um\ :sup:`2`). The partition is about 27% flops (PUT,
+queue and pipeline registers), the top about 55% (mainly the twelve result
+buffers). It is an estimate until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Partition
+     - Top
+   * - cells
+     - 25,000 at 0.16 um\ :sup:`2`
+     - 11,000 at 0.24 um\ :sup:`2`
+   * - macros
+     - 4 x 16.72 x 84.0 = 5,618 um\ :sup:`2`
+     - 4 x 8.36 x 28.0 = 936 um\ :sup:`2`
+   * - own area
+     - 9,618 um\ :sup:`2`
+     - 3,576 um\ :sup:`2`
+   * - core area at 53%
+     - 18,150 um\ :sup:`2`
+     - 6,750 um\ :sup:`2` of channel
+   * - outline
+     - 113.9 x 159.4 um
+     - c = 12.1 um, taken as 12 um (53.4%), 239.8 x 330.8 um (1.38:1)
+
+The four SRAMs take 66.9 um of the partition's 113.9 um width and 84 um of its
+height, leaving about 47 um for the two compare channels and spacing. The top
+estimate lands on the 12 um channel limit. If the first synthesis gives a top
+larger than the 12 um channels hold at 53% (about 3,550 um\ :sup:`2`), the
+channels stay at 12 um and a band is added along the south edge for the register
+port, which moves the ratio towards 1.4:1. The outline joins the limits as a
+die-area goal at RTL freeze.
+
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. It is declared when every bench run and both
+models pass on the RTL, and when the first synthesis has set ``PUT_ENTRIES`` and
+both outlines. From then on the outline is a die-area goal and coverage is
+checked. The RTL and scripts of the frozen design stay as they are, and a change
+asked for later is made as an ECO on its database.
