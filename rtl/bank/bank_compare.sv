@@ -1,0 +1,224 @@
+module bank_compare
+  import skua_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic                                read_valid,
+  input  logic [REQ_W-1:0]                    read_request,
+  input  logic [WAYS-1:0][WAY_W-PARITY_W-1:0] read_word,
+  input  logic [WAYS-1:0]                     read_parity_error,
+  input  logic [ENTRIES-1:0]                  read_row_match,
+  input  logic [ENTRIES-1:0]                  read_record_match,
+  input  logic [STOPS-1:0]                    read_record_sharers,
+
+  input  logic [WAYS-1:0]                     way_disable,
+  input  logic [ENTRIES-1:0][1:0]             entry_macro,
+  input  logic [ENTRIES-1:0]                  ack_free,
+
+  output logic                                compare_valid,
+  output logic                                compare_reads,
+  output logic [SET_W-1:0]                    compare_set,
+
+  output logic                                ack_clear,
+  output logic [ENTRIES-1:0]                  ack_select,
+  output logic [STOPS-1:0]                    ack_mask,
+
+  output logic                                result_valid,
+  output logic                                result_reads,
+  output logic [REQ_W-1:0]                    result_request,
+  output logic                                result_hit,
+  output logic                                result_allocate,
+  output logic                                result_retry,
+  output logic                                result_record,
+  output logic [2:0]                          result_way,
+  output logic [WAY_W-PARITY_W-1:0]           result_old_word,
+  output logic [WAY_W-PARITY_W-1:0]           result_partner_word,
+  output logic                                result_parity_error,
+  output logic [STOPS-1:0]                    result_record_sharers,
+  output logic                                result_merge,
+  output logic [ENTRIES-1:0]                  result_merge_select,
+
+  output logic [7:0]                          record_count
+);
+
+  localparam int WORD_W = WAY_W - PARITY_W;
+  localparam int LINE_LSB_IN_REQUEST = 0;
+  localparam int SRC_LSB_IN_REQUEST = LINE_W + TXN_W + 1;
+  localparam int OPCODE_LSB_IN_REQUEST = SRC_LSB_IN_REQUEST + STOP_W;
+  localparam int RECORD_CAP = ENTRIES - RESERVED_ROW_ENTRIES;
+
+  function automatic logic [2:0] first_index(input logic [WAYS-1:0] vector);
+    logic seen;
+    seen = 1'b0;
+    first_index = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (vector[way] && !seen) begin
+        first_index = 3'(way);
+      end
+      seen = seen || vector[way];
+    end
+  endfunction
+
+  // way data register
+  logic [REQ_W-1:0]                    request;
+  logic [WAYS-1:0][WORD_W-1:0]         word;
+  logic [WAYS-1:0]                     parity_error;
+  logic [ENTRIES-1:0]                  row_match;
+  logic [ENTRIES-1:0]                  record_match;
+  logic [STOPS-1:0]                    record_sharers;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request <= read_request;
+    word <= read_word;
+    parity_error <= read_parity_error;
+    row_match <= read_row_match;
+    record_match <= read_record_match;
+    record_sharers <= read_record_sharers;
+  end
+
+  // request decode
+  logic [OPCODE_W-1:0] opcode;
+  logic [STOP_W-1:0]   source;
+  logic [TAG_W-1:0]    tag;
+  logic                read_shared;
+  logic                read_unique;
+  logic                evict;
+  logic                binv_ack;
+
+  assign opcode = request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+  assign source = request[SRC_LSB_IN_REQUEST +: STOP_W];
+  assign tag = request[LINE_LSB_IN_REQUEST + TAG_LSB +: TAG_W];
+  assign compare_set = request[LINE_LSB_IN_REQUEST + SET_LSB +: SET_W];
+  assign read_shared = opcode == OP_READ_SHARED;
+  assign read_unique = opcode == OP_READ_UNIQUE;
+  assign evict = opcode == OP_EVICT;
+  assign binv_ack = opcode == OP_BINV_ACK;
+  assign compare_reads = compare_valid && (read_shared || read_unique || evict);
+
+  // eviction record update for acks
+  assign ack_clear = compare_valid && binv_ack;
+  assign ack_select = record_match;
+  assign ack_mask = STOPS'(1) << source;
+
+  // tag compare
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_hit;
+  logic [WAYS-1:0] way_free;
+  logic            hit;
+  logic            has_free;
+  logic [2:0]      hit_way;
+  logic [2:0]      free_way;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_valid[way] = !parity_error[way]
+                       && (word[way][STATE_LSB +: 2] == STATE_SHARED || word[way][STATE_LSB +: 2] == STATE_EXCLUSIVE);
+      way_hit[way] = way_valid[way] && word[way][TAG_W-1:0] == tag;
+      way_free[way] = !way_disable[way] && !way_valid[way];
+    end
+  end
+
+  assign hit = compare_reads && way_hit != '0;
+  assign has_free = way_free != '0;
+  assign hit_way = first_index(way_hit);
+  assign free_way = first_index(way_free);
+
+  // victim choice
+  logic [2:0] victim_pointer;
+  logic [2:0] victim_way;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    victim_way = victim_pointer;
+    for (int step = 0; step < WAYS; step++) begin
+      if (!found && !way_disable[3'(victim_pointer + 3'(step))]) begin
+        victim_way = 3'(victim_pointer + 3'(step));
+        found = 1'b1;
+      end
+    end
+  end
+
+  logic            allocate;
+  logic            evicting;
+  logic            needs_record;
+  logic            retry;
+  logic            make_record;
+  logic [2:0]      target_way;
+  logic [ENTRIES-1:0] merge_select;
+
+  assign allocate = compare_valid && (read_shared || read_unique) && !hit;
+  assign evicting = allocate && !has_free;
+  assign needs_record = evicting && word[victim_way][SHARERS_LSB +: STOPS] != '0;
+  assign retry = needs_record && record_count >= 8'(RECORD_CAP);
+  assign make_record = needs_record && !retry;
+  assign target_way = hit ? hit_way : (has_free ? free_way : victim_way);
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      merge_select[index] = row_match[index] && entry_macro[index] == target_way[2:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_pointer <= '0;
+    end else if (evicting && !retry) begin
+      victim_pointer <= victim_way + 3'd1;
+    end
+  end
+
+  logic [7:0] freed_records;
+
+  always_comb begin
+    freed_records = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      freed_records = freed_records + 8'(ack_free[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_count <= '0;
+    end else begin
+      record_count <= record_count + 8'(make_record) - freed_records;
+    end
+  end
+
+  // compare register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_reads <= compare_reads;
+    result_request <= request;
+    result_hit <= hit;
+    result_allocate <= allocate && !retry;
+    result_retry <= retry;
+    result_record <= make_record;
+    result_way <= target_way;
+    result_old_word <= word[target_way];
+    result_partner_word <= parity_error[target_way ^ 3'd1] ? '0 : word[target_way ^ 3'd1];
+    result_parity_error <= compare_reads && parity_error != '0;
+    result_record_sharers <= record_sharers;
+    result_merge <= merge_select != '0;
+    result_merge_select <= merge_select;
+  end
+
+endmodule

@@ -1,0 +1,288 @@
+module bank_put
+  import skua_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic                                       scan_en,
+
+  input  logic [SET_W-1:0]                           search_set,
+  input  logic [TAG_W-1:0]                           search_tag,
+  output logic [3:0]                                 forward_hit,
+  output logic [3:0][2*(WAY_W-PARITY_W)-1:0]         forward_row,
+  output logic [ENTRIES-1:0]                         row_match,
+  output logic [ENTRIES-1:0]                         record_match,
+  output logic [STOPS-1:0]                           record_sharers,
+  output logic [ENTRIES-1:0][1:0]                    entry_macro,
+
+  input  logic                                       ack_clear,
+  input  logic [ENTRIES-1:0]                         ack_select,
+  input  logic [STOPS-1:0]                           ack_mask,
+  output logic [ENTRIES-1:0]                         ack_free,
+
+  input  logic [SET_W-1:0]                           write_set,
+  input  logic                                       row_write,
+  input  logic [ENTRIES-1:0]                         row_select,
+  input  logic [1:0]                                 row_macro,
+  input  logic [2*(WAY_W-PARITY_W)-1:0]              row_data,
+  input  logic                                       record_write,
+  input  logic [ENTRIES-1:0]                         record_select,
+  input  logic [WAY_W-PARITY_W-1:0]                  record_data,
+  input  logic [2:0]                                 record_owed,
+  output logic [ENTRIES-1:0]                         first_free,
+  output logic [ENTRIES-1:0]                         second_free,
+
+  input  logic                                       drain,
+  input  logic                                       staging_empty,
+  output logic                                       read_row,
+  output logic                                       read_record,
+  output logic [SET_W-1:0]                           read_set,
+  output logic [1:0]                                 read_macro,
+  output logic [2*(WAY_W-PARITY_W)-1:0]              read_data,
+  output logic [2:0]                                 read_owed,
+
+  output logic [$clog2(ENTRIES+1)-1:0]               free_count,
+  output logic [2:0]                                 owed_any
+);
+
+  localparam int WORD_W = WAY_W - PARITY_W;
+  localparam int ROW_W = 2 * WORD_W;
+  localparam int COUNT_W = $clog2(ENTRIES + 1);
+
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] vector);
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      first_one[index] = vector[index] && !seen;
+      seen = seen || vector[index];
+    end
+  endfunction
+
+  logic [ENTRIES-1:0]              entry_valid;
+  logic [ENTRIES-1:0]              entry_record;
+  logic [ENTRIES-1:0]              entry_dirty;
+  logic [ENTRIES-1:0][2:0]         entry_owed;
+  logic [ENTRIES-1:0][SET_W-1:0]   entry_set;
+  logic [ENTRIES-1:0][ROW_W-1:0]   entry_data;
+  logic [ENTRIES-1:0]              read_select;
+
+  // entries
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic                      row_here;
+    logic                      record_here;
+    logic                      ack_here;
+    logic                      drain_here;
+    logic                      load_here;
+    logic                      upper_clock;
+    logic                      lower_clock;
+    logic                      sharers_clock;
+    logic [WORD_W-1:0]         upper;
+    logic [SHARERS_LSB-1:0]    lower;
+    logic [STOPS-1:0]          sharers;
+    logic [SET_W-1:0]          set;
+    logic [1:0]                macro;
+    logic                      valid;
+    logic                      record;
+    logic                      dirty;
+    logic [2:0]                owed;
+
+    assign row_here = row_write && row_select[index];
+    assign record_here = record_write && record_select[index];
+    assign ack_here = ack_clear && ack_select[index] && valid && record;
+    assign drain_here = drain && read_row && read_select[index];
+    assign load_here = read_record && read_select[index];
+    assign ack_free[index] = ack_here && (sharers & ~ack_mask) == '0;
+
+    clock_gate u_upper_gate (
+      .clk(clk),
+      .enable(row_here),
+      .scan_en(scan_en),
+      .gated_clk(upper_clock)
+    );
+
+    always_ff @(posedge upper_clock) begin
+      upper <= row_data[ROW_W-1:WORD_W];
+    end
+
+    clock_gate u_lower_gate (
+      .clk(clk),
+      .enable(row_here || record_here),
+      .scan_en(scan_en),
+      .gated_clk(lower_clock)
+    );
+
+    always_ff @(posedge lower_clock) begin
+      lower <= row_here ? row_data[SHARERS_LSB-1:0] : record_data[SHARERS_LSB-1:0];
+      set <= write_set;
+      macro <= row_macro;
+    end
+
+    clock_gate u_sharers_gate (
+      .clk(clk),
+      .enable(row_here || record_here || ack_here),
+      .scan_en(scan_en),
+      .gated_clk(sharers_clock)
+    );
+
+    always_ff @(posedge sharers_clock) begin
+      if (row_here) begin
+        sharers <= row_data[WORD_W-1:SHARERS_LSB];
+      end else if (record_here) begin
+        sharers <= record_data[WORD_W-1:SHARERS_LSB];
+      end else begin
+        sharers <= sharers & ~ack_mask;
+      end
+    end
+
+    // a clean row is freed one cycle after its drain, so that a lookup
+    // which read the old row still finds it when it merges
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else if (row_here || record_here) begin
+        valid <= 1'b1;
+      end else if (ack_free[index]) begin
+        valid <= 1'b0;
+      end else if (!record && !dirty) begin
+        valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (row_here || record_here) begin
+        record <= record_here;
+      end
+      if (row_here) begin
+        dirty <= 1'b1;
+      end else if (drain_here) begin
+        dirty <= 1'b0;
+      end
+      if (record_here) begin
+        owed <= record_owed;
+      end else if (load_here) begin
+        owed <= 3'b000;
+      end
+    end
+
+    assign entry_valid[index] = valid;
+    assign entry_record[index] = record;
+    assign entry_dirty[index] = dirty;
+    assign entry_owed[index] = owed;
+    assign entry_set[index] = set;
+    assign entry_macro[index] = macro;
+    assign entry_data[index] = {upper, sharers, lower};
+  end
+
+  // search and forward
+  logic [3:0][ENTRIES-1:0] forward_select;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      row_match[index] = entry_valid[index] && !entry_record[index] && entry_set[index] == search_set;
+      record_match[index] = entry_valid[index] && entry_record[index] && entry_set[index] == search_set
+                            && entry_data[index][TAG_W-1:0] == search_tag;
+      for (int macro = 0; macro < 4; macro++) begin
+        forward_select[macro][index] = row_match[index] && entry_macro[index] == 2'(macro);
+      end
+    end
+  end
+
+  always_comb begin
+    forward_row = '0;
+    record_sharers = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        forward_row[macro] = forward_row[macro] | ({ROW_W{forward_select[macro][index]}} & entry_data[index]);
+      end
+      record_sharers = record_sharers | ({STOPS{record_match[index]}} & entry_data[index][WORD_W-1:SHARERS_LSB]);
+    end
+    for (int macro = 0; macro < 4; macro++) begin
+      forward_hit[macro] = forward_select[macro] != '0;
+    end
+  end
+
+  // allocation
+  assign first_free = first_one(~entry_valid);
+  assign second_free = first_one(~entry_valid & ~first_free);
+
+  logic [COUNT_W-1:0] free_sum;
+
+  always_comb begin
+    free_sum = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      free_sum = free_sum + COUNT_W'(!entry_valid[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= COUNT_W'(ENTRIES);
+    end else begin
+      free_count <= free_sum;
+    end
+  end
+
+  // read port for drains and back-invalidation loads
+  logic [ENTRIES-1:0] row_dirty;
+  logic [ENTRIES-1:0] record_owing;
+  logic [ENTRIES-1:0] other_row;
+  logic [ENTRIES-1:0] current_row;
+  logic [ENTRIES-1:0] next_select;
+  logic               choose_record;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      row_dirty[index] = entry_valid[index] && !entry_record[index] && entry_dirty[index];
+      record_owing[index] = entry_valid[index] && entry_record[index] && entry_owed[index] != 3'b000;
+    end
+    for (int port = 0; port < 3; port++) begin
+      owed_any[port] = 1'b0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        owed_any[port] = owed_any[port] || (entry_valid[index] && entry_record[index] && entry_owed[index][port]);
+      end
+    end
+  end
+
+  assign choose_record = staging_empty && !read_record && record_owing != '0;
+  assign other_row = first_one(row_dirty & ~read_select);
+  assign current_row = read_row ? (read_select & row_dirty) : '0;
+
+  always_comb begin
+    if (choose_record) begin
+      next_select = first_one(record_owing);
+    end else if (drain) begin
+      next_select = other_row;
+    end else if (current_row != '0) begin
+      next_select = current_row;
+    end else begin
+      next_select = other_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= '0;
+      read_row <= 1'b0;
+      read_record <= 1'b0;
+    end else begin
+      read_select <= next_select;
+      read_row <= !choose_record && next_select != '0;
+      read_record <= choose_record;
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    read_set = '0;
+    read_macro = '0;
+    read_owed = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      read_data = read_data | ({ROW_W{read_select[index]}} & entry_data[index]);
+      read_set = read_set | ({SET_W{read_select[index]}} & entry_set[index]);
+      read_macro = read_macro | ({2{read_select[index]}} & entry_macro[index]);
+      read_owed = read_owed | ({3{read_select[index]}} & entry_owed[index]);
+    end
+  end
+
+endmodule

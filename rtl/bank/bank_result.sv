@@ -1,0 +1,284 @@
+module bank_result
+  import skua_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  input  logic [STOP_W-1:0]               own_stop,
+  input  logic [STOPS-1:0]                cw_region,
+  input  logic [STOPS-1:0]                own_onehot,
+
+  input  logic                            result_valid,
+  input  logic                            result_reads,
+  input  logic [REQ_W-1:0]                result_request,
+  input  logic                            result_hit,
+  input  logic                            result_allocate,
+  input  logic                            result_retry,
+  input  logic                            result_record,
+  input  logic [2:0]                      result_way,
+  input  logic [WAY_W-PARITY_W-1:0]       result_old_word,
+  input  logic [WAY_W-PARITY_W-1:0]       result_partner_word,
+  input  logic                            result_parity_error,
+  input  logic [STOPS-1:0]                result_record_sharers,
+  input  logic                            result_merge,
+  input  logic [ENTRIES-1:0]              result_merge_select,
+
+  input  logic [ENTRIES-1:0]              first_free,
+  input  logic [ENTRIES-1:0]              second_free,
+  output logic [SET_W-1:0]                write_set,
+  output logic                            row_write,
+  output logic [ENTRIES-1:0]              row_select,
+  output logic [1:0]                      row_macro,
+  output logic [2*(WAY_W-PARITY_W)-1:0]   row_data,
+  output logic                            record_write,
+  output logic [ENTRIES-1:0]              record_select,
+  output logic [WAY_W-PARITY_W-1:0]       record_data,
+  output logic [2:0]                      record_owed,
+
+  input  logic                            read_record,
+  input  logic [SET_W-1:0]                read_set,
+  input  logic [WAY_W-PARITY_W-1:0]       read_data,
+  input  logic [2:0]                      read_owed,
+  input  logic [2:0]                      owed_any,
+  output logic                            staging_empty,
+
+  input  logic                            reserve,
+  input  logic [2:0]                      credit_return,
+  output logic [2:0]                      credit_ok,
+
+  output logic [2:0]                      port_valid,
+  output logic [2:0][FLIT_W-1:0]          port_flit
+);
+
+  localparam int WORD_W = WAY_W - PARITY_W;
+  localparam int LINE_LSB_IN_REQUEST = 0;
+  localparam int TXN_LSB_IN_REQUEST = LINE_W;
+  localparam int CORE_BIT_IN_REQUEST = LINE_W + TXN_W;
+  localparam int SRC_LSB_IN_REQUEST = LINE_W + TXN_W + 1;
+  localparam int OPCODE_LSB_IN_REQUEST = SRC_LSB_IN_REQUEST + STOP_W;
+
+  // request fields
+  logic [OPCODE_W-1:0] opcode;
+  logic [STOP_W-1:0]   source;
+  logic [LINE_W-1:0]   line;
+  logic [STOPS-1:0]    source_onehot;
+  logic                read_shared;
+  logic                read_unique;
+
+  assign opcode = result_request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+  assign source = result_request[SRC_LSB_IN_REQUEST +: STOP_W];
+  assign line = result_request[LINE_LSB_IN_REQUEST +: LINE_W];
+  assign source_onehot = STOPS'(1) << source;
+  assign read_shared = opcode == OP_READ_SHARED;
+  assign read_unique = opcode == OP_READ_UNIQUE;
+
+  // next state
+  logic [1:0]        old_state;
+  logic [STOPS-1:0]  old_sharers;
+  logic [1:0]        new_state;
+  logic [STOPS-1:0]  new_sharers;
+  logic [STOPS-1:0]  directory_snoop;
+  logic [WORD_W-1:0] new_word;
+
+  assign old_state = result_old_word[STATE_LSB +: 2];
+  assign old_sharers = result_old_word[SHARERS_LSB +: STOPS];
+
+  always_comb begin
+    new_state = old_state;
+    new_sharers = old_sharers;
+    directory_snoop = '0;
+    if (result_allocate) begin
+      new_state = read_shared ? STATE_SHARED : STATE_EXCLUSIVE;
+      new_sharers = source_onehot;
+    end else if (result_hit) begin
+      if (read_shared) begin
+        new_state = STATE_SHARED;
+        new_sharers = old_sharers | source_onehot;
+        directory_snoop = old_state == STATE_EXCLUSIVE ? old_sharers & ~source_onehot : '0;
+      end else if (read_unique) begin
+        new_state = STATE_EXCLUSIVE;
+        new_sharers = source_onehot;
+        directory_snoop = old_sharers & ~source_onehot;
+      end else begin
+        new_sharers = old_sharers & ~source_onehot;
+        new_state = new_sharers == '0 ? STATE_INVALID : old_state;
+      end
+    end
+  end
+
+  assign new_word = {new_sharers, new_state, line[TAG_LSB +: TAG_W]};
+
+  // every hit writes its row back, changed or not, to keep the write
+  // enable off the next-state logic
+  assign write_set = line[SET_LSB +: SET_W];
+  assign row_write = result_valid && (result_allocate || result_hit);
+  assign row_select = result_merge ? result_merge_select : first_free;
+  assign row_macro = result_way[2:1];
+  assign row_data = result_way[0] ? {new_word, result_partner_word} : {result_partner_word, new_word};
+
+  // the row may merge into an entry freed last cycle, which is still in the free vector
+  assign record_write = result_valid && result_record;
+  assign record_select = !result_merge ? second_free : (first_free == result_merge_select ? second_free : first_free);
+  assign record_data = {old_sharers, line[BANK_LSB +: BANK_W], result_old_word[TAG_W-1:0]};
+
+  logic [2:0][STOPS-1:0] region;
+
+  assign region[0] = cw_region;
+  assign region[1] = ~cw_region & ~own_onehot;
+  assign region[2] = own_onehot;
+
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      record_owed[port] = (old_sharers & region[port]) != '0;
+    end
+  end
+
+  // result message
+  logic [STOPS-1:0]    snoop;
+  logic [STOPS-1:0]    destination;
+  logic [5:0]          snoop_count;
+  logic [OPCODE_W-1:0] result_opcode;
+  logic [1:0]          grant;
+  logic [PAYLOAD_W-1:0] payload;
+  logic                result_send;
+
+  always_comb begin
+    if (!(read_shared || read_unique) || result_retry) begin
+      snoop = '0;
+    end else if (result_parity_error) begin
+      snoop = ~source_onehot;
+    end else begin
+      snoop = (directory_snoop | result_record_sharers) & ~source_onehot;
+    end
+  end
+
+  always_comb begin
+    snoop_count = '0;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      snoop_count = snoop_count + 6'(snoop[stop]);
+    end
+  end
+
+  always_comb begin
+    if (result_retry) begin
+      result_opcode = OP_RETRY;
+      grant = 2'd0;
+    end else if (read_shared) begin
+      result_opcode = OP_RESULT_SHARED;
+      grant = GRANT_SHARED;
+    end else if (read_unique) begin
+      result_opcode = OP_RESULT_UNIQUE;
+      grant = GRANT_EXCLUSIVE;
+    end else begin
+      result_opcode = OP_RESULT_EVICT;
+      grant = 2'd0;
+    end
+  end
+
+  assign destination = snoop | source_onehot;
+  assign payload = {10'd0, result_retry ? opcode : 4'd0, snoop_count, grant};
+  assign result_send = result_valid && result_reads;
+
+  // back-invalidation staging
+  logic [2:0]        staging_owed;
+  logic [LINE_W-1:0] staging_line;
+  logic [STOPS-1:0]  staging_sharers;
+  logic [2:0]        uses;
+  logic [2:0]        binv_send;
+  logic [2:0]        binv_done;
+  logic [1:0]        credit [3];
+  logic [2:0]        credit_available [3];
+
+  // a credit returned by the top counts in the cycle its input register holds it
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      credit_available[port] = 3'(credit[port]) + 3'(credit_return[port]);
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      uses[port] = result_send && (destination & region[port]) != '0;
+      binv_send[port] = staging_owed[port] && !uses[port] && credit_available[port] != 3'd0
+                        && (staging_sharers & region[port]) != '0;
+      binv_done[port] = binv_send[port] || (staging_sharers & region[port]) == '0;
+    end
+  end
+
+  assign staging_empty = staging_owed == 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_owed <= 3'b000;
+    end else if (read_record) begin
+      staging_owed <= read_owed;
+    end else begin
+      staging_owed <= staging_owed & ~binv_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_record) begin
+      staging_sharers <= read_data[SHARERS_LSB +: STOPS];
+      staging_line <= {read_data[TAG_W-1:0], read_set, read_data[TAG_W +: BANK_W], own_stop};
+    end
+  end
+
+  // result credits
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 3; port++) begin
+      if (!rst_n) begin
+        credit[port] <= 2'(RESULT_BUFFER_DEPTH);
+      end else begin
+        credit[port] <= credit[port] + 2'(credit_return[port]) - 2'(reserve) - 2'(binv_send[port])
+                        + 2'(result_send && !uses[port]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      if (staging_owed[port] || owed_any[port]) begin
+        credit_ok[port] = credit_available[port] >= 3'd2;
+      end else begin
+        credit_ok[port] = credit_available[port] != 3'd0;
+      end
+    end
+  end
+
+  // result port registers
+  for (genvar port = 0; port < 3; port++) begin : g_port
+    logic              port_clock;
+    logic [FLIT_W-1:0] flit;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(uses[port] || binv_send[port]),
+      .scan_en(scan_en),
+      .gated_clk(port_clock)
+    );
+
+    always_ff @(posedge port_clock) begin
+      if (uses[port]) begin
+        flit <= {destination & region[port], result_opcode, source, result_request[CORE_BIT_IN_REQUEST],
+                 result_request[TXN_LSB_IN_REQUEST +: TXN_W], line, payload};
+      end else begin
+        flit <= {staging_sharers & region[port], OP_BACK_INV, own_stop, 1'b0, 8'd0, staging_line, 22'd0};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_valid[port] <= 1'b0;
+      end else begin
+        port_valid[port] <= uses[port] || binv_send[port];
+      end
+    end
+
+    assign port_flit[port] = flit;
+  end
+
+endmodule
