@@ -1,0 +1,171 @@
+module agent_to_ring_queue
+  import skua_pkg::*;
+(
+  input  logic              clk_agent,
+  input  logic              agent_ring_rst_n,
+  input  logic              agent_rst_n,
+  input  logic              clk_ring,
+  input  logic              ring_rst_n,
+  input  logic              scan_en,
+
+  input  logic              agent_in_valid,
+  output logic              agent_in_ready,
+  input  logic [FLIT_W-1:0] agent_in_flit,
+
+  output logic              head_valid,
+  output logic [FLIT_W-1:0] head_flit,
+  input  logic              head_pop,
+  output logic              parity_error
+);
+
+  localparam int POINTER_W = $clog2(QUEUE_DEPTH) + 1;
+  localparam int HALF_W = QUEUE_ENTRY_W / 2;
+
+  logic ring_ready;
+  logic agent_ready;
+
+  queue_reset_handshake u_reset_handshake (
+    .clk_ring(clk_ring),
+    .ring_rst_n(ring_rst_n),
+    .ring_ready(ring_ready),
+    .clk_agent(clk_agent),
+    .agent_ring_rst_n(agent_ring_rst_n),
+    .agent_ready(agent_ready)
+  );
+
+  // write side
+  logic [POINTER_W-2:0]     write_address;
+  logic [POINTER_W-1:0]     write_gray;
+  logic [POINTER_W-1:0]     write_gray_next;
+  logic [POINTER_W-1:0]     read_gray;
+  logic [POINTER_W-1:0]     read_gray_at_agent;
+  logic                     room;
+  logic                     write;
+  logic [BYTE_PARITY_W-1:0] write_parity;
+  logic [QUEUE_ENTRY_W-1:0] write_entry;
+
+  sync_2ff #(.WIDTH(POINTER_W)) u_read_pointer_sync (
+    .clk(clk_agent),
+    .async_in(read_gray),
+    .sync_out(read_gray_at_agent)
+  );
+
+  // Either reset closes the port at once, before its synchronous flops react,
+  // so the agent never sees a transfer that the queue drops.
+  assign agent_in_ready = room & agent_ring_rst_n & agent_rst_n;
+  assign write = agent_in_valid & agent_in_ready;
+
+  // room is registered, so agent_in_ready leaves almost straight from a flop
+  always_ff @(posedge clk_agent) begin
+    if (!agent_ring_rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= agent_ready & (write_gray_next != {~read_gray_at_agent[POINTER_W-1:POINTER_W-2], read_gray_at_agent[POINTER_W-3:0]});
+    end
+  end
+
+  queue_pointer #(.WIDTH(POINTER_W)) u_write_pointer (
+    .clk(clk_agent),
+    .rst_n(agent_ring_rst_n),
+    .advance(write),
+    .address(write_address),
+    .gray(write_gray),
+    .gray_next(write_gray_next)
+  );
+
+  queue_parity u_write_parity (
+    .flit(agent_in_flit),
+    .parity(write_parity)
+  );
+
+  assign write_entry = {2'b00, write_parity, agent_in_flit};
+
+  // storage
+  logic                     read;
+  logic [POINTER_W-2:0]     read_address;
+  logic [QUEUE_ENTRY_W-1:0] read_entry;
+
+  for (genvar half = 0; half < 2; half++) begin : g_regfile
+    regfile_64x64_2clk u_regfile (
+      .write_clk(clk_agent),
+      .write(write),
+      .write_address(write_address),
+      .write_data(write_entry[half*HALF_W +: HALF_W]),
+      .read_clk(clk_ring),
+      .read(read),
+      .read_address(read_address),
+      .read_data(read_entry[half*HALF_W +: HALF_W])
+    );
+  end
+
+  // read side
+  logic [POINTER_W-1:0] read_gray_next;
+  logic [POINTER_W-1:0] write_gray_at_ring;
+  logic                 filled;
+  logic                 data_valid;
+  logic                 head_load;
+
+  sync_2ff #(.WIDTH(POINTER_W)) u_write_pointer_sync (
+    .clk(clk_ring),
+    .async_in(write_gray),
+    .sync_out(write_gray_at_ring)
+  );
+
+  // The regfile holds its read data while read is low, so it serves as the
+  // stage ahead of the head register.
+  assign head_load = data_valid & (~head_valid | head_pop);
+  assign read = filled & (~data_valid | ~head_valid | head_pop);
+
+  queue_pointer #(.WIDTH(POINTER_W)) u_read_pointer (
+    .clk(clk_ring),
+    .rst_n(ring_rst_n),
+    .advance(read),
+    .address(read_address),
+    .gray(read_gray),
+    .gray_next(read_gray_next)
+  );
+
+  // entries to read are registered against the synchronized pointer, which only lags
+  always_ff @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      filled <= 1'b0;
+      data_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      filled <= ring_ready & (read_gray_next != write_gray_at_ring);
+      data_valid <= read | (data_valid & ~head_load);
+      head_valid <= head_load | (head_valid & ~head_pop);
+    end
+  end
+
+  // head register
+  logic head_clk;
+
+  clock_gate u_head_clock_gate (
+    .clk(clk_ring),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_flit <= read_entry[FLIT_W-1:0];
+  end
+
+  // parity check
+  logic [BYTE_PARITY_W-1:0] read_parity;
+
+  queue_parity u_read_parity (
+    .flit(read_entry[FLIT_W-1:0]),
+    .parity(read_parity)
+  );
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      parity_error <= 1'b0;
+    end else begin
+      parity_error <= head_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,224 @@
+module ring_to_agent_queue
+  import skua_pkg::*;
+(
+  input  logic              clk_ring,
+  input  logic              ring_rst_n,
+  input  logic              clk_agent,
+  input  logic              agent_ring_rst_n,
+  input  logic              agent_rst_n,
+  input  logic              scan_en,
+
+  input  logic [1:0]        copy_valid,
+  input  logic [FLIT_W-1:0] copy_flit_cw,
+  input  logic [FLIT_W-1:0] copy_flit_ccw,
+  output logic [1:0]        copy_taken,
+  input  logic              local_valid,
+  input  logic [FLIT_W-1:0] local_flit,
+  output logic              local_taken,
+  output logic              parity_error,
+  output logic              ready,
+
+  output logic              agent_out_valid,
+  input  logic              agent_out_ready,
+  output logic [FLIT_W-1:0] agent_out_flit
+);
+
+  localparam int POINTER_W = $clog2(QUEUE_DEPTH) + 1;
+  localparam int HALF_W = QUEUE_ENTRY_W / 2;
+
+  logic ring_ready;
+  logic agent_ready;
+
+  queue_reset_handshake u_reset_handshake (
+    .clk_ring(clk_ring),
+    .ring_rst_n(ring_rst_n),
+    .ring_ready(ring_ready),
+    .clk_agent(clk_agent),
+    .agent_ring_rst_n(agent_ring_rst_n),
+    .agent_ready(agent_ready)
+  );
+
+  assign ready = ring_ready;
+
+  // staging
+  logic              staged_valid;
+  logic [FLIT_W-1:0] staged_flit;
+  logic              drain;
+
+  agent_staging_buffer u_staging (
+    .clk(clk_ring),
+    .rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .enable(ring_ready),
+    .copy_valid(copy_valid),
+    .copy_flit_cw(copy_flit_cw),
+    .copy_flit_ccw(copy_flit_ccw),
+    .copy_taken(copy_taken),
+    .local_valid(local_valid),
+    .local_flit(local_flit),
+    .local_taken(local_taken),
+    .head_valid(staged_valid),
+    .head_flit(staged_flit),
+    .head_pop(drain)
+  );
+
+  // write side
+  logic [POINTER_W-2:0]     write_address;
+  logic [POINTER_W-1:0]     write_gray;
+  logic [POINTER_W-1:0]     write_gray_next;
+  logic [POINTER_W-1:0]     read_gray;
+  logic [POINTER_W-1:0]     read_gray_at_ring;
+  logic                     room;
+  logic [BYTE_PARITY_W-1:0] staged_parity;
+  logic [QUEUE_ENTRY_W-1:0] write_entry;
+
+  sync_2ff #(.WIDTH(POINTER_W)) u_read_pointer_sync (
+    .clk(clk_ring),
+    .async_in(read_gray),
+    .sync_out(read_gray_at_ring)
+  );
+
+  assign drain = staged_valid & room;
+
+  queue_pointer #(.WIDTH(POINTER_W)) u_write_pointer (
+    .clk(clk_ring),
+    .rst_n(ring_rst_n),
+    .advance(drain),
+    .address(write_address),
+    .gray(write_gray),
+    .gray_next(write_gray_next)
+  );
+
+  // room and entries to read are registered against the synchronized pointer,
+  // which only lags, so both flags err on the safe side by a cycle
+  always_ff @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= ring_ready & (write_gray_next != {~read_gray_at_ring[POINTER_W-1:POINTER_W-2], read_gray_at_ring[POINTER_W-3:0]});
+    end
+  end
+
+  queue_parity u_write_parity (
+    .flit(staged_flit),
+    .parity(staged_parity)
+  );
+
+  assign write_entry = {2'b00, staged_parity, staged_flit};
+
+  // storage
+  logic                     read;
+  logic [POINTER_W-2:0]     read_address;
+  logic [QUEUE_ENTRY_W-1:0] read_entry;
+
+  for (genvar half = 0; half < 2; half++) begin : g_regfile
+    regfile_64x64_2clk u_regfile (
+      .write_clk(clk_ring),
+      .write(drain),
+      .write_address(write_address),
+      .write_data(write_entry[half*HALF_W +: HALF_W]),
+      .read_clk(clk_agent),
+      .read(read),
+      .read_address(read_address),
+      .read_data(read_entry[half*HALF_W +: HALF_W])
+    );
+  end
+
+  // read side
+  logic [POINTER_W-1:0] read_gray_next;
+  logic [POINTER_W-1:0] write_gray_at_agent;
+  logic                 filled;
+  logic                 port_open;
+  logic                 data_valid;
+  logic                 out_valid;
+  logic                 out_fire;
+  logic                 out_load;
+
+  sync_2ff #(.WIDTH(POINTER_W)) u_write_pointer_sync (
+    .clk(clk_agent),
+    .async_in(write_gray),
+    .sync_out(write_gray_at_agent)
+  );
+
+  // Either reset closes the port at once, before its synchronous flops react,
+  // so the agent never sees a transfer that the queue drops.
+  assign port_open = agent_ready & agent_ring_rst_n & agent_rst_n;
+  assign agent_out_valid = out_valid & port_open;
+  assign out_fire = agent_out_valid & agent_out_ready;
+
+  // The regfile holds its read data while read is low, so it serves as the
+  // stage ahead of the output register.
+  assign out_load = data_valid & (~out_valid | out_fire);
+  assign read = filled & (~data_valid | out_load);
+
+  queue_pointer #(.WIDTH(POINTER_W)) u_read_pointer (
+    .clk(clk_agent),
+    .rst_n(agent_ring_rst_n),
+    .advance(read),
+    .address(read_address),
+    .gray(read_gray),
+    .gray_next(read_gray_next)
+  );
+
+  always_ff @(posedge clk_agent) begin
+    if (!agent_ring_rst_n) begin
+      filled <= 1'b0;
+      data_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      filled <= agent_ready & (read_gray_next != write_gray_at_agent);
+      data_valid <= read | (data_valid & ~out_load);
+      out_valid <= out_load | (out_valid & ~out_fire);
+    end
+  end
+
+  // output register
+  logic out_clk;
+
+  clock_gate u_out_clock_gate (
+    .clk(clk_agent),
+    .enable(out_load),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    agent_out_flit <= read_entry[FLIT_W-1:0];
+  end
+
+  // parity check, counted in the ring domain
+  logic [BYTE_PARITY_W-1:0] read_parity;
+  logic                     error_toggle;
+  logic                     error_toggle_at_ring;
+  logic                     error_toggle_seen;
+
+  queue_parity u_read_parity (
+    .flit(read_entry[FLIT_W-1:0]),
+    .parity(read_parity)
+  );
+
+  always_ff @(posedge clk_agent) begin
+    if (!agent_ring_rst_n) begin
+      error_toggle <= 1'b0;
+    end else if (out_load && (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0)) begin
+      error_toggle <= ~error_toggle;
+    end
+  end
+
+  sync_2ff u_error_sync (
+    .clk(clk_ring),
+    .async_in(error_toggle),
+    .sync_out(error_toggle_at_ring)
+  );
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      error_toggle_seen <= 1'b0;
+      parity_error <= 1'b0;
+    end else begin
+      error_toggle_seen <= error_toggle_at_ring;
+      parity_error <= ring_ready & (error_toggle_at_ring ^ error_toggle_seen);
+    end
+  end
+
+endmodule
