@@ -1,0 +1,742 @@
+`timescale 1ns / 1ps
+
+module skua_rs_tb;
+
+  import skua_tb_pkg::*;
+
+  localparam int OWN = 9;
+
+  // clocks
+  logic clk_ring = 0;
+  logic clk_agent = 0;
+  logic clk_reg = 0;
+  realtime ring_high = 0.471;
+  realtime ring_low = 0.472;
+
+  initial begin
+    #0.137;
+    forever begin
+      clk_ring = 1;
+      #(ring_high);
+      clk_ring = 0;
+      #(ring_low);
+    end
+  end
+
+  initial begin
+    #0.611;
+    forever begin
+      clk_agent = 1;
+      #0.416;
+      clk_agent = 0;
+      #0.417;
+    end
+  end
+
+  initial begin
+    #3.29;
+    forever begin
+      clk_reg = 1;
+      #5;
+      clk_reg = 0;
+      #5;
+    end
+  end
+
+  // stop under test
+  logic rst_ring_n = 0;
+  logic rst_agent_n = 0;
+  logic rst_reg_n = 0;
+
+  logic ring_cw_in_valid = 0;
+  logic ring_cw_in_reserved = 0;
+  logic [4:0] ring_cw_in_owner = 0;
+  logic [111:0] ring_cw_in_flit = 0;
+  logic ring_ccw_in_valid = 0;
+  logic ring_ccw_in_reserved = 0;
+  logic [4:0] ring_ccw_in_owner = 0;
+  logic [111:0] ring_ccw_in_flit = 0;
+  logic ring_cw_out_valid;
+  logic ring_cw_out_reserved;
+  logic [4:0] ring_cw_out_owner;
+  logic [111:0] ring_cw_out_flit;
+  logic ring_ccw_out_valid;
+  logic ring_ccw_out_reserved;
+  logic [4:0] ring_ccw_out_owner;
+  logic [111:0] ring_ccw_out_flit;
+
+  logic agent_in_valid = 0;
+  logic agent_in_ready;
+  logic [111:0] agent_in_flit = 0;
+  logic agent_out_valid;
+  logic agent_out_ready = 0;
+  logic [111:0] agent_out_flit;
+
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [5:0] scan_out;
+
+  skua_rs dut (
+    .clk_ring(clk_ring),
+    .clk_agent(clk_agent),
+    .clk_reg(clk_reg),
+    .rst_ring_n(rst_ring_n),
+    .rst_agent_n(rst_agent_n),
+    .rst_reg_n(rst_reg_n),
+    .ring_stop_id(5'(OWN)),
+    .ring_cw_in_valid(ring_cw_in_valid),
+    .ring_cw_in_reserved(ring_cw_in_reserved),
+    .ring_cw_in_owner(ring_cw_in_owner),
+    .ring_cw_in_flit(ring_cw_in_flit),
+    .ring_ccw_out_valid(ring_ccw_out_valid),
+    .ring_ccw_out_reserved(ring_ccw_out_reserved),
+    .ring_ccw_out_owner(ring_ccw_out_owner),
+    .ring_ccw_out_flit(ring_ccw_out_flit),
+    .ring_ccw_in_valid(ring_ccw_in_valid),
+    .ring_ccw_in_reserved(ring_ccw_in_reserved),
+    .ring_ccw_in_owner(ring_ccw_in_owner),
+    .ring_ccw_in_flit(ring_ccw_in_flit),
+    .ring_cw_out_valid(ring_cw_out_valid),
+    .ring_cw_out_reserved(ring_cw_out_reserved),
+    .ring_cw_out_owner(ring_cw_out_owner),
+    .ring_cw_out_flit(ring_cw_out_flit),
+    .agent_in_valid(agent_in_valid),
+    .agent_in_ready(agent_in_ready),
+    .agent_in_flit(agent_in_flit),
+    .agent_out_valid(agent_out_valid),
+    .agent_out_ready(agent_out_ready),
+    .agent_out_flit(agent_out_flit),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .scan_in(6'b0),
+    .scan_out(scan_out)
+  );
+
+  // bench objects
+  tb_random rng;
+  directory_model model;
+  stop_scoreboard board;
+  ring_environment env;
+  core_agent agent;
+  bit started = 0;
+  string test_name;
+
+  // the neighbours leave reset through the same two-stage synchronizer as the stop
+  logic ring_sync1 = 0;
+  logic ring_sync2 = 0;
+
+  always @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      ring_sync1 <= 0;
+      ring_sync2 <= 0;
+    end else begin
+      ring_sync1 <= 1;
+      ring_sync2 <= ring_sync1;
+    end
+  end
+
+  bit ring_was_reset = 0;
+
+  always @(posedge clk_ring) begin
+    if (started) begin
+      slot_t out_cw;
+      slot_t out_ccw;
+      slot_t in_cw;
+      slot_t in_ccw;
+      bit in_reset;
+      in_reset = !ring_sync2;
+      if ($isunknown({ring_cw_out_valid, ring_ccw_out_valid}) && !in_reset) begin
+        board.error("ring egress valid is unknown");
+      end
+      out_cw = {ring_cw_out_valid === 1'b1, ring_cw_out_reserved === 1'b1, ring_cw_out_owner, ring_cw_out_flit};
+      out_ccw = {ring_ccw_out_valid === 1'b1, ring_ccw_out_reserved === 1'b1, ring_ccw_out_owner, ring_ccw_out_flit};
+      env.ring_edge(out_cw, out_ccw, in_reset, in_cw, in_ccw);
+      // the egress sampled at the first reset edge still belongs to the old traffic
+      if (in_reset && !ring_was_reset) begin
+        board.clear();
+        model.clear();
+        agent.ring_reset();
+      end
+      ring_was_reset = in_reset;
+      ring_cw_in_valid <= in_cw.valid;
+      ring_cw_in_reserved <= in_cw.reserved;
+      ring_cw_in_owner <= in_cw.owner;
+      ring_cw_in_flit <= in_cw.flit;
+      ring_ccw_in_valid <= in_ccw.valid;
+      ring_ccw_in_reserved <= in_ccw.reserved;
+      ring_ccw_in_owner <= in_ccw.owner;
+      ring_ccw_in_flit <= in_ccw.flit;
+    end
+  end
+
+  // agent side: ports are held while either reset was asserted at the previous edge
+  bit agent_ring_low = 1;
+  bit agent_agent_low = 1;
+  bit first_agent_transfer_pending = 0;
+
+  always @(posedge clk_agent) begin
+    if (started) begin
+      bit held;
+      bit in_valid;
+      bit out_ready;
+      logic [111:0] in_flit;
+      held = agent_ring_low || agent_agent_low;
+      if (!held && $isunknown({agent_out_valid, agent_in_ready})) board.error("agent handshake is unknown");
+      agent.agent_edge(agent_out_valid === 1'b1, agent_out_flit, agent_in_ready === 1'b1, held, !rst_agent_n,
+                       !rst_ring_n, in_valid, in_flit, out_ready);
+      agent_in_valid <= in_valid;
+      agent_in_flit <= in_flit;
+      agent_out_ready <= out_ready;
+    end
+    agent_ring_low = !rst_ring_n;
+    agent_agent_low = !rst_agent_n;
+  end
+
+  // register port
+  bit reg_reset_low = 1;
+  bit reg_ring_low = 1;
+  int reg_timeout = 400;
+
+  always @(posedge clk_reg) begin
+    if (started) begin
+      if (reg_reset_low && reg_ack !== 1'b0) board.error("reg_ack not low during register reset");
+      if (!reg_reset_low && reg_ack === 1'b1 && !reg_req) begin
+        // the ack may still be high for one access after reg_req drops
+      end
+    end
+    reg_reset_low = !rst_reg_n;
+  end
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata);
+    int wait_cycles;
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      wait_cycles++;
+    end while (reg_ack !== 1'b1 && wait_cycles < reg_timeout);
+    if (reg_ack !== 1'b1) board.error($sformatf("no reg_ack for address %04h", address));
+    rdata = reg_rdata;
+    #1;
+    reg_req = 0;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      wait_cycles++;
+    end while (reg_ack !== 1'b0 && wait_cycles < reg_timeout);
+    if (reg_ack !== 1'b0) board.error($sformatf("reg_ack stuck high after address %04h", address));
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] rdata);
+    reg_access(0, address, 0, rdata);
+  endtask
+
+  task automatic reg_write_word(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) board.error($sformatf("%s (%04h) reads %0d, expected %0d", name, address, value, expected));
+  endtask
+
+  // common steps
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  task automatic wait_clear();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'hf && polls < 40);
+    if (status[3:0] != 4'hf) board.error($sformatf("directory clear never finished, STATUS %h", status));
+  endtask
+
+  task automatic power_on();
+    rst_ring_n = 0;
+    rst_agent_n = 0;
+    rst_reg_n = 0;
+    #100;
+    rst_reg_n = 1;
+    #1.3;
+    rst_agent_n = 1;
+    #2.2;
+    rst_ring_n = 1;
+    ring_cycles(4);
+    wait_clear();
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int cycles;
+    cycles = 0;
+    while (!(env.quiet() && agent.quiet() && board.idle()) && cycles < limit) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    if (!(env.quiet() && agent.quiet() && board.idle())) begin
+      board.error($sformatf("traffic did not drain in %0d cycles: %0d requests outstanding, agent quiet %0d",
+                            limit, env.outstanding_total(), agent.quiet()));
+      board.report_pending();
+    end
+  endtask
+
+  task automatic traffic_off();
+    env.workload_on = 0;
+    env.flood_on = 0;
+    env.full_sets_on = 0;
+    env.background_percent = 0;
+    agent.remote_percent = 0;
+    agent.other_percent = 0;
+    agent.discard_percent = 0;
+    agent.local_percent = 0;
+    agent.stall_every = 0;
+    agent.stall_left = 0;
+    agent.hold_ready_low = 0;
+    agent.ready_percent = 100;
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] usage;
+    reg_expect(REG_STOP_ID, OWN, "STOP_ID");
+    reg_expect(REG_CW_INJECTED, board.injected[0], "CW_INJECTED");
+    reg_expect(REG_CCW_INJECTED, board.injected[1], "CCW_INJECTED");
+    reg_expect(REG_AGENT_COPIES, board.copies, "AGENT_COPIES");
+    reg_expect(REG_BOUNCES, board.bounces, "BOUNCES");
+    reg_expect(REG_HOME_RETRIES, board.home_retries, "HOME_RETRIES");
+    reg_expect(REG_SLOT_MARKS, board.slot_marks, "SLOT_MARKS");
+    reg_expect(REG_QUEUE_PARITY_ERRORS, 0, "QUEUE_PARITY_ERRORS");
+    reg_expect(REG_LOCAL_REQUESTS, board.local_requests, "LOCAL_REQUESTS");
+    for (int b = 0; b < BANKS; b++) begin
+      reg_expect(bank_register(b, BANK_WAY_DISABLE), model.disabled[b], $sformatf("bank %0d WAY_DISABLE", b));
+      reg_expect(bank_register(b, BANK_LOOKUPS), model.lookups[b], $sformatf("bank %0d LOOKUPS", b));
+      reg_expect(bank_register(b, BANK_HITS), model.hits[b], $sformatf("bank %0d HITS", b));
+      reg_expect(bank_register(b, BANK_MISSES), model.misses[b], $sformatf("bank %0d MISSES", b));
+      reg_expect(bank_register(b, BANK_RETRIES), model.retries[b], $sformatf("bank %0d RETRIES", b));
+      reg_expect(bank_register(b, BANK_BACK_INVALIDATIONS), model.back_invalidations[b],
+                 $sformatf("bank %0d BACK_INVALIDATIONS", b));
+      reg_expect(bank_register(b, BANK_PARITY_ERRORS), model.parity_errors[b], $sformatf("bank %0d PARITY_ERRORS", b));
+      reg_read(bank_register(b, BANK_PUT_USAGE), usage);
+      if (usage[15:8] != model.records_in_use(b) || usage[7:0] != model.records_in_use(b)) begin
+        board.error($sformatf("bank %0d PUT_USAGE %04h with the stop idle and %0d records open", b, usage[15:0],
+                              model.records_in_use(b)));
+      end
+    end
+  endtask
+
+  // workload
+  task automatic run_workload();
+    longint start;
+    int rate;
+    env.workload_on = 1;
+    env.workload_limit = 6;
+    env.hold_target = 3;
+    start = env.edge_count;
+    env.window_start = start + 500;
+    env.window_end = env.window_start + 4000;
+    while (env.edge_count < env.window_end + 2) ring_cycles(1);
+    traffic_off();
+    wait_quiet(4000);
+    rate = env.window_lookups * 1000 / 4000;
+    $display("workload: %0d lookups in the window, %0d dispatch retries, %0d taken in all, %0d results left",
+             env.window_lookups, env.retried_total, env.taken_total, board.results_left);
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (model.full_set_allocations != 0) board.error("workload allocated into a full set");
+  endtask
+
+  // latency
+  task automatic latency_step(int stop, bit [3:0] opcode, line_t line);
+    env.issue(stop, opcode, line);
+    wait_quiet(600);
+    ring_cycles(3);
+  endtask
+
+  task automatic run_latency();
+    int stops [4] = '{(OWN + 29) % 32, (OWN + 5) % 32, (OWN + 16) % 32, (OWN + 17) % 32};
+    env.snoop_acks_on = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      line_t line;
+      int a;
+      int c;
+      int e;
+      a = stops[b];
+      c = stops[(b + 1) % 4];
+      e = stops[(b + 2) % 4];
+      line = make_line(25'(1000 + b), 3 + 17 * b, b, OWN);
+      latency_step(a, OP_READ_SHARED, line);
+      latency_step(c, OP_READ_SHARED, line);
+      latency_step(e, OP_READ_UNIQUE, line);
+      latency_step(a, OP_READ_SHARED, line);
+      latency_step(a, OP_EVICT, line);
+      latency_step(e, OP_EVICT, line);
+      latency_step(c, OP_EVICT, line);
+      latency_step(c, OP_READ_UNIQUE, line);
+      latency_step(c, OP_EVICT, line);
+    end
+    if (board.latency_samples == 0) board.error("no lookup result was timed");
+    if (env.retried_total != 0) board.error($sformatf("%0d uncontended requests were retried", env.retried_total));
+    $display("latency: %0d result flits timed", board.latency_samples);
+    $display("FIGURE lookup_latency_cycles %0d", board.max_latency);
+  endtask
+
+
+  // mixed traffic used around the resets
+  task automatic mixed_traffic();
+    env.workload_on = 1;
+    env.workload_limit = 3;
+    env.background_percent = 30;
+    env.own_copy_percent = 60;
+    env.snoop_percent = 30;
+    agent.remote_percent = 15;
+    agent.other_percent = 20;
+    agent.discard_percent = 20;
+    agent.ready_percent = 80;
+  endtask
+
+  task automatic expect_coverage(bit condition, string text);
+    if (!condition) board.error($sformatf("scenario not reached: %s", text));
+  endtask
+
+  // ring reset
+  task automatic run_reset_ring();
+    bit [31:0] value;
+    mixed_traffic();
+    ring_cycles(1500);
+    // minimum width while the agent ports are busy
+    #0.29;
+    rst_ring_n = 0;
+    env.first_access = 1;
+    #3.8;
+    rst_ring_n = 1;
+    agent.outq.push_front(make_flit(32'h1 << ((OWN + 3) % 32), 4'h7, OWN, 0, 8'h77, 40'h77, 22'h77));
+    ring_cycles(20);
+    expect_coverage(env.first_access_checks == 1, "access in the first ring cycle after the ring reset");
+    env.first_access = 0;
+    // a register read held across a second ring reset is served after it
+    fork
+      reg_read(REG_STOP_ID, value);
+      begin
+        #7;
+        rst_ring_n = 0;
+        #30;
+        rst_ring_n = 1;
+      end
+    join
+    if (value != OWN) board.error($sformatf("STOP_ID read across the ring reset returned %0d", value));
+    wait_clear();
+    ring_cycles(1500);
+    expect_coverage(env.ring_retries_after_reset > 0, "home request retried while the banks clear");
+  endtask
+
+  // agent reset
+  task automatic run_reset_agent();
+    mixed_traffic();
+    agent.local_percent = 20;
+    env.workload_set_base = 128;
+    env.workload_sets = 128;
+    ring_cycles(800);
+    // let snoops and back-invalidations queue up, then reset the agent
+    agent.hold_ready_low = 1;
+    ring_cycles(300);
+    #0.13;
+    rst_agent_n = 0;
+    agent.hold_ready_low = 0;
+    #25;
+    rst_agent_n = 1;
+    agent.outq.push_front(make_flit(32'h1 << ((OWN + 20) % 32), 4'he, OWN, 1, 8'h31, 40'h31, 22'h31));
+    ring_cycles(1500);
+    expect_coverage(board.bounces > 0, "copies bounced while the agent was held");
+    expect_coverage(agent.back_inv_answered > 0 && agent.snoops_answered > 0,
+                    "snoops and back-invalidations answered after the agent reset");
+  endtask
+
+  // register reset
+  task automatic run_reset_reg();
+    bit [31:0] value;
+    mixed_traffic();
+    ring_cycles(300);
+    reg_write_word(bank_register(2, BANK_WAY_DISABLE), 32'h03);
+    model.write_disable(2, 8'h03);
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1;
+    reg_write = 0;
+    reg_addr = REG_STOP_ID;
+    @(posedge clk_reg);
+    #2;
+    rst_reg_n = 0;
+    #1;
+    reg_req = 0;
+    repeat (6) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0) board.error("reg_ack high during the register reset");
+    end
+    #1;
+    rst_reg_n = 1;
+    reg_access(0, REG_STOP_ID, 0, value);
+    if (value != OWN) board.error($sformatf("first read after the register reset returned %0d", value));
+    reg_expect(bank_register(2, BANK_WAY_DISABLE), 32'h03, "WAY_DISABLE kept through the register reset");
+    ring_cycles(1000);
+  endtask
+
+  // flood
+  task automatic run_flood();
+    env.flood_on = 1;
+    env.flood_banks = 2;
+    env.flood_limit = 6;
+    env.retry_delay = 40;
+    env.retry_spread = 80;
+    env.result_gap_limit = 400;
+    agent.remote_percent = 10;
+    agent.other_percent = 20;
+    repeat (8) begin
+      ring_cycles(500);
+      if (verbose) $display("flood %0d: taken %0d retried %0d pending %0d left %0d marks %0d released %0d outstanding %0d",
+                            env.edge_count, env.taken_total, env.retried_total, board.pending_ring(),
+                            board.results_left, board.slot_marks, env.marks_released, env.outstanding_total());
+    end
+    traffic_off();
+    repeat (16) begin
+      ring_cycles(500);
+      if (verbose) $display("drain %0d: taken %0d retried %0d pending %0d left %0d marks %0d released %0d outstanding %0d",
+                            env.edge_count, env.taken_total, env.retried_total, board.pending_ring(),
+                            board.results_left, board.slot_marks, env.marks_released, env.outstanding_total());
+      if (env.quiet() && agent.quiet() && board.idle()) break;
+    end
+    wait_quiet(10);
+    env.result_gap_limit = 0;
+    $display("flood: %0d taken, %0d retried, %0d marks, %0d released, %0d reserved slots skipped, longest result gap %0d",
+             env.taken_total, env.retried_total, board.slot_marks, env.marks_released, env.reserved_skips,
+             env.max_result_gap);
+    expect_coverage(board.home_retries > 0, "lookup queue full and requests retried");
+    expect_coverage(board.slot_marks > 0 && env.marks_released > 0, "slot reserved by the home and released");
+    expect_coverage(env.reserved_skips > 0, "reserved slot passed on empty by another stop");
+  endtask
+
+  // full sets
+  task automatic run_full_sets();
+    bit [31:0] usage;
+    int most_records;
+    env.full_sets_on = 1;
+    env.full_sets_banks = 4;
+    env.hot_sets = 2;
+    env.hot_tags = 40;
+    env.stop_limit = 4;
+    agent.remote_percent = 10;
+    ring_cycles(2500);
+    // one bank only, so that records reach their cap
+    env.full_sets_banks = 1;
+    env.hot_sets = 8;
+    env.hot_tags = 64;
+    env.stop_limit = 8;
+    most_records = 0;
+    repeat (12) begin
+      ring_cycles(200);
+      reg_read(bank_register(0, BANK_PUT_USAGE), usage);
+      if (usage[15:8] > RECORD_CAP || usage[7:0] > PUT_ENTRIES || usage[15:8] > usage[7:0]) begin
+        board.error($sformatf("bank 0 PUT_USAGE %04h beyond the table", usage[15:0]));
+      end
+      if (usage[15:8] > most_records) most_records = usage[15:8];
+    end
+    traffic_off();
+    wait_quiet(8000);
+    $display("full_sets: %0d full-set allocations, %0d record hits, %0d cap retries, %0d victims with a request outstanding, most records seen %0d",
+             model.full_set_allocations, model.record_hits, model.cap_retries, env.victim_with_request, most_records);
+    expect_coverage(model.full_set_allocations > 0, "allocation into a full set");
+    expect_coverage(model.record_hits > 0, "request hitting an eviction record");
+    expect_coverage(model.cap_retries > 0, "eviction records at their cap");
+    expect_coverage(env.victim_with_request > 0, "victim sharer with its own request outstanding");
+    expect_coverage(most_records > 0, "eviction records seen in PUT_USAGE");
+  endtask
+
+  // local home requests
+  task automatic run_local();
+    env.workload_on = 1;
+    env.workload_limit = 4;
+    env.workload_set_base = 128;
+    env.workload_sets = 128;
+    agent.local_percent = 60;
+    agent.local_limit = 8;
+    agent.queue_target = 4;
+    ring_cycles(3000);
+    traffic_off();
+    wait_quiet(6000);
+    $display("local: %0d local requests, %0d local deliveries", agent.local_sent, board.local_deliveries);
+    expect_coverage(agent.local_sent > 50, "local home requests");
+  endtask
+
+  // backpressure
+  task automatic run_backpressure();
+    // agent_out held low in stretches while copies and local results arrive
+    env.background_percent = 120;
+    env.own_copy_percent = 100;
+    env.snoop_percent = 10;
+    agent.local_percent = 20;
+    agent.stall_every = 200;
+    agent.stall_length = 250;
+    ring_cycles(3000);
+    traffic_off();
+    wait_quiet(8000);
+    expect_coverage(board.bounces > 0, "copies bounced with the staging buffer full");
+    expect_coverage(agent.out_stall_cycles > 0, "agent_out held off");
+
+    // agent_in faster than one bus can take it
+    agent.other_percent = 100;
+    agent.queue_target = 8;
+    agent.target_direction = DIR_CW;
+    ring_cycles(1500);
+    traffic_off();
+    agent.target_direction = -1;
+    wait_quiet(6000);
+    expect_coverage(agent.in_stall_cycles > 0, "agent_in_ready low with the agent-to-ring queue full");
+
+    // full-rate grants with sparse agent injection
+    board.max_agent_wait = 0;
+    board.agent_wait_samples = 0;
+    env.workload_on = 1;
+    env.workload_limit = 6;
+    agent.other_percent = 3;
+    agent.queue_target = 1;
+    ring_cycles(3000);
+    traffic_off();
+    wait_quiet(6000);
+    $display("backpressure: agent wait at least %0d ring cycles", board.min_agent_wait);
+    $display("backpressure: %0d bounces, agent waited at most %0d ring cycles and %0d fills by others over %0d flits",
+             board.bounces, board.max_agent_wait, board.max_agent_fills, board.agent_wait_samples);
+    expect_coverage(board.agent_wait_samples > 20, "agent injections during full-rate grants");
+    if (board.max_agent_fills > 2) begin
+      board.error($sformatf("agent flit waited through %0d fills of its bus by other sources, more than two",
+                            board.max_agent_fills));
+    end
+  endtask
+
+  // registers
+  task automatic scripted(int stop, bit [3:0] opcode, line_t line);
+    env.issue(stop, opcode, line);
+    wait_quiet(2000);
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [15:0] unmapped [7] = '{16'h0002, 16'h0018, 16'h00ff, 16'h0109, 16'h0140, 16'h01f0, 16'hffff};
+    int requester;
+    requester = (OWN + 7) % 32;
+
+    foreach (unmapped[i]) reg_expect(unmapped[i], 0, $sformatf("unmapped %04h", unmapped[i]));
+    reg_write_word(16'h0018, 32'hdead_beef);
+    reg_expect(16'h0018, 0, "unmapped after a write");
+    reg_write_word(REG_STOP_ID, 32'h1f);
+    reg_expect(REG_STOP_ID, OWN, "STOP_ID after a write");
+    reg_expect(REG_STATUS, 32'hf, "STATUS");
+
+    // fill one set, then disable its low ways: hits go on, allocation keeps to ways 4-7
+    for (int t = 0; t < 8; t++) scripted((requester + t) % 32, OP_READ_SHARED, make_line(25'(100 + t), 33, 1, OWN));
+    reg_write_word(bank_register(1, BANK_WAY_DISABLE), 32'h0f);
+    model.write_disable(1, 8'h0f);
+    reg_expect(bank_register(1, BANK_WAY_DISABLE), 32'h0f, "WAY_DISABLE");
+    reg_write_word(bank_register(1, BANK_WAY_DISABLE), 32'hff);
+    reg_expect(bank_register(1, BANK_WAY_DISABLE), 32'h0f, "WAY_DISABLE after the all-ways write");
+    scripted((requester + 20) % 32, OP_READ_SHARED, make_line(25'd101, 33, 1, OWN));
+    scripted((requester + 20) % 32, OP_READ_UNIQUE, make_line(25'd102, 33, 1, OWN));
+    for (int t = 0; t < 6; t++) scripted((requester + t) % 32, OP_READ_UNIQUE, make_line(25'(200 + t), 33, 1, OWN));
+    scripted((requester + 1) % 32, OP_EVICT, make_line(25'd101, 33, 1, OWN));
+    reg_write_word(bank_register(1, BANK_WAY_DISABLE), 32'h7e);
+    model.write_disable(1, 8'h7e);
+    for (int t = 0; t < 3; t++) scripted((requester + t) % 32, OP_READ_SHARED, make_line(25'(300 + t), 33, 1, OWN));
+    expect_coverage(model.disabled_skips > 0, "victim pointer skipping disabled ways");
+
+    // parity error: the next row written gets a bad way, the next lookup of its set sees it
+    ring_cycles(100);
+    reg_write_word(bank_register(2, BANK_ERROR_INJECT), 32'h1);
+    model.arm_inject(2);
+    reg_expect(bank_register(2, BANK_ERROR_INJECT), 32'h1, "ERROR_INJECT armed");
+    scripted(requester, OP_READ_SHARED, make_line(25'd400, 77, 2, OWN));
+    ring_cycles(100);
+    reg_expect(bank_register(2, BANK_ERROR_INJECT), 32'h0, "ERROR_INJECT after the write");
+    scripted((requester + 9) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN));
+    reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after the bad lookup");
+    scripted((requester + 10) % 32, OP_READ_UNIQUE, make_line(25'd402, 77, 2, OWN));
+    reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after the row was rewritten");
+    expect_coverage(model.parity_lookups == 1, "one lookup with bad parity");
+
+    // counters move with traffic, and read back while counting
+    mixed_traffic();
+    ring_cycles(1500);
+  endtask
+
+  // run control
+  int seed = 1;
+  bit verbose = 0;
+  real period_ns = 0.943;
+  longint run_start_edge;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      ring_high = realtime'(int'(period_ns * 500.0)) / 1000.0;
+      ring_low = period_ns - ring_high;
+    end
+    rng = new(seed);
+    model = new(OWN, RECORD_CAP);
+    board = new(OWN);
+    env = new(OWN, model, board, rng);
+    agent = new(OWN, board, model, rng);
+    started = 1;
+    $display("test %s seed %0d ring period %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+    run_start_edge = env.edge_count;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "reset_ring": run_reset_ring();
+      "reset_agent": run_reset_agent();
+      "reset_reg": run_reset_reg();
+      "flood": run_flood();
+      "full_sets": run_full_sets();
+      "local": run_local();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      default: board.error($sformatf("unknown test %s", test_name));
+    endcase
+    traffic_off();
+    wait_quiet(6000);
+    ring_cycles(20);
+    check_counters();
+
+    $display("FIGURE cycles %0d", env.edge_count - run_start_edge);
+    if (board.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", board.errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog: run still going at %0t ns", $realtime);
+    $finish;
+  end
+
+endmodule
