@@ -1,0 +1,64 @@
+include tools/checks.mk
+
+BUILD ?= build
+CHECKS_DIR ?= $(BUILD)/checks
+OPENROAD ?= openroad
+SCAN_DEF_filter_bank ?= $(BUILD)/filter_bank/place.def
+SCAN_DEF_skua_rs ?= $(BUILD)/skua_rs/place.def
+
+scan_shift = CHECK_SIMULATOR_NETLIST="$(check_netlist_simulator)" OPENROAD="$(OPENROAD)" \
+  python3 scripts/scan_shift.py --lef-list $(BUILD)/tech/lef.txt --tech $(BUILD)/tech/tech.tcl --rtl-list design.json
+scan_shift_filter_bank = $(scan_shift) --level filter_bank --def $(SCAN_DEF_filter_bank)
+scan_shift_skua_rs = $(scan_shift) --level skua_rs --def $(SCAN_DEF_skua_rs) \
+  --partition-def $(SCAN_DEF_filter_bank) --lef $(BUILD)/filter_bank/abstract/filter_bank.lef
+reset_check = CHECK_SIMULATOR="$(check_simulator)" python3 scripts/reset_check.py
+
+# the checks read the layout as it stands and never start a layout run
+require = @for file in $(1); do \
+  if [ ! -f $$file ]; then echo "$@: $$file missing, run the layout first"; exit 1; fi; done
+
+scan-check-filter_bank:
+	$(call require,$(SCAN_DEF_filter_bank) $(BUILD)/tech/lef.txt)
+	$(scan_shift_filter_bank) --work $(CHECKS_DIR)/scan/filter_bank
+
+scan-check-skua_rs:
+	$(call require,$(SCAN_DEF_skua_rs) $(SCAN_DEF_filter_bank) $(BUILD)/filter_bank/abstract/filter_bank.lef $(BUILD)/tech/lef.txt)
+	$(scan_shift_skua_rs) --work $(CHECKS_DIR)/scan/skua_rs
+
+reset-check:
+	$(reset_check) --level filter_bank --work $(CHECKS_DIR)/reset/filter_bank
+	$(reset_check) --level skua_rs --work $(CHECKS_DIR)/reset/skua_rs
+
+# each bad input must fail its check, and for the reason given
+# $(1) name, $(2) command, $(3) words that the output must hold
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if $(2) > $(CHECKS_DIR)/faults/$(1).log 2>&1; then \
+	  echo "fault $(1): the check passed"; exit 1; fi
+	@for words in $(3); do \
+	  if ! grep -qF "$$words" $(CHECKS_DIR)/faults/$(1).log; then \
+	    echo "fault $(1): failed, but not with '$$words'"; tail -5 $(CHECKS_DIR)/faults/$(1).log; exit 1; fi; done
+	@echo "fault $(1): caught"
+endef
+
+checks-faults:
+	$(call require,$(SCAN_DEF_filter_bank) $(BUILD)/tech/lef.txt)
+	$(call expect_failure,scan_cut_link,$(scan_shift_filter_bank) --cut-link 0:100 --work $(CHECKS_DIR)/faults/scan_cut_link,\
+	  "chain 0 broken after" "chain 0: scan_out never repeats")
+	$(call expect_failure,scan_open_gate,$(scan_shift_filter_bank) --open-gate --work $(CHECKS_DIR)/faults/scan_open_gate,\
+	  "test enable from constant 0" "never repeats")
+	$(call expect_failure,reset_agent_out_valid,$(reset_check) --level skua_rs \
+	  --fault tests/faults/reset_agent_out_valid.patch --work $(CHECKS_DIR)/faults/reset_agent_out_valid,\
+	  "RESET unknown agent_out_valid")
+	$(call expect_failure,reset_bank_clearing,$(reset_check) --level filter_bank \
+	  --fault tests/faults/reset_bank_clearing.patch --work $(CHECKS_DIR)/faults/reset_bank_clearing,\
+	  "RESET unknown lookup_credit")
+
+checks-faults-skua_rs:
+	$(call require,$(SCAN_DEF_skua_rs) $(SCAN_DEF_filter_bank) $(BUILD)/filter_bank/abstract/filter_bank.lef $(BUILD)/tech/lef.txt)
+	$(call expect_failure,scan_synchronizer,$(scan_shift_skua_rs) --break-synchronizer --work $(CHECKS_DIR)/faults/scan_synchronizer,\
+	  "is followed by")
+	$(call expect_failure,scan_mixed_domains,$(scan_shift_skua_rs) --mix-domains --work $(CHECKS_DIR)/faults/scan_mixed_domains,\
+	  "mixes clock domains")
+
+.PHONY: scan-check-filter_bank scan-check-skua_rs reset-check checks-faults checks-faults-skua_rs
