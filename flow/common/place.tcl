@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/$level/config.tcl
+load_stage pdn
+
+set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+
+# a quick spread to stitch the chains by, then the timing-driven placement
+global_placement -density $place_density -skip_io
+source $flow_dir/common/scan_stitch.tcl
+check_constraints $build/place.check_setup.rpt
+global_placement -incremental -timing_driven -density $place_density
+save_stage global_place
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+
+report_clocks $build/place.clocks.txt place
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/place.paths.rpt
+report_design_area
+save_stage place

@@ -1,0 +1,171 @@
+# chains are cut from the placed scan flops of each clock domain: the domain
+# is split into as many columns as it has chains, and each chain runs away
+# from the scan ports' edge in the west half of its column and back in the
+# east half, so both ends lie near the ports
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc clock_root {net} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 16} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+    incr seen
+  }
+  return ""
+}
+
+proc chain_order {flops ports_north} {
+  set west {}
+  set east {}
+  set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  foreach flop $flops {
+    if {[lindex $flop 1] < $middle} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set away [expr {$ports_north ? "-decreasing" : "-increasing"}]
+  set back [expr {$ports_north ? "-increasing" : "-decreasing"}]
+  return [concat [lsort -real $away -index 2 $west] [lsort -real $back -index 2 $east]]
+}
+
+# a synchronizer's first stage is followed by its own second stage, so the
+# shift path never adds a reader to a flop that may go metastable
+proc keep_synchronizers_paired {order} {
+  set names [lmap flop $order {lindex $flop 0}]
+  set first_stages {}
+  foreach flop $order {
+    if {[regexp {^(.*)stage1(.*)$} [lindex $flop 0] -> head tail]
+        && [lsearch -exact $names "${head}stage2${tail}"] >= 0} {
+      dict set first_stages "${head}stage2${tail}" $flop
+    }
+  }
+  set result {}
+  foreach flop $order {
+    if {[lsearch -exact [dict values $first_stages] $flop] >= 0} {
+      continue
+    }
+    if {[dict exists $first_stages [lindex $flop 0]]} {
+      lappend result [dict get $first_stages [lindex $flop 0]]
+    }
+    lappend result $flop
+  }
+  if {[llength $result] != [llength $order]} {
+    error "scan stitch: synchronizer pairing lost flops"
+  }
+  return $result
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $scan_chains $clock]} {
+    error "scan stitch: [$inst getName] is clocked from '$clock', which has no chain"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list [$inst getName] $x $y $inst]
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set stitched {}
+dict for {clock chains} $scan_chains {
+  if {![dict exists $domains $clock]} {
+    error "scan stitch: no scan flop in $clock"
+  }
+  set flops [lsort -real -index 1 [dict get $domains $clock]]
+  set count [llength $chains]
+  set total [llength $flops]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last [expr {($k + 1) * $total / $count - 1}]
+    set chain [lindex $chains $k]
+    set port_y [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
+    set order [keep_synchronizers_paired [chain_order [lrange $flops $first $last] [expr {$port_y > $die_middle}]]]
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach flop $order {
+      set inst [lindex $flop 3]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst]
+    }
+
+    # the RTL ties the scan outputs low; the chain's last flop drives the
+    # port through a buffer instead, and a tie left without loads goes
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+      $out disconnect
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    $out connect $net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    lassign [lindex $order end] name x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend stitched [format "chain %d %s %d flops" $chain $clock [llength $order]]
+  }
+}
+foreach line $stitched {
+  puts "scan stitch: $line"
+}

@@ -1,0 +1,80 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/filter_bank/config.tcl
+load_stage netlist
+
+# outline from the netlist with scan flops, macros included
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set area [expr {$area + [cell_area $inst] / double($dbu * $dbu)}]
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 4} {
+  error "floorplan: expected 4 $sram_master, found [llength $srams]"
+}
+
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {$area / $target_utilization}]
+set sites [expr {int(round(sqrt($core_area / $aspect_ratio) / $site_width))}]
+set rows [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites)" \
+  $area $core_width $core_height $rows $sites]
+
+set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set die_box [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+initialize_floorplan -site $tech_site -die_area $die_box -core_area $core_box
+source $tech_platform/openRoad/make_tracks.tcl
+
+# srams along the south edge, two pairs with their pin edges facing across a
+# channel; the west macro of each pair is mirrored so its pins face east
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set channel [expr {($core_width - 4 * $sram_width) / 2.0}]
+set x0 $core_margin
+set y0 $core_margin
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set places [list \
+  [list $x0 MY] \
+  [list [expr {$x0 + $sram_width + $channel}] R0] \
+  [list [expr {$x0 + 2 * $sram_width + $channel}] MY] \
+  [list [expr {$x0 + 3 * $sram_width + 2 * $channel}] R0]]
+foreach inst $srams place $places {
+  lassign $place x orient
+  place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] at $x $y0 $orient"
+}
+puts [format "floorplan: sram channels %.2f um" $channel]
+
+# taps cut the rows at the macro halo
+tapcell -tapcell_master $tech_tap -endcap_master $tech_tap -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ports on the north edge, which faces the ring channel; the clock pin sits at
+# the east end, the inner corner when the bank is placed R0 as the south-west bank
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+place_pin -pin_name clk_ring -layer $pin_layer_vertical \
+  -location [list [expr {$die_right - $clock_pin_inset}] $die_top] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude left:* -exclude right:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+
+source $flow_dir/common/scan_swap.tcl
+
+save_stage floorplan

@@ -1,0 +1,136 @@
+include tools/tools.mk
+
+BUILD ?= build
+# PUT_ENTRIES comes from the RTL's own default; set it here only to size the
+# partition by trial, never for the hardened block
+PUT_ENTRIES ?=
+SDC_filter_bank ?= constraints/filter_bank.func.sdc
+SDC_skua_rs ?= constraints/skua_rs.func.sdc
+VIEW_SDC_filter_bank ?= constraints/filter_bank.views.sdc
+
+# a stage runs again when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a hash of its inputs and is only
+# rewritten when that hash moves
+content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).files && echo '$(3)' >> $(1).files && \
+  sha256sum < $(1).files > $(1).new && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+rtl_common := rtl/common/skua_pkg.sv $(filter-out rtl/common/skua_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+rtl_filter_bank := $(rtl_common) $(sort $(wildcard rtl/bank/*.sv))
+rtl_skua_rs := $(rtl_filter_bank) $(sort $(wildcard rtl/top/*.sv))
+
+parameters_filter_bank := $(if $(PUT_ENTRIES),PUT_ENTRIES=$(PUT_ENTRIES))
+parameters_skua_rs :=
+blackboxes_filter_bank :=
+blackboxes_skua_rs := filter_bank
+
+tech_files := $(BUILD)/tech/tech.tcl $(BUILD)/tech/dont_use.txt $(BUILD)/tech/dont_use_synth.txt \
+  $(BUILD)/tech/liberty_ss.txt $(BUILD)/tech/lef.txt
+
+layout_common := flow/common/setup.tcl flow/common/report.tcl
+constraint_files := $(sort $(wildcard constraints/*.sdc))
+
+# partition views that the top reads as a macro
+abstract_lef := $(BUILD)/filter_bank/abstract/filter_bank.lef
+abstract_lib := $(BUILD)/filter_bank/abstract/filter_bank.lib
+extra_lef_filter_bank :=
+extra_lib_filter_bank :=
+extra_lef_skua_rs := $(abstract_lef)
+extra_lib_skua_rs := $(abstract_lib)
+
+layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech \
+  THREADS=$(THREADS) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))"
+
+$(BUILD)/tech/inputs.sha: FORCE
+	@$(call content_stamp,$@,flow/tech.py)
+
+$(tech_files) &: $(BUILD)/tech/inputs.sha
+	python3 flow/tech.py $(BUILD)/tech
+
+tech: $(tech_files)
+
+# layout stage: $(1) level, $(2) stage, $(3) script, $(4) inputs
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) FORCE
+	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)),$(THREADS))
+
+$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).odb &: $(BUILD)/$(1)/$(2).sha
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$$$(date +%s); \
+	$(call layout_environment,$(1)) $(layout_command) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; \
+	status=$$$$?; echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt; \
+	if [ $$$$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(2).log; exit $$$$status; fi
+	@$(layout_log_check) $(BUILD)/$(1)/$(2).log
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth/inputs.sha: $(tech_files) FORCE
+	@$$(call content_stamp,$$@,$(rtl_$(1)) $(constraint_files) $(SDC_$(1)) $(synthesis_tool_files) $(tech_files),$(parameters_$(1)) $(blackboxes_$(1)) $(THREADS) $(SYNTH_EFFORT))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "$(1): synthesis"
+	@mkdir -p $(BUILD)/$(1)/synth
+	@start=$$$$(date +%s); \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth TECH_DIR=$(BUILD)/tech SYNTH_THREADS=$(THREADS) \
+	  PLATFORM_DIR=$$$$(sed -n 's/^set tech_platform //p' $(BUILD)/tech/tech.tcl) \
+	  SYNTH_BLACKBOXES="$(blackboxes_$(1))" SYNTH_PARAMETERS="$(parameters_$(1))" \
+	  SYNTH_FILES="$(rtl_$(1))" SYNTH_SDC=$(SDC_$(1)) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(synthesis_command) > $(BUILD)/$(1)/synth/synth.log 2>&1; \
+	status=$$$$?; echo "$(1) synthesis $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt; \
+	if [ $$$$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/synth/synth.log; exit $$$$status; fi
+	@$(layout_log_check) $(BUILD)/$(1)/synth/synth.log
+	python3 scripts/cell_counts.py --level $(1) --lef-list $(BUILD)/tech/lef.txt --blackbox $(blackboxes_$(1)) \
+	  --netlist $$@ --rtl $(rtl_$(1)) --out $(BUILD)/$(1)/synth/counts.txt
+	python3 scripts/slvt_share.py $$@
+
+$$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v flow/$(1)/config.tcl flow/common/scan_swap.tcl flow/common/setup.tcl))
+$$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb))
+$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl))
+
+$(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def \
+	  --floorplan-def $(BUILD)/$(1)/floorplan.def \
+	  --lef-list $(BUILD)/tech/lef.txt $(extra_lef_$(1)) --config flow/$(1)/config.tcl \
+	  --tech $(BUILD)/tech/tech.tcl > $$@.new && mv $$@.new $$@
+	@cat $$@
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/common/picture.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech EXTRA_LEF="$(extra_lef_$(1))" \
+	  $(picture_command) flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+$(1)-synth: $(BUILD)/$(1)/synth/netlist.v
+$(1)-counts: $(BUILD)/$(1)/synth/netlist.v
+	@cat $(BUILD)/$(1)/synth/counts.txt
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.def
+$(1)-pdn: $(BUILD)/$(1)/pdn.def
+$(1)-place: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.check
+	@cat $(BUILD)/$(1)/place.clocks.txt
+$(1)-picture: $(BUILD)/$(1)/place.png
+
+.PHONY: $(1)-synth $(1)-counts $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture
+endef
+
+$(eval $(call level_rules,filter_bank))
+$(eval $(call level_rules,skua_rs))
+
+# the top reads the placed partition as a block
+$(BUILD)/filter_bank/abstract.sha: $(BUILD)/filter_bank/place.odb $(tech_files) FORCE
+	@$(call content_stamp,$@,flow/common/abstract.tcl $(BUILD)/filter_bank/place.odb $(VIEW_SDC_filter_bank) $(layout_common) $(tech_files))
+
+$(abstract_lef) $(abstract_lib) &: $(BUILD)/filter_bank/abstract.sha
+	@echo "filter_bank: abstract"
+	@$(call layout_environment,filter_bank) VIEW_SDC=$(VIEW_SDC_filter_bank) \
+	  $(layout_command) flow/common/abstract.tcl > $(BUILD)/filter_bank/abstract.log 2>&1 || \
+	  { tail -20 $(BUILD)/filter_bank/abstract.log; exit 1; }
+	@$(layout_log_check) $(BUILD)/filter_bank/abstract.log
+
+
+.PHONY: tech FORCE
+FORCE:
+
+# the project's own checks must refuse these bad inputs
+flow-cases: tech
+	TECH_DIR=$(BUILD)/tech sh tests/cases/floorplan/run.sh
+	TECH_DIR=$(BUILD)/tech sh tests/cases/netlist/run.sh
+	sh tools/cases/run.sh
+.PHONY: flow-cases
