@@ -50,8 +50,12 @@ port_budget clk_reg 4000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}] [g
 # raw resets
 #
 # The raw resets reach only the reset synchronizers in u_reset_control. They are
-# asynchronous inputs, so they get no input delay, only a bound on the wire.
+# asynchronous inputs: the zero input delay on each reset's own clock only gives the
+# layout tools a reference, and the bound on the wire below replaces the clocked check.
 set resets [get_ports {rst_ring_n rst_agent_n rst_reg_n}]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+set_input_delay 0 -clock clk_agent [get_ports rst_agent_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 # asserted asynchronously and released through two flops, so only the wire needs a bound
 set_max_delay 800 -ignore_clock_latency -from $resets
 # no hold check, because every domain resynchronizes the release
