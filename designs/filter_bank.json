@@ -70,7 +70,9 @@
       "+test=full_sets",
       "+test=local",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_sets +seed=2",
+      "+test=backpressure +seed=2"
     ],
     "instance": "dut.u_bank0"
   },

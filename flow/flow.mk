@@ -87,11 +87,13 @@ $$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1
 $$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb))
 $$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl))
 
-$(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl scripts/check_floorplan.py
+$(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \
+  scripts/check_floorplan.py scripts/slvt_share.py
 	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def \
 	  --floorplan-def $(BUILD)/$(1)/floorplan.def \
 	  --lef-list $(BUILD)/tech/lef.txt $(extra_lef_$(1)) --config flow/$(1)/config.tcl \
-	  --tech $(BUILD)/tech/tech.tcl > $$@.new && mv $$@.new $$@
+	  --tech $(BUILD)/tech/tech.tcl > $$@.new && \
+	python3 scripts/slvt_share.py $(BUILD)/$(1)/place.def >> $$@.new && mv $$@.new $$@
 	@cat $$@
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/common/picture.tcl

@@ -30,6 +30,7 @@ TOP_EDGES = [
 ]
 TOP_BANKS = {"u_bank0": "R0", "u_bank1": "MY", "u_bank2": "MX", "u_bank3": "R180"}
 TOP_CHAINS = {"clk_ring": [0, 1, 2, 3], "clk_agent": [4], "clk_reg": [5]}
+TOP_CHAIN_BLOCKS = {"clk_ring": ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]}
 BANK_CHAINS = {"clk_ring": [0, 1, 2, 3]}
 
 
@@ -385,7 +386,7 @@ def check_layers(check, level, tech_tcl, limits):
     return top
 
 
-def check_scan(check, design, lef, chains_by_clock):
+def check_scan(check, design, lef, chains_by_clock, blocks_by_clock):
     pin_net, driver = connectivity(design, lef)
     flops = [name for name, item in design.components.items() if item[0].startswith("SDF")]
     if not flops:
@@ -413,7 +414,13 @@ def check_scan(check, design, lef, chains_by_clock):
             length = 0
             node = end
             clocks = set()
+            blocks = []
             while node and node[0] != "PIN":
+                if design.components[node[0]][0] == "filter_bank":
+                    blocks.insert(0, node[0])
+                    index = re.search(r"\[(\d+)\]", node[1]).group(1)
+                    node = trace_back(design, pin_net, driver, node[0], f"scan_in[{index}]")
+                    continue
                 if node[0] in seen:
                     check.fail(f"chain {chain} revisits {node[0]}")
                     break
@@ -421,11 +428,13 @@ def check_scan(check, design, lef, chains_by_clock):
                 clocks.add(domain.get(node[0]))
                 length += 1
                 node = previous.get(node[0])
+            if blocks != blocks_by_clock.get(clock, []):
+                check.fail(f"chain {chain} passes blocks {blocks}, expected {blocks_by_clock.get(clock, [])}")
             if node is None or node != ("PIN", f"scan_in[{chain}]"):
                 check.fail(f"chain {chain} does not start at scan_in[{chain}]")
             if clocks != {clock}:
                 check.fail(f"chain {chain} mixes clocks {sorted(str(c) for c in clocks)}, expected {clock}")
-            check.note(f"chain {chain} {clock} {length} flops")
+            check.note(f"chain {chain} {clock} {length} flops" + (f" and {', '.join(blocks)}" if blocks else ""))
     left = set(flops) - seen
     if left:
         check.fail(f"{len(left)} scan flops on no chain, first {sorted(left)[0]}")
@@ -535,7 +544,10 @@ def main():
         check_top_macros(check, design, lef, boxes)
     top_layer = check_layers(check, args.level, args.tech, limits)
     check_pins(check, design, args.level, top_layer)
-    check_scan(check, design, lef, BANK_CHAINS if args.level == "filter_bank" else TOP_CHAINS)
+    if args.level == "filter_bank":
+        check_scan(check, design, lef, BANK_CHAINS, {})
+    else:
+        check_scan(check, design, lef, TOP_CHAINS, TOP_CHAIN_BLOCKS)
     check_scan_enable(check, design, lef)
     check_taps(check, design, lef)
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
+from pathlib import Path
 
 from netlist import read_instances
 
@@ -15,7 +17,14 @@ def main():
     parser.add_argument("--limit", type=float, default=0.28)
     args = parser.parse_args()
 
-    _, instances = read_instances(args.netlist)
+    if args.netlist.endswith(".def"):
+        text = Path(args.netlist).read_text()
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+        if not section:
+            sys.exit(f"slvt_share: no components in {args.netlist}")
+        instances = [(cell, name) for name, cell in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)]
+    else:
+        _, instances = read_instances(args.netlist)
     cells = [cell for cell, _ in instances if CELL_SUFFIX in cell and not cell.startswith(PHYSICAL)]
     if not cells:
         sys.exit(f"slvt_share: no standard cells in {args.netlist}")

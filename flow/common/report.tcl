@@ -35,15 +35,16 @@ proc report_clocks {file stage} {
 }
 
 # constraint faults stop the flow: unclocked or unconstrained endpoints, ports
-# without delays, loops
+# without delays, loops; each comes as a count line followed by its objects
 proc check_constraints {file} {
   check_setup -verbose > $file
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if {[string trim $text] ne ""} {
+  set faults [regexp -all -line -inline {^Warning: There (?:is|are) .*$} $text]
+  if {[llength $faults] > 0} {
     puts $text
-    error "constraints: check_setup reports faults, see $file"
+    error "constraints: [join $faults { }] (see $file)"
   }
 }
 

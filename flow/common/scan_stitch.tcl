@@ -116,27 +116,85 @@ foreach inst [$block getInsts] {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set stitched {}
+# a synchronizer's first stage takes its second stage's place, so the pair
+# never falls into two chains
+proc pair_places {flops} {
+  set places {}
+  foreach flop $flops {
+    dict set places [lindex $flop 0] [lrange $flop 1 2]
+  }
+  set result {}
+  foreach flop $flops {
+    if {[regexp {^(.*)stage1(.*)$} [lindex $flop 0] -> head tail]
+        && [dict exists $places "${head}stage2${tail}"]} {
+      lassign [dict get $places "${head}stage2${tail}"] x y
+      set flop [list [lindex $flop 0] $x $y [lindex $flop 3]]
+    }
+    lappend result $flop
+  }
+  return $result
+}
+
+proc split_pair {first second} {
+  foreach {one two} [list $first $second $second $first] {
+    if {[regexp {^(.*)stage1(.*)$} [lindex $one 0] -> head tail]
+        && [lindex $two 0] eq "${head}stage2${tail}"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 dict for {clock chains} $scan_chains {
   if {![dict exists $domains $clock]} {
     error "scan stitch: no scan flop in $clock"
   }
-  set flops [lsort -real -index 1 [dict get $domains $clock]]
+  set flops [lsort -real -index 1 [pair_places [dict get $domains $clock]]]
   set count [llength $chains]
   set total [llength $flops]
+  set first 0
   for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
+    if {$last + 1 < $total && [split_pair [lindex $flops $last] [lindex $flops $last+1]]} {
+      incr last
+    }
     set chain [lindex $chains $k]
     set port_y [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
     set order [keep_synchronizers_paired [chain_order [lrange $flops $first $last] [expr {$port_y > $die_middle}]]]
+    set first [expr {$last + 1}]
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $order {
       set inst [lindex $flop 3]
       [$inst findITerm SI] connect $previous
       set previous [output_net $block $inst]
+    }
+
+    # a chain that runs on through hardened blocks enters the first block's
+    # scan input, which the RTL tied to the port, and leaves by the last one's;
+    # the entry gets a buffer of its own so that no net of the top drives the
+    # block's scan input and a functional input together
+    if {[dict exists $scan_blocks $clock]} {
+      set blocks [dict get $scan_blocks $clock]
+      set entry [[$block findInst [lindex $blocks 0]] findITerm "scan_in\[$k\]"]
+      $entry disconnect
+      set entry_net [odb::dbNet_create $block "[lindex $blocks 0]_scan_in_$k"]
+      set buffer [odb::dbInst_create $block $buffer_master "[lindex $blocks 0]_scan_in_buffer_$k"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $entry_net
+      $entry connect $entry_net
+      lassign [lindex $order end] name x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set exit [[$block findInst [lindex $blocks end]] findITerm "scan_out\[$k\]"]
+      set previous [$exit getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[lindex $blocks end]_scan_out_$k"]
+        $exit connect $previous
+      }
     }
 
     # the RTL ties the scan outputs low; the chain's last flop drives the
@@ -160,10 +218,15 @@ dict for {clock chains} $scan_chains {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
-    lassign [lindex $order end] name x y
-    $buffer setLocation $x $y
+    set port [$out getBBox]
+    $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax])}] \
+      [expr {min(max([$port yMin], [$core yMin]), [$core yMax])}]
     $buffer setPlacementStatus PLACED
-    lappend stitched [format "chain %d %s %d flops" $chain $clock [llength $order]]
+    set through ""
+    if {[dict exists $scan_blocks $clock]} {
+      set through " and [join [dict get $scan_blocks $clock] {, }]"
+    }
+    lappend stitched [format "chain %d %s %d flops%s" $chain $clock [llength $order] $through]
   }
 }
 foreach line $stitched {

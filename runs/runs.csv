@@ -1,0 +1,12 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001,2026-12-19,filter_bank,synth,,,,,,10434,30627,first synthesis at PUT_ENTRIES 32; 6632 flops; area includes the four SRAMs
+001,2026-12-19,skua_rs,synth,,,,,,3775,15756,first synthesis; banks as black boxes; area includes the four register files
+002,2026-12-19,filter_bank,place,48.2,0,,,,,30627,FAx1 allowed
+002,2026-12-19,skua_rs,place,-717.9,-56821.1,,,,,15756,FAx1 allowed; clk_agent -862.5
+002,2026-12-19,filter_bank,place,79.1,0,,,,,30951,FAx1 barred
+002,2026-12-19,skua_rs,place,-175.3,-34718.2,,,,,16153,FAx1 barred; clk_agent -56.0
+003,2026-12-19,filter_bank,synth,,,,,,9085,22013,PUT_ENTRIES 24 trial
+003,2026-12-19,filter_bank,synth,,,,,,9465,24363,PUT_ENTRIES 28 trial
+003,2026-12-19,filter_bank,synth,,,,,,9827,26498,PUT_ENTRIES 32 (RTL default)
+004,2026-12-19,filter_bank,place,-56.9,-274.6,,,,10631,26498,14 failing endpoints; all SRAM write data
+005,2026-12-19,skua_rs,place,-437.9,-71179.3,,,,5016,16095,clk_agent -197.6; area is own cells and register files
