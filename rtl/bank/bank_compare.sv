@@ -9,14 +9,18 @@ module bank_compare
   input  logic                                read_valid,
   input  logic [REQ_W-1:0]                    read_request,
   input  logic [WAYS-1:0][WAY_W-PARITY_W-1:0] read_word,
+  input  logic [WAYS-1:0]                     read_way_valid,
+  input  logic [WAYS-1:0]                     read_way_hit,
   input  logic [WAYS-1:0]                     read_parity_error,
+  input  logic [3:0]                          read_forward_hit,
   input  logic [ENTRIES-1:0]                  read_row_match,
   input  logic [ENTRIES-1:0]                  read_record_match,
+  input  logic [ENTRIES-1:0]                  read_record_oldest,
+  input  logic [ENTRIES-1:0]                  read_record_last,
   input  logic [STOPS-1:0]                    read_record_sharers,
 
   input  logic [WAYS-1:0]                     way_disable,
   input  logic [ENTRIES-1:0][1:0]             entry_macro,
-  input  logic [ENTRIES-1:0]                  ack_free,
 
   output logic                                compare_valid,
   output logic                                compare_reads,
@@ -25,6 +29,12 @@ module bank_compare
   output logic                                ack_clear,
   output logic [ENTRIES-1:0]                  ack_select,
   output logic [STOPS-1:0]                    ack_mask,
+  output logic [ENTRIES-1:0]                  ack_free,
+  output logic                                age_step,
+  output logic [ENTRIES-1:0]                  age_select,
+  output logic                                row_read_claim,
+  output logic [ENTRIES-1:0]                  row_read_select,
+  input  logic [2*(WAY_W-PARITY_W)-1:0]       row_read_data,
 
   output logic                                result_valid,
   output logic                                result_reads,
@@ -39,9 +49,7 @@ module bank_compare
   output logic                                result_parity_error,
   output logic [STOPS-1:0]                    result_record_sharers,
   output logic                                result_merge,
-  output logic [ENTRIES-1:0]                  result_merge_select,
-
-  output logic [7:0]                          record_count
+  output logic [ENTRIES-1:0]                  result_merge_select
 );
 
   localparam int WORD_W = WAY_W - PARITY_W;
@@ -66,8 +74,13 @@ module bank_compare
   logic [REQ_W-1:0]                    request;
   logic [WAYS-1:0][WORD_W-1:0]         word;
   logic [WAYS-1:0]                     parity_error;
+  logic [WAYS-1:0]                     way_valid;
+  logic [WAYS-1:0]                     way_hit;
+  logic [3:0]                          forward_hit;
   logic [ENTRIES-1:0]                  row_match;
   logic [ENTRIES-1:0]                  record_match;
+  logic [ENTRIES-1:0]                  record_oldest;
+  logic [ENTRIES-1:0]                  record_last;
   logic [STOPS-1:0]                    record_sharers;
 
   always_ff @(posedge clk) begin
@@ -82,15 +95,19 @@ module bank_compare
     request <= read_request;
     word <= read_word;
     parity_error <= read_parity_error;
+    way_valid <= read_way_valid;
+    way_hit <= read_way_hit;
+    forward_hit <= read_forward_hit;
     row_match <= read_row_match;
     record_match <= read_record_match;
+    record_oldest <= read_record_oldest;
+    record_last <= read_record_oldest & read_record_last;
     record_sharers <= read_record_sharers;
   end
 
   // request decode
   logic [OPCODE_W-1:0] opcode;
   logic [STOP_W-1:0]   source;
-  logic [TAG_W-1:0]    tag;
   logic                read_shared;
   logic                read_unique;
   logic                evict;
@@ -98,7 +115,6 @@ module bank_compare
 
   assign opcode = request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
   assign source = request[SRC_LSB_IN_REQUEST +: STOP_W];
-  assign tag = request[LINE_LSB_IN_REQUEST + TAG_LSB +: TAG_W];
   assign compare_set = request[LINE_LSB_IN_REQUEST + SET_LSB +: SET_W];
   assign read_shared = opcode == OP_READ_SHARED;
   assign read_unique = opcode == OP_READ_UNIQUE;
@@ -108,26 +124,18 @@ module bank_compare
 
   // eviction record update for acks
   assign ack_clear = compare_valid && binv_ack;
-  assign ack_select = record_match;
+  assign ack_select = record_oldest;
   assign ack_mask = STOPS'(1) << source;
+  assign ack_free = record_last;
 
-  // tag compare
-  logic [WAYS-1:0] way_valid;
-  logic [WAYS-1:0] way_hit;
+  // hit and allocation
   logic [WAYS-1:0] way_free;
   logic            hit;
   logic            has_free;
   logic [2:0]      hit_way;
   logic [2:0]      free_way;
 
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      way_valid[way] = !parity_error[way]
-                       && (word[way][STATE_LSB +: 2] == STATE_SHARED || word[way][STATE_LSB +: 2] == STATE_EXCLUSIVE);
-      way_hit[way] = way_valid[way] && word[way][TAG_W-1:0] == tag;
-      way_free[way] = !way_disable[way] && !way_valid[way];
-    end
-  end
+  assign way_free = ~way_disable & ~way_valid;
 
   assign hit = compare_reads && way_hit != '0;
   assign has_free = way_free != '0;
@@ -150,6 +158,7 @@ module bank_compare
     end
   end
 
+  logic [7:0]      record_count;
   logic            allocate;
   logic            evicting;
   logic            needs_record;
@@ -160,7 +169,8 @@ module bank_compare
 
   assign allocate = compare_valid && (read_shared || read_unique) && !hit;
   assign evicting = allocate && !has_free;
-  assign needs_record = evicting && word[victim_way][SHARERS_LSB +: STOPS] != '0;
+  // a valid way always has a sharer, so every eviction leaves a record
+  assign needs_record = evicting;
   assign retry = needs_record && record_count >= 8'(RECORD_CAP);
   assign make_record = needs_record && !retry;
   assign target_way = hit ? hit_way : (has_free ? free_way : victim_way);
@@ -171,6 +181,15 @@ module bank_compare
     end
   end
 
+  // target row, from the table when it holds the row
+  logic [1:0][WORD_W-1:0] target_row;
+  logic                   target_parity_error;
+
+  assign row_read_claim = compare_reads && forward_hit != 4'b0000;
+  assign row_read_select = merge_select;
+  assign target_row = forward_hit[target_way[2:1]] ? row_read_data : {word[{target_way[2:1], 1'b1}], word[{target_way[2:1], 1'b0}]};
+  assign target_parity_error = parity_error[target_way ^ 3'd1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_pointer <= '0;
@@ -179,20 +198,15 @@ module bank_compare
     end
   end
 
-  logic [7:0] freed_records;
-
-  always_comb begin
-    freed_records = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      freed_records = freed_records + 8'(ack_free[index]);
-    end
-  end
+  // an allocation ages the records of its own line
+  assign age_step = allocate && !retry;
+  assign age_select = record_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_count <= '0;
     end else begin
-      record_count <= record_count + 8'(make_record) - freed_records;
+      record_count <= record_count + 8'(make_record) - 8'(ack_clear && record_last != '0);
     end
   end
 
@@ -213,11 +227,11 @@ module bank_compare
     result_retry <= retry;
     result_record <= make_record;
     result_way <= target_way;
-    result_old_word <= word[target_way];
-    result_partner_word <= parity_error[target_way ^ 3'd1] ? '0 : word[target_way ^ 3'd1];
+    result_old_word <= target_row[target_way[0]];
+    result_partner_word <= target_parity_error ? '0 : target_row[!target_way[0]];
     result_parity_error <= compare_reads && parity_error != '0;
     result_record_sharers <= record_sharers;
-    result_merge <= merge_select != '0;
+    result_merge <= forward_hit[target_way[2:1]];
     result_merge_select <= merge_select;
   end
 

@@ -9,11 +9,14 @@ module bank_lookup_queue
   input  logic [REQ_W-1:0] push_request1,
   input  logic             pop,
   output logic             stored_valid,
-  output logic [REQ_W-1:0] stored_request
+  output logic [REQ_W-1:0] stored_request,
+  output logic [OPCODE_W-1:0] stored_opcode,
+  output logic [SET_W-1:0] stored_set
 );
 
   localparam int DEPTH = LOOKUP_QUEUE_DEPTH;
   localparam int POINTER_W = $clog2(DEPTH);
+  localparam int OPCODE_LSB_IN_REQUEST = LINE_W + TXN_W + 1 + STOP_W;
 
   logic [POINTER_W-1:0]        read_pointer;
   logic [POINTER_W-1:0]        write_pointer;
@@ -21,8 +24,6 @@ module bank_lookup_queue
   logic [POINTER_W:0]          count;
   logic [DEPTH-1:0][REQ_W-1:0] entry;
   logic                        empty;
-  logic                        bypass;
-  logic                        pop_entry;
   logic                        write_first;
   logic                        write_second;
   logic [REQ_W-1:0]            first_request;
@@ -32,23 +33,13 @@ module bank_lookup_queue
   assign stored_valid = !empty;
   assign stored_request = entry[read_pointer];
 
-  // with the queue empty the issue stage takes the first valid input lane,
-  // which is then never written
-  assign bypass = empty && pop;
-  assign pop_entry = !empty && pop;
-
-  always_comb begin
-    if (bypass) begin
-      write_first = push_valid[0] && push_valid[1];
-      first_request = push_request1;
-      write_second = 1'b0;
-    end else begin
-      write_first = push_valid != 2'b00;
-      first_request = push_valid[0] ? push_request0 : push_request1;
-      write_second = push_valid[0] && push_valid[1];
-    end
-  end
-
+  // every valid lane is written, also one that issues straight from the
+  // input register while the queue is empty: its pop then moves the read
+  // pointer past the entry written in the same cycle, which keeps the
+  // issue decision off the write enables
+  assign write_first = push_valid != 2'b00;
+  assign first_request = push_valid[0] ? push_request0 : push_request1;
+  assign write_second = push_valid[0] && push_valid[1];
   assign writes = {1'b0, write_first} + {1'b0, write_second};
   assign second_pointer = write_pointer + 1'b1;
 
@@ -58,10 +49,36 @@ module bank_lookup_queue
       write_pointer <= '0;
       count <= '0;
     end else begin
-      read_pointer <= read_pointer + POINTER_W'(pop_entry);
+      read_pointer <= read_pointer + POINTER_W'(pop);
       write_pointer <= write_pointer + POINTER_W'(writes);
-      count <= count + (POINTER_W + 1)'(writes) - (POINTER_W + 1)'(pop_entry);
+      count <= count + (POINTER_W + 1)'(writes) - (POINTER_W + 1)'(pop);
     end
+  end
+
+  // opcode and set of the next head, kept in a register so that the issue
+  // check does not wait for the read mux
+  logic [POINTER_W-1:0] next_pointer;
+  logic [OPCODE_W-1:0]  next_opcode;
+  logic [SET_W-1:0]     next_set;
+
+  assign next_pointer = read_pointer + POINTER_W'(pop);
+
+  always_comb begin
+    if (write_first && write_pointer == next_pointer) begin
+      next_opcode = first_request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+      next_set = first_request[SET_LSB +: SET_W];
+    end else if (write_second && second_pointer == next_pointer) begin
+      next_opcode = push_request1[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+      next_set = push_request1[SET_LSB +: SET_W];
+    end else begin
+      next_opcode = entry[next_pointer][OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+      next_set = entry[next_pointer][SET_LSB +: SET_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_opcode <= next_opcode;
+    stored_set <= next_set;
   end
 
   // entry storage
@@ -87,5 +104,9 @@ module bank_lookup_queue
 
     assign entry[index] = stored;
   end
+
+  // checks
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) count + (POINTER_W + 1)'(writes) <= (POINTER_W + 1)'(DEPTH));
+  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || !empty || push_valid != 2'b00);
 
 endmodule

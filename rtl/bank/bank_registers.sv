@@ -45,9 +45,12 @@ module bank_registers
 
   assign write_access = access && access_write;
 
-  // counters
+  // counters, one cycle behind their events
+  logic [5:0] event_pulse;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_pulse <= '0;
       lookups <= '0;
       hits <= '0;
       misses <= '0;
@@ -55,12 +58,13 @@ module bank_registers
       back_invalidations <= '0;
       parity_errors <= '0;
     end else begin
-      lookups <= lookups + 32'(count_lookup);
-      hits <= hits + 32'(count_hit);
-      misses <= misses + 32'(count_miss);
-      retries <= retries + 32'(count_retry);
-      back_invalidations <= back_invalidations + 32'(count_record);
-      parity_errors <= parity_errors + 32'(count_parity_error);
+      event_pulse <= {count_parity_error, count_record, count_retry, count_miss, count_hit, count_lookup};
+      lookups <= lookups + 32'(event_pulse[0]);
+      hits <= hits + 32'(event_pulse[1]);
+      misses <= misses + 32'(event_pulse[2]);
+      retries <= retries + 32'(event_pulse[3]);
+      back_invalidations <= back_invalidations + 32'(event_pulse[4]);
+      parity_errors <= parity_errors + 32'(event_pulse[5]);
     end
   end
 

@@ -140,9 +140,9 @@ module bank_result
   logic [STOPS-1:0]    snoop;
   logic [STOPS-1:0]    destination;
   logic [5:0]          snoop_count;
-  logic [OPCODE_W-1:0] result_opcode;
+  logic [2:0]          result_code;
   logic [1:0]          grant;
-  logic [PAYLOAD_W-1:0] payload;
+  logic [OPCODE_W-1:0] retry_opcode;
   logic                result_send;
 
   always_comb begin
@@ -164,22 +164,22 @@ module bank_result
 
   always_comb begin
     if (result_retry) begin
-      result_opcode = OP_RETRY;
+      result_code = OP_RETRY[2:0];
       grant = 2'd0;
     end else if (read_shared) begin
-      result_opcode = OP_RESULT_SHARED;
+      result_code = OP_RESULT_SHARED[2:0];
       grant = GRANT_SHARED;
     end else if (read_unique) begin
-      result_opcode = OP_RESULT_UNIQUE;
+      result_code = OP_RESULT_UNIQUE[2:0];
       grant = GRANT_EXCLUSIVE;
     end else begin
-      result_opcode = OP_RESULT_EVICT;
+      result_code = OP_RESULT_EVICT[2:0];
       grant = 2'd0;
     end
   end
 
   assign destination = snoop | source_onehot;
-  assign payload = {10'd0, result_retry ? opcode : 4'd0, snoop_count, grant};
+  assign retry_opcode = result_retry ? opcode : 4'd0;
   assign result_send = result_valid && result_reads;
 
   // back-invalidation staging
@@ -220,11 +220,18 @@ module bank_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_record) begin
-      staging_sharers <= read_data[SHARERS_LSB +: STOPS];
-      staging_line <= {read_data[TAG_W-1:0], read_set, read_data[TAG_W +: BANK_W], own_stop};
-    end
+  logic staging_clock;
+
+  clock_gate u_staging_gate (
+    .clk(clk),
+    .enable(read_record),
+    .scan_en(scan_en),
+    .gated_clk(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staging_sharers <= read_data[SHARERS_LSB +: STOPS];
+    staging_line <= {read_data[TAG_W-1:0], read_set, read_data[TAG_W +: BANK_W], own_stop};
   end
 
   // result credits
@@ -249,10 +256,22 @@ module bank_result
     end
   end
 
-  // result port registers
+  // result port registers; opcode bit 3 (set for every bank message),
+  // snoop count bit 5 and payload[21:12] never change and are not registered
+  localparam int HEADER_W = 3 + STOP_W + 1 + TXN_W + LINE_W;
+  localparam int FIELDS_W = HEADER_W + 4 + 5 + 2;
+
+  logic [FIELDS_W-1:0] result_fields;
+  logic [FIELDS_W-1:0] binv_fields;
+
+  assign result_fields = {result_code, source, result_request[CORE_BIT_IN_REQUEST],
+                          result_request[TXN_LSB_IN_REQUEST +: TXN_W], line, retry_opcode, snoop_count[4:0], grant};
+  assign binv_fields = {OP_BACK_INV[2:0], own_stop, 1'b0, 8'd0, staging_line, 4'd0, 5'd0, 2'd0};
+
   for (genvar port = 0; port < 3; port++) begin : g_port
-    logic              port_clock;
-    logic [FLIT_W-1:0] flit;
+    logic                port_clock;
+    logic [STOPS-1:0]    mask;
+    logic [FIELDS_W-1:0] fields;
 
     clock_gate u_gate (
       .clk(clk),
@@ -263,10 +282,11 @@ module bank_result
 
     always_ff @(posedge port_clock) begin
       if (uses[port]) begin
-        flit <= {destination & region[port], result_opcode, source, result_request[CORE_BIT_IN_REQUEST],
-                 result_request[TXN_LSB_IN_REQUEST +: TXN_W], line, payload};
+        mask <= destination & region[port];
+        fields <= result_fields;
       end else begin
-        flit <= {staging_sharers & region[port], OP_BACK_INV, own_stop, 1'b0, 8'd0, staging_line, 22'd0};
+        mask <= staging_sharers & region[port];
+        fields <= binv_fields;
       end
     end
 
@@ -278,7 +298,18 @@ module bank_result
       end
     end
 
-    assign port_flit[port] = flit;
+    assign port_flit[port] = {mask, 1'b1, fields[FIELDS_W-1 -: HEADER_W], 10'd0, fields[10:7], 1'b0, fields[6:0]};
+  end
+
+  // checks
+  for (genvar port = 0; port < 3; port++) begin : g_check
+    logic signed [3:0] credit_next;
+
+    assign credit_next = 4'(credit[port]) + 4'(credit_return[port]) - 4'(reserve) - 4'(binv_send[port])
+                         + 4'(result_send && !uses[port]);
+
+    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+      credit_next >= 0 && credit_next <= 4'(RESULT_BUFFER_DEPTH));
   end
 
 endmodule

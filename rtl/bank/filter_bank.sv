@@ -1,7 +1,7 @@
 module filter_bank
   import skua_pkg::*;
 #(
-  parameter int PUT_ENTRIES = 32
+  parameter int PUT_ENTRIES = 28
 ) (
   input  logic                        clk_ring,
   input  logic                        rst_n,
@@ -73,23 +73,31 @@ module filter_bank
     access_wdata <= csr_wdata[WAYS-1:0];
   end
 
-  // ring directions seen from this stop
-  logic [STOPS-1:0] cw_region;
-  logic [STOPS-1:0] own_onehot;
+  // ring directions seen from this stop; stop i + 16 is clockwise exactly
+  // when stop i is not, so only the lower half of the mask is registered
+  logic [STOPS/2-1:0] cw_lower;
+  logic [STOPS-1:0]   cw_region;
+  logic [STOPS-1:0]   own_onehot;
 
   always_ff @(posedge clk_ring) begin
     for (int stop = 0; stop < STOPS; stop++) begin
       logic [STOP_W-1:0] distance;
       distance = STOP_W'(stop) - own_stop;
-      cw_region[stop] <= distance != '0 && distance <= STOP_W'(STOPS / 2);
+      if (stop < STOPS / 2) begin
+        cw_lower[stop] <= distance != '0 && distance <= STOP_W'(STOPS / 2);
+      end
       own_onehot[stop] <= distance == '0;
     end
   end
 
+  assign cw_region = {~cw_lower, cw_lower};
+
   // lookup queue
-  logic             stored_valid;
-  logic [REQ_W-1:0] stored_request;
-  logic             issue;
+  logic                stored_valid;
+  logic [REQ_W-1:0]    stored_request;
+  logic [OPCODE_W-1:0] stored_opcode;
+  logic [SET_W-1:0]    stored_set;
+  logic                issue;
 
   bank_lookup_queue u_queue (
     .clk(clk_ring),
@@ -100,7 +108,9 @@ module filter_bank
     .push_request1(input_request1),
     .pop(issue),
     .stored_valid(stored_valid),
-    .stored_request(stored_request)
+    .stored_request(stored_request),
+    .stored_opcode(stored_opcode),
+    .stored_set(stored_set)
   );
 
   // directory clear after reset
@@ -141,12 +151,15 @@ module filter_bank
   logic                   result_reads;
   logic                   retired_reads;
   logic [COUNT_W-1:0]     free_count;
+  logic [COUNT_W-1:0]     records_in_table;
   logic [2:0]             credit_ok;
-  logic                   put_read_row;
+  logic                   drain_ready;
+  logic                   row_read_claim;
   logic [2:0][REQ_W-1:0]  candidate;
+  logic [2:0][OPCODE_W-1:0] candidate_opcode;
+  logic [2:0][SET_W-1:0]  candidate_set;
   logic [2:0]             candidate_reads;
   logic [2:0]             candidate_hazard;
-  logic [1:0]             head_source;
   logic                   head_valid;
   logic [REQ_W-1:0]       head_request;
   logic [SET_W-1:0]       head_set;
@@ -163,27 +176,44 @@ module filter_bank
   assign candidate[0] = stored_request;
   assign candidate[1] = input_request0;
   assign candidate[2] = input_request1;
+  assign candidate_opcode[0] = stored_opcode;
+  assign candidate_opcode[1] = input_request0[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+  assign candidate_opcode[2] = input_request1[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+  assign candidate_set[0] = stored_set;
+  assign candidate_set[1] = input_request0[SET_LSB +: SET_W];
+  assign candidate_set[2] = input_request1[SET_LSB +: SET_W];
 
   // a lookup waits while an older lookup to its set has not reached the
   // result stage, so its pending-update search sees every older update
   always_comb begin
     for (int source = 0; source < 3; source++) begin
-      logic [OPCODE_W-1:0] opcode;
-      logic [SET_W-1:0]    set;
-      opcode = candidate[source][OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-      set = candidate[source][SET_LSB +: SET_W];
-      candidate_reads[source] = opcode == OP_READ_SHARED || opcode == OP_READ_UNIQUE || opcode == OP_EVICT;
-      candidate_hazard[source] = (read_valid && read_request[SET_LSB +: SET_W] == set)
-                                 || (compare_valid && compare_set == set);
+      candidate_reads[source] = candidate_opcode[source] == OP_READ_SHARED || candidate_opcode[source] == OP_READ_UNIQUE
+                                || candidate_opcode[source] == OP_EVICT;
+      candidate_hazard[source] = (read_valid && read_request[SET_LSB +: SET_W] == candidate_set[source])
+                                 || (compare_valid && compare_set == candidate_set[source]);
     end
   end
 
-  assign head_source = stored_valid ? 2'd0 : (input_valid[0] ? 2'd1 : 2'd2);
   assign head_valid = stored_valid || input_valid != 2'b00;
-  assign head_request = candidate[head_source];
-  assign head_set = head_request[SET_LSB +: SET_W];
-  assign head_reads = candidate_reads[head_source];
-  assign set_hazard = candidate_hazard[head_source];
+
+  always_comb begin
+    if (stored_valid) begin
+      head_request = candidate[0];
+      head_set = candidate_set[0];
+      head_reads = candidate_reads[0];
+      set_hazard = candidate_hazard[0];
+    end else if (input_valid[0]) begin
+      head_request = candidate[1];
+      head_set = candidate_set[1];
+      head_reads = candidate_reads[1];
+      set_hazard = candidate_hazard[1];
+    end else begin
+      head_request = candidate[2];
+      head_set = candidate_set[2];
+      head_reads = candidate_reads[2];
+      set_hazard = candidate_hazard[2];
+    end
+  end
 
   // each lookup in flight holds two pending-update entries until the cycle
   // after its result, because the free count is registered
@@ -193,7 +223,7 @@ module filter_bank
 
   assign issue = head_valid && !clearing && !set_hazard && (!head_reads || (put_ok && credit_ok == 3'b111));
   assign read_issue = issue && head_reads;
-  assign drain = !clearing && put_read_row && !read_issue;
+  assign drain = drain_ready && !read_issue;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_n) begin
@@ -211,8 +241,10 @@ module filter_bank
   end
 
   // directory macros
+  logic [SET_W-1:0]     drain_set;
+  logic [1:0]           drain_macro;
+  logic [ROW_W-1:0]     drain_data;
   logic [SET_W-1:0]     put_read_set;
-  logic [1:0]           put_read_macro;
   logic [ROW_W-1:0]     put_read_data;
   logic                 inject_armed;
   logic [PARITY_W-1:0]  upper_parity;
@@ -222,24 +254,25 @@ module filter_bank
   logic [3:0][2*WAY_W-1:0] sram_read_data;
 
   bank_way_parity u_upper_parity (
-    .word(put_read_data[ROW_W-1:WORD_W]),
+    .word(drain_data[ROW_W-1:WORD_W]),
     .parity(upper_parity)
   );
 
   bank_way_parity u_lower_parity (
-    .word(put_read_data[WORD_W-1:0]),
+    .word(drain_data[WORD_W-1:0]),
     .parity(lower_parity)
   );
 
-  assign sram_address = clearing ? clear_set : (read_issue ? head_set : put_read_set);
+  // the cleared row is all zero, which has good parity
+  assign sram_address = clearing ? clear_set : (read_issue ? head_set : drain_set);
   assign sram_write_data = clearing ? '0
-                           : {upper_parity, put_read_data[ROW_W-1:WORD_W],
-                              lower_parity ^ {4'b0000, inject_armed}, put_read_data[WORD_W-1:0]};
+                           : {upper_parity, drain_data[ROW_W-1:WORD_W],
+                              lower_parity ^ {4'b0000, inject_armed}, drain_data[WORD_W-1:0]};
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     sram_256x128 u_sram (
       .clk(clk_ring),
-      .enable(clearing || read_issue || (drain && put_read_macro == 2'(macro))),
+      .enable(clearing || read_issue || (drain && drain_macro == 2'(macro))),
       .write(!read_issue),
       .address(sram_address),
       .write_data(sram_write_data),
@@ -247,18 +280,31 @@ module filter_bank
     );
   end
 
-  // parity check and pending-update forward
-  logic [3:0]                 forward_hit;
-  logic [3:0][ROW_W-1:0]      forward_row;
-  logic [PUT_ENTRIES-1:0]     row_match;
-  logic [PUT_ENTRIES-1:0]     record_match;
-  logic [STOPS-1:0]           record_sharers;
-  logic [WAYS-1:0][WORD_W-1:0] read_word;
-  logic [WAYS-1:0]            read_parity_error;
+  // tag compare and pending-update search run beside the SRAM access, one
+  // stage ahead of the plan, and only hit and valid bits per way go to the
+  // edge 4 register; the set hazard rule has every older update of the set
+  // in the table before the search
+  logic [3:0]                          forward_hit;
+  logic [3:0][1:0]                     forward_valid;
+  logic [3:0][1:0]                     forward_match;
+  logic [PUT_ENTRIES-1:0]              row_match;
+  logic [PUT_ENTRIES-1:0]              record_match;
+  logic [PUT_ENTRIES-1:0]              record_oldest;
+  logic [PUT_ENTRIES-1:0]              record_last;
+  logic [STOPS-1:0]                    record_sharers;
+  logic [WAYS-1:0][WORD_W-1:0]         read_word;
+  logic [WAYS-1:0]                     read_way_valid;
+  logic [WAYS-1:0]                     read_way_hit;
+  logic [WAYS-1:0]                     read_parity_error;
+  logic [TAG_W-1:0]                    read_tag;
+
+  assign read_tag = read_request[TAG_LSB +: TAG_W];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic [WAY_W-1:0]    stored;
     logic [PARITY_W-1:0] expected;
+    logic                bad;
+    logic                stored_live;
 
     assign stored = sram_read_data[way / 2][(way % 2) * WAY_W +: WAY_W];
 
@@ -267,9 +313,13 @@ module filter_bank
       .parity(expected)
     );
 
-    assign read_word[way] = forward_hit[way / 2] ? forward_row[way / 2][(way % 2) * WORD_W +: WORD_W]
-                                                 : stored[WORD_W-1:0];
-    assign read_parity_error[way] = read_reads && !forward_hit[way / 2] && expected != stored[WAY_W-1:WORD_W];
+    assign bad = expected != stored[WAY_W-1:WORD_W];
+    assign stored_live = !bad && (stored[STATE_LSB +: 2] == STATE_SHARED || stored[STATE_LSB +: 2] == STATE_EXCLUSIVE);
+    assign read_word[way] = stored[WORD_W-1:0];
+    assign read_way_valid[way] = forward_hit[way / 2] ? forward_valid[way / 2][way % 2] : stored_live;
+    assign read_way_hit[way] = forward_hit[way / 2] ? forward_match[way / 2][way % 2]
+                                                    : stored_live && stored[TAG_W-1:0] == read_tag;
+    assign read_parity_error[way] = read_reads && !forward_hit[way / 2] && bad;
   end
 
   // pending-update table
@@ -278,6 +328,9 @@ module filter_bank
   logic [PUT_ENTRIES-1:0]      ack_select;
   logic [STOPS-1:0]            ack_mask;
   logic [PUT_ENTRIES-1:0]      ack_free;
+  logic                        age_step;
+  logic [PUT_ENTRIES-1:0]      row_read_select;
+  logic [PUT_ENTRIES-1:0]      age_select;
   logic [SET_W-1:0]            write_set;
   logic                        row_write;
   logic [PUT_ENTRIES-1:0]      row_select;
@@ -290,7 +343,7 @@ module filter_bank
   logic [PUT_ENTRIES-1:0]      first_free;
   logic [PUT_ENTRIES-1:0]      second_free;
   logic                        staging_empty;
-  logic                        put_read_record;
+  logic                        put_read_load;
   logic [2:0]                  put_read_owed;
   logic [2:0]                  owed_any;
 
@@ -301,17 +354,25 @@ module filter_bank
     .rst_n(rst_n),
     .scan_en(scan_en),
     .search_set(read_request[SET_LSB +: SET_W]),
-    .search_tag(read_request[TAG_LSB +: TAG_W]),
+    .search_tag(read_tag),
+    .search_source(read_request[LINE_W + TXN_W + 1 +: STOP_W]),
     .forward_hit(forward_hit),
-    .forward_row(forward_row),
+    .forward_valid(forward_valid),
+    .forward_match(forward_match),
     .row_match(row_match),
     .record_match(record_match),
+    .record_oldest(record_oldest),
+    .record_last(record_last),
     .record_sharers(record_sharers),
     .entry_macro(entry_macro),
     .ack_clear(ack_clear),
     .ack_select(ack_select),
     .ack_mask(ack_mask),
     .ack_free(ack_free),
+    .row_read_claim(row_read_claim),
+    .row_read_select(row_read_select),
+    .age_step(age_step),
+    .age_select(age_select),
     .write_set(write_set),
     .row_write(row_write),
     .row_select(row_select),
@@ -325,13 +386,16 @@ module filter_bank
     .second_free(second_free),
     .drain(drain),
     .staging_empty(staging_empty),
-    .read_row(put_read_row),
-    .read_record(put_read_record),
+    .drain_ready(drain_ready),
+    .drain_set(drain_set),
+    .drain_macro(drain_macro),
+    .drain_data(drain_data),
+    .read_load(put_read_load),
     .read_set(put_read_set),
-    .read_macro(put_read_macro),
     .read_data(put_read_data),
     .read_owed(put_read_owed),
     .free_count(free_count),
+    .record_count(records_in_table),
     .owed_any(owed_any)
   );
 
@@ -349,7 +413,6 @@ module filter_bank
   logic [STOPS-1:0]            result_record_sharers;
   logic                        result_merge;
   logic [PUT_ENTRIES-1:0]      result_merge_select;
-  logic [7:0]                  record_count;
 
   bank_compare #(
     .ENTRIES(PUT_ENTRIES)
@@ -359,19 +422,29 @@ module filter_bank
     .read_valid(read_valid),
     .read_request(read_request),
     .read_word(read_word),
+    .read_way_valid(read_way_valid),
+    .read_way_hit(read_way_hit),
     .read_parity_error(read_parity_error),
+    .read_forward_hit(forward_hit),
     .read_row_match(row_match),
     .read_record_match(record_match),
+    .read_record_oldest(record_oldest),
+    .read_record_last(record_last),
     .read_record_sharers(record_sharers),
     .way_disable(way_disable),
     .entry_macro(entry_macro),
-    .ack_free(ack_free),
     .compare_valid(compare_valid),
     .compare_reads(compare_reads),
     .compare_set(compare_set),
     .ack_clear(ack_clear),
     .ack_select(ack_select),
     .ack_mask(ack_mask),
+    .ack_free(ack_free),
+    .age_step(age_step),
+    .age_select(age_select),
+    .row_read_claim(row_read_claim),
+    .row_read_select(row_read_select),
+    .row_read_data(put_read_data),
     .result_valid(result_valid),
     .result_reads(result_reads),
     .result_request(result_request),
@@ -385,8 +458,7 @@ module filter_bank
     .result_parity_error(result_parity_error),
     .result_record_sharers(result_record_sharers),
     .result_merge(result_merge),
-    .result_merge_select(result_merge_select),
-    .record_count(record_count)
+    .result_merge_select(result_merge_select)
   );
 
   // result
@@ -427,7 +499,7 @@ module filter_bank
     .record_select(record_select),
     .record_data(record_data),
     .record_owed(record_owed),
-    .read_record(put_read_record),
+    .read_record(put_read_load),
     .read_set(put_read_set),
     .read_data(put_read_data[WORD_W-1:0]),
     .read_owed(put_read_owed),
@@ -457,14 +529,14 @@ module filter_bank
     .access_wdata(access_wdata),
     .access_done(csr_ack),
     .access_rdata(csr_rdata),
-    .count_lookup(issue),
+    .count_lookup(read_valid),
     .count_hit(result_valid && result_hit),
     .count_miss(result_valid && result_allocate),
     .count_retry(result_valid && result_retry),
     .count_record(result_valid && result_record),
     .count_parity_error(result_valid && result_parity_error),
     .entries_used(8'(PUT_ENTRIES) - 8'(free_count)),
-    .records_used(record_count),
+    .records_used(8'(records_in_table)),
     .inject_done(drain && inject_armed),
     .way_disable(way_disable),
     .inject_armed(inject_armed)
