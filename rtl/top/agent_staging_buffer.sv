@@ -45,34 +45,37 @@ module agent_staging_buffer
     endcase
   end
 
-  // slot of each taken flit, in cw, ccw, local order
-  logic [DEPTH-1:0] cw_slot;
-  logic [DEPTH-1:0] ccw_slot;
-  logic [DEPTH-1:0] local_slot;
-  logic [DEPTH-1:0] write_slot_next;
+  // slot of each taken flit
+  // When a copy is offered but not taken there is no room at all, so the slots
+  // can follow copy_valid rather than the taken signals, which keeps the wide
+  // data select one gate from the inputs.
+  logic [DEPTH-1:0] second_slot;
+  logic [DEPTH-1:0] third_slot;
+  logic             take_any;
+  logic [1:0]       taken_count;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slot);
     return {slot[DEPTH-2:0], slot[DEPTH-1]};
   endfunction
 
-  assign cw_slot = write_slot;
-  assign ccw_slot = copy_taken[0] ? rotate(cw_slot) : cw_slot;
-  assign local_slot = copy_taken[1] ? rotate(ccw_slot) : ccw_slot;
-  assign write_slot_next = local_taken ? rotate(local_slot) : local_slot;
+  assign second_slot = rotate(write_slot);
+  assign third_slot = rotate(second_slot);
+  assign take_any = copy_taken[0] | copy_taken[1] | local_taken;
+  assign taken_count = 2'(copy_taken[0]) + 2'(copy_taken[1]) + 2'(local_taken);
 
   // entries
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic load_cw;
-    logic load_ccw;
-    logic load_local;
-    logic load;
-    logic entry_clk;
+    logic              select_cw;
+    logic              select_ccw;
+    logic              select_local;
+    logic              load;
+    logic              entry_clk;
     logic [FLIT_W-1:0] stored;
 
-    assign load_cw = copy_taken[0] & cw_slot[index];
-    assign load_ccw = copy_taken[1] & ccw_slot[index];
-    assign load_local = local_taken & local_slot[index];
-    assign load = load_cw | load_ccw | load_local;
+    assign select_cw = write_slot[index] & copy_valid[0];
+    assign select_ccw = (write_slot[index] & ~copy_valid[0] & copy_valid[1]) | (second_slot[index] & copy_valid[0] & copy_valid[1]);
+    assign select_local = ~select_cw & ~select_ccw;
+    assign load = take_any & (write_slot[index] | (second_slot[index] & taken_count[1]) | (third_slot[index] & (taken_count == 2'd3)));
 
     clock_gate u_clock_gate (
       .clk(clk),
@@ -82,7 +85,7 @@ module agent_staging_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= ({FLIT_W{load_cw}} & copy_flit_cw) | ({FLIT_W{load_ccw}} & copy_flit_ccw) | ({FLIT_W{load_local}} & local_flit);
+      stored <= ({FLIT_W{select_cw}} & copy_flit_cw) | ({FLIT_W{select_ccw}} & copy_flit_ccw) | ({FLIT_W{select_local}} & local_flit);
     end
 
     assign entry[index] = stored;
@@ -100,13 +103,11 @@ module agent_staging_buffer
 
   // occupancy
   logic               pop;
-  logic [1:0]         pushes;
   logic [COUNT_W-1:0] count_next;
   logic [COUNT_W-1:0] free_next;
 
   assign pop = head_pop & head_valid;
-  assign pushes = 2'(copy_taken[0]) + 2'(copy_taken[1]) + 2'(local_taken);
-  assign count_next = count + COUNT_W'(pushes) - COUNT_W'(pop);
+  assign count_next = count + COUNT_W'(taken_count) - COUNT_W'(pop);
   assign free_next = COUNT_W'(DEPTH) - count_next;
 
   always_ff @(posedge clk) begin
@@ -118,7 +119,12 @@ module agent_staging_buffer
       room_two <= 1'b0;
       room_three <= 1'b0;
     end else begin
-      write_slot <= write_slot_next;
+      case (taken_count)
+        2'd1: write_slot <= second_slot;
+        2'd2: write_slot <= third_slot;
+        2'd3: write_slot <= rotate(third_slot);
+        default: write_slot <= write_slot;
+      endcase
       if (pop) begin
         read_slot <= rotate(read_slot);
       end

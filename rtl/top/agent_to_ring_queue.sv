@@ -36,9 +36,10 @@ module agent_to_ring_queue
   // write side
   logic [POINTER_W-2:0]     write_address;
   logic [POINTER_W-1:0]     write_gray;
-  logic [POINTER_W-1:0]     write_gray_next;
+  logic [POINTER_W-1:0]     write_gray_increment;
   logic [POINTER_W-1:0]     read_gray;
   logic [POINTER_W-1:0]     read_gray_at_agent;
+  logic [POINTER_W-1:0]     read_gray_full;
   logic                     room;
   logic                     write;
   logic [BYTE_PARITY_W-1:0] write_parity;
@@ -54,13 +55,14 @@ module agent_to_ring_queue
   // so the agent never sees a transfer that the queue drops.
   assign agent_in_ready = room & agent_ring_rst_n & agent_rst_n;
   assign write = agent_in_valid & agent_in_ready;
+  assign read_gray_full = {~read_gray_at_agent[POINTER_W-1:POINTER_W-2], read_gray_at_agent[POINTER_W-3:0]};
 
   // room is registered, so agent_in_ready leaves almost straight from a flop
   always_ff @(posedge clk_agent) begin
     if (!agent_ring_rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= agent_ready & (write_gray_next != {~read_gray_at_agent[POINTER_W-1:POINTER_W-2], read_gray_at_agent[POINTER_W-3:0]});
+      room <= agent_ready & (write ? write_gray_increment != read_gray_full : write_gray != read_gray_full);
     end
   end
 
@@ -70,7 +72,7 @@ module agent_to_ring_queue
     .advance(write),
     .address(write_address),
     .gray(write_gray),
-    .gray_next(write_gray_next)
+    .gray_increment(write_gray_increment)
   );
 
   queue_parity u_write_parity (
@@ -99,7 +101,7 @@ module agent_to_ring_queue
   end
 
   // read side
-  logic [POINTER_W-1:0] read_gray_next;
+  logic [POINTER_W-1:0] read_gray_increment;
   logic [POINTER_W-1:0] write_gray_at_ring;
   logic                 filled;
   logic                 data_valid;
@@ -122,7 +124,7 @@ module agent_to_ring_queue
     .advance(read),
     .address(read_address),
     .gray(read_gray),
-    .gray_next(read_gray_next)
+    .gray_increment(read_gray_increment)
   );
 
   // entries to read are registered against the synchronized pointer, which only lags
@@ -132,7 +134,7 @@ module agent_to_ring_queue
       data_valid <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      filled <= ring_ready & (read_gray_next != write_gray_at_ring);
+      filled <= ring_ready & (read ? read_gray_increment != write_gray_at_ring : read_gray != write_gray_at_ring);
       data_valid <= read | (data_valid & ~head_load);
       head_valid <= head_load | (head_valid & ~head_pop);
     end

@@ -23,16 +23,10 @@ module home_dispatch
 
   localparam int CREDIT_W = $clog2(LOOKUP_QUEUE_DEPTH + 1);
 
+  // credit count with its two flags kept as registers
   logic [3:0][CREDIT_W-1:0] credit_count;
   logic [3:0]               has_one;
   logic [3:0]               has_two;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      has_one[bank] = |credit_count[bank];
-      has_two[bank] = |credit_count[bank][CREDIT_W-1:1];
-    end
-  end
 
   // bank of each request
   logic [BANK_W-1:0] cw_bank;
@@ -54,15 +48,17 @@ module home_dispatch
     end
   end
 
-  // ring requests first, cw ahead of ccw. The local request counts the
-  // ring requests to its bank, taken or not, because a refused one leaves
-  // no credit for it either, and this keeps the ring take off its path.
+  // ring requests first, cw ahead of ccw
   logic       same_bank;
   logic [1:0] ring_requests;
 
   assign same_bank = cw_bank == ccw_bank;
   assign cw_taken = cw_valid & has_one[cw_bank];
   assign ccw_taken = ccw_valid & ((cw_taken & same_bank) ? has_two[ccw_bank] : has_one[ccw_bank]);
+
+  // the local request counts the ring requests to its bank whether taken or
+  // not, which keeps the ring take off its path and is exact because a
+  // refused ring request leaves no credit for it either
   assign ring_requests = {1'b0, cw_to[local_bank]} + {1'b0, ccw_to[local_bank]};
 
   always_comb begin
@@ -81,22 +77,53 @@ module home_dispatch
     end
   end
 
-  // lookup credits
+  // the three possible next counts come from registers, so the late take
+  // decision only selects one
+  logic [3:0][CREDIT_W-1:0] credit_base;
+  logic [3:0][CREDIT_W-1:0] credit_less_one;
+  logic [3:0][CREDIT_W-1:0] credit_less_two;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      credit_base[bank] = credit_count[bank] + CREDIT_W'(lookup_credit[bank]);
+      credit_less_one[bank] = credit_base[bank] - 1'b1;
+      credit_less_two[bank] = credit_base[bank] - CREDIT_W'(2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= '0;
+      has_one <= '0;
+      has_two <= '0;
       clear_done <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        credit_count[bank] <= credit_count[bank] + CREDIT_W'(lookup_credit[bank]) - CREDIT_W'(taken_count[bank]);
+        case (taken_count[bank])
+          2'd0: begin
+            credit_count[bank] <= credit_base[bank];
+            has_one[bank] <= |credit_base[bank];
+            has_two[bank] <= |credit_base[bank][CREDIT_W-1:1];
+          end
+          2'd1: begin
+            credit_count[bank] <= credit_less_one[bank];
+            has_one[bank] <= |credit_less_one[bank];
+            has_two[bank] <= |credit_less_one[bank][CREDIT_W-1:1];
+          end
+          default: begin
+            credit_count[bank] <= credit_less_two[bank];
+            has_one[bank] <= |credit_less_two[bank];
+            has_two[bank] <= |credit_less_two[bank][CREDIT_W-1:1];
+          end
+        endcase
         clear_done[bank] <= clear_done[bank] | lookup_credit[bank];
       end
     end
   end
 
-  // dispatch register; lane 0 fills first. The lane selects use the
-  // request alone, because whenever a ring request to the bank is refused
-  // no later request to that bank can be taken in the same cycle.
+  // dispatch register, lane 0 filled first
+  // the lane selects look at the requests alone, since after a refused ring
+  // request no later request to that bank can be taken in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= '0;
@@ -125,9 +152,8 @@ module home_dispatch
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit_count[0] <= CREDIT_W'(LOOKUP_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) credit_count[1] <= CREDIT_W'(LOOKUP_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) credit_count[2] <= CREDIT_W'(LOOKUP_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) credit_count[3] <= CREDIT_W'(LOOKUP_QUEUE_DEPTH));
+  for (genvar bank = 0; bank < 4; bank++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (!rst_n) credit_count[bank] <= CREDIT_W'(LOOKUP_QUEUE_DEPTH));
+  end
 
 endmodule

@@ -4,16 +4,18 @@ module queue_pointer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             advance,
-  output logic [WIDTH-2:0] address,
   output logic [WIDTH-1:0] gray,
-  output logic [WIDTH-1:0] gray_next
+  output logic [WIDTH-1:0] gray_increment,
+  output logic [WIDTH-2:0] address
 );
 
   logic [WIDTH-1:0] binary;
-  logic [WIDTH-1:0] binary_next;
+  logic [WIDTH-1:0] binary_increment;
 
-  assign binary_next = binary + WIDTH'(advance);
-  assign gray_next = binary_next ^ (binary_next >> 1);
+  // gray_increment is the pointer after an advance, so users can compare both
+  // outcomes and leave advance, which comes from a port handshake, for the last mux
+  assign binary_increment = binary + 1'b1;
+  assign gray_increment = binary_increment ^ (binary_increment >> 1);
   assign address = binary[WIDTH-2:0];
 
   // the gray copy is a register of its own, so the synchronizer sees one flop per bit
@@ -21,9 +23,9 @@ module queue_pointer #(
     if (!rst_n) begin
       binary <= '0;
       gray <= '0;
-    end else begin
-      binary <= binary_next;
-      gray <= gray_next;
+    end else if (advance) begin
+      binary <= binary_increment;
+      gray <= gray_increment;
     end
   end
 

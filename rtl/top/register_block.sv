@@ -92,7 +92,7 @@ module register_block
     end
   end
 
-  // bank registers; the access fields stay stable until access_done
+  // bank registers, with the access fields held until access_done
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_req <= '0;

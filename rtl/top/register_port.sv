@@ -21,6 +21,8 @@ module register_port (
   input  logic [31:0] access_rdata
 );
 
+  logic        acknowledge_level;
+
   // register side
   logic        request_seen;
   logic        request_level;
@@ -89,7 +91,6 @@ module register_port (
   logic armed;
   logic pending;
   logic busy;
-  logic acknowledge_level;
   logic start_access;
 
   sync_2ff u_request_sync (

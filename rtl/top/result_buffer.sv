@@ -1,6 +1,8 @@
 module result_buffer
   import skua_pkg::*;
-(
+#(
+  parameter bit BYPASS = 1'b1
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -18,35 +20,56 @@ module result_buffer
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
+  // a bank result always has opcode bit 3 set and payload bits 21:12 and 7
+  // clear, and the bank drives them as constants; those bits are neither
+  // stored nor read from the port but rebuilt at the head, so that no
+  // register here captures a constant partition output
+  localparam int KEPT_W = FLIT_W - 12;
+
+  logic [KEPT_W-1:0] port_kept;
+  logic [KEPT_W-1:0] head_kept;
+
+  assign port_kept = {port_flit[FLIT_W-1:OPCODE_LSB+4], port_flit[OPCODE_LSB+2:LINE_LSB], port_flit[11:8], port_flit[6:0]};
+  assign head_flit = {head_kept[KEPT_W-1:68], 1'b1, head_kept[67:11], 10'b0, head_kept[10:7], 1'b0, head_kept[6:0]};
+
   logic [COUNT_W-1:0]           count;
   logic [INDEX_W-1:0]           write_index;
   logic [INDEX_W-1:0]           read_index;
-  logic [DEPTH-1:0][FLIT_W-1:0] entry;
+  logic [DEPTH-1:0][KEPT_W-1:0] entry;
   logic                         empty;
   logic                         store;
   logic                         drain;
 
   assign empty = count == '0;
-  assign head_valid = ~empty | port_valid;
 
-  always_comb begin
-    head_flit = port_flit;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (~empty & (read_index == INDEX_W'(slot))) begin
-        head_flit = entry[slot];
-      end
-    end
+  // with BYPASS a flit can leave in its arrival cycle, and is then never stored
+  if (BYPASS) begin : g_bypass
+    assign head_valid = ~empty | port_valid;
+    assign store = port_valid & ~(empty & head_sent);
+  end else begin : g_no_bypass
+    assign head_valid = ~empty;
+    assign store = port_valid;
   end
 
-  // a flit sent on in its arrival cycle is never stored
-  assign store = port_valid & ~(empty & head_sent);
   assign drain = head_sent & ~empty;
+
+  always_comb begin
+    head_kept = entry[0];
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      if (read_index == INDEX_W'(slot)) begin
+        head_kept = entry[slot];
+      end
+    end
+    if (BYPASS && empty) begin
+      head_kept = port_kept;
+    end
+  end
 
   // entries on gated clocks; the gate opens on every arriving flit, even
   // one that is sent straight on, to keep head_sent off the gate enable
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic              entry_clk;
-    logic [FLIT_W-1:0] stored;
+    logic [KEPT_W-1:0] stored;
 
     clock_gate u_gate (
       .clk(clk),
@@ -56,7 +79,7 @@ module result_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= port_flit;
+      stored <= port_kept;
     end
 
     assign entry[slot] = stored;
@@ -81,5 +104,6 @@ module result_buffer
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(port_valid && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !port_valid || (port_flit[OPCODE_LSB+3] && port_flit[21:12] == '0 && !port_flit[7]));
 
 endmodule

@@ -88,9 +88,17 @@ module ring_bus
   logic                retry;
   logic                slot_free;
 
+  logic                free_without_copy;
+  logic                free_with_copy;
+
   assign own_cleared = (home_valid & home_taken) | (copy_valid & copy_taken);
   assign retry = home_valid & ~home_taken;
-  assign slot_free = ~slot_valid | (own_cleared & ~others_left);
+
+  // copy_taken comes back from the staging buffer last, so it enters the
+  // slot decision at the final gate
+  assign free_without_copy = ~slot_valid | (home_valid & home_taken & ~others_left);
+  assign free_with_copy = copy_valid & ~others_left;
+  assign slot_free = free_without_copy | (free_with_copy & copy_taken);
 
   // flit kept in the slot
   logic [STOPS-1:0]    kept_dest;
@@ -110,7 +118,7 @@ module ring_bus
     end
   end
 
-  assign kept_flit = {kept_dest, kept_opcode, slot_flit[OPCODE_LSB-1:PAYLOAD_W], kept_payload};
+  assign kept_flit = {kept_dest, kept_opcode, slot_flit[OPCODE_LSB-1:LINE_LSB], kept_payload};
 
   // claim and source choice, all from registers
   logic [2:0] claim;

@@ -65,9 +65,10 @@ module ring_to_agent_queue
   // write side
   logic [POINTER_W-2:0]     write_address;
   logic [POINTER_W-1:0]     write_gray;
-  logic [POINTER_W-1:0]     write_gray_next;
+  logic [POINTER_W-1:0]     write_gray_increment;
   logic [POINTER_W-1:0]     read_gray;
   logic [POINTER_W-1:0]     read_gray_at_ring;
+  logic [POINTER_W-1:0]     read_gray_full;
   logic                     room;
   logic [BYTE_PARITY_W-1:0] staged_parity;
   logic [QUEUE_ENTRY_W-1:0] write_entry;
@@ -79,6 +80,7 @@ module ring_to_agent_queue
   );
 
   assign drain = staged_valid & room;
+  assign read_gray_full = {~read_gray_at_ring[POINTER_W-1:POINTER_W-2], read_gray_at_ring[POINTER_W-3:0]};
 
   queue_pointer #(.WIDTH(POINTER_W)) u_write_pointer (
     .clk(clk_ring),
@@ -86,7 +88,7 @@ module ring_to_agent_queue
     .advance(drain),
     .address(write_address),
     .gray(write_gray),
-    .gray_next(write_gray_next)
+    .gray_increment(write_gray_increment)
   );
 
   // room and entries to read are registered against the synchronized pointer,
@@ -95,7 +97,7 @@ module ring_to_agent_queue
     if (!ring_rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= ring_ready & (write_gray_next != {~read_gray_at_ring[POINTER_W-1:POINTER_W-2], read_gray_at_ring[POINTER_W-3:0]});
+      room <= ring_ready & (drain ? write_gray_increment != read_gray_full : write_gray != read_gray_full);
     end
   end
 
@@ -125,7 +127,7 @@ module ring_to_agent_queue
   end
 
   // read side
-  logic [POINTER_W-1:0] read_gray_next;
+  logic [POINTER_W-1:0] read_gray_increment;
   logic [POINTER_W-1:0] write_gray_at_agent;
   logic                 filled;
   logic                 port_open;
@@ -157,7 +159,7 @@ module ring_to_agent_queue
     .advance(read),
     .address(read_address),
     .gray(read_gray),
-    .gray_next(read_gray_next)
+    .gray_increment(read_gray_increment)
   );
 
   always_ff @(posedge clk_agent) begin
@@ -166,7 +168,7 @@ module ring_to_agent_queue
       data_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      filled <= agent_ready & (read_gray_next != write_gray_at_agent);
+      filled <= agent_ready & (read ? read_gray_increment != write_gray_at_agent : read_gray != write_gray_at_agent);
       data_valid <= read | (data_valid & ~out_load);
       out_valid <= out_load | (out_valid & ~out_fire);
     end
@@ -187,8 +189,15 @@ module ring_to_agent_queue
   end
 
   // parity check, counted in the ring domain
+  // The agent clock is the faster one, so the toggle moves at most every other
+  // agent cycle and a short backlog holds errors read back to back. Otherwise the
+  // ring side could see two toggles as none.
   logic [BYTE_PARITY_W-1:0] read_parity;
+  logic                     read_error;
+  logic [2:0]               error_total;
+  logic [1:0]               error_backlog;
   logic                     error_toggle;
+  logic                     error_toggled;
   logic                     error_toggle_at_ring;
   logic                     error_toggle_seen;
 
@@ -197,11 +206,21 @@ module ring_to_agent_queue
     .parity(read_parity)
   );
 
+  assign read_error = out_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0);
+  assign error_total = 3'(error_backlog) + 3'(read_error);
+
   always_ff @(posedge clk_agent) begin
     if (!agent_ring_rst_n) begin
+      error_backlog <= '0;
       error_toggle <= 1'b0;
-    end else if (out_load && (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0)) begin
+      error_toggled <= 1'b0;
+    end else if (!error_toggled && error_total != '0) begin
+      error_backlog <= 2'(error_total - 3'd1);
       error_toggle <= ~error_toggle;
+      error_toggled <= 1'b1;
+    end else begin
+      error_backlog <= (error_total > 3'd3) ? 2'd3 : 2'(error_total);
+      error_toggled <= 1'b0;
     end
   end
 

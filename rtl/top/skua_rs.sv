@@ -259,7 +259,11 @@ module skua_rs
       .head_sent(ccw_head_sent[bank])
     );
 
-    result_buffer u_local_buffer (
+    // local results have no latency target, so their buffers give the
+    // staging buffer registered flits only
+    result_buffer #(
+      .BYPASS(1'b0)
+    ) u_local_buffer (
       .clk(clk_ring),
       .rst_n(ring_rst_n),
       .scan_en(scan_en),
