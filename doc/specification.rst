@@ -58,10 +58,11 @@ synchronizer sits behind a wrapper.
      - reset synchronizer with asynchronous assertion and two-stage release
 
 Shared widths, field positions, opcodes and depths are in the package
-``skua_pkg``. ``PUT_ENTRIES`` is a parameter of ``filter_bank``. It is 32 until
-the first synthesis and may then be set between 24 and 40 to bring the partition
-nearest 25,000 cells. Only the default in ``filter_bank`` changes, and no
-instance overrides it.
+``skua_pkg``. ``PUT_ENTRIES`` is a parameter of ``filter_bank``, 28 since the first
+synthesis: between 24 and 40 it sets the partition's size most, and 28 brings it
+nearest 25,000 cells (24,363 cells, against 22,013 at 24 and 26,498 at 32; run
+record 003). Only the default in ``filter_bank`` changes, and no instance
+overrides it.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ instance overrides it.
    * - ``RESULT_BUFFER_DEPTH``
      - 3
    * - ``PUT_ENTRIES``
-     - 32 (24 to 40)
+     - 28 (24 to 40)
 
 
 Clocks, resets and modes
@@ -585,6 +586,10 @@ eight entries, which is why eight are kept back. The record cap is
      - 16
      - 13
      - 3
+   * - 28
+     - 20
+     - 13
+     - 7
    * - 32
      - 24
      - 13
@@ -596,8 +601,8 @@ eight entries, which is why eight are kept back. The record cap is
 
 At 24 entries the cap lies within one standard deviation of the average
 (a Poisson spread of about 3.6), so retries become frequent in bursts of full
-sets and local requests stall. At 32 entries the cap is three deviations above
-the average. The full-set bench run reports the records in use and the retries.
+sets and local requests stall. At 28 entries, the chosen size, the cap is about
+two deviations above the average, and at 32 three. The full-set bench run reports the records in use and the retries.
 
 Lookup queue and credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
