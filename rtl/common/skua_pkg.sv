@@ -54,12 +54,18 @@ package skua_pkg;
   localparam int STATE_LSB = 25;
   localparam int PARITY_LSB = 59;
   localparam int PARITY_W = 5;
+  localparam int WORD_W = WAY_W - PARITY_W;
   localparam logic [1:0] STATE_INVALID = 2'd0;
   localparam logic [1:0] STATE_SHARED = 2'd1;
   localparam logic [1:0] STATE_EXCLUSIVE = 2'd2;
 
   // lookup request on the partition port
   localparam int REQ_W = OPCODE_W + STOP_W + 1 + TXN_W + LINE_W;
+  localparam int REQ_LINE_LSB = 0;
+  localparam int REQ_TXN_LSB = REQ_LINE_LSB + LINE_W;
+  localparam int REQ_SRC_CORE_BIT = REQ_TXN_LSB + TXN_W;
+  localparam int REQ_SRC_STOP_LSB = REQ_SRC_CORE_BIT + 1;
+  localparam int REQ_OPCODE_LSB = REQ_SRC_STOP_LSB + STOP_W;
 
   // queue and buffer sizes
   localparam int LOOKUP_QUEUE_DEPTH = 8;
