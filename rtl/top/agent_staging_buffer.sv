@@ -32,8 +32,7 @@ module agent_staging_buffer
   logic               room_three;
 
   // acceptance
-  // These decide the own-bit clear on the ring's pass-through path, so they see
-  // only copy_valid, local_valid and registered room flags.
+  // on the ring pass-through path: valid inputs and registered flags only
   assign copy_taken[0] = copy_valid[0] & room_one;
   assign copy_taken[1] = copy_valid[1] & (copy_valid[0] ? room_two : room_one);
 
@@ -46,9 +45,8 @@ module agent_staging_buffer
   end
 
   // slot of each taken flit
-  // When a copy is offered but not taken there is no room at all, so the slots
-  // can follow copy_valid rather than the taken signals, which keeps the wide
-  // data select one gate from the inputs.
+  // an offered copy that is not taken means no room at all, which lets the wide
+  // data selects follow copy_valid instead of the taken signals
   logic [DEPTH-1:0] second_slot;
   logic [DEPTH-1:0] third_slot;
   logic             take_any;
@@ -102,13 +100,19 @@ module agent_staging_buffer
   assign head_valid = count != '0;
 
   // occupancy
+  // free-entry thermometer from registers, the taken count picks at the last gate
   logic               pop;
-  logic [COUNT_W-1:0] count_next;
-  logic [COUNT_W-1:0] free_next;
+  logic [COUNT_W:0]   free_after_pop;
+  logic [6:1]         space;
 
   assign pop = head_pop & head_valid;
-  assign count_next = count + COUNT_W'(taken_count) - COUNT_W'(pop);
-  assign free_next = COUNT_W'(DEPTH) - count_next;
+  assign free_after_pop = (COUNT_W+1)'(DEPTH) - (COUNT_W+1)'(count) + (COUNT_W+1)'(pop);
+
+  always_comb begin
+    for (int entries = 1; entries <= 6; entries++) begin
+      space[entries] = free_after_pop >= (COUNT_W+1)'(entries);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,10 +132,10 @@ module agent_staging_buffer
       if (pop) begin
         read_slot <= rotate(read_slot);
       end
-      count <= count_next;
-      room_one <= enable & (free_next >= COUNT_W'(1));
-      room_two <= enable & (free_next >= COUNT_W'(2));
-      room_three <= enable & (free_next >= COUNT_W'(3));
+      count <= count + COUNT_W'(taken_count) - COUNT_W'(pop);
+      room_one <= enable & space[3'd1 + 3'(taken_count)];
+      room_two <= enable & space[3'd2 + 3'(taken_count)];
+      room_three <= enable & space[3'd3 + 3'(taken_count)];
     end
   end
 

@@ -21,15 +21,29 @@ module agent_to_ring_queue
   localparam int POINTER_W = $clog2(QUEUE_DEPTH) + 1;
   localparam int HALF_W = QUEUE_ENTRY_W / 2;
 
+  // local reset copies
+  // one flop per side drives the internal reset tree; the synchronizer outputs
+  // otherwise reach only the agent port gates
+  logic ring_local_rst_n;
+  logic agent_local_rst_n;
+
+  always_ff @(posedge clk_ring) begin
+    ring_local_rst_n <= ring_rst_n;
+  end
+
+  always_ff @(posedge clk_agent) begin
+    agent_local_rst_n <= agent_ring_rst_n;
+  end
+
   logic ring_ready;
   logic agent_ready;
 
   queue_reset_handshake u_reset_handshake (
     .clk_ring(clk_ring),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(ring_local_rst_n),
     .ring_ready(ring_ready),
     .clk_agent(clk_agent),
-    .agent_ring_rst_n(agent_ring_rst_n),
+    .agent_ring_rst_n(agent_local_rst_n),
     .agent_ready(agent_ready)
   );
 
@@ -51,15 +65,14 @@ module agent_to_ring_queue
     .sync_out(read_gray_at_agent)
   );
 
-  // Either reset closes the port at once, before its synchronous flops react,
-  // so the agent never sees a transfer that the queue drops.
+  // the resets close the port at once, before the synchronous flops react
   assign agent_in_ready = room & agent_ring_rst_n & agent_rst_n;
   assign write = agent_in_valid & agent_in_ready;
   assign read_gray_full = {~read_gray_at_agent[POINTER_W-1:POINTER_W-2], read_gray_at_agent[POINTER_W-3:0]};
 
-  // room is registered, so agent_in_ready leaves almost straight from a flop
+  // registered against the lagging synchronized pointer
   always_ff @(posedge clk_agent) begin
-    if (!agent_ring_rst_n) begin
+    if (!agent_local_rst_n) begin
       room <= 1'b0;
     end else begin
       room <= agent_ready & (write ? write_gray_increment != read_gray_full : write_gray != read_gray_full);
@@ -68,7 +81,7 @@ module agent_to_ring_queue
 
   queue_pointer #(.WIDTH(POINTER_W)) u_write_pointer (
     .clk(clk_agent),
-    .rst_n(agent_ring_rst_n),
+    .rst_n(agent_local_rst_n),
     .advance(write),
     .address(write_address),
     .gray(write_gray),
@@ -113,23 +126,22 @@ module agent_to_ring_queue
     .sync_out(write_gray_at_ring)
   );
 
-  // The regfile holds its read data while read is low, so it serves as the
-  // stage ahead of the head register.
+  // the regfile holds its read data while read is low and acts as the stage
+  // before the head register
   assign head_load = data_valid & (~head_valid | head_pop);
   assign read = filled & (~data_valid | ~head_valid | head_pop);
 
   queue_pointer #(.WIDTH(POINTER_W)) u_read_pointer (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_local_rst_n),
     .advance(read),
     .address(read_address),
     .gray(read_gray),
     .gray_increment(read_gray_increment)
   );
 
-  // entries to read are registered against the synchronized pointer, which only lags
   always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
+    if (!ring_local_rst_n) begin
       filled <= 1'b0;
       data_valid <= 1'b0;
       head_valid <= 1'b0;
@@ -163,7 +175,7 @@ module agent_to_ring_queue
   );
 
   always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
+    if (!ring_local_rst_n) begin
       parity_error <= 1'b0;
     end else begin
       parity_error <= head_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0);

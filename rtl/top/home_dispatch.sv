@@ -36,9 +36,9 @@ module home_dispatch
   logic [3:0]        ccw_to;
   logic [3:0]        local_to;
 
-  assign cw_bank = cw_request[BANK_LSB +: BANK_W];
-  assign ccw_bank = ccw_request[BANK_LSB +: BANK_W];
-  assign local_bank = local_request[BANK_LSB +: BANK_W];
+  assign cw_bank = cw_request[REQ_LINE_LSB + BANK_LSB +: BANK_W];
+  assign ccw_bank = ccw_request[REQ_LINE_LSB + BANK_LSB +: BANK_W];
+  assign local_bank = local_request[REQ_LINE_LSB + BANK_LSB +: BANK_W];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin

@@ -12,13 +12,12 @@ module queue_pointer #(
   logic [WIDTH-1:0] binary;
   logic [WIDTH-1:0] binary_increment;
 
-  // gray_increment is the pointer after an advance, so users can compare both
-  // outcomes and leave advance, which comes from a port handshake, for the last mux
+  // both outcomes are offered because advance arrives late from a port handshake
   assign binary_increment = binary + 1'b1;
   assign gray_increment = binary_increment ^ (binary_increment >> 1);
   assign address = binary[WIDTH-2:0];
 
-  // the gray copy is a register of its own, so the synchronizer sees one flop per bit
+  // registered gray copy, one flop per synchronizer bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       binary <= '0;

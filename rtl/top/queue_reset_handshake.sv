@@ -7,10 +7,9 @@ module queue_reset_handshake (
   output logic agent_ready
 );
 
-  // Each side first waits to see the other side not ready (it has been in reset),
-  // then waits for the other side to report the same before it opens its ports.
-  // Neither pointer moves before its own side is ready, so a side that sees the
-  // other one joined also sees its cleared pointer.
+  // a side joins once it sees the other side not ready, and opens once the other
+  // side has joined too. pointers stay at zero until their own side is ready, so a
+  // joined peer also shows a cleared pointer through the synchronizers
   logic ring_joined;
   logic agent_joined;
   logic agent_ready_at_ring;

@@ -41,9 +41,7 @@ module register_port (
     .sync_out(acknowledge_at_reg)
   );
 
-  // A request raised before a ring reset is withdrawn while the ring is in reset
-  // and raised again afterwards, so it is acknowledged only by a ring side that is
-  // out of reset.
+  // a request pending over a ring reset is withdrawn and raised again afterwards
   assign start_request = ~request_level & ~acknowledge & request_seen & reg_ring_rst_n & ~acknowledge_at_reg;
   assign take_answer = request_level & ~acknowledge & reg_ring_rst_n & acknowledge_at_reg;
 
@@ -99,8 +97,8 @@ module register_port (
     .sync_out(request_at_ring)
   );
 
-  // The handshake restarts with either reset. An access already handed to the
-  // register block is still waited for, so that block never sees two at once.
+  // the handshake restarts with either reset, but an access already given to the
+  // register block is still awaited
   assign handshake_rst_n = ring_rst_n & ring_reg_rst_n;
   assign start_access = armed & request_at_ring & ~acknowledge_level & ~pending & ~busy;
 

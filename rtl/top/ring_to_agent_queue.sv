@@ -25,16 +25,31 @@ module ring_to_agent_queue
 
   localparam int POINTER_W = $clog2(QUEUE_DEPTH) + 1;
   localparam int HALF_W = QUEUE_ENTRY_W / 2;
+  localparam int STORED_W = FLIT_W + BYTE_PARITY_W;
+
+  // local reset copies
+  // one flop per side drives the internal reset tree; the synchronizer outputs
+  // otherwise reach only the agent port gates
+  logic ring_local_rst_n;
+  logic agent_local_rst_n;
+
+  always_ff @(posedge clk_ring) begin
+    ring_local_rst_n <= ring_rst_n;
+  end
+
+  always_ff @(posedge clk_agent) begin
+    agent_local_rst_n <= agent_ring_rst_n;
+  end
 
   logic ring_ready;
   logic agent_ready;
 
   queue_reset_handshake u_reset_handshake (
     .clk_ring(clk_ring),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(ring_local_rst_n),
     .ring_ready(ring_ready),
     .clk_agent(clk_agent),
-    .agent_ring_rst_n(agent_ring_rst_n),
+    .agent_ring_rst_n(agent_local_rst_n),
     .agent_ready(agent_ready)
   );
 
@@ -47,7 +62,7 @@ module ring_to_agent_queue
 
   agent_staging_buffer u_staging (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_local_rst_n),
     .scan_en(scan_en),
     .enable(ring_ready),
     .copy_valid(copy_valid),
@@ -62,16 +77,18 @@ module ring_to_agent_queue
     .head_pop(drain)
   );
 
-  // write side
-  logic [POINTER_W-2:0]     write_address;
+  // write allocation
+  // an entry is allocated as it leaves staging and written a cycle later from the
+  // write register. write_gray follows the allocation a cycle late, at the edge
+  // that writes the entry
+  logic [POINTER_W-2:0]     allocation_address;
+  logic [POINTER_W-1:0]     allocation_gray;
+  logic [POINTER_W-1:0]     allocation_gray_increment;
   logic [POINTER_W-1:0]     write_gray;
-  logic [POINTER_W-1:0]     write_gray_increment;
   logic [POINTER_W-1:0]     read_gray;
   logic [POINTER_W-1:0]     read_gray_at_ring;
   logic [POINTER_W-1:0]     read_gray_full;
   logic                     room;
-  logic [BYTE_PARITY_W-1:0] staged_parity;
-  logic [QUEUE_ENTRY_W-1:0] write_entry;
 
   sync_2ff #(.WIDTH(POINTER_W)) u_read_pointer_sync (
     .clk(clk_ring),
@@ -84,39 +101,68 @@ module ring_to_agent_queue
 
   queue_pointer #(.WIDTH(POINTER_W)) u_write_pointer (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_local_rst_n),
     .advance(drain),
-    .address(write_address),
-    .gray(write_gray),
-    .gray_increment(write_gray_increment)
+    .address(allocation_address),
+    .gray(allocation_gray),
+    .gray_increment(allocation_gray_increment)
   );
 
-  // room and entries to read are registered against the synchronized pointer,
-  // which only lags, so both flags err on the safe side by a cycle
+  // the synchronized pointer only lags, so room errs on the safe side
   always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
+    if (!ring_local_rst_n) begin
       room <= 1'b0;
+      write_gray <= '0;
     end else begin
-      room <= ring_ready & (drain ? write_gray_increment != read_gray_full : write_gray != read_gray_full);
+      room <= ring_ready & (drain ? allocation_gray_increment != read_gray_full : allocation_gray != read_gray_full);
+      write_gray <= allocation_gray;
     end
   end
+
+  // write register
+  logic [BYTE_PARITY_W-1:0] staged_parity;
+  logic                     write;
+  logic [POINTER_W-2:0]     write_address;
+  logic [STORED_W-1:0]      write_stored;
+  logic                     write_clk;
 
   queue_parity u_write_parity (
     .flit(staged_flit),
     .parity(staged_parity)
   );
 
-  assign write_entry = {2'b00, staged_parity, staged_flit};
+  clock_gate u_write_clock_gate (
+    .clk(clk_ring),
+    .enable(drain),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= allocation_address;
+    write_stored <= {staged_parity, staged_flit};
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_local_rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= drain;
+    end
+  end
 
   // storage
+  logic [QUEUE_ENTRY_W-1:0] write_entry;
   logic                     read;
   logic [POINTER_W-2:0]     read_address;
   logic [QUEUE_ENTRY_W-1:0] read_entry;
 
+  assign write_entry = {2'b00, write_stored};
+
   for (genvar half = 0; half < 2; half++) begin : g_regfile
     regfile_64x64_2clk u_regfile (
       .write_clk(clk_ring),
-      .write(drain),
+      .write(write),
       .write_address(write_address),
       .write_data(write_entry[half*HALF_W +: HALF_W]),
       .read_clk(clk_agent),
@@ -142,20 +188,19 @@ module ring_to_agent_queue
     .sync_out(write_gray_at_agent)
   );
 
-  // Either reset closes the port at once, before its synchronous flops react,
-  // so the agent never sees a transfer that the queue drops.
+  // the resets close the port at once, before the synchronous flops react
   assign port_open = agent_ready & agent_ring_rst_n & agent_rst_n;
   assign agent_out_valid = out_valid & port_open;
   assign out_fire = agent_out_valid & agent_out_ready;
 
-  // The regfile holds its read data while read is low, so it serves as the
-  // stage ahead of the output register.
+  // the regfile holds its read data while read is low and acts as the stage
+  // before the output register
   assign out_load = data_valid & (~out_valid | out_fire);
   assign read = filled & (~data_valid | out_load);
 
   queue_pointer #(.WIDTH(POINTER_W)) u_read_pointer (
     .clk(clk_agent),
-    .rst_n(agent_ring_rst_n),
+    .rst_n(agent_local_rst_n),
     .advance(read),
     .address(read_address),
     .gray(read_gray),
@@ -163,7 +208,7 @@ module ring_to_agent_queue
   );
 
   always_ff @(posedge clk_agent) begin
-    if (!agent_ring_rst_n) begin
+    if (!agent_local_rst_n) begin
       filled <= 1'b0;
       data_valid <= 1'b0;
       out_valid <= 1'b0;
@@ -189,9 +234,8 @@ module ring_to_agent_queue
   end
 
   // parity check, counted in the ring domain
-  // The agent clock is the faster one, so the toggle moves at most every other
-  // agent cycle and a short backlog holds errors read back to back. Otherwise the
-  // ring side could see two toggles as none.
+  // the toggle moves at most every other agent cycle, with a backlog for errors
+  // read back to back, because one ring cycle can hide two agent-cycle toggles
   logic [BYTE_PARITY_W-1:0] read_parity;
   logic                     read_error;
   logic [2:0]               error_total;
@@ -206,11 +250,11 @@ module ring_to_agent_queue
     .parity(read_parity)
   );
 
-  assign read_error = out_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:FLIT_W+BYTE_PARITY_W] != '0);
+  assign read_error = out_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:STORED_W] != '0);
   assign error_total = 3'(error_backlog) + 3'(read_error);
 
   always_ff @(posedge clk_agent) begin
-    if (!agent_ring_rst_n) begin
+    if (!agent_local_rst_n) begin
       error_backlog <= '0;
       error_toggle <= 1'b0;
       error_toggled <= 1'b0;
@@ -231,7 +275,7 @@ module ring_to_agent_queue
   );
 
   always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
+    if (!ring_local_rst_n) begin
       error_toggle_seen <= 1'b0;
       parity_error <= 1'b0;
     end else begin
