@@ -115,6 +115,71 @@ endef
 $(eval $(call level_rules,filter_bank))
 $(eval $(call level_rules,skua_rs))
 
+# clock tree, routing and finishing, with slow and fast corners loaded
+corner_setup := flow/common/corners.tcl
+
+define back_end_rules
+$$(eval $$(call layout_stage,$(1),cts,flow/common/cts.tcl,$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup)))
+
+# the stream takes the cells' layouts from the kit; the SRAMs have none
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def $(extra_gds_$(1))
+	@echo "$(1): stream"
+	@platform=$$$$(sed -n 's/^set tech_platform //p' $(BUILD)/tech/tech.tcl); \
+	python3 $(flow_home)/util/generate_klayout_tech.py --template $$$$platform/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/final/klayout.lyt --lef-files $$$$(cat $(BUILD)/tech/lef.txt) $(extra_lef_$(1)) \
+	  --reference-dir $(BUILD)/$(1)/final > $(BUILD)/$(1)/final/stream.log 2>&1 && \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/final.def \
+	  -rd in_files="$$$$platform/gds/asap7sc7p5t_28_L_220121a.gds $$$$platform/gds/asap7sc7p5t_28_SL_220121a.gds $(extra_gds_$(1))" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt -rd layer_map= \
+	  -r $(flow_home)/util/def2stream.py >> $(BUILD)/$(1)/final/stream.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/final/stream.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/final/final.png: $(BUILD)/$(1)/final/final.def flow/common/picture.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech EXTRA_LEF="$(extra_lef_$(1))" STAGE=final/final \
+	  $(picture_command) flow/common/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+
+$(1)-cts: $(BUILD)/$(1)/cts.def
+$(1)-grt: $(BUILD)/$(1)/grt.def
+$(1)-route: $(BUILD)/$(1)/route.def
+$(1)-layout: $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/final/final.png
+	@cat $(BUILD)/$(1)/final/timing.txt
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-layout
+endef
+
+flow_home ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+extra_gds_filter_bank :=
+$(eval $(call back_end_rules,filter_bank))
+
+# the partition's views for the top, one session for each corner
+views_filter_bank := $(BUILD)/filter_bank/views
+$(views_filter_bank)/filter_bank_%.lib: $(BUILD)/filter_bank/final/final.odb flow/common/views.tcl \
+  $(VIEW_SDC_filter_bank) $(constraint_files) $(tech_files)
+	@echo "filter_bank: $* view"
+	@mkdir -p $(views_filter_bank)
+	@VIEW_CORNER=$* $(call layout_environment,filter_bank) VIEW_SDC=$(VIEW_SDC_filter_bank) \
+	  $(layout_command) flow/common/views.tcl > $(views_filter_bank)/$*.log 2>&1 || \
+	  { tail -20 $(views_filter_bank)/$*.log; exit 1; }
+	@$(layout_log_check) $(views_filter_bank)/$*.log
+
+$(views_filter_bank)/filter_bank.lef: $(views_filter_bank)/filter_bank_slow.lib
+
+filter_bank-views: $(views_filter_bank)/filter_bank.lef \
+  $(foreach corner,slow fast typical,$(views_filter_bank)/filter_bank_$(corner).lib)
+
+# equivalence with the RTL: CI stops at placement, so the placed netlist is
+# the one that equivalence.ok stands for
+$(eval $(call equivalence_rules,filter_bank,place,$(BUILD)/filter_bank/equivalence/place,$(BUILD)/filter_bank/equivalence.ok))
+$(eval $(call equivalence_rules,filter_bank,final/final,$(BUILD)/filter_bank/equivalence/final,$(BUILD)/filter_bank/final/equivalence.ok))
+
+filter_bank-equivalence: $(BUILD)/filter_bank/equivalence.ok
+filter_bank-final: filter_bank-layout filter_bank-views $(BUILD)/filter_bank/final/equivalence.ok
+
+.PHONY: filter_bank-views filter_bank-equivalence filter_bank-final
+
 # the top reads the placed partition as a block
 $(BUILD)/filter_bank/abstract.sha: $(BUILD)/filter_bank/place.odb $(tech_files) FORCE
 	@$(call content_stamp,$@,flow/common/abstract.tcl $(BUILD)/filter_bank/place.odb $(VIEW_SDC_filter_bank) $(layout_common) $(tech_files))

@@ -10,3 +10,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 003,2026-12-19,filter_bank,synth,,,,,,9827,26498,PUT_ENTRIES 32 (RTL default)
 004,2026-12-19,filter_bank,place,-56.9,-274.6,,,,10631,26498,14 failing endpoints; all SRAM write data
 005,2026-12-19,skua_rs,place,-437.9,-71179.3,,,,5016,16095,clk_agent -197.6; area is own cells and register files
+006,2026-12-19,skua_rs,place,-901.1,-341004.9,,452547,,4875,,register files in a north strip (R90); vertical channel 5.5 um; dropped
+006,2026-12-19,skua_rs,place,-946.8,-36721.4,,,,,,result buffer regions; dropped
+006,2026-12-19,skua_rs,place,50.1,0,,254613,,4572,19455,setup repair at placement; clk_agent 96.1; margins for ring pins; gap rows cut

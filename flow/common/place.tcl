@@ -15,6 +15,13 @@ save_stage global_place
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# a level whose placement already misses by far repairs setup here, so that
+# the clock tree starts from paths that can close
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+}
 global_connect
 check_placement -verbose
 check_supplies

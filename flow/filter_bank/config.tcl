@@ -18,3 +18,14 @@ set clock_pin_inset 6.0
 set place_density 0.62
 set scan_chains {clk_ring {0 1 2 3}}
 set scan_blocks {}
+
+# clock tree and repair, in ps
+set macro_clock_pin clk
+set cts_max_skew 30
+set setup_margin 10
+set hold_margin 12
+
+# routing
+# pins are reached on M1 and M2, so the lower layers keep the most in hand
+set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15}
+set port_buffer BUFx4_ASAP7_75t_L

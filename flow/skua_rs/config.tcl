@@ -1,18 +1,28 @@
 # outline: the partitions and channels fix the width, and the strips north and
 # south of the array give the rest of the area at the target utilization
 set target_utilization 0.53
-set core_margin 2.16
 set channel_width 12.0
 set north_share 0.6
 set partition_master filter_bank
 set regfile_master fakeregfile_64x64
-set macro_halo 1.08
+set macro_halo 0.54
+
+# margins in um: 2.16 is a whole number of rows and of M4 tracks, 4.32 and
+# 5.184 whole numbers of sites and of M5 tracks. The wide margins carry the
+# wires of the ring and agent ports from their pins to the channels.
+set margin_south 2.16
+set margin_north 4.32
+set margin_side 5.184
 
 # taps and pins
 set tap_distance 25
-set ring_pin_margin 1.0
+set ring_pin_reach 15.0
+set pin_spacing 2
+set agent_pin_reach 30.0
+set south_pin_reach 40.0
 
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
+set place_setup_margin 0
 set scan_chains {clk_ring {0 1 2 3} clk_agent {4} clk_reg {5}}
 set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}

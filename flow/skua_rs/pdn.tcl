@@ -34,7 +34,7 @@ define_pdn_grid -name partition -macro -cells filter_bank -halo {0 0 0 0} -orien
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files: M4 supply bars, crossed by M5 straps of their own
-define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -halo {1 1 1 1} -orient {R0 MY MX R180}
+define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5} -orient {R0 MY MX R180}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}

@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/$level/config.tcl
+load_stage route
+file mkdir $build/final
+file delete $build/final/timing.txt
+
+# every gap in the rows gets a filler of its neighbours' threshold voltage;
+# decaps are left out after routing, because their metal can break spacing
+# to the wires already there
+set fillers {}
+foreach name [lsearch -all -inline $tech_fillers FILLER*] {
+  lappend fillers $name [regsub {_L$} $name _SL]
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+# the DEF and the database are written ahead of extraction, which drops the
+# router's patches
+save_stage final/final
+write_verilog $build/final/final.v
+
+extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+write_spef $build/final/final.spef
+read_spef $build/final/final.spef
+report_corners $build/final/timing.txt final
+report_tree $build/final/tree.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/final/paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $build/final/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/limits.rpt
+report_design_area

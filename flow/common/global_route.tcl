@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+source $flow_dir/$level/config.tcl
+load_stage cts
+set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+dict for {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+file delete $build/grt.timing.txt
+
+global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $build/grt.timing.txt routed
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
+
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners $build/grt.timing.txt repaired
+report_tree $build/grt.tree.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/grt.paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build/grt.hold.rpt
+report_design_area
+save_stage grt
