@@ -8,7 +8,7 @@ module bank_compare
 
   input  logic                                read_valid,
   input  logic [REQ_W-1:0]                    read_request,
-  input  logic [WAYS-1:0][WAY_W-PARITY_W-1:0] read_word,
+  input  logic [WAYS-1:0][WORD_W-1:0] read_word,
   input  logic [WAYS-1:0]                     read_way_valid,
   input  logic [WAYS-1:0]                     read_way_hit,
   input  logic [WAYS-1:0]                     read_parity_error,
@@ -34,28 +34,30 @@ module bank_compare
   output logic [ENTRIES-1:0]                  age_select,
   output logic                                row_read_claim,
   output logic [ENTRIES-1:0]                  row_read_select,
-  input  logic [2*(WAY_W-PARITY_W)-1:0]       row_read_data,
+  input  logic [2*WORD_W-1:0]       row_read_data,
 
   output logic                                result_valid,
   output logic                                result_reads,
+  output logic                                result_read_shared,
+  output logic                                result_read_unique,
   output logic [REQ_W-1:0]                    result_request,
+  output logic [STOPS-1:0]                    result_requester,
+  output logic                                result_sharers_only,
+  output logic                                result_sharers_join,
+  output logic                                result_sharers_drop,
   output logic                                result_hit,
   output logic                                result_allocate,
   output logic                                result_retry,
   output logic                                result_record,
   output logic [2:0]                          result_way,
-  output logic [WAY_W-PARITY_W-1:0]           result_old_word,
-  output logic [WAY_W-PARITY_W-1:0]           result_partner_word,
+  output logic [WORD_W-1:0]           result_old_word,
+  output logic [WORD_W-1:0]           result_partner_word,
   output logic                                result_parity_error,
   output logic [STOPS-1:0]                    result_record_sharers,
   output logic                                result_merge,
   output logic [ENTRIES-1:0]                  result_merge_select
 );
 
-  localparam int WORD_W = WAY_W - PARITY_W;
-  localparam int LINE_LSB_IN_REQUEST = 0;
-  localparam int SRC_LSB_IN_REQUEST = LINE_W + TXN_W + 1;
-  localparam int OPCODE_LSB_IN_REQUEST = SRC_LSB_IN_REQUEST + STOP_W;
   localparam int RECORD_CAP = ENTRIES - RESERVED_ROW_ENTRIES;
 
   function automatic logic [2:0] first_index(input logic [WAYS-1:0] vector);
@@ -113,9 +115,9 @@ module bank_compare
   logic                evict;
   logic                binv_ack;
 
-  assign opcode = request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-  assign source = request[SRC_LSB_IN_REQUEST +: STOP_W];
-  assign compare_set = request[LINE_LSB_IN_REQUEST + SET_LSB +: SET_W];
+  assign opcode = request[REQ_OPCODE_LSB +: OPCODE_W];
+  assign source = request[REQ_SRC_STOP_LSB +: STOP_W];
+  assign compare_set = request[REQ_LINE_LSB + SET_LSB +: SET_W];
   assign read_shared = opcode == OP_READ_SHARED;
   assign read_unique = opcode == OP_READ_UNIQUE;
   assign evict = opcode == OP_EVICT;
@@ -129,34 +131,37 @@ module bank_compare
   assign ack_free = record_last;
 
   // hit and allocation
+  logic [WAYS-1:0] disabled;
   logic [WAYS-1:0] way_free;
   logic            hit;
   logic            has_free;
   logic [2:0]      hit_way;
   logic [2:0]      free_way;
 
-  assign way_free = ~way_disable & ~way_valid;
+  assign way_free = ~disabled & ~way_valid;
 
   assign hit = compare_reads && way_hit != '0;
   assign has_free = way_free != '0;
   assign hit_way = first_index(way_hit);
   assign free_way = first_index(way_free);
 
-  // victim choice
-  logic [2:0] victim_pointer;
-  logic [2:0] victim_way;
-
-  always_comb begin
+  // victim choice, kept in a register one cycle ahead; the disables seen
+  // by the allocation are delayed by the same cycle so that both agree
+  function automatic logic [2:0] first_enabled(input logic [2:0] pointer, input logic [WAYS-1:0] disable_mask);
     logic found;
     found = 1'b0;
-    victim_way = victim_pointer;
+    first_enabled = pointer;
     for (int step = 0; step < WAYS; step++) begin
-      if (!found && !way_disable[3'(victim_pointer + 3'(step))]) begin
-        victim_way = 3'(victim_pointer + 3'(step));
+      if (!found && !disable_mask[3'(pointer + 3'(step))]) begin
+        first_enabled = 3'(pointer + 3'(step));
         found = 1'b1;
       end
     end
-  end
+  endfunction
+
+  logic [2:0]      victim_pointer;
+  logic [2:0]      victim_way;
+  logic [2:0]      next_pointer;
 
   logic [7:0]      record_count;
   logic            allocate;
@@ -190,11 +195,17 @@ module bank_compare
   assign target_row = forward_hit[target_way[2:1]] ? row_read_data : {word[{target_way[2:1], 1'b1}], word[{target_way[2:1], 1'b0}]};
   assign target_parity_error = parity_error[target_way ^ 3'd1];
 
+  assign next_pointer = evicting && !retry ? victim_way + 3'd1 : victim_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      disabled <= '0;
       victim_pointer <= '0;
-    end else if (evicting && !retry) begin
-      victim_pointer <= victim_way + 3'd1;
+      victim_way <= '0;
+    end else begin
+      disabled <= way_disable;
+      victim_pointer <= next_pointer;
+      victim_way <= first_enabled(next_pointer, way_disable);
     end
   end
 
@@ -221,7 +232,13 @@ module bank_compare
 
   always_ff @(posedge clk) begin
     result_reads <= compare_reads;
+    result_read_shared <= read_shared;
+    result_read_unique <= read_unique;
     result_request <= request;
+    result_requester <= ack_mask;
+    result_sharers_only <= (allocate && !retry) || (hit && read_unique);
+    result_sharers_join <= hit && read_shared;
+    result_sharers_drop <= hit && evict;
     result_hit <= hit;
     result_allocate <= allocate && !retry;
     result_retry <= retry;

@@ -16,7 +16,6 @@ module bank_lookup_queue
 
   localparam int DEPTH = LOOKUP_QUEUE_DEPTH;
   localparam int POINTER_W = $clog2(DEPTH);
-  localparam int OPCODE_LSB_IN_REQUEST = LINE_W + TXN_W + 1 + STOP_W;
 
   logic [POINTER_W-1:0]        read_pointer;
   logic [POINTER_W-1:0]        write_pointer;
@@ -65,14 +64,14 @@ module bank_lookup_queue
 
   always_comb begin
     if (write_first && write_pointer == next_pointer) begin
-      next_opcode = first_request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-      next_set = first_request[SET_LSB +: SET_W];
+      next_opcode = first_request[REQ_OPCODE_LSB +: OPCODE_W];
+      next_set = first_request[REQ_LINE_LSB + SET_LSB +: SET_W];
     end else if (write_second && second_pointer == next_pointer) begin
-      next_opcode = push_request1[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-      next_set = push_request1[SET_LSB +: SET_W];
+      next_opcode = push_request1[REQ_OPCODE_LSB +: OPCODE_W];
+      next_set = push_request1[REQ_LINE_LSB + SET_LSB +: SET_W];
     end else begin
-      next_opcode = entry[next_pointer][OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-      next_set = entry[next_pointer][SET_LSB +: SET_W];
+      next_opcode = entry[next_pointer][REQ_OPCODE_LSB +: OPCODE_W];
+      next_set = entry[next_pointer][REQ_LINE_LSB + SET_LSB +: SET_W];
     end
   end
 

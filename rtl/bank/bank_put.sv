@@ -33,10 +33,10 @@ module bank_put
   input  logic                                       row_write,
   input  logic [ENTRIES-1:0]                         row_select,
   input  logic [1:0]                                 row_macro,
-  input  logic [2*(WAY_W-PARITY_W)-1:0]              row_data,
+  input  logic [2*WORD_W-1:0]              row_data,
   input  logic                                       record_write,
   input  logic [ENTRIES-1:0]                         record_select,
-  input  logic [WAY_W-PARITY_W-1:0]                  record_data,
+  input  logic [WORD_W-1:0]                  record_data,
   input  logic [2:0]                                 record_owed,
   output logic [ENTRIES-1:0]                         first_free,
   output logic [ENTRIES-1:0]                         second_free,
@@ -46,10 +46,10 @@ module bank_put
   output logic                                       drain_ready,
   output logic [SET_W-1:0]                           drain_set,
   output logic [1:0]                                 drain_macro,
-  output logic [2*(WAY_W-PARITY_W)-1:0]              drain_data,
+  output logic [2*WORD_W-1:0]              drain_data,
   output logic                                       read_load,
   output logic [SET_W-1:0]                           read_set,
-  output logic [2*(WAY_W-PARITY_W)-1:0]              read_data,
+  output logic [2*WORD_W-1:0]              read_data,
   output logic [2:0]                                 read_owed,
 
   output logic [$clog2(ENTRIES+1)-1:0]               free_count,
@@ -57,7 +57,6 @@ module bank_put
   output logic [2:0]                                 owed_any
 );
 
-  localparam int WORD_W = WAY_W - PARITY_W;
   localparam int ROW_W = 2 * WORD_W;
   localparam int COUNT_W = $clog2(ENTRIES + 1);
   localparam int AGE_W = 3;
@@ -301,7 +300,7 @@ module bank_put
     end
   end
 
-  // read port for drains and back-invalidation loads
+  // drain and back-invalidation candidates
   logic [ENTRIES-1:0] row_dirty;
   logic [ENTRIES-1:0] record_owing;
   logic [ENTRIES-1:0] other_row;
@@ -371,9 +370,9 @@ module bank_put
     end
   end
 
-  // drain buffer: the SRAM writes only from these flops. An update that
-  // merges into the buffered entry after its load makes the buffer stale,
-  // and the entry then stays dirty after the write and drains again.
+  // drain buffer, the only source of SRAM write data; an update that merges
+  // into the buffered entry after its load makes the buffer stale, and the
+  // entry then stays dirty after the write and drains again
   logic [1:0] read_macro;
 
   always_comb begin

@@ -13,14 +13,20 @@ module bank_result
 
   input  logic                            result_valid,
   input  logic                            result_reads,
+  input  logic                            result_read_shared,
+  input  logic                            result_read_unique,
   input  logic [REQ_W-1:0]                result_request,
+  input  logic [STOPS-1:0]                result_requester,
+  input  logic                            result_sharers_only,
+  input  logic                            result_sharers_join,
+  input  logic                            result_sharers_drop,
   input  logic                            result_hit,
   input  logic                            result_allocate,
   input  logic                            result_retry,
   input  logic                            result_record,
   input  logic [2:0]                      result_way,
-  input  logic [WAY_W-PARITY_W-1:0]       result_old_word,
-  input  logic [WAY_W-PARITY_W-1:0]       result_partner_word,
+  input  logic [WORD_W-1:0]       result_old_word,
+  input  logic [WORD_W-1:0]       result_partner_word,
   input  logic                            result_parity_error,
   input  logic [STOPS-1:0]                result_record_sharers,
   input  logic                            result_merge,
@@ -32,15 +38,15 @@ module bank_result
   output logic                            row_write,
   output logic [ENTRIES-1:0]              row_select,
   output logic [1:0]                      row_macro,
-  output logic [2*(WAY_W-PARITY_W)-1:0]   row_data,
+  output logic [2*WORD_W-1:0]   row_data,
   output logic                            record_write,
   output logic [ENTRIES-1:0]              record_select,
-  output logic [WAY_W-PARITY_W-1:0]       record_data,
+  output logic [WORD_W-1:0]       record_data,
   output logic [2:0]                      record_owed,
 
   input  logic                            read_record,
   input  logic [SET_W-1:0]                read_set,
-  input  logic [WAY_W-PARITY_W-1:0]       read_data,
+  input  logic [WORD_W-1:0]       read_data,
   input  logic [2:0]                      read_owed,
   input  logic [2:0]                      owed_any,
   output logic                            staging_empty,
@@ -53,12 +59,6 @@ module bank_result
   output logic [2:0][FLIT_W-1:0]          port_flit
 );
 
-  localparam int WORD_W = WAY_W - PARITY_W;
-  localparam int LINE_LSB_IN_REQUEST = 0;
-  localparam int TXN_LSB_IN_REQUEST = LINE_W;
-  localparam int CORE_BIT_IN_REQUEST = LINE_W + TXN_W;
-  localparam int SRC_LSB_IN_REQUEST = LINE_W + TXN_W + 1;
-  localparam int OPCODE_LSB_IN_REQUEST = SRC_LSB_IN_REQUEST + STOP_W;
 
   // request fields
   logic [OPCODE_W-1:0] opcode;
@@ -68,12 +68,12 @@ module bank_result
   logic                read_shared;
   logic                read_unique;
 
-  assign opcode = result_request[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-  assign source = result_request[SRC_LSB_IN_REQUEST +: STOP_W];
-  assign line = result_request[LINE_LSB_IN_REQUEST +: LINE_W];
-  assign source_onehot = STOPS'(1) << source;
-  assign read_shared = opcode == OP_READ_SHARED;
-  assign read_unique = opcode == OP_READ_UNIQUE;
+  assign opcode = result_request[REQ_OPCODE_LSB +: OPCODE_W];
+  assign source = result_request[REQ_SRC_STOP_LSB +: STOP_W];
+  assign line = result_request[REQ_LINE_LSB +: LINE_W];
+  assign source_onehot = result_requester;
+  assign read_shared = result_read_shared;
+  assign read_unique = result_read_unique;
 
   // next state
   logic [1:0]        old_state;
@@ -86,26 +86,28 @@ module bank_result
   assign old_state = result_old_word[STATE_LSB +: 2];
   assign old_sharers = result_old_word[SHARERS_LSB +: STOPS];
 
+  // the sharer update was chosen at the compare stage
   always_comb begin
-    new_state = old_state;
-    new_sharers = old_sharers;
+    new_sharers = ({STOPS{result_sharers_only}} & source_onehot)
+                  | ({STOPS{result_sharers_join}} & (old_sharers | source_onehot))
+                  | ({STOPS{result_sharers_drop}} & old_sharers & ~source_onehot);
+    if (read_shared) begin
+      new_state = STATE_SHARED;
+    end else if (read_unique) begin
+      new_state = STATE_EXCLUSIVE;
+    end else if ((old_sharers & ~source_onehot) == '0) begin
+      new_state = STATE_INVALID;
+    end else begin
+      new_state = old_state;
+    end
+  end
+
+  always_comb begin
     directory_snoop = '0;
-    if (result_allocate) begin
-      new_state = read_shared ? STATE_SHARED : STATE_EXCLUSIVE;
-      new_sharers = source_onehot;
-    end else if (result_hit) begin
-      if (read_shared) begin
-        new_state = STATE_SHARED;
-        new_sharers = old_sharers | source_onehot;
-        directory_snoop = old_state == STATE_EXCLUSIVE ? old_sharers & ~source_onehot : '0;
-      end else if (read_unique) begin
-        new_state = STATE_EXCLUSIVE;
-        new_sharers = source_onehot;
-        directory_snoop = old_sharers & ~source_onehot;
-      end else begin
-        new_sharers = old_sharers & ~source_onehot;
-        new_state = new_sharers == '0 ? STATE_INVALID : old_state;
-      end
+    if (result_hit && read_unique) begin
+      directory_snoop = old_sharers & ~source_onehot;
+    end else if (result_hit && read_shared && old_state == STATE_EXCLUSIVE) begin
+      directory_snoop = old_sharers & ~source_onehot;
     end
   end
 
@@ -264,8 +266,8 @@ module bank_result
   logic [FIELDS_W-1:0] result_fields;
   logic [FIELDS_W-1:0] binv_fields;
 
-  assign result_fields = {result_code, source, result_request[CORE_BIT_IN_REQUEST],
-                          result_request[TXN_LSB_IN_REQUEST +: TXN_W], line, retry_opcode, snoop_count[4:0], grant};
+  assign result_fields = {result_code, source, result_request[REQ_SRC_CORE_BIT],
+                          result_request[REQ_TXN_LSB +: TXN_W], line, retry_opcode, snoop_count[4:0], grant};
   assign binv_fields = {OP_BACK_INV[2:0], own_stop, 1'b0, 8'd0, staging_line, 4'd0, 5'd0, 2'd0};
 
   for (genvar port = 0; port < 3; port++) begin : g_port

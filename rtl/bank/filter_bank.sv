@@ -34,10 +34,8 @@ module filter_bank
   output logic [BANK_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int WORD_W = WAY_W - PARITY_W;
   localparam int ROW_W = 2 * WORD_W;
   localparam int COUNT_W = $clog2(PUT_ENTRIES + 1);
-  localparam int OPCODE_LSB_IN_REQUEST = LINE_W + TXN_W + 1 + STOP_W;
 
   assign scan_out = '0;
 
@@ -177,11 +175,11 @@ module filter_bank
   assign candidate[1] = input_request0;
   assign candidate[2] = input_request1;
   assign candidate_opcode[0] = stored_opcode;
-  assign candidate_opcode[1] = input_request0[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
-  assign candidate_opcode[2] = input_request1[OPCODE_LSB_IN_REQUEST +: OPCODE_W];
+  assign candidate_opcode[1] = input_request0[REQ_OPCODE_LSB +: OPCODE_W];
+  assign candidate_opcode[2] = input_request1[REQ_OPCODE_LSB +: OPCODE_W];
   assign candidate_set[0] = stored_set;
-  assign candidate_set[1] = input_request0[SET_LSB +: SET_W];
-  assign candidate_set[2] = input_request1[SET_LSB +: SET_W];
+  assign candidate_set[1] = input_request0[REQ_LINE_LSB + SET_LSB +: SET_W];
+  assign candidate_set[2] = input_request1[REQ_LINE_LSB + SET_LSB +: SET_W];
 
   // a lookup waits while an older lookup to its set has not reached the
   // result stage, so its pending-update search sees every older update
@@ -189,7 +187,7 @@ module filter_bank
     for (int source = 0; source < 3; source++) begin
       candidate_reads[source] = candidate_opcode[source] == OP_READ_SHARED || candidate_opcode[source] == OP_READ_UNIQUE
                                 || candidate_opcode[source] == OP_EVICT;
-      candidate_hazard[source] = (read_valid && read_request[SET_LSB +: SET_W] == candidate_set[source])
+      candidate_hazard[source] = (read_valid && read_request[REQ_LINE_LSB + SET_LSB +: SET_W] == candidate_set[source])
                                  || (compare_valid && compare_set == candidate_set[source]);
     end
   end
@@ -280,10 +278,10 @@ module filter_bank
     );
   end
 
-  // tag compare and pending-update search run beside the SRAM access, one
-  // stage ahead of the plan, and only hit and valid bits per way go to the
-  // edge 4 register; the set hazard rule has every older update of the set
-  // in the table before the search
+  // the tag compare and the pending-update search run beside the SRAM
+  // access rather than at the compare stage, and only hit and valid bits per
+  // way go to the edge 4 register; the set hazard rule has every older
+  // update of the set in the table before the search
   logic [3:0]                          forward_hit;
   logic [3:0][1:0]                     forward_valid;
   logic [3:0][1:0]                     forward_match;
@@ -298,7 +296,7 @@ module filter_bank
   logic [WAYS-1:0]                     read_parity_error;
   logic [TAG_W-1:0]                    read_tag;
 
-  assign read_tag = read_request[TAG_LSB +: TAG_W];
+  assign read_tag = read_request[REQ_LINE_LSB + TAG_LSB +: TAG_W];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic [WAY_W-1:0]    stored;
@@ -353,9 +351,9 @@ module filter_bank
     .clk(clk_ring),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .search_set(read_request[SET_LSB +: SET_W]),
+    .search_set(read_request[REQ_LINE_LSB + SET_LSB +: SET_W]),
     .search_tag(read_tag),
-    .search_source(read_request[LINE_W + TXN_W + 1 +: STOP_W]),
+    .search_source(read_request[REQ_SRC_STOP_LSB +: STOP_W]),
     .forward_hit(forward_hit),
     .forward_valid(forward_valid),
     .forward_match(forward_match),
@@ -402,6 +400,12 @@ module filter_bank
   // compare
   logic [WAYS-1:0]             way_disable;
   logic [REQ_W-1:0]            result_request;
+  logic                        result_read_shared;
+  logic                        result_read_unique;
+  logic [STOPS-1:0]            result_requester;
+  logic                        result_sharers_only;
+  logic                        result_sharers_join;
+  logic                        result_sharers_drop;
   logic                        result_hit;
   logic                        result_allocate;
   logic                        result_retry;
@@ -447,7 +451,13 @@ module filter_bank
     .row_read_data(put_read_data),
     .result_valid(result_valid),
     .result_reads(result_reads),
+    .result_read_shared(result_read_shared),
+    .result_read_unique(result_read_unique),
     .result_request(result_request),
+    .result_requester(result_requester),
+    .result_sharers_only(result_sharers_only),
+    .result_sharers_join(result_sharers_join),
+    .result_sharers_drop(result_sharers_drop),
     .result_hit(result_hit),
     .result_allocate(result_allocate),
     .result_retry(result_retry),
@@ -476,7 +486,13 @@ module filter_bank
     .own_onehot(own_onehot),
     .result_valid(result_valid),
     .result_reads(result_reads),
+    .result_read_shared(result_read_shared),
+    .result_read_unique(result_read_unique),
     .result_request(result_request),
+    .result_requester(result_requester),
+    .result_sharers_only(result_sharers_only),
+    .result_sharers_join(result_sharers_join),
+    .result_sharers_drop(result_sharers_drop),
     .result_hit(result_hit),
     .result_allocate(result_allocate),
     .result_retry(result_retry),
