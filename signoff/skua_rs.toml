@@ -49,7 +49,7 @@ reason = "raw resets; the reset synchronizers have no scan flip-flop and no bypa
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_ring_to_agent_queue.u_write_pointer.gray",
+  "u_ring_to_agent_queue.write_gray",
   "u_ring_to_agent_queue.u_read_pointer.gray",
   "u_agent_to_ring_queue.u_write_pointer.gray",
   "u_agent_to_ring_queue.u_read_pointer.gray",

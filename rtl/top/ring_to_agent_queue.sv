@@ -220,7 +220,12 @@ module ring_to_agent_queue
   end
 
   // output register
-  logic out_clk;
+  // the parity bits travel with the flit, so the check runs from registers and
+  // not behind the regfile read
+  logic                     out_clk;
+  logic [BYTE_PARITY_W-1:0] out_parity;
+  logic                     out_padded;
+  logic                     out_fresh;
 
   clock_gate u_out_clock_gate (
     .clk(clk_agent),
@@ -231,6 +236,16 @@ module ring_to_agent_queue
 
   always_ff @(posedge out_clk) begin
     agent_out_flit <= read_entry[FLIT_W-1:0];
+    out_parity <= read_entry[FLIT_W +: BYTE_PARITY_W];
+    out_padded <= read_entry[QUEUE_ENTRY_W-1:STORED_W] != '0;
+  end
+
+  always_ff @(posedge clk_agent) begin
+    if (!agent_local_rst_n) begin
+      out_fresh <= 1'b0;
+    end else begin
+      out_fresh <= out_load;
+    end
   end
 
   // parity check, counted in the ring domain
@@ -246,11 +261,11 @@ module ring_to_agent_queue
   logic                     error_toggle_seen;
 
   queue_parity u_read_parity (
-    .flit(read_entry[FLIT_W-1:0]),
+    .flit(agent_out_flit),
     .parity(read_parity)
   );
 
-  assign read_error = out_load & (read_parity != read_entry[FLIT_W +: BYTE_PARITY_W] || read_entry[QUEUE_ENTRY_W-1:STORED_W] != '0);
+  assign read_error = out_fresh & (read_parity != out_parity || out_padded);
   assign error_total = 3'(error_backlog) + 3'(read_error);
 
   always_ff @(posedge clk_agent) begin
