@@ -20,6 +20,15 @@ lef = "build/filter_bank/views/filter_bank.lef"
 gds = "build/filter_bank/final/final.gds"
 lib = { slow = "build/filter_bank/views/filter_bank_slow.lib", fast = "build/filter_bank/views/filter_bank_fast.lib", typical = "build/filter_bank/views/filter_bank_typical.lib" }
 
+# ports that no entry of the specification's limits names: scan ports in the
+# functional mode, clock, reset and stop-number drivers, and every port in shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skua_rs.func.sdc"]
