@@ -35,6 +35,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 foreach parameter $::env(SYNTH_PARAMETERS) {
   read_rtl -parameter $parameter
 }
+
+# modules that the floorplan places apart keep their own gates, built in place
+# with the whole design's timing
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design $top
 
@@ -47,4 +53,4 @@ report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 -group_path_count 20 > $out/paths.txt
 report_estimate > $out/estimate.txt
 write_register_record $out/registers.tsv
-write_netlist $out/netlist.v
+write_netlist -flat -paths $out/netlist.v
