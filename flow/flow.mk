@@ -22,6 +22,8 @@ parameters_filter_bank := $(if $(PUT_ENTRIES),PUT_ENTRIES=$(PUT_ENTRIES))
 parameters_skua_rs :=
 blackboxes_filter_bank :=
 blackboxes_skua_rs := filter_bank
+keep_filter_bank :=
+keep_skua_rs := injection_point
 
 tech_files := $(BUILD)/tech/tech.tcl $(BUILD)/tech/dont_use.txt $(BUILD)/tech/dont_use_synth.txt \
   $(BUILD)/tech/liberty_ss.txt $(BUILD)/tech/lef.txt
@@ -34,11 +36,15 @@ abstract_lef := $(BUILD)/filter_bank/abstract/filter_bank.lef
 abstract_lib := $(BUILD)/filter_bank/abstract/filter_bank.lib
 extra_lef_filter_bank :=
 extra_lib_filter_bank :=
-extra_lef_skua_rs := $(abstract_lef)
-extra_lib_skua_rs := $(abstract_lib)
+extra_lib_fast_filter_bank :=
+# the top reads the routed partition's views, one Liberty a corner
+extra_lef_skua_rs := $(BUILD)/filter_bank/views/filter_bank.lef
+extra_lib_skua_rs := $(BUILD)/filter_bank/views/filter_bank_slow.lib
+extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
 layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech \
-  THREADS=$(THREADS) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))"
+  THREADS=$(THREADS) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
+  EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
 $(BUILD)/tech/inputs.sha: FORCE
 	@$(call content_stamp,$@,flow/tech.py)
@@ -50,8 +56,8 @@ tech: $(tech_files)
 
 # layout stage: $(1) level, $(2) stage, $(3) script, $(4) inputs
 define layout_stage
-$(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) FORCE
-	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)),$(THREADS))
+$(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) FORCE
+	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)),$(THREADS))
 
 $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).odb &: $(BUILD)/$(1)/$(2).sha
 	@echo "$(1): $(2)"
@@ -65,7 +71,7 @@ endef
 
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: $(tech_files) FORCE
-	@$$(call content_stamp,$$@,$(rtl_$(1)) $(constraint_files) $(SDC_$(1)) $(synthesis_tool_files) $(tech_files),$(parameters_$(1)) $(blackboxes_$(1)) $(THREADS) $(SYNTH_EFFORT))
+	@$$(call content_stamp,$$@,$(rtl_$(1)) $(constraint_files) $(SDC_$(1)) $(synthesis_tool_files) $(tech_files),$(parameters_$(1)) $(blackboxes_$(1)) $(keep_$(1)) $(THREADS) $(SYNTH_EFFORT))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "$(1): synthesis"
@@ -73,7 +79,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	@start=$$$$(date +%s); \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth TECH_DIR=$(BUILD)/tech SYNTH_THREADS=$(THREADS) \
 	  PLATFORM_DIR=$$$$(sed -n 's/^set tech_platform //p' $(BUILD)/tech/tech.tcl) \
-	  SYNTH_BLACKBOXES="$(blackboxes_$(1))" SYNTH_PARAMETERS="$(parameters_$(1))" \
+	  SYNTH_BLACKBOXES="$(blackboxes_$(1))" SYNTH_PARAMETERS="$(parameters_$(1))" SYNTH_KEEP="$(keep_$(1))" \
 	  SYNTH_FILES="$(rtl_$(1))" SYNTH_SDC=$(SDC_$(1)) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(synthesis_command) > $(BUILD)/$(1)/synth/synth.log 2>&1; \
 	status=$$$$?; echo "$(1) synthesis $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt; \
@@ -119,7 +125,7 @@ $(eval $(call level_rules,skua_rs))
 corner_setup := flow/common/corners.tcl
 
 define back_end_rules
-$$(eval $$(call layout_stage,$(1),cts,flow/common/cts.tcl,$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup)))
@@ -152,7 +158,16 @@ endef
 
 flow_home ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 extra_gds_filter_bank :=
+cts_script_filter_bank := flow/common/cts.tcl
 $(eval $(call back_end_rules,filter_bank))
+
+# the top hangs its register files on the tree and keeps the partitions' clock
+# pins as sinks, so it has a clock tree stage of its own
+extra_gds_skua_rs := $(BUILD)/filter_bank/final/final.gds
+cts_script_skua_rs := flow/skua_rs/cts.tcl
+$(eval $(call back_end_rules,skua_rs))
+skua_rs-final: skua_rs-layout
+.PHONY: skua_rs-final
 
 # the partition's views for the top, one session for each corner
 views_filter_bank := $(BUILD)/filter_bank/views

@@ -15,6 +15,8 @@ rtl/top/agent_head_router.sv
 rtl/top/agent_staging_buffer.sv
 rtl/top/agent_to_ring_queue.sv
 rtl/top/home_dispatch.sv
+rtl/top/injection_control.sv
+rtl/top/injection_point.sv
 rtl/top/local_result_arbiter.sv
 rtl/top/queue_parity.sv
 rtl/top/queue_pointer.sv

@@ -41,8 +41,6 @@ module ring_bus
   output logic                   marked
 );
 
-  localparam int WAIT_LIMIT_BIT = 5;
-
   logic                 slot_valid;
   logic                 slot_reserved;
   logic [STOP_W-1:0]    slot_owner;
@@ -120,95 +118,69 @@ module ring_bus
 
   assign kept_flit = {kept_dest, kept_opcode, slot_flit[OPCODE_LSB-1:LINE_LSB], kept_payload};
 
-  // claim and source choice, all from registers
-  logic [2:0] claim;
-  logic       near_turn;
-  logic       far_turn;
-  logic       near_any;
-  logic       far_any;
-  logic       near_select;
-  logic       far_select;
-  logic       holder_ready;
-  logic       pick_near;
-  logic       pick_centre;
-  logic       pick_far;
-  logic       ready_any;
-  logic [FLIT_W-1:0] inject_flit;
+  // fill control at the centre
+  logic near_fill;
+  logic near_select;
+  logic centre_fill;
+  logic far_fill;
+  logic far_select;
+  logic inject;
+  logic mark;
+  logic unmark;
 
-  assign near_any = |near_valid;
-  assign far_any = |far_valid;
-  assign near_select = near_valid[1] & (near_turn | ~near_valid[0]);
-  assign far_select = far_valid[1] & (far_turn | ~far_valid[0]);
-  assign holder_ready = (claim[0] & near_any) | (claim[1] & centre_valid) | (claim[2] & far_any);
-  assign pick_near = near_any & (claim[0] | ~holder_ready);
-  assign pick_centre = centre_valid & (claim[1] | (~holder_ready & ~near_any));
-  assign pick_far = far_any & (claim[2] | (~holder_ready & ~near_any & ~centre_valid));
-  assign ready_any = near_any | centre_valid | far_any;
+  injection_control u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .own_id(own_id),
+    .slot_free(slot_free),
+    .slot_reserved(slot_reserved),
+    .slot_owner(slot_owner),
+    .near_valid(near_valid),
+    .centre_valid(centre_valid),
+    .far_valid(far_valid),
+    .near_fill(near_fill),
+    .near_select(near_select),
+    .centre_fill(centre_fill),
+    .far_fill(far_fill),
+    .far_select(far_select),
+    .near_sent(near_sent),
+    .centre_sent(centre_sent),
+    .far_sent(far_sent),
+    .inject(inject),
+    .mark(mark),
+    .unmark(unmark)
+  );
 
-  always_comb begin
-    if (pick_near) begin
-      inject_flit = near_flit[near_select];
-    end else if (pick_centre) begin
-      inject_flit = centre_flit;
-    end else begin
-      inject_flit = far_flit[far_select];
-    end
-  end
+  // injection points in ring order, each beside its sources
+  logic [FLIT_W-1:0] near_out_flit;
+  logic [FLIT_W-1:0] centre_out_flit;
+  logic [FLIT_W-1:0] far_out_flit;
 
-  // injection and slot marks
-  logic [WAIT_LIMIT_BIT:0] wait_count;
-  logic                    mark_pending;
-  logic                    own_mark;
-  logic                    inject;
-  logic                    unmark;
-  logic                    mark;
+  injection_point u_near (
+    .fill(near_fill),
+    .select(near_select),
+    .source_flit(near_flit),
+    .pass_flit(kept_flit),
+    .out_flit(near_out_flit)
+  );
 
-  assign own_mark = slot_reserved & (slot_owner == own_id);
-  assign inject = slot_free & (~slot_reserved | own_mark) & ready_any;
-  assign unmark = own_mark & slot_free;
-  assign mark = wait_count[WAIT_LIMIT_BIT] & ~mark_pending & ~slot_free & ~slot_reserved;
+  injection_point #(
+    .SOURCES(1)
+  ) u_agent (
+    .fill(centre_fill),
+    .select(1'b0),
+    .source_flit(centre_flit),
+    .pass_flit(near_out_flit),
+    .out_flit(centre_out_flit)
+  );
 
-  assign near_sent[0] = inject & pick_near & ~near_select;
-  assign near_sent[1] = inject & pick_near & near_select;
-  assign centre_sent = inject & pick_centre;
-  assign far_sent[0] = inject & pick_far & ~far_select;
-  assign far_sent[1] = inject & pick_far & far_select;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      claim <= 3'b001;
-      near_turn <= 1'b0;
-      far_turn <= 1'b0;
-    end else if (inject) begin
-      claim <= {claim[1:0], claim[2]};
-      if (pick_near) begin
-        near_turn <= ~near_select;
-      end
-      if (pick_far) begin
-        far_turn <= ~far_select;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_count <= '0;
-    end else if (inject) begin
-      wait_count <= '0;
-    end else if (ready_any & ~wait_count[WAIT_LIMIT_BIT]) begin
-      wait_count <= wait_count + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mark_pending <= 1'b0;
-    end else if (mark) begin
-      mark_pending <= 1'b1;
-    end else if (unmark) begin
-      mark_pending <= 1'b0;
-    end
-  end
+  injection_point u_far (
+    .fill(far_fill),
+    .select(far_select),
+    .source_flit(far_flit),
+    .pass_flit(centre_out_flit),
+    .out_flit(far_out_flit)
+  );
 
   // egress register
   always_ff @(posedge clk) begin
@@ -223,11 +195,12 @@ module ring_bus
     end
   end
 
+  // the ports carry all-zero slots while the ring is in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_flit <= '0;
     end else begin
-      out_flit <= slot_free ? inject_flit : kept_flit;
+      out_flit <= far_out_flit;
     end
   end
 

@@ -13,12 +13,15 @@ module stop_identity
 
   logic [2*STOPS-1:0] rotated;
 
-  assign rotated = {CLOCKWISE_FROM_ZERO, CLOCKWISE_FROM_ZERO} << ring_stop_id;
+  assign rotated = {CLOCKWISE_FROM_ZERO, CLOCKWISE_FROM_ZERO} << own_id;
 
-  // the stop number is static, so these registers need no reset
+  // The stop number is static, so these registers need no reset. The masks
+  // decode from the registered number a cycle later, which keeps the decode
+  // out of the port's input budget. Both stages settle while the ring reset
+  // is held, so the masks are right from the first cycle after reset.
   always_ff @(posedge clk) begin
     own_id <= ring_stop_id;
-    own_mask <= STOPS'(1) << ring_stop_id;
+    own_mask <= STOPS'(1) << own_id;
     clockwise_mask <= rotated[2*STOPS-1:STOPS];
   end
 
