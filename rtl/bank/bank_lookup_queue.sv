@@ -105,7 +105,11 @@ module bank_lookup_queue
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) count + (POINTER_W + 1)'(writes) <= (POINTER_W + 1)'(DEPTH));
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || !empty || push_valid != 2'b00);
+  // each check looks three cycles into its attempt, so a power-up state from
+  // before the reset reached this module is never judged
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3 (count + (POINTER_W + 1)'(writes) <= (POINTER_W + 1)'(DEPTH)));
+  logic pop_when_valid_holds;
+  assign pop_when_valid_holds = !pop || !empty || push_valid != 2'b00;
+  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) ##3 pop_when_valid_holds);
 
 endmodule

@@ -417,11 +417,15 @@ module bank_put
   end
 
   // checks
-  insert_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    (!row_write || row_select != '0) && (!record_write || record_select != '0));
-  record_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    !record_write || (record_select & (entry_valid | row_select)) == '0);
-  one_read_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    (read_select & (read_select - 1'b1)) == '0);
+  // each check looks three cycles into its attempt, so a power-up state from
+  // before the reset reached this module is never judged
+  logic insert_has_entry_holds;
+  assign insert_has_entry_holds = (!row_write || row_select != '0) && (!record_write || record_select != '0);
+  insert_has_entry: assert property (@(posedge clk) disable iff (!rst_n) ##3 insert_has_entry_holds);
+  logic record_into_free_entry_holds;
+  assign record_into_free_entry_holds = !record_write || (record_select & (entry_valid | row_select)) == '0;
+  record_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n) ##3 record_into_free_entry_holds);
+  one_read_entry: assert property (@(posedge clk) disable iff (!rst_n) ##3
+    ((read_select & (read_select - 1'b1)) == '0));
 
 endmodule

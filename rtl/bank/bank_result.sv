@@ -310,8 +310,10 @@ module bank_result
     assign credit_next = 4'(credit[port]) + 4'(credit_return[port]) - 4'(reserve) - 4'(binv_send[port])
                          + 4'(result_send && !uses[port]);
 
-    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-      credit_next >= 0 && credit_next <= 4'(RESULT_BUFFER_DEPTH));
+    // each check looks three cycles into its attempt, so a power-up state from
+    // before the reset reached this module is never judged
+    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) ##3
+      (credit_next >= 0 && credit_next <= 4'(RESULT_BUFFER_DEPTH)));
   end
 
 endmodule

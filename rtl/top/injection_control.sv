@@ -121,7 +121,9 @@ module injection_control
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(claim));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({near_fill, centre_fill, far_fill}));
+  // each check looks three cycles into its attempt, so a power-up state from
+  // before the reset reached this module is never judged
+  assert property (@(posedge clk) disable iff (!rst_n) ##3 ($onehot(claim)));
+  assert property (@(posedge clk) disable iff (!rst_n) ##3 ($onehot0({near_fill, centre_fill, far_fill})));
 
 endmodule

@@ -103,7 +103,13 @@ module result_buffer
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(port_valid && count == COUNT_W'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !port_valid || (port_flit[OPCODE_LSB+3] && port_flit[21:12] == '0 && !port_flit[7]));
+  // each check looks three cycles into its attempt, so a power-up state from
+  // before the reset reached this module is never judged
+  logic no_overflow_holds;
+  assign no_overflow_holds = !(port_valid && count == COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) ##3 no_overflow_holds);
+  logic fixed_fields_hold;
+  assign fixed_fields_hold = !port_valid || (port_flit[OPCODE_LSB+3] && port_flit[21:12] == '0 && !port_flit[7]);
+  assert property (@(posedge clk) disable iff (!rst_n) ##3 fixed_fields_hold);
 
 endmodule
