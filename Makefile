@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/analysis.mk
 
 levels := filter_bank skua_rs
 

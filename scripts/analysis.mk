@@ -1,0 +1,101 @@
+include tools/analysis.mk
+
+BUILD ?= build
+ANALYSIS_DIR ?= $(BUILD)/analysis
+# sessions run one at a time unless CPUs are listed (ANALYSIS_CPUS=4,5,6,7),
+# one session pinned to each
+ANALYSIS_CPUS ?=
+ANALYSIS_TIMER ?= $(analysis_timer)
+# The stage margins time the routed design in OpenSTA, as sign-off does. The
+# layout tool's timer read the partition's output ports 24 ps short of sign-off
+# (port budgets against a reference pin), and every other endpoint within 1 ps.
+SIGNOFF_TIMER ?= sta -no_splash -exit
+
+# routed netlists and extracted parasitics as sign-off wrote them; the flow's
+# own (final/final.v and final/final.spef) can stand in, one file for both corners
+SIGNOFF_OUT_filter_bank ?= $(BUILD)/signoff/filter_bank
+SIGNOFF_OUT_skua_rs ?= $(BUILD)/signoff/skua_rs
+ROUTED_NETLIST_filter_bank ?= $(SIGNOFF_OUT_filter_bank)/layout/final.v
+ROUTED_NETLIST_skua_rs ?= $(SIGNOFF_OUT_skua_rs)/layout/final.v
+ROUTED_SPEF_filter_bank ?= $(SIGNOFF_OUT_filter_bank)/parasitics/{CORNER}.spef
+ROUTED_SPEF_skua_rs ?= $(SIGNOFF_OUT_skua_rs)/parasitics/{CORNER}.spef
+PARTITION_SLOW_VIEW ?= $(BUILD)/filter_bank/views/filter_bank_slow.lib
+analysis_platform = $(shell sed -n 's/^set tech_platform //p' $(BUILD)/tech/tech.tcl)
+slow_spef = $(subst {CORNER},SS,$(ROUTED_SPEF_$(1)))
+
+analysis_session = --command "$(ANALYSIS_TIMER)" --cpus "$(ANALYSIS_CPUS)"
+flat_design = --top skua_rs --block filter_bank --instances u_bank0 u_bank1 u_bank2 u_bank3 \
+  --top-netlist $(ROUTED_NETLIST_skua_rs) --top-spef '$(ROUTED_SPEF_skua_rs)' \
+  --block-netlist $(ROUTED_NETLIST_filter_bank) --block-spef '$(ROUTED_SPEF_filter_bank)' \
+  --liberty slow=$(BUILD)/tech/liberty_ss.txt fast=$(BUILD)/tech/liberty_ff.txt $(analysis_session)
+extra_liberty_filter_bank :=
+extra_liberty_skua_rs := $(PARTITION_SLOW_VIEW)
+
+# every mode at the slow and the fast corner, the top with its partitions'
+# netlists; in the layout tool's timer, because OpenSTA spent 21 minutes on
+# reading the design and its SDC and some 40 on a whole session, against under
+# two minutes for all four
+flat-timing: $(BUILD)/tech/liberty_ss.txt
+	python3 scripts/flat_timing.py $(flat_design) --out $(ANALYSIS_DIR)/flat
+
+# insertion and skew of the ring clock through the hierarchy, functional mode, slow corner
+clock-skew: $(BUILD)/tech/liberty_ss.txt
+	python3 scripts/clock_tree.py $(flat_design) --out $(ANALYSIS_DIR)/clock
+
+rc-correlation: rc-correlation-filter_bank rc-correlation-skua_rs
+
+rc-correlation-%: $(BUILD)/tech/liberty_ss.txt
+	python3 scripts/rc_correlation.py --level $* --database $(BUILD)/$*/grt.odb \
+	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
+	  --extra-liberty $(extra_liberty_$*) --platform-rc $(analysis_platform)/setRC.tcl \
+	  --out $(BUILD)/$*/rc --work $(ANALYSIS_DIR)/rc/$* $(analysis_session)
+
+stage-margins: stage-margins-filter_bank stage-margins-skua_rs
+
+# the stage databases are loaded the way the flow loads them, so the flow's
+# environment comes along, with one thread a session
+stage-margins-%: $(BUILD)/tech/liberty_ss.txt
+	$(call layout_environment,$*) THREADS=1 python3 scripts/stage_margins.py --level $* \
+	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
+	  --extra-liberty $(extra_liberty_$*) --out $(BUILD)/$*/margins --work $(ANALYSIS_DIR)/margins/$* \
+	  --signoff-command "$(SIGNOFF_TIMER)" $(analysis_session)
+
+# each bad input in tests/cases/analysis must fail its check, and for the reason given;
+# $(1) name, $(2) command, $(3) words that the output must hold
+define analysis_expect_failure
+	@mkdir -p $(ANALYSIS_DIR)/faults
+	@if $(2) > $(ANALYSIS_DIR)/faults/$(1).log 2>&1; then \
+	  echo "fault $(1): the check passed"; exit 1; fi
+	@for words in $(3); do \
+	  if ! grep -qF "$$words" $(ANALYSIS_DIR)/faults/$(1).log; then \
+	    echo "fault $(1): failed, but not with '$$words'"; tail -5 $(ANALYSIS_DIR)/faults/$(1).log; exit 1; fi; done
+	@echo "fault $(1): caught"
+endef
+
+cases := tests/cases/analysis
+toy_design = --top toy_top --block toy_bank --instances u_bank0 --top-netlist $(cases)/toy_top.v \
+  --block-netlist $(cases)/toy_bank.v --sdc '$(cases)/toy.{mode}.sdc' --modes func --corners slow \
+  --liberty slow=$(BUILD)/tech/liberty_ss.txt $(analysis_session)
+toy_clock = --top toy_top --block toy_bank --instances u_bank0 --top-netlist $(cases)/toy_top.v \
+  --block-netlist $(cases)/toy_bank.v --sdc '$(cases)/toy.{mode}.sdc' --local-clocks \
+  --liberty slow=$(BUILD)/tech/liberty_ss.txt $(analysis_session)
+
+analysis-faults: $(BUILD)/tech/liberty_ss.txt
+	$(call analysis_expect_failure,flat_long_wire,python3 scripts/flat_timing.py $(toy_design) \
+	  --top-spef $(cases)/toy_top_long_wire.spef --block-spef $(cases)/toy_bank.spef \
+	  --out $(ANALYSIS_DIR)/faults/flat_long_wire,"FAIL flat_setup_wns_ps_func_slow -" "FAIL flat_setup_boundary_wns_ps_func_slow -")
+	$(call analysis_expect_failure,flat_missing_parasitics,python3 scripts/flat_timing.py $(toy_design) \
+	  --top-spef $(cases)/toy_top.spef --block-spef $(cases)/toy_bank_missing.spef \
+	  --out $(ANALYSIS_DIR)/faults/flat_missing_parasitics,"FAIL func slow: missing $(cases)/toy_bank_missing.spef")
+	$(call analysis_expect_failure,clock_slow_leaf,python3 scripts/clock_tree.py $(toy_clock) \
+	  --top-spef $(cases)/toy_top.spef --block-spef $(cases)/toy_bank_slow_leaf.spef \
+	  --out $(ANALYSIS_DIR)/faults/clock_slow_leaf,"FAIL clock_skew_ps_clk_ring" "over 100")
+	$(call analysis_expect_failure,rc_scattered,python3 scripts/rc_correlation.py --level toy \
+	  --dumps $(cases)/rc_scattered --spef $(cases)/rc_scattered/extracted.spef \
+	  --platform-rc $(cases)/rc_scattered/platform_rc.tcl --min-layer-nets 2 \
+	  --out $(ANALYSIS_DIR)/faults/rc_scattered,"FAIL rc_within_10pct_share_toy 0.250 below 0.9")
+	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy \
+	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
+	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps")
+
+.PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults

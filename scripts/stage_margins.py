@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+from flat_timing import liberty_files, run_all
+
+STAGES = ("place", "cts", "grt")
+JUDGED = ("place", "cts")
+
+
+def fail(message):
+    print(f"stage margins: FAIL {message}")
+    sys.exit(1)
+
+
+def read_slacks(path):
+    if not path.is_file():
+        fail(f"{path} missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != "endpoint\tclock\tslack_ps":
+        fail(f"{path}: no header")
+    slacks = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            slacks[fields[0].replace("\\", "")] = float(fields[2])
+        except (IndexError, ValueError):
+            fail(f"{path}: unparsed line '{line}'")
+    if not slacks:
+        fail(f"{path}: no endpoint")
+    return slacks
+
+
+def flow_margins(config):
+    """Setup margins of the flow's repairs: placement (place_setup_margin, 0
+    where placement repairs no setup) and the clock tree (setup_margin)."""
+    settings = dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", Path(config).read_text(), re.M))
+    if "setup_margin" not in settings:
+        fail(f"{config} sets no setup_margin")
+    return {"place": float(settings.get("place_setup_margin", 0)), "cts": float(settings["setup_margin"]),
+            "grt": float(settings["setup_margin"])}
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--config", default="flow/{level}/config.tcl")
+    parser.add_argument("--place-margin", type=float, help="overrides the flow configuration")
+    parser.add_argument("--cts-margin", type=float, help="overrides the flow configuration")
+    parser.add_argument("--allowance", type=float, default=15.0, help="ps allowed beyond each stage's margin")
+    parser.add_argument("--near", type=float, default=100.0,
+                        help="sign-off slack (ps) under which a miss is also counted apart")
+    parser.add_argument("--unmatched-share", type=float, default=0.01,
+                        help="largest share of sign-off endpoints that a stage may lack")
+    parser.add_argument("--netlist", help="routed netlist")
+    parser.add_argument("--spef", help="its extracted parasitics, slow corner")
+    parser.add_argument("--sdc", default="constraints/{level}.func.sdc")
+    parser.add_argument("--liberty", default="build/tech/liberty_ss.txt")
+    parser.add_argument("--extra-liberty", nargs="*", default=[], help="slow views of hardened blocks")
+    parser.add_argument("--out", default="build/{level}/margins")
+    parser.add_argument("--work", default="build/analysis/margins/{level}")
+    parser.add_argument("--dumps", help="judge these endpoint tables instead of running the sessions")
+    parser.add_argument("--command", default="laypnr -exit -no_splash -threads 1", help="timer of the flow's stages")
+    parser.add_argument("--signoff-command", default="sta -no_splash -exit",
+                        help="timer of the routed design, the one that sign-off runs")
+    parser.add_argument("--cpus", default="")
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    level = args.level
+    out = Path(args.out.format(level=level))
+    work = Path(args.dumps or args.work.format(level=level))
+    work.mkdir(parents=True, exist_ok=True)
+    margins = flow_margins(args.config.format(level=level))
+    if args.place_margin is not None:
+        margins["place"] = args.place_margin
+    if args.cts_margin is not None:
+        margins["cts"] = args.cts_margin
+
+    if not args.dumps:
+        sdc = args.sdc.format(level=level)
+        build = os.environ.get("BUILD_DIR")
+        if not build or "FLOW_DIR" not in os.environ:
+            fail("the flow's environment (BUILD_DIR, FLOW_DIR and the rest) is not set")
+        inputs = [args.netlist, args.spef, sdc] + args.extra_liberty + [f"{build}/{stage}.odb" for stage in JUDGED]
+        missing = [str(path) for path in inputs if not path or not Path(path).is_file()]
+        if missing:
+            fail(f"missing {' '.join(missing)}")
+        sessions = []
+        for stage in STAGES:
+            (work / f"{stage}.tsv").unlink(missing_ok=True)
+            if stage not in JUDGED and not Path(f"{build}/{stage}.odb").is_file():
+                continue
+            settings = {"stage_source": "flow", "stage_name": stage, "stage_out": str(work / f"{stage}.tsv")}
+            sessions.append((work, stage, settings, ["scripts/stage_margins.tcl"]))
+        (work / "signoff.tsv").unlink(missing_ok=True)
+        settings = {"stage_source": "signoff", "stage_liberty": liberty_files(args.liberty, work) + args.extra_liberty,
+                    "stage_netlist": args.netlist, "stage_top": level, "stage_spef": args.spef,
+                    "stage_sdc": sdc, "stage_out": str(work / "signoff.tsv")}
+        sessions.insert(0, (work, "signoff", settings, ["scripts/stage_margins.tcl"], args.signoff_command))
+        errors = [error for error in run_all(sessions, args) if error]
+        if errors:
+            fail("; ".join(errors))
+
+    signoff = read_slacks(work / "signoff.tsv")
+    stages = {stage: read_slacks(work / f"{stage}.tsv") for stage in STAGES if (work / f"{stage}.tsv").is_file()}
+    for stage in JUDGED:
+        if stage not in stages:
+            fail(f"no endpoint table for {stage}")
+
+    out.mkdir(parents=True, exist_ok=True)
+    figures = [(f"stage_endpoints_{level}_signoff", str(len(signoff)))]
+    problems = []
+    table = ["stage\tmargin_ps\tlimit_ps\tendpoints\tunmatched\tmean_loss_ps\tp99_loss_ps\tmax_loss_ps\tworst_endpoint\tmisses\tnear_misses"]
+    for stage, slacks in stages.items():
+        limit = margins[stage] + args.allowance
+        common = [endpoint for endpoint in signoff if endpoint in slacks]
+        if not common:
+            fail(f"no endpoint of {stage} matches one at sign-off")
+        losses = {endpoint: slacks[endpoint] - signoff[endpoint] for endpoint in common}
+        worst = max(losses, key=losses.get)
+        misses = sorted((endpoint for endpoint in common if losses[endpoint] > limit), key=losses.get, reverse=True)
+        near = sum(1 for endpoint in misses if signoff[endpoint] < args.near)
+        unmatched = len(signoff) - len(common)
+        table.append(f"{stage}\t{margins[stage]:g}\t{limit:g}\t{len(common)}\t{unmatched}\t"
+                     f"{sum(losses.values()) / len(losses):.1f}\t{percentile(losses.values(), 0.99):.1f}\t"
+                     f"{losses[worst]:.1f}\t{worst}\t{len(misses)}\t{near}")
+        with open(out / f"{stage}_endpoints.tsv", "w") as handle:
+            handle.write(f"endpoint\t{stage}_slack_ps\tsignoff_slack_ps\tloss_ps\n")
+            for endpoint in sorted(common, key=losses.get, reverse=True):
+                handle.write(f"{endpoint}\t{slacks[endpoint]:.2f}\t{signoff[endpoint]:.2f}\t{losses[endpoint]:.2f}\n")
+        figures += [
+            (f"stage_margin_ps_{level}_{stage}", f"{margins[stage]:g}"),
+            (f"stage_loss_max_ps_{level}_{stage}", f"{losses[worst]:.1f}"),
+            (f"stage_loss_mean_ps_{level}_{stage}", f"{sum(losses.values()) / len(losses):.1f}"),
+            (f"stage_loss_misses_{level}_{stage}", str(len(misses))),
+            (f"stage_loss_near_misses_{level}_{stage}", str(near)),
+            (f"stage_unmatched_endpoints_{level}_{stage}", str(unmatched)),
+        ]
+        if stage in JUDGED and unmatched > args.unmatched_share * len(signoff):
+            problems.append(f"{unmatched} of {len(signoff)} sign-off endpoints have no slack at {stage}")
+        if stage in JUDGED and misses:
+            problems.append(f"{len(misses)} endpoints lose more than {limit:g} ps from {stage} to sign-off, "
+                            f"worst {worst} by {losses[worst]:.1f} ps (see {out}/{stage}_endpoints.tsv)")
+    (out / "margins.tsv").write_text("\n".join(table) + "\n")
+    (out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures))
+    for key, value in figures:
+        print(f"{key} {value}")
+    for problem in problems:
+        print(f"stage margins: FAIL {problem}")
+    if problems:
+        sys.exit(1)
+    print("stage margins: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,49 @@
+# The session's preamble sets stage_source, stage_out and either stage_name
+# (a database of the flow, loaded the way the flow loads it) or stage_liberty,
+# stage_netlist, stage_top, stage_spef and stage_sdc (the routed design with
+# its extraction). Writes the worst setup slack of every endpoint at the slow
+# corner.
+
+if {$stage_source eq "flow"} {
+  source $::env(FLOW_DIR)/common/corners.tcl
+  load_stage $stage_name [expr {$stage_name ne "place"}]
+  if {$stage_name eq "grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set corner [list -corner slow]
+} else {
+  foreach path $stage_liberty {
+    read_liberty $path
+  }
+  read_verilog $stage_netlist
+  link_design $stage_top
+  read_spef $stage_spef
+  set ::clock_tree_built 1
+  read_sdc $stage_sdc
+  set_propagated_clock [all_clocks]
+  set corner {}
+}
+
+set worst {}
+foreach path [find_timing_paths -path_delay max {*}$corner -group_path_count 100000000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack]} {
+    continue
+  }
+  if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
+    set clock [get_property $path endpoint_clock]
+    dict set worst $endpoint [list $slack [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]]
+  }
+}
+
+set handle [open $stage_out.new w]
+puts $handle "endpoint\tclock\tslack_ps"
+dict for {endpoint record} $worst {
+  puts $handle [format "%s\t%s\t%.2f" $endpoint [lindex $record 1] [lindex $record 0]]
+}
+close $handle
+file rename -force $stage_out.new $stage_out
+puts "stage margins: [dict size $worst] endpoints written"

@@ -1,0 +1,10 @@
+create_clock -name clk_ring -period 943 [get_ports clk_ring]
+set_clock_uncertainty -setup 28 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports ring_cw_in_valid]
+set_load 5 [get_ports ring_cw_out_valid]
+set_input_delay -max 300 -clock clk_ring [get_ports ring_cw_in_valid]
+set_input_delay -min 60 -clock clk_ring [get_ports ring_cw_in_valid]
+set_output_delay -max 300 -clock clk_ring [get_ports ring_cw_out_valid]
+set_output_delay -min 0 -clock clk_ring [get_ports ring_cw_out_valid]
