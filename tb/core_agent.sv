@@ -31,6 +31,8 @@ class core_agent;
   int queue_target;
   bit hold_ready_low;
   int target_direction;
+  int hot_sets;
+  int hot_tags;
 
   // measurements
   int sent;
@@ -105,11 +107,13 @@ class core_agent;
       line_t line;
       int bank;
       bank = rng.below(BANKS);
-      // local lines keep to sets 0-127, so that ring traffic on sets 128-255 commutes with them
-      line = make_line(25'(rng.below(64)), rng.below(128), bank, own);
-      if (!outstanding.exists(line) && model.valid_ways(bank, set_of(line)) < 6) begin
+      // local lines keep to sets 0-127, so that ring traffic on sets 128-255 commutes with them; crowded
+      // sets make victims, whose records count against one cap per bank, so the ring then makes none
+      if (hot_sets > 0) line = make_line(25'(rng.below(hot_tags)), 100 + rng.below(hot_sets), bank, own);
+      else line = make_line(25'(rng.below(64)), rng.below(128), bank, own);
+      if (!outstanding.exists(line) && (hot_sets > 0 || model.valid_ways(bank, set_of(line)) < 6)) begin
         bit [3:0] opcode;
-        opcode = model.line_valid(line) ? (rng.chance(50) ? OP_EVICT : OP_READ_UNIQUE)
+        opcode = model.line_valid(line) ? (rng.chance(hot_sets > 0 ? 10 : 50) ? OP_EVICT : OP_READ_UNIQUE)
                                         : (rng.chance(50) ? OP_READ_SHARED : OP_READ_UNIQUE);
         request(opcode, line);
       end

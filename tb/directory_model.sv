@@ -28,6 +28,7 @@ class directory_model;
   int cap_retries;
   int parity_lookups;
   int disabled_skips;
+  int double_records;
 
   function new(int own_stop, int cap);
     own = own_stop;
@@ -248,6 +249,7 @@ class directory_model;
           victim_line = make_line(tag[b][s][way], s, b, own);
           entry.line = victim_line;
           entry.sharers = sharers[b][s][way];
+          if (record_sharers(b, victim_line) != 0) double_records++;
           records[b].push_back(entry);
           back_invalidations[b]++;
           messages.push_back(make_flit(entry.sharers, OP_BACK_INV, own, 0, 0, victim_line, 0));

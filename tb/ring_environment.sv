@@ -15,6 +15,8 @@ class ring_environment;
   slot_t history [2][3];
   bit reset_history [3];
   bit mark_outstanding [2];
+  int stop_wait [STOPS][2];
+  bit stop_marked [STOPS][2];
 
   // virtual stops
   flit_t outq [STOPS][2][$];
@@ -50,6 +52,10 @@ class ring_environment;
   int stop_limit;
   int retry_delay;
   int retry_spread;
+  int full_sets_first_bank;
+  bit hold_acks;
+  int held_ack_stops [$];
+  flit_t held_acks [$];
 
   // measurements
   longint window_start;
@@ -61,6 +67,7 @@ class ring_environment;
   int back_inv_received;
   int marks_released;
   int reserved_skips;
+  int stop_marks;
   longint last_result_edge;
   int result_gap_limit;
   int max_result_gap;
@@ -89,6 +96,8 @@ class ring_environment;
     if (!$value$plusargs("trace_bank=%d", trace_bank)) trace_bank = -1;
     if (!$value$plusargs("trace_set=%d", trace_set)) trace_set = -1;
     snoop_acks_on = 1;
+    // the egress at the first edge still holds the flops' power-up value
+    reset_history[0] = 1;
     reset_state();
   endfunction
 
@@ -101,11 +110,17 @@ class ring_environment;
     for (int s = 0; s < STOPS; s++) begin
       outq[s][0].delete();
       outq[s][1].delete();
+      stop_wait[s][0] = 0;
+      stop_wait[s][1] = 0;
+      stop_marked[s][0] = 0;
+      stop_marked[s][1] = 0;
       outstanding_count[s] = 0;
       for (int b = 0; b < BANKS; b++) held[s][b].delete();
     end
     outstanding.delete();
     delayed.delete();
+    held_acks.delete();
+    held_ack_stops.delete();
     for (int b = 0; b < BANKS; b++) set_counter[b] = 0;
   endfunction
 
@@ -203,7 +218,12 @@ class ring_environment;
       if (int'(src_of(f)) == own) begin
         back_inv_received++;
         if (busy_line(stop, line)) victim_with_request++;
-        send_now(stop, make_flit(32'h1 << own, OP_BINV_ACK, stop, rng.next() & 1, 0, line, 0), 1);
+        if (hold_acks) begin
+          held_ack_stops.push_back(stop);
+          held_acks.push_back(make_flit(32'h1 << own, OP_BINV_ACK, stop, rng.next() & 1, 0, line, 0));
+        end else begin
+          send_now(stop, make_flit(32'h1 << own, OP_BINV_ACK, stop, rng.next() & 1, 0, line, 0), 1);
+        end
       end
       return;
     end
@@ -368,9 +388,25 @@ class ring_environment;
     bit [3:0] opcode;
     if (direction_to(stop, own) != direction) return 0;
     if (outstanding_count[stop] >= stop_limit) return 0;
+    // half the time upgrade or reread a line this stop holds, so that victims often have a request outstanding
+    if (rng.chance(50)) begin
+      int bank;
+      int set;
+      bank = full_sets_first_bank + rng.below(full_sets_banks);
+      set = 40 + rng.below(hot_sets);
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.state[bank][set][w] != 0 && model.sharers[bank][set][w][stop]) begin
+          line = make_line(model.tag[bank][set][w], set, bank, own);
+          if (!busy_line(stop, line)) begin
+            f = new_request(stop, rng.chance(70) ? OP_READ_UNIQUE : OP_READ_SHARED, line, 0);
+            return 1;
+          end
+        end
+      end
+    end
     for (int attempt = 0; attempt < 4; attempt++) begin
       int bank;
-      bank = rng.below(full_sets_banks);
+      bank = full_sets_first_bank + rng.below(full_sets_banks);
       line = make_line(25'(rng.below(hot_tags)), 40 + rng.below(hot_sets), bank, own);
       if (!busy_line(stop, line)) begin
         case (rng.below(10))
@@ -383,6 +419,13 @@ class ring_environment;
       end
     end
     return 0;
+  endfunction
+
+  function void release_acks();
+    foreach (held_acks[i]) send_now(held_ack_stops[i], held_acks[i], 0);
+    held_acks.delete();
+    held_ack_stops.delete();
+    hold_acks = 0;
   endfunction
 
   function bit pick(int stop, int direction, longint arrival, output flit_t f);
@@ -410,16 +453,32 @@ class ring_environment;
         slot.flit = 0;
       end
     end
-    if (slot.valid) return slot;
-    if (slot.reserved && int'(slot.owner) != stop) begin
-      reserved_skips++;
+    // the virtual stops starve and reserve slots like the stop under test
+    if (slot.valid) begin
+      if (outq[stop][direction].size() > 0) begin
+        if (stop_wait[stop][direction] >= 32 && !stop_marked[stop][direction] && !slot.reserved) begin
+          slot.reserved = 1;
+          slot.owner = 5'(stop);
+          stop_marked[stop][direction] = 1;
+          stop_marks++;
+        end
+        stop_wait[stop][direction]++;
+      end
       return slot;
     end
+    if (slot.reserved && int'(slot.owner) != stop) begin
+      reserved_skips++;
+      if (outq[stop][direction].size() > 0) stop_wait[stop][direction]++;
+      return slot;
+    end
+    if (slot.reserved) stop_marked[stop][direction] = 0;
     slot.reserved = 0;
+    slot.owner = 0;
     if (pick(stop, direction, edge_count + POSITIONS - position, f)) begin
       slot.valid = 1;
       slot.flit = f;
     end
+    stop_wait[stop][direction] = 0;
     return slot;
   endfunction
 
@@ -450,8 +509,10 @@ class ring_environment;
           passing_header(direction, arriving, leaving);
           return;
         end
+        // a bank's retry of an older request of the same stop and line may take the freed slot
         if (leaving.valid && opcode_of(leaving.flit) == OP_RETRY && line_of(leaving.flit) == line_of(arriving.flit)
-            && src_of(leaving.flit) == src_of(arriving.flit)) begin
+            && src_of(leaving.flit) == src_of(arriving.flit) && core_of(leaving.flit) == core_of(arriving.flit)
+            && txn_of(leaving.flit) == txn_of(arriving.flit)) begin
           board.error($sformatf("malformed dispatch retry on %s: %s for %s", bus, flit_text(leaving.flit),
                                 flit_text(arriving.flit)));
           return;

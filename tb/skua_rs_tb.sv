@@ -10,6 +10,7 @@ module skua_rs_tb;
   logic clk_ring = 0;
   logic clk_agent = 0;
   logic clk_reg = 0;
+  real period_ns = 0.943;
   realtime ring_high = 0.471;
   realtime ring_low = 0.472;
 
@@ -23,13 +24,16 @@ module skua_rs_tb;
     end
   end
 
+  realtime agent_high = 0.416;
+  realtime agent_low = 0.417;
+
   initial begin
     #0.611;
     forever begin
       clk_agent = 1;
-      #0.416;
+      #(agent_high);
       clk_agent = 0;
-      #0.417;
+      #(agent_low);
     end
   end
 
@@ -129,6 +133,7 @@ module skua_rs_tb;
   ring_environment env;
   core_agent agent;
   bit started = 0;
+  bit verbose = 0;
   string test_name;
 
   // the neighbours leave reset through the same two-stage synchronizer as the stop
@@ -203,7 +208,7 @@ module skua_rs_tb;
   end
 
   // register port
-  bit reg_reset_low = 1;
+  bit reg_reset_low = 0;
   bit reg_ring_low = 1;
   int reg_timeout = 400;
 
@@ -345,6 +350,12 @@ module skua_rs_tb;
     end
   endtask
 
+  // a scripted request, held back while many are outstanding so that the ring does not saturate with retries
+  task automatic paced_issue(int stop, bit [3:0] opcode, line_t line);
+    while (env.outstanding_total() >= 32) ring_cycles(1);
+    env.issue(stop, opcode, line);
+  endtask
+
   // workload
   task automatic run_workload();
     longint start;
@@ -444,9 +455,64 @@ module skua_rs_tb;
       end
     join
     if (value != OWN) board.error($sformatf("STOP_ID read across the ring reset returned %0d", value));
+
+    // a request already raised towards the ring side is withdrawn by the ring reset and raised again
+    fork
+      reg_read(REG_STOP_ID, value);
+      begin
+        @(posedge clk_reg);
+        #21;
+        rst_ring_n = 0;
+        #30;
+        rst_ring_n = 1;
+      end
+    join
+    if (value != OWN) board.error($sformatf("STOP_ID read withdrawn by the ring reset returned %0d", value));
     wait_clear();
     ring_cycles(1500);
     expect_coverage(env.ring_retries_after_reset > 0, "home request retried while the banks clear");
+
+    // minimum width with clk_ring at a quarter of its rate, so that the agent side of each queue
+    // leaves reset long before the ring side and must wait for it
+    ring_high = 2 * period_ns;
+    ring_low = 2 * period_ns;
+    ring_cycles(50);
+    #0.37;
+    rst_ring_n = 0;
+    #(16 * period_ns + 0.1);
+    rst_ring_n = 1;
+    for (int i = 0; i < 4; i++) begin
+      agent.outq.push_back(make_flit(32'h1 << ((OWN + 3 + 7 * i) % 32), 4'h6, OWN, i[0], 8'(i), 40'(i), 22'(i)));
+    end
+    traffic_off();
+    ring_cycles(40);
+    ring_high = realtime'(int'(period_ns * 500.0)) / 1000.0;
+    ring_low = period_ns - ring_high;
+    wait_clear();
+    wait_quiet(4000);
+    mixed_traffic();
+    ring_cycles(500);
+
+    // the same with the agent clock at a quarter of its rate, so that the ring side leaves reset first
+    agent_high = 1.666;
+    agent_low = 1.666;
+    ring_cycles(50);
+    #0.29;
+    rst_ring_n = 0;
+    #13.5;
+    rst_ring_n = 1;
+    for (int i = 0; i < 4; i++) begin
+      agent.outq.push_back(make_flit(32'h1 << ((OWN + 4 + 7 * i) % 32), 4'h5, OWN, i[0], 8'(i), 40'(i), 22'(i)));
+    end
+    traffic_off();
+    ring_cycles(4);
+    env.outq[(OWN + 2) % 32][DIR_CCW].push_back(make_flit(32'h1 << OWN, 4'h6, (OWN + 2) % 32, 0, 8'h66, 40'h66, 22'h66));
+    ring_cycles(150);
+    expect_coverage(board.copies > 0, "copy for the agent after the reset with the slow agent clock");
+    agent_high = 0.416;
+    agent_low = 0.417;
+    wait_clear();
+    wait_quiet(4000);
   endtask
 
   // agent reset
@@ -532,6 +598,54 @@ module skua_rs_tb;
     expect_coverage(board.home_retries > 0, "lookup queue full and requests retried");
     expect_coverage(board.slot_marks > 0 && env.marks_released > 0, "slot reserved by the home and released");
     expect_coverage(env.reserved_skips > 0, "reserved slot passed on empty by another stop");
+    run_table_full();
+  endtask
+
+  // every bank's update table at its fullest: acknowledgements are withheld in stretches, so
+  // that the records of one bank reach their cap while rows are updated around them, then
+  // every line of the crowded sets is read back from the macros
+  task automatic run_table_full();
+    bit [31:0] usage;
+    int most_used [BANKS];
+    env.full_sets_banks = 1;
+    env.hot_sets = 16;
+    env.hot_tags = 48;
+    env.stop_limit = 4;
+    for (int b = 0; b < BANKS; b++) begin
+      most_used[b] = 0;
+      env.full_sets_first_bank = b;
+      env.full_sets_on = 1;
+      ring_cycles(200);
+      repeat (3) begin
+        env.hold_acks = 1;
+        repeat (2) begin
+          ring_cycles(40);
+          reg_read(bank_register(b, BANK_PUT_USAGE), usage);
+          if (usage[7:0] > most_used[b]) most_used[b] = usage[7:0];
+        end
+        env.release_acks();
+        ring_cycles(100);
+      end
+      env.full_sets_on = 0;
+    end
+    env.full_sets_first_bank = 0;
+    wait_quiet(8000);
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 40; set < 40 + env.hot_sets; set++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (model.state[b][set][w] != 0) begin
+            int reader;
+            do reader = rng.below(STOPS); while (reader == OWN);
+            paced_issue(reader, OP_READ_UNIQUE, make_line(model.tag[b][set][w], set, b, OWN));
+          end
+        end
+      end
+    end
+    wait_quiet(8000);
+    $display("table full: most entries seen in use %0d %0d %0d %0d", most_used[0], most_used[1], most_used[2],
+             most_used[3]);
+    foreach (most_used[b]) expect_coverage(most_used[b] >= RECORD_CAP, $sformatf("bank %0d update table full", b));
   endtask
 
   // full sets
@@ -541,7 +655,7 @@ module skua_rs_tb;
     env.full_sets_on = 1;
     env.full_sets_banks = 4;
     env.hot_sets = 2;
-    env.hot_tags = 40;
+    env.hot_tags = 14;
     env.stop_limit = 4;
     agent.remote_percent = 10;
     ring_cycles(2500);
@@ -549,7 +663,9 @@ module skua_rs_tb;
     env.full_sets_banks = 1;
     env.hot_sets = 8;
     env.hot_tags = 64;
-    env.stop_limit = 8;
+    env.stop_limit = 4;
+    env.retry_delay = 30;
+    env.retry_spread = 60;
     most_records = 0;
     repeat (12) begin
       ring_cycles(200);
@@ -561,10 +677,12 @@ module skua_rs_tb;
     end
     traffic_off();
     wait_quiet(8000);
+    $display("full_sets: %0d double records", model.double_records);
     $display("full_sets: %0d full-set allocations, %0d record hits, %0d cap retries, %0d victims with a request outstanding, most records seen %0d",
              model.full_set_allocations, model.record_hits, model.cap_retries, env.victim_with_request, most_records);
     expect_coverage(model.full_set_allocations > 0, "allocation into a full set");
     expect_coverage(model.record_hits > 0, "request hitting an eviction record");
+    expect_coverage(model.double_records > 0, "two eviction records for one line");
     expect_coverage(model.cap_retries > 0, "eviction records at their cap");
     expect_coverage(env.victim_with_request > 0, "victim sharer with its own request outstanding");
     expect_coverage(most_records > 0, "eviction records seen in PUT_USAGE");
@@ -572,6 +690,7 @@ module skua_rs_tb;
 
   // local home requests
   task automatic run_local();
+    int back_invalidations;
     env.workload_on = 1;
     env.workload_limit = 4;
     env.workload_set_base = 128;
@@ -584,6 +703,26 @@ module skua_rs_tb;
     wait_quiet(6000);
     $display("local: %0d local requests, %0d local deliveries", agent.local_sent, board.local_deliveries);
     expect_coverage(agent.local_sent > 50, "local home requests");
+
+    // own lines crowd one set of every bank, so victims are back-invalidated through the local
+    // port while it carries results, and agent_out stalls back the local results up into the buffers
+    back_invalidations = agent.back_inv_answered;
+    env.background_percent = 60;
+    env.own_copy_percent = 50;
+    env.snoop_percent = 0;
+    agent.hot_sets = 1;
+    agent.hot_tags = 16;
+    agent.local_percent = 90;
+    agent.local_limit = 16;
+    agent.queue_target = 6;
+    agent.stall_every = 100;
+    agent.stall_length = 50;
+    ring_cycles(3000);
+    traffic_off();
+    agent.hot_sets = 0;
+    wait_quiet(6000);
+    $display("local: %0d back-invalidations of own lines", agent.back_inv_answered - back_invalidations);
+    expect_coverage(agent.back_inv_answered - back_invalidations > 100, "own lines back-invalidated through the local port");
   endtask
 
   // backpressure
@@ -637,11 +776,46 @@ module skua_rs_tb;
     wait_quiet(2000);
   endtask
 
+  // every way of every bank in set 0 and in the sets one address bit away from it, read back from the macros
+  task automatic run_address_sweep();
+    int sets [9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+    line_t lines [$];
+    int holders [$];
+    int hits_before;
+
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (sets[i]) begin
+        for (int w = 0; w < WAYS; w++) begin
+          int holder;
+          do holder = rng.below(STOPS); while (holder == OWN);
+          lines.push_back(make_line({5'(i), 3'(w), 17'(rng.next())}, sets[i], b, OWN));
+          holders.push_back(holder);
+          paced_issue(holder, OP_READ_SHARED, lines[$]);
+        end
+      end
+    end
+    wait_quiet(6000);
+
+    // the rows have drained, so the readers hit in the macros and snoop the first holder
+    hits_before = model.hits[0] + model.hits[1] + model.hits[2] + model.hits[3];
+    foreach (lines[i]) begin
+      int reader;
+      do reader = rng.below(STOPS); while (reader == OWN || reader == holders[i]);
+      paced_issue(reader, OP_READ_UNIQUE, lines[i]);
+    end
+    wait_quiet(6000);
+    expect_coverage(model.hits[0] + model.hits[1] + model.hits[2] + model.hits[3] - hits_before == lines.size(),
+                    "every swept line read back as a hit");
+  endtask
+
   task automatic run_registers();
     bit [31:0] value;
     bit [15:0] unmapped [7] = '{16'h0002, 16'h0018, 16'h00ff, 16'h0109, 16'h0140, 16'h01f0, 16'hffff};
+    bit [7:0] masks [6] = '{8'hf5, 8'hf6, 8'hdd, 8'hde, 8'h7e, 8'hf7};
     int requester;
     requester = (OWN + 7) % 32;
+
+    run_address_sweep();
 
     foreach (unmapped[i]) reg_expect(unmapped[i], 0, $sformatf("unmapped %04h", unmapped[i]));
     reg_write_word(16'h0018, 32'hdead_beef);
@@ -666,6 +840,25 @@ module skua_rs_tb;
     for (int t = 0; t < 3; t++) scripted((requester + t) % 32, OP_READ_SHARED, make_line(25'(300 + t), 33, 1, OWN));
     expect_coverage(model.disabled_skips > 0, "victim pointer skipping disabled ways");
 
+    // every bank evicts with one or two ways enabled, so that the victim search finds an odd way
+    // after each run of one to seven disabled ways
+    foreach (masks[round]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        reg_write_word(bank_register(b, BANK_WAY_DISABLE), 32'(masks[round]));
+        model.write_disable(b, masks[round]);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 0; t < 6; t++) begin
+          paced_issue((requester + 3 * t) % 32, OP_READ_SHARED, make_line(25'(rng.next()), 90 + round, b, OWN));
+        end
+      end
+      wait_quiet(4000);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      reg_write_word(bank_register(b, BANK_WAY_DISABLE), (b == 1) ? 32'h7e : 32'h00);
+      model.write_disable(b, (b == 1) ? 8'h7e : 8'h00);
+    end
+
     // parity error: the next row written gets a bad way, the next lookup of its set sees it
     ring_cycles(100);
     reg_write_word(bank_register(2, BANK_ERROR_INJECT), 32'h1);
@@ -683,12 +876,44 @@ module skua_rs_tb;
     // counters move with traffic, and read back while counting
     mixed_traffic();
     ring_cycles(1500);
+    traffic_off();
+    wait_quiet(6000);
+    run_counter_carry();
+  endtask
+
+  // HOME_RETRIES past 2^16: with agent_out held low, local results fill the ring-to-agent
+  // queue and then the local buffer of every bank, and a bank with no local credit takes no
+  // lookup, so every home request on both buses is retried until the agent drains. Ring
+  // copies for the agent would bounce for the whole stretch, so none are sent.
+  task automatic run_counter_carry();
+    int rounds;
+    agent.hold_ready_low = 1;
+    for (int i = 0; i < 100; i++) begin
+      agent.request(OP_READ_SHARED, make_line(25'(rng.next()), 128 + i, i % BANKS, OWN));
+    end
+    ring_cycles(400);
+    env.flood_on = 1;
+    env.flood_banks = 4;
+    env.flood_limit = 8;
+    env.retry_delay = 1;
+    env.retry_spread = 4;
+    rounds = 0;
+    while (board.home_retries < 66000 && rounds < 50) begin
+      ring_cycles(1000);
+      rounds++;
+      if (verbose) $display("carry %0d: taken %0d retried %0d outstanding %0d delayed %0d marks %0d skips %0d", rounds,
+                            env.taken_total, env.retried_total, env.outstanding_total(), env.delayed.size(),
+                            env.stop_marks, env.reserved_skips);
+    end
+    $display("counter carry: %0d home retries in %0d ring cycles", board.home_retries, 1000 * rounds);
+    expect_coverage(board.home_retries > 65536, "HOME_RETRIES across the 16-bit carry");
+    env.flood_on = 0;
+    agent.hold_ready_low = 0;
+    wait_quiet(8000);
   endtask
 
   // run control
   int seed = 1;
-  bit verbose = 0;
-  real period_ns = 0.943;
   longint run_start_edge;
 
   initial begin
@@ -729,13 +954,13 @@ module skua_rs_tb;
 
     $display("FIGURE cycles %0d", env.edge_count - run_start_edge);
     if (board.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL with %0d errors", board.errors);
+    else $error("BENCH FAIL with %0d errors", board.errors);
     $finish;
   end
 
   initial begin
     #200000;
-    $display("BENCH FAIL watchdog: run still going at %0t ns", $realtime);
+    $error("BENCH FAIL watchdog: run still going at %0t ns", $realtime);
     $finish;
   end
 

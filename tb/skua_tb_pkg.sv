@@ -44,8 +44,9 @@ package skua_tb_pkg;
   localparam int SETS = 256;
   localparam int WAYS = 8;
 
-  // the bank keeps eight of its update table entries for row updates
-  localparam int PUT_ENTRIES = 32;
+  // the bank keeps eight of its update table entries for row updates; the
+  // bench cannot read filter_bank's PUT_ENTRIES, so this copy must follow its default
+  localparam int PUT_ENTRIES = 28;
   localparam int RECORD_CAP = PUT_ENTRIES - 8;
 
   localparam bit [3:0] OP_READ_SHARED = 4'h1;

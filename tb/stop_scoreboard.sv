@@ -69,7 +69,7 @@ class stop_scoreboard;
     errors++;
     $display("ERROR cycle %0d: %s", now, text);
     if (errors >= error_limit) begin
-      $display("BENCH FAIL after %0d errors", errors);
+      $error("BENCH FAIL after %0d errors", errors);
       $finish;
     end
   endfunction
