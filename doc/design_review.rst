@@ -8,8 +8,8 @@ faults below were fixed in the plan, and each high finding is covered by a
 test or run. One finding (R3.2) was checked and needed no change. Later work
 that changes the architecture is reviewed in the same way.
 
-Bench runs are selected by plusarg, and the Murphi models are run by
-``make model``.
+Bench runs are selected by plusarg (``+test=``, with ``+seed=`` for the seed
+variants), and the Murphi message model is run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - high
      - Result ports run on credits, with three entries per port in the top at
        the injection point and one registered credit returned per flit sent on.
-     - ``+test=latency`` and ``+test=workload``, scoreboard check that every
-       result flit leaves exactly once
+     - ``+test=latency`` and ``+test=workload``, with the scoreboard's check
+       that every result flit leaves once and is delivered once
    * - R1.2
      - Stop S holds L shared and has ``READ_UNIQUE`` for L outstanding when L
        is chosen as victim. If S holds back an evict, its own grant counts it as
@@ -38,8 +38,8 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - high
      - A separate ``BINV_ACK``, sent at once, clears only the eviction record. A
        requester found in a record is left out of its own snoop mask and count.
-     - ``model/ring_messages.m``, and ``+test=full_sets`` with the victim
-       sharer's request outstanding
+     - ``model/ring_messages.m``, and ``+test=full_sets`` (seeds 1 and 2)
+       with the victim sharer's request outstanding
    * - R1.3
      - In full sets a read and the victim's answer need three flits for two
        slots. Records live about 53 cycles, so 0.25 allocations per bank per
@@ -48,7 +48,8 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - The acknowledgement produces no flit, and records may take every PUT
        entry but eight.
      - Occupancy derived in the specification (sizes and margins), and
-       ``+test=full_sets`` reports records in use and retries
+       ``+test=full_sets`` (seeds 1 and 2), which reads the records in use from
+       ``PUT_USAGE`` and reaches the record cap
    * - R1.4
      - Both ingresses carry bank-interleaved streams in phase and select the
        same bank every cycle, so the second request has no lane.
@@ -73,8 +74,9 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - A home never bounces a request but answers it with a retry in the same
        slot. A stop whose injection has waited 32 cycles reserves a passing
        slot, which comes back empty.
-     - ``model/ring_messages.m`` with a flooded home, and ``+test=flood`` with
-       both lookup queues full, checking that results keep leaving
+     - ``model/ring_messages.m`` (a full lookup queue answers with a retry in
+       the same slot), and ``+test=flood``, which fills the lookup queues,
+       checks that results keep leaving and sees slots reserved and released
    * - R2.2
      - A ring reset of one stop destroys the passing flits of other stops, and
        the cleared directory grants a line that another stop still holds.
@@ -82,8 +84,9 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - The ring reset is chip-wide, the ring is empty after it and the core
        pairs are reset or flushed with it. Each bank clears its sets, and
        requests are retried until it is done.
-     - ``+test=reset_ring``, reset in mid-traffic, ports idle during the reset
-       and a request in the first cycle after it
+     - ``+test=reset_ring``, reset in mid-traffic, ports idle during the reset,
+       a request in the first cycle after it and retries while the banks
+       clear
    * - R2.3
      - An agent reset throws away snoops and back-invalidations already taken
        off the ring, so a requester never gets its acknowledgement and an
@@ -100,9 +103,11 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - high
      - Each lookup reserves two PUT entries and its worst-case result credits
        at issue and returns the unused ones at the result stage.
-     - ``model/bank_pipeline.m`` at the smallest PUT, and a bench assertion that
-       the PUT and the result buffers never overflow, in every run at the chosen
-       ``PUT_ENTRIES``
+     - The bank's assertions (every PUT insert finds an entry, result credits in
+       range, no lookup queue overflow) and the result buffer's overflow
+       assertion in every bench run at the chosen ``PUT_ENTRIES``, with
+       ``+test=full_sets`` and ``+test=flood`` holding the records at their
+       cap. No pipeline model exists.
    * - R2.5
      - A short reset clears one side's queue pointer before the other. The agent
        side then offers stale entries and the Gray pointer jumps by several
@@ -111,8 +116,9 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - Each queue is reset as one unit. Both sides hold their ports inactive as
        soon as either sees the reset and leave it only after a handshake. The
        minimum reset width is specified.
-     - ``+test=reset_ring`` with a minimum-width ring reset during agent
-       traffic, checking that no stale flit is delivered
+     - ``+test=reset_ring`` with short ring resets during agent traffic, also
+       with either clock at a quarter of its rate, checking that no stale flit
+       is delivered
    * - R2.6
      - The port-register rule makes ``scan_en`` a scan flop in the chain, so
        the clock gate test enables carry chain data and gated flops miss shift
@@ -120,13 +126,14 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - medium
      - Scan ports are exempt, and ``scan_en`` reaches the flops and gates
        through a buffer tree only.
-     - Scan shift simulation through every chain at both levels
+     - ``scripts/scan_shift.py``, scan shift through every chain at both
+       levels
    * - R2.7
      - A register write disables every way of a bank, after which every miss is
        retried forever.
      - medium
      - Such a write is ignored.
-     - ``+test=registers`` attempts it and reads back an enabled way
+     - ``+test=registers`` attempts it and reads the disables back unchanged
    * - R3.1
      - Partitions at 53% need about 18,100 um\ :sup:`2` each, so 12 um
        channels leave about 6,700 um\ :sup:`2` to a top that holds about
@@ -150,8 +157,8 @@ Bench runs are selected by plusarg, and the Murphi models are run by
        on successive cycles while passing traffic holds the egress.
      - high
      - As R2.4.
-     - ``model/bank_pipeline.m``, and ``+test=backpressure`` with the egress
-       held by passing traffic and the buffer assertion on
+     - The assertions listed for R2.4, and ``+test=backpressure`` (seeds 1
+       and 2) with the egress held by passing traffic
    * - R3.4
      - With requesters spread evenly, two lookups per cycle send one grant per
        cycle each way. The near-bank injection point sees every free slot first,
@@ -159,8 +166,9 @@ Bench runs are selected by plusarg, and the Murphi models are run by
      - high
      - A rotating claim across the injection points of each bus, and the slot
        reservation of R2.1.
-     - ``+test=workload`` with full-rate grants and agent injection asserts the
-       bound on the agent's wait and keeps one result flit per lookup
+     - ``+test=backpressure`` (seeds 1 and 2) with full-rate grants and sparse
+       agent injection, checking that at most two other flits fill the bus
+       ahead of an agent flit
    * - R3.5
      - Same fault as R1.4, costed. A quarter of the cycles with two arrivals
        select one bank, which limits the stop to 1.75 lookups per cycle.

@@ -132,20 +132,22 @@ Clocks and resets at the boundary
      - asynchronous
 
 The three clocks are asynchronous, and the stop assumes no phase relation
-between them. Each port is timed to its clock as that clock arrives at the
-stop's pin, with the input and output delays given in :doc:`interface`. Resets
-may be asserted at any time and are synchronized inside the
-stop. Apart from the ring reset's release across the stops, their release needs
-no timing. The minimum reset widths are in :doc:`specification`.
+between them. The bounds on their ratios are given in :doc:`specification`
+(clocks, resets and modes). Each port is timed to its clock as that clock
+arrives at the stop's pin, with the input and output delays given in
+:doc:`interface`. Resets may be asserted at any time and are synchronized
+inside the stop. Apart from the ring reset's release across the stops, their
+release needs no timing. The minimum reset widths are in :doc:`specification`.
 
 
 Stop number
 -----------
 
 ``ring_stop_id`` is tied at the south edge to the stop's number, 0 to 31,
-unique on the ring. It must be stable from before the ring reset is released
-and must never change while the ring runs. It sets the own mask bit, the
-directions, the homed addresses and ``STOP_ID``.
+unique on the ring. The stop registers it and decodes it a cycle later, so it
+must be stable while the ring reset is asserted and must never change while the
+ring runs. It sets the own mask bit, the directions, the homed addresses and
+``STOP_ID``.
 
 
 Scan

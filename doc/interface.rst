@@ -236,7 +236,7 @@ ports are in ``clk_ring``.
    * - ``lookup_valid``
      - in
      - 2
-     - bit 0 for lane 0, bit 1 for lane 1
+     - bit 0 for lane 0, bit 1 for lane 1, never 2'b10
    * - ``lookup_req0``, ``lookup_req1``
      - in
      - 58
@@ -244,8 +244,8 @@ ports are in ``clk_ring``.
    * - ``lookup_credit``
      - out
      - 1
-     - one pulse per lookup queue entry freed, and ``LOOKUP_QUEUE_DEPTH``
-       pulses after reset once the directory clear is done
+     - one pulse per lookup issued, and after reset ``LOOKUP_QUEUE_DEPTH``
+       pulses, one per cycle, once the directory clear is done
    * - ``result_cw_valid``, ``result_ccw_valid``, ``result_local_valid``
      - out
      - 1
@@ -278,12 +278,13 @@ ports are in ``clk_ring``.
    * - ``csr_ack``
      - out
      - 1
-     - one-cycle pulse, a fixed number of cycles after ``csr_req``, the same
-       for every register
+     - one-cycle pulse two cycles after ``csr_req`` (``csr_req`` in cycle n,
+       ``csr_ack`` in cycle n + 2), for every register
    * - ``csr_rdata``
      - out
      - 32
-     - read data, valid with ``csr_ack``
+     - read data in the cycle of a read's ``csr_ack``, 0 in every other
+       cycle
    * - ``scan_en``
      - in
      - 1
@@ -299,8 +300,11 @@ ports are in ``clk_ring``.
 
 A flit is valid on a result port in exactly the cycles when its valid bit is 1,
 and every such cycle transfers one flit. The top never refuses a flit that the
-bank sends against a credit. The top sends ``csr_req`` only when no request is
-outstanding at that bank.
+bank sends against a credit. In every result flit opcode bit 3 is 1 and payload
+bit 7 and bits 21:12 are 0, and the bank drives them as constants. The top
+sends ``csr_req`` only when no request is outstanding at that bank, and holds
+``csr_write``, ``csr_addr`` and ``csr_wdata`` from ``csr_req`` until
+``csr_ack``.
 
 
 Flit format
@@ -408,10 +412,12 @@ Messages from the home
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A result copies ``src_stop``, ``src_core``, ``txn_id`` and ``line_addr`` from its
-request. A ``BACK_INV`` has ``src_stop`` set to the home, ``src_core`` and
-``txn_id`` 0, and ``line_addr`` set to the victim. A ``RETRY`` from the dispatch
-replaces the request in its own slot, keeps the slot header and the fields
-above, and is addressed to ``src_stop`` alone.
+request. A ``BACK_INV`` has ``src_stop`` set to the home, ``src_core``,
+``txn_id`` and ``payload`` 0, and ``line_addr`` set to the victim. It is sent as
+one flit per direction, like a result, and can leave after results of later
+lookups of the same bank. A ``RETRY`` from the dispatch replaces the request in
+its own slot, keeps the slot header and the fields above, and is addressed to
+``src_stop`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +444,7 @@ above, and is addressed to ``src_stop`` alone.
      - 0
 
 The snoop count is the number of stops snooped by the whole message, which is
-the number of mask bits other than the requester's.
+the number of mask bits other than the requester's, at most 31.
 
 A message with several destinations is split into one flit per direction, and
 each flit carries only that direction's mask bits. For a destination d other
@@ -521,7 +527,7 @@ line before the lookup and o the owner.
      - 0
    * - ``BINV_ACK`` from s for V
      - a record of V lists s
-     - s cleared from the record, record freed when empty
+     - s cleared from the oldest such record, record freed when empty
      - none
      -
      -
@@ -537,10 +543,11 @@ The following rules add to the table.
 Allocation
    A miss allocates into the lowest-numbered enabled way that is invalid. With
    no such way it takes a victim. The bank has one victim pointer, which resets
-   to way 0. The victim is the first enabled way at or after the pointer, and the
-   pointer then moves to the way after the victim. A valid victim leaves an
-   eviction record of its line and sharers and sends ``BACK_INV`` to all of those
-   sharers, r included when r is one of them.
+   to way 0. The victim is the first enabled way at or after the pointer, with
+   wrap-around. When the victim is replaced the pointer moves to the way after
+   it, and an allocation answered with ``RETRY`` leaves it unchanged. The victim
+   leaves an eviction record of its line and sharers and sends ``BACK_INV`` to
+   all of those sharers, r included when r is one of them.
 
 Eviction record hit
    A ``READ_SHARED`` or ``READ_UNIQUE`` whose line is in an eviction record adds
@@ -549,13 +556,19 @@ Eviction record hit
    ``EVICT`` does not look at records.
 
 Parity error
-   A lookup whose set holds a way with bad parity treats that way as invalid. A
-   ``READ_SHARED`` then snoops every stop but r and leaves the line shared with
-   all 32 stops as sharers. A ``READ_UNIQUE`` snoops every stop but r and leaves
-   the line exclusive to r. Both carry a snoop count of 31. ``EVICT`` and
-   ``BINV_ACK`` are handled normally on the remaining ways. When the lookup
-   writes the row that holds the bad way, that way is written as all zero (good
-   parity). ``PARITY_ERRORS`` counts one per lookup that saw bad parity.
+   A ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` that reads a way with bad
+   parity from the SRAM treats that way as invalid. A ``READ_SHARED`` then
+   snoops every stop but r and leaves the line shared with all 32 stops as
+   sharers. A ``READ_UNIQUE`` snoops every stop but r and leaves the line
+   exclusive to r. Both carry a snoop count of 31. An ``EVICT`` is handled
+   normally on the remaining ways and answers ``RESULT_EVICT`` to r alone. A
+   way of a row that the PUT holds is taken from the PUT and not checked. A
+   ``BINV_ACK`` reads no directory row and never sees bad parity.
+
+Row write
+   Every hit of a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` and every
+   allocation writes its row, changed or not. A way with bad parity in that row
+   is written as all zero (good parity).
 
 Way word
    A way is 64 bits, ``{parity[4:0], sharers[31:0], state[1:0], tag[24:0]}``.
@@ -611,6 +624,9 @@ Where requests meet
    * - Two eviction records for one line (the line was reallocated and evicted
        again)
      - An acknowledgement from s clears s from the oldest record that lists s.
+       The order is exact while the line has been allocated at most seven times
+       during the life of its oldest record. Beyond that, which record is
+       cleared is free.
    * - An allocation when records are at their cap
      - ``RETRY`` from the bank, directory unchanged, counted in ``RETRIES``.
    * - A request while the bank clears its directory
@@ -643,7 +659,8 @@ Where requests meet
    * - A register request during a reset
      - During the register reset ``reg_ack`` stays low. During the ring reset the
        request is not acknowledged until the ring domain is out of reset and is
-       then performed. A request still held high when a reset ends is served.
+       then performed, also when it had already been performed before the
+       reset. A request still held high when a reset ends is served.
 
 
 Register port
@@ -734,11 +751,12 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
    * - 2
      - ``HITS``
      - RO
-     - lookups that hit
+     - ``READ_SHARED``, ``READ_UNIQUE`` and ``EVICT`` lookups that hit an
+       entry
    * - 3
      - ``MISSES``
      - RO
-     - allocations
+     - allocations (an allocation answered with ``RETRY`` is not counted)
    * - 4
      - ``RETRIES``
      - RO
@@ -750,21 +768,30 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
    * - 6
      - ``PARITY_ERRORS``
      - RO
-     - lookups that saw bad parity
+     - lookups that read a way with bad parity from the SRAM (see parity
+       error above)
    * - 7
      - ``ERROR_INJECT``
      - RW
-     - Bit 0 arms it. The next row the bank writes to an SRAM gets parity bit 0
-       of its lower way inverted, and the bit then clears.
+     - [0] armed. Writing 1 arms it and writing 0 disarms it. The next row that
+       the PUT drains to an SRAM gets row bit 59 inverted, which is parity
+       bit 0 of way 2m in macro m, and the bit then clears. The directory clear
+       is not affected.
    * - 8
      - ``PUT_USAGE``
      - RO
      - [7:0] PUT entries in use (rows and records), [15:8] eviction records in
-       use
+       use, both from one snapshot of the table one cycle old
 
-Counters are 32 bits wide and wrap. Every register is in the ring domain and
-only the ring reset returns it to its reset value (0 for counters). Unused bits
-read 0.
+Counters are 32 bits wide and wrap, and each counts an event one or two ring
+cycles after it happens. Every register is in the ring domain and only the ring
+reset returns it to its reset value (0 for counters). Unused bits read 0.
+
+The PUT keeps the good copy of a row corrupted by ``ERROR_INJECT`` until its
+entry is freed, one cycle after the write. Lookups see the bad parity from then
+on, unless another update of the row has rewritten it first. The record count
+that decides a ``RETRY`` is kept in lookup order, so it can differ from
+``PUT_USAGE`` [15:8] for a few cycles.
 
 
 Agent ports
@@ -781,10 +808,16 @@ specified. ``agent_in`` flits leave the agent-to-ring queue in order, and a head
 flit that waits (for a slot, or a local request for a lookup credit) holds back
 the flits behind it.
 
+A ring copy is delivered with the ``dest_mask`` it carried at the ingress, own
+bit included. A local result carries the own bit alone.
+
 Each flit from the agent must address exactly one stop. A home-bound opcode for
 the own stop goes to the local dispatch, a flit for another stop is injected
-towards it, and any other opcode for the own stop is discarded. The agent's
-other obligations are listed in :ref:`agent-obligations`.
+towards it, and any other opcode for the own stop is discarded. A flit with an
+empty mask is discarded. A flit with several destinations is injected with its
+mask unchanged, clockwise when any destination lies at clockwise distance 1 to
+16 and counterclockwise otherwise. The agent's other obligations are listed in
+:ref:`agent-obligations`.
 
 
 Reset behaviour at the ports
@@ -800,26 +833,32 @@ Reset behaviour at the ports
    * - ``rst_ring_n``
      - Ring outputs carry empty slots (``valid``, ``reserved``, ``owner`` and
        ``flit`` all 0) from the second ``clk_ring`` edge after assertion at the
-       latest. Ring inputs are ignored. ``agent_in_ready`` and ``agent_out_valid`` are 0.
-       ``reg_ack`` does not rise.
+       latest. Ring inputs are ignored. ``agent_in_ready`` and
+       ``agent_out_valid`` are 0, see below. ``reg_ack`` does not rise.
      - Ring inputs are taken from the fourth ``clk_ring`` edge after release
        at the latest. The stop injects nothing in the first 8 ring cycles. Each
        bank clears its directory within 1,100 ring cycles, and until then its
        home requests are retried. The agent ports resume when the queue reset
        handshake completes. Every counter and register reads its reset value.
    * - ``rst_agent_n``
-     - ``agent_in_ready`` and ``agent_out_valid`` are 0. The ring side runs on,
-       and copies bounce once the ring-to-agent queue and staging buffer are
-       full.
+     - ``agent_in_ready`` and ``agent_out_valid`` are 0, see below. The ring
+       side runs on, and copies bounce once the ring-to-agent queue and staging
+       buffer are full.
      - Delivery resumes with every queued flit. A flit that was offered on
        ``agent_out`` and not taken is offered again, and none is delivered
        twice.
    * - ``rst_reg_n``
-     - ``reg_ack`` is 0 and requests are ignored.
-     - Requests are served again. A write whose acknowledgement had not been
-       seen may or may not have taken effect.
+     - ``reg_ack`` is 0 and requests are ignored. A bank register access
+       already passed to the ring domain completes.
+     - Requests are served again, the first once an access still under way
+       from before the reset has completed. A write whose acknowledgement had
+       not been seen may or may not have taken effect.
 
-No port accepts a transfer while the logic behind it is in reset. The minimum
+No port accepts a transfer while the logic behind it is in reset. The agent
+ports drop ``agent_in_ready`` and ``agent_out_valid`` as soon as the ring or
+agent reset is asserted. A transfer at the first ``clk_agent`` edge after the
+assertion may or may not take place, and the queues agree with the agent on
+whether it did. From the second edge on both ports are inactive. The minimum
 reset widths are given in :doc:`specification` (clocks, resets and modes).
 
 

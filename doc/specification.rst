@@ -62,7 +62,8 @@ Shared widths, field positions, opcodes and depths are in the package
 synthesis: between 24 and 40 it sets the partition's size most, and 28 brings it
 nearest 25,000 cells (24,363 cells, against 22,013 at 24 and 26,498 at 32; run
 record 003). Only the default in ``filter_bank`` changes, and no instance
-overrides it.
+overrides it. The testbench keeps its own copy of the value, which must be
+changed with it.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,19 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other. The register port states no
 setup uncertainty of its own, so the ring clock's 28 ps is used.
 
+The agent queue crossings and their reset handshakes rely on no fixed ratio
+between ``clk_ring`` and ``clk_agent``. They work for any ratio from
+``clk_ring`` at a quarter of its rate (3.77 ns, with ``clk_agent`` at 833 ps) to
+``clk_agent`` at a quarter of its rate (3.33 ns, with ``clk_ring`` at 943 ps).
+Two further bounds hold for the stated periods and must be kept if a period
+changes:
+
+- ``QUEUE_PARITY_ERRORS`` counts every error of the ring-to-agent queue only
+  while two ``clk_agent`` periods are longer than one ``clk_ring`` period
+  (1,666 ps against 943 ps).
+- The ring-side synchronizer of the register reset needs a ``clk_ring`` period
+  shorter than four ``clk_reg`` periods (943 ps against 40 ns).
+
 Each domain has an active-low reset (``rst_ring_n``, ``rst_agent_n``,
 ``rst_reg_n``) that is asserted asynchronously and passes a ``reset_sync`` in
 every domain it reaches. All other flops take a synchronous reset from a
@@ -129,13 +143,14 @@ while the logic behind it is in reset.
      - Reaches
      - Effect
    * - ``rst_ring_n``
-     - ``clk_ring``, ``clk_agent``
+     - ``clk_ring``, ``clk_agent``, ``clk_reg``
      - Clears the whole ring domain: ring registers, dispatch, result buffers,
        banks, counters, bank registers and the ring side of the register port.
        Both agent queues are reset, each as one unit on both sides, so queued
-       flits are lost. Afterwards each bank clears its 256 sets and the home
-       answers requests with retries until the clear is done. The ring reset is
-       chip-wide and the core pairs are reset or flushed with it.
+       flits are lost. A register request in progress is withdrawn and made
+       again after the reset. Afterwards each bank clears its 256 sets and the
+       home answers requests with retries until the clear is done. The ring
+       reset is chip-wide and the core pairs are reset or flushed with it.
    * - ``rst_agent_n``
      - ``clk_agent``
      - Holds ``agent_in_ready`` and ``agent_out_valid`` low until it ends. Both
@@ -145,12 +160,20 @@ while the logic behind it is in reset.
    * - ``rst_reg_n``
      - ``clk_reg``, ``clk_ring``
      - Resets the register front end and the ring-side handshake state and
-       holds ``reg_ack`` low. Registers and counters keep their values.
+       holds ``reg_ack`` low. Registers and counters keep their values. An
+       access already passed to the register block completes, and the port
+       takes no new access until it has.
 
 Each reset must be held low for at least four cycles of the slowest clock it
-reaches, with every clock running. In the functional mode this is 3.8 ns for
-``rst_ring_n``, 3.4 ns for ``rst_agent_n`` and 40 ns for ``rst_reg_n``. In the
-shift mode it is 40 ns for all three.
+reaches, with every clock running. In the functional mode this is 3.4 ns for
+``rst_agent_n`` and 40 ns for ``rst_ring_n`` and ``rst_reg_n``, which both
+reach ``clk_reg``. In the shift mode it is 40 ns for all three. The logic itself
+needs only a pulse that clears the reset synchronizers, which assert
+asynchronously.
+
+The agent ports are gated by the synchronizer outputs, so they close as soon as
+a reset that reaches them is asserted. The rest of each agent queue resets from
+a local copy of the synchronized reset, one edge of its clock later.
 
 The ring reset resets each agent queue as one unit. Both sides hold their ports
 inactive from the moment either side sees the reset, and each side leaves reset
@@ -158,7 +181,8 @@ only after a handshake shows that both sides have been in it. A short reset
 therefore never clears one pointer while the other side still offers entries.
 The register port is handled the same way. Its ring-side handshake state resets
 with either the ring or the register reset, each seen through a synchronizer,
-and a request is acknowledged only when both domains are out of reset.
+and a request is acknowledged only when both domains are out of reset. The
+register block and the banks are reset only by the ring reset.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns and
 ``scan_en`` is 1. Scan chains never mix clock domains, so no lockup latch is
@@ -209,9 +233,9 @@ Units and pipeline
 ------------------
 
 The top holds the two ring buses with their ingress and egress registers and
-injection points, the home dispatch, the twelve result buffers, the agent
-queues with their staging buffer, the register port and the top counters. Each
-bank holds a lookup queue, the directory array of four SRAMs, the tag compare,
+three injection points each, the home dispatch, the twelve result buffers, the
+agent queues with their staging buffer, the register port and the top counters.
+Each bank holds a lookup queue, the directory array of four SRAMs, the tag compare,
 the pending-update table (PUT), the result builder with its three result
 registers (clockwise, counterclockwise, local), its counters and its way
 disables.
@@ -238,23 +262,27 @@ captures the request at the ingress.
    * - 2
      - bank input
      - partition
-     - queue bypass when the queue is empty
+     - port to register
    * - 3
      - SRAM address
      - partition
-     - issue, read or PUT-drain write select
+     - issue from the queue head, or from the bank input when the queue is
+       empty, and the choice of a read or a PUT-drain write
    * - 4
      - way data
      - partition
-     - SRAM access (218 ps), parity check
+     - SRAM access (218 ps) and parity check, and beside them the eight-way
+       tag compare and the PUT search. Of the compare, only a hit and a valid
+       bit per way are registered, with the way words.
    * - 5
      - compare
      - partition
-     - eight-way tag compare, PUT search and forward
+     - hit, free way and victim choice, record cap, acknowledgement's record
+       update, target row read from the PUT
    * - 6
      - result
      - partition
-     - next state, PUT insert, mask build, direction split
+     - next state, PUT insert, mask build, snoop count, direction split
    * - 7
      - egress
      - top
@@ -272,85 +300,103 @@ Lookup queue and issue
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The lookup port has two lanes, and the lookup queue takes both in one cycle,
-lane 0 ahead of lane 1. When the queue is empty a request goes straight into the
-bank input register. The bank returns one ``lookup_credit`` pulse for each entry
-that leaves the queue, and after reset it returns ``LOOKUP_QUEUE_DEPTH`` pulses
-once the directory clear is done.
+lane 0 ahead of lane 1. The dispatch fills lane 0 first, so lane 1 never
+carries a request without lane 0. Every request is written into the queue, and
+when the queue is empty the oldest request issues straight from the bank input
+register. The bank returns one ``lookup_credit`` pulse for each lookup that
+issues. After reset it returns ``LOOKUP_QUEUE_DEPTH`` pulses, one per cycle,
+once the 256-cycle directory clear is done.
 
-The bank makes exactly one SRAM access per cycle, either a lookup read of all
-four macros at one set or a write of one row from the PUT. The oldest queued
-lookup issues when all of the following hold:
+The bank makes one SRAM access per cycle, either a lookup read of all four
+macros at one set or a write of one row from the PUT. The oldest lookup issues
+when all of the following hold:
 
-- two PUT entries are free and unreserved,
-- one result credit is free and unreserved on each of the three result ports,
-  or two on a port where an eviction record still owes a back-invalidation,
-- no older lookup to the same set is in flight without having inserted its
-  update into the PUT,
-- no PUT drain is forced in this cycle.
+- the directory clear is done,
+- no older lookup to the same set is between issue and its result stage,
+- for a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT``, two PUT entries are free
+  beyond the two held by each such lookup in flight,
+- for the same opcodes, one result credit is free on each of the three result
+  ports, or two on a port where an eviction record still owes a
+  back-invalidation.
 
-An issued lookup reserves its two PUT entries (a row update and an eviction
-record) and one credit on each result port. The result stage releases what it
-did not use. A back-invalidation acknowledgement issues without PUT or credit
-reservation, because it produces no flit and never allocates. The four lookups
-between the bank input and the result register can therefore never overflow the
-PUT or a result buffer. A result port sends a flit only against a credit, and
-the top returns one credit for each flit that its buffer sends on.
+An issued lookup holds its two PUT entries (a row update and an eviction
+record) until the cycle after its result stage, because the free count is
+registered. It takes one credit on each result port, and the result stage
+returns those it did not use. A back-invalidation acknowledgement issues
+without PUT entries or credits, because it produces no flit and never
+allocates. The lookups between the bank input and the result register can
+therefore never overflow the PUT or a result buffer. A result port sends a flit
+only against a credit, and the top returns one credit for each flit that its
+buffer sends on.
 
 Pending-update table
 ~~~~~~~~~~~~~~~~~~~~
 
 The SRAM has no write mask, so an entry holds a whole row: the set, the macro
-and both 64-bit ways. A lookup that changes the directory inserts the new row
-into the PUT at its result stage, and a later update to the same row merges into
-the existing entry. Later lookups search the PUT at their compare stage and take
-a matching row from it in place of the SRAM data.
+and both ways. Every hit of a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` and
+every allocation inserts its row into the PUT at its result stage, changed or
+not, and a later update to the same row merges into the existing entry. Later
+lookups search the PUT beside their SRAM read and take a matching row from it
+in place of the SRAM data.
 
-Rows drain to the SRAM in cycles without a read. A drain is forced, and takes
-the SRAM ahead of a waiting lookup, when that lookup cannot reserve its two
-entries. A drained entry stays searchable until every lookup that read the old
-row has passed its PUT search. An update that merges into an entry that has
-already been written marks it for another write.
+A row drains in any cycle in which no lookup reads. A lookup that cannot
+reserve its entries does not issue, which leaves the SRAM to the drains. The
+row is first copied into a drain buffer of flops, one cycle or more ahead of
+its write, and the SRAM write data comes only from that buffer. An update that
+merges into the entry after the copy leaves the entry dirty, so it drains
+again. A clean entry is freed one cycle after its write, so a lookup that read
+the old row still finds the entry when it updates the row.
 
 Eviction records
 ~~~~~~~~~~~~~~~~
 
 An allocation that takes a valid victim with sharers leaves an eviction record
 in the PUT with the victim's line and sharers, and sends a back-invalidation to
-those sharers. Each acknowledgement clears its stop from the record, and the
-record is freed when no sharer remains. A lookup that finds its line in an
+those sharers. An acknowledgement from stop s clears s from the oldest record
+of its line that lists s, and the record is freed when no sharer remains. The
+records of one line are ordered by a three-bit age that every allocation of
+that line increments. The order is therefore exact while the line has been
+allocated at most seven times during the life of its oldest record, and beyond
+that the lowest PUT entry counts as oldest. A lookup that finds its line in an
 eviction record adds the remaining sharers, other than the requester, to its
-snoop mask and count. Records may take every PUT entry except eight, which are
-kept for the row updates of the lookups in flight. An allocation that needs a
-record when ``PUT_ENTRIES - 8`` records are in use is answered with a retry and
-changes nothing, so the acknowledgements that free records never queue behind a
-lookup that waits for one.
+snoop mask and count.
+
+Records may take every PUT entry except eight, which are kept for the row
+updates of the lookups in flight. An allocation that needs a record when
+``PUT_ENTRIES - 8`` records are in use is answered with a retry and changes
+nothing, so the acknowledgements that free records never queue behind a lookup
+that waits for one. The record count for this rule is kept at the compare
+stage in lookup order.
 
 Back-invalidations
 ~~~~~~~~~~~~~~~~~~
 
 A record remembers which of its directions (clockwise, counterclockwise, local)
-still owe their back-invalidation flit. Such a flit takes its result port in a
-cycle when the result stage does not use that port and an unreserved credit is
-free. The rule that a new lookup needs two unreserved credits on a port with a
-flit owed guarantees that the owed flit gets a credit.
+still owe their back-invalidation flit. The records are served one at a time
+through a staging register. Such a flit takes its result port in a cycle when
+the result stage does not use that port and a credit is free, so it can leave
+after results of later lookups. The rule that a new lookup needs two credits on
+a port with a flit owed guarantees that the owed flit gets a credit.
 
 Hazards
 ~~~~~~~
 
 Two hazards come from the PUT. A lookup to a set that an older lookup has read
-but not yet written into the PUT waits at the bank input until that insert is
-done. A drained entry stays searchable as described above. Both are checked
-cycle by cycle in the pipeline model (:doc:`models`).
+but not yet written into the PUT waits at the bank input until that lookup
+reaches its result stage. It issues at the earliest at the edge that inserts
+the older update, so its PUT search sees it. A drained entry stays searchable as
+described above.
 
 Parity
 ~~~~~~
 
 A way word carries five even parity bits over interleaved groups of its data
-bits. A lookup whose set holds a way with bad parity treats that way as invalid
-(it never hits), writes it back as invalid when the lookup writes that row, and
-snoops every stop but the requester, since the holders of the line are unknown.
-The bank counts one parity error per such lookup. ``ERROR_INJECT`` lets
-software corrupt one parity bit to test this path.
+bits. The parity of each way is checked beside the SRAM read. A lookup that
+reads a way with bad parity treats that way as invalid, writes it back as all
+zero with the row, and snoops every stop but the requester, since the holders
+of the line are unknown. The exact rules and the counting are given with the
+directory outcomes in :doc:`interface`. ``ERROR_INJECT`` lets software corrupt
+one parity bit of the next row that the PUT drains, to test this path.
 
 Way disables
 ~~~~~~~~~~~~
@@ -382,7 +428,8 @@ slot is valid and its own mask bit is set, a home-bound opcode goes to the
 dispatch and any other opcode goes to the staging buffer. The own bit is cleared
 when the flit is taken, and a flit whose mask is then zero is dropped, leaving
 the slot empty. A copy that the staging buffer cannot take in that cycle keeps
-its bit and passes on.
+its bit and passes on. A copy enters the staging buffer as it arrived, with its
+whole destination mask.
 
 Dispatch
 ~~~~~~~~
@@ -401,23 +448,33 @@ Injection
 Along each bus there are three injection points, in ring order the near banks,
 the agent queue at the centre and the far banks. On the clockwise bus the near
 banks are 0 and 2 and the far banks 1 and 3, and on the counterclockwise bus
-the reverse. The two banks of one point are served round robin. An injection
-point fills a slot only when it is empty on arrival or emptied at the ingress.
-A rotating claim, registered at the centre, gives each of the three points in
-turn the first right to the next free slot. After the claim holder the others
-follow in ring order, and the claim moves on each time a slot is filled, so an
-upstream point cannot starve a downstream one. A result buffer in the top at
-each injection point holds up to ``RESULT_BUFFER_DEPTH`` flits of its bank port
-and injects straight from the port when empty.
+the reverse. Each point is a 2:1 choice between the slot passed on from
+upstream and its own candidate, and the candidate of a bank point is chosen
+from its two banks by registers, round robin. One control block at the centre
+drives the three fill enables. An injection point fills a slot only when it is
+empty on arrival or emptied at the ingress. A rotating claim gives each of the
+three points in turn the first right to the next free slot. After the claim
+holder the others follow in ring order, and the claim moves on each time a slot
+is filled, so an upstream point cannot starve a downstream one.
+
+A result buffer in the top at each injection point holds up to
+``RESULT_BUFFER_DEPTH`` flits of its bank port. The clockwise and
+counterclockwise buffers inject straight from the port when empty. The local
+buffers do not, so a local result reaches the staging buffer one cycle after
+the bank's port at the earliest. Every bank message has opcode bit 3 set and
+payload bit 7 and bits 21:12 clear, and the bank drives these bits as
+constants. The buffers store the other 100 bits and rebuild the fixed ones at
+their head, so no top register captures a constant partition output.
 
 Slot reservation
 ~~~~~~~~~~~~~~~~
 
-A stop whose injection on a bus has waited 32 cycles marks the next passing
-slot that is valid and not reserved, setting ``reserved`` and writing its number
-into ``owner``. It then waits for that slot and marks no other. A reserved slot
-of another stop that becomes empty here is not filled and passes on empty with
-its mark. A reserved slot of this stop that is empty here is unmarked and filled
+A stop whose injection on a bus has waited 32 cycles marks the next slot that
+leaves it valid and is not already reserved, setting ``reserved`` and writing
+its number into ``owner``. A slot leaves valid when it carries a passing flit, a
+retry, or a copy that keeps other mask bits or bounces. The stop then waits for
+that slot and marks no other. A reserved slot of another stop that becomes
+empty here is not filled and passes on empty with its mark. A reserved slot of this stop that is empty here is unmarked and filled
 by the waiting source that the claim order selects. The wait count restarts
 when the stop injects on that bus. A home flooded with requests gets slots back
 this way from its own retries, so a full lookup queue cannot hold its results
@@ -426,18 +483,26 @@ off the ring.
 Staging and agent queues
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The staging buffer in front of the ring-to-agent queue takes up to two ring
-copies and one local result per cycle and drains one entry per cycle into the
-queue. Local results enter it round robin from the four banks' local ports, one
-per cycle. Each agent queue holds 64 entries of 128 bits in two register files
-and crosses its clock domain with Gray-coded pointers through ``sync_2ff``. An
-entry holds the flit and 14 even byte-parity bits. A parity error on a read is
-counted and the flit is still delivered.
+The staging buffer in front of the ring-to-agent queue holds three flits. It
+takes up to two ring copies and one local result per cycle and drains one entry
+per cycle into the queue through a write register. Local results enter it round
+robin from the four banks' local buffers, one per cycle. Each agent queue holds
+64 entries of 128 bits in two register files and crosses its clock domain with
+Gray-coded pointers through ``sync_2ff``. Two read stages follow each queue,
+so at most 69 flits wait between the ring and ``agent_out`` and at most 66
+between ``agent_in`` and the ring.
 
-The head of the agent-to-ring queue is routed by its single destination. A
-home-bound opcode for the own stop goes to the local dispatch, a flit for another
-stop goes to the clockwise or counterclockwise injection point by distance, and
-any other opcode for the own stop is discarded.
+An entry holds the flit and 14 even byte-parity bits. A parity error on a read
+is counted and the flit is still delivered. The errors of the ring-to-agent
+queue reach the ring-domain counter as a toggle that moves at most every other
+``clk_agent`` cycle, with a backlog of three, so more than seven errors on
+consecutive reads can be undercounted.
+
+The head of the agent-to-ring queue is routed by its destination. A home-bound
+opcode for the own stop alone goes to the local dispatch, and any other opcode
+for the own stop alone is discarded, as is a flit with an empty mask. Any other
+flit is injected with its mask unchanged, clockwise when any destination lies
+on the clockwise side and counterclockwise otherwise.
 
 Register port
 ~~~~~~~~~~~~~
@@ -445,7 +510,7 @@ Register port
 The front end registers a request in ``clk_reg``, passes a level handshake into
 ``clk_ring`` through ``sync_2ff``, performs the access there and returns the
 acknowledgement the same way. Bank registers are reached over each partition's
-``csr_`` port, which answers a fixed number of cycles after the request.
+``csr_`` port, which answers two cycles after the request.
 
 
 Memories
@@ -503,9 +568,9 @@ every partition clock pin at the inner corner by the die centre.
    * - south, west end
      - ``clk_ring``, ``rst_ring_n``
 
-The ingress and egress registers and the injection points sit in the ring
-channel at their edges. The dispatch sits at the centre, with the dispatch
-register of each bank placed over that bank's lookup pins, so the lanes leave
+The ingress and egress registers sit in the ring channel at their edges, and
+each injection point beside its sources. The dispatch sits at the centre, with
+the dispatch register of each bank placed over that bank's lookup pins, so the lanes leave
 the channel vertically. The four register files sit at the north end of the
 vertical channel with the agent logic, and the register port with its front end
 sits at the south end.
