@@ -86,11 +86,13 @@ module bank_result
   assign old_state = result_old_word[STATE_LSB +: 2];
   assign old_sharers = result_old_word[SHARERS_LSB +: STOPS];
 
-  // the sharer update was chosen at the compare stage
+  // the sharer update was chosen at the compare stage; a shared read that saw
+  // bad parity may have lost holders with the bad way, so every stop is kept
   always_comb begin
     new_sharers = ({STOPS{result_sharers_only}} & source_onehot)
                   | ({STOPS{result_sharers_join}} & (old_sharers | source_onehot))
-                  | ({STOPS{result_sharers_drop}} & old_sharers & ~source_onehot);
+                  | ({STOPS{result_sharers_drop}} & old_sharers & ~source_onehot)
+                  | {STOPS{result_parity_error & read_shared}};
     if (read_shared) begin
       new_state = STATE_SHARED;
     end else if (read_unique) begin
