@@ -75,9 +75,9 @@ Routing
 The repaired placement does not route: 26% of the die is over its global
 routing capacity, up to 628%, and nearly all the overflow is horizontal in
 the ring channel. The top has only M2, M4 and M6 there, about 570
-horizontal tracks in 11.88 um. Counted from the placed nets' bounding boxes,
-1,060 to 2,146 nets cross each vertical cut line of the channel between the
-banks' result pins and the centre. Most are result flits of all four banks
+horizontal tracks in 11.88 um. Counted from the placed nets' pins, 1,000 to
+1,280 nets cross each vertical cut line of the channel between x = 80 and
+190 um (the die centre is at 133 um). Most are result flits of all four banks
 converging on the two injection muxes, lookup requests from the central
 dispatch register to the banks, and the mux trees themselves. The RTL change
 that lets the data follow the channel (injection points beside the banks,

@@ -13,3 +13,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006,2026-12-19,skua_rs,place,-901.1,-341004.9,,452547,,4875,,register files in a north strip (R90); vertical channel 5.5 um; dropped
 006,2026-12-19,skua_rs,place,-946.8,-36721.4,,,,,,result buffer regions; dropped
 006,2026-12-19,skua_rs,place,50.1,0,,254613,,4572,19455,setup repair at placement; clk_agent 96.1; margins for ring pins; gap rows cut
+007,2026-12-20,skua_rs,place,95.4,0,,277039,,,,injection points in the RTL; no regions; clk_agent 212.3
+007,2026-12-20,skua_rs,place,63.9,0,,263700,,,19683,regions for each side's result buffers, injection points and bus ends; clk_agent 168.4
+007,2026-12-20,skua_rs,place,60.7,0,,211739,,,,trial: partition centre-bound pins at the inner corner (scratch copy of the partition flow)
+007,2026-12-20,skua_rs,place,93.6,0,,53085,,,,trial: ring channel 23.76 um (past the limit); utilization 40.4%
+007,2026-12-20,skua_rs,place,73.6,0,,9645,,,,trial: ring channel 35.91 um (past the limit); utilization 31.2%
+008,2026-12-20,skua_rs,cts,-11.5,-38.8,-91.9,,,,,register file clocks late and no rows for hold buffers at their pins
+008,2026-12-20,skua_rs,cts,46.6,0,7.1,,,,,register file clocks two levels above the leaf on BUFx12f; gap rows under a soft blockage

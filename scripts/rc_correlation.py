@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import zlib
@@ -65,7 +66,8 @@ def read_lengths(path):
 
 
 def read_spef(path, wanted):
-    """{net: (total capacitance fF, total resistance kohm)} for the wanted nets."""
+    """{net: (ground fF, coupling fF, resistance kohm)} for the wanted nets;
+    a coupling capacitor counts in full on each of its two nets."""
     if not path.is_file():
         fail(f"{path} missing")
     names = {}
@@ -81,11 +83,10 @@ def read_spef(path, wanted):
             elif line.startswith("*NAME_MAP"):
                 section = "names"
             elif line.startswith("*D_NET"):
-                _, name, capacitance = line.split()[:3]
-                name = plain(names.get(name, name))
+                name = plain(names.get(line.split()[1], line.split()[1]))
                 net = name if name in wanted else None
                 if net:
-                    totals[net] = [float(capacitance) * units["C"], 0.0]
+                    totals[net] = [0.0, 0.0, 0.0]
                 section = None
             elif section == "names":
                 fields = line.split()
@@ -95,14 +96,22 @@ def read_spef(path, wanted):
                     section = None
             elif net is None:
                 continue
+            elif line.startswith("*CAP"):
+                section = "cap"
             elif line.startswith("*RES"):
                 section = "res"
-            elif line.startswith("*CAP") or line.startswith("*CONN") or line.startswith("*END"):
+            elif line.startswith("*CONN") or line.startswith("*END"):
                 section = None
+            elif section == "cap":
+                fields = line.split()
+                if len(fields) == 3:
+                    totals[net][0] += float(fields[2]) * units["C"]
+                elif len(fields) == 4:
+                    totals[net][1] += float(fields[3]) * units["C"]
             elif section == "res":
                 fields = line.split()
                 if len(fields) == 4:
-                    totals[net][1] += float(fields[3]) * units["R"]
+                    totals[net][2] += float(fields[3]) * units["R"]
     if "R" not in units or "C" not in units:
         fail(f"{path}: no R or C unit")
     return {net: tuple(values) for net, values in totals.items()}
@@ -123,64 +132,52 @@ def read_platform(path):
     return layers, vias
 
 
-def non_negative_fit(columns, target, names):
-    """Least squares with every coefficient 0 or more: a column whose
-    coefficient comes out negative is dropped and the rest fitted again."""
-    active = list(range(len(names)))
-    while active:
-        solution, *_ = np.linalg.lstsq(columns[:, active], target, rcond=None)
-        if (solution >= 0).all():
-            return {names[index]: value for index, value in zip(active, solution)}
-        active = [index for index, value in zip(active, solution) if value >= 0]
-    return {}
-
-
-def fit_layers(nets, lengths, parasitics, platform_layers, min_nets):
-    layers = sorted({layer for net in nets for layer in lengths[net][2]}, key=lambda name: int(name[1:]))
-    used = [layer for layer in layers if sum(1 for net in nets if layer in lengths[net][2]) >= min_nets]
-    capacitance = np.array([[lengths[net][2].get(layer, 0.0) for layer in used] for net in nets])
-    resistance = np.column_stack([capacitance, [lengths[net][1] for net in nets]])
-    fitted_c = non_negative_fit(capacitance, np.array([parasitics[net][0] for net in nets]), used)
-    fitted_r = non_negative_fit(resistance, np.array([parasitics[net][1] for net in nets]), used + ["via"])
-    table = {}
-    for layer in platform_layers:
-        r, c = platform_layers[layer]
-        table[layer] = (fitted_r.get(layer, r), fitted_c.get(layer, c),
-                        layer in fitted_r, layer in fitted_c)
-    return table, fitted_r.get("via")
-
-
-def write_table(path, table, via, platform_vias, nets, level):
+def table_text(platform_layers, platform_vias, scales, level, nets):
     lines = [f"# per-layer wire resistance (kohm/um) and capacitance (fF/um) for global-route",
-             f"# estimates of {level}, fitted to the extracted parasitics of {nets} nets; a layer",
+             f"# estimates of {level}, fitted on the wire delays of {nets} nets; a layer",
              "# with too few nets on it keeps the platform's value"]
-    for layer, (r, c, fitted_r, fitted_c) in table.items():
-        note = "" if fitted_r and fitted_c else "  ;# platform " + " and ".join(
-            word for word, fitted in (("resistance", fitted_r), ("capacitance", fitted_c)) if not fitted)
-        lines.append(f"set_layer_rc -layer {layer} -resistance {r:.5e} -capacitance {c:.5e}{note}")
+    for layer, (r, c) in platform_layers.items():
+        fitted = f"R {layer}" in scales
+        note = "" if fitted else "  ;# platform"
+        lines.append(f"set_layer_rc -layer {layer} -resistance {r * scales.get(f'R {layer}', 1.0):.5e} "
+                     f"-capacitance {c * scales.get(f'C {layer}', 1.0):.5e}{note}")
     for name, resistance in platform_vias.items():
-        value = via if via is not None else resistance
-        lines.append(f"set_layer_rc -via {name} -resistance {value:.5e}")
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(lines) + "\n")
+        lines.append(f"set_layer_rc -via {name} -resistance {resistance * scales.get('via', 1.0):.5e}")
+    return "\n".join(lines) + "\n"
 
 
-def compare(nets, estimated, extracted, tolerance):
-    """Share of nets whose wire delay to their slowest load (as extracted) is
-    within the tolerance."""
-    within = 0
-    for net in nets:
-        load = max(extracted[net], key=extracted[net].get)
-        reference = extracted[net][load]
-        if reference > 0 and abs(estimated[net][load] - reference) <= tolerance * reference:
-            within += 1
-    return within / len(nets) if nets else 0.0
+def errors(nets, loads, estimated, extracted):
+    """Relative error of the wire delay to each net's slowest load."""
+    return np.array([(estimated[net][loads[net]] - extracted[net][loads[net]]) / extracted[net][loads[net]]
+                     for net in nets])
+
+
+def within(values, tolerance):
+    return float(np.mean(np.abs(values) <= tolerance)) if len(values) else 0.0
+
+
+def l1_step(jacobian, residual, limit):
+    """Step that takes the median of the log errors towards 0, by least absolute
+    deviations (reweighted least squares) with a little damping."""
+    step = np.zeros(jacobian.shape[1])
+    for _ in range(20):
+        weights = 1.0 / np.maximum(np.abs(residual - jacobian @ step), 0.01)
+        weighted = jacobian * weights[:, None]
+        normal = jacobian.T @ weighted + 1e-3 * len(residual) * np.eye(jacobian.shape[1])
+        step = np.linalg.solve(normal, weighted.T @ residual)
+    return np.clip(step, -limit, limit)
+
+
+def resistance_per_um(per_layer, layers):
+    total = sum(per_layer.values())
+    return sum(layers[layer][0] * length for layer, length in per_layer.items() if layer in layers) / total
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--database", help="global-routed database of the level")
+    parser.add_argument("--routed-database", help="routed database, for the drawn lengths by layer")
     parser.add_argument("--netlist", help="routed netlist")
     parser.add_argument("--spef", required=True, help="extracted parasitics of the routed netlist, slow corner")
     parser.add_argument("--sdc", default="constraints/{level}.func.sdc")
@@ -195,6 +192,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.10)
     parser.add_argument("--target", type=float, default=0.90)
     parser.add_argument("--min-layer-nets", type=int, default=20)
+    parser.add_argument("--fit-rounds", type=int, default=3)
     parser.add_argument("--changed-share", type=float, default=0.25,
                         help="largest share of long nets whose pins may change after global routing")
     parser.add_argument("--command", default="laypnr -exit -no_splash -threads 1")
@@ -211,29 +209,36 @@ def main():
     libraries = liberty_files(args.liberty, work) + args.extra_liberty if not args.dumps else []
     common = {"rc_sdc": sdc, "rc_liberty": libraries}
 
-    def estimate_session(tag, layer_files):
+    def estimate_session(tag, layer_files, lengths=0):
         settings = dict(common, rc_source="estimate", rc_database=args.database, rc_layer_rc=layer_files,
-                        rc_out=str(work / f"{tag}.tsv"))
+                        rc_lengths=lengths, rc_out=str(work / f"{tag}.tsv"))
         return (work, tag, settings, ["scripts/rc_correlation.tcl"])
 
     if not args.dumps:
-        missing = [path for path in [args.database, args.netlist, args.spef, sdc, args.platform_rc] + args.extra_liberty
-                   if not path or not Path(path).is_file()]
+        inputs = [args.database, args.netlist, args.spef, sdc, args.platform_rc] + args.extra_liberty
+        if args.routed_database:
+            inputs.append(args.routed_database)
+        missing = [path for path in inputs if not path or not Path(path).is_file()]
         if missing:
             fail(f"missing {' '.join(str(path) for path in missing)}")
-        for name in ("estimate_platform.tsv", "estimate_fitted.tsv", "extracted.tsv"):
-            (work / name).unlink(missing_ok=True)
+        for stale in set(work.glob("*.tsv")) | set(work.glob("*.tsv.*")) | set(work.glob("fit_*")):
+            stale.unlink()
         extracted_settings = dict(common, rc_source="extracted", rc_netlist=args.netlist, rc_top=level,
                                   rc_spef=args.spef, rc_out=str(work / "extracted.tsv"))
-        sessions = [estimate_session("estimate_platform", [args.platform_rc]),
+        sessions = [estimate_session("estimate_platform", [args.platform_rc], 1),
                     (work, "extracted", extracted_settings, ["scripts/rc_correlation.tcl"])]
-        errors = [error for error in run_all(sessions, args) if error]
-        if errors:
-            fail("; ".join(errors))
+        if args.routed_database:
+            sessions.append((work, "routed", {"rc_source": "routed", "rc_database": args.routed_database,
+                                              "rc_out": str(work / "routed.tsv.lengths")},
+                             ["scripts/rc_correlation.tcl"]))
+        problems = [error for error in run_all(sessions, args) if error]
+        if problems:
+            fail("; ".join(problems))
 
     platform, platform_drivers = read_delays(work / "estimate_platform.tsv")
     extracted, extracted_drivers = read_delays(work / "extracted.tsv")
     lengths = read_lengths(work / "estimate_platform.tsv.lengths")
+    routed = read_lengths(work / "routed.tsv.lengths") if (work / "routed.tsv.lengths").is_file() else {}
 
     # nets that kept their driver and loads from global routing to sign-off
     long_nets = sorted(net for net in platform if lengths.get(net, (0,))[0] > args.min_length)
@@ -245,71 +250,197 @@ def main():
              f"database and the routed netlist, which look like two different runs")
     if len(nets) < 2 * args.min_layer_nets:
         fail(f"only {len(nets)} nets over {args.min_length:g} um found in both")
-    parasitics = read_spef(Path(args.spef), set(nets))
-    nets = [net for net in nets if net in parasitics]
+    loads = {net: max(extracted[net], key=extracted[net].get) for net in nets}
+    unloaded = [net for net in nets if extracted[net][loads[net]] <= 0]
+    if unloaded:
+        fail(f"{len(unloaded)} nets have no extracted wire delay, {unloaded[0]} first")
 
     # fit on one half of the nets, judge on the other
     fit_half = [net for net in nets if zlib.crc32(net.encode()) % 2 == 0]
     judge_half = [net for net in nets if zlib.crc32(net.encode()) % 2 == 1]
     platform_layers, platform_vias = read_platform(args.platform_rc)
-    table, via = fit_layers(fit_half, lengths, parasitics, platform_layers, args.min_layer_nets)
-    write_table(table_path, table, via, platform_vias, len(fit_half), level)
+    layer_counts = {layer: sum(1 for net in fit_half if layer in lengths[net][2]) for layer in platform_layers}
+    fitted_layers = [layer for layer, count in layer_counts.items() if count >= args.min_layer_nets]
+    parameters = [f"R {layer}" for layer in fitted_layers] + [f"C {layer}" for layer in fitted_layers]
+    parameters += ["via"] if platform_vias else []
 
+    # Capacitance is fitted first, on each net's total (ground and coupling)
+    # as extracted: it is linear in the layer values, so one estimate with
+    # each layer's value raised gives every net's share on that layer. The
+    # report's lengths are no guide there, because they count one gcell more
+    # per wire than the estimate lays. Resistance and vias are then fitted on
+    # the wire delays with the timer in the loop: each round times one table
+    # for each of them raised by a fifth and takes a least-absolute-deviation
+    # step in the log of the scale factors.
+    scales = {name: 1.0 for name in parameters}
+    best = (within(errors(fit_half, loads, platform, extracted), args.tolerance), platform, dict(scales))
+    history = [f"0\t{best[0]:.3f}\tplatform"]
     if not args.dumps:
+        def table_file(tag, values):
+            path = work / f"{tag}_table.tcl"
+            path.write_text(table_text(platform_layers, platform_vias, values, level, len(fit_half)))
+            return str(path)
+
+        def probe_sessions(round_index, names, start):
+            sessions = []
+            for name in names:
+                raised = dict(start)
+                raised[name] *= 1.2
+                tag = f"fit_{round_index}_{parameters.index(name)}"
+                sessions.append(estimate_session(tag, [args.platform_rc, table_file(tag, raised)]))
+            problems = [error for error in run_all(sessions, args) if error]
+            if problems:
+                fail("; ".join(problems))
+
+        capacitances = [name for name in parameters if name.startswith("C ")]
+        resistances = [name for name in parameters if not name.startswith("C ")]
+        probe_sessions(0, capacitances, scales)
+        base_c = read_spef(work / "estimate_platform.tsv.spef", set(fit_half))
+        target_c = read_spef(Path(args.spef), set(fit_half))
+        sized = [net for net in fit_half if net in base_c and net in target_c and sum(target_c[net][:2]) > 0]
+        shares = []
+        for name in capacitances:
+            probe = read_spef(work / f"fit_0_{parameters.index(name)}.tsv.spef", set(sized))
+            shares.append([(sum(probe[net][:2]) - sum(base_c[net][:2])) / 0.2 for net in sized])
+        shares = np.array(shares).T
+        reference = np.array([sum(target_c[net][:2]) for net in sized])
+        rest = np.array([sum(base_c[net][:2]) for net in sized]) - shares.sum(axis=1)
+        values = np.ones(len(capacitances))
+        for _ in range(30):
+            residual = (rest + shares @ values) / reference - 1
+            weights = 1.0 / np.maximum(np.abs(residual), 0.01)
+            scaled = shares / reference[:, None]
+            normal = scaled.T @ (scaled * weights[:, None])
+            values = np.linalg.solve(normal, (scaled * weights[:, None]).T @ (1 - rest / reference))
+            values = np.clip(values, 0.2, 5.0)
+        for name, value in zip(capacitances, values):
+            scales[name] = float(value)
+        history.append("c\t-\t" + " ".join(f"{name}={scales[name]:.3f}" for name in capacitances))
+        tag = "fit_0_step"
+        error = run_all([estimate_session(tag, [args.platform_rc, table_file(tag, scales)])], args)[0]
+        if error:
+            fail(error)
+        start, _ = read_delays(work / f"{tag}.tsv")
+        best = (within(errors(fit_half, loads, start, extracted), args.tolerance), start, dict(scales))
+        history.append(f"0\t{best[0]:.3f}\tcapacitance fitted")
+
+        for round_index in range(1, args.fit_rounds + 1):
+            base = best[1]
+            probe_sessions(round_index, resistances, best[2])
+            base_log = np.log([max(base[net][loads[net]], 1e-4) for net in fit_half])
+            columns = []
+            for name in resistances:
+                probe, _ = read_delays(work / f"fit_{round_index}_{parameters.index(name)}.tsv")
+                columns.append((np.log([max(probe[net][loads[net]], 1e-4) for net in fit_half]) - base_log)
+                               / math.log(1.2))
+            residual = np.log([extracted[net][loads[net]] for net in fit_half]) - base_log
+            step = l1_step(np.column_stack(columns), residual, 0.5)
+            trial_scales = dict(best[2])
+            for name, value in zip(resistances, step):
+                trial_scales[name] *= math.exp(value)
+            tag = f"fit_{round_index}_step"
+            error = run_all([estimate_session(tag, [args.platform_rc, table_file(tag, trial_scales)])], args)[0]
+            if error:
+                fail(error)
+            trial, _ = read_delays(work / f"{tag}.tsv")
+            share = within(errors(fit_half, loads, trial, extracted), args.tolerance)
+            history.append(f"{round_index}\t{share:.3f}\t" + " ".join(f"{name}={trial_scales[name]:.3f}"
+                                                                      for name in resistances))
+            if share <= best[0]:
+                break
+            best = (share, trial, trial_scales)
+        scales = best[2]
+        table_path.parent.mkdir(parents=True, exist_ok=True)
+        table_path.write_text(table_text(platform_layers, platform_vias, scales, level, len(fit_half)))
         error = run_all([estimate_session("estimate_fitted", [args.platform_rc, str(table_path)])], args)[0]
         if error:
             fail(error)
-    fitted, fitted_drivers = read_delays(work / "estimate_fitted.tsv")
+    fitted, _ = read_delays(work / "estimate_fitted.tsv")
     missing = [net for net in nets if net not in fitted or set(fitted[net]) != set(platform[net])]
     if missing:
         fail(f"{len(missing)} nets missing from the fitted estimate, {missing[0]} first")
 
-    share = compare(judge_half, fitted, extracted, args.tolerance)
-    platform_share = compare(judge_half, platform, extracted, args.tolerance)
-    fit_share = compare(fit_half, fitted, extracted, args.tolerance)
-
-    # the same test on each net's total wire capacitance and resistance, which
-    # tells whether a miss comes from the layer values or from the routes
-    totals = {"capacitance": 0, "resistance": 0}
-    for net in judge_half:
-        total_length, vias, per_layer = lengths[net]
-        estimate_c = sum(table[layer][1] * length for layer, length in per_layer.items() if layer in table)
-        estimate_r = sum(table[layer][0] * length for layer, length in per_layer.items() if layer in table)
-        estimate_r += vias * (via if via is not None else sum(platform_vias.values()) / len(platform_vias))
-        for kind, estimate, reference in (("capacitance", estimate_c, parasitics[net][0]),
-                                          ("resistance", estimate_r, parasitics[net][1])):
-            if reference > 0 and abs(estimate - reference) <= args.tolerance * reference:
-                totals[kind] += 1
-
-    out.mkdir(parents=True, exist_ok=True)
-    with open(out / "correlation.tsv", "w") as handle:
-        handle.write("net\thalf\tlength_um\tload\tplatform_ps\tfitted_ps\textracted_ps\tfitted_error\n")
-        for net in nets:
-            load = max(extracted[net], key=extracted[net].get)
-            reference = extracted[net][load]
-            error = abs(fitted[net][load] - reference) / reference if reference > 0 else float("inf")
-            half = "fit" if net in fit_half else "judge"
-            handle.write(f"{net}\t{half}\t{lengths[net][0]:.2f}\t{load}\t{platform[net][load]:.4f}\t"
-                         f"{fitted[net][load]:.4f}\t{reference:.4f}\t{error:.4f}\n")
+    judged = errors(judge_half, loads, fitted, extracted)
+    share = within(judged, args.tolerance)
+    platform_share = within(errors(judge_half, loads, platform, extracted), args.tolerance)
+    fit_share = within(errors(fit_half, loads, fitted, extracted), args.tolerance)
     figures = [
         (f"rc_within_10pct_share_{level}", f"{share:.3f}"),
         (f"rc_within_10pct_share_platform_{level}", f"{platform_share:.3f}"),
         (f"rc_within_10pct_share_fit_half_{level}", f"{fit_share:.3f}"),
-        (f"rc_capacitance_within_10pct_share_{level}", f"{totals['capacitance'] / len(judge_half):.3f}"),
-        (f"rc_resistance_within_10pct_share_{level}", f"{totals['resistance'] / len(judge_half):.3f}"),
+        (f"rc_delay_error_median_{level}", f"{np.median(judged):.3f}"),
+        (f"rc_delay_error_p05_{level}", f"{np.percentile(judged, 5):.3f}"),
+        (f"rc_delay_error_p95_{level}", f"{np.percentile(judged, 95):.3f}"),
         (f"rc_judged_nets_{level}", str(len(judge_half))),
         (f"rc_fitted_nets_{level}", str(len(fit_half))),
         (f"rc_changed_nets_{level}", str(changed)),
     ]
-    for layer, (r, c, fitted_r, fitted_c) in table.items():
-        if fitted_r or fitted_c:
-            figures.append((f"rc_fitted_resistance_{level}_{layer}", f"{r:.5e}"))
-            figures.append((f"rc_fitted_capacitance_{level}_{layer}", f"{c:.5e}"))
+
+    # where the error comes from: the estimate's own totals against the
+    # extraction's, the extraction's split into ground and coupling, and the
+    # layers that the guides promised against those drawn
+    estimate_spef = work / "estimate_fitted.tsv.spef"
+    extraction = read_spef(Path(args.spef), set(judge_half))
+    estimate = read_spef(estimate_spef, set(judge_half)) if estimate_spef.is_file() else {}
+    split = [net for net in judge_half if net in extraction and net in estimate]
+    if split:
+        capacitance = np.array([sum(estimate[net][:2]) / sum(extraction[net][:2]) - 1 for net in split])
+        resistance = np.array([estimate[net][2] / extraction[net][2] - 1 for net in split
+                               if extraction[net][2] > 0])
+        coupling = np.array([extraction[net][1] / sum(extraction[net][:2]) for net in split])
+        figures += [
+            (f"rc_capacitance_within_10pct_share_{level}", f"{within(capacitance, args.tolerance):.3f}"),
+            (f"rc_resistance_within_10pct_share_{level}", f"{within(resistance, args.tolerance):.3f}"),
+            (f"rc_extracted_coupling_share_median_{level}", f"{np.median(coupling):.3f}"),
+        ]
+    layer_rows = []
+    if routed:
+        fitted_table = {layer: (r * scales.get(f"R {layer}", 1.0), c) for layer, (r, c) in platform_layers.items()}
+        drawn = [net for net in judge_half if net in routed and routed[net][2]]
+        mix = np.array([resistance_per_um(lengths[net][2], fitted_table)
+                        / resistance_per_um(routed[net][2], fitted_table) - 1 for net in drawn])
+        length_ratio = np.array([lengths[net][0] / routed[net][0] for net in drawn])
+        figures += [
+            (f"rc_layer_mix_within_10pct_share_{level}", f"{within(mix, args.tolerance):.3f}"),
+            (f"rc_guide_to_drawn_length_median_{level}", f"{np.median(length_ratio):.3f}"),
+            (f"rc_drawn_vias_per_guide_via_{level}",
+             f"{sum(routed[net][1] for net in drawn) / max(1, sum(lengths[net][1] for net in drawn)):.2f}"),
+        ]
+        for layer in platform_layers:
+            guide = sum(lengths[net][2].get(layer, 0.0) for net in drawn)
+            wire = sum(routed[net][2].get(layer, 0.0) for net in drawn)
+            if guide or wire:
+                layer_rows.append((layer, guide, wire))
+    for name in parameters if not args.dumps else []:
+        figures.append((f"rc_fitted_scale_{level}_{name.replace(' ', '_')}", f"{scales[name]:.3f}"))
+
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "correlation.tsv", "w") as handle:
+        handle.write("net\thalf\tlength_um\tload\tplatform_ps\tfitted_ps\textracted_ps\tfitted_error\t"
+                     "ground_ff\tcoupling_ff\testimate_ff\n")
+        for net in nets:
+            load = loads[net]
+            reference = extracted[net][load]
+            half = "fit" if net in fit_half else "judge"
+            ground, coupling, _ = extraction.get(net, (float("nan"),) * 3)
+            estimate_c = sum(estimate[net][:2]) if net in estimate else float("nan")
+            handle.write(f"{net}\t{half}\t{lengths[net][0]:.2f}\t{load}\t{platform[net][load]:.4f}\t"
+                         f"{fitted[net][load]:.4f}\t{reference:.4f}\t{(fitted[net][load] - reference) / reference:.4f}\t"
+                         f"{ground:.3f}\t{coupling:.3f}\t{estimate_c:.3f}\n")
+    with open(out / "layers.tsv", "w") as handle:
+        handle.write("layer\tguide_um\tdrawn_um\tplatform_r\tplatform_c\tfitted_r\tfitted_c\n")
+        drawn_by_layer = {layer: (guide, wire) for layer, guide, wire in layer_rows}
+        for layer, (r, c) in platform_layers.items():
+            guide, wire = drawn_by_layer.get(layer, (0.0, 0.0))
+            handle.write(f"{layer}\t{guide:.1f}\t{wire:.1f}\t{r:.4e}\t{c:.4e}\t"
+                         f"{r * scales.get(f'R {layer}', 1.0):.4e}\t{c * scales.get(f'C {layer}', 1.0):.4e}\n")
+    (out / "fit.tsv").write_text("round\tfit_half_share\tscales\n" + "\n".join(history) + "\n")
     (out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures))
     for key, value in figures:
         print(f"{key} {value}")
-    print(f"rc correlation: fitted on {len(fit_half)} nets, judged on the other {len(judge_half)}; "
-          f"table {table_path}, nets {out / 'correlation.tsv'}")
+    if not args.dumps:
+        print(f"rc correlation: fitted on {len(fit_half)} nets, judged on the other {len(judge_half)}; "
+              f"table {table_path}, nets {out / 'correlation.tsv'}")
     if share < args.target:
         fail(f"rc_within_10pct_share_{level} {share:.3f} below {args.target:g}")
     print("rc correlation: PASS")

@@ -1,8 +1,18 @@
-# The session's preamble sets rc_liberty, rc_sdc, rc_out and rc_source, which
-# is "estimate" (rc_database, a global-routed database, and rc_layer_rc, the
-# layer tables to source in order) or "extracted" (rc_netlist, rc_top and
-# rc_spef). Both write the wire delay from each signal net's driver to each of
-# its loads at the slow corner, with clocks ideal in both.
+# The session's preamble sets rc_out and rc_source, which is "estimate"
+# (rc_database, a global-routed database, rc_layer_rc, the layer tables to
+# source in order, rc_sdc and rc_liberty), "extracted" (rc_netlist, rc_top,
+# rc_spef, rc_sdc and rc_liberty) or "routed" (rc_database, a routed
+# database). The first two write the wire delay from each signal net's driver
+# to each of its loads at the slow corner, with clocks ideal in both; the
+# third writes the drawn length of each net by layer.
+
+if {$rc_source eq "routed"} {
+  read_db $rc_database
+  report_wire_length -net [get_nets *] -detailed_route -verbose -file $rc_out.new
+  file rename -force $rc_out.new $rc_out
+  puts "rc correlation: routed lengths written"
+  return
+}
 
 foreach path $rc_liberty {
   read_liberty $path
@@ -19,8 +29,10 @@ if {$rc_source eq "estimate"} {
   foreach path $rc_layer_rc {
     source $path
   }
-  estimate_parasitics -global_routing
-  report_wire_length -net [get_nets *] -global_route -verbose -file $rc_out.lengths
+  estimate_parasitics -global_routing -spef_file $rc_out.spef
+  if {$rc_lengths} {
+    report_wire_length -net [get_nets *] -global_route -verbose -file $rc_out.lengths
+  }
 } else {
   read_spef $rc_spef
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -17,21 +18,35 @@ def fail(message):
 
 
 def read_slacks(path):
+    """{endpoint: slack_ps} and {endpoint: hold buffers on its worst path}."""
     if not path.is_file():
         fail(f"{path} missing")
     lines = path.read_text().splitlines()
-    if not lines or lines[0] != "endpoint\tclock\tslack_ps":
+    if not lines or lines[0] not in ("endpoint\tclock\tslack_ps", "endpoint\tclock\tslack_ps\thold_cells"):
         fail(f"{path}: no header")
     slacks = {}
+    hold_cells = {}
     for line in lines[1:]:
         fields = line.split("\t")
         try:
-            slacks[fields[0].replace("\\", "")] = float(fields[2])
+            endpoint = fields[0].replace("\\", "")
+            slacks[endpoint] = float(fields[2])
+            hold_cells[endpoint] = int(fields[3]) if len(fields) > 3 else 0
         except (IndexError, ValueError):
             fail(f"{path}: unparsed line '{line}'")
     if not slacks:
         fail(f"{path}: no endpoint")
-    return slacks
+    return slacks, hold_cells
+
+
+def endpoint_class(endpoint, macro_pattern, gate_pattern):
+    if "/" not in endpoint:
+        return "port"
+    if re.search(macro_pattern, endpoint):
+        return "sram"
+    if re.search(gate_pattern, endpoint):
+        return "clock_gate"
+    return "register"
 
 
 def flow_margins(config):
@@ -49,6 +64,11 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
 
 
+def margin_for(loss, allowance):
+    """Least margin, in steps of 5 ps, that keeps a loss within it plus the allowance."""
+    return max(0, 5 * math.ceil((loss - allowance) / 5))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -58,6 +78,8 @@ def main():
     parser.add_argument("--allowance", type=float, default=15.0, help="ps allowed beyond each stage's margin")
     parser.add_argument("--near", type=float, default=100.0,
                         help="sign-off slack (ps) under which a miss is also counted apart")
+    parser.add_argument("--macro-pattern", default=r"u_sram[./]", help="endpoints on SRAM pins")
+    parser.add_argument("--gate-pattern", default=r"u_icg/", help="endpoints on clock gate enables")
     parser.add_argument("--unmatched-share", type=float, default=0.01,
                         help="largest share of sign-off endpoints that a stage may lack")
     parser.add_argument("--netlist", help="routed netlist")
@@ -110,16 +132,20 @@ def main():
         if errors:
             fail("; ".join(errors))
 
-    signoff = read_slacks(work / "signoff.tsv")
-    stages = {stage: read_slacks(work / f"{stage}.tsv") for stage in STAGES if (work / f"{stage}.tsv").is_file()}
+    signoff, signoff_holds = read_slacks(work / "signoff.tsv")
+    stages = {stage: read_slacks(work / f"{stage}.tsv")[0] for stage in STAGES if (work / f"{stage}.tsv").is_file()}
     for stage in JUDGED:
         if stage not in stages:
             fail(f"no endpoint table for {stage}")
+    classes = {endpoint: endpoint_class(endpoint, args.macro_pattern, args.gate_pattern) for endpoint in signoff}
 
     out.mkdir(parents=True, exist_ok=True)
     figures = [(f"stage_endpoints_{level}_signoff", str(len(signoff)))]
     problems = []
-    table = ["stage\tmargin_ps\tlimit_ps\tendpoints\tunmatched\tmean_loss_ps\tp99_loss_ps\tmax_loss_ps\tworst_endpoint\tmisses\tnear_misses"]
+    table = ["stage\tmargin_ps\tlimit_ps\tendpoints\tunmatched\tmean_loss_ps\tp99_loss_ps\tp999_loss_ps\t"
+             "max_loss_ps\tworst_endpoint\tmisses\tnear_misses\thold_buffered_misses\tmargin_p999_ps\tmargin_all_ps"]
+    class_table = ["stage\tclass\tendpoints\tmean_loss_ps\tp50_loss_ps\tp99_loss_ps\tp999_loss_ps\tmax_loss_ps\t"
+                   "worst_endpoint\tmisses\thold_buffered_misses\tmin_signoff_slack_ps"]
     for stage, slacks in stages.items():
         limit = margins[stage] + args.allowance
         common = [endpoint for endpoint in signoff if endpoint in slacks]
@@ -129,27 +155,47 @@ def main():
         worst = max(losses, key=losses.get)
         misses = sorted((endpoint for endpoint in common if losses[endpoint] > limit), key=losses.get, reverse=True)
         near = sum(1 for endpoint in misses if signoff[endpoint] < args.near)
+        buffered = sum(1 for endpoint in misses if signoff_holds[endpoint] > 0)
         unmatched = len(signoff) - len(common)
+        p999 = percentile(losses.values(), 0.999)
         table.append(f"{stage}\t{margins[stage]:g}\t{limit:g}\t{len(common)}\t{unmatched}\t"
                      f"{sum(losses.values()) / len(losses):.1f}\t{percentile(losses.values(), 0.99):.1f}\t"
-                     f"{losses[worst]:.1f}\t{worst}\t{len(misses)}\t{near}")
+                     f"{p999:.1f}\t{losses[worst]:.1f}\t{worst}\t{len(misses)}\t{near}\t{buffered}\t"
+                     f"{margin_for(p999, args.allowance)}\t{margin_for(losses[worst], args.allowance)}")
+        for kind in ("register", "clock_gate", "sram", "port"):
+            members = [endpoint for endpoint in common if classes[endpoint] == kind]
+            if not members:
+                continue
+            values = [losses[endpoint] for endpoint in members]
+            worst_member = max(members, key=losses.get)
+            class_table.append(
+                f"{stage}\t{kind}\t{len(members)}\t{sum(values) / len(values):.1f}\t{percentile(values, 0.5):.1f}\t"
+                f"{percentile(values, 0.99):.1f}\t{percentile(values, 0.999):.1f}\t{losses[worst_member]:.1f}\t"
+                f"{worst_member}\t{sum(1 for endpoint in members if losses[endpoint] > limit)}\t"
+                f"{sum(1 for endpoint in members if losses[endpoint] > limit and signoff_holds[endpoint] > 0)}\t"
+                f"{min(signoff[endpoint] for endpoint in members):.1f}")
         with open(out / f"{stage}_endpoints.tsv", "w") as handle:
-            handle.write(f"endpoint\t{stage}_slack_ps\tsignoff_slack_ps\tloss_ps\n")
+            handle.write(f"endpoint\tclass\t{stage}_slack_ps\tsignoff_slack_ps\tloss_ps\tsignoff_hold_cells\n")
             for endpoint in sorted(common, key=losses.get, reverse=True):
-                handle.write(f"{endpoint}\t{slacks[endpoint]:.2f}\t{signoff[endpoint]:.2f}\t{losses[endpoint]:.2f}\n")
+                handle.write(f"{endpoint}\t{classes[endpoint]}\t{slacks[endpoint]:.2f}\t{signoff[endpoint]:.2f}\t"
+                             f"{losses[endpoint]:.2f}\t{signoff_holds[endpoint]}\n")
         figures += [
             (f"stage_margin_ps_{level}_{stage}", f"{margins[stage]:g}"),
             (f"stage_loss_max_ps_{level}_{stage}", f"{losses[worst]:.1f}"),
+            (f"stage_loss_p999_ps_{level}_{stage}", f"{p999:.1f}"),
             (f"stage_loss_mean_ps_{level}_{stage}", f"{sum(losses.values()) / len(losses):.1f}"),
             (f"stage_loss_misses_{level}_{stage}", str(len(misses))),
             (f"stage_loss_near_misses_{level}_{stage}", str(near)),
+            (f"stage_loss_hold_buffered_misses_{level}_{stage}", str(buffered)),
             (f"stage_unmatched_endpoints_{level}_{stage}", str(unmatched)),
+            (f"stage_margin_needed_ps_{level}_{stage}", str(margin_for(losses[worst], args.allowance))),
         ]
         if stage in JUDGED and unmatched > args.unmatched_share * len(signoff):
             problems.append(f"{unmatched} of {len(signoff)} sign-off endpoints have no slack at {stage}")
         if stage in JUDGED and misses:
             problems.append(f"{len(misses)} endpoints lose more than {limit:g} ps from {stage} to sign-off, "
                             f"worst {worst} by {losses[worst]:.1f} ps (see {out}/{stage}_endpoints.tsv)")
+    (out / "classes.tsv").write_text("\n".join(class_table) + "\n")
     (out / "margins.tsv").write_text("\n".join(table) + "\n")
     (out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures))
     for key, value in figures:

@@ -2,7 +2,7 @@
 # (a database of the flow, loaded the way the flow loads it) or stage_liberty,
 # stage_netlist, stage_top, stage_spef and stage_sdc (the routed design with
 # its extraction). Writes the worst setup slack of every endpoint at the slow
-# corner.
+# corner, with the number of hold buffers on that path.
 
 if {$stage_source eq "flow"} {
   source $::env(FLOW_DIR)/common/corners.tcl
@@ -35,14 +35,21 @@ foreach path [find_timing_paths -path_delay max {*}$corner -group_path_count 100
   }
   if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
     set clock [get_property $path endpoint_clock]
-    dict set worst $endpoint [list $slack [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]]
+    set hold_cells 0
+    foreach point [get_property $path points] {
+      if {[string match hold* [get_full_name [get_property $point pin]]]} {
+        incr hold_cells
+      }
+    }
+    dict set worst $endpoint [list $slack [expr {$clock eq "" ? "unclocked" : [get_name $clock]}] \
+      [expr {$hold_cells / 2}]]
   }
 }
 
 set handle [open $stage_out.new w]
-puts $handle "endpoint\tclock\tslack_ps"
+puts $handle "endpoint\tclock\tslack_ps\thold_cells"
 dict for {endpoint record} $worst {
-  puts $handle [format "%s\t%s\t%.2f" $endpoint [lindex $record 1] [lindex $record 0]]
+  puts $handle [format "%s\t%s\t%.2f\t%d" $endpoint [lindex $record 1] [lindex $record 0] [lindex $record 2]]
 }
 close $handle
 file rename -force $stage_out.new $stage_out

@@ -26,6 +26,16 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# placement regions keep every other cell out, so they end with placement:
+# the clock tree and later repairs must be free to put buffers beside the
+# registers inside them
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 report_clocks $build/place.clocks.txt place
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/place.paths.rpt
 report_design_area

@@ -23,7 +23,7 @@ set scan_blocks {}
 set macro_clock_pin clk
 set cts_max_skew 30
 set setup_margin 10
-set hold_margin 12
+set hold_margin 15
 
 # routing
 # pins are reached on M1 and M2, so the lower layers keep the most in hand

@@ -21,8 +21,26 @@ set pin_spacing 2
 set agent_pin_reach 30.0
 set south_pin_reach 40.0
 
+# placement regions: reach past the banks' result pins in um, and the
+# fanout from which a net counts as a broadcast control
+set region_reach 10.0
+set broadcast_fanout 16
+
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
 set place_setup_margin 0
 set scan_chains {clk_ring {0 1 2 3} clk_agent {4} clk_reg {5}}
 set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
+
+# clock tree and repair, in ps except the root's inset from the core's west
+# edge in um
+set hung_clock_pins {fakeregfile_64x64 {wclk rclk}}
+set regfile_clock_buffer BUFx12f_ASAP7_75t_L
+set root_inset 1.0
+set cts_max_skew 30
+set setup_margin 10
+set hold_margin 12
+set port_buffer BUFx4_ASAP7_75t_L
+
+# routing
+set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15}

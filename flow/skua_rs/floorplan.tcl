@@ -84,8 +84,8 @@ foreach {name x y orient} [list \
 
 # register files stacked at the north end of the vertical channel against
 # the north-east partition, pins facing west. Their M4 pins can only be
-# reached from the gap in front of them, so the gap gets no rows: tapcell
-# drops row pieces narrower than the gap.
+# reached from the gap in front of them, so global placement keeps out of
+# the gap; its rows stay for the clock and hold buffers that the pins need.
 set regfile_width [microns [[[lindex $regfiles 0] getMaster] getWidth]]
 set regfile_height [microns [[[lindex $regfiles 0] getMaster] getHeight]]
 set regfile_x [expr {$x_east - $regfile_width}]
@@ -93,12 +93,14 @@ set regfile_y [expr {$ring_channel_top + $bank_height - $regfile_height}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
   place_macro -macro_name [$inst getName] -location [list $regfile_x $regfile_y] -orientation R0
   $inst setPlacementStatus FIRM
+  set regfile_bottom $regfile_y
   set regfile_y [expr {$regfile_y - $regfile_height - 2 * $macro_halo}]
 }
-set gap_rows [expr {$channel - $regfile_width - 2 * $macro_halo + 0.1}]
+create_blockage -region [list [expr {$x_east - $channel}] $regfile_bottom $regfile_x \
+  [expr {$ring_channel_top + $bank_height}]] -soft
 
 tapcell -tapcell_master $tech_tap -endcap_master $tech_tap -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $gap_rows
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins: ring ports on the west and east edges around the ring channel, agent
 # ports on the north edge and the register port, scan and static ports on the
@@ -118,5 +120,122 @@ place_pin -pin_name clk_ring -layer M7 -location [list [expr {$core_x0 + 6.48}] 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_spacing -min_distance_in_tracks
 
 source $flow_dir/common/scan_swap.tcl
+
+# placement regions: each side of the ring channel holds its two banks' cw
+# and ccw result buffers, the injection points that take them and the bus
+# ends there, so that only the buses run the length of the channel. The
+# placer keeps a region's cells in it and every other cell out, so a region
+# also takes each gate whose inputs come from its own cells, its banks, or
+# nets broadcast to many cells (controls such as the fill enables).
+set drivers {}
+set fanout {}
+foreach net [$block getNets] {
+  dict set fanout [$net getName] [llength [$net getITerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$net getName] [[$iterm getInst] getName]
+    }
+  }
+}
+
+proc region {name prefixes anchors box} {
+  global drivers fanout broadcast_fanout
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    set taken 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $plain] == 0} {
+        dict set members [$inst getName] $inst
+        set taken 1
+        break
+      }
+    }
+    if {!$taken && ![$inst isFixed] && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend free $inst
+    }
+  }
+  foreach anchor $anchors {
+    dict set members $anchor [$block findInst $anchor]
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set rest {}
+    foreach inst $free {
+      set inside 1
+      set fed 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [[$iterm getNet] getName]
+        if {[dict exists $drivers $net] && [dict exists $members [dict get $drivers $net]]} {
+          set fed 1
+        } elseif {[dict get $fanout $net] < $broadcast_fanout} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && $fed} {
+        dict set members [$inst getName] $inst
+        set grown 1
+      } else {
+        lappend rest $inst
+      }
+    }
+    set free $rest
+  }
+  foreach anchor $anchors {
+    dict unset members $anchor
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  dict for {inst_name inst} $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
+  }
+  puts [format "floorplan: region %s holds %d cells, %.1f um2 in %.1f um2" $name [dict size $members] $area \
+    [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) ** 2}]]
+}
+
+# a side's region reaches from the die edge to past its banks' cw and ccw
+# result pins
+proc result_pin_span {banks} {
+  set low ""
+  set high ""
+  foreach bank $banks {
+    foreach iterm [[[ord::get_db_block] findInst $bank] getITerms] {
+      if {![regexp {^result_c?cw_} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set x [microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+      if {$low eq "" || $x < $low} {
+        set low $x
+      }
+      if {$high eq "" || $x > $high} {
+        set high $x
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+lassign [result_pin_span {u_bank0 u_bank2}] west_low west_high
+lassign [result_pin_span {u_bank1 u_bank3}] east_low east_high
+region west_side {g_results[0].u_cw_buffer. g_results[0].u_ccw_buffer. g_results[2].u_cw_buffer.
+  g_results[2].u_ccw_buffer. u_cw_bus.u_near. u_ccw_bus.u_far. u_cw_bus.slot_ u_ccw_bus.out_} \
+  {u_bank0 u_bank2} [list $core_x0 $ring_channel_bottom [expr {$west_high + $region_reach}] $ring_channel_top]
+region east_side {g_results[1].u_cw_buffer. g_results[1].u_ccw_buffer. g_results[3].u_cw_buffer.
+  g_results[3].u_ccw_buffer. u_cw_bus.u_far. u_ccw_bus.u_near. u_ccw_bus.slot_ u_cw_bus.out_} \
+  {u_bank1 u_bank3} [list [expr {$east_low - $region_reach}] $ring_channel_bottom $core_x1 $ring_channel_top]
 
 save_stage floorplan

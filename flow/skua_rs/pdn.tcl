@@ -14,10 +14,25 @@ set_voltage_domain -power VDD -ground VSS
 # die down onto the partitions' M6 pins, and an M8/M9 mesh that carries the
 # supply pins. pdngen's own via arrays between M6 and M7, and between M8 and
 # M9, break the kit's cut spacing, hence the cut pitches.
+# The M5 straps are set so that one pair runs down the middle of the gap in
+# front of the register files' pins, whose short rows would otherwise reach
+# the grid only at their ends.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_west [[[$block findInst u_bank2] getBBox] xMax]
+set gap_east ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set gap_east [[$inst getBBox] xMin]
+  }
+}
+set core_west [[$block getCoreArea] xMin]
+set m5_offset [expr {fmod(($gap_west + $gap_east) / 2.0 / $dbu - 0.156 - $core_west / double($dbu), 5.4)}]
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
