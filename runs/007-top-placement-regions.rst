@@ -59,9 +59,18 @@ overflow fell to 211,739 (wire 688,168 um). The worst cuts, where each
 side's result pins now sit, still carry 1,340 to 1,570 nets, mostly the
 result buffers' own entry and head nets.
 
-On the same copy the ring channel was then widened past the specification's
-limit, only to learn what width the present data flow needs (strips at their
-minimum, so utilization falls):
+With every partition signal pin in the 60 um at the inner corner instead,
+and no regions, the overflow was 227,889: the ring logic fills the channel
+wherever its pins are.
+
+With the top's result buffers cut to a wire and a credit register, as a
+stand-in for buffers held inside the partitions, and the partition's pins as
+committed, the overflow was 180,377 (wire 558,573 um), still spread along the
+whole ring channel.
+
+With the grouping of the third trial, the ring channel was then widened past
+the specification's limit, only to learn what width the present data flow
+needs (strips at their minimum, so utilization falls):
 
 ==================  =======  =======  =======
 Ring channel (um)   11.88    23.76    35.91

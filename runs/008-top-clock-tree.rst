@@ -48,30 +48,28 @@ is clocked 13 to 32 ps before the registers that write it.
    repaired fast setup 208.2 0.0 hold 7.1 0.0
    By the timer the registers of clk_ring lie 90.5 ps apart, over all ways and edges, derates included.
 
-======================================  ================  ==========================
-Figure (SS, placement estimates)        Value             Target
-======================================  ================  ==========================
-Top trunk, port to partition clock pin  174 ps            250 ps
+======================================  ===================  ===========================
+Figure (SS, placement estimates)        Value                Target
+======================================  ===================  ===========================
+Top trunk, port to partition clock pin  174 ps               250 ps
 Top registers                           up to 446 ps
 Partition registers (pin + own tree)    about 365 to 425 ps
-Insertion through the hierarchy         under 450 ps      600 ps
-Registers of clk_ring apart             90.5 ps           100 ps
-Ring port registers (476)               424 to 438 ps     within 30 ps of the mean
-                                        (mean 430)
-Register file clock pins                26 to 29 ps slew  no later than their writers
-clk_agent, clk_reg                      157 to 162 ps, 71 to 79 ps
-Setup, hold after repair                +46.6 / +8.0 ps   hold margin 12 ps
-======================================  ================  ==========================
+Insertion through the hierarchy         under 450 ps         600 ps
+Registers of clk_ring apart             90.5 ps              100 ps
+Ring port registers (476)               424 to 438 ps        within 30 ps of their mean
+Register file clock pins, slew          26 to 29 ps          clocked before their writers
+clk_agent and clk_reg latency           157-162, 71-79 ps
+Setup and hold after repair             +46.6 and +8.0 ps    hold margin 12 ps
+======================================  ===================  ===========================
 
 Hold ends 4 to 5 ps short of the 12 ps margin that repair aims at; no
 endpoint fails.
 
-The same flow, rerun from the RTL of the next commit (partition rebuilt to
-its views), gave slow setup +37.3 ps and hold +17.9 ps, fast hold +6.1 ps,
-partition pins at 181 ps, ring port registers 452 to 467 ps (mean 458), and
-the registers of clk_ring 98.7 ps apart by the timer, just inside the 100 ps
-through the hierarchy. The skew figure moves by about 10 ps from one
-placement to the next, so it has no margin.
+Two later runs of the same flow, on the RTL of the next commits (the second
+also with the grid of run 010), gave slow setup +37.3 and +49.5 ps, slow hold +17.9 and
++20.5 ps, fast hold +6.1 and +11.9 ps, and the registers of clk_ring 98.7
+and 76.9 ps apart by the timer. The skew through the hierarchy moves by
+about 20 ps from one placement to the next, so the 100 ps has little margin.
 
 Not checked: the tree is not extracted, and skew is from placement
 estimates with the clock priced on M5. Global routing of this tree fails on

@@ -18,5 +18,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,2026-12-20,skua_rs,place,60.7,0,,211739,,,,trial: partition centre-bound pins at the inner corner (scratch copy of the partition flow)
 007,2026-12-20,skua_rs,place,93.6,0,,53085,,,,trial: ring channel 23.76 um (past the limit); utilization 40.4%
 007,2026-12-20,skua_rs,place,73.6,0,,9645,,,,trial: ring channel 35.91 um (past the limit); utilization 31.2%
+007,2026-12-20,skua_rs,place,79.8,0,,227889,,,,trial: every partition signal pin at the inner corner; no regions
+007,2026-12-20,skua_rs,place,126.2,0,,180377,,,,trial: no result buffers in the top (stand-in for buffers inside the partitions)
 008,2026-12-20,skua_rs,cts,-11.5,-38.8,-91.9,,,,,register file clocks late and no rows for hold buffers at their pins
 008,2026-12-20,skua_rs,cts,46.6,0,7.1,,,,,register file clocks two levels above the leaf on BUFx12f; gap rows under a soft blockage
+010,2026-12-20,skua_rs,pdn,,,,,,,,estimated drop VDD 2.35% VSS 2.80% with each partition guessed at 50 mW; M5 straps offset onto the register files' gap
