@@ -7,4 +7,14 @@ if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
 read_def $::env(BUILD_DIR)/$stage.def
-save_image -resolution 0.1 $::env(BUILD_DIR)/$stage.png
+
+# pictures for the documents are drawn coarser than the working ones
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+set output $::env(BUILD_DIR)/$stage.png
+if {[info exists ::env(PICTURE)]} {
+  set output $::env(PICTURE)
+}
+save_image -resolution $resolution $output
