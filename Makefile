@@ -17,6 +17,7 @@ ci-function:
 
 ci-place: filter_bank-place
 	$(MAKE) filter_bank-picture
+	$(MAKE) scan-check-filter_bank
 
 ci-equivalence: $(BUILD)/filter_bank/equivalence.ok
 
