@@ -4,13 +4,15 @@ import sys
 from pathlib import Path
 
 # messages that stop the flow although the tools only warn: a constraint that
-# matches nothing, an SDC line that did not run, a supply that is not joined
+# matches nothing, an SDC line that did not run, a supply that is not joined,
+# global routes left over their capacity
 FATAL = [
     (r"\[WARNING STA-\d+\] .* not found", "constraint matches nothing"),
     (r"\[WARNING STA-\d+\] .* does nothing", "constraint matches nothing"),
     (r"\[WARNING (?:ORD|STA)-\d+\] .*unknown", "unknown object in constraints"),
     (r"SDC-002", "constraint line did not run"),
     (r"\[(?:WARNING|ERROR) PSM-\d+\]", "supply grid fault"),
+    (r"\[INFO GRT-9010\]", "global routing overflow"),
     (r"\[ERROR [A-Z]+-\d+\]", "tool error"),
 ]
 

@@ -2,7 +2,7 @@
 # The log hook must stop on each bad excerpt and let the clean one pass.
 set -u
 here=$(dirname "$0")
-for log in "$here/unmatched_constraint.log" "$here/floating_supply.log"; do
+for log in "$here/unmatched_constraint.log" "$here/floating_supply.log" "$here/routing_overflow.log"; do
   if python3 "$here/../check_log.py" "$log"; then
     echo "log case: $log passed"
     exit 1
