@@ -23,3 +23,29 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,2026-12-20,skua_rs,cts,-11.5,-38.8,-91.9,,,,,register file clocks late and no rows for hold buffers at their pins
 008,2026-12-20,skua_rs,cts,46.6,0,7.1,,,,,register file clocks two levels above the leaf on BUFx12f; gap rows under a soft blockage
 010,2026-12-20,skua_rs,pdn,,,,,,,,estimated drop VDD 2.35% VSS 2.80% with each partition guessed at 50 mW; M5 straps offset onto the register files' gap
+009,2026-12-20,filter_bank,cts,45.9,0,15.0,,,10598,,slow and fast corners; SRAM clock pins on own buffers at register depth; FF hold shown
+009,2026-12-20,filter_bank,grt,48.0,0,15.0,0,,10698,,layer adjustments M2 0.30 M3/M4 0.20 M5/M6 0.15
+009,2026-12-20,filter_bank,route,49.8,0,13.0,0,0,10698,,extracted; 0 router violations
+009,2026-12-20,filter_bank,signoff,56.9,0,12.9,0,0,10698,31531,full sign-off: 26 checks pass; gatesim fails in the top bench's first edges
+011,2026-12-20,filter_bank,final,52.1,0,13.6,,0,10751,,flow copy routed on the guides of grt.odb without a second global route; flow extraction; RC within 10% 32.0% (34.2% as routed now)
+011,2026-12-20,filter_bank,final,27.7,0,13.1,,0,10751,,as above with detailed routing without timing; RC within 10% 41.0%
+012,2026-12-20,filter_bank,final,61.3,0,14.0,,0,10731,,flow copy with clock gate pins 80 ps early at placement; flow extraction; misses place 10317 cts 1186
+012,2026-12-20,filter_bank,final,80.1,0,13.9,,0,10792,,as above with setup_margin 45; misses place 9458 cts 66
+012,2026-12-20,filter_bank,final,93.7,0,13.0,,0,10789,,as above with setup_margin 75; misses place 8706 cts 0
+012,2026-12-20,filter_bank,final,97.7,0,11.5,,0,10844,,as above with place_setup_margin 135; misses place 72 cts 16
+013,2026-12-20,skua_rs,place,73.6,0,,298094,,,,study base; global routing with a flat 0.30 reserve on M2-M7; clk_agent 192.8
+013,2026-12-20,skua_rs,place,73.6,0,,267935,,,,study base; configured reserves (M2 0.30 M3/M4 0.20 M5-M7 0.15)
+013,2026-12-20,skua_rs,place,73.6,0,,246183,,,,trial: reserves by layer M2 0.30 M3 0.15 M4 0.10 M5-M7 0.05
+013,2026-12-20,skua_rs,place,73.6,0,,195902,,,,measurement only: no reserve on any layer; nearly all horizontal
+013,2026-12-20,skua_rs,place,90.2,0,,137737,,,,trial: partition M6 strip 25 um open to the top; configured reserves
+013,2026-12-20,skua_rs,place,90.2,0,,101534,,,,trial: partition M6 strip 25 um; reserves by layer
+013,2026-12-20,skua_rs,place,115.6,0,,167856,,,,trial: centre-bound partition pins on its east edge; configured reserves
+013,2026-12-20,skua_rs,place,115.6,0,,141786,,,,trial: centre-bound pins on the east edge; reserves by layer
+013,2026-12-20,skua_rs,place,71.0,0,,249576,,,,trial: placement density 0.50 (regions stay at 0.70)
+013,2026-12-20,skua_rs,place,87.1,0,,247853,,,,trial: one site of placement padding on each side
+013,2026-12-20,skua_rs,place,71.0,0,,56887,,,,trial: M6 strip 25 um and east-edge pins; reserves by layer
+013,2026-12-20,skua_rs,place,66.1,0,,35145,,,,trial: M6 strip 50 um; reserves by layer
+013,2026-12-20,skua_rs,place,99.5,0,,34734,,,,trial: M6 strip 50 um and east-edge pins; reserves by layer; rest at the inner corners
+013,2026-12-20,filter_bank,route,50.6,0,23.4,0,0,,,trial: M6 strip 25 um kept free for the top; extracted
+013,2026-12-20,filter_bank,route,52.4,0,23.6,0,0,,,trial: M6 strip 50 um; extracted
+013,2026-12-20,filter_bank,route,50.2,0,30.0,0,0,,,trial: M6 strip 50 um and centre-bound pins on the east edge; extracted; fast hold 10.6
