@@ -46,7 +46,7 @@ rc-correlation: rc-correlation-filter_bank rc-correlation-skua_rs
 
 rc-correlation-%: $(BUILD)/tech/liberty_ss.txt
 	python3 scripts/rc_correlation.py --level $* --database $(BUILD)/$*/grt.odb \
-	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
+	  --routed-database $(BUILD)/$*/route.odb --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
 	  --extra-liberty $(extra_liberty_$*) --platform-rc $(analysis_platform)/setRC.tcl \
 	  --out $(BUILD)/$*/rc --work $(ANALYSIS_DIR)/rc/$* $(analysis_session)
 
@@ -96,6 +96,7 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  --out $(ANALYSIS_DIR)/faults/rc_scattered,"FAIL rc_within_10pct_share_toy 0.250 below 0.9")
 	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy \
 	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
-	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps")
+	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps" \
+	  "stage_loss_hold_buffered_misses_toy_cts 1")
 
 .PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults

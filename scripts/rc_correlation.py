@@ -134,8 +134,9 @@ def read_platform(path):
 
 def table_text(platform_layers, platform_vias, scales, level, nets):
     lines = [f"# per-layer wire resistance (kohm/um) and capacitance (fF/um) for global-route",
-             f"# estimates of {level}, fitted on the wire delays of {nets} nets; a layer",
-             "# with too few nets on it keeps the platform's value"]
+             f"# estimates of {level}: capacitance fitted on the extracted totals and",
+             f"# resistance on the wire delays of {nets} nets; a layer with too few nets",
+             "# on it keeps the platform's value"]
     for layer, (r, c) in platform_layers.items():
         fitted = f"R {layer}" in scales
         note = "" if fitted else "  ;# platform"

@@ -143,7 +143,8 @@ def main():
     figures = [(f"stage_endpoints_{level}_signoff", str(len(signoff)))]
     problems = []
     table = ["stage\tmargin_ps\tlimit_ps\tendpoints\tunmatched\tmean_loss_ps\tp99_loss_ps\tp999_loss_ps\t"
-             "max_loss_ps\tworst_endpoint\tmisses\tnear_misses\thold_buffered_misses\tmargin_p999_ps\tmargin_all_ps"]
+             "max_loss_ps\tworst_endpoint\tmisses\tnear_misses\thold_buffered_misses\tnear_max_loss_ps\tnear_worst_endpoint\t"
+             "margin_p999_ps\tmargin_all_ps\tmargin_near_ps"]
     class_table = ["stage\tclass\tendpoints\tmean_loss_ps\tp50_loss_ps\tp99_loss_ps\tp999_loss_ps\tmax_loss_ps\t"
                    "worst_endpoint\tmisses\thold_buffered_misses\tmin_signoff_slack_ps"]
     for stage, slacks in stages.items():
@@ -158,10 +159,13 @@ def main():
         buffered = sum(1 for endpoint in misses if signoff_holds[endpoint] > 0)
         unmatched = len(signoff) - len(common)
         p999 = percentile(losses.values(), 0.999)
+        critical = [endpoint for endpoint in common if signoff[endpoint] < args.near] or common
+        near_worst = max(critical, key=losses.get)
         table.append(f"{stage}\t{margins[stage]:g}\t{limit:g}\t{len(common)}\t{unmatched}\t"
                      f"{sum(losses.values()) / len(losses):.1f}\t{percentile(losses.values(), 0.99):.1f}\t"
                      f"{p999:.1f}\t{losses[worst]:.1f}\t{worst}\t{len(misses)}\t{near}\t{buffered}\t"
-                     f"{margin_for(p999, args.allowance)}\t{margin_for(losses[worst], args.allowance)}")
+                     f"{losses[near_worst]:.1f}\t{near_worst}\t{margin_for(p999, args.allowance)}\t"
+                     f"{margin_for(losses[worst], args.allowance)}\t{margin_for(losses[near_worst], args.allowance)}")
         for kind in ("register", "clock_gate", "sram", "port"):
             members = [endpoint for endpoint in common if classes[endpoint] == kind]
             if not members:
@@ -189,6 +193,7 @@ def main():
             (f"stage_loss_hold_buffered_misses_{level}_{stage}", str(buffered)),
             (f"stage_unmatched_endpoints_{level}_{stage}", str(unmatched)),
             (f"stage_margin_needed_ps_{level}_{stage}", str(margin_for(losses[worst], args.allowance))),
+            (f"stage_margin_needed_near_ps_{level}_{stage}", str(margin_for(losses[near_worst], args.allowance))),
         ]
         if stage in JUDGED and unmatched > args.unmatched_share * len(signoff):
             problems.append(f"{unmatched} of {len(signoff)} sign-off endpoints have no slack at {stage}")

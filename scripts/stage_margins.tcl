@@ -7,6 +7,11 @@
 if {$stage_source eq "flow"} {
   source $::env(FLOW_DIR)/common/corners.tcl
   load_stage $stage_name [expr {$stage_name ne "place"}]
+  # placement is timed with the clock gate latency that the flow models there
+  if {$stage_name eq "place" && [file exists $::env(FLOW_DIR)/common/gate_clocks.tcl]} {
+    source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
+    source $::env(FLOW_DIR)/common/gate_clocks.tcl
+  }
   if {$stage_name eq "grt"} {
     estimate_parasitics -global_routing
   } else {
