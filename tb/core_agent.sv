@@ -55,6 +55,7 @@ class core_agent;
     local_limit = 4;
     target_direction = -1;
     serial = 1;
+    edge_count = 0;
     ring_reset();
   endfunction
 
@@ -168,7 +169,7 @@ class core_agent;
   function void agent_edge(bit out_valid, flit_t out_flit, bit in_ready, bit held, bit agent_in_reset,
                            bit ring_reset_edge, output bit in_valid, output flit_t in_flit, output bit out_ready);
     edge_count++;
-    if (held && (out_valid || in_ready)) begin
+    if (held && edge_count >= FIRST_JUDGED_EDGE && (out_valid || in_ready)) begin
       board.error($sformatf("agent port active during reset: agent_out_valid %0d agent_in_ready %0d", out_valid, in_ready));
     end
 

@@ -30,6 +30,10 @@ class directory_model;
   int disabled_skips;
   int double_records;
 
+  // snoop count of the last read result
+  line_t last_read_line;
+  int last_snoop_count;
+
   function new(int own_stop, int cap);
     own = own_stop;
     record_cap = cap;
@@ -164,13 +168,7 @@ class directory_model;
     rbit = 32'h1 << r;
     lookups[b]++;
 
-    parity = 0;
-    for (int w = 0; w < WAYS; w++) parity |= bad[b][s][w];
-    if (parity) begin
-      parity_errors[b]++;
-      parity_lookups++;
-    end
-
+    // an acknowledgement reads no directory row
     if (opcode == OP_BINV_ACK) begin
       foreach (records[b][i]) begin
         if (records[b][i].line == line && records[b][i].sharers[r]) begin
@@ -182,6 +180,13 @@ class directory_model;
       return;
     end
 
+    parity = 0;
+    for (int w = 0; w < WAYS; w++) parity |= bad[b][s][w];
+    if (parity) begin
+      parity_errors[b]++;
+      parity_lookups++;
+    end
+
     hit = -1;
     for (int w = 0; w < WAYS; w++) begin
       if (state[b][s][w] != 0 && !bad[b][s][w] && tag[b][s][w] == tag_of(line)) hit = w;
@@ -189,14 +194,10 @@ class directory_model;
 
     if (opcode == OP_EVICT) begin
       if (hit >= 0) begin
-        bit [31:0] remaining;
         hits[b]++;
-        remaining = sharers[b][s][hit] & ~rbit;
-        if (remaining != sharers[b][s][hit]) begin
-          sharers[b][s][hit] = remaining;
-          if (remaining == 0) state[b][s][hit] = 0;
-          write_row(b, s, hit);
-        end
+        sharers[b][s][hit] &= ~rbit;
+        if (sharers[b][s][hit] == 0) state[b][s][hit] = 0;
+        write_row(b, s, hit);
       end
       messages.push_back(result_flit(rbit, OP_RESULT_EVICT, request, 0, 0, 0));
       kinds.push_back(KIND_RESULT);
@@ -271,6 +272,8 @@ class directory_model;
       way = (hit >= 0) ? hit : way;
       if (opcode == OP_READ_SHARED) sharers[b][s][way] = 32'hffff_ffff;
     end
+    last_read_line = line;
+    last_snoop_count = popcount(snoop);
     messages.push_back(result_flit(rbit | snoop,
                                    (opcode == OP_READ_SHARED) ? OP_RESULT_SHARED : OP_RESULT_UNIQUE,
                                    request, popcount(snoop), grant, 0));

@@ -617,7 +617,7 @@ class ring_environment;
     leaving[1] = out_ccw;
 
     // empty slots from the second edge of the reset on
-    if (reset_history[0] && reset_history[1] && (out_cw != 0 || out_ccw != 0)) begin
+    if (reset_history[0] && reset_history[1] && edge_count >= FIRST_JUDGED_EDGE && (out_cw != 0 || out_ccw != 0)) begin
       board.error($sformatf("ring egress not all zero while the ring domain is in reset: cw %h ccw %h",
                             out_cw, out_ccw));
     end

@@ -211,10 +211,14 @@ module skua_rs_tb;
   bit reg_reset_low = 0;
   bit reg_ring_low = 1;
   int reg_timeout = 400;
+  int reg_edges = 0;
 
   always @(posedge clk_reg) begin
+    reg_edges++;
     if (started) begin
-      if (reg_reset_low && reg_ack !== 1'b0) board.error("reg_ack not low during register reset");
+      if (reg_reset_low && reg_edges >= FIRST_JUDGED_EDGE && reg_ack !== 1'b0) begin
+        board.error("reg_ack not low during register reset");
+      end
       if (!reg_reset_low && reg_ack === 1'b1 && !reg_req) begin
         // the ack may still be high for one access after reg_req drops
       end
@@ -776,6 +780,15 @@ module skua_rs_tb;
     wait_quiet(2000);
   endtask
 
+  // the scoreboard holds the stop to the model's result, and this holds the model to the expected count
+  task automatic parity_read(int stop, bit [3:0] opcode, line_t line, int snoops);
+    scripted(stop, opcode, line);
+    if (model.last_read_line != line || model.last_snoop_count != snoops) begin
+      board.error($sformatf("%s of %010h from stop %0d after the parity error: model snoops %0d, expected %0d",
+                            opcode_name(opcode), line, stop, model.last_snoop_count, snoops));
+    end
+  endtask
+
   // every way of every bank in set 0 and in the sets one address bit away from it, read back from the macros
   task automatic run_address_sweep();
     int sets [9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
@@ -867,11 +880,31 @@ module skua_rs_tb;
     scripted(requester, OP_READ_SHARED, make_line(25'd400, 77, 2, OWN));
     ring_cycles(100);
     reg_expect(bank_register(2, BANK_ERROR_INJECT), 32'h0, "ERROR_INJECT after the write");
-    scripted((requester + 9) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN));
+    parity_read((requester + 9) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 31);
     reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after the bad lookup");
-    scripted((requester + 10) % 32, OP_READ_UNIQUE, make_line(25'd402, 77, 2, OWN));
+    parity_read((requester + 10) % 32, OP_READ_UNIQUE, make_line(25'd402, 77, 2, OWN), 0);
     reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after the row was rewritten");
     expect_coverage(model.parity_lookups == 1, "one lookup with bad parity");
+
+    // the line read through bad parity is shared with every stop until a unique read takes it
+    parity_read((requester + 11) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 0);
+    parity_read((requester + 12) % 32, OP_READ_UNIQUE, make_line(25'd401, 77, 2, OWN), 31);
+    parity_read((requester + 12) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 0);
+
+    // an evict from a stop that holds no copy still writes its row, and so takes the injection;
+    // an acknowledgement reads no row, so it counts no parity error
+    ring_cycles(100);
+    reg_write_word(bank_register(2, BANK_ERROR_INJECT), 32'h1);
+    model.arm_inject(2);
+    scripted((requester + 11) % 32, OP_EVICT, make_line(25'd401, 77, 2, OWN));
+    ring_cycles(100);
+    reg_expect(bank_register(2, BANK_ERROR_INJECT), 32'h0, "ERROR_INJECT after an evict by a stop without a copy");
+    env.send_now((requester + 13) % 32, make_flit(32'h1 << OWN, OP_BINV_ACK, (requester + 13) % 32, 0, 0,
+                                                  make_line(25'd401, 77, 2, OWN), 0), 0);
+    wait_quiet(2000);
+    reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after an acknowledgement");
+    parity_read((requester + 13) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 31);
+    reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h2, "PARITY_ERRORS after the second bad lookup");
 
     // counters move with traffic, and read back while counting
     mixed_traffic();

@@ -49,6 +49,11 @@ package skua_tb_pkg;
   localparam int PUT_ENTRIES = 28;
   localparam int RECORD_CAP = PUT_ENTRIES - 8;
 
+  // outputs are judged from this edge of each port's clock after power-up. The flops start
+  // from any value, and the reset needs the synchronizer's two stages and a registered copy
+  // before it clears them; resets asserted later are judged from their first edge.
+  localparam int FIRST_JUDGED_EDGE = 4;
+
   localparam bit [3:0] OP_READ_SHARED = 4'h1;
   localparam bit [3:0] OP_READ_UNIQUE = 4'h2;
   localparam bit [3:0] OP_EVICT = 4'h3;
