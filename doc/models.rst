@@ -1,0 +1,302 @@
+Protocol models
+===============
+
+The snoop filter's message protocol and the bank pipeline are checked with two
+Murphi models in ``model/``, run with the explicit-state checker Rumur. The
+message model follows the flits of one line between the agents and the home,
+with the ring free to reorder them. The pipeline model steps one bank through
+its registers, one clock edge at a time, with the PUT, the eviction records and
+the credits. Both are at the smallest size at which requests collide. The rules
+they forced on the design are listed under `Protocol rules`_ and are part of
+the specification.
+
+Running
+-------
+
+``make -C model`` builds and runs every configuration, and ``make -C model
+faults`` runs every planted fault. Both need Debian's ``rumur`` package. Each
+run is generated with four checker threads, compiled with ``-O2 -mcx16`` and
+stopped after 300 s. A run passes only when the checker reports no error. A
+fault run passes only when the checker reports an error, so a time-out, a
+missing tool or a constant that could not be set fails either kind. Generated
+code and logs go to ``build/model/NAME/``, and ``checker.log`` there holds the
+counterexample trace of a failing run.
+
+The run times below were measured on a shared 15-core machine under a load of
+7 to 20, so they vary by a factor of about 1.5 between runs.
+
+=============================  ==================  ===========  ===========
+Run                            Checked with        States       Time
+=============================  ==================  ===========  ===========
+``ring_messages``              stuck states        921,184      59 to 94 s
+``ring_messages.record_hits``  stuck states        413,960      15 to 26 s
+``bank_pipeline``              stuttering states   16,214,179   86 to 100 s
+=============================  ==================  ===========  ===========
+
+Message model
+-------------
+
+``model/ring_messages.m`` holds three agents at three stops, a home stop with
+one bank, and two lines that map to one directory set of one way. The agents
+read, write and evict line 0. Line 1 stands for the other traffic of the set. It
+is allocated at the bank whenever the lookup port is free, so that line 0 is
+chosen as victim at any point of its protocol, and it can itself leave an
+eviction record that takes the only record slot.
+
+Flits in flight are an unordered set, because a bounce lets any later flit to a
+stop pass an earlier one. The agents take every flit at once. A flit that the
+agent may not yet act on is held by the agent, not left on the ring. Requests,
+results and back-invalidations are injected only while they fit beside the
+flits already in flight in three places (a result is injected as one step,
+requester copy and snoop copies together). The
+home dispatch takes a request into its one-entry lookup queue or turns it into a
+RETRY in the same place. The bank sends a result only when its result buffer is
+empty, and an acknowledgement passes without it. Data are a single bit per line
+that a store in the exclusive state flips. A copy is written back to memory when
+it is dropped or downgraded, and a read that completes takes memory's value.
+
+The model fails on any of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Condition
+   * - single writer
+     - an exclusive copy and any other valid copy of the line exist at once
+   * - reader sees the last write
+     - a valid copy differs from the last value stored
+   * - memory current without an owner
+     - no exclusive copy exists and memory is stale
+   * - directory tracks every holder
+     - a valid copy whose stop is neither a sharer nor in a record, and no invalidation is on its way
+   * - exclusive holder is the directory owner
+     - an exclusive copy that the directory does not record as owner, with no snoop on its way
+   * - unexpected flit
+     - a grant, retry, evict result or snoop ack that the agent's state does not expect, or an ack that matches no record
+   * - deadlock
+     - once the agents stop issuing work, a state with no rule enabled other than the quiescent one
+
+The default run has one record slot, so line 0 can never be allocated again
+while its own record is live. The ``record_hits`` run checks that case with two
+agents and with line 1 either held or not held.
+
+Pipeline model
+--------------
+
+``model/bank_pipeline.m`` is one bank with two lookup lanes, a two-entry lookup
+queue, the stage registers 3 to 5, the SRAM rows, a PUT of four entries with a
+record cap of two (the cap scaled from ``PUT_ENTRIES - 8``), and two result ports
+of two credits each. Stop 0 and stop 1 send requests, and each receives its
+flits on its own port. Lines 0 and 1 share set 0, whose one way they evict from
+each other, and line 2 is alone in set 1 and is read by stop 0 only. Requests
+come in rounds of three, and acknowledgements for the back-invalidations the
+bank sent may come at any time. Every stall and bypass of the specification's
+bank pipeline is modelled and no other: issue needs two unreserved PUT entries,
+an unreserved credit on each port (two on a port that a record still owes a
+BACK_INV) and no older lookup to the same set that has not yet inserted. A PUT
+row drains in a cycle without a read, stays searchable until the lookups that
+read the old row have searched it, and is marked for another write when an
+update merges into it after it was chosen for draining.
+
+A reference directory is updated as each lookup leaves the result stage. The
+model fails when a lookup reaches the result stage with a row that differs from
+the reference, when a PUT entry or a result buffer would overflow, when a flit
+is sent without a credit, when the number of records exceeds the cap, when a
+lookup is lost or counted twice, when an acknowledgement matches no record, and
+when the bank stops making progress (every enabled rule leaves the state
+unchanged) before all lookups and records have drained.
+
+Protocol rules
+--------------
+
+The following rules were not fixed by the plan. The first two were changed
+after the message model found the counterexamples described under
+`Findings`_.
+
+The RTL does not carry these rules yet. It has no bank sequence number (it
+drives ``payload[21:12]`` as zero), no state 3, and its acknowledgement
+matching takes the oldest record that lists the stop whether or not its
+BACK_INV has left. Until the RTL and the interface chapter follow them, the
+design as built keeps the faults F1 and F2, and the testbench, whose agent
+model takes a request as finished at its grant, does not exercise them.
+
+**Bank sequence number.** Each bank numbers its lookups, and every result and
+BACK_INV flit carries the number of the lookup that sent it in
+``payload[21:12]`` (10 bits, wrapping). An agent compares the numbers of two
+flits of one line modulo 1024. The comparison is valid while the two lookups are
+fewer than 512 lookups of that bank apart.
+
+**Snoops and back-invalidations while the own read is at the home.** Once an
+agent has sent READ_SHARED or READ_UNIQUE for a line, a snoop or BACK_INV for
+that line is held, without acknowledgement, until the read's grant or RETRY
+arrives. After a RETRY every held flit is acted on and acknowledged at once,
+because the read was not ordered at the bank. After a grant, a held or later
+flit whose number is lower than the grant's acts on the copy held before the
+read and is acknowledged at once. A flit whose number is higher waits until the
+read has its grant and all its snoop acknowledgements, and then acts on the
+installed copy. An agent with no read outstanding, or with an EVICT outstanding
+(its copy is already dropped), acts on every snoop and BACK_INV at once.
+
+**Shared after downgrade.** A READ_SHARED hit on a line held exclusive by
+another stop leaves the entry in state 3 (shared after downgrade) with both
+stops as sharers. A READ_SHARED hit in state 3 snoops every sharer except the
+requester and leaves the state at 3. READ_UNIQUE treats state 3 like state 1,
+EVICT leaves it at 3 while sharers remain, and an allocation victimises it like
+any valid entry.
+
+**Acknowledgement matching.** A BINV_ACK from stop s for line V clears s from
+exactly one record of V that lists s and has already sent its BACK_INV to s.
+A request whose line is in several records adds the remaining sharers of all of
+them.
+
+**Retried acknowledgement.** A RETRY whose original opcode is BINV_ACK makes the
+agent send the acknowledgement again.
+
+**Record cap.** The record cap must leave at least two PUT entries free of
+records, because an acknowledgement can wait in the lookup queue behind a
+request that waits for two free entries. ``PUT_ENTRIES - 8`` meets this at every
+allowed ``PUT_ENTRIES``.
+
+Findings
+--------
+
+Three faults were found in the protocol as planned, and each must become a case
+of the named testbench run. F2 and F3 are kept as planted faults (fault7 and
+fault9 below), so that ``make faults`` shows the models still catch them. F1
+came from a first version of the agent rule, and fault4 keeps its simplest
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 70 24
+
+   * - No.
+     - Counterexample
+     - Testbench run
+   * - F1
+     - Stop A holds a line shared. Stop B's READ_UNIQUE snoops A, and stop C's READ_UNIQUE then snoops only B. C's snoop overtakes B's grant in a bounce, and B acknowledges it at once, as the first version of the agent rule did (dropping the grant when it came). C completes exclusive while A still holds the line shared, because B's snoop to A is still on the ring.
+     - ``+test=flood``
+   * - F2
+     - Stop A holds a line exclusive. Stop B's READ_SHARED downgrades A, and the entry becomes plain shared. Stop C's READ_SHARED then hits shared, gets no snoop and completes while A, whose downgrade is still on the ring, holds the line exclusive.
+     - ``+test=workload``
+   * - F3
+     - With a record cap of ``PUT_ENTRIES - 1``, records fill the PUT but one entry. A request at the head of the lookup queue waits for two entries, and the BINV_ACK that would free a record waits behind it. The bank deadlocks.
+     - ``+test=full_sets``
+
+F1 and F2 make a line readable by one stop while another may still write it.
+F3 cannot occur at the specified cap and shows the margin the cap must keep.
+
+Planted faults
+--------------
+
+``make faults`` runs each fault below, selected by the constant ``FAULT`` of
+its model, and passes only when every one ends in an error. The counts are from
+one run of ``make faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 22 10 14
+
+   * - Run
+     - Fault
+     - Caught by
+     - States
+     - Testbench run
+   * - ring_messages.fault1
+     - a request ignores the eviction records of its line (record-hit run)
+     - single writer
+     - 1,585
+     - ``+test=full_sets``
+   * - ring_messages.fault3
+     - BINV_ACK does not clear the record
+     - deadlock
+     - 4,721
+     - ``+test=full_sets``
+   * - ring_messages.fault4
+     - a snoop is acted on at once while the own read is at the home
+     - directory tracks every holder
+     - 995
+     - ``+test=flood``
+   * - ring_messages.fault5
+     - a BACK_INV is acted on at once while the own read is at the home
+     - exclusive holder is the directory owner
+     - 492
+     - ``+test=full_sets``
+   * - ring_messages.fault6
+     - the home bounces a request it cannot take instead of retrying it
+     - deadlock
+     - 239,406
+     - ``+test=flood``
+   * - ring_messages.fault7
+     - F2: the entry is plain shared after a downgrade
+     - single writer
+     - 15,669
+     - ``+test=workload``
+   * - bank_pipeline.fault1
+     - no set-hazard stall
+     - stale directory row
+     - 10,226
+     - ``+test=workload``
+   * - bank_pipeline.fault2
+     - no result credit reservation at issue
+     - flit sent without a credit
+     - 31,079
+     - ``+test=backpressure``
+   * - bank_pipeline.fault5
+     - a merge into an entry chosen for draining is not written again
+     - stale directory row
+     - 10,567,486
+     - ``+test=workload``
+   * - bank_pipeline.fault6
+     - BINV_ACK does not clear the record
+     - deadlock
+     - 20,529
+     - ``+test=full_sets``
+   * - bank_pipeline.fault8
+     - a PUT entry is freed when it is chosen for draining
+     - stale directory row
+     - 4,245,902
+     - ``+test=workload``
+   * - bank_pipeline.fault9
+     - F3: record cap ``PUT_ENTRIES - 1``, with a PUT of three entries
+     - deadlock
+     - 5,446,443
+     - ``+test=full_sets``
+
+What the models leave out
+-------------------------
+
+Both models were cut down until each run finished in under five minutes. The
+following are therefore not checked by them.
+
+* Slot timing on the ring: the injection claim, the 32-cycle wait and the slot
+  reservation. The message model bounds the flits in flight and lets any
+  waiting source take a free place, which assumes that every waiting
+  injection is eventually served. Starvation and the flooded home are left to
+  ``+test=flood``.
+* Snoop and back-invalidation acknowledgements do not wait for ring space in
+  the message model.
+* The home's own agent, whose requests are never retried by the dispatch, and
+  the local result port. Every agent in the message model sends through the
+  ring.
+* More than one line per agent, more than one request per stop, and more than
+  two stops with a request outstanding at once.
+* Two eviction records for one line at once. The acknowledgement matching rule
+  above is therefore argued, not checked. Runs with two record slots did not
+  finish within seven minutes, with two stops or three.
+* The wrap of the bank sequence number. The model keeps only the order of the
+  live numbers.
+* Parity, way disables, the directory clear after reset, the register port and
+  every reset.
+* In the pipeline model, the local result port, registered credit returns (the
+  top returns a credit at once and may send any number of flits between two
+  edges), and the extra credit kept for a port that owes a BACK_INV. That rule
+  keeps back-invalidations from starving, which an exhaustive check with a
+  free environment cannot show, so ``+test=full_sets`` must report that
+  records keep draining under full-rate lookups.
+* PUT overflow with reservations removed. At this size a set has at most one
+  row entry and records stay within the cap, so the PUT cannot overflow even
+  without reservations. The overflow check holds but is not seen to fail;
+  the bench assertion at the chosen ``PUT_ENTRIES`` covers it.
