@@ -175,3 +175,33 @@ variants), and the Murphi message model is run by ``make model``.
      - high
      - As R1.4.
      - ``+test=workload`` measures lookups per 1,000 cycles
+   * - M1
+     - Found by the message model after the plan review (F1 in the protocol
+       models chapter). A snoop overtakes its grant in a bounce and the agent
+       acknowledges it at once. A later READ_UNIQUE then completes while an
+       earlier sharer still holds the line.
+     - high
+     - Open. Result and BACK_INV flits carry a bank sequence number, and the
+       agent holds a snoop for a line with its own read outstanding until the
+       grant or RETRY arrives, then orders by the number. Written in the
+       protocol models chapter, not yet in the RTL or the interface.
+     - ``model/ring_messages.m`` (make model). No bench run yet, because the
+       bench's agent takes a request as finished at its grant.
+   * - M2
+     - Found by the message model (F2). A READ_SHARED downgrades the owner and
+       the entry becomes plain shared. A second READ_SHARED hits shared, is not
+       snooped and completes while the owner's downgrade is still on the ring.
+     - high
+     - Open. A shared-after-downgrade state (3) whose READ_SHARED hits snoop
+       every sharer but the requester. Written in the protocol models chapter,
+       not yet in the RTL or the interface.
+     - ``model/ring_messages.m`` (make model). No bench run yet.
+   * - M3
+     - Found by the pipeline model (F3). With a record cap of
+       ``PUT_ENTRIES - 1`` an acknowledgement waits behind a request that
+       waits for two PUT entries, and the bank deadlocks.
+     - medium
+     - None needed. The specified cap, ``PUT_ENTRIES - 8``, leaves eight
+       entries free of records.
+     - ``model/bank_pipeline.m`` planted fault, ``+test=full_sets`` and
+       ``+test=flood`` with records at the cap
