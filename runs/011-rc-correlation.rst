@@ -124,5 +124,12 @@ Its resistance on M2 and M3 is below the platform's and on M5 and M6 above
 it, because it stands for the layers on which the router draws what the
 guides put there.
 
-The target is missed (37.3% against 90%). Nothing was changed in the flow.
+The next partition run (layout of 01:57, which routes the guides saved at
+global routing instead of routing again, with smaller layer adjustments)
+judged 38.3% with its own fitted table and 33.2% with the platform's, on
+2,324 nets; only 68.5% of them kept the resistance per micron of their
+guides' layers within 10%. The files in build/filter_bank/rc/ are of that
+run.
+
+The target is missed (38.3% against 90%). The flow was not changed for it.
 The skua_rs level was not judged.

@@ -205,6 +205,10 @@ run:
      - 115
      - 115
 
+The next partition run (layout of 01:57, flow margins unchanged) lost
+alike: 9,894 place misses (worst 242.8 ps, a clock gate enable) and 2,027
+after the tree (worst 111.9 ps). build/filter_bank/margins/ holds that run.
+
 None of the trials is in the flow yet: the gate latency and the margins of D
 are proposed, and the figures on sign-off's extraction wait for the next
 partition run. D still misses the target on 88 endpoints, all far from

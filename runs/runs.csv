@@ -23,10 +23,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,2026-12-20,skua_rs,cts,-11.5,-38.8,-91.9,,,,,register file clocks late and no rows for hold buffers at their pins
 008,2026-12-20,skua_rs,cts,46.6,0,7.1,,,,,register file clocks two levels above the leaf on BUFx12f; gap rows under a soft blockage
 010,2026-12-20,skua_rs,pdn,,,,,,,,estimated drop VDD 2.35% VSS 2.80% with each partition guessed at 50 mW; M5 straps offset onto the register files' gap
-009,2026-12-20,filter_bank,cts,45.9,0,15.0,,,10598,,slow and fast corners; SRAM clock pins on own buffers at register depth; FF hold shown
-009,2026-12-20,filter_bank,grt,48.0,0,15.0,0,,10698,,layer adjustments M2 0.30 M3/M4 0.20 M5/M6 0.15
-009,2026-12-20,filter_bank,route,49.8,0,13.0,0,0,10698,,extracted; 0 router violations
-009,2026-12-20,filter_bank,signoff,56.9,0,12.9,0,0,10698,31531,full sign-off: 26 checks pass; gatesim fails in the top bench's first edges
 011,2026-12-20,filter_bank,final,52.1,0,13.6,,0,10751,,flow copy routed on the guides of grt.odb without a second global route; flow extraction; RC within 10% 32.0% (34.2% as routed now)
 011,2026-12-20,filter_bank,final,27.7,0,13.1,,0,10751,,as above with detailed routing without timing; RC within 10% 41.0%
 012,2026-12-20,filter_bank,final,61.3,0,14.0,,0,10731,,flow copy with clock gate pins 80 ps early at placement; flow extraction; misses place 10317 cts 1186
@@ -49,3 +45,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,2026-12-20,filter_bank,route,50.6,0,23.4,0,0,,,trial: M6 strip 25 um kept free for the top; extracted
 013,2026-12-20,filter_bank,route,52.4,0,23.6,0,0,,,trial: M6 strip 50 um; extracted
 013,2026-12-20,filter_bank,route,50.2,0,30.0,0,0,,,trial: M6 strip 50 um and centre-bound pins on the east edge; extracted; fast hold 10.6
+009,2026-12-20,filter_bank,cts,54.3,0,15.0,,,10650,,slow and fast corners; SRAM clock pins on own buffers at register depth; hold at FF
+009,2026-12-20,filter_bank,grt,43.2,0,15.0,0,,10682,,layer adjustments M2 0.25 M3/M4 0.15 M5/M6 0.10; overflow stops the stage
+009,2026-12-20,filter_bank,route,47.9,0,11.1,0,0,10682,,extracted; detailed routing from the global route stage's guides
+009,2026-12-20,filter_bank,signoff,54.9,0,12.0,0,0,10682,30756,full sign-off: 26 checks pass; gatesim open (top bench judges ports before reset acts)

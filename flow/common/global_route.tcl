@@ -27,4 +27,5 @@ report_tree $build/grt.tree.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/grt.paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build/grt.hold.rpt
 report_design_area
+write_guides $build/grt.guide
 save_stage grt

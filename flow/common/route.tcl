@@ -2,12 +2,10 @@ source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/$level/config.tcl
 load_stage grt
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
-dict for {layer share} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
 file delete $build/route.timing.txt
 
-global_route -congestion_report_file $build/route.congestion.rpt
+# the guides of the global route stage, whose overflow was judged there
+read_guides $build/grt.guide
 lassign [split $tech_signal_layers($level) -] bottom top
 detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -verbose 1

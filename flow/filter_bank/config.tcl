@@ -27,5 +27,5 @@ set hold_margin 15
 
 # routing
 # pins are reached on M1 and M2, so the lower layers keep the most in hand
-set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15}
+set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.10}
 set port_buffer BUFx4_ASAP7_75t_L
