@@ -91,7 +91,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 
 $$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v flow/$(1)/config.tcl flow/common/scan_swap.tcl flow/common/setup.tcl))
 $$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb))
-$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl))
+$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/gate_clocks.tcl))
 
 $(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \
   scripts/check_floorplan.py scripts/slvt_share.py

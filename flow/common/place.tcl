@@ -2,6 +2,9 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/config.tcl
 load_stage pdn
+if {[info exists gate_clock_advance]} {
+  source $flow_dir/common/gate_clocks.tcl
+}
 
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 

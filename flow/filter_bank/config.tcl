@@ -16,13 +16,23 @@ set clock_pin_inset 6.0
 
 # placement and scan
 set place_density 0.62
+
+# placement repairs setup with the loss that the tree and routing take from
+# placement's slack in hand (99.9th percentile of runs/012's losses)
+set place_setup_margin 135
 set scan_chains {clk_ring {0 1 2 3}}
 set scan_blocks {}
 
 # clock tree and repair, in ps
 set macro_clock_pin clk
 set cts_max_skew 30
-set setup_margin 10
+
+# clock gates sit one branch above their registers: their clock pins arrived
+# 53 to 115 ps (median 82) ahead of the registers' mean after the tree
+set gate_clock_advance 80
+
+# repair after the tree holds back what routing and extraction take (runs/012)
+set setup_margin 75
 set hold_margin 15
 
 # routing

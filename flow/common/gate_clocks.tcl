@@ -1,0 +1,15 @@
+# Before the tree is built, a clock gate's clock pin is timed early by the
+# delay of the gated branch that the tree will put below it. Otherwise its
+# enable is judged as if the gate were clocked with the registers, and loses
+# that delay once the tree stands. The registers get a latency of 0 of their
+# own, because an ideal latency on the gate would reach those behind it.
+set_clock_latency 0 [all_registers -clock_pins]
+set gate_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+if {[llength $gate_clock_pins] > 0} {
+  set_clock_latency -$gate_clock_advance $gate_clock_pins
+}
