@@ -10,7 +10,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 **Not signed off.** The partition `filter_bank` gives SIGNOFF PASS (run 014), but its RC correlation and stage margins miss their targets. The top level `skua_rs` is placed and meets timing at placement, but it does not route: the horizontal wiring of the 12 um ring channel exceeds its tracks two to three times in every trial inside the channel limit (run 013), so the top has no GDS and no sign-off run. The protocol models found two faults in the protocol as planned (a snoop that overtakes its grant, and a shared read that completes while a downgrade is on the ring) whose fixes are written in `doc/models.rst` but are not yet in the RTL. RTL freeze is not declared. Every open item stands in `signoff/pending`.
 
-Figures are from commit FIGURES_COMMIT, as the runs named below measured them.
+Figures are from commit d81f746, as the runs named below measured them.
 
 | target | limit | measured | source |
 |---|---|---|---|
