@@ -582,8 +582,18 @@ channel that holds the read-data and compare logic.
 Signal routing uses M1 to M6 in the partitions and M1 to M7 at the top, and M8
 and M9 carry power only. M7 is vertical, so the top crosses the partitions only
 north-south and every horizontal top wire runs in the ring channel. The 12 um
-channel has about 430 horizontal tracks on M4 and M6. The two buses take 238 of
-them across the whole width, and the other top nets in the channel are short.
+channel has about 570 horizontal tracks on M2, M4 and M6, about 520 after the
+global router's reserves. The two buses take 238 of them across the whole width.
+
+This budget does not hold for the design as built. Placed, the top's own logic
+in the ring channel (injection points, result buffers, dispatch, and the lanes,
+local results and register accesses to and from the banks) asks for up to about
+1,500 horizontal crossings of one cut, and global routing overflows by two to
+three times the channel's supply. Opening M6 over a strip of each partition
+along its pin edge, which the layer rule of the requirements allows, and moving
+the partitions' centre-bound pins to their inner edge remove most of it but not
+all, so the distribution of the top's logic between the channel and the
+partitions is still open.
 
 ``clk_ring`` enters on M7 at the south-west corner, runs north over the
 south-west partition to the root buffer at the west end of the ring channel, and
