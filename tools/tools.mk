@@ -60,4 +60,11 @@ tool_versions:
 	@eqcheck --version | head -1
 .PHONY: tool_versions
 
+# every tool that CI calls must be on the machine
+tool_check:
+	@for tool in make python3 verilator yosys openroad sta gatesyn laypnr poppy eqcheck signoff; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tool_check
+
 endif
