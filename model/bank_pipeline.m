@@ -88,7 +88,7 @@ var
   budget : 0..REQUESTS;
   in_flight : 0..10;
 
--- helpers
+-- functions
 
 function set_of(l : line_t) : set_t;
 begin

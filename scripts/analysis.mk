@@ -90,11 +90,11 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	$(call analysis_expect_failure,clock_slow_leaf,python3 scripts/clock_tree.py $(toy_clock) \
 	  --top-spef $(cases)/toy_top.spef --block-spef $(cases)/toy_bank_slow_leaf.spef \
 	  --out $(ANALYSIS_DIR)/faults/clock_slow_leaf,"FAIL clock_skew_ps_clk_ring" "over 100")
-	$(call analysis_expect_failure,rc_scattered,python3 scripts/rc_correlation.py --level toy \
+	$(call analysis_expect_failure,rc_scattered,python3 scripts/rc_correlation.py --level toy --command "$(ANALYSIS_TIMER)" \
 	  --dumps $(cases)/rc_scattered --spef $(cases)/rc_scattered/extracted.spef \
 	  --platform-rc $(cases)/rc_scattered/platform_rc.tcl --min-layer-nets 2 \
 	  --out $(ANALYSIS_DIR)/faults/rc_scattered,"FAIL rc_within_10pct_share_toy 0.250 below 0.9")
-	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy \
+	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy --command "$(ANALYSIS_TIMER)" \
 	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps" \
 	  "stage_loss_hold_buffered_misses_toy_cts 1")

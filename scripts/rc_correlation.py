@@ -196,7 +196,7 @@ def main():
     parser.add_argument("--fit-rounds", type=int, default=3)
     parser.add_argument("--changed-share", type=float, default=0.25,
                         help="largest share of long nets whose pins may change after global routing")
-    parser.add_argument("--command", default="laypnr -exit -no_splash -threads 1")
+    parser.add_argument("--command", required=True, help="timer of the flow's stages")
     parser.add_argument("--cpus", default="")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()

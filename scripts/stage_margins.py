@@ -90,7 +90,7 @@ def main():
     parser.add_argument("--out", default="build/{level}/margins")
     parser.add_argument("--work", default="build/analysis/margins/{level}")
     parser.add_argument("--dumps", help="judge these endpoint tables instead of running the sessions")
-    parser.add_argument("--command", default="laypnr -exit -no_splash -threads 1", help="timer of the flow's stages")
+    parser.add_argument("--command", required=True, help="timer of the flow's stages")
     parser.add_argument("--signoff-command", default="sta -no_splash -exit",
                         help="timer of the routed design, the one that sign-off runs")
     parser.add_argument("--cpus", default="")
