@@ -50,3 +50,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 009,2026-12-20,filter_bank,route,47.9,0,11.1,0,0,10682,,extracted; detailed routing from the global route stage's guides
 009,2026-12-20,filter_bank,signoff,54.9,0,12.0,0,0,10682,30756,full sign-off: 26 checks pass; gatesim open (top bench judges ports before reset acts)
 014,2026-12-20,filter_bank,signoff,97.1,0,9.2,0,0,10771,24582,SIGNOFF PASS; stage margins held in the flow; bench judges ports from the fourth edge after power-up
+015,2026-12-20,skua_rs,place,94.4,0,,,,,16611,clk_agent 168.7; current RTL and partition views; global routing not run (run 013)

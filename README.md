@@ -22,7 +22,7 @@ Figures are from commit d81f746, as the runs named below measured them.
 | partition setup / hold slack, extracted | 0 or more | +97.1 ps (SS) / +9.2 ps (FF) | run 014 |
 | partition clock insertion / skew | 300 ps share / 100 ps | 213 ps / 30.1 ps | run 014 |
 | partition IR drop | 1.0% share | 0.32% | run 014 |
-| top placed WNS, clk_ring / clk_agent | -47 / -42 ps or better | +94.4 / +168.7 ps | `make skua_rs-place` |
+| top placed WNS, clk_ring / clk_agent | -47 / -42 ps or better | +94.4 / +168.7 ps | run 015 |
 | top global routing | no overflow | 267,935 track-gcells over | run 013 |
 | utilization at the floorplan, partition / top | 53% | 53.0% / 52.8% | `place.check` of both levels |
 | core outline, partition / top | about 1.4:1, longer north-south | 116.0 x 162.5 um / 252.6 x 349.4 um | run 014 / top `place.check` |
