@@ -301,10 +301,9 @@ ports are in ``clk_ring``.
 A flit is valid on a result port in exactly the cycles when its valid bit is 1,
 and every such cycle transfers one flit. The top never refuses a flit that the
 bank sends against a credit. In every result flit opcode bit 3 is 1 and payload
-bit 7 and bits 21:12 are 0, and the bank drives them as constants. The top
-sends ``csr_req`` only when no request is outstanding at that bank, and holds
-``csr_write``, ``csr_addr`` and ``csr_wdata`` from ``csr_req`` until
-``csr_ack``.
+bit 7 is 0, and the bank drives both as constants. The top sends ``csr_req``
+only when no request is outstanding at that bank, and holds ``csr_write``,
+``csr_addr`` and ``csr_wdata`` from ``csr_req`` until ``csr_ack``.
 
 
 Flit format
@@ -412,12 +411,25 @@ Messages from the home
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A result copies ``src_stop``, ``src_core``, ``txn_id`` and ``line_addr`` from its
-request. A ``BACK_INV`` has ``src_stop`` set to the home, ``src_core``,
-``txn_id`` and ``payload`` 0, and ``line_addr`` set to the victim. It is sent as
-one flit per direction, like a result, and can leave after results of later
-lookups of the same bank. A ``RETRY`` from the dispatch replaces the request in
-its own slot, keeps the slot header and the fields above, and is addressed to
-``src_stop`` alone.
+request. A ``BACK_INV`` has ``src_stop`` set to the home, ``src_core`` and
+``txn_id`` 0, and ``line_addr`` set to the victim. It is sent as one flit per
+direction, like a result, and can leave after results of later lookups of the
+same bank. A ``RETRY`` from the dispatch replaces the request in its own slot,
+keeps the slot header and the fields above, and is addressed to ``src_stop``
+alone.
+
+Each bank numbers its ``READ_SHARED``, ``READ_UNIQUE`` and ``EVICT`` lookups in
+the order in which they reach its result stage, those answered with ``RETRY``
+included. The number is a 10-bit count that is 0 for the first such lookup
+after the ring reset and wraps from 1023 to 0. A ``BINV_ACK`` sends no flit and
+takes no number. Every result of the bank carries the number of its lookup in
+``payload[21:12]``, and a ``BACK_INV`` carries the number of the lookup whose
+allocation made its eviction record, which is also the number of that
+lookup's grant. All flits of one message carry the same number. Numbers of
+different banks are unrelated. Two numbers of one bank are ordered by their
+difference modulo 1024, which is exact while the two lookups are fewer than
+512 numbered lookups apart. A ``RETRY`` from the dispatch has not been looked
+up and carries 0 in ``payload[21:12]``.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +451,9 @@ its own slot, keeps the slot header and the fields above, and is addressed to
      - 0
      - original opcode
    * - 21:12
-     - 0
-     - 0
-     - 0
+     - lookup number
+     - lookup number
+     - lookup number from the bank, 0 from the dispatch
 
 The snoop count is the number of stops snooped by the whole message, which is
 the number of mask bits other than the requester's, at most 31.
@@ -456,10 +468,12 @@ port. The clockwise neighbour is stop own + 1.
 Directory outcomes
 ------------------
 
-Each directory entry holds a tag, a state (0 invalid, 1 shared, 2 exclusive) and
-a sharer vector with one bit per stop. An exclusive entry has exactly one
-sharer, its owner. In the table, r is the requesting stop, S the sharers of the
-line before the lookup and o the owner.
+Each directory entry holds a tag, a state and a sharer vector with one bit per
+stop. The states are 0 invalid, 1 shared, 2 exclusive and 3 shared after
+downgrade. An exclusive entry has exactly one sharer, its owner. State 3 marks
+a line whose earlier owner may still be acting on its downgrade, so every
+``READ_SHARED`` snoops its other sharers. In the table, r is the requesting
+stop, S the sharers of the line before the lookup and o the owner.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +493,7 @@ line before the lookup and o the owner.
      - 0
    * - ``READ_SHARED``
      - exclusive, o not r
-     - shared, {o, r}
+     - shared after downgrade, {o, r}
      - r and o (o downgrades)
      - 1
      - 1
@@ -489,8 +503,14 @@ line before the lookup and o the owner.
      - r
      - 1
      - 0
+   * - ``READ_SHARED``
+     - shared after downgrade, S
+     - shared after downgrade, S + r
+     - r and S - r (they downgrade)
+     - 1
+     - size of S - r
    * - ``READ_UNIQUE``
-     - shared or exclusive, S
+     - shared, exclusive or shared after downgrade, S
      - exclusive, {r}
      - r and S - r (they invalidate)
      - 2
@@ -514,8 +534,8 @@ line before the lookup and o the owner.
      -
      -
    * - ``EVICT``
-     - shared or exclusive, r in S
-     - S - r, invalid when empty
+     - any valid state, r in S
+     - S - r in the same state, invalid when empty
      - ``RESULT_EVICT`` to r
      - 0
      - 0
@@ -526,13 +546,13 @@ line before the lookup and o the owner.
      - 0
      - 0
    * - ``BINV_ACK`` from s for V
-     - a record of V lists s
-     - s cleared from the oldest such record, record freed when empty
+     - a record of V lists s and has sent its ``BACK_INV`` toward s
+     - s cleared from the oldest such record alone, record freed when empty
      - none
      -
      -
-   * - ``BINV_ACK``
-     - no record of V lists s
+   * - ``BINV_ACK`` from s for V
+     - no such record
      - unchanged, acknowledgement dropped
      - none
      -
@@ -545,25 +565,30 @@ Allocation
    no such way it takes a victim. The bank has one victim pointer, which resets
    to way 0. The victim is the first enabled way at or after the pointer, with
    wrap-around. When the victim is replaced the pointer moves to the way after
-   it, and an allocation answered with ``RETRY`` leaves it unchanged. The victim
-   leaves an eviction record of its line and sharers and sends ``BACK_INV`` to
-   all of those sharers, r included when r is one of them.
+   it, and an allocation answered with ``RETRY`` leaves it unchanged. A victim
+   in any valid state leaves an eviction record of its line and sharers and
+   sends ``BACK_INV`` to all of those sharers, r included when r is one of
+   them. Each eviction makes a new record, also when the line already has
+   one, and records are not merged.
 
 Eviction record hit
-   A ``READ_SHARED`` or ``READ_UNIQUE`` whose line is in an eviction record adds
-   the record's remaining sharers other than r to its destinations and snoop
-   count (a stop already snooped is counted once). The record is not changed.
-   ``EVICT`` does not look at records.
+   A ``READ_SHARED`` or ``READ_UNIQUE`` whose line is in eviction records adds
+   the remaining sharers of all of them, other than r, to its destinations and
+   snoop count (a stop already snooped is counted once). The records are not
+   changed. ``EVICT`` does not look at records.
 
 Parity error
    A ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` that reads a way with bad
    parity from the SRAM treats that way as invalid. A ``READ_SHARED`` then
-   snoops every stop but r and leaves the line shared with all 32 stops as
-   sharers. A ``READ_UNIQUE`` snoops every stop but r and leaves the line
-   exclusive to r. Both carry a snoop count of 31. An ``EVICT`` is handled
-   normally on the remaining ways and answers ``RESULT_EVICT`` to r alone. A
-   way of a row that the PUT holds is taken from the PUT and not checked. A
-   ``BINV_ACK`` reads no directory row and never sees bad parity.
+   snoops every stop but r and leaves the line in state 3 with all 32 stops as
+   sharers, because a lost owner may still be acting on its downgrade. Later
+   ``READ_SHARED`` lookups of the line therefore snoop all other stops until a
+   ``READ_UNIQUE`` takes it. A ``READ_UNIQUE`` snoops every stop but r and
+   leaves the line exclusive to r. Both carry a snoop count of 31. An
+   ``EVICT`` is handled normally on the remaining ways and answers
+   ``RESULT_EVICT`` to r alone. A way of a row that the PUT holds is taken from
+   the PUT and not checked. A ``BINV_ACK`` reads no directory row and never
+   sees bad parity.
 
 Row write
    Every hit of a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` and every
@@ -571,7 +596,8 @@ Row write
    is written as all zero (good parity).
 
 Way word
-   A way is 64 bits, ``{parity[4:0], sharers[31:0], state[1:0], tag[24:0]}``.
+   A way is 64 bits, ``{parity[4:0], sharers[31:0], state[1:0], tag[24:0]}``,
+   with the state encoded as in the table above.
    Parity bit i is the XOR of the data bits j (58 to 0) with j mod 5 = i, so an
    all-zero word has good parity. Macro m holds way 2m in bits 63:0 and way 2m+1
    in bits 127:64 of the row of the set.
@@ -612,7 +638,8 @@ Where requests meet
        way the directory ends the same.
    * - A request from r for a line in an eviction record
      - The record's remaining sharers other than r are snooped as well. When r
-       itself is in the record, r's own acknowledgement clears it.
+       itself is in the record, r's own acknowledgement clears it. A line in
+       several records has the remaining sharers of all of them snooped.
    * - A request from another stop while the line's record waits for
        acknowledgements
      - The record's sharers are snooped by that request too, and each answers
@@ -620,13 +647,22 @@ Where requests meet
    * - A back-invalidation, or a snoop, reaching an agent with a request of its
        own for that line outstanding
      - Handled by the agent as stated in :doc:`integration`. The order of grant,
-       snoop and ``BACK_INV`` at a destination is free after a bounce.
+       snoop and ``BACK_INV`` at a destination is free after a bounce, and their
+       lookup numbers give the order in which the bank handled them.
    * - Two eviction records for one line (the line was reallocated and evicted
        again)
-     - An acknowledgement from s clears s from the oldest record that lists s.
-       The order is exact while the line has been allocated at most seven times
-       during the life of its oldest record. Beyond that, which record is
-       cleared is free.
+     - An acknowledgement from s clears s from one record alone, the oldest of
+       those that list s and whose ``BACK_INV`` has left toward s. For example,
+       when s shared the line in the first record and owned it in the second,
+       its acknowledgement of the first ``BACK_INV`` leaves s in the second
+       record, and a later request for the line snoops s. The order is exact
+       while the line has been allocated at most seven times during the life of
+       its oldest record. Beyond that, which of those records is cleared is
+       free, and the stops snooped for the line are the same either way.
+   * - An acknowledgement from s while a record of the line that lists s still
+       owes its ``BACK_INV`` toward s
+     - That record is not cleared by it, so a record is not freed before its
+       last ``BACK_INV`` flit has left.
    * - An allocation when records are at their cap
      - ``RETRY`` from the bank, directory unchanged, counted in ``RETRIES``.
    * - A request while the bank clears its directory

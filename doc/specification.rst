@@ -217,11 +217,17 @@ A home never bounces a request. When the target bank has no lookup credit, the
 request is answered in the same slot with a retry to the requester, which sends
 it again later. A copy for the core pair that the staging buffer cannot take
 keeps its mask bit, passes on and comes back after one circulation. Delivery
-order between a home and a destination is therefore not kept. The agent must
-treat a snoop for a line whose grant has not arrived as applying after that
-grant: it acknowledges the snoop once the grant has arrived and applies the
-downgrade or invalidation then. The message model in :doc:`models` checks this
-rule.
+order between a home and a destination is therefore not kept. Each bank
+numbers its lookups, and every result and back-invalidation carries the number
+of the lookup that sent it, so an agent with a read of a line at the home can
+tell whether a snoop or back-invalidation of that line was handled before or
+after its own read. The agent's rules for that case are among the protocol
+rules in :doc:`models`, and the message model checks them.
+
+A read-shared that downgrades an owner leaves the line in a fourth directory
+state, shared after downgrade. The old owner may still hold the line exclusive
+until its downgrade arrives, so every later read-shared of the line snoops the
+other sharers while the line stays in that state.
 
 A stop can starve while ring traffic fills every slot. A stop whose injection
 has waited 32 cycles reserves the next passing slot, and that slot comes back
@@ -282,7 +288,8 @@ captures the request at the ingress.
    * - 6
      - result
      - partition
-     - next state, PUT insert, mask build, snoop count, direction split
+     - next state, PUT insert, mask build, snoop count, direction split,
+       lookup number
    * - 7
      - egress
      - top
@@ -352,14 +359,23 @@ Eviction records
 
 An allocation that takes a valid victim with sharers leaves an eviction record
 in the PUT with the victim's line and sharers, and sends a back-invalidation to
-those sharers. An acknowledgement from stop s clears s from the oldest record
-of its line that lists s, and the record is freed when no sharer remains. The
-records of one line are ordered by a three-bit age that every allocation of
-that line increments. The order is therefore exact while the line has been
-allocated at most seven times during the life of its oldest record, and beyond
-that the lowest PUT entry counts as oldest. A lookup that finds its line in an
-eviction record adds the remaining sharers, other than the requester, to its
-snoop mask and count.
+those sharers. The record also keeps the number of the lookup that made it, in
+the low bits of the upper way word, which a record does not use. Each eviction
+makes a new record, and records of one line are not merged.
+
+An acknowledgement from stop s clears s from exactly one record of its line,
+the oldest of those that list s and have sent their back-invalidation toward s.
+A record is freed when no sharer remains. The records of one line are ordered
+by a three-bit age that every allocation of that line increments. The order is
+therefore exact while the line has been allocated at most seven times during
+the life of its oldest record, and beyond that the lowest PUT entry counts as
+oldest. Which of them is cleared decides only when a record is freed, not
+which stops a request snoops, because a stop stays in some record of the line
+until it has acknowledged every back-invalidation sent to it. A record that
+still owes its flit toward s is not cleared by an acknowledgement from s, so a
+record is never freed before all its flits have left. A lookup that finds its
+line in eviction records adds the remaining sharers of all of them, other than
+the requester, to its snoop mask and count.
 
 Records may take every PUT entry except eight, which are kept for the row
 updates of the lookups in flight. An allocation that needs a record when
@@ -373,10 +389,14 @@ Back-invalidations
 
 A record remembers which of its directions (clockwise, counterclockwise, local)
 still owe their back-invalidation flit. The records are served one at a time
-through a staging register. Such a flit takes its result port in a cycle when
-the result stage does not use that port and a credit is free, so it can leave
-after results of later lookups. The rule that a new lookup needs two credits on
-a port with a flit owed guarantees that the owed flit gets a credit.
+through a staging register, which also holds the record's lookup number for the
+flits and the PUT entry it came from. Such a flit takes its result port in a
+cycle when the result stage does not use that port and a credit is free, so it
+can leave after results of later lookups. The rule that a new lookup needs two
+credits on a port with a flit owed guarantees that the owed flit gets a credit.
+A direction of a record counts as sent toward a stop once neither the record
+nor the staging register, while it holds that record, owes its flit. The
+acknowledgement search uses this with the direction of the acknowledging stop.
 
 Hazards
 ~~~~~~~
@@ -462,9 +482,9 @@ A result buffer in the top at each injection point holds up to
 counterclockwise buffers inject straight from the port when empty. The local
 buffers do not, so a local result reaches the staging buffer one cycle after
 the bank's port at the earliest. Every bank message has opcode bit 3 set and
-payload bit 7 and bits 21:12 clear, and the bank drives these bits as
-constants. The buffers store the other 100 bits and rebuild the fixed ones at
-their head, so no top register captures a constant partition output.
+payload bit 7 clear, and the bank drives these bits as constants. The buffers
+store the other 110 bits, the lookup number included, and rebuild the fixed
+ones at their head, so no top register captures a constant partition output.
 
 Slot reservation
 ~~~~~~~~~~~~~~~~
@@ -877,6 +897,108 @@ channels stay at 12 um and a band is added along the south edge for the register
 port, which moves the ratio towards 1.4:1. The outline joins the limits as a
 die-area goal at RTL freeze.
 
+
+Testbench
+---------
+
+The testbench drives ``skua_rs`` as stop 9 of the ring. The other 31 stops, their
+agents and the ring between them are modelled with two ring cycles per stop, so
+a flit that leaves one egress reaches the opposite ingress after a full
+circulation unless a stop on the way takes it. A directory model applies every
+home lookup in bank order and gives the flits that the stop must send. A
+scoreboard matches every egress slot and every flit on ``agent_out`` against it.
+A run is selected by ``+test=`` and a seed by ``+seed=``, and a run fails on any
+error, on a scenario it did not reach, and on a figure outside its limit.
+
+Each stop's agent keeps the copies of the lines it requested and follows the
+agent obligations in :doc:`integration` with the protocol rules of
+:doc:`models`. A snoop or ``BACK_INV`` for a line whose read is at the home is
+held until the read's grant or ``RETRY`` and then ordered against the grant by
+lookup number. A read finishes only with its grant and all the snoop
+acknowledgements it counts, and a retried ``BINV_ACK`` is sent again.
+
+Every run checks the following:
+
+- Every result, back-invalidation and retry leaves once, in the right
+  direction and with the fields the model gives, and the results of one bank
+  leave each port in lookup order.
+- The lookup number in ``payload[21:12]`` equals the model's count of the
+  bank's numbered lookups. A local request is looked up some cycles after the
+  agent hands it over, so while one of a bank is in flight only the rise of
+  that bank's numbers on each port is checked.
+- An acknowledgement clears the oldest record of its line that lists its stop
+  and has sent its ``BACK_INV`` toward it, and no other.
+- Passing flits, copies and slot marks follow the ring protocol, every copy
+  reaches the agent once and in order, and the counters and ``PUT_USAGE``
+  match the model when the stop is idle.
+- No line is ever held exclusive by one stop while another stop holds it
+  (single writer), checked over the copies of every agent at every change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - Both directions in phase on one bank sequence, private lines. Over
+       4,000 cycles ``lookups_per_kcycle`` must be at least 1,995. Then case F2
+       of :doc:`models`: an owner 16 stops away is downgraded by a reader, and
+       a second reader next to the home looks the line up while the downgrade
+       is on its way (single writer).
+   * - ``latency``
+     - Uncontended lookups of every kind in every bank.
+       ``lookup_latency_cycles`` must be at most 7, with no retry.
+   * - ``reset_ring``
+     - Ring resets of minimum width in mid-traffic, also with either clock at a
+       quarter of its rate. Ports idle in reset, a request in the first cycle
+       after it, retries while the banks clear, no stale flit.
+   * - ``reset_agent``
+     - Agent reset with snoops and back-invalidations queued. Each is
+       delivered and answered after the reset.
+   * - ``reset_reg``
+     - Register reset during an access. Registers keep their values.
+   * - ``flood``
+     - Every stop floods two banks. Retries, slot reservations and results
+       that keep leaving, then every bank's records at their cap. Then case
+       F1: a sharer 16 stops away, a writer whose grant circulates once, and a
+       second writer whose snoop reaches the first before that grant (single
+       writer).
+   * - ``full_sets`` (seeds 1 and 2)
+     - Hot sets where every allocation evicts, records at their cap, record
+       hits, two records of one line and victims whose sharer has a request
+       outstanding. Then the two-record case and the full-set rate described
+       below.
+   * - ``local``
+     - Local home requests, and own lines back-invalidated through the local
+       port while ``agent_out`` stalls.
+   * - ``backpressure`` (seeds 1 and 2)
+     - ``agent_out`` held off, ``agent_in`` faster than a bus, and full-rate
+       grants with sparse agent flits, which at most two other flits may
+       overtake.
+   * - ``registers``
+     - Address sweep of every way, register map, way disables, parity error
+       injection and a counter carry past 2\ :sup:`16`.
+
+In the two-record case seven ways of bank 3 are disabled and stop A shares a
+line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
+on its way, that request then reallocates the line with A as owner, and a
+second allocation evicts it again (second record). A's acknowledgement of the first
+``BACK_INV`` is held until both have left. A ``READ_UNIQUE`` from a stop next
+to the home must then snoop A, and A and that stop never own the line at once.
+
+In the full-set rate window of 4,000 cycles about one lookup in four allocates
+into a full set whose victim has one sharer elsewhere on the ring, and
+requesters are spread over both directions. Each such allocation sends its
+result and one ``BACK_INV``, its acknowledgement returns as a lookup that sends
+nothing, and the other two lookups of four send one flit each. Four lookups
+then need four egress slots, so the two slots per cycle bound the stop at 2,000
+lookups per 1,000 cycles, as without allocations.
+``full_sets_lookups_per_kcycle`` must be at least 1,800 (90% of the bound), and
+``records_in_use_max`` reports the most records read from ``PUT_USAGE``. As
+built the stop reaches about 800. The oldest lookup of a bank then waits about
+three cycles in four for a result credit, and the dispatch retries about one
+request per cycle, so both ``full_sets`` runs fail.
 
 RTL freeze
 ----------

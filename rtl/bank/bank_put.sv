@@ -10,6 +10,7 @@ module bank_put
   input  logic [SET_W-1:0]                           search_set,
   input  logic [TAG_W-1:0]                           search_tag,
   input  logic [STOP_W-1:0]                          search_source,
+  input  logic [2:0]                                 search_port,
   output logic [3:0]                                 forward_hit,
   output logic [3:0][1:0]                            forward_valid,
   output logic [3:0][1:0]                            forward_match,
@@ -38,11 +39,13 @@ module bank_put
   input  logic [ENTRIES-1:0]                         record_select,
   input  logic [WORD_W-1:0]                  record_data,
   input  logic [2:0]                                 record_owed,
+  input  logic [SEQUENCE_W-1:0]                      record_number,
   output logic [ENTRIES-1:0]                         first_free,
   output logic [ENTRIES-1:0]                         second_free,
 
   input  logic                                       drain,
   input  logic                                       staging_empty,
+  input  logic [2:0]                                 staging_owed,
   output logic                                       drain_ready,
   output logic [SET_W-1:0]                           drain_set,
   output logic [1:0]                                 drain_macro,
@@ -82,6 +85,8 @@ module bank_put
   logic [ENTRIES-1:0]              drain_entry;
   logic                            drain_stale;
   logic [ENTRIES-1:0][AGE_W-1:0]   entry_age;
+  logic [ENTRIES-1:0]              staging_entry;
+  logic [ENTRIES-1:0][2:0]         entry_unsent;
 
   // entries
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
@@ -110,15 +115,18 @@ module bank_put
     assign drain_here = drain && drain_entry[index];
     assign load_here = read_load && read_select[index];
 
+    // a record has no upper way and keeps the number of the lookup that
+    // made it in the low bits of that word
     clock_gate u_upper_gate (
       .clk(clk),
-      .enable(row_here),
+      .enable(row_here || record_here),
       .scan_en(scan_en),
       .gated_clk(upper_clock)
     );
 
     always_ff @(posedge upper_clock) begin
-      upper <= row_data[ROW_W-1:WORD_W];
+      upper[WORD_W-1:SEQUENCE_W] <= row_data[ROW_W-1:WORD_W+SEQUENCE_W];
+      upper[SEQUENCE_W-1:0] <= row_here ? row_data[WORD_W +: SEQUENCE_W] : record_number;
     end
 
     clock_gate u_lower_gate (
@@ -211,15 +219,24 @@ module bank_put
 
   assign search_bit = STOPS'(1) << search_source;
 
+  // a record's flit to a direction is unsent while the record owes it or
+  // while the staging register holds the record and still owes it
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      entry_unsent[index] = entry_owed[index] | ({3{staging_entry[index]}} & staging_owed);
+    end
+  end
+
   // for an ack from the searching stop: record_oldest picks the oldest
-  // record of the line that lists the stop, record_last marks records that
-  // the ack would empty
+  // record of the line that lists the stop and has sent its back-invalidation
+  // toward it, record_last marks records that the ack would empty
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       row_match[index] = entry_valid[index] && !entry_record[index] && entry_set[index] == search_set;
       record_match[index] = entry_valid[index] && entry_record[index] && entry_set[index] == search_set
                             && way_match[index][0];
-      record_lists[index] = record_match[index] && (entry_data[index][WORD_W-1:SHARERS_LSB] & search_bit) != '0;
+      record_lists[index] = record_match[index] && (entry_data[index][WORD_W-1:SHARERS_LSB] & search_bit) != '0
+                            && (entry_unsent[index] & search_port) == 3'b000;
       record_last[index] = (entry_data[index][WORD_W-1:SHARERS_LSB] & ~search_bit) == '0;
       for (int macro = 0; macro < 4; macro++) begin
         forward_select[macro][index] = row_match[index] && entry_macro[index] == 2'(macro);
@@ -235,7 +252,7 @@ module bank_put
       for (int half = 0; half < 2; half++) begin
         logic [1:0] state;
         state = entry_data[index][half * WORD_W + STATE_LSB +: 2];
-        way_valid[index][half] = state == STATE_SHARED || state == STATE_EXCLUSIVE;
+        way_valid[index][half] = state != STATE_INVALID;
         way_match[index][half] = entry_data[index][half * WORD_W +: TAG_W] == search_tag;
       end
     end
@@ -359,6 +376,20 @@ module bank_put
     end
   end
 
+  // the record in the staging register
+  logic staging_clock;
+
+  clock_gate u_staging_gate (
+    .clk(clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gated_clk(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staging_entry <= read_select;
+  end
+
   always_comb begin
     read_data = '0;
     read_set = '0;
@@ -427,5 +458,17 @@ module bank_put
   record_into_free_entry: assert property (@(posedge clk) disable iff (!rst_n) ##3 record_into_free_entry_holds);
   one_read_entry: assert property (@(posedge clk) disable iff (!rst_n) ##3
     ((read_select & (read_select - 1'b1)) == '0));
+  // a record is freed only after its last back-invalidation flit has left
+  logic freed_record_sent_holds;
+  always_comb begin
+    freed_record_sent_holds = 1'b1;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (ack_clear && ack_select[index] && ack_free[index] && entry_valid[index] && entry_record[index]
+          && entry_unsent[index] != 3'b000) begin
+        freed_record_sent_holds = 1'b0;
+      end
+    end
+  end
+  freed_record_sent: assert property (@(posedge clk) disable iff (!rst_n) ##3 freed_record_sent_holds);
 
 endmodule

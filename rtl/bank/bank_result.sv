@@ -43,13 +43,16 @@ module bank_result
   output logic [ENTRIES-1:0]              record_select,
   output logic [WORD_W-1:0]       record_data,
   output logic [2:0]                      record_owed,
+  output logic [SEQUENCE_W-1:0]           record_number,
 
   input  logic                            read_record,
   input  logic [SET_W-1:0]                read_set,
   input  logic [WORD_W-1:0]       read_data,
+  input  logic [SEQUENCE_W-1:0]           read_number,
   input  logic [2:0]                      read_owed,
   input  logic [2:0]                      owed_any,
   output logic                            staging_empty,
+  output logic [2:0]                      staging_owed,
 
   input  logic                            reserve,
   input  logic [2:0]                      credit_return,
@@ -86,30 +89,35 @@ module bank_result
   assign old_state = result_old_word[STATE_LSB +: 2];
   assign old_sharers = result_old_word[SHARERS_LSB +: STOPS];
 
+  // states 2 and 3 both have bit 1 set, and a shared read snoops the holders
+  // of either
+  always_comb begin
+    directory_snoop = '0;
+    if (result_hit && (read_unique || (read_shared && old_state[1]))) begin
+      directory_snoop = old_sharers & ~source_onehot;
+    end
+  end
+
   // the sharer update was chosen at the compare stage; a shared read that saw
   // bad parity may have lost holders with the bad way, so every stop is kept
+  // and the line is left downgraded, as its downgrades are still on the ring
   always_comb begin
     new_sharers = ({STOPS{result_sharers_only}} & source_onehot)
                   | ({STOPS{result_sharers_join}} & (old_sharers | source_onehot))
                   | ({STOPS{result_sharers_drop}} & old_sharers & ~source_onehot)
                   | {STOPS{result_parity_error & read_shared}};
     if (read_shared) begin
-      new_state = STATE_SHARED;
+      if (result_parity_error || (result_hit && old_state[1] && (old_state[0] || directory_snoop != '0))) begin
+        new_state = STATE_DOWNGRADED;
+      end else begin
+        new_state = STATE_SHARED;
+      end
     end else if (read_unique) begin
       new_state = STATE_EXCLUSIVE;
     end else if ((old_sharers & ~source_onehot) == '0) begin
       new_state = STATE_INVALID;
     end else begin
       new_state = old_state;
-    end
-  end
-
-  always_comb begin
-    directory_snoop = '0;
-    if (result_hit && read_unique) begin
-      directory_snoop = old_sharers & ~source_onehot;
-    end else if (result_hit && read_shared && old_state == STATE_EXCLUSIVE) begin
-      directory_snoop = old_sharers & ~source_onehot;
     end
   end
 
@@ -186,15 +194,28 @@ module bank_result
   assign retry_opcode = result_retry ? opcode : 4'd0;
   assign result_send = result_valid && result_reads;
 
+  // lookup numbers; acknowledgements send nothing and take none
+  logic [SEQUENCE_W-1:0] sequence_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_number <= '0;
+    end else begin
+      sequence_number <= sequence_number + SEQUENCE_W'(result_send);
+    end
+  end
+
+  assign record_number = sequence_number;
+
   // back-invalidation staging
-  logic [2:0]        staging_owed;
-  logic [LINE_W-1:0] staging_line;
-  logic [STOPS-1:0]  staging_sharers;
-  logic [2:0]        uses;
-  logic [2:0]        binv_send;
-  logic [2:0]        binv_done;
-  logic [1:0]        credit [3];
-  logic [2:0]        credit_available [3];
+  logic [LINE_W-1:0]     staging_line;
+  logic [STOPS-1:0]      staging_sharers;
+  logic [SEQUENCE_W-1:0] staging_number;
+  logic [2:0]            uses;
+  logic [2:0]            binv_send;
+  logic [2:0]            binv_done;
+  logic [1:0]            credit [3];
+  logic [2:0]            credit_available [3];
 
   // a credit returned by the top counts in the cycle its input register holds it
   always_comb begin
@@ -236,6 +257,7 @@ module bank_result
   always_ff @(posedge staging_clock) begin
     staging_sharers <= read_data[SHARERS_LSB +: STOPS];
     staging_line <= {read_data[TAG_W-1:0], read_set, read_data[TAG_W +: BANK_W], own_stop};
+    staging_number <= read_number;
   end
 
   // result credits
@@ -260,17 +282,17 @@ module bank_result
     end
   end
 
-  // result port registers; opcode bit 3 (set for every bank message),
-  // snoop count bit 5 and payload[21:12] never change and are not registered
+  // result port registers; opcode bit 3 (set for every bank message) and
+  // snoop count bit 5 never change and are not registered
   localparam int HEADER_W = 3 + STOP_W + 1 + TXN_W + LINE_W;
-  localparam int FIELDS_W = HEADER_W + 4 + 5 + 2;
+  localparam int FIELDS_W = HEADER_W + SEQUENCE_W + 4 + 5 + 2;
 
   logic [FIELDS_W-1:0] result_fields;
   logic [FIELDS_W-1:0] binv_fields;
 
-  assign result_fields = {result_code, source, result_request[REQ_SRC_CORE_BIT],
-                          result_request[REQ_TXN_LSB +: TXN_W], line, retry_opcode, snoop_count[4:0], grant};
-  assign binv_fields = {OP_BACK_INV[2:0], own_stop, 1'b0, 8'd0, staging_line, 4'd0, 5'd0, 2'd0};
+  assign result_fields = {result_code, source, result_request[REQ_SRC_CORE_BIT], result_request[REQ_TXN_LSB +: TXN_W],
+                          line, sequence_number, retry_opcode, snoop_count[4:0], grant};
+  assign binv_fields = {OP_BACK_INV[2:0], own_stop, 1'b0, 8'd0, staging_line, staging_number, 4'd0, 5'd0, 2'd0};
 
   for (genvar port = 0; port < 3; port++) begin : g_port
     logic                port_clock;
@@ -302,7 +324,7 @@ module bank_result
       end
     end
 
-    assign port_flit[port] = {mask, 1'b1, fields[FIELDS_W-1 -: HEADER_W], 10'd0, fields[10:7], 1'b0, fields[6:0]};
+    assign port_flit[port] = {mask, 1'b1, fields[FIELDS_W-1 -: HEADER_W + SEQUENCE_W + 4], 1'b0, fields[6:0]};
   end
 
   // checks
@@ -316,6 +338,21 @@ module bank_result
     // before the reset reached this module is never judged
     credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) ##3
       (credit_next >= 0 && credit_next <= 4'(RESULT_BUFFER_DEPTH)));
+
+    // a result leaves on the edge that counts its lookup, and a
+    // back-invalidation carries the number of an earlier lookup, less than
+    // half the number range back so that agents can still order it
+    logic [SEQUENCE_W-1:0] flit_number;
+    logic [SEQUENCE_W-1:0] number_distance;
+    logic                  flit_number_holds;
+
+    assign flit_number = port_flit[port][SEQUENCE_LSB +: SEQUENCE_W];
+    assign number_distance = sequence_number - flit_number;
+    assign flit_number_holds = !port_valid[port]
+                               || (port_flit[port][OPCODE_LSB +: OPCODE_W] == OP_BACK_INV
+                                   ? number_distance != '0 && !number_distance[SEQUENCE_W-1]
+                                   : number_distance == SEQUENCE_W'(1));
+    flit_number_order: assert property (@(posedge clk) disable iff (!rst_n) ##3 flit_number_holds);
   end
 
 endmodule

@@ -312,7 +312,7 @@ module filter_bank
     );
 
     assign bad = expected != stored[WAY_W-1:WORD_W];
-    assign stored_live = !bad && (stored[STATE_LSB +: 2] == STATE_SHARED || stored[STATE_LSB +: 2] == STATE_EXCLUSIVE);
+    assign stored_live = !bad && stored[STATE_LSB +: 2] != STATE_INVALID;
     assign read_word[way] = stored[WORD_W-1:0];
     assign read_way_valid[way] = forward_hit[way / 2] ? forward_valid[way / 2][way % 2] : stored_live;
     assign read_way_hit[way] = forward_hit[way / 2] ? forward_match[way / 2][way % 2]
@@ -338,12 +338,22 @@ module filter_bank
   logic [PUT_ENTRIES-1:0]      record_select;
   logic [WORD_W-1:0]           record_data;
   logic [2:0]                  record_owed;
+  logic [SEQUENCE_W-1:0]       record_number;
   logic [PUT_ENTRIES-1:0]      first_free;
   logic [PUT_ENTRIES-1:0]      second_free;
   logic                        staging_empty;
+  logic [2:0]                  staging_owed;
+  logic [2:0]                  read_source_port;
   logic                        put_read_load;
   logic [2:0]                  put_read_owed;
   logic [2:0]                  owed_any;
+
+  // direction of the lookup's source, for the acknowledgement search
+  logic [STOP_W-1:0] read_source;
+
+  assign read_source = read_request[REQ_SRC_STOP_LSB +: STOP_W];
+  assign read_source_port = {own_onehot[read_source], !cw_region[read_source] && !own_onehot[read_source],
+                             cw_region[read_source]};
 
   bank_put #(
     .ENTRIES(PUT_ENTRIES)
@@ -353,7 +363,8 @@ module filter_bank
     .scan_en(scan_en),
     .search_set(read_request[REQ_LINE_LSB + SET_LSB +: SET_W]),
     .search_tag(read_tag),
-    .search_source(read_request[REQ_SRC_STOP_LSB +: STOP_W]),
+    .search_source(read_source),
+    .search_port(read_source_port),
     .forward_hit(forward_hit),
     .forward_valid(forward_valid),
     .forward_match(forward_match),
@@ -380,10 +391,12 @@ module filter_bank
     .record_select(record_select),
     .record_data(record_data),
     .record_owed(record_owed),
+    .record_number(record_number),
     .first_free(first_free),
     .second_free(second_free),
     .drain(drain),
     .staging_empty(staging_empty),
+    .staging_owed(staging_owed),
     .drain_ready(drain_ready),
     .drain_set(drain_set),
     .drain_macro(drain_macro),
@@ -515,12 +528,15 @@ module filter_bank
     .record_select(record_select),
     .record_data(record_data),
     .record_owed(record_owed),
+    .record_number(record_number),
     .read_record(put_read_load),
     .read_set(put_read_set),
     .read_data(put_read_data[WORD_W-1:0]),
+    .read_number(put_read_data[WORD_W +: SEQUENCE_W]),
     .read_owed(put_read_owed),
     .owed_any(owed_any),
     .staging_empty(staging_empty),
+    .staging_owed(staging_owed),
     .reserve(read_issue),
     .credit_return(credit_return),
     .credit_ok(credit_ok),

@@ -43,6 +43,8 @@ package skua_pkg;
   localparam int GRANT_LSB = 0;
   localparam int SNOOP_COUNT_LSB = 2;
   localparam int RETRY_OPCODE_LSB = 8;
+  localparam int SEQUENCE_LSB = 12;
+  localparam int SEQUENCE_W = 10;
   localparam logic [1:0] GRANT_SHARED = 2'd1;
   localparam logic [1:0] GRANT_EXCLUSIVE = 2'd2;
 
@@ -58,6 +60,7 @@ package skua_pkg;
   localparam logic [1:0] STATE_INVALID = 2'd0;
   localparam logic [1:0] STATE_SHARED = 2'd1;
   localparam logic [1:0] STATE_EXCLUSIVE = 2'd2;
+  localparam logic [1:0] STATE_DOWNGRADED = 2'd3;
 
   // lookup request on the partition port
   localparam int REQ_W = OPCODE_W + STOP_W + 1 + TXN_W + LINE_W;

@@ -20,17 +20,18 @@ module result_buffer
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  // a bank result always has opcode bit 3 set and payload bits 21:12 and 7
-  // clear, and the bank drives them as constants; those bits are neither
-  // stored nor read from the port but rebuilt at the head, so that no
-  // register here captures a constant partition output
-  localparam int KEPT_W = FLIT_W - 12;
+  // a bank result always has opcode bit 3 set and payload bit 7 clear, and
+  // the bank drives them as constants; those bits are neither stored nor
+  // read from the port but rebuilt at the head, so that no register here
+  // captures a constant partition output
+  localparam int KEPT_W = FLIT_W - 2;
+  localparam int LOW_W = SNOOP_COUNT_LSB + 5;
 
   logic [KEPT_W-1:0] port_kept;
   logic [KEPT_W-1:0] head_kept;
 
-  assign port_kept = {port_flit[FLIT_W-1:OPCODE_LSB+4], port_flit[OPCODE_LSB+2:LINE_LSB], port_flit[11:8], port_flit[6:0]};
-  assign head_flit = {head_kept[KEPT_W-1:68], 1'b1, head_kept[67:11], 10'b0, head_kept[10:7], 1'b0, head_kept[6:0]};
+  assign port_kept = {port_flit[FLIT_W-1:OPCODE_LSB+4], port_flit[OPCODE_LSB+2:LOW_W+1], port_flit[LOW_W-1:0]};
+  assign head_flit = {head_kept[KEPT_W-1:OPCODE_LSB+2], 1'b1, head_kept[OPCODE_LSB+1:LOW_W], 1'b0, head_kept[LOW_W-1:0]};
 
   logic [COUNT_W-1:0]           count;
   logic [INDEX_W-1:0]           write_index;
@@ -109,7 +110,7 @@ module result_buffer
   assign no_overflow_holds = !(port_valid && count == COUNT_W'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) ##3 no_overflow_holds);
   logic fixed_fields_hold;
-  assign fixed_fields_hold = !port_valid || (port_flit[OPCODE_LSB+3] && port_flit[21:12] == '0 && !port_flit[7]);
+  assign fixed_fields_hold = !port_valid || (port_flit[OPCODE_LSB+3] && !port_flit[LOW_W]);
   assert property (@(posedge clk) disable iff (!rst_n) ##3 fixed_fields_hold);
 
 endmodule
