@@ -1,5 +1,211 @@
 import skua_tb_pkg::*;
 
+class open_read;
+  bit [3:0] opcode;
+  bit [7:0] txn;
+  bit core;
+  bit at_home;
+  bit granted;
+  bit [1:0] grant;
+  bit [9:0] number;
+  int snoops;
+  int acks;
+  flit_t held [$];
+endclass
+
+// the copies of one stop's core pair and the order in which it acts on snoops
+class coherent_stop;
+
+  int stop;
+  stop_scoreboard board;
+  bit [1:0] copy [line_t];
+  open_read reads [line_t];
+  flit_t answers [$];
+  line_t finished [$];
+
+  // eager acts on every snoop at once, as the first agent rule did
+  bit eager;
+  flit_t last_grant;
+
+  // coverage
+  int held_before_grant;
+  int acted_before_read;
+  int waited_for_read;
+  int retries_released;
+
+  function new(int number, stop_scoreboard scoreboard);
+    stop = number;
+    board = scoreboard;
+  endfunction
+
+  function void reset();
+    foreach (copy[line]) board.copy_state(stop, line, 0);
+    copy.delete();
+    reads.delete();
+    answers.delete();
+    finished.delete();
+  endfunction
+
+  function bit [1:0] holds(line_t line);
+    return copy.exists(line) ? copy[line] : 2'd0;
+  endfunction
+
+  function void set_copy(line_t line, bit [1:0] state);
+    if (state == 0) copy.delete(line);
+    else copy[line] = state;
+    board.copy_state(stop, line, state);
+  endfunction
+
+  function bit reading(line_t line);
+    return reads.exists(line);
+  endfunction
+
+  // a request leaves for the home
+  function void request_sent(flit_t f);
+    line_t line;
+    line = line_of(f);
+    case (opcode_of(f))
+      OP_READ_SHARED, OP_READ_UNIQUE: begin
+        if (!reads.exists(line)) begin
+          reads[line] = new();
+          reads[line].opcode = opcode_of(f);
+          reads[line].txn = txn_of(f);
+          reads[line].core = core_of(f);
+        end
+        reads[line].at_home = 1;
+      end
+      OP_EVICT: if (holds(line) != 0) set_copy(line, 0);
+      default: ;
+    endcase
+  endfunction
+
+  // a snoop or BACK_INV takes effect and is answered
+  function void act(flit_t f);
+    line_t line;
+    line = line_of(f);
+    if (opcode_of(f) == OP_BACK_INV) begin
+      if (holds(line) != 0) set_copy(line, 0);
+      answers.push_back(make_flit(32'h1 << src_of(f), OP_BINV_ACK, stop, 0, 0, line, 0));
+      return;
+    end
+    if (opcode_of(f) == OP_RESULT_UNIQUE && holds(line) != 0) set_copy(line, 0);
+    if (opcode_of(f) == OP_RESULT_SHARED && holds(line) == 2) set_copy(line, 1);
+    answers.push_back(make_flit(32'h1 << src_of(f), OP_SNOOP_ACK, stop, core_of(f), txn_of(f), line, 0));
+  endfunction
+
+  // a read ends with its grant and every snoop acknowledgement, and only then
+  // do snoops numbered after it see the installed copy
+  function void try_finish(line_t line);
+    open_read read;
+    read = reads[line];
+    if (!read.granted || read.acks < read.snoops) return;
+    set_copy(line, read.grant);
+    reads.delete(line);
+    finished.push_back(line);
+    foreach (read.held[i]) act(read.held[i]);
+  endfunction
+
+  function void snoop(flit_t f);
+    open_read read;
+    line_t line;
+    line = line_of(f);
+    if (eager || !reads.exists(line)) begin
+      act(f);
+      return;
+    end
+    read = reads[line];
+    if (read.granted) begin
+      if (number_before(number_of(f), read.number) || number_of(f) == read.number) begin
+        acted_before_read++;
+        act(f);
+      end else begin
+        waited_for_read++;
+        read.held.push_back(f);
+      end
+      return;
+    end
+    if (!read.at_home) begin
+      act(f);
+      return;
+    end
+    held_before_grant++;
+    read.held.push_back(f);
+  endfunction
+
+  function void grant(flit_t f);
+    open_read read;
+    flit_t waiting [$];
+    line_t line;
+    line = line_of(f);
+    read = reads[line];
+    last_grant = f;
+    read.granted = 1;
+    read.at_home = 0;
+    read.grant = payload_of(f)[1:0];
+    read.number = number_of(f);
+    read.snoops = int'(payload_of(f)[7:2]);
+    waiting = read.held;
+    read.held.delete();
+    foreach (waiting[i]) begin
+      if (number_before(number_of(waiting[i]), read.number) || number_of(waiting[i]) == read.number) begin
+        acted_before_read++;
+        act(waiting[i]);
+      end else begin
+        waited_for_read++;
+        read.held.push_back(waiting[i]);
+      end
+    end
+    try_finish(line);
+  endfunction
+
+  // a flit for this stop's agent; returns 0 for flits that are no business of the protocol
+  function bit receive(flit_t f);
+    bit [3:0] opcode;
+    line_t line;
+    opcode = opcode_of(f);
+    line = line_of(f);
+    if (opcode == OP_BACK_INV) begin
+      snoop(f);
+      return 1;
+    end
+    if ((opcode == OP_RESULT_SHARED || opcode == OP_RESULT_UNIQUE) && int'(src_of(f)) != stop) begin
+      snoop(f);
+      return 1;
+    end
+    if (int'(src_of(f)) == stop && opcode == OP_RETRY && payload_of(f)[11:8] == OP_BINV_ACK) begin
+      answers.push_back(make_flit(32'h1 << home_of(line), OP_BINV_ACK, stop, 0, 0, line, 0));
+      return 1;
+    end
+    if (int'(src_of(f)) == stop && opcode == OP_RETRY) begin
+      if (reads.exists(line)) begin
+        open_read read;
+        read = reads[line];
+        read.at_home = 0;
+        if (read.held.size() > 0) retries_released++;
+        foreach (read.held[i]) act(read.held[i]);
+        read.held.delete();
+      end
+      return 1;
+    end
+    if (int'(src_of(f)) == stop && (opcode == OP_RESULT_SHARED || opcode == OP_RESULT_UNIQUE)) begin
+      if (!reads.exists(line)) begin
+        board.error($sformatf("stop %0d got a grant with no read open: %s", stop, flit_text(f)));
+        return 1;
+      end
+      grant(f);
+      return 1;
+    end
+    if (opcode == OP_SNOOP_ACK && reads.exists(line) && reads[line].txn == txn_of(f)
+        && reads[line].core == core_of(f)) begin
+      reads[line].acks++;
+      try_finish(line);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+endclass
+
 // the core pair of the stop under test, on the agent ports
 class core_agent;
 
@@ -8,6 +214,7 @@ class core_agent;
   directory_model model;
   tb_random rng;
   longint edge_count;
+  coherent_stop protocol;
 
   flit_t outq [$];
   flit_t current;
@@ -56,6 +263,7 @@ class core_agent;
     target_direction = -1;
     serial = 1;
     edge_count = 0;
+    protocol = new(own_stop, scoreboard);
     ring_reset();
   endfunction
 
@@ -66,6 +274,7 @@ class core_agent;
     outstanding.delete();
     delayed.delete();
     stall_left = 0;
+    protocol.reset();
   endfunction
 
   function bit quiet();
@@ -121,22 +330,29 @@ class core_agent;
     end
   endfunction
 
+  function void answer();
+    foreach (protocol.answers[i]) begin
+      if (opcode_of(protocol.answers[i]) == OP_BINV_ACK) begin
+        back_inv_answered++;
+        outq.push_front(protocol.answers[i]);
+      end else begin
+        snoops_answered++;
+        outq.push_back(protocol.answers[i]);
+      end
+    end
+    protocol.answers.delete();
+    foreach (protocol.finished[i]) outstanding.delete(protocol.finished[i]);
+    protocol.finished.delete();
+  endfunction
+
   // what the core pair does with each flit it receives
   function void react(flit_t f);
     bit [3:0] opcode;
     line_t line;
     opcode = opcode_of(f);
     line = line_of(f);
-    if (opcode == OP_BACK_INV) begin
-      back_inv_answered++;
-      outq.push_front(make_flit(32'h1 << src_of(f), OP_BINV_ACK, own, 0, 0, line, 0));
-      return;
-    end
-    if (opcode == OP_RETRY && int'(src_of(f)) == own && payload_of(f)[11:8] == OP_BINV_ACK) begin
-      outq.push_front(make_flit(32'h1 << home_of(line), OP_BINV_ACK, own, 0, 0, line, 0));
-      return;
-    end
-    if (opcode >= OP_RESULT_SHARED && opcode <= OP_RETRY && int'(src_of(f)) == own) begin
+    if (opcode >= OP_RESULT_SHARED && opcode <= OP_RETRY && int'(src_of(f)) == own
+        && !(opcode == OP_RETRY && payload_of(f)[11:8] == OP_BINV_ACK)) begin
       request_t entry;
       if (!outstanding.exists(line)) begin
         board.error($sformatf("agent got a result with no request outstanding: %s", flit_text(f)));
@@ -154,15 +370,11 @@ class core_agent;
         later.direction = -1;
         later.flit = make_flit(32'h1 << home_of(line), entry.opcode, own, entry.core, entry.txn, line, 0);
         delayed.push_back(later);
-        return;
       end
-      outstanding.delete(line);
-      return;
+      if (opcode == OP_RESULT_EVICT) outstanding.delete(line);
     end
-    if (opcode >= OP_RESULT_SHARED && opcode <= OP_RESULT_UNIQUE) begin
-      snoops_answered++;
-      outq.push_back(make_flit(32'h1 << src_of(f), OP_SNOOP_ACK, own, core_of(f), txn_of(f), line, 0));
-    end
+    void'(protocol.receive(f));
+    answer();
   endfunction
 
   // one agent clock edge; held tells that a reset keeps the agent ports inactive
@@ -187,13 +399,13 @@ class core_agent;
     if (!held && offering && in_ready) begin
       sent++;
       board.agent_sent(current);
+      if (home_bound(opcode_of(current))) protocol.request_sent(current);
       if (dest_of(current) == (32'h1 << own) && home_bound(opcode_of(current))) begin
-        flit_t messages [$];
-        int kinds [$];
+        expect_t messages [$];
         local_sent++;
         board.local_requests++;
-        model.lookup(current, messages, kinds);
-        foreach (messages[m]) board.expect_message(messages[m], bank_of(line_of(current)), kinds[m], -1);
+        model.lookup(current, 1, messages);
+        foreach (messages[m]) board.expect_message(messages[m], -1);
       end
       offering = 0;
     end

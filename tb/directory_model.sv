@@ -11,6 +11,7 @@ class directory_model;
   bit bad [BANKS][SETS][WAYS];
 
   int victim [BANKS];
+  bit [9:0] number [BANKS];
   bit [7:0] disabled [BANKS];
   bit inject_armed [BANKS];
   record_t records [BANKS][$];
@@ -22,6 +23,16 @@ class directory_model;
   int back_invalidations [BANKS];
   int parity_errors [BANKS];
 
+  // local lookups whose place in the bank's order is not known yet
+  int open_local_ids [$];
+  int open_local_banks [$];
+  int local_serial;
+  int record_serial;
+
+  // skip_shared_after_downgrade leaves a downgraded entry plain shared, as the
+  // planned protocol did
+  bit skip_shared_after_downgrade;
+
   // scenario coverage
   int full_set_allocations;
   int record_hits;
@@ -29,6 +40,10 @@ class directory_model;
   int parity_lookups;
   int disabled_skips;
   int double_records;
+  int downgraded_reads;
+  int most_records;
+  int unsent_records_passed;
+  int dropped_acks;
 
   // snoop count of the last read result
   line_t last_read_line;
@@ -51,6 +66,7 @@ class directory_model;
         end
       end
       victim[b] = 0;
+      number[b] = 0;
       disabled[b] = 0;
       inject_armed[b] = 0;
       records[b].delete();
@@ -60,6 +76,39 @@ class directory_model;
       retries[b] = 0;
       back_invalidations[b] = 0;
       parity_errors[b] = 0;
+    end
+    open_local_ids.delete();
+    open_local_banks.delete();
+  endfunction
+
+  function int open_locals(int bank);
+    int count;
+    count = 0;
+    foreach (open_local_banks[i]) if (open_local_banks[i] == bank) count++;
+    return count;
+  endfunction
+
+  // the agent-to-ring queue is in order, so a delivered local result places
+  // every local lookup handed over before it
+  function void local_result_seen(int id);
+    int found;
+    found = -1;
+    foreach (open_local_ids[i]) if (open_local_ids[i] == id) found = i;
+    for (int i = 0; i <= found; i++) begin
+      void'(open_local_ids.pop_front());
+      void'(open_local_banks.pop_front());
+    end
+  endfunction
+
+  // with the stop idle every local lookup has issued
+  function void settle();
+    open_local_ids.delete();
+    open_local_banks.delete();
+  endfunction
+
+  function void back_inv_sent(int bank, int id, bit [31:0] dest);
+    foreach (records[bank][i]) begin
+      if (records[bank][i].id == id) records[bank][i].sent |= dest;
     end
   endfunction
 
@@ -84,13 +133,34 @@ class directory_model;
     return result;
   endfunction
 
+  // records of a line that list a stop, and how many of them have sent it their BACK_INV
+  function int records_listing(int bank, line_t line, int stop, bit sent_only);
+    int count;
+    count = 0;
+    foreach (records[bank][i]) begin
+      if (records[bank][i].line == line && records[bank][i].sharers[stop] && (!sent_only || records[bank][i].sent[stop])) count++;
+    end
+    return count;
+  endfunction
+
+  function bit [31:0] line_sharers(line_t line);
+    int b;
+    int s;
+    b = bank_of(line);
+    s = set_of(line);
+    for (int w = 0; w < WAYS; w++) begin
+      if (state[b][s][w] != 0 && !bad[b][s][w] && tag[b][s][w] == tag_of(line)) return sharers[b][s][w];
+    end
+    return 0;
+  endfunction
+
   function void show_set(int bank, int set);
     for (int w = 0; w < WAYS; w++) begin
       $display("  way %0d state %0d tag %07h sharers %08h bad %0d", w, state[bank][set][w], tag[bank][set][w],
                sharers[bank][set][w], bad[bank][set][w]);
     end
-    foreach (records[bank][i]) $display("  record %0d line %010h sharers %08h", i, records[bank][i].line,
-                                        records[bank][i].sharers);
+    foreach (records[bank][i]) $display("  record %0d line %010h sharers %08h sent %08h", records[bank][i].id,
+                                        records[bank][i].line, records[bank][i].sharers, records[bank][i].sent);
     $display("  victim pointer %0d", victim[bank]);
   endfunction
 
@@ -135,16 +205,29 @@ class directory_model;
     end
   endfunction
 
-  function flit_t result_flit(bit [31:0] dest, bit [3:0] opcode, flit_t request,
+  function flit_t result_flit(bit [31:0] dest, bit [3:0] opcode, flit_t request, bit [9:0] bank_number,
                               int count, bit [1:0] grant, bit [3:0] retry_opcode);
     bit [21:0] payload;
-    payload = {10'b0, retry_opcode, 6'(count), grant};
+    payload = {bank_number, retry_opcode, 6'(count), grant};
     return make_flit(dest, opcode, int'(src_of(request)), core_of(request), txn_of(request),
                      line_of(request), payload);
   endfunction
 
+  function expect_t message(flit_t f, int bank, int kind, bit exact, int record, int local_id);
+    expect_t entry;
+    entry.flit = f;
+    entry.care = CARE_ALL;
+    entry.bank = bank;
+    entry.kind = kind;
+    entry.taken = -1;
+    entry.exact = exact;
+    entry.record = record;
+    entry.local_id = local_id;
+    return entry;
+  endfunction
+
   // applies one lookup in bank order and returns its messages with full masks
-  function void lookup(flit_t request, output flit_t messages[$], output int kinds[$]);
+  function void lookup(flit_t request, bit local_request, output expect_t messages[$]);
     bit [3:0] opcode;
     int r;
     line_t line;
@@ -157,9 +240,11 @@ class directory_model;
     bit [31:0] snoop;
     int way;
     bit [1:0] grant;
+    bit [9:0] bank_number;
+    bit exact;
+    int local_id;
 
     messages.delete();
-    kinds.delete();
     opcode = opcode_of(request);
     r = int'(src_of(request));
     line = line_of(request);
@@ -168,15 +253,35 @@ class directory_model;
     rbit = 32'h1 << r;
     lookups[b]++;
 
-    // an acknowledgement reads no directory row
+    // a local lookup issues some cycles after the agent hands it over, so
+    // ring lookups of its bank meanwhile may come before or after it
+    exact = !local_request && open_locals(b) == 0;
+    local_id = -1;
+    if (local_request) begin
+      local_id = local_serial++;
+      open_local_ids.push_back(local_id);
+      open_local_banks.push_back(b);
+    end
+    // an acknowledgement sends no flit and takes no number
+    bank_number = number[b];
+    if (opcode != OP_BINV_ACK) number[b]++;
+
+    // an acknowledgement reads no directory row and clears one record whose BACK_INV has left
     if (opcode == OP_BINV_ACK) begin
+      int chosen;
+      chosen = -1;
       foreach (records[b][i]) begin
-        if (records[b][i].line == line && records[b][i].sharers[r]) begin
-          records[b][i].sharers[r] = 0;
-          if (records[b][i].sharers == 0) records[b].delete(i);
-          break;
+        if (chosen < 0 && records[b][i].line == line && records[b][i].sharers[r]) begin
+          if (records[b][i].sent[r]) chosen = i;
+          else unsent_records_passed++;
         end
       end
+      if (chosen < 0) begin
+        dropped_acks++;
+        return;
+      end
+      records[b][chosen].sharers[r] = 0;
+      if (records[b][chosen].sharers == 0) records[b].delete(chosen);
       return;
     end
 
@@ -199,8 +304,8 @@ class directory_model;
         if (sharers[b][s][hit] == 0) state[b][s][hit] = 0;
         write_row(b, s, hit);
       end
-      messages.push_back(result_flit(rbit, OP_RESULT_EVICT, request, 0, 0, 0));
-      kinds.push_back(KIND_RESULT);
+      messages.push_back(message(result_flit(rbit, OP_RESULT_EVICT, request, bank_number, 0, 0, 0), b, KIND_RESULT,
+                                 exact, -1, local_id));
       return;
     end
 
@@ -213,9 +318,19 @@ class directory_model;
       hits[b]++;
       holders = sharers[b][s][hit];
       if (opcode == OP_READ_SHARED) begin
-        if (state[b][s][hit] == 2 && holders != rbit) snoop = holders & ~rbit;
-        else snoop = 0;
-        state[b][s][hit] = 1;
+        // shared after downgrade: the old owner may still hold the line
+        // exclusive until its downgrade arrives, so every later reader snoops
+        case (state[b][s][hit])
+          2'd2: begin
+            snoop = holders & ~rbit;
+            state[b][s][hit] = (holders == rbit || skip_shared_after_downgrade) ? 2'd1 : 2'd3;
+          end
+          2'd3: begin
+            snoop = holders & ~rbit;
+            downgraded_reads++;
+          end
+          default: snoop = 0;
+        endcase
         sharers[b][s][hit] = holders | rbit;
       end else begin
         snoop = holders & ~rbit;
@@ -232,8 +347,8 @@ class directory_model;
         if (records[b].size() >= record_cap) begin
           retries[b]++;
           cap_retries++;
-          messages.push_back(result_flit(rbit, OP_RETRY, request, 0, 0, opcode));
-          kinds.push_back(KIND_RESULT);
+          messages.push_back(message(result_flit(rbit, OP_RETRY, request, bank_number, 0, 0, opcode), b, KIND_RESULT,
+                                     exact, -1, local_id));
           return;
         end
         for (int step = 0; step < WAYS; step++) begin
@@ -250,11 +365,14 @@ class directory_model;
           victim_line = make_line(tag[b][s][way], s, b, own);
           entry.line = victim_line;
           entry.sharers = sharers[b][s][way];
+          entry.sent = 0;
+          entry.id = record_serial++;
           if (record_sharers(b, victim_line) != 0) double_records++;
           records[b].push_back(entry);
+          if (records[b].size() > most_records) most_records = records[b].size();
           back_invalidations[b]++;
-          messages.push_back(make_flit(entry.sharers, OP_BACK_INV, own, 0, 0, victim_line, 0));
-          kinds.push_back(KIND_BACK_INV);
+          messages.push_back(message(make_flit(entry.sharers, OP_BACK_INV, own, 0, 0, victim_line, {bank_number, 12'h0}),
+                                     b, KIND_BACK_INV, exact, entry.id, -1));
         end
       end
       misses[b]++;
@@ -266,18 +384,22 @@ class directory_model;
     end
 
     snoop = (snoop | pending) & ~rbit;
-    // holders unknown: snoop everyone, and a shared line lists every stop
+    // holders unknown: snoop everyone, and a shared line lists every stop and
+    // stays shared after downgrade, since a lost owner may still hold it
     if (parity) begin
       snoop = ~rbit;
       way = (hit >= 0) ? hit : way;
-      if (opcode == OP_READ_SHARED) sharers[b][s][way] = 32'hffff_ffff;
+      if (opcode == OP_READ_SHARED) begin
+        sharers[b][s][way] = 32'hffff_ffff;
+        state[b][s][way] = 3;
+      end
     end
     last_read_line = line;
     last_snoop_count = popcount(snoop);
-    messages.push_back(result_flit(rbit | snoop,
-                                   (opcode == OP_READ_SHARED) ? OP_RESULT_SHARED : OP_RESULT_UNIQUE,
-                                   request, popcount(snoop), grant, 0));
-    kinds.push_back(KIND_RESULT);
+    messages.push_back(message(result_flit(rbit | snoop,
+                                           (opcode == OP_READ_SHARED) ? OP_RESULT_SHARED : OP_RESULT_UNIQUE,
+                                           request, bank_number, popcount(snoop), grant, 0), b, KIND_RESULT,
+                               exact, -1, local_id));
   endfunction
 
 endclass

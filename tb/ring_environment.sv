@@ -1,5 +1,7 @@
 import skua_tb_pkg::*;
 
+typedef class coherent_stop;
+
 // the other 31 stops of both buses, as seen from the stop under test
 class ring_environment;
 
@@ -19,6 +21,7 @@ class ring_environment;
   bit stop_marked [STOPS][2];
 
   // virtual stops
+  coherent_stop stops [STOPS];
   flit_t outq [STOPS][2][$];
   request_t outstanding [bit [44:0]];
   int outstanding_count [STOPS];
@@ -46,6 +49,10 @@ class ring_environment;
   int snoop_percent;
   int workload_set_base;
   int workload_sets;
+  int allocate_percent;
+  int full_set_base;
+  int full_set_count;
+  int full_set_counter [BANKS];
   bit first_access;
   bit single_direction;
   bit snoop_acks_on;
@@ -54,8 +61,15 @@ class ring_environment;
   int retry_spread;
   int full_sets_first_bank;
   bit hold_acks;
+  bit hold_stop_acks [STOPS];
   int held_ack_stops [$];
   flit_t held_acks [$];
+
+  // a stop whose staging buffer refuses its own grant of one line, so that the grant circulates
+  int bounce_stop;
+  line_t bounce_line;
+  int bounce_left;
+  int bounces_made;
 
   // measurements
   longint window_start;
@@ -96,6 +110,8 @@ class ring_environment;
     if (!$value$plusargs("trace_bank=%d", trace_bank)) trace_bank = -1;
     if (!$value$plusargs("trace_set=%d", trace_set)) trace_set = -1;
     snoop_acks_on = 1;
+    bounce_stop = -1;
+    for (int stop = 0; stop < STOPS; stop++) stops[stop] = new(stop, scoreboard);
     // the egress at the first edge still holds the flops' power-up value
     reset_history[0] = 1;
     reset_state();
@@ -115,8 +131,11 @@ class ring_environment;
       stop_marked[s][0] = 0;
       stop_marked[s][1] = 0;
       outstanding_count[s] = 0;
+      hold_stop_acks[s] = 0;
       for (int b = 0; b < BANKS; b++) held[s][b].delete();
+      stops[s].reset();
     end
+    bounce_left = 0;
     outstanding.delete();
     delayed.delete();
     held_acks.delete();
@@ -198,6 +217,33 @@ class ring_environment;
     else outq[stop][direction].push_back(f);
   endfunction
 
+  // acknowledgements from a stop's agent
+  function void answer(int stop);
+    foreach (stops[stop].answers[i]) begin
+      flit_t f;
+      f = stops[stop].answers[i];
+      if (opcode_of(f) != OP_BINV_ACK) begin
+        send_now(stop, f, 0);
+      end else if (hold_acks || hold_stop_acks[stop]) begin
+        held_ack_stops.push_back(stop);
+        held_acks.push_back(f);
+      end else begin
+        send_now(stop, f, 1);
+      end
+    end
+    stops[stop].answers.delete();
+    foreach (stops[stop].finished[i]) begin
+      bit [44:0] k;
+      k = key(stop, stops[stop].finished[i]);
+      if (outstanding.exists(k)) begin
+        if (outstanding[k].tracked) held[stop][bank_of(stops[stop].finished[i])].push_back(stops[stop].finished[i]);
+        outstanding.delete(k);
+        outstanding_count[stop]--;
+      end
+    end
+    stops[stop].finished.delete();
+  endfunction
+
   // what a virtual stop does with a flit addressed to it
   function void deliver(int stop, flit_t f);
     bit [3:0] opcode;
@@ -218,13 +264,9 @@ class ring_environment;
       if (int'(src_of(f)) == own) begin
         back_inv_received++;
         if (busy_line(stop, line)) victim_with_request++;
-        if (hold_acks) begin
-          held_ack_stops.push_back(stop);
-          held_acks.push_back(make_flit(32'h1 << own, OP_BINV_ACK, stop, rng.next() & 1, 0, line, 0));
-        end else begin
-          send_now(stop, make_flit(32'h1 << own, OP_BINV_ACK, stop, rng.next() & 1, 0, line, 0), 1);
-        end
       end
+      void'(stops[stop].receive(f));
+      answer(stop);
       return;
     end
 
@@ -251,21 +293,31 @@ class ring_environment;
         if (payload_of(f)[11:8] != entry.opcode) begin
           board.error($sformatf("retry carries the wrong opcode: %s", flit_text(f)));
         end
+        void'(stops[stop].receive(f));
+        answer(stop);
         send_later(stop, request_flit(stop, entry.opcode, line, entry.core, entry.txn),
                    retry_delay + rng.below(retry_spread));
         return;
       end
-      outstanding.delete(k);
-      outstanding_count[stop]--;
-      if (entry.tracked && opcode != OP_RESULT_EVICT) held[stop][bank_of(line)].push_back(line);
+      if (opcode == OP_RESULT_EVICT) begin
+        outstanding.delete(k);
+        outstanding_count[stop]--;
+        return;
+      end
+      void'(stops[stop].receive(f));
+      answer(stop);
       return;
     end
 
-    if (opcode == OP_RETRY && int'(src_of(f)) == stop) return;
-
-    if (opcode >= OP_RESULT_SHARED && opcode <= OP_RESULT_UNIQUE && snoop_acks_on) begin
-      send_now(stop, make_flit(32'h1 << src_of(f), OP_SNOOP_ACK, stop, core_of(f), txn_of(f), line, 0), 0);
+    if (opcode >= OP_RESULT_SHARED && opcode <= OP_RESULT_UNIQUE) begin
+      if (snoop_acks_on) begin
+        void'(stops[stop].receive(f));
+        answer(stop);
+      end
+      return;
     end
+
+    if (opcode == OP_SNOOP_ACK && stops[stop].receive(f)) answer(stop);
   endfunction
 
   // a request of the agent under test, answered by its home
@@ -345,6 +397,14 @@ class ring_environment;
     if (direction_to(stop, own) != direction) return 0;
     if (outstanding_count[stop] >= workload_limit) return 0;
     bank = int'(arrival % BANKS);
+    if (allocate_percent > 0 && rng.below(100) < allocate_percent) begin
+      line_t line;
+      line = make_line({5'(stop), 20'(tag_counter)}, full_set_base + full_set_counter[bank], bank, own);
+      tag_counter++;
+      full_set_counter[bank] = (full_set_counter[bank] + 1) % full_set_count;
+      f = new_request(stop, OP_READ_SHARED, line, 0);
+      return 1;
+    end
     if (held[stop][bank].size() > 0 && (held[stop][bank].size() >= hold_target || rng.chance(40))) begin
       line_t line;
       line = held[stop][bank].pop_front();
@@ -428,6 +488,11 @@ class ring_environment;
     hold_acks = 0;
   endfunction
 
+  function void release_first_ack();
+    if (held_acks.size() == 0) return;
+    send_now(held_ack_stops.pop_front(), held_acks.pop_front(), 0);
+  endfunction
+
   function bit pick(int stop, int direction, longint arrival, output flit_t f);
     if (outq[stop][direction].size() > 0) begin
       f = outq[stop][direction].pop_front();
@@ -439,11 +504,20 @@ class ring_environment;
     return 0;
   endfunction
 
+  function bit refuse(int stop, flit_t f);
+    if (bounce_left == 0 || stop != bounce_stop || line_of(f) != bounce_line || int'(src_of(f)) != stop) return 0;
+    if (opcode_of(f) != OP_RESULT_SHARED && opcode_of(f) != OP_RESULT_UNIQUE) return 0;
+    bounce_left--;
+    return 1;
+  endfunction
+
   function slot_t stop_step(int direction, int position, slot_t slot);
     int stop;
     flit_t f;
     stop = stop_at(direction, position);
-    if (slot.valid && dest_of(slot.flit)[stop]) begin
+    if (slot.valid && dest_of(slot.flit)[stop] && refuse(stop, slot.flit)) begin
+      bounces_made++;
+    end else if (slot.valid && dest_of(slot.flit)[stop]) begin
       flit_t cleared;
       deliver(stop, slot.flit);
       cleared = with_dest(slot.flit, dest_of(slot.flit) & ~(32'h1 << stop));
@@ -477,6 +551,7 @@ class ring_environment;
     if (pick(stop, direction, edge_count + POSITIONS - position, f)) begin
       slot.valid = 1;
       slot.flit = f;
+      if (home_bound(opcode_of(f))) stops[stop].request_sent(f);
     end
     stop_wait[stop][direction] = 0;
     return slot;
@@ -625,15 +700,13 @@ class ring_environment;
     if (!reset_history[0] && !reset_history[1]) begin
       for (int d = 0; d < 2; d++) check_bus(d, history[d][2], leaving[d], taken);
       foreach (taken[i]) begin
-        flit_t messages [$];
-        int kinds [$];
+        expect_t messages [$];
         if (trace_bank == bank_of(line_of(taken[i])) && trace_set == set_of(line_of(taken[i]))) begin
           $display("trace %0d taken %s", edge_count - 2, flit_text(taken[i]));
           model.show_set(trace_bank, trace_set);
         end
-        model.lookup(taken[i], messages, kinds);
-        foreach (messages[m]) board.expect_message(messages[m], bank_of(line_of(taken[i])), kinds[m],
-                                                   edge_count - 2);
+        model.lookup(taken[i], 0, messages);
+        foreach (messages[m]) board.expect_message(messages[m], edge_count - 2);
       end
     end
 

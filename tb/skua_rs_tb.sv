@@ -308,6 +308,8 @@ module skua_rs_tb;
       board.error($sformatf("traffic did not drain in %0d cycles: %0d requests outstanding, agent quiet %0d",
                             limit, env.outstanding_total(), agent.quiet()));
       board.report_pending();
+    end else begin
+      model.settle();
     end
   endtask
 
@@ -378,6 +380,48 @@ module skua_rs_tb;
              env.window_lookups, env.retried_total, env.taken_total, board.results_left);
     $display("FIGURE lookups_per_kcycle %0d", rate);
     if (model.full_set_allocations != 0) board.error("workload allocated into a full set");
+    run_downgrade_race();
+  endtask
+
+  // directed cases: stops by their distance from the home, conditions polled each ring cycle
+  function automatic int stop_at(int distance);
+    return (OWN + distance + STOPS) % STOPS;
+  endfunction
+
+  // F2: the old owner's downgrade is still on its way when a second reader
+  // looks the line up, so that reader must snoop it
+  task automatic run_downgrade_race();
+    int owner;
+    int first;
+    int second;
+    int cycles;
+    bit owner_exclusive;
+    line_t line;
+    owner = stop_at(16);
+    first = stop_at(3);
+    second = stop_at(-1);
+    line = make_line(25'h1f0002, 7, 2, OWN);
+    scripted(owner, OP_READ_UNIQUE, line);
+
+    env.issue(first, OP_READ_SHARED, line);
+    cycles = 0;
+    while (!model.line_sharers(line)[first] && cycles < 200) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    env.issue(second, OP_READ_SHARED, line);
+    cycles = 0;
+    while (!model.line_sharers(line)[second] && cycles < 200) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    owner_exclusive = env.stops[owner].holds(line) == 2;
+    wait_quiet(2000);
+    $display("downgrade race: second reader snooped %0d stops, owner holds %0d, readers hold %0d %0d",
+             env.stops[second].last_grant[7:2], env.stops[owner].holds(line), env.stops[first].holds(line),
+             env.stops[second].holds(line));
+    expect_coverage(owner_exclusive, "second read looked up while the old owner still held the line exclusive");
+    expect_coverage(env.stops[second].holds(line) == 1, "second reader ends with a shared copy");
   endtask
 
   // latency
@@ -603,6 +647,43 @@ module skua_rs_tb;
     expect_coverage(board.slot_marks > 0 && env.marks_released > 0, "slot reserved by the home and released");
     expect_coverage(env.reserved_skips > 0, "reserved slot passed on empty by another stop");
     run_table_full();
+    run_snoop_overtake();
+  endtask
+
+  // F1: the second writer's snoop reaches the first writer while that one's
+  // grant circulates, and the old sharer's invalidation is still on its way
+  task automatic run_snoop_overtake();
+    int sharer;
+    int first;
+    int second;
+    int cycles;
+    int held_before;
+    line_t line;
+    sharer = stop_at(16);
+    first = stop_at(2);
+    second = stop_at(-2);
+    line = make_line(25'h1f0001, 9, 1, OWN);
+    scripted(sharer, OP_READ_SHARED, line);
+
+    env.bounce_stop = first;
+    env.bounce_line = line;
+    env.bounce_left = 1;
+    held_before = env.stops[first].held_before_grant;
+    env.issue(first, OP_READ_UNIQUE, line);
+    cycles = 0;
+    while (model.line_sharers(line) != (32'h1 << first) && cycles < 200) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    env.issue(second, OP_READ_UNIQUE, line);
+    wait_quiet(2000);
+    env.bounce_stop = -1;
+    $display("snoop overtake: grant bounced %0d times, snoops held before the grant %0d, copies %0d %0d %0d",
+             env.bounces_made, env.stops[first].held_before_grant - held_before, env.stops[sharer].holds(line),
+             env.stops[first].holds(line), env.stops[second].holds(line));
+    expect_coverage(env.bounces_made == 1, "first writer's grant circulated once");
+    expect_coverage(env.stops[first].held_before_grant > held_before, "snoop reached the first writer before its grant");
+    expect_coverage(env.stops[second].holds(line) == 2, "second writer ends with the line exclusive");
   endtask
 
   // every bank's update table at its fullest: acknowledgements are withheld in stretches, so
@@ -690,6 +771,151 @@ module skua_rs_tb;
     expect_coverage(model.cap_retries > 0, "eviction records at their cap");
     expect_coverage(env.victim_with_request > 0, "victim sharer with its own request outstanding");
     expect_coverage(most_records > 0, "eviction records seen in PUT_USAGE");
+    run_two_records();
+    run_full_set_rate();
+  endtask
+
+  // one line evicted twice while its sharer's acknowledgement of the first
+  // BACK_INV is held back: that acknowledgement must clear the first record
+  // only, so that the next writer still snoops the sharer
+  task automatic run_two_records();
+    int sharer;
+    int first_evictor;
+    int second_evictor;
+    int writer;
+    int cycles;
+    int bank;
+    int set;
+    line_t line;
+    int snooped;
+    sharer = stop_at(16);
+    first_evictor = stop_at(1);
+    second_evictor = stop_at(-1);
+    writer = stop_at(2);
+    bank = 3;
+    set = 200;
+    line = make_line(25'h1f0003, set, bank, OWN);
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'hfe);
+    model.write_disable(bank, 8'hfe);
+    scripted(sharer, OP_READ_SHARED, line);
+
+    // the sharer's read is on its way when the first eviction takes the line
+    env.hold_stop_acks[sharer] = 1;
+    env.issue(sharer, OP_READ_UNIQUE, line);
+    cycles = 0;
+    while (!env.stops[sharer].reading(line) && cycles < 100) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    env.issue(first_evictor, OP_READ_SHARED, make_line(25'h1f0004, set, bank, OWN));
+    cycles = 0;
+    while ((model.records_listing(bank, line, sharer, 0) == 0 || model.line_sharers(line) != (32'h1 << sharer))
+           && cycles < 400) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    env.issue(second_evictor, OP_READ_SHARED, make_line(25'h1f0005, set, bank, OWN));
+    cycles = 0;
+    while ((model.records_listing(bank, line, sharer, 1) < 2 || env.held_acks.size() < 2) && cycles < 400) begin
+      ring_cycles(1);
+      cycles++;
+    end
+
+    expect_coverage(model.records_listing(bank, line, sharer, 1) == 2 && env.held_acks.size() == 2,
+                    "two records of one line, both BACK_INVs sent and both acknowledgements held");
+
+    // first acknowledgement in, then the writer's read, then the second acknowledgement
+    env.release_first_ack();
+    cycles = 0;
+    while (model.records_listing(bank, line, sharer, 0) > 1 && cycles < 400) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    env.issue(writer, OP_READ_UNIQUE, line);
+    cycles = 0;
+    while (env.stops[writer].holds(line) == 0 && cycles < 400) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    snooped = int'(env.stops[writer].last_grant[7:2]);
+    env.hold_stop_acks[sharer] = 0;
+    env.release_acks();
+    wait_quiet(2000);
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'h0);
+    model.write_disable(bank, 8'h0);
+    $display("two records: the writer's grant counts %0d snoops", snooped);
+    if (snooped < 1 || !dest_of(env.stops[writer].last_grant)[writer]) begin
+      board.error($sformatf("writer's read of %010h did not snoop stop %0d, listed in the second record: %s", line,
+                            sharer, flit_text(env.stops[writer].last_grant)));
+    end
+  endtask
+
+  // full sets at the stop's full rate: one lookup in four allocates into a
+  // full set whose victim has one sharer, and its acknowledgement is a second
+  task automatic run_full_set_rate();
+    int rate;
+    int allocations;
+    int lookups;
+    int most_usage;
+    bit [31:0] usage;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 128; set < 144; set++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          int holder;
+          do holder = rng.below(STOPS); while (holder == OWN);
+          paced_issue(holder, OP_READ_SHARED, make_line({5'h1e, 3'(w), 17'(set)}, set, b, OWN));
+        end
+      end
+    end
+    wait_quiet(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 128; set < 144; set++) begin
+        if (model.valid_ways(b, set) != WAYS) board.error($sformatf("bank %0d set %0d not full before the window", b, set));
+      end
+    end
+
+    env.workload_on = 1;
+    env.workload_limit = 6;
+    env.hold_target = 3;
+    env.workload_set_base = 0;
+    env.workload_sets = 128;
+    env.allocate_percent = 40;
+    env.full_set_base = 128;
+    env.full_set_count = 16;
+    env.window_lookups = 0;
+    env.window_start = env.edge_count + 500;
+    env.window_end = env.window_start + 4000;
+    while (env.edge_count < env.window_start + 2) ring_cycles(1);
+    model.most_records = 0;
+    allocations = model.full_set_allocations;
+    lookups = model.lookups[0] + model.lookups[1] + model.lookups[2] + model.lookups[3];
+    most_usage = 0;
+    while (env.edge_count < env.window_end + 2) begin
+      for (int b = 0; b < BANKS; b++) begin
+        reg_read(bank_register(b, BANK_PUT_USAGE), usage);
+        if (usage[15:8] > most_usage) most_usage = usage[15:8];
+        if (verbose) $display("rate %0d: taken %0d dispatch retries %0d cap retries %0d records %0d %0d %0d %0d usage %04h",
+                              env.edge_count, env.taken_total, env.retried_total, model.cap_retries, model.records_in_use(0),
+                              model.records_in_use(1), model.records_in_use(2), model.records_in_use(3), usage[15:0]);
+      end
+    end
+    allocations = model.full_set_allocations - allocations;
+    lookups = model.lookups[0] + model.lookups[1] + model.lookups[2] + model.lookups[3] - lookups;
+    traffic_off();
+    env.allocate_percent = 0;
+    wait_quiet(6000);
+    rate = env.window_lookups * 1000 / 4000;
+    $display("full-set rate: %0d lookups in the window, %0d%% of them allocations into full sets, %0d dispatch retries in all, most records %0d by the model",
+             env.window_lookups, allocations * 100 / (lookups > 0 ? lookups : 1), env.retried_total, model.most_records);
+    $display("FIGURE full_sets_lookups_per_kcycle %0d", rate);
+    $display("FIGURE records_in_use_max %0d", most_usage);
+    expect_coverage(allocations * 100 / (lookups > 0 ? lookups : 1) >= 20, "a quarter of the lookups allocating into full sets");
+    // each allocation sends its result and one BACK_INV and brings back one
+    // flitless acknowledgement, and the other two lookups of four send one
+    // flit each: four lookups need four egress slots, so the two slots per
+    // cycle bound the stop at 2,000 lookups per 1,000 cycles, as without
+    // allocations. The run must reach 90% of that.
+    if (rate < 1800) board.error($sformatf("%0d lookups per 1,000 cycles with full-set allocations, below 1,800", rate));
   endtask
 
   // local home requests
@@ -886,8 +1112,9 @@ module skua_rs_tb;
     reg_expect(bank_register(2, BANK_PARITY_ERRORS), 32'h1, "PARITY_ERRORS after the row was rewritten");
     expect_coverage(model.parity_lookups == 1, "one lookup with bad parity");
 
-    // the line read through bad parity is shared with every stop until a unique read takes it
-    parity_read((requester + 11) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 0);
+    // the line read through bad parity is shared after downgrade with every stop until a unique
+    // read takes it, so a shared read meanwhile snoops all others
+    parity_read((requester + 11) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 31);
     parity_read((requester + 12) % 32, OP_READ_UNIQUE, make_line(25'd401, 77, 2, OWN), 31);
     parity_read((requester + 12) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 0);
 
@@ -960,6 +1187,8 @@ module skua_rs_tb;
     rng = new(seed);
     model = new(OWN, RECORD_CAP);
     board = new(OWN);
+    board.model = model;
+    void'($value$plusargs("error_limit=%d", board.error_limit));
     env = new(OWN, model, board, rng);
     agent = new(OWN, board, model, rng);
     started = 1;
@@ -984,6 +1213,7 @@ module skua_rs_tb;
     wait_quiet(6000);
     ring_cycles(20);
     check_counters();
+    board.report_numbers();
 
     $display("FIGURE cycles %0d", env.edge_count - run_start_edge);
     if (board.errors == 0) $display("BENCH PASS");

@@ -13,15 +13,22 @@ package skua_tb_pkg;
   typedef struct {
     line_t line;
     bit [31:0] sharers;
+    bit [31:0] sent;
+    int id;
   } record_t;
 
-  // expected flit with the bits that must match
+  // expected flit with the bits that must match; exact tells that the model
+  // knows the bank number, record names the record of a BACK_INV and
+  // local_id the local lookup that sent a result
   typedef struct {
     flit_t flit;
     flit_t care;
     int bank;
     int kind;
     longint taken;
+    bit exact;
+    int record;
+    int local_id;
   } expect_t;
 
   typedef struct {
@@ -76,6 +83,7 @@ package skua_tb_pkg;
 
   localparam flit_t CARE_ALL = {112{1'b1}};
   localparam flit_t CARE_NO_DEST = {32'h0, {80{1'b1}}};
+  localparam flit_t CARE_NO_NUMBER = {{90{1'b1}}, 10'h0, 12'hfff};
 
   // register map
   localparam bit [15:0] REG_STOP_ID = 16'h0000;
@@ -128,6 +136,24 @@ package skua_tb_pkg;
 
   function automatic bit [21:0] payload_of(flit_t f);
     return f[21:0];
+  endfunction
+
+  function automatic bit [9:0] number_of(flit_t f);
+    return f[21:12];
+  endfunction
+
+  function automatic flit_t with_number(flit_t f, bit [9:0] number);
+    flit_t result;
+    result = f;
+    result[21:12] = number;
+    return result;
+  endfunction
+
+  // bank numbers wrap, so a comparison holds for lookups fewer than 512 apart
+  function automatic bit number_before(bit [9:0] first, bit [9:0] second);
+    bit [9:0] distance;
+    distance = second - first;
+    return distance != 0 && distance < 512;
   endfunction
 
   function automatic int home_of(line_t line);

@@ -3,6 +3,7 @@ import skua_tb_pkg::*;
 class stop_scoreboard;
 
   int own;
+  directory_model model;
   int errors;
   int error_limit;
   longint now;
@@ -38,6 +39,18 @@ class stop_scoreboard;
   int local_deliveries;
   int copy_deliveries;
 
+  // bank numbers: wrong ones are counted after the first few reports, so that
+  // the other checks still run
+  int number_errors;
+  int numbers_checked;
+  bit number_seen [BANKS][3];
+  bit [9:0] last_number [BANKS][3];
+
+  // copies held by the agents of every stop
+  bit [31:0] readers [line_t];
+  bit [31:0] writers [line_t];
+  int writer_errors;
+
   function new(int own_stop);
     own = own_stop;
     error_limit = 20;
@@ -63,6 +76,11 @@ class stop_scoreboard;
     home_retries = 0;
     slot_marks = 0;
     local_requests = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < 3; p++) number_seen[b][p] = 0;
+    end
+    readers.delete();
+    writers.delete();
   endfunction
 
   function void error(string text);
@@ -75,31 +93,100 @@ class stop_scoreboard;
   endfunction
 
   // one message of the home, split by direction as the bank must send it
-  function void expect_message(flit_t message, int bank, int kind, longint taken);
+  function void expect_message(expect_t message, longint taken);
     bit [31:0] dest;
     expect_t entry;
-    dest = dest_of(message);
-    entry.bank = bank;
-    entry.kind = kind;
+    dest = dest_of(message.flit);
+    entry = message;
     entry.taken = taken;
     entry.care = CARE_ALL;
     for (int d = 0; d < 2; d++) begin
       bit [31:0] part;
       part = dest & direction_mask(own, d);
       if (part != 0) begin
-        entry.flit = with_dest(message, part);
+        entry.flit = with_dest(message.flit, part);
         ring_expect[d].push_back(entry);
       end
     end
     if (dest[own]) begin
-      entry.flit = with_dest(message, 32'h1 << own);
+      entry.flit = with_dest(message.flit, 32'h1 << own);
       entry.care[111:80] = 0;
       local_expect.push_back(entry);
     end
   endfunction
 
+  function void number_error(string text);
+    number_errors++;
+    if (number_errors <= 4) error(text);
+  endfunction
+
+  // results of a bank leave each port in lookup order, so their numbers rise
+  function void check_number(flit_t seen, expect_t entry, int port);
+    string name;
+    name = (port == DIR_CW) ? "cw" : (port == DIR_CCW) ? "ccw" : "local";
+    numbers_checked++;
+    if (entry.exact && number_of(seen) != number_of(entry.flit)) begin
+      number_error($sformatf("%s flit of bank %0d carries number %0d, lookup %0d: %s", name, entry.bank,
+                             number_of(seen), number_of(entry.flit), flit_text(seen)));
+    end
+    if (entry.kind != KIND_RESULT) return;
+    if (number_seen[entry.bank][port] && !number_before(last_number[entry.bank][port], number_of(seen))) begin
+      number_error($sformatf("%s result of bank %0d numbered %0d after %0d: %s", name, entry.bank,
+                             number_of(seen), last_number[entry.bank][port], flit_text(seen)));
+    end
+    number_seen[entry.bank][port] = 1;
+    last_number[entry.bank][port] = number_of(seen);
+  endfunction
+
+  function void report_numbers();
+    if (number_errors > 4) error($sformatf("%0d flits in all carried a wrong bank number", number_errors));
+  endfunction
+
+  // single writer: an exclusive copy and any other copy of a line never coexist
+  function void copy_state(int stop, line_t line, bit [1:0] state);
+    bit [31:0] shared_by;
+    bit [31:0] owned_by;
+    shared_by = readers.exists(line) ? readers[line] : 0;
+    owned_by = writers.exists(line) ? writers[line] : 0;
+    shared_by[stop] = (state == 1);
+    owned_by[stop] = (state == 2);
+    if (shared_by == 0 && owned_by == 0) begin
+      readers.delete(line);
+      writers.delete(line);
+      return;
+    end
+    readers[line] = shared_by;
+    writers[line] = owned_by;
+    if (owned_by != 0 && popcount(owned_by | shared_by) > 1) begin
+      writer_errors++;
+      error($sformatf("line %010h held exclusive by stops %08h and shared by stops %08h (stop %0d changed)", line,
+                      owned_by, shared_by, stop));
+    end
+  endfunction
+
+  function bit [31:0] holders(line_t line);
+    return (readers.exists(line) ? readers[line] : 0) | (writers.exists(line) ? writers[line] : 0);
+  endfunction
+
   function bit same(flit_t seen, expect_t entry);
     return ((seen ^ entry.flit) & entry.care) == 0;
+  endfunction
+
+  function bit same_but_number(flit_t seen, expect_t entry);
+    return ((seen ^ entry.flit) & entry.care & CARE_NO_NUMBER) == 0;
+  endfunction
+
+  // a bank flit found by its fields, the number checked apart
+  function int find_expected(flit_t seen, ref expect_t list[$]);
+    foreach (list[i]) if (same(seen, list[i])) return i;
+    foreach (list[i]) if (list[i].kind != KIND_AGENT && same_but_number(seen, list[i])) return i;
+    return -1;
+  endfunction
+
+  function void bank_flit_seen(flit_t seen, expect_t entry, int port);
+    check_number(seen, entry, port);
+    if (entry.kind == KIND_BACK_INV && model != null) model.back_inv_sent(entry.bank, entry.record, dest_of(seen));
+    if (entry.local_id >= 0 && model != null) model.local_result_seen(entry.local_id);
   endfunction
 
   // an injected flit on an egress: a bank message or the agent queue head
@@ -114,10 +201,7 @@ class stop_scoreboard;
   function void injection(int direction, flit_t seen);
     int found;
     count_fill(direction, seen);
-    found = -1;
-    foreach (ring_expect[direction][i]) begin
-      if (found < 0 && same(seen, ring_expect[direction][i])) found = i;
-    end
+    found = find_expected(seen, ring_expect[direction]);
     if (found >= 0) begin
       expect_t entry;
       entry = ring_expect[direction][found];
@@ -134,6 +218,7 @@ class stop_scoreboard;
       end
       if (entry.kind != KIND_AGENT) begin
         int latency;
+        bank_flit_seen(seen, entry, direction);
         latency = int'(now - 1 - entry.taken);
         if (latency > max_latency) max_latency = latency;
         latency_samples++;
@@ -185,9 +270,12 @@ class stop_scoreboard;
         return;
       end
     end
-    foreach (local_expect[i]) begin
-      if (same(seen, local_expect[i])) begin
-        local_expect.delete(i);
+    begin
+      int found;
+      found = find_expected(seen, local_expect);
+      if (found >= 0) begin
+        bank_flit_seen(seen, local_expect[found], DIR_LOCAL);
+        local_expect.delete(found);
         local_deliveries++;
         return;
       end
