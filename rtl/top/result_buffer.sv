@@ -1,11 +1,13 @@
 module result_buffer
   import skua_pkg::*;
 #(
-  parameter bit BYPASS = 1'b1
+  parameter bit BYPASS = 1'b1,
+  parameter bit OWN_MASK = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic [STOPS-1:0]  own_mask,
 
   input  logic              port_valid,
   input  logic [FLIT_W-1:0] port_flit,
@@ -24,14 +26,24 @@ module result_buffer
   // the bank drives them as constants; those bits are neither stored nor
   // read from the port but rebuilt at the head, so that no register here
   // captures a constant partition output
-  localparam int KEPT_W = FLIT_W - 2;
+  // a local result is addressed to the own stop alone, so with OWN_MASK its
+  // destination mask is rebuilt from the stop number as well; this keeps 32
+  // wires a bank out of the vertical channel
+  localparam int MASK_KEPT = OWN_MASK ? 0 : STOPS;
+  localparam int KEPT_W = FLIT_W - 2 - (STOPS - MASK_KEPT);
   localparam int LOW_W = SNOOP_COUNT_LSB + 5;
 
   logic [KEPT_W-1:0] port_kept;
   logic [KEPT_W-1:0] head_kept;
 
-  assign port_kept = {port_flit[FLIT_W-1:OPCODE_LSB+4], port_flit[OPCODE_LSB+2:LOW_W+1], port_flit[LOW_W-1:0]};
-  assign head_flit = {head_kept[KEPT_W-1:OPCODE_LSB+2], 1'b1, head_kept[OPCODE_LSB+1:LOW_W], 1'b0, head_kept[LOW_W-1:0]};
+  if (OWN_MASK) begin : g_own_mask
+    assign port_kept = {port_flit[OPCODE_LSB+2:LOW_W+1], port_flit[LOW_W-1:0]};
+    assign head_flit = {own_mask, 1'b1, head_kept[KEPT_W-1:LOW_W], 1'b0, head_kept[LOW_W-1:0]};
+  end else begin : g_port_mask
+    assign port_kept = {port_flit[FLIT_W-1:OPCODE_LSB+4], port_flit[OPCODE_LSB+2:LOW_W+1], port_flit[LOW_W-1:0]};
+    assign head_flit = {head_kept[KEPT_W-1:OPCODE_LSB+2], 1'b1, head_kept[OPCODE_LSB+1:LOW_W], 1'b0,
+                        head_kept[LOW_W-1:0]};
+  end
 
   logic [COUNT_W-1:0]           count;
   logic [INDEX_W-1:0]           write_index;
@@ -110,7 +122,8 @@ module result_buffer
   assign no_overflow_holds = !(port_valid && count == COUNT_W'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) ##3 no_overflow_holds);
   logic fixed_fields_hold;
-  assign fixed_fields_hold = !port_valid || (port_flit[OPCODE_LSB+3] && !port_flit[LOW_W]);
+  assign fixed_fields_hold = !port_valid || (port_flit[OPCODE_LSB+3] && !port_flit[LOW_W]
+                                             && (!OWN_MASK || port_flit[FLIT_W-1:DEST_LSB] == own_mask));
   assert property (@(posedge clk) disable iff (!rst_n) ##3 fixed_fields_hold);
 
 endmodule

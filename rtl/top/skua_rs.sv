@@ -239,6 +239,7 @@ module skua_rs
       .clk(clk_ring),
       .rst_n(ring_rst_n),
       .scan_en(scan_en),
+      .own_mask(own_mask),
       .port_valid(result_cw_valid[bank]),
       .port_flit(result_cw_flit[bank]),
       .credit(result_cw_credit[bank]),
@@ -251,6 +252,7 @@ module skua_rs
       .clk(clk_ring),
       .rst_n(ring_rst_n),
       .scan_en(scan_en),
+      .own_mask(own_mask),
       .port_valid(result_ccw_valid[bank]),
       .port_flit(result_ccw_flit[bank]),
       .credit(result_ccw_credit[bank]),
@@ -262,11 +264,13 @@ module skua_rs
     // local results have no latency target, so their buffers give the
     // staging buffer registered flits only
     result_buffer #(
-      .BYPASS(1'b0)
+      .BYPASS(1'b0),
+      .OWN_MASK(1'b1)
     ) u_local_buffer (
       .clk(clk_ring),
       .rst_n(ring_rst_n),
       .scan_en(scan_en),
+      .own_mask(own_mask),
       .port_valid(result_local_valid[bank]),
       .port_flit(result_local_flit[bank]),
       .credit(result_local_credit[bank]),
