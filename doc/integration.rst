@@ -28,7 +28,8 @@ use.
    the requests of both cores. A request is outstanding from the flit's
    transfer on ``agent_in`` until its ``RETRY``, its ``RESULT_EVICT``, or its
    grant and all the snoop acknowledgements that the grant counts have
-   arrived.
+   arrived. Never read a line held exclusive, and never send ``READ_SHARED``
+   for a line held shared (``READ_UNIQUE`` from shared is the upgrade).
 4. Resend a retried request later. After a ``RETRY`` the request is no longer
    outstanding at the home. The delay is the agent's choice but must be finite.
    A ``RETRY`` whose payload names ``BINV_ACK`` must be answered by sending that

@@ -933,6 +933,8 @@ Every run checks the following:
   match the model when the stop is idle.
 - No line is ever held exclusive by one stop while another stop holds it
   (single writer), checked over the copies of every agent at every change.
+- No agent has two requests for one line outstanding, reads a line it holds
+  exclusive, or sends ``READ_SHARED`` for a line it holds shared.
 
 .. list-table::
    :header-rows: 1
@@ -989,16 +991,29 @@ to the home must then snoop A, and A and that stop never own the line at once.
 
 In the full-set rate window of 4,000 cycles about one lookup in four allocates
 into a full set whose victim has one sharer elsewhere on the ring, and
-requesters are spread over both directions. Each such allocation sends its
-result and one ``BACK_INV``, its acknowledgement returns as a lookup that sends
-nothing, and the other two lookups of four send one flit each. Four lookups
-then need four egress slots, so the two slots per cycle bound the stop at 2,000
-lookups per 1,000 cycles, as without allocations.
-``full_sets_lookups_per_kcycle`` must be at least 1,800 (90% of the bound), and
-``records_in_use_max`` reports the most records read from ``PUT_USAGE``. As
-built the stop reaches about 800. The oldest lookup of a bank then waits about
-three cycles in four for a result credit, and the dispatch retries about one
-request per cycle, so both ``full_sets`` runs fail.
+requesters are spread over both directions. A lookup then needs one egress slot
+on average, because an allocation sends its result and one ``BACK_INV``, its
+acknowledgement comes back as a lookup that sends nothing, and every other
+lookup sends one flit. The two buses give two egress slots per cycle, which
+bounds the stop at 2,000 lookups per 1,000 cycles. Every taken request frees its
+slot, but a result leaves on the other bus from its request and a ``BACK_INV``
+can leave later than its lookup. With a request in every slot such a flit finds
+only slots freed by later requests, so a backlog never drains and the ring, not
+the bank, sets the rate. Four slots of five therefore carry requests, an offered
+1,600 lookups per 1,000 cycles, and the fifth reaches the stop empty. Each
+offered slot belongs to one requester distance in turn, and a stop nearer the
+home may fill it when its owner does not, so acknowledgements from the stops
+next to the home are not starved.
+
+The stop must take every offered request without a dispatch retry
+(``full_sets_retries`` must be 0), and ``full_sets_lookups_per_kcycle`` must be
+at least 1,500. ``records_in_use_max`` reports the most records read from
+``PUT_USAGE``. As built the stop takes 1,597 to 1,600 lookups per 1,000
+cycles, but a lookup queue fills now and then, and one of the two
+``full_sets`` runs fails with 3 to 10 dispatch retries (which one depends on
+the simulator's event order). Each bank waits for a result credit in about one
+cycle in six, and in more than half of those cycles it lacks only the second
+credit that a port owing a ``BACK_INV`` needs.
 
 RTL freeze
 ----------

@@ -60,10 +60,21 @@ class coherent_stop;
     return reads.exists(line);
   endfunction
 
+  // no read of a line held exclusive, and no shared read of a line held shared
+  function bit may_request(bit [3:0] opcode, line_t line);
+    if (opcode == OP_READ_SHARED) return holds(line) == 0;
+    if (opcode == OP_READ_UNIQUE) return holds(line) != 2;
+    return 1;
+  endfunction
+
   // a request leaves for the home
   function void request_sent(flit_t f);
     line_t line;
     line = line_of(f);
+    if (!may_request(opcode_of(f), line)) begin
+      board.error($sformatf("stop %0d sent %s for a line it holds in state %0d: %s", stop, opcode_name(opcode_of(f)),
+                            holds(line), flit_text(f)));
+    end
     case (opcode_of(f))
       OP_READ_SHARED, OP_READ_UNIQUE: begin
         if (!reads.exists(line)) begin
@@ -283,6 +294,10 @@ class core_agent;
 
   function void request(bit [3:0] opcode, line_t line);
     request_t entry;
+    if (outstanding.exists(line)) begin
+      board.error($sformatf("agent requested %s of %010h with its %s still outstanding", opcode_name(opcode), line,
+                            opcode_name(outstanding[line].opcode)));
+    end
     entry.opcode = opcode;
     entry.txn = next_txn;
     entry.core = rng.next() & 1;
@@ -295,12 +310,14 @@ class core_agent;
 
   function void traffic();
     int to;
+    bit [3:0] opcode;
     if (outq.size() >= queue_target) return;
     if (rng.below(100) < remote_percent) begin
       line_t line;
       do to = rng.below(STOPS); while (to == own);
       line = make_line(25'(rng.next()), rng.below(SETS), rng.below(BANKS), to);
-      if (!outstanding.exists(line)) request(rng.chance(50) ? OP_READ_SHARED : (rng.chance(50) ? OP_READ_UNIQUE : OP_EVICT), line);
+      opcode = rng.chance(50) ? OP_READ_SHARED : (rng.chance(50) ? OP_READ_UNIQUE : OP_EVICT);
+      if (!outstanding.exists(line) && protocol.may_request(opcode, line)) request(opcode, line);
     end
     if (rng.below(100) < other_percent) begin
       do to = rng.below(STOPS); while (to == own || (target_direction >= 0 && direction_to(own, to) != target_direction));
@@ -322,9 +339,9 @@ class core_agent;
       if (hot_sets > 0) line = make_line(25'(rng.below(hot_tags)), 100 + rng.below(hot_sets), bank, own);
       else line = make_line(25'(rng.below(64)), rng.below(128), bank, own);
       if (!outstanding.exists(line) && (hot_sets > 0 || model.valid_ways(bank, set_of(line)) < 6)) begin
-        bit [3:0] opcode;
         opcode = model.line_valid(line) ? (rng.chance(hot_sets > 0 ? 10 : 50) ? OP_EVICT : OP_READ_UNIQUE)
                                         : (rng.chance(50) ? OP_READ_SHARED : OP_READ_UNIQUE);
+        if (!protocol.may_request(opcode, line)) opcode = OP_EVICT;
         request(opcode, line);
       end
     end

@@ -60,6 +60,8 @@ class ring_environment;
   int retry_delay;
   int retry_spread;
   int full_sets_first_bank;
+  int offer_period;
+  int offer_slots;
   bit hold_acks;
   bit hold_stop_acks [STOPS];
   int held_ack_stops [$];
@@ -75,6 +77,7 @@ class ring_environment;
   longint window_start;
   longint window_end;
   int window_lookups;
+  int window_retries;
   int taken_total;
   int retried_total;
   int victim_with_request;
@@ -177,6 +180,10 @@ class ring_environment;
 
   function flit_t new_request(int stop, bit [3:0] opcode, line_t line, bit tracked);
     request_t entry;
+    if (outstanding.exists(key(stop, line))) begin
+      board.error($sformatf("stop %0d requested %s of %010h with its %s still outstanding", stop,
+                            opcode_name(opcode), line, opcode_name(outstanding[key(stop, line)].opcode)));
+    end
     entry.opcode = opcode;
     entry.txn = next_txn[stop];
     entry.core = rng.next() & 1;
@@ -190,6 +197,23 @@ class ring_environment;
 
   function bit busy_line(int stop, line_t line);
     return outstanding.exists(key(stop, line));
+  endfunction
+
+  // held lines, each listed once, are evicted by the workload when no request of theirs is outstanding
+  function void hold(int stop, line_t line);
+    foreach (held[stop][bank_of(line)][i]) if (held[stop][bank_of(line)][i] == line) return;
+    held[stop][bank_of(line)].push_back(line);
+  endfunction
+
+  function bit take_held(int stop, int bank, output line_t line);
+    foreach (held[stop][bank][i]) begin
+      if (!busy_line(stop, held[stop][bank][i])) begin
+        line = held[stop][bank][i];
+        held[stop][bank].delete(i);
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function void issue(int stop, bit [3:0] opcode, line_t line);
@@ -236,7 +260,7 @@ class ring_environment;
       bit [44:0] k;
       k = key(stop, stops[stop].finished[i]);
       if (outstanding.exists(k)) begin
-        if (outstanding[k].tracked) held[stop][bank_of(stops[stop].finished[i])].push_back(stops[stop].finished[i]);
+        if (outstanding[k].tracked) hold(stop, stops[stop].finished[i]);
         outstanding.delete(k);
         outstanding_count[stop]--;
       end
@@ -407,9 +431,10 @@ class ring_environment;
     end
     if (held[stop][bank].size() > 0 && (held[stop][bank].size() >= hold_target || rng.chance(40))) begin
       line_t line;
-      line = held[stop][bank].pop_front();
-      f = new_request(stop, OP_EVICT, line, 1);
-      return 1;
+      if (take_held(stop, bank, line)) begin
+        f = new_request(stop, OP_EVICT, line, 1);
+        return 1;
+      end
     end
     begin
       line_t line;
@@ -435,8 +460,10 @@ class ring_environment;
           1: opcode = OP_EVICT;
           default: opcode = OP_READ_SHARED;
         endcase
-        f = new_request(stop, opcode, line, 0);
-        return 1;
+        if (stops[stop].may_request(opcode, line)) begin
+          f = new_request(stop, opcode, line, 0);
+          return 1;
+        end
       end
     end
     return 0;
@@ -457,8 +484,9 @@ class ring_environment;
       for (int w = 0; w < WAYS; w++) begin
         if (model.state[bank][set][w] != 0 && model.sharers[bank][set][w][stop]) begin
           line = make_line(model.tag[bank][set][w], set, bank, own);
-          if (!busy_line(stop, line)) begin
-            f = new_request(stop, rng.chance(70) ? OP_READ_UNIQUE : OP_READ_SHARED, line, 0);
+          if (!busy_line(stop, line) && stops[stop].holds(line) != 2) begin
+            opcode = (stops[stop].holds(line) == 1 || rng.chance(70)) ? OP_READ_UNIQUE : OP_READ_SHARED;
+            f = new_request(stop, opcode, line, 0);
             return 1;
           end
         end
@@ -474,8 +502,10 @@ class ring_environment;
           3: opcode = OP_EVICT;
           default: opcode = OP_READ_SHARED;
         endcase
-        f = new_request(stop, opcode, line, 0);
-        return 1;
+        if (stops[stop].may_request(opcode, line)) begin
+          f = new_request(stop, opcode, line, 0);
+          return 1;
+        end
       end
     end
     return 0;
@@ -493,11 +523,27 @@ class ring_environment;
     send_now(held_ack_stops.pop_front(), held_acks.pop_front(), 0);
   endfunction
 
+  // with offer_period set, offer_slots slots of every offer_period may bring the stop under test a
+  // home request and the rest reach it empty. Each offered slot belongs to one sender distance and
+  // is left to the stops nearer the home when its owner does not fill it, so that no stop starves.
+  function bit offered(int stop, int direction, longint arrival);
+    int distance;
+    int owner;
+    if (offer_period == 0) return 1;
+    if (arrival % offer_period >= offer_slots) return 0;
+    distance = (direction == DIR_CW) ? (own - stop + STOPS) % STOPS : (stop - own + STOPS) % STOPS;
+    owner = 1 + int'((arrival % 4 * 4 + arrival / 4) % 16);
+    return distance <= owner;
+  endfunction
+
   function bit pick(int stop, int direction, longint arrival, output flit_t f);
-    if (outq[stop][direction].size() > 0) begin
+    bit gap;
+    gap = !offered(stop, direction, arrival);
+    if (outq[stop][direction].size() > 0 && !(gap && home_bound(opcode_of(outq[stop][direction][0])))) begin
       f = outq[stop][direction].pop_front();
       return 1;
     end
+    if (gap) return 0;
     if (workload_on && workload_request(stop, direction, arrival, f)) return 1;
     if (flood_on && flood_request(stop, direction, f)) return 1;
     if (full_sets_on && full_sets_request(stop, direction, f)) return 1;
@@ -580,6 +626,7 @@ class ring_environment;
         if (leaving.valid && leaving.flit == retry) begin
           board.home_retries++;
           retried_total++;
+          if (edge_count - 2 >= window_start && edge_count - 2 < window_end) window_retries++;
           if (clear_window) ring_retries_after_reset++;
           passing_header(direction, arriving, leaving);
           return;

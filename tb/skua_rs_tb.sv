@@ -721,8 +721,10 @@ module skua_rs_tb;
         for (int w = 0; w < WAYS; w++) begin
           if (model.state[b][set][w] != 0) begin
             int reader;
-            do reader = rng.below(STOPS); while (reader == OWN);
-            paced_issue(reader, OP_READ_UNIQUE, make_line(model.tag[b][set][w], set, b, OWN));
+            line_t line;
+            line = make_line(model.tag[b][set][w], set, b, OWN);
+            do reader = rng.below(STOPS); while (reader == OWN || !env.stops[reader].may_request(OP_READ_UNIQUE, line));
+            paced_issue(reader, OP_READ_UNIQUE, line);
           end
         end
       end
@@ -850,12 +852,13 @@ module skua_rs_tb;
     end
   endtask
 
-  // full sets at the stop's full rate: one lookup in four allocates into a
-  // full set whose victim has one sharer, and its acknowledgement is a second
+  // full sets at a rate the ring can carry: one lookup in four allocates into a full set whose
+  // victim has one sharer, and one slot in five reaches the stop without a request
   task automatic run_full_set_rate();
     int rate;
     int allocations;
     int lookups;
+    int flits;
     int most_usage;
     bit [31:0] usage;
     for (int b = 0; b < BANKS; b++) begin
@@ -882,13 +885,17 @@ module skua_rs_tb;
     env.allocate_percent = 40;
     env.full_set_base = 128;
     env.full_set_count = 16;
+    env.offer_period = 5;
+    env.offer_slots = 4;
     env.window_lookups = 0;
+    env.window_retries = 0;
     env.window_start = env.edge_count + 500;
     env.window_end = env.window_start + 4000;
     while (env.edge_count < env.window_start + 2) ring_cycles(1);
     model.most_records = 0;
     allocations = model.full_set_allocations;
     lookups = model.lookups[0] + model.lookups[1] + model.lookups[2] + model.lookups[3];
+    flits = board.injected[0] + board.injected[1];
     most_usage = 0;
     while (env.edge_count < env.window_end + 2) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -901,21 +908,32 @@ module skua_rs_tb;
     end
     allocations = model.full_set_allocations - allocations;
     lookups = model.lookups[0] + model.lookups[1] + model.lookups[2] + model.lookups[3] - lookups;
+    flits = board.injected[0] + board.injected[1] - flits;
     traffic_off();
     env.allocate_percent = 0;
+    env.offer_period = 0;
     wait_quiet(6000);
+    if (lookups == 0) lookups = 1;
     rate = env.window_lookups * 1000 / 4000;
-    $display("full-set rate: %0d lookups in the window, %0d%% of them allocations into full sets, %0d dispatch retries in all, most records %0d by the model",
-             env.window_lookups, allocations * 100 / (lookups > 0 ? lookups : 1), env.retried_total, model.most_records);
+    $display("full-set rate: %0d lookups and %0d dispatch retries in the window, %0d%% of the lookups allocations into full sets, %0d flits per 100 lookups, %0d cap retries, most records %0d by the model",
+             env.window_lookups, env.window_retries, allocations * 100 / lookups, flits * 100 / lookups, model.cap_retries,
+             model.most_records);
     $display("FIGURE full_sets_lookups_per_kcycle %0d", rate);
+    $display("FIGURE full_sets_retries %0d", env.window_retries);
     $display("FIGURE records_in_use_max %0d", most_usage);
-    expect_coverage(allocations * 100 / (lookups > 0 ? lookups : 1) >= 20, "a quarter of the lookups allocating into full sets");
-    // each allocation sends its result and one BACK_INV and brings back one
-    // flitless acknowledgement, and the other two lookups of four send one
-    // flit each: four lookups need four egress slots, so the two slots per
-    // cycle bound the stop at 2,000 lookups per 1,000 cycles, as without
-    // allocations. The run must reach 90% of that.
-    if (rate < 1800) board.error($sformatf("%0d lookups per 1,000 cycles with full-set allocations, below 1,800", rate));
+    expect_coverage(allocations * 100 / lookups >= 20, "a quarter of the lookups allocating into full sets");
+
+    // a lookup needs one egress slot on average, because an allocation sends its result and a BACK_INV,
+    // its acknowledgement comes back as a lookup that sends nothing, and every other lookup sends one
+    // flit. The two buses therefore bound the stop at 2,000 per 1,000 cycles. A taken request frees its
+    // slot, but a result leaves on the other bus and a BACK_INV after its lookup, so with a request in
+    // every slot such a flit finds only slots freed by later requests and its backlog never drains.
+    // Four slots of five carry requests (1,600 offered), and the fifth reaches the stop empty.
+    if (env.window_retries != 0) begin
+      board.error($sformatf("%0d requests retried by the dispatch at an offered rate of %0d per 1,000 cycles",
+                            env.window_retries, (env.window_lookups + env.window_retries) * 1000 / 4000));
+    end
+    if (rate < 1500) board.error($sformatf("%0d lookups per 1,000 cycles with full-set allocations, below 1,500", rate));
   endtask
 
   // local home requests
@@ -1116,6 +1134,9 @@ module skua_rs_tb;
     // read takes it, so a shared read meanwhile snoops all others
     parity_read((requester + 11) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 31);
     parity_read((requester + 12) % 32, OP_READ_UNIQUE, make_line(25'd401, 77, 2, OWN), 31);
+    // the owner drops its copy without an EVICT, since an agent never reads a line it holds exclusive,
+    // and its shared read then finds itself the owner
+    env.stops[(requester + 12) % 32].set_copy(make_line(25'd401, 77, 2, OWN), 0);
     parity_read((requester + 12) % 32, OP_READ_SHARED, make_line(25'd401, 77, 2, OWN), 0);
 
     // an evict from a stop that holds no copy still writes its row, and so takes the injection;
