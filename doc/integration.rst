@@ -34,19 +34,24 @@ use.
    outstanding at the home. The delay is the agent's choice but must be finite.
    A ``RETRY`` whose payload names ``BINV_ACK`` must be answered by sending that
    acknowledgement again, because the eviction record stays until it arrives.
-5. Answer every ``BACK_INV`` at once with a ``BINV_ACK`` to the home, also when
-   a request of the agent's own for that line is outstanding. If that request
-   is a ``READ_SHARED`` or ``READ_UNIQUE``, the line must not be kept after its
-   grant, which is used once and then dropped. The ``BINV_ACK`` must not wait
-   for the grant.
+5. Answer every ``BACK_INV`` with one ``BINV_ACK`` to the home. An agent with
+   no request for the line outstanding, or with an ``EVICT`` outstanding, drops
+   its copy and answers at once. While a ``READ_SHARED`` or ``READ_UNIQUE`` of
+   the agent's own for that line is at the home, the ``BACK_INV`` is held as
+   obligation 7 describes, and its ``BINV_ACK`` is sent when it takes effect.
 6. Treat a result whose ``src_stop`` is another stop as a snoop.
    ``RESULT_SHARED`` downgrades the line to shared and ``RESULT_UNIQUE``
    invalidates it. The agent then sends one ``SNOOP_ACK`` to the requester, also
    for a line it does not hold.
-7. Treat a snoop for a line whose grant has not arrived as applying after that
-   grant. The agent acknowledges such a snoop once the grant has arrived and
-   applies the downgrade or invalidation then. If a ``RETRY`` arrives instead
-   of the grant, the snoop applies at once. A snoop can overtake the grant
+7. Hold a snoop or ``BACK_INV`` for a line whose own ``READ_SHARED`` or
+   ``READ_UNIQUE`` is at the home, without acknowledging it, until the read's
+   grant or ``RETRY`` arrives. After a ``RETRY`` every held flit takes effect
+   and is acknowledged at once, because the read was not ordered at the bank.
+   After a grant, a held or later flit whose lookup number (``payload[21:12]``,
+   compared modulo 1024) is lower than the grant's acts on the copy held before
+   the read and is acknowledged at once. A flit whose number is higher waits
+   until the read has its grant and all its snoop acknowledgements, and then
+   acts on the installed copy. A snoop or ``BACK_INV`` can overtake the grant
    after a bounce, and this order keeps the agent from holding a copy that the
    directory has already given to another stop. The rule is checked by the
    message model (:doc:`models`).

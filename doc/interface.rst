@@ -686,6 +686,11 @@ Where requests meet
    * - Result buffer full
      - The bank issues no request until a credit returns on that port, and the
        lookups behind it wait in the queue in order.
+   * - A ``BACK_INV`` waiting for a result credit while lookups issue
+     - It leaves on a credit that no lookup has reserved, at first only while
+       two are unreserved. Once it has waited ``URGENT_WAIT`` cycles, lookups
+       leave it the last unreserved credit of its port, so its wait is bounded
+       as stated under back-invalidations in :doc:`specification`.
    * - ``WAY_DISABLE`` written while lookups are in flight
      - Takes effect for lookups issued after the write reaches the bank. Which
        lookups those are is free.

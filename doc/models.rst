@@ -30,7 +30,7 @@ Run                            Checked with        States       Time
 =============================  ==================  ===========  ===========
 ``ring_messages``              stuck states        921,184      59 to 94 s
 ``ring_messages.record_hits``  stuck states        413,960      15 to 26 s
-``bank_pipeline``              stuttering states   16,214,179   86 to 100 s
+``bank_pipeline``              stuttering states   17,853,675   108 to 115 s
 =============================  ==================  ===========  ===========
 
 Message model
@@ -94,16 +94,25 @@ each other, and line 2 is alone in set 1 and is read by stop 0 only. Requests
 come in rounds of three, and acknowledgements for the back-invalidations the
 bank sent may come at any time. Every stall and bypass of the specification's
 bank pipeline is modelled and no other: issue needs two unreserved PUT entries,
-an unreserved credit on each port (two on a port that a record still owes a
-BACK_INV) and no older lookup to the same set that has not yet inserted. A PUT
-row drains in a cycle without a read, stays searchable until the lookups that
-read the old row have searched it, and is marked for another write when an
-update merges into it after it was chosen for draining.
+an unreserved credit on each port (two on a port that the staged record owes
+once it is urgent) and no older lookup to the same set that has not yet
+inserted. A PUT row drains in a cycle without a read, stays searchable until the
+lookups that read the old row have searched it, and is marked for another write
+when an update merges into it after it was chosen for draining.
+
+The BACK_INVs of one record at a time leave from a staging register, each on a
+port that the result stage leaves free and on two unreserved credits, or on one
+once the record is urgent. Issue and send both decide on the credits at the
+start of the cycle, as in the RTL, so a credit counted by both would show. The
+record may turn urgent at any clock edge, which covers every wait limit. The
+staging register takes the next record at the edge at which it empties, one or
+two cycles sooner than in the RTL.
 
 A reference directory is updated as each lookup leaves the result stage. The
 model fails when a lookup reaches the result stage with a row that differs from
 the reference, when a PUT entry or a result buffer would overflow, when a flit
-is sent without a credit, when the number of records exceeds the cap, when a
+is sent without a credit, when the reservations on a port exceed its credits,
+when the number of records exceeds the cap, when a
 lookup is lost or counted twice, when an acknowledgement matches no record, and
 when the bank stops making progress (every enabled rule leaves the state
 unchanged) before all lookups and records have drained.
@@ -114,13 +123,6 @@ Protocol rules
 The following rules were not fixed by the plan. The first two were changed
 after the message model found the counterexamples described under
 `Findings`_.
-
-The RTL does not carry these rules yet. It has no bank sequence number (it
-drives ``payload[21:12]`` as zero), no state 3, and its acknowledgement
-matching takes the oldest record that lists the stop whether or not its
-BACK_INV has left. Until the RTL and the interface chapter follow them, the
-design as built keeps the faults F1 and F2, and the testbench, whose agent
-model takes a request as finished at its grant, does not exercise them.
 
 **Bank sequence number.** Each bank numbers its lookups, and every result and
 BACK_INV flit carries the number of the lookup that sent it in
@@ -207,62 +209,67 @@ one run of ``make faults``.
    * - ring_messages.fault1
      - a request ignores the eviction records of its line (record-hit run)
      - single writer
-     - 1,585
+     - 1,826
      - ``+test=full_sets``
    * - ring_messages.fault3
      - BINV_ACK does not clear the record
      - deadlock
-     - 4,721
+     - 5,679
      - ``+test=full_sets``
    * - ring_messages.fault4
      - a snoop is acted on at once while the own read is at the home
-     - directory tracks every holder
-     - 995
+     - exclusive holder is the directory owner
+     - 939
      - ``+test=flood``
    * - ring_messages.fault5
      - a BACK_INV is acted on at once while the own read is at the home
      - exclusive holder is the directory owner
-     - 492
+     - 1,594
      - ``+test=full_sets``
    * - ring_messages.fault6
      - the home bounces a request it cannot take instead of retrying it
      - deadlock
-     - 239,406
+     - 132,061
      - ``+test=flood``
    * - ring_messages.fault7
      - F2: the entry is plain shared after a downgrade
      - single writer
-     - 15,669
+     - 20,679
      - ``+test=workload``
    * - bank_pipeline.fault1
      - no set-hazard stall
      - stale directory row
-     - 10,226
+     - 10,243
      - ``+test=workload``
    * - bank_pipeline.fault2
      - no result credit reservation at issue
-     - flit sent without a credit
-     - 31,079
+     - reservations within the credits
+     - 1,496
      - ``+test=backpressure``
    * - bank_pipeline.fault5
      - a merge into an entry chosen for draining is not written again
      - stale directory row
-     - 10,567,486
+     - 6,738,433
      - ``+test=workload``
    * - bank_pipeline.fault6
      - BINV_ACK does not clear the record
      - deadlock
-     - 20,529
+     - 1,921
      - ``+test=full_sets``
    * - bank_pipeline.fault8
      - a PUT entry is freed when it is chosen for draining
      - stale directory row
-     - 4,245,902
+     - 5,949,747
      - ``+test=workload``
    * - bank_pipeline.fault9
      - F3: record cap ``PUT_ENTRIES - 1``, with a PUT of three entries
      - deadlock
-     - 5,446,443
+     - 4,423,473
+     - ``+test=full_sets``
+   * - bank_pipeline.fault10
+     - a BACK_INV that is not urgent leaves on a single unreserved credit
+     - reservations within the credits
+     - 27,351
      - ``+test=full_sets``
 
 What the models leave out
@@ -292,10 +299,10 @@ following are therefore not checked by them.
   every reset.
 * In the pipeline model, the local result port, registered credit returns (the
   top returns a credit at once and may send any number of flits between two
-  edges), and the extra credit kept for a port that owes a BACK_INV. That rule
-  keeps back-invalidations from starving, which an exhaustive check with a
-  free environment cannot show, so ``+test=full_sets`` must report that
-  records keep draining under full-rate lookups.
+  edges), and the wait limit of a staged record. The model checks that no
+  credit is counted twice for every time at which a record turns urgent, but
+  not that an urgent BACK_INV leaves, which an exhaustive check with a free
+  environment cannot show. The RTL asserts that bound in every bench run.
 * PUT overflow with reservations removed. At this size a set has at most one
   row entry and records stay within the cap, so the PUT cannot overflow even
   without reservations. The overflow check holds but is not seen to fail;

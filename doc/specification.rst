@@ -207,8 +207,10 @@ read it as a snoop (a downgrade for read-shared, an invalidation for
 read-unique). The grant carries the number of snooped stops, and the requester
 collects their acknowledgements, which travel as other traffic. An allocation
 that evicts a valid line sends a back-invalidation to the victim's sharers. Each
-sharer answers it at once with a back-invalidation acknowledgement to the home,
-which goes through the bank like a request and produces no result. The bank
+sharer answers it with a back-invalidation acknowledgement to the home, which
+goes through the bank like a request and produces no result. A sharer with its
+own read of the line at the home answers only after that read's grant or
+retry, as the protocol rules in :doc:`models` state. The bank
 splits every message by direction. A destination at clockwise distance 1 to 16
 goes clockwise, 17 to 31 counterclockwise, and the own stop goes to the local
 agent queue.
@@ -322,9 +324,9 @@ when all of the following hold:
 - no older lookup to the same set is between issue and its result stage,
 - for a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT``, two PUT entries are free
   beyond the two held by each such lookup in flight,
-- for the same opcodes, one result credit is free on each of the three result
-  ports, or two on a port where an eviction record still owes a
-  back-invalidation.
+- for the same opcodes, one result credit is unreserved on each of the three
+  result ports, or two on a port that an urgent back-invalidation waits for
+  (see `Back-invalidations`_).
 
 An issued lookup holds its two PUT entries (a row update and an eviction
 record) until the cycle after its result stage, because the free count is
@@ -390,10 +392,29 @@ Back-invalidations
 A record remembers which of its directions (clockwise, counterclockwise, local)
 still owe their back-invalidation flit. The records are served one at a time
 through a staging register, which also holds the record's lookup number for the
-flits and the PUT entry it came from. Such a flit takes its result port in a
-cycle when the result stage does not use that port and a credit is free, so it
-can leave after results of later lookups. The rule that a new lookup needs two
-credits on a port with a flit owed guarantees that the owed flit gets a credit.
+flits and the PUT entry it came from. A staged flit takes its result port in a
+cycle when the result stage does not use that port, so it can leave after
+results of later lookups, and it takes only a credit that no lookup has
+reserved.
+
+For its first 12 cycles in the staging register (``URGENT_WAIT``) a record is
+not urgent. Its flit then leaves only when at least two credits on its port are
+unreserved, so a lookup that issues in the same cycle still finds its own. The
+send thus never depends on the issue decision, which keeps that path short.
+From the 12th cycle on the record is urgent. A lookup then issues only when two
+credits are unreserved on each port that the record still owes, and the flit
+leaves on one unreserved credit. The unreserved credits of such a port can then
+only grow until the flit has left, and since a result holds its credit from
+issue until the top returns it, no more than three results in a row can use one
+port. A staged flit therefore leaves within 15 cycles, not counting the urgent
+cycles in which its port has no unreserved credit, and the bank checks this
+bound with an assertion. Those cycles end as the top sends on the flits that
+hold the port's credits.
+
+A record that owes a flit but is not yet staged needs no credit kept for it. It
+is loaded when the staging register is empty and the PUT read port is free,
+which depends on no credit, and it then gets its credit by the rule above.
+
 A direction of a record counts as sent toward a stop once neither the record
 nor the staging register, while it holds that record, owes its flit. The
 acknowledgement search uses this with the direction of the acknowledging stop.
@@ -767,7 +788,9 @@ counterclockwise, so a direction port holds a credit for 0.5 x 6 + 0.5 x 4 =
 credits. Two entries would limit a bank to 0.4 lookups per cycle (1.6 per stop),
 and three allow 0.6 (2.4 per stop). ``RESULT_BUFFER_DEPTH`` is 3. A flit that
 waits in the buffer for a slot holds its credit longer, which uses up the 20%
-margin quickly, so the workload run is the check.
+margin quickly, so the workload run is the check. A back-invalidation holds a
+credit from its send, three cycles fewer than a result, and takes none at
+issue.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,12 +1031,12 @@ next to the home are not starved.
 The stop must take every offered request without a dispatch retry
 (``full_sets_retries`` must be 0), and ``full_sets_lookups_per_kcycle`` must be
 at least 1,500. ``records_in_use_max`` reports the most records read from
-``PUT_USAGE``. As built the stop takes 1,597 to 1,600 lookups per 1,000
-cycles, but a lookup queue fills now and then, and one of the two
-``full_sets`` runs fails with 3 to 10 dispatch retries (which one depends on
-the simulator's event order). Each bank waits for a result credit in about one
-cycle in six, and in more than half of those cycles it lacks only the second
-credit that a port owing a ``BACK_INV`` needs.
+``PUT_USAGE``. With the result credit rule of the bank pipeline (a lookup
+needs one unreserved credit on each port, and a ``BACK_INV`` waits for a second
+one until it is urgent) the stop takes all 1,600 offered lookups per 1,000
+cycles with no retry in both runs and both simulators. With the earlier rule,
+under which a port owing a ``BACK_INV`` needed two unreserved credits for every
+lookup, one of the runs saw 3 to 10 retries.
 
 RTL freeze
 ----------

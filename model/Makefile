@@ -14,7 +14,7 @@ FAULTS = \
 	ring_messages.1 ring_messages.3 ring_messages.4 ring_messages.5 \
 	ring_messages.6 ring_messages.7 \
 	bank_pipeline.1 bank_pipeline.2 bank_pipeline.5 bank_pipeline.6 \
-	bank_pipeline.8 bank_pipeline.9
+	bank_pipeline.8 bank_pipeline.9 bank_pipeline.10
 
 SETTINGS_ring_messages.1 = $(RECORD_HITS)
 SETTINGS_bank_pipeline.9 = PUT_ENTRIES=3 RECORD_CAP=1

@@ -29,6 +29,7 @@ type
   kind_t : enum { ROW, EVICTION };
 
   stop_set_t : array [stop_t] of boolean;
+  stop_credits_t : array [stop_t] of credit_t;
 
   -- tag and sharers are held at zero in an invalid row
   row_t : record
@@ -83,6 +84,11 @@ var
   credits : array [stop_t] of credit_t;
   credits_reserved : array [stop_t] of credit_t;
   top_buffer : array [stop_t] of credit_t;
+
+  -- the record whose BACK_INVs are being sent, and whether it has waited
+  -- long enough to be urgent
+  staging : 0..PUT_ENTRIES;
+  urgent : boolean;
 
   acks_owed : array [stop_t] of array [line_t] of 0..RECORD_CAP;
   budget : 0..REQUESTS;
@@ -151,12 +157,9 @@ begin
   return n;
 end;
 
-function record_owes(p : stop_t) : boolean;
+function staging_owes(p : stop_t) : boolean;
 begin
-  for e : entry_t do
-    if entry_used[e] & entries[e].kind = EVICTION & entries[e].owed[p] then return true; endif;
-  endfor;
-  return false;
+  return staging != PUT_ENTRIES & entries[staging].owed[p];
 end;
 
 function row_entry(s : set_t) : 0..PUT_ENTRIES;
@@ -185,20 +188,24 @@ begin
   return false;
 end;
 
-function credits_ready(p : stop_t) : boolean;
-var need : 0..2;
+-- issue and send decide on the state at the start of the cycle, so a
+-- lookup and a BACK_INV can count the same credit
+function credits_ready(unreserved : credit_t; urgent_owed : boolean) : boolean;
 begin
-  need := 1;
-  if record_owes(p) then need := 2; endif;
-  return credits[p] >= credits_reserved[p] + need;
+  return unreserved >= (urgent_owed ? 2 : 1);
 end;
 
-function may_issue(l : lookup_t) : boolean;
+function binv_ready(unreserved : credit_t) : boolean;
+begin
+  return unreserved >= (urgent | FAULT = 10 ? 1 : 2);
+end;
+
+function may_issue(l : lookup_t; unreserved : stop_credits_t; urgent_owed : stop_set_t) : boolean;
 begin
   if !is_request(l) then return true; endif;
   if entries_free() < entries_reserved + 2 then return false; endif;
   for p : stop_t do
-    if FAULT != 2 & !credits_ready(p) then return false; endif;
+    if FAULT != 2 & !credits_ready(unreserved[p], urgent_owed[p]) then return false; endif;
   endfor;
   return !set_busy(set_of(l.line));
 end;
@@ -374,6 +381,8 @@ begin
     top_buffer[p] := 0;
     for l : line_t do acks_owed[p][l] := 0; endfor;
   endfor;
+  staging := PUT_ENTRIES;
+  urgent := false;
   budget := REQUESTS;
   in_flight := 0;
 end;
@@ -413,13 +422,16 @@ ruleset p : stop_t do
   end;
 endruleset;
 
--- one clock edge
+-- one clock edge; with hurry the staged record turns urgent at this edge,
+-- which stands for any wait limit
 
+ruleset hurry : boolean do
 rule "clock"
-  lane_full[0] | queue_count > 0 | stage_full[3] | stage_full[4] | stage_full[5]
-  | drain_entry != PUT_ENTRIES
-  | exists e : entry_t do entry_used[e] & (entries[e].kind = EVICTION | entries[e].dirty) endexists
-  | exists e : entry_t do entry_used[e] & entries[e].kind = ROW endexists
+  (lane_full[0] | queue_count > 0 | stage_full[3] | stage_full[4] | stage_full[5]
+   | drain_entry != PUT_ENTRIES
+   | exists e : entry_t do entry_used[e] & (entries[e].kind = EVICTION | entries[e].dirty) endexists
+   | exists e : entry_t do entry_used[e] & entries[e].kind = ROW endexists)
+  & (!hurry | (staging != PUT_ENTRIES & !urgent))
 ==>
 var next3 : lookup_t;
     full3 : boolean;
@@ -427,7 +439,14 @@ var next3 : lookup_t;
     e : 0..PUT_ENTRIES;
     result_ports : stop_set_t;
     n : 0..QUEUE_DEPTH;
+    unreserved : stop_credits_t;
+    urgent_owed : stop_set_t;
 begin
+  for p : stop_t do
+    unreserved[p] := credits[p] - credits_reserved[p];
+    urgent_owed[p] := urgent & staging_owes(p);
+  endfor;
+
   -- sram access of this cycle: the drain write chosen at the last edge
   if drain_entry != PUT_ENTRIES then
     sram[drain_set] := drain_row;
@@ -456,21 +475,31 @@ begin
     finish(stage[5]);
   endif;
 
-  -- back-invalidations from the records on a port the result stage left free
-  for p : stop_t do
-    if !result_ports[p] & credits[p] > credits_reserved[p] then
-      e := PUT_ENTRIES;
-      for i : entry_t do
-        if e = PUT_ENTRIES & entry_used[i] & entries[i].kind = EVICTION & entries[i].owed[p] then e := i; endif;
-      endfor;
-      if e != PUT_ENTRIES then
+  -- back-invalidations of the staged record on a port the result stage left free
+  if staging != PUT_ENTRIES then
+    e := staging;
+    for p : stop_t do
+      if entries[e].owed[p] & !result_ports[p] & binv_ready(unreserved[p]) then
         send_flit(p);
         entries[e].owed[p] := false;
         acks_owed[p][entries[e].line] := acks_owed[p][entries[e].line] + 1;
         in_flight := in_flight + 1;
       endif;
+    endfor;
+    if none(entries[e].owed) then
+      staging := PUT_ENTRIES;
+      urgent := false;
+    elsif hurry then
+      urgent := true;
     endif;
-  endfor;
+  endif;
+  if staging = PUT_ENTRIES then
+    for i : entry_t do
+      if staging = PUT_ENTRIES & entry_used[i] & entries[i].kind = EVICTION & !none(entries[i].owed) then
+        staging := i;
+      endif;
+    endfor;
+  endif;
 
   -- a written entry stays searchable until the lookups that read the old
   -- row have searched
@@ -491,7 +520,7 @@ begin
   -- issue from the queue head into stage 3, else a drain write
   full3 := false;
   if queue_count > 0 then
-    if may_issue(queue[0]) then
+    if may_issue(queue[0], unreserved, urgent_owed) then
       next3 := queue[0];
       full3 := true;
       for j : queue_t do
@@ -548,6 +577,7 @@ begin
     endif;
   endfor;
 end;
+endruleset;
 
 -- new work once the bank has drained
 
@@ -563,6 +593,13 @@ end;
 
 invariant "reservations within the PUT"
   entries_reserved + (PUT_ENTRIES - entries_free()) <= PUT_ENTRIES + 2;
+
+invariant "reservations within the credits"
+  forall p : stop_t do credits_reserved[p] <= credits[p] endforall;
+
+invariant "staged record owes a BACK_INV"
+  staging = PUT_ENTRIES
+  | (entry_used[staging] & entries[staging].kind = EVICTION & !none(entries[staging].owed));
 
 invariant "records within the cap"
   records_in_use() <= record_cap();

@@ -56,8 +56,7 @@ module bank_put
   output logic [2:0]                                 read_owed,
 
   output logic [$clog2(ENTRIES+1)-1:0]               free_count,
-  output logic [$clog2(ENTRIES+1)-1:0]               record_count,
-  output logic [2:0]                                 owed_any
+  output logic [$clog2(ENTRIES+1)-1:0]               record_count
 );
 
   localparam int ROW_W = 2 * WORD_W;
@@ -329,12 +328,6 @@ module bank_put
     for (int index = 0; index < ENTRIES; index++) begin
       row_dirty[index] = entry_valid[index] && !entry_record[index] && entry_dirty[index];
       record_owing[index] = entry_valid[index] && entry_record[index] && entry_owed[index] != 3'b000;
-    end
-    for (int port = 0; port < 3; port++) begin
-      owed_any[port] = 1'b0;
-      for (int index = 0; index < ENTRIES; index++) begin
-        owed_any[port] = owed_any[port] || (entry_valid[index] && entry_record[index] && entry_owed[index][port]);
-      end
     end
   end
 

@@ -1,7 +1,8 @@
 module bank_result
   import skua_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 32,
+  parameter int URGENT_WAIT = 12
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -50,7 +51,6 @@ module bank_result
   input  logic [WORD_W-1:0]       read_data,
   input  logic [SEQUENCE_W-1:0]           read_number,
   input  logic [2:0]                      read_owed,
-  input  logic [2:0]                      owed_any,
   output logic                            staging_empty,
   output logic [2:0]                      staging_owed,
 
@@ -216,6 +216,7 @@ module bank_result
   logic [2:0]            binv_done;
   logic [1:0]            credit [3];
   logic [2:0]            credit_available [3];
+  logic                  urgent;
 
   // a credit returned by the top counts in the cycle its input register holds it
   always_comb begin
@@ -224,11 +225,14 @@ module bank_result
     end
   end
 
+  // a back-invalidation leaves only on a credit that a lookup issued in the
+  // same cycle cannot also take, so the send does not wait on the issue
+  // decision; once urgent, issue leaves it the last credit instead
   always_comb begin
     for (int port = 0; port < 3; port++) begin
       uses[port] = result_send && (destination & region[port]) != '0;
-      binv_send[port] = staging_owed[port] && !uses[port] && credit_available[port] != 3'd0
-                        && (staging_sharers & region[port]) != '0;
+      binv_send[port] = staging_owed[port] && !uses[port] && (staging_sharers & region[port]) != '0
+                        && (urgent ? credit_available[port] != 3'd0 : credit_available[port] >= 3'd2);
       binv_done[port] = binv_send[port] || (staging_sharers & region[port]) == '0;
     end
   end
@@ -242,6 +246,22 @@ module bank_result
       staging_owed <= read_owed;
     end else begin
       staging_owed <= staging_owed & ~binv_done;
+    end
+  end
+
+  // wait of the staged record; a record is loaded only into an empty
+  // staging register, so the count starts from zero
+  localparam int WAIT_W = $clog2(URGENT_WAIT);
+
+  logic [WAIT_W-1:0] staging_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || staging_empty) begin
+      staging_wait <= '0;
+      urgent <= 1'b0;
+    end else if (!urgent) begin
+      staging_wait <= staging_wait + 1'b1;
+      urgent <= staging_wait == WAIT_W'(URGENT_WAIT - 1);
     end
   end
 
@@ -274,7 +294,7 @@ module bank_result
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      if (staging_owed[port] || owed_any[port]) begin
+      if (urgent && staging_owed[port]) begin
         credit_ok[port] = credit_available[port] >= 3'd2;
       end else begin
         credit_ok[port] = credit_available[port] != 3'd0;
@@ -353,6 +373,22 @@ module bank_result
                                    ? number_distance != '0 && !number_distance[SEQUENCE_W-1]
                                    : number_distance == SEQUENCE_W'(1));
     flit_number_order: assert property (@(posedge clk) disable iff (!rst_n) ##3 flit_number_holds);
+
+    // a staged back-invalidation leaves within URGENT_WAIT cycles, not
+    // counting urgent cycles without an unreserved credit, and three more;
+    // at most three results in a row can use one port, since each holds its
+    // credit from issue until the top returns it
+    logic [$clog2(URGENT_WAIT + 5)-1:0] binv_wait;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || read_record) begin
+        binv_wait <= '0;
+      end else if (staging_owed[port] && !binv_send[port] && (!urgent || credit_available[port] != 3'd0)) begin
+        binv_wait <= binv_wait + 1'b1;
+      end
+    end
+
+    binv_bounded: assert property (@(posedge clk) disable iff (!rst_n) ##3 (binv_wait <= URGENT_WAIT + 3));
   end
 
 endmodule

@@ -346,7 +346,6 @@ module filter_bank
   logic [2:0]                  read_source_port;
   logic                        put_read_load;
   logic [2:0]                  put_read_owed;
-  logic [2:0]                  owed_any;
 
   // direction of the lookup's source, for the acknowledgement search
   logic [STOP_W-1:0] read_source;
@@ -406,8 +405,7 @@ module filter_bank
     .read_data(put_read_data),
     .read_owed(put_read_owed),
     .free_count(free_count),
-    .record_count(records_in_table),
-    .owed_any(owed_any)
+    .record_count(records_in_table)
   );
 
   // compare
@@ -534,7 +532,6 @@ module filter_bank
     .read_data(put_read_data[WORD_W-1:0]),
     .read_number(put_read_data[WORD_W +: SEQUENCE_W]),
     .read_owed(put_read_owed),
-    .owed_any(owed_any),
     .staging_empty(staging_empty),
     .staging_owed(staging_owed),
     .reserve(read_issue),
