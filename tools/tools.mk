@@ -12,7 +12,8 @@ synthesis_tool_files = tools/synth.tcl
 # messages show a constraint that matches nothing or a broken supply
 layout_command = laypnr -exit -no_splash -threads $(THREADS)
 layout_log_check = python3 tools/check_log.py
-layout_tool_files = tools/check_log.py
+layout_settings = tools/layout_settings.tcl
+layout_tool_files = tools/check_log.py tools/layout_settings.tcl
 
 # pictures come from the open tool, which reads the DEF
 picture_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)

@@ -1,0 +1,5 @@
+# the router's repairs also buffer nets that run over the hardened partitions
+# against noise from the partitions' own wires; no limit of the design asks
+# for it, and at the top it put over 10,000 buffers into the channels and
+# overflowed global routing (runs/016)
+set_signoff_parts -noise_cures 0
