@@ -42,7 +42,7 @@ extra_lef_skua_rs := $(BUILD)/filter_bank/views/filter_bank.lef
 extra_lib_skua_rs := $(BUILD)/filter_bank/views/filter_bank_slow.lib
 extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
-layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech \
+layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) \
   THREADS=$(THREADS) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
@@ -90,7 +90,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 	python3 scripts/slvt_share.py $$@
 
 $$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v flow/$(1)/config.tcl flow/common/scan_swap.tcl flow/common/setup.tcl))
-$$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb))
+$$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.tcl))
 $$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/gate_clocks.tcl))
 
 $(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \

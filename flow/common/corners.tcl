@@ -29,6 +29,9 @@ proc load_stage {stage {tree_built 1}} {
   read_sdc $::env(SDC)
   set_wire_estimates
   set_dont_use $::tech_dont_use
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 # clock wires are routed on M4 to M6, so the tree is priced at M5 rather

@@ -28,6 +28,9 @@ proc load_stage {stage} {
   read_sdc $::env(SDC)
   source $::tech_platform/setRC.tcl
   set_dont_use $::tech_dont_use
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 proc save_stage {stage} {
