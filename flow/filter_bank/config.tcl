@@ -13,6 +13,9 @@ set tap_distance 25
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set clock_pin_inset 6.0
+set pin_edge_margin 2.0
+set inner_pin_offset 4.0
+set inner_pin_span 140.0
 
 # placement and scan
 set place_density 0.62
@@ -34,8 +37,11 @@ set gate_clock_advance 80
 # repair after the tree holds back what routing and extraction take (runs/012)
 set setup_margin 75
 set hold_margin 15
+set grt_hold_repair 1
 
-# routing
+# routing; M6 in a strip along the pin edge carries the top's horizontal
+# wires over the partition, so the partition routes no signal there
+set top_strip 50.0
 # pins are reached on M1 and M2, so the lower layers keep the most in hand
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.10}
 set port_buffer BUFx4_ASAP7_75t_L

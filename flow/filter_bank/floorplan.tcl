@@ -72,8 +72,32 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 place_pin -pin_name clk_ring -layer $pin_layer_vertical \
   -location [list [expr {$die_right - $clock_pin_inset}] $die_top] -force_to_die_boundary
+
+# the pins follow the top's data flow: the cw and ccw result pins along the
+# north edge over the top's result buffers in the ring channel, and the
+# lookup, local result, register and static pins down the east edge, which
+# faces the vertical channel with the dispatch and the local result buffers
+set inner_groups [list [get_ports {lookup_* result_local_* csr_* stop_id* rst_n scan_*}]]
+set outer_pins [get_ports {result_cw_* result_ccw_*}]
+
+# down the east edge from the pin edge: lookup pins next to the dispatch,
+# then the local results and last the register port and static pins, each
+# on a share of the span that follows its pin count
+set inner_count 0
+foreach group $inner_groups {
+  incr inner_count [llength $group]
+}
+set group_top [expr {$die_top - $inner_pin_offset}]
+foreach group $inner_groups {
+  set group_bottom [expr {$group_top - $inner_pin_span * [llength $group] / double($inner_count)}]
+  set_io_pin_constraint -pin_names $group -region right:$group_bottom-$group_top
+  puts [format "floorplan: %d pins on the east edge from y %.2f to %.2f" [llength $group] $group_bottom $group_top]
+  set group_top $group_bottom
+}
+set_io_pin_constraint -pin_names $outer_pins \
+  -region top:[expr {$core_margin + $pin_edge_margin}]-[expr {$die_right - $clock_pin_inset - $pin_edge_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude right:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+  -exclude left:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
 
 source $flow_dir/common/scan_swap.tcl
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 load_stage floorplan
+source $flow_dir/filter_bank/config.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -23,6 +24,14 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {2 2 2 2} -orient
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# the top's strip: a routing obstruction on M6 along the north edge, over
+# the straps already built
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [$die xMin] [expr {[$die yMax] - round($top_strip * $dbu)}] [$die xMax] [$die yMax]
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/pdn.$net.rpt
