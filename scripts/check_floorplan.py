@@ -28,6 +28,10 @@ TOP_EDGES = [
     (r"^(reg_|scan_|ring_stop_id|clk_reg$|rst_)", "south"),
     (r"^clk_ring$", "south"),
 ]
+BANK_EDGES = [
+    (r"^(result_cw_|result_ccw_|clk_ring$)", "north"),
+    (r"^(lookup_|result_local_|csr_|stop_id|rst_n$|scan_)", "east"),
+]
 TOP_BANKS = {"u_bank0": "R0", "u_bank1": "MY", "u_bank2": "MX", "u_bank3": "R180"}
 TOP_CHAINS = {"clk_ring": [0, 1, 2, 3], "clk_agent": [4], "clk_reg": [5]}
 TOP_CHAIN_BLOCKS = {"clk_ring": ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]}
@@ -351,13 +355,11 @@ def check_pins(check, design, level, top_layer_number):
                 check.fail(f"pin {name} unplaced")
             continue
         edge = edge_of(design, pin["place"])
-        if level == "filter_bank":
-            expected = "north"
-        else:
-            expected = next((side for pattern, side in TOP_EDGES if re.search(pattern, name)), None)
-            if expected is None:
-                check.fail(f"pin {name} has no assigned edge")
-                continue
+        edges = BANK_EDGES if level == "filter_bank" else TOP_EDGES
+        expected = next((side for pattern, side in edges if re.search(pattern, name)), None)
+        if expected is None:
+            check.fail(f"pin {name} has no assigned edge")
+            continue
         if edge != expected:
             check.fail(f"pin {name} on the {edge} edge, expected {expected}")
     if level == "filter_bank" and "clk_ring" in design.pins:
