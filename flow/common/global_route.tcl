@@ -15,7 +15,9 @@ report_corners $build/grt.timing.txt routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$grt_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
 

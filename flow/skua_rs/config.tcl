@@ -19,11 +19,11 @@ set tap_distance 25
 set ring_pin_reach 15.0
 set pin_spacing 2
 set agent_pin_reach 30.0
-set south_pin_reach 40.0
+set south_pin_reach 15.0
 
-# placement regions: reach past the banks' result pins in um, and the
-# fanout from which a net counts as a broadcast control
-set region_reach 10.0
+# placement regions: the cell density they are sized for, and the fanout
+# from which a net counts as a broadcast control
+set region_density 0.55
 set broadcast_fanout 16
 
 # placement and scan; chains 0 to 3 run on through the partitions
@@ -40,7 +40,14 @@ set root_inset 1.0
 set cts_max_skew 30
 set setup_margin 10
 set hold_margin 12
+
+# with global routes the top's register clocks arrive 80 to 100 ps later than
+# on estimated wires while the partitions' clock pins move by 30 ps, so the
+# partition-to-top paths miss hold by up to 86 ps; repairing that took about
+# 6,000 buffers and overflowed routing (runs/016). Hold is left to the
+# tree's repair and listed as open.
+set grt_hold_repair 0
 set port_buffer BUFx4_ASAP7_75t_L
 
 # routing
-set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.05 M6 0.05 M7 0.05}

@@ -138,8 +138,8 @@ foreach net [$block getNets] {
   }
 }
 
-proc region {name prefixes anchors box} {
-  global drivers fanout broadcast_fanout
+proc region {name prefixes anchors side start low high} {
+  global drivers fanout broadcast_fanout region_density
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
@@ -193,49 +193,37 @@ proc region {name prefixes anchors box} {
     dict unset members $anchor
   }
 
+  set area 0.0
+  dict for {inst_name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
+  }
+
+  # the region runs along its channel from the start for as far as its cells
+  # need at the region density
+  set length [expr {$area / $region_density / ($high - $low)}]
+  switch $side {
+    west {set box [list $start $low [expr {$start + $length}] $high]}
+    east {set box [list [expr {$start - $length}] $low $start $high]}
+    south {set box [list $low [expr {$start - $length}] $high $start]}
+    north {set box [list $low $start $high [expr {$start + $length}]]}
+  }
   set region [odb::dbRegion_create $block $name]
   lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
-  set area 0.0
   dict for {inst_name inst} $members {
     $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
   }
   puts [format "floorplan: region %s holds %d cells, %.1f um2 in %.1f um2" $name [dict size $members] $area \
     [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) ** 2}]]
 }
 
-# a side's region reaches from the die edge to past its banks' cw and ccw
-# result pins
-proc result_pin_span {banks} {
-  set low ""
-  set high ""
-  foreach bank $banks {
-    foreach iterm [[[ord::get_db_block] findInst $bank] getITerms] {
-      if {![regexp {^result_c?cw_} [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set x [microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
-      if {$low eq "" || $x < $low} {
-        set low $x
-      }
-      if {$high eq "" || $x > $high} {
-        set high $x
-      }
-    }
-  }
-  return [list $low $high]
-}
-
-lassign [result_pin_span {u_bank0 u_bank2}] west_low west_high
-lassign [result_pin_span {u_bank1 u_bank3}] east_low east_high
 region west_side {g_results[0].u_cw_buffer. g_results[0].u_ccw_buffer. g_results[2].u_cw_buffer.
   g_results[2].u_ccw_buffer. u_cw_bus.u_near. u_ccw_bus.u_far. u_cw_bus.slot_ u_ccw_bus.out_} \
-  {u_bank0 u_bank2} [list $core_x0 $ring_channel_bottom [expr {$west_high + $region_reach}] $ring_channel_top]
+  {u_bank0 u_bank2} west $core_x0 $ring_channel_bottom $ring_channel_top
 region east_side {g_results[1].u_cw_buffer. g_results[1].u_ccw_buffer. g_results[3].u_cw_buffer.
   g_results[3].u_ccw_buffer. u_cw_bus.u_far. u_ccw_bus.u_near. u_ccw_bus.slot_ u_cw_bus.out_} \
-  {u_bank1 u_bank3} [list [expr {$east_low - $region_reach}] $ring_channel_bottom $core_x1 $ring_channel_top]
+  {u_bank1 u_bank3} east $core_x1 $ring_channel_bottom $ring_channel_top
 
 save_stage floorplan
