@@ -114,7 +114,7 @@ module skua_rs
   filter_bank u_bank0 (
     .clk_ring(clk_ring),
     .rst_n(bank_rst_n),
-    .stop_id(ring_stop_id),
+    .stop_id(own_id),
     .lookup_valid(lookup_valid[0]),
     .lookup_req0(lookup_request0[0]),
     .lookup_req1(lookup_request1[0]),
@@ -142,7 +142,7 @@ module skua_rs
   filter_bank u_bank1 (
     .clk_ring(clk_ring),
     .rst_n(bank_rst_n),
-    .stop_id(ring_stop_id),
+    .stop_id(own_id),
     .lookup_valid(lookup_valid[1]),
     .lookup_req0(lookup_request0[1]),
     .lookup_req1(lookup_request1[1]),
@@ -170,7 +170,7 @@ module skua_rs
   filter_bank u_bank2 (
     .clk_ring(clk_ring),
     .rst_n(bank_rst_n),
-    .stop_id(ring_stop_id),
+    .stop_id(own_id),
     .lookup_valid(lookup_valid[2]),
     .lookup_req0(lookup_request0[2]),
     .lookup_req1(lookup_request1[2]),
@@ -198,7 +198,7 @@ module skua_rs
   filter_bank u_bank3 (
     .clk_ring(clk_ring),
     .rst_n(bank_rst_n),
-    .stop_id(ring_stop_id),
+    .stop_id(own_id),
     .lookup_valid(lookup_valid[3]),
     .lookup_req0(lookup_request0[3]),
     .lookup_req1(lookup_request1[3]),
