@@ -82,6 +82,59 @@ foreach {name x y orient} [list \
   [dict get $banks $name] setPlacementStatus FIRM
 }
 
+# each partition moves by less than a pitch towards the channels, so that
+# its M5 pins on the north edge and its M4 pins on the east edge lie on the
+# top's tracks in every orientation; the channels only narrow
+proc track_shift {inst layer_name axis toward_higher} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set bbox [$iterm getBBox]
+        if {$axis eq "x"} {
+          set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        } else {
+          set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        }
+        set offset [expr {($centre - $origin) % $step}]
+        if {$offset == 0} {
+          return 0
+        }
+        return [expr {$toward_higher ? $step - $offset : -$offset}]
+      }
+    }
+  }
+  error "floorplan: [$inst getName] has no signal pin on $layer_name"
+}
+
+foreach {name east_side north_side} {u_bank0 0 0 u_bank1 1 0 u_bank2 0 1 u_bank3 1 1} {
+  set inst [dict get $banks $name]
+  set dx [track_shift $inst M5 x [expr {!$east_side}]]
+  set dy [track_shift $inst M4 y [expr {!$north_side}]]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s moved %d, %d nm onto the top's tracks" $name $dx $dy]
+}
+set dbu [$block getDbUnitsPerMicron]
+set ring_channel_bottom [expr {max([[[dict get $banks u_bank0] getBBox] yMax], [[[dict get $banks u_bank1] getBBox] yMax]) / double($dbu)}]
+set ring_channel_top [expr {min([[[dict get $banks u_bank2] getBBox] yMin], [[[dict get $banks u_bank3] getBBox] yMin]) / double($dbu)}]
+set x_east [expr {min([[[dict get $banks u_bank1] getBBox] xMin], [[[dict get $banks u_bank3] getBBox] xMin]) / double($dbu)}]
+
 # register files stacked at the north end of the vertical channel against
 # the north-east partition, pins facing west. Their M4 pins can only be
 # reached from the gap in front of them, so global placement keeps out of
