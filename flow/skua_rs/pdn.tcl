@@ -54,7 +54,24 @@ add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -of
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 
+# the partitions leave M6 to the top's signals in their strips, so the top's
+# own M6 straps stop at the partitions: an M6 obstruction over each
+# partition while the grid is built
+set partition_obstructions {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "filter_bank"} {
+    set box [$inst getBBox]
+    lappend partition_obstructions [odb::dbObstruction_create $block $m6 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 pdngen
+
+foreach obstruction $partition_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/pdn.$net.rpt
