@@ -14,8 +14,12 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set clock_pin_inset 6.0
 set pin_edge_margin 2.0
+
+# east-edge pins within 48 um of the north corner: in the north-east
+# partition the top's register files stand against that edge from about
+# 51 um above the ring channel, and leave no room to reach a pin there
 set inner_pin_offset 4.0
-set inner_pin_span 140.0
+set inner_pin_span 44.0
 
 # placement and scan
 set place_density 0.62
