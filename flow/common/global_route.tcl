@@ -11,8 +11,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build/grt.conge
 estimate_parasitics -global_routing
 report_corners $build/grt.timing.txt routed
 
-# repair on the global routes
+# repair on the global routes, after the level's own changes to them
 global_route -start_incremental
+if {[file exists $flow_dir/$level/global_route.tcl]} {
+  source $flow_dir/$level/global_route.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$grt_hold_repair} {

@@ -41,12 +41,15 @@ set cts_max_skew 30
 set setup_margin 10
 set hold_margin 12
 
-# with global routes the top's register clocks arrive 80 to 100 ps later than
-# on estimated wires while the partitions' clock pins move by 30 ps, so the
-# partition-to-top paths miss hold by up to 86 ps; repairing that took about
-# 6,000 buffers and overflowed routing (runs/016). Hold is left to the
-# tree's repair and listed as open.
-set grt_hold_repair 0
+# hold is repaired on the global routes once the partitions' clock pins are
+# re-balanced to the top's registers (flow/skua_rs/global_route.tcl); before
+# that the repair took about 6,000 buffers (runs/016)
+set grt_hold_repair 1
+
+# clock buffers that re-balance the partitions' clock pins on global routes
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_step 15.0
+set partition_clock_stages_max 8
 set port_buffer BUFx4_ASAP7_75t_L
 
 # routing
