@@ -33,23 +33,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
 
-# result flits from the bank always carry opcode bit 3 (0x8 to 0xC), a
-# snoop count below 32 and zero in payload bits 21:12, so these bits are
-# tied in the netlist
+# result flits from the bank always carry opcode bit 3 (0x8 to 0xC) and a
+# snoop count below 32, so these bits are tied in the netlist
 [[allow]]
 what = "constant_output"
 names = [
-  "result_cw_flit[7]", "result_cw_flit[12]", "result_cw_flit[13]", "result_cw_flit[14]",
-  "result_cw_flit[15]", "result_cw_flit[16]", "result_cw_flit[17]", "result_cw_flit[18]",
-  "result_cw_flit[19]", "result_cw_flit[20]", "result_cw_flit[21]", "result_cw_flit[79]",
-  "result_ccw_flit[7]", "result_ccw_flit[12]", "result_ccw_flit[13]", "result_ccw_flit[14]",
-  "result_ccw_flit[15]", "result_ccw_flit[16]", "result_ccw_flit[17]", "result_ccw_flit[18]",
-  "result_ccw_flit[19]", "result_ccw_flit[20]", "result_ccw_flit[21]", "result_ccw_flit[79]",
-  "result_local_flit[7]", "result_local_flit[12]", "result_local_flit[13]", "result_local_flit[14]",
-  "result_local_flit[15]", "result_local_flit[16]", "result_local_flit[17]", "result_local_flit[18]",
-  "result_local_flit[19]", "result_local_flit[20]", "result_local_flit[21]", "result_local_flit[79]"
+  "result_cw_flit[7]", "result_cw_flit[79]",
+  "result_ccw_flit[7]", "result_ccw_flit[79]",
+  "result_local_flit[7]", "result_local_flit[79]"
 ]
-reason = "fixed by the result format: opcode 0x8-0xC, snoop count at most 31, payload[21:12] zero"
+reason = "fixed by the result format: opcode 0x8-0xC, snoop count at most 31"
 
 # the bank's registers are at most 8 bits wide
 [[allow]]
