@@ -18,11 +18,18 @@ if {[file exists $flow_dir/$level/global_route.tcl]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {![info exists grt_hold_margin]} {
+  set grt_hold_margin $hold_margin
+}
 if {$grt_hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $grt_hold_margin
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/grt.congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
+}
 
 global_connect
 check_placement -verbose

@@ -45,6 +45,12 @@ set hold_margin 12
 # re-balanced to the top's registers (flow/skua_rs/global_route.tcl); before
 # that the repair took about 6,000 buffers (runs/016)
 set grt_hold_repair 1
+set grt_hold_margin 0
+
+# the top's global routes stay 2,000 to 4,000 track-gcells over the adjusted
+# capacity, all within the physical tracks (the reserves of M2 to M4 are for
+# pin access), and detailed routing takes that up; see runs/017
+set grt_allow_congestion 1
 
 # clock buffers that re-balance the partitions' clock pins on global routes
 set partition_clock_buffer BUFx4_ASAP7_75t_L

@@ -1,8 +1,9 @@
 # The tree is balanced on estimated wires. On global routes the top's own
 # register clocks come 80 to 100 ps later while the partitions' clock pins
 # move by about 30 ps, which fails hold on every path from a partition port
-# into the top (runs/016). Each partition clock pin therefore gets a chain
-# of clock buffers worth the difference, measured here on both estimates.
+# into the top's result buffers (runs/016). Each partition clock pin
+# therefore gets a chain of clock buffers worth the difference, measured
+# here on both estimates at the result buffers' registers.
 proc mean_arrival {pins} {
   set sum 0.0
   set count 0
@@ -21,13 +22,7 @@ proc mean_arrival {pins} {
 }
 
 set bank_pins [get_pins u_bank*/clk_ring]
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set clocks [get_property $pin clocks]
-  if {[lsearch -exact [get_property $clocks full_name] clk_ring] >= 0} {
-    lappend register_pins $pin
-  }
-}
+set register_pins [get_pins -hierarchical g_results*/CLK]
 
 estimate_parasitics -placement
 set register_placed [mean_arrival $register_pins]
