@@ -12,8 +12,8 @@ ci: ci-function ci-place ci-equivalence ci-early
 	@echo "ci: all steps done"
 
 ci-function:
-	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/filter_bank-function
-	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/skua_rs-function
+	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/filter_bank-function
+	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/skua_rs-function
 
 ci-place: filter_bank-place
 	$(MAKE) filter_bank-picture

@@ -181,21 +181,22 @@ variants), and the Murphi message model is run by ``make model``.
        acknowledges it at once. A later READ_UNIQUE then completes while an
        earlier sharer still holds the line.
      - high
-     - Open. Result and BACK_INV flits carry a bank sequence number, and the
-       agent holds a snoop for a line with its own read outstanding until the
-       grant or RETRY arrives, then orders by the number. Written in the
-       protocol models chapter, not yet in the RTL or the interface.
-     - ``model/ring_messages.m`` (make model). No bench run yet, because the
-       bench's agent takes a request as finished at its grant.
+     - Result and BACK_INV flits carry the bank's lookup number in
+       ``payload[21:12]``, and an agent holds a snoop for a line with its own
+       read outstanding until the grant or RETRY arrives, then orders by the
+       number (agent obligations in the integration notes).
+     - ``model/ring_messages.m`` (make model), and ``+test=flood``, whose
+       snoop overtakes the grant and whose single-writer check fails on the
+       RTL without the number
    * - M2
      - Found by the message model (F2). A READ_SHARED downgrades the owner and
        the entry becomes plain shared. A second READ_SHARED hits shared, is not
        snooped and completes while the owner's downgrade is still on the ring.
      - high
-     - Open. A shared-after-downgrade state (3) whose READ_SHARED hits snoop
-       every sharer but the requester. Written in the protocol models chapter,
-       not yet in the RTL or the interface.
-     - ``model/ring_messages.m`` (make model). No bench run yet.
+     - A shared-after-downgrade state (3) whose READ_SHARED hits snoop every
+       sharer but the requester.
+     - ``model/ring_messages.m`` (make model), and ``+test=workload``, whose
+       single-writer check fails on the RTL without state 3
    * - M3
      - Found by the pipeline model (F3). With a record cap of
        ``PUT_ENTRIES - 1`` an acknowledgement waits behind a request that
@@ -205,3 +206,108 @@ variants), and the Murphi message model is run by ``make model``.
        entries free of records.
      - ``model/bank_pipeline.m`` planted fault, ``+test=full_sets`` and
        ``+test=flood`` with records at the cap
+   * - S1
+     - Second review of the plan. Seven ways are disabled and A shares L. A's
+       READ_UNIQUE is on its way when an allocation evicts L (record R1 holds
+       A). A's request reallocates L with A as owner, and a second allocation
+       evicts it again (R2 holds A). A's acknowledgement of the first BACK_INV
+       names only the line and the stop. If it cleared both records, or R2 had
+       been merged into R1, a READ_UNIQUE from a stop near the home would be
+       granted without snooping A.
+     - high
+     - Already handled. An acknowledgement clears the stop from exactly one
+       record, the oldest that lists it and has sent it its BACK_INV, and
+       records are never merged.
+     - ``+test=full_sets``, two-record phase: the later READ_UNIQUE must snoop
+       A and the single-writer check must hold
+   * - S2
+     - Second review. Each lookup reserves the worst case of two result credits
+       per port at issue and returns the unused ones four cycles later, so with
+       three credits per port four banks reach one lookup per cycle.
+     - high
+     - The case's general form did not hold: a lookup reserves one credit per
+       port, and the workload run reaches 2,000 lookups per 1,000 cycles. Its
+       form with allocations into full sets did: while a BACK_INV was owed a
+       lookup needed two free credits, and at 1,600 offered lookups per 1,000
+       cycles the dispatch retried up to 10 requests. Fixed: a BACK_INV leaves
+       on a credit no lookup has reserved, and takes the lookups' second credit
+       only once it has waited 12 cycles.
+     - ``+test=full_sets`` (seeds 1 and 2), no retry at 1,600 offered; the
+       ``binv_bounded`` and ``credit_in_range`` assertions; the pipeline model
+   * - S3
+     - Second review. The top's IR-drop check loads only the register files
+       (4 x 2 mW) and not the partitions, whose 16 SRAMs alone draw 80 mW, so
+       the top can pass its 2.0% share with most of its current missing.
+     - high
+     - The top's sign-off configuration loads each partition instance with
+       the partition's measured power, drawn at its M6 supply pins.
+     - The top's IR-drop report, which must list all four partition instances
+       as loaded
+   * - A1
+     - Change of architecture after the first top placements. The partition
+       pins all stood on the north edge and every horizontal top wire had to
+       run in the 12 um ring channel, which gives about 570 tracks against
+       1,100 to 1,500 nets across its middle. Global routing overflowed by
+       268,000 track-gcells.
+     - high
+     - The partition leaves M6 free of its own signals in a 50 um strip along
+       its pin edge, where the top routes horizontally between the
+       partition's supply straps. Only the cw and ccw result pins stay on the
+       north edge; the lookup, local result, register and static pins move to
+       the east edge, which faces the vertical channel in every orientation.
+       The local result buffers rebuild the destination mask from the stop
+       number. The requirement's layers (M1 to M6 in the partition, M1 to M7
+       at the top) and the 12 um channels are kept.
+     - Partition sign-off with the strip, the view's check that no partition
+       signal lies in the strip, and the top's global routing (runs/016)
+   * - A1.1
+     - Review of A1. The pin placer put 14 ``csr_wdata`` pins 143 um down the
+       east edge. In the north-east partition the register files stand against
+       that edge there, with 0.1 um of free M4 in front of the pins, so no via
+       can reach them.
+     - high
+     - The east pins stay within 48 um of the north corner.
+     - The top's detailed routing (no pin without an access point)
+   * - A1.2
+     - Review of A1. With hold repair off at the top's global-route stage, no
+       later stage repairs hold, so the partition-to-top paths reach sign-off
+       with up to -86 ps.
+     - high
+     - The global-route stage re-balances the partitions' clock pins to the
+       top's registers on the global routes and repairs hold again.
+     - Top sign-off, slack at the fast corner
+   * - A1.3
+     - Review of A1. The top's core-grid M6 straps ran across the partitions'
+       strips and took about 17% of their tracks.
+     - medium
+     - An M6 obstruction over each partition while the top's grid is built.
+     - The top's power grid DEF and global routing
+   * - A1.4
+     - Review of A1. Top wires in the strip couple to the partition's port
+       wiring, and neither level's extraction sees the other's wires.
+     - medium
+     - None in this pass. Listed as a risk in the specification (Floorplan and
+       clocking).
+     - Not covered
+   * - A1.5
+     - Review of A1. ``stop_id`` of the north partitions is about 200 um from
+       its port on the south edge and took the port's input budget; it missed
+       setup by 118 ps on global routes.
+     - medium
+     - The partitions take the top's stop register, which settles during the
+       ring reset.
+     - ``+test=reset_ring`` and the top's timing
+   * - A1.6
+     - Review of A1. The floorplan check holds only each partition pin's edge,
+       not the east span, the room in front of the pins or the top's M6 out of
+       the strips.
+     - low
+     - Open.
+     - Not covered
+   * - A1.7
+     - Review of A1. The top no longer reads ``result_local_flit[111:80]``, but
+       the partition still registers and drives them.
+     - low
+     - Open. Dropped at the next change of the partition's ports.
+     - Not covered
+

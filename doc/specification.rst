@@ -609,32 +609,63 @@ every partition clock pin at the inner corner by the die centre.
    * - south, west end
      - ``clk_ring``, ``rst_ring_n``
 
-The ingress and egress registers sit in the ring channel at their edges, and
-each injection point beside its sources. The dispatch sits at the centre, with
-the dispatch register of each bank placed over that bank's lookup pins, so the lanes leave
-the channel vertically. The four register files sit at the north end of the
-vertical channel with the agent logic, and the register port with its front end
-sits at the south end.
+The ingress and egress registers sit in the ring channel at their edges. The
+cw and ccw result buffers of the two banks of each side, with the injection
+points that take them, fill the ring channel from that side's die edge for as
+far as their cells need at 55% density. The dispatch sits at the centre and
+along the vertical channel next to the banks' lookup pins. The local result
+buffers and the arbiter stand in the vertical channel, the four register files
+at its north end with the agent logic, and the register port with its front
+end at its south end.
 
-Inside the partition the ports are on the north edge and the four SRAMs stand
-along the south edge in two pairs, each pair with its pin edges facing across a
-channel that holds the read-data and compare logic.
+Inside the partition the four SRAMs stand along the south edge in two pairs,
+each pair with its pin edges facing across a channel that holds the read-data
+and compare logic. The partition's pins follow the top's data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition edge
+     - Pins
+   * - north (pin edge), from 4 um off the west corner to 8 um off the east
+       corner
+     - ``result_cw_*``, ``result_ccw_*``
+   * - north, 6 um from the east corner
+     - ``clk_ring``
+   * - east, from 4 um to 48 um below the north corner
+     - ``lookup_*``, ``result_local_*``, ``csr_*``, ``stop_id``, ``rst_n``,
+       ``scan_*``
+
+In every orientation the north edge faces the ring channel and the east edge
+the vertical channel, so the result pins stand over the result buffers and the
+rest face the dispatch, the local result buffers and the register port. The
+east pins stay within 48 um of the corner because the register files stand
+against the north-east partition's east edge from about 51 um above the ring
+channel. Each partition is moved by less than a routing pitch towards the
+channels so that its M5 and M4 pins lie on the top's tracks. The top's own M6
+straps stop at the partitions, so the strips carry only the partitions' straps
+and the top's signals.
 
 Signal routing uses M1 to M6 in the partitions and M1 to M7 at the top, and M8
-and M9 carry power only. M7 is vertical, so the top crosses the partitions only
-north-south and every horizontal top wire runs in the ring channel. The 12 um
-channel has about 570 horizontal tracks on M2, M4 and M6, about 520 after the
-global router's reserves. The two buses take 238 of them across the whole width.
+and M9 carry power only. The partition routes no signal on M6 in a 50 um strip
+along its north edge, where its M6 supply straps (its pins) stand 5.4 um apart,
+and the top routes its horizontal wires over the partitions there. M7 is
+vertical and free over the partitions. With the pins of the north edge alone,
+all horizontal top wires ran in the 12 um ring channel, whose M2, M4 and M6
+give about 570 tracks against 1,100 to 1,500 nets across its middle, and global
+routing overflowed by 268,000 track-gcells. The strips add about 1,320 M6
+tracks beside the channel once the spacing to the partitions' straps is
+counted, and the east-edge pins take the lookups, local results and register
+accesses out of the ring channel; the first global route of the top then
+overflows by 648 to 1,941 track-gcells, all within the physical tracks
+(runs/016).
 
-This budget does not hold for the design as built. Placed, the top's own logic
-in the ring channel (injection points, result buffers, dispatch, and the lanes,
-local results and register accesses to and from the banks) asks for up to about
-1,500 horizontal crossings of one cut, and global routing overflows by two to
-three times the channel's supply. Opening M6 over a strip of each partition
-along its pin edge, which the layer rule of the requirements allows, and moving
-the partitions' centre-bound pins to their inner edge remove most of it but not
-all, so the distribution of the top's logic between the channel and the
-partitions is still open.
+Top wires in the strip run over the partition's port wiring on M4 and M5, and
+the partition's views are extracted with M6 empty there, so neither level's
+extraction sees the coupling between them. No limit of the requirements asks
+for crosstalk, and the router's repair of nets that it judges too slow for the
+noise of the wires under them is turned off at the top (``tools/``). This is a
+known risk of the strip.
 
 ``clk_ring`` enters on M7 at the south-west corner, runs north over the
 south-west partition to the root buffer at the west end of the ring channel, and

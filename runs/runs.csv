@@ -51,3 +51,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 009,2026-12-20,filter_bank,signoff,54.9,0,12.0,0,0,10682,30756,full sign-off: 26 checks pass; gatesim open (top bench judges ports before reset acts)
 014,2026-12-20,filter_bank,signoff,97.1,0,9.2,0,0,10771,24582,SIGNOFF PASS; stage margins held in the flow; bench judges ports from the fourth edge after power-up
 015,2026-12-20,skua_rs,place,94.4,0,,,,,16611,clk_agent 168.7; current RTL and partition views; global routing not run (run 013)
+016,2026-12-20,skua_rs,grt,,,,267935,,,,floorplan of run 015; first global route
+016,2026-12-20,skua_rs,grt,,,,41843,,,,50 um M6 strip in each partition along its pin edge
+016,2026-12-20,skua_rs,grt,,,,24854,,,,and reserves M3 0.15 M4 0.10 M5-M7 0.05
+016,2026-12-20,skua_rs,grt,,,,13536,,,,and result pins outer and the rest inner on the north edge; regions sized by area
+016,2026-12-20,skua_rs,grt,,,,4631,,,,and lookup/local/register/static pins on the east edge (80 um)
+016,2026-12-20,skua_rs,grt,,,,3604,,,,and east span 140 um and south pins within 15 um of the channel
+016,2026-12-20,skua_rs,grt,,,,1804,,,,and local results' mask rebuilt in the top; protocol RTL
+016,2026-12-20,skua_rs,grt,-434.6,-38943.3,-85.9,1388,,,,first global route passes; timing before repair; noise repair then took 12580 buffers
+016,2026-12-20,filter_bank,final,103.1,0,14.0,0,0,,25821,M6 strip and east-edge pins; protocol RTL; hold at FF
