@@ -22,7 +22,13 @@ check_supplies
 save_stage final/final
 write_verilog $build/final/final.v
 
-extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+# a layout with router violations left is extracted for timing only, which
+# takes its shorts as they stand; sign-off extracts on its own
+if {[info exists route_violations_allowed] && $route_violations_allowed} {
+  extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+} else {
+  extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+}
 write_spef $build/final/final.spef
 read_spef $build/final/final.spef
 report_corners $build/final/timing.txt final

@@ -52,6 +52,11 @@ set grt_hold_margin 0
 # pin access), and detailed routing takes that up; see runs/017
 set grt_allow_congestion 1
 
+# the top's detailed routing ends with violations at the crossing of the
+# channels (runs/017); the layout still goes to GDS and sign-off so that
+# every miss is known
+set route_violations_allowed 1
+
 # clock buffers that re-balance the partitions' clock pins on global routes
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step 15.0
