@@ -10,7 +10,9 @@ if {$stage_source eq "flow"} {
   # placement is timed with the clock gate latency that the flow models there
   if {$stage_name eq "place" && [file exists $::env(FLOW_DIR)/common/gate_clocks.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
-    source $::env(FLOW_DIR)/common/gate_clocks.tcl
+    if {[info exists gate_clock_advance]} {
+      source $::env(FLOW_DIR)/common/gate_clocks.tcl
+    }
   }
   if {$stage_name eq "grt"} {
     estimate_parasitics -global_routing
