@@ -41,7 +41,7 @@ signoff:
 pictures:
 	LEVEL=filter_bank BUILD_DIR=$(BUILD)/filter_bank TECH_DIR=$(BUILD)/tech EXTRA_LEF="" STAGE=final/final \
 	  RESOLUTION=0.25 PICTURE=doc/images/filter_bank.png $(picture_command) flow/common/picture.tcl
-	LEVEL=skua_rs BUILD_DIR=$(BUILD)/skua_rs TECH_DIR=$(BUILD)/tech EXTRA_LEF="$(extra_lef_skua_rs)" STAGE=place \
-	  RESOLUTION=0.5 PICTURE=doc/images/skua_rs_place.png $(picture_command) flow/common/picture.tcl
+	LEVEL=skua_rs BUILD_DIR=$(BUILD)/skua_rs TECH_DIR=$(BUILD)/tech EXTRA_LEF="$(extra_lef_skua_rs)" STAGE=final/final \
+	  RESOLUTION=0.5 PICTURE=doc/images/skua_rs.png $(picture_command) flow/common/picture.tcl
 
 .PHONY: ci ci-function ci-place ci-equivalence ci-early model signoff pictures

@@ -60,3 +60,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,2026-12-20,skua_rs,grt,,,,1804,,,,and local results' mask rebuilt in the top; protocol RTL
 016,2026-12-20,skua_rs,grt,-434.6,-38943.3,-85.9,1388,,,,first global route passes; timing before repair; noise repair then took 12580 buffers
 016,2026-12-20,filter_bank,final,103.1,0,14.0,0,0,,25821,M6 strip and east-edge pins; protocol RTL; hold at FF
+017,2026-12-20,filter_bank,signoff,96.5,0,10.2,0,0,5379,25821,SIGNOFF PASS; protocol RTL; M6 strip; east pins within 48 um of the corner; IR 0.52%
+017,2026-12-20,skua_rs,grt,-17.3,-21.5,-0.0,1941,,,,partition clock pins re-balanced (shift 49.0 ps); hold repaired to 0 ps with 2014 buffers
+017,2026-12-20,skua_rs,route,63.0,0,4.3,,2980,,,router stops after seven rounds; violations at the crossing of the channels
