@@ -6,6 +6,8 @@ from pathlib import Path
 # messages that stop the flow although the tools only warn: a constraint that
 # matches nothing, an SDC line that did not run, a supply that is not joined,
 # global routes left over their capacity
+ACCEPTED_OVERFLOW = "global_route: overflow within the physical tracks accepted"
+SOFT_OVERFLOW = re.compile(r"\[INFO GRT-9010\] .* all have free tracks")
 FATAL = [
     (r"\[WARNING STA-\d+\] .* not found", "constraint matches nothing"),
     (r"\[WARNING STA-\d+\] .* does nothing", "constraint matches nothing"),
@@ -24,7 +26,13 @@ def main():
     if not path.is_file():
         sys.exit(f"check_log: no log {path}")
     faults = []
-    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+    text = path.read_text(errors="replace")
+    # a level that accepts overflow within the physical tracks says so in its
+    # log; overflow beyond the tracks still stops it
+    accepted = ACCEPTED_OVERFLOW in text
+    for number, line in enumerate(text.splitlines(), 1):
+        if accepted and SOFT_OVERFLOW.search(line):
+            continue
         for pattern, meaning in FATAL:
             if re.search(pattern, line):
                 faults.append(f"{path}:{number}: {meaning}: {line.strip()}")
