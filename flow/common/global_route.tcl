@@ -6,6 +6,9 @@ dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 file delete $build/grt.timing.txt
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
+}
 
 global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
