@@ -88,7 +88,7 @@ set north [[$block findInst u_bank2] getBBox]
 set core [$block getCoreArea]
 set port_net [[$block findBTerm clk_ring] getNet]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $tech_cts_root] clk_ring_root]
-set root_net [odb::dbNet_create $block clk_ring_root]
+set root_net [odb::dbNet_create $block clk_ring_root_net]
 $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
