@@ -14,8 +14,11 @@ name = "fakeram_256x128"
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the partition's own sign-off run gives each copy its power for the top's
+# IR drop; named here so that the top's run stops if that run is missing
 [[macro]]
 name = "filter_bank"
+report = "build/signoff/filter_bank/report.json"
 lef = "build/filter_bank/views/filter_bank.lef"
 gds = "build/filter_bank/final/final.gds"
 lib = { slow = "build/filter_bank/views/filter_bank_slow.lib", fast = "build/filter_bank/views/filter_bank_fast.lib", typical = "build/filter_bank/views/filter_bank_typical.lib" }
