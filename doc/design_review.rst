@@ -239,10 +239,14 @@ variants), and the Murphi message model is run by ``make model``.
        (4 x 2 mW) and not the partitions, whose 16 SRAMs alone draw 80 mW, so
        the top can pass its 2.0% share with most of its current missing.
      - high
-     - The top's sign-off configuration loads each partition instance with
-       the partition's measured power, drawn at its M6 supply pins.
-     - The top's IR-drop report, which must list all four partition instances
-       as loaded
+     - Handled by the sign-off command, which counts each copy of a hardened
+       block with the power of the block's own run (37.87 mW), but only when
+       that run is found; a top run made while the partition's run was being
+       repeated counted the partitions with nothing. The top's configuration
+       now names the partition's report, so its run depends on it.
+     - The top's power report (each ``filter_bank`` counts with 37.87 mW,
+       190.7 mW in all); the top's IR drop with that load is 3.68%, over its
+       share, and listed
    * - A1
      - Change of architecture after the first top placements. The partition
        pins all stood on the north edge and every horizontal top wire had to

@@ -107,6 +107,42 @@ The flow's own timing of the routed top (extracted, shorts as they stand):
    final slow setup 63.0 0.0 hold 15.8 0.0
    final fast setup 202.0 0.0 hold 4.3 0.0
 
+Top sign-off
+------------
+
+The first full run of the top's sign-off (58 minutes at -j 8) could not read
+the routed netlist for equivalence, structure, power, IR and the gate-level
+simulation: the ring clock's root buffer and its net were both named
+``clk_ring_root``. After the rename (commit cc606b1) the top
+was rebuilt (the same layout, 2,980 violations, the same timing) and signed
+off again without DRC and mutants, whose results the first run had already
+given for this layout (CI runs the mutants).
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks, constrained, exceptions, sdc, corners, crossings, structure,
+         placement, grid, size, design, macros, gatesim
+   OPEN  routing      3 of 43 items passed (2,980 violations, 4 opens)
+   OPEN  lvs          274 shorts, 4 opens
+   FAIL  drc          M4.S.2 194, M5.S.2 212, M6.S.2 50 and others (first run)
+   FAIL  equiv, rtl   u_bank0/scan_in[3:0] differ (chains enter the first
+                      partition from the top's scan flip-flops)
+   FAIL  ir           VDD 3.682 % (at most 2), VSS 3.165 %, at the register
+                      files, each partition counted at 37.87 mW
+   OPEN  parasitics   5 nets with partial parasitics (the open nets)
+   OPEN  electrical   30 pins over the slew limit at SS
+
+The partition's own run was repeated on the final partition GDS, which the
+top's build had streamed again after the first partition run started (the
+check ``levels`` then failed), and gives SIGNOFF PASS with the same figures.
+
+Flat timing and the ring clock through the hierarchy, measured on the first
+run's extraction of the same layout, pass: setup +62.0 ps (SS) and hold
++4.4 ps (FF) in every mode; insertion 384.8 to 463.7 ps, skew 78.9 ps, top
+ring port registers 26.0 ps apart. RC correlation is 33.9% (target 90%) and
+the stage margins miss at 10,129 endpoints (placement) and 4,821 (tree).
+
 Not done
 --------
 

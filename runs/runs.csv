@@ -63,3 +63,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,2026-12-20,filter_bank,signoff,96.5,0,10.2,0,0,5379,25821,SIGNOFF PASS; protocol RTL; M6 strip; east pins within 48 um of the corner; IR 0.52%
 017,2026-12-20,skua_rs,grt,-17.3,-21.5,-0.0,1941,,,,partition clock pins re-balanced (shift 49.0 ps); hold repaired to 0 ps with 2014 buffers
 017,2026-12-20,skua_rs,route,63.0,0,4.3,,2980,,,router stops after seven rounds; violations at the crossing of the channels
+017,2026-12-20,skua_rs,signoff,62.0,0,4.3,,2980,4249,16573,SIGNOFF FAIL: routing lvs drc equiv rtl ir parasitics electrical; slack passes every mode and corner; IR 3.68%; power 190.7 mW with the partitions
