@@ -29,13 +29,22 @@ ci-early: filter_bank-place skua_rs-synth
 model:
 	$(MAKE) -C model
 
-# every level from the RTL to GDS, then the sign-off command and own scripts
+# every level from the RTL to GDS, then the sign-off command and own scripts;
+# every step runs, and the target fails if any of them failed
+own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
+  $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
+  flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
+  stage-margins-filter_bank stage-margins-skua_rs
+
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs
 	$(MAKE) filter_bank-final
-	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES)
-	$(MAKE) skua_rs-final
-	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/filter_bank || status=1; \
+	$(MAKE) skua_rs-final || status=1; \
+	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/skua_rs || status=1; \
+	for target in $(own_checks); do $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; done; \
+	exit $$status
 
 # pictures for the documents, drawn coarse from the layouts and committed
 pictures:
