@@ -54,6 +54,6 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
 | `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins` | the own timing and correlation scripts |
-| `make signoff` | both levels from RTL to GDS, then the full sign-off |
+| `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
