@@ -658,7 +658,7 @@ tracks beside the channel once the spacing to the partitions' straps is
 counted, and the east-edge pins take the lookups, local results and register
 accesses out of the ring channel; the first global route of the top then
 overflows by 648 to 1,941 track-gcells, all within the physical tracks
-(runs/016).
+(run 016).
 
 Top wires in the strip run over the partition's port wiring on M4 and M5, and
 the partition's views are extracted with M6 empty there, so neither level's
