@@ -91,7 +91,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 
 $$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v flow/$(1)/config.tcl flow/common/scan_swap.tcl flow/common/setup.tcl))
 $$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.tcl))
-$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/gate_clocks.tcl))
+$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
 
 $(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \
   scripts/check_floorplan.py scripts/slvt_share.py
@@ -125,7 +125,7 @@ $(eval $(call level_rules,skua_rs))
 corner_setup := flow/common/corners.tcl
 
 define back_end_rules
-$$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup) $(cts_sources_$(1))))
 $$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl) $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup)))
@@ -159,12 +159,14 @@ endef
 flow_home ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 extra_gds_filter_bank :=
 cts_script_filter_bank := flow/common/cts.tcl
+cts_sources_filter_bank := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl
 $(eval $(call back_end_rules,filter_bank))
 
 # the top hangs its register files on the tree and keeps the partitions' clock
 # pins as sinks, so it has a clock tree stage of its own
 extra_gds_skua_rs := $(BUILD)/filter_bank/final/final.gds
 cts_script_skua_rs := flow/skua_rs/cts.tcl
+cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl
 $(eval $(call back_end_rules,skua_rs))
 skua_rs-final: skua_rs-layout
 .PHONY: skua_rs-final

@@ -9,8 +9,8 @@ import sys
 import time
 from pathlib import Path
 
-# chain k of the top runs through the top's own flops of its domain and then
-# through chain k of banks 0 to 3, in this order
+# chain k of the top runs through chain k of banks 0 to 3, in this order, as
+# the RTL joins them, and then through the top's own flops of its domain
 LEVELS = {
     "filter_bank": {
         "domains": {0: "clk_ring", 1: "clk_ring", 2: "clk_ring", 3: "clk_ring"},
@@ -497,8 +497,8 @@ def check_chains(tracer, spec, partition_chains, scan_flops):
         if not chain.errors and passed != wanted:
             chain.errors.append(f"passes partitions {passed or 'none'}, not {wanted}")
         kinds = [element[0] for element in chain.elements]
-        if "partition" in kinds and "flop" in kinds[kinds.index("partition"):]:
-            chain.errors.append("has own flops after a partition")
+        if "partition" in kinds and "flop" in kinds[:kinds.index("partition")]:
+            chain.errors.append("has own flops ahead of a partition")
         chains[index] = chain
     on_chains = {element[1] for chain in chains.values() for element in chain.elements if element[0] == "flop"}
     missing = sorted(set(scan_flops) - on_chains)

@@ -116,6 +116,7 @@ dict for {name old_net} $macro_clocks {
   puts [format "cts: %s/%s on %s, fed from %s" $name $macro_clock_pin [$buffer getName] [$feed getName]]
   incr index
 }
+source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 global_connect
 

@@ -2,6 +2,7 @@
 # is split into as many columns as it has chains, and each chain runs away
 # from the scan ports' edge in the west half of its column and back in the
 # east half, so both ends lie near the ports
+source $flow_dir/common/scan_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -32,50 +33,6 @@ proc clock_root {net} {
     incr seen
   }
   return ""
-}
-
-proc chain_order {flops ports_north} {
-  set west {}
-  set east {}
-  set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  foreach flop $flops {
-    if {[lindex $flop 1] < $middle} {
-      lappend west $flop
-    } else {
-      lappend east $flop
-    }
-  }
-  set away [expr {$ports_north ? "-decreasing" : "-increasing"}]
-  set back [expr {$ports_north ? "-increasing" : "-decreasing"}]
-  return [concat [lsort -real $away -index 2 $west] [lsort -real $back -index 2 $east]]
-}
-
-# a synchronizer's first stage is followed by its own second stage, so the
-# shift path never adds a reader to a flop that may go metastable
-proc keep_synchronizers_paired {order} {
-  set names [lmap flop $order {lindex $flop 0}]
-  set first_stages {}
-  foreach flop $order {
-    if {[regexp {^(.*)stage1(.*)$} [lindex $flop 0] -> head tail]
-        && [lsearch -exact $names "${head}stage2${tail}"] >= 0} {
-      dict set first_stages "${head}stage2${tail}" $flop
-    }
-  }
-  set result {}
-  foreach flop $order {
-    if {[lsearch -exact [dict values $first_stages] $flop] >= 0} {
-      continue
-    }
-    if {[dict exists $first_stages [lindex $flop 0]]} {
-      lappend result [dict get $first_stages [lindex $flop 0]]
-    }
-    lappend result $flop
-  }
-  if {[llength $result] != [llength $order]} {
-    error "scan stitch: synchronizer pairing lost flops"
-  }
-  return $result
 }
 
 proc port_net {block name} {
@@ -166,35 +123,28 @@ dict for {clock chains} $scan_chains {
     set order [keep_synchronizers_paired [chain_order [lrange $flops $first $last] [expr {$port_y > $die_middle}]]]
     set first [expr {$last + 1}]
 
+    # a chain that runs on through hardened blocks keeps them as the RTL joins
+    # them: the port drives the first block's scan input and each block the
+    # next one's, so every block's scan inputs stay as synthesized; the top's
+    # own flops follow the last block's scan output
     set previous [port_net $block "scan_in\[$chain\]"]
-    foreach flop $order {
-      set inst [lindex $flop 3]
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $block $inst]
-    }
-
-    # a chain that runs on through hardened blocks enters the first block's
-    # scan input, which the RTL tied to the port, and leaves by the last one's;
-    # the entry gets a buffer of its own so that no net of the top drives the
-    # block's scan input and a functional input together
     if {[dict exists $scan_blocks $clock]} {
       set blocks [dict get $scan_blocks $clock]
       set entry [[$block findInst [lindex $blocks 0]] findITerm "scan_in\[$k\]"]
-      $entry disconnect
-      set entry_net [odb::dbNet_create $block "[lindex $blocks 0]_scan_in_$k"]
-      set buffer [odb::dbInst_create $block $buffer_master "[lindex $blocks 0]_scan_in_buffer_$k"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $entry_net
-      $entry connect $entry_net
-      lassign [lindex $order end] name x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      if {[$entry getNet] eq "NULL"} {
+        error "scan stitch: [lindex $blocks 0]/scan_in\[$k\] is not connected"
+      }
       set exit [[$block findInst [lindex $blocks end]] findITerm "scan_out\[$k\]"]
       set previous [$exit getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[lindex $blocks end]_scan_out_$k"]
         $exit connect $previous
       }
+    }
+    foreach flop $order {
+      set inst [lindex $flop 3]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst]
     }
 
     # the RTL ties the scan outputs low; the chain's last flop drives the

@@ -161,6 +161,7 @@ foreach entry $hung {
   puts [format "cts: %s/%s on %s of %s, fed from %s" $name $pin_name [$buffer getName] $port [$feed getName]]
   incr index
 }
+source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 global_connect
 
