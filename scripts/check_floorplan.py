@@ -344,7 +344,7 @@ def check_top_macros(check, design, lef, boxes):
             check.fail(f"register file {name} not at the vertical channel (x {centre:.1f})")
 
 
-def check_pins(check, design, level, top_layer_number):
+def check_pins(check, design, level, top_layer_number, config):
     for name, pin in design.pins.items():
         for layer in pin["layers"]:
             number = int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
@@ -367,6 +367,23 @@ def check_pins(check, design, level, top_layer_number):
         x0, _, x1, _ = design.die
         if x < x0 + 0.75 * (x1 - x0):
             check.fail(f"clock pin at x {x:.2f}, not in the east quarter of the north edge")
+    # the east-edge pins stay next to the pin edge, clear of the register
+    # files that stand in the vertical channel against the north-east copy
+    if level == "filter_bank":
+        try:
+            reach = float(config["inner_pin_offset"]) + float(config["inner_pin_span"])
+        except (KeyError, ValueError):
+            check.fail("inner_pin_offset or inner_pin_span missing from the configuration")
+            reach = None
+        top = design.die[3]
+        east = [(name, top - pin["place"][1]) for name, pin in design.pins.items()
+                if not pin["special"] and pin["place"] is not None and edge_of(design, pin["place"]) == "east"]
+        if reach is not None and east:
+            name, depth = max(east, key=lambda item: item[1])
+            if depth > reach + 0.5:
+                check.fail(f"pin {name} lies {depth:.2f} um below the pin edge on the east edge, beyond {reach:.2f} um")
+            else:
+                check.note(f"east-edge pins within {depth:.2f} um of the pin edge (at most {reach:.2f})")
     supplies = [name for name, pin in design.pins.items() if pin["special"]]
     if len(supplies) < 2:
         check.fail("supply pins missing")
@@ -545,7 +562,7 @@ def main():
     else:
         check_top_macros(check, design, lef, boxes)
     top_layer = check_layers(check, args.level, args.tech, limits)
-    check_pins(check, design, args.level, top_layer)
+    check_pins(check, design, args.level, top_layer, config)
     if args.level == "filter_bank":
         check_scan(check, design, lef, BANK_CHAINS, {})
     else:

@@ -43,6 +43,12 @@ endef
 
 checks-faults:
 	$(call require,$(SCAN_DEF_filter_bank) $(BUILD)/tech/lef.txt)
+	@mkdir -p $(CHECKS_DIR)/faults
+	sed 's/^set inner_pin_span .*/set inner_pin_span 24.0/' flow/filter_bank/config.tcl > $(CHECKS_DIR)/faults/short_span.tcl
+	$(call expect_failure,floorplan_east_span,python3 scripts/check_floorplan.py --level filter_bank \
+	  --def $(BUILD)/filter_bank/place.def --floorplan-def $(BUILD)/filter_bank/floorplan.def \
+	  --lef-list $(BUILD)/tech/lef.txt --config $(CHECKS_DIR)/faults/short_span.tcl,\
+	  "below the pin edge on the east edge")
 	$(call expect_failure,scan_cut_link,$(scan_shift_filter_bank) --cut-link 0:100 --work $(CHECKS_DIR)/faults/scan_cut_link,\
 	  "chain 0 broken after" "chain 0: scan_out never repeats")
 	$(call expect_failure,scan_open_gate,$(scan_shift_filter_bank) --open-gate --work $(CHECKS_DIR)/faults/scan_open_gate,\
