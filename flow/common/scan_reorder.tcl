@@ -46,6 +46,12 @@ proc reorder_hops {net via_name depth} {
       }
     }
   }
+  # repair may have taken the scan_out buffer away
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend hops [list port $bterm ""]
+    }
+  }
   return $hops
 }
 
@@ -70,8 +76,9 @@ proc reorder_chain {block chain} {
     if {[llength $flops] > 0 && [info exists via($inst)]} {
       set via_buffers [concat $via_buffers $via($inst)]
     }
-    if {$kind eq "end"} {
+    if {$kind in {end port}} {
       set end $inst
+      set end_kind $kind
       break
     }
     if {$kind eq "block"} {
@@ -168,9 +175,14 @@ proc reorder_chain {block chain} {
     $si connect $previous
     set previous [[[lindex $flop 3] findITerm QN] getNet]
   }
-  set end_input [$end findITerm A]
-  $end_input disconnect
-  $end_input connect $previous
+  if {$end_kind eq "end"} {
+    set end_input [$end findITerm A]
+    $end_input disconnect
+    $end_input connect $previous
+  } else {
+    $end disconnect
+    $end connect $previous
+  }
 
   # buffers and inverters that carried the old links and drive nothing now
   set removed 0
