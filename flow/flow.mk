@@ -126,7 +126,7 @@ corner_setup := flow/common/corners.tcl
 
 define back_end_rules
 $$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup) $(cts_sources_$(1))))
-$$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl) $(corner_setup)))
+$$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/route_regions.tcl) $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup)))
 

@@ -5,6 +5,9 @@ set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers
 dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+if {[file exists $flow_dir/$level/route_regions.tcl]} {
+  source $flow_dir/$level/route_regions.tcl
+}
 file delete $build/grt.timing.txt
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"

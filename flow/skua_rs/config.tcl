@@ -65,3 +65,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # routing
 set route_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+
+# capacity taken from global routes at the crossing of the channels, and
+# how far along each channel it reaches
+set crossing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15}
+set crossing_route_reach 8.0
