@@ -11,9 +11,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and M5/M6 straps where the top has rows, M7 straps across the whole
-# die down onto the partitions' M6 pins, and an M8/M9 mesh that carries the
-# supply pins. pdngen's own via arrays between M6 and M7, and between M8 and
-# M9, break the kit's cut spacing, hence the cut pitches.
+# die down onto the partitions' M6 pins, and an M8/M9 mesh at the M7 pitch
+# that carries the supply pins. pdngen's own via arrays between M6 and M7,
+# and between M8 and M9, break the kit's cut spacing, hence the cut pitches.
 # The M5 straps are set so that one pair runs down the middle of the gap in
 # front of the register files' pins, whose short rows would otherwise reach
 # the grid only at their ends.
@@ -35,8 +35,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -48,11 +48,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells filter_bank -halo {0 0 0 0} -orient {R0 MY MX R180}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# register files: M4 supply bars, crossed by M5 straps of their own
+# register files: M4 supply bars, crossed by M5 straps of their own. The
+# stack draws its current in a column that only one core M7 pair crosses, so
+# it gets M7 straps of its own down to the M8 straps.
 define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5} -orient {R0 MY MX R180}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 # the partitions leave M6 to the top's signals in their strips, so the top's
 # own M6 straps stop at the partitions: an M6 obstruction over each
