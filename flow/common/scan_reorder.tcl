@@ -35,7 +35,7 @@ proc reorder_hops {net via_name depth} {
       lappend hops [list block $inst $iterm]
     } elseif {[string match scan_out_buffer_* [$inst getName]]} {
       lappend hops [list end $inst $iterm]
-    } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         set found [reorder_hops $out via [expr {$depth + 1}]]
