@@ -17,7 +17,7 @@ ci-function:
 
 ci-place: filter_bank-place
 	$(MAKE) filter_bank-picture
-	$(MAKE) scan-check-filter_bank
+	$(MAKE) scan-check-filter_bank SCAN_STAGE=place
 
 ci-equivalence: $(BUILD)/filter_bank/equivalence.ok
 
@@ -34,7 +34,7 @@ model:
 own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
-  stage-margins-filter_bank stage-margins-skua_rs
+  stage-margins-filter_bank stage-margins-skua_rs checks-faults checks-faults-skua_rs
 
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs

@@ -3,8 +3,11 @@ include tools/checks.mk
 BUILD ?= build
 CHECKS_DIR ?= $(BUILD)/checks
 OPENROAD ?= openroad
-SCAN_DEF_filter_bank ?= $(BUILD)/filter_bank/place.def
-SCAN_DEF_skua_rs ?= $(BUILD)/skua_rs/place.def
+# the chains are stitched at placement and re-ordered after the tree, so the
+# routed layout is the one to check; CI checks the placed partition
+SCAN_STAGE ?= final/final
+SCAN_DEF_filter_bank ?= $(BUILD)/filter_bank/$(SCAN_STAGE).def
+SCAN_DEF_skua_rs ?= $(BUILD)/skua_rs/$(SCAN_STAGE).def
 
 scan_shift = CHECK_SIMULATOR_NETLIST="$(check_netlist_simulator)" OPENROAD="$(OPENROAD)" \
   python3 scripts/scan_shift.py --lef-list $(BUILD)/tech/lef.txt --tech $(BUILD)/tech/tech.tcl --rtl-list design.json
