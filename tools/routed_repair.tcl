@@ -1,0 +1,6 @@
+# repair on the routed design: setup, hold and limits on the extracted
+# routes, each round routed again; late long nets keep their layers
+proc repair_routed {setup_margin} {
+  repair_routed_timing -extract_args "-ext_model_file $::tech_platform/rcx_patterns.rules" \
+    -setup_margin $setup_margin -hold_margin 0 -skip_layers
+}
