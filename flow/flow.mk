@@ -43,7 +43,7 @@ extra_lib_skua_rs := $(BUILD)/filter_bank/views/filter_bank_slow.lib
 extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
 layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) \
-  THREADS=$(THREADS) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
+  THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
 $(BUILD)/tech/inputs.sha: FORCE
@@ -121,14 +121,16 @@ endef
 $(eval $(call level_rules,filter_bank))
 $(eval $(call level_rules,skua_rs))
 
-# clock tree, routing and finishing, with slow and fast corners loaded
+# clock tree, routing and finishing, with slow and fast corners loaded; a
+# level with an eco.tcl repairs its routed database in a stage of its own
 corner_setup := flow/common/corners.tcl
 
 define back_end_rules
 $$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup) $(cts_sources_$(1))))
 $$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/route_regions.tcl) $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
-$$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup)))
+$$(if $$(wildcard flow/$(1)/eco.tcl),$$(eval $$(call layout_stage,$(1),eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup) $(routed_repair))))
+$$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/$$(if $$(wildcard flow/$(1)/eco.tcl),eco,route).odb flow/$(1)/config.tcl $(corner_setup)))
 
 # the stream takes the cells' layouts from the kit; the SRAMs have none
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def $(extra_gds_$(1))

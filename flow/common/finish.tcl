@@ -1,7 +1,11 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/config.tcl
-load_stage route
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  load_stage eco
+} else {
+  load_stage route
+}
 file mkdir $build/final
 file delete $build/final/timing.txt
 

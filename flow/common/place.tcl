@@ -15,6 +15,14 @@ check_constraints $build/place.check_setup.rpt
 global_placement -incremental -timing_driven -density $place_density
 save_stage global_place
 
+# blockages that only cap the density are for global placement; detailed
+# placement reads the cells under them as misplaced
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

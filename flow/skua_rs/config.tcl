@@ -26,6 +26,12 @@ set south_pin_reach 15.0
 set region_density 0.55
 set broadcast_fanout 16
 
+# the end of the south partitions' east-edge pin span in the vertical
+# channel, measured from the ring channel, and the cell density held there
+set pin_span_end 51.0
+set pin_end_reach 12.0
+set pin_end_density 45
+
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
 set place_setup_margin 0
@@ -52,10 +58,12 @@ set grt_hold_margin 0
 # pin access), and detailed routing takes that up; see runs/017
 set grt_allow_congestion 1
 
-# the top's detailed routing ends with violations at the crossing of the
-# channels (runs/017); the layout still goes to GDS and sign-off so that
-# every miss is known
+# the top's detailed routing may end with violations (runs/017, 018); the
+# layout still goes to GDS and sign-off so that every miss is known
 set route_violations_allowed 1
+
+# setup slack that the repair on the routed top aims for, in ps
+set eco_setup_margin 5
 
 # clock buffers that re-balance the partitions' clock pins on global routes
 set partition_clock_buffer BUFx4_ASAP7_75t_L

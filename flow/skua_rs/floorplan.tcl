@@ -152,6 +152,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 create_blockage -region [list [expr {$x_east - $channel}] $regfile_bottom $regfile_x \
   [expr {$ring_channel_top + $bank_height}]] -soft
 
+# The vertical channel where the south partitions' east-edge pins end holds
+# the local result buffers and the agent queue's staging entries, and the
+# router found no room there for the wires that turn up the channel from the
+# pins (runs/018). Global placement keeps its density down; the cap goes
+# before detailed placement.
+create_blockage -region [list [expr {$x_east - $channel}] [expr {$ring_channel_bottom - $pin_span_end - $pin_end_reach}] \
+  $x_east [expr {$ring_channel_bottom - $pin_span_end + $pin_end_reach}]] -max_density $pin_end_density
+
 tapcell -tapcell_master $tech_tap -endcap_master $tech_tap -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
