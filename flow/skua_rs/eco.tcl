@@ -25,8 +25,11 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "" || [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
     continue
   }
+  # the port keeps a net of its own name, which netlists write as the port
   set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
-  set port_net [odb::dbNet_create $block "port_net_$index"]
+  set name [$net getName]
+  $net rename "port_net_$index"
+  set port_net [odb::dbNet_create $block $name]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
@@ -47,7 +50,10 @@ foreach net $touched {
   }
 }
 
-# setup, hold and limits on the extracted routes
+# setup, hold and limits on the extracted routes. The repair reads most
+# nets' parasitics quickly, about 2% off, so it aims 20 ps below the 320 ps
+# slew limit.
+set_max_transition 300 [current_design]
 source $::env(ROUTED_REPAIR)
 repair_routed $eco_setup_margin
 save_stage eco
