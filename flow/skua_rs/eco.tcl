@@ -54,6 +54,10 @@ foreach net $touched {
 # nets' parasitics quickly, about 2% off, so it aims 20 ps below the 320 ps
 # slew limit.
 set_max_transition 300 [current_design]
+
+# the functional SDC holds scan_en by case analysis, so no earlier repair saw
+# the slew of its tree; sign-off judges it in both modes
+unset_case_analysis [get_ports scan_en]
 source $::env(ROUTED_REPAIR)
 repair_routed $eco_setup_margin
 save_stage eco
