@@ -1072,8 +1072,11 @@ lookup, one of the runs saw 3 to 10 retries.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. It is declared when every bench run and both
-models pass on the RTL, and when the first synthesis has set ``PUT_ENTRIES`` and
-both outlines. From then on the outline is a die-area goal and coverage is
-checked. The RTL and scripts of the frozen design stay as they are, and a change
-asked for later is made as an ECO on its database.
+The RTL is frozen at commit b4ed251. Every bench run and both models pass on it,
+the first synthesis has set ``PUT_ENTRIES`` and both outlines, and the first full
+pass of both levels to GDS and sign-off (runs 017 and 018) called for no further
+RTL change: its open items lie in the top's layout. From the freeze on, the
+outline is a die-area goal and coverage is checked, and a later RTL change needs
+a reason from a report, a review or a failing test. A functional change asked for
+later is made as an ECO on the frozen design's database, with its RTL and
+scripts left as they are.
