@@ -306,8 +306,9 @@ variants), and the Murphi message model is run by ``make model``.
        not the east span, the room in front of the pins or the top's M6 out of
        the strips.
      - low
-     - Open.
-     - Not covered
+     - The east span is checked (east-edge pins within the configured span of
+       the pin edge). The room in front of the pins and the top's M6 stay open.
+     - ``make checks-faults`` (short span)
    * - A1.7
      - Review of A1. The top no longer reads ``result_local_flit[111:80]``, but
        the partition still registers and drives them.

@@ -64,3 +64,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,2026-12-20,skua_rs,grt,-17.3,-21.5,-0.0,1941,,,,partition clock pins re-balanced (shift 49.0 ps); hold repaired to 0 ps with 2014 buffers
 017,2026-12-20,skua_rs,route,63.0,0,4.3,,2980,,,router stops after seven rounds; violations at the crossing of the channels
 017,2026-12-20,skua_rs,signoff,62.0,0,4.3,,2980,4249,16573,SIGNOFF FAIL: routing lvs drc equiv rtl ir parasitics electrical; slack passes every mode and corner; IR 3.68%; power 190.7 mW with the partitions
+018,2026-12-20,filter_bank,final,99.4,0,11.8,0,0,,25821,chains re-ordered by clock leaf after the tree; hold buffers 5704 to 1760; five threads
+018,2026-12-20,filter_bank,signoff,98.0,0,12.6,0,0,5017,25821,SIGNOFF PASS; IR 0.52%; power 37.8 mW; same final DEF as the five-thread rebuild
+018,2026-12-20,skua_rs,route,,,,,66,,,crossing held to 50/60/75/85% of M2-M5 for global routes; violations left at the end of the south pin spans
+018,2026-12-20,skua_rs,route,-35.2,-107.4,9.4,,0,,,plus a 45% density cap where the south pin spans end; clean after 19 rounds
+018,2026-12-20,skua_rs,eco,23.2,0,9.4,,0,,,repair on the routed top; port buffers for agent_in_ready and reg_ack; scan_en tree timed for slew
