@@ -135,6 +135,34 @@ VSS                      3.16%            1.49%
 
 The partitions count at their own run's power (37.78 mW each) in both runs.
 
+Sign-off
+--------
+
+Both levels were signed off in full on the final layouts (``signoff run ...
+--record``, 10 to 14 cores). The partition's own run had to be repeated on its
+streamed GDS of the five-thread build (the same DEF as the six-thread one it
+first passed on), because the top's ``levels`` item wants a run of the
+partition that judged that very GDS.
+
+::
+
+   SIGNOFF PASS filter_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+   setup_slack_func_SS_ns 0.097955   hold_slack_func_FF_ns 0.012601
+   ir_drop_pct 0.518  clock_latency_ns 0.2246  clock_skew_ns 0.0226  port_skew_ns 0.0094
+
+   top, first run on the same layout:
+   PASS  routing, lvs, drc, parasitics, electrical, slack, equiv, rtl, ir, power,
+         gatesim, mutants, coverage, clocks, crossings and the rest
+   FAIL  levels  filter_bank: no run of its own has judged this GDS
+   setup_slack_func_SS_ns 0.044463   hold_slack_func_FF_ns 0.008315
+   ir_drop_pct 1.567  router_violations 0  mutants 27 of 30, 19 of 20 control
+
+   top, after the partition's repeated run:
+   SIGNOFF PASS skua_rs: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+   power_mw 190.42 (each partition at its run's 37.78 mW)
+
 Not done
 --------
 

@@ -69,3 +69,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,2026-12-20,skua_rs,route,,,,,66,,,crossing held to 50/60/75/85% of M2-M5 for global routes; violations left at the end of the south pin spans
 018,2026-12-20,skua_rs,route,-35.2,-107.4,9.4,,0,,,plus a 45% density cap where the south pin spans end; clean after 19 rounds
 018,2026-12-20,skua_rs,eco,23.2,0,9.4,,0,,,repair on the routed top; port buffers for agent_in_ready and reg_ack; scan_en tree timed for slew
+018,2026-12-20,skua_rs,signoff,44.5,0,8.3,,0,4115,16573,SIGNOFF PASS; IR 1.57%; 190.4 mW with the partitions; flat setup +44.1 hold +1.4

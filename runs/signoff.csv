@@ -17,3 +17,22 @@ filter_bank,setup_slack_ns,0.097955
 filter_bank,synth_cells,25821
 filter_bank,timed_endpoints,28038
 filter_bank,wire_length_um,293069
+skua_rs,bench_cycles,10382
+skua_rs,bench_full_sets_lookups_per_kcycle,1600
+skua_rs,bench_full_sets_retries,0
+skua_rs,bench_lookup_latency_cycles,7
+skua_rs,bench_lookups_per_kcycle,2000
+skua_rs,bench_records_in_use_max,13
+skua_rs,cell_area_um2,4115.07
+skua_rs,core_area_um2,89128.9
+skua_rs,die_area_um2,94479.2
+skua_rs,excepted_endpoints,528
+skua_rs,exceptions,11
+skua_rs,hold_slack_ns,0.008315
+skua_rs,max_delays_ns,1.5
+skua_rs,period_ns,0.943
+skua_rs,power_mw,190.418
+skua_rs,setup_slack_ns,0.044463
+skua_rs,synth_cells,16573
+skua_rs,timed_endpoints,27068
+skua_rs,wire_length_um,468667

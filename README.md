@@ -8,10 +8,10 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**Not signed off.** Figures are from the layouts of commit cc606b1 (run 017) unless a row names another source; later commits change documents and sign-off settings only.
+**Both levels are signed off (SIGNOFF PASS, run 018).** Figures are from the layouts of commit 964d698 (run 018) unless a row names another source; a clean rebuild of that commit at five threads (`make signoff THREADS=5`) gives the same final DEF at both levels, and later commits change documents, records and pictures only. The RTL is frozen at commit b4ed251.
 
-- **Closed:** the partition `filter_bank` gives SIGNOFF PASS with the current RTL (run 017). The protocol faults that the message model found (a snoop that overtakes its grant, a shared read that completes during a downgrade) and the review case on result credits are fixed in the RTL and covered by bench runs. The top routes globally (it overflowed by 268,000 track-gcells before the partitions left M6 to it in a strip along their pin edge and moved their centre-bound pins to the east edge, run 016) and reaches GDS.
-- **Open:** the top's detailed routing ends with 2,980 violations at the crossing of the channels, so its sign-off fails on routing, shorts and opens (LVS), DRC, parasitics of five open nets and slew; its timing passes at every mode and corner, flat through the hierarchy too, and the ring clock meets its insertion, skew and port-register limits (run 017). The top's IR drop is 3.68% against its 2.0% share. Equivalence of the top stops at the first partition's scan inputs, which stitching rewires. The partition's RC correlation and stage margins miss their targets. The top's clock tree is balanced on estimated wires and corrected on the global routes. RTL freeze is not declared. Every open item stands in `signoff/pending`.
+- **Closed:** the partition `filter_bank` and the top `skua_rs` give SIGNOFF PASS (run 018). The top routes with no router violation: the crossing of the channels and the end of the south pin spans, where detailed routing failed in run 017, now leave room (runs/018). The top's sign-off passes routing, LVS, parasitics, slew, slack in every mode and corner, equivalence and the RTL comparison (the scan chains now enter the partitions as the RTL joins them), and the IR drop at the register files (a denser M7/M8/M9 grid there). Flat timing through the hierarchy and the ring clock's insertion, skew and port-register spread pass. The scan chains are re-ordered by clock leaf after the tree, which took most hold buffers off the scan paths at both levels.
+- **Open:** RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the stage margins miss their targets at both levels. The top's clock tree is balanced on estimated wires and corrected on the global routes, and its hold repair inserts 4,628 buffers, most of them on the paths from the partitions' result ports into the result buffers. A control mutant at `filter_bank.sv:188` survives: it changes only the head multiplexer's branch for a lone second lookup lane, which the dispatch never sends, so no bench at the top's ports can catch it. The room in front of the partition pins and the top's M6 outside the strips are not checked by the floorplan check (review row A1.6), and coupling in the strips is modelled at neither level (A1.4). Every open item of the sign-off and of the own scripts stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -20,25 +20,24 @@ The specification, interface, integration notes, protocol models and the review 
 | lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets` |
 | partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,821 | `synth/counts.txt` |
 | top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,573 | `synth/counts.txt` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 017 |
-| partition setup / hold, extracted | 0 or more | +96.5 ps (SS) / +10.2 ps (FF) | run 017 |
-| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 223 ps / 23.4 ps / 9.9 ps | run 017 |
-| partition IR drop | 1.0% share | 0.52% | run 017 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, LVS, DRC, equivalence, IR, parasitics, slew) | run 017 |
-| top setup / hold, extracted, every mode and corner | 0 or more | +62.0 ps (SS) / +4.3 ps (FF) | run 017 |
-| top router violations | 0 | 2,980 | run 017 |
-| top global routing | no overflow beyond the physical tracks | 1,941 over the adjusted capacity, none over the tracks | run 017 |
-| top IR drop, partitions at their own power | 2.0% share | 3.68% (VDD) / 3.16% (VSS) | run 017 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
+| partition setup / hold, extracted | 0 or more | +98.0 ps (SS) / +12.6 ps (FF) | run 018 |
+| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 224.6 ps / 22.6 ps / 9.4 ps | run 018 |
+| partition IR drop | 1.0% share | 0.52% | run 018 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
+| top setup / hold, extracted, every mode and corner | 0 or more | +44.5 ps (SS) / +8.3 ps (FF) | run 018 |
+| top router violations | 0 | 0 | run 018 |
+| top IR drop, partitions at their own power | 2.0% share | 1.57% (VDD) / 1.49% (VSS), 190.4 mW in all | run 018 |
 | utilization at the floorplan, partition / top | 53% | 53.0% / 52.9% | `place.check` of both levels |
 | core outline, partition / top | about 1.4:1, longer north-south | 116.7 x 163.4 um / 254.1 x 350.7 um | `place.check` |
 | channels between partitions | at most 12 um | 11.82 / 11.95 um | `place.check` |
-| SLVT share, partition / top (final) | at most 28% | 6.1% / 12.2% | `slvt_share.py` |
-| flat timing through the hierarchy, setup / hold | 0 or more | +62.0 ps (SS) / +4.4 ps (FF), every mode | `make flat-timing` on run 017 |
-| ring clock insertion / skew through the hierarchy / top port registers | 600 ps / 100 ps / 30 ps | 463.7 ps / 78.9 ps / 26.0 ps | `make clock-skew` on run 017 |
-| RC correlation, partition / top | 90% of nets within 10% | 33.3% / 33.9% | `make rc-correlation` on run 017 |
-| stage margins, place / tree, partition and top | no endpoint over margin + 15 ps | partition 23 / 25, top 10,129 / 4,821 endpoints over | `make stage-margins` on run 017 |
-| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI mutant run |
-| coverage, lines / branches | 90% | 99.4% / 98.8% | run 017 |
+| SLVT share, partition / top (final) | at most 28% | 4.6% / 12.1% | `slvt_share.py` on run 018 |
+| flat timing through the hierarchy, setup / hold | 0 or more | +44.1 ps (SS) / +1.4 ps (FF), every mode | `make flat-timing` on run 018 |
+| ring clock insertion / skew through the hierarchy / top port registers | 600 ps / 100 ps / 30 ps | 477.1 ps / 70.0 ps / 10.0 ps | `make clock-skew` on run 018 |
+| RC correlation, partition / top | 90% of nets within 10% | 34.9% / 36.6% | `make rc-correlation` on run 018 |
+| stage margins, place / tree, partition and top | no endpoint over margin + 15 ps | partition 89 / 10, top 7,488 / 4,187 endpoints over | `make stage-margins` on run 018 |
+| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 018 |
+| coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 018 |
 
 The SRAM timing and power rest on the macros' typical-only views, so the partition's slack and both levels' power are estimates in that respect.
 
@@ -54,6 +53,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
 | `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins` | the own timing and correlation scripts |
+| `make checks-faults`, `make checks-faults-skua_rs` | each own check run on a bad input, which it must fail for the stated reason |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
