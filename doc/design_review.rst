@@ -313,6 +313,8 @@ variants), and the Murphi message model is run by ``make model``.
      - Review of A1. The top no longer reads ``result_local_flit[111:80]``, but
        the partition still registers and drives them.
      - low
-     - Open. Dropped at the next change of the partition's ports.
-     - Not covered
+     - Closed. The port narrows to bits 79 to 0 and the local port registers
+       no mask (an RTL change after the freeze, listed in the specification's
+       section RTL freeze).
+     - The bench at both levels, equivalence and the top's sign-off
 

@@ -250,10 +250,15 @@ ports are in ``clk_ring``.
      - out
      - 1
      - result flit offered on the port
-   * - ``result_cw_flit``, ``result_ccw_flit``, ``result_local_flit``
+   * - ``result_cw_flit``, ``result_ccw_flit``
      - out
      - 112
      - result or back-invalidation flit
+   * - ``result_local_flit``
+     - out
+     - 80
+     - local result or back-invalidation flit without its destination mask,
+       which the top rebuilds from the stop number
    * - ``result_cw_credit``, ``result_ccw_credit``, ``result_local_credit``
      - in
      - 1

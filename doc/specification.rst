@@ -1080,3 +1080,17 @@ outline is a die-area goal and coverage is checked, and a later RTL change needs
 a reason from a report, a review or a failing test. A functional change asked for
 later is made as an ECO on the frozen design's database, with its RTL and
 scripts left as they are.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The partition's ``result_local_flit`` narrows to bits 79 to 0. The
+       local result port no longer registers a destination mask, and the top
+       rebuilds it from the stop number as before.
+     - Design review, row A1.7: the top had stopped reading bits 111 to 80, and
+       the partition still registered and drove them (32 flops and 32 pins a
+       partition).

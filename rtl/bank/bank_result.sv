@@ -328,12 +328,24 @@ module bank_result
 
     always_ff @(posedge port_clock) begin
       if (uses[port]) begin
-        mask <= destination & region[port];
         fields <= result_fields;
       end else begin
-        mask <= staging_sharers & region[port];
         fields <= binv_fields;
       end
+    end
+
+    // the top rebuilds the local port's mask from its own stop number, so
+    // only the ring ports register one
+    if (port < 2) begin : g_mask
+      always_ff @(posedge port_clock) begin
+        if (uses[port]) begin
+          mask <= destination & region[port];
+        end else begin
+          mask <= staging_sharers & region[port];
+        end
+      end
+    end else begin : g_local
+      assign mask = '0;
     end
 
     always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ module filter_bank
   output logic                        result_local_valid,
   output logic [FLIT_W-1:0]           result_cw_flit,
   output logic [FLIT_W-1:0]           result_ccw_flit,
-  output logic [FLIT_W-1:0]           result_local_flit,
+  output logic [DEST_LSB-1:0]         result_local_flit,
   input  logic                        result_cw_credit,
   input  logic                        result_ccw_credit,
   input  logic                        result_local_credit,
@@ -546,7 +546,7 @@ module filter_bank
   assign result_local_valid = port_valid[2];
   assign result_cw_flit = port_flit[0];
   assign result_ccw_flit = port_flit[1];
-  assign result_local_flit = port_flit[2];
+  assign result_local_flit = port_flit[2][DEST_LSB-1:0];
 
   // registers and counters
   bank_registers u_registers (

@@ -98,7 +98,7 @@ module skua_rs
   logic [3:0][FLIT_W-1:0] result_ccw_flit;
   logic [3:0]             result_ccw_credit;
   logic [3:0]             result_local_valid;
-  logic [3:0][FLIT_W-1:0] result_local_flit;
+  logic [3:0][DEST_LSB-1:0] result_local_flit;
   logic [3:0]             result_local_credit;
   logic [3:0]             csr_req;
   logic                   csr_write;
@@ -272,7 +272,7 @@ module skua_rs
       .scan_en(scan_en),
       .own_mask(own_mask),
       .port_valid(result_local_valid[bank]),
-      .port_flit(result_local_flit[bank]),
+      .port_flit({own_mask, result_local_flit[bank]}),
       .credit(result_local_credit[bank]),
       .head_valid(local_head_valid[bank]),
       .head_flit(local_head_flit[bank]),
