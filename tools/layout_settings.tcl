@@ -3,3 +3,7 @@
 # for it, and at the top it put over 10,000 buffers into the channels and
 # overflowed global routing (runs/016)
 set_signoff_parts -noise_cures 0
+
+# detailed routing keeps to the layers of its guides, as the global-route
+# estimate assumes, rather than changing layers by slack (runs/011)
+set ::detailed_route_options {-no_timing}
