@@ -42,7 +42,11 @@ extra_lef_skua_rs := $(BUILD)/filter_bank/views/filter_bank.lef
 extra_lib_skua_rs := $(BUILD)/filter_bank/views/filter_bank_slow.lib
 extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
+# wire estimates at every stage come from the level's fitted layer table
+layer_rc = tables/rc/$(1)/layer_rc.tcl
+
 layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) \
+  LAYER_RC=$(call layer_rc,$(1)) \
   THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
@@ -57,7 +61,7 @@ tech: $(tech_files)
 # layout stage: $(1) level, $(2) stage, $(3) script, $(4) inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) FORCE
-	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)),$(THREADS))
+	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) $(call layer_rc,$(1)),$(THREADS))
 
 $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).odb &: $(BUILD)/$(1)/$(2).sha
 	@echo "$(1): $(2)"
@@ -201,7 +205,7 @@ filter_bank-final: filter_bank-layout filter_bank-views $(BUILD)/filter_bank/fin
 
 # the top reads the placed partition as a block
 $(BUILD)/filter_bank/abstract.sha: $(BUILD)/filter_bank/place.odb $(tech_files) FORCE
-	@$(call content_stamp,$@,flow/common/abstract.tcl $(BUILD)/filter_bank/place.odb $(VIEW_SDC_filter_bank) $(layout_common) $(tech_files))
+	@$(call content_stamp,$@,flow/common/abstract.tcl $(BUILD)/filter_bank/place.odb $(VIEW_SDC_filter_bank) $(layout_common) $(tech_files) $(call layer_rc,filter_bank))
 
 $(abstract_lef) $(abstract_lib) &: $(BUILD)/filter_bank/abstract.sha
 	@echo "filter_bank: abstract"

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 read_db $build/place.odb
-source $tech_platform/setRC.tcl
+source $::env(LAYER_RC)
 
 # the timing view comes from the SDC without driving cells, in a session with
 # the slow corner alone

@@ -34,11 +34,10 @@ proc load_stage {stage {tree_built 1}} {
   }
 }
 
-# clock wires are routed on M4 to M6, so the tree is priced at M5 rather
-# than at the platform's clock figure, which is about 2.5 times too resistive
+# the level's fitted layer table, with signal and clock wires priced at the
+# layer mix that each is routed on
 proc set_wire_estimates {} {
-  source $::tech_platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source $::env(LAYER_RC)
 }
 
 proc save_stage {stage} {

@@ -8,7 +8,7 @@ file delete $build/route.timing.txt
 read_guides $build/grt.guide
 lassign [split $tech_signal_layers($level) -] bottom top
 detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -verbose 1
+  -verbose 1 {*}$::detailed_route_options
 check_antennas -report_file $build/route.antenna.rpt
 save_stage route
 

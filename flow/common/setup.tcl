@@ -26,7 +26,7 @@ proc load_stage {stage} {
     read_db $build/$stage.odb
   }
   read_sdc $::env(SDC)
-  source $::tech_platform/setRC.tcl
+  source $::env(LAYER_RC)
   set_dont_use $::tech_dont_use
   if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
     source $::env(LAYOUT_SETTINGS)
