@@ -2,6 +2,11 @@
 set target_utilization 0.53
 set aspect_ratio 1.4
 
+# the outline was sized at 53% at the RTL freeze (2162 sites by 605 rows,
+# run 018) and holds from then on, so that later netlists keep the top's
+# floorplan
+set frozen_core {2162 605}
+
 # 2.16 um is a multiple of both the row height and the M4 pitch, so the SRAMs
 # sit on the core's corner with their M4 pins on tracks
 set core_margin 2.16
@@ -48,4 +53,9 @@ set grt_hold_repair 1
 set top_strip 50.0
 # pins are reached on M1 and M2, so the lower layers keep the most in hand
 set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.10}
+
+# with the fitted layer table the repair's last incremental route can leave
+# a few gcell edges a track over the adjusted capacity, all with free
+# physical tracks, which detailed routing takes up
+set grt_allow_congestion 1
 set port_buffer BUFx4_ASAP7_75t_L

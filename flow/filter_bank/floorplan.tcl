@@ -31,6 +31,11 @@ set row_height 0.27
 set core_area [expr {$area / $target_utilization}]
 set sites [expr {int(round(sqrt($core_area / $aspect_ratio) / $site_width))}]
 set rows [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
+if {[info exists frozen_core]} {
+  puts [format "floorplan: %d sites by %d rows at %.0f%%, held at the frozen %s" $sites $rows \
+    [expr {100 * $target_utilization}] $frozen_core]
+  lassign $frozen_core sites rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites)" \
