@@ -54,6 +54,8 @@ $(tech_files) &: $(BUILD)/tech/inputs.sha
 
 tech: $(tech_files)
 
+include flow/tech.mk
+
 # layout stage: $(1) level, $(2) stage, $(3) script, $(4) inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) FORCE
