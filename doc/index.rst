@@ -12,4 +12,5 @@ of the line addresses in four filter banks.
    interface
    integration
    models
+   reference
    design_review
