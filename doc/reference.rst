@@ -144,8 +144,8 @@ Clock tree cells
      - Reason
    * - ``BUFx16f``
      - root
-     - Root of the tree at both levels. At the top it stands at the west end of
-       the ring channel and drives the trunk east to the partitions' clock pins.
+     - Root buffer of the trees at both levels. The top's clock tree stage also
+       makes its own root buffer ``clk_ring_root`` of it.
    * - ``BUFx4``, ``BUFx8``
      - branch
      - Branch buffers of the trees at both levels.

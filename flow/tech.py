@@ -57,8 +57,8 @@ CTS_BUFFERS = [
     ("BUFx12f_ASAP7_75t_L", "largest branch buffer; the top also hangs each register file clock pin on one, "
                             "so that the file is clocked before its writers (run 008)"),
 ]
-CTS_ROOT = ("BUFx16f_ASAP7_75t_L", "root of the tree at both levels; at the top it stands at the west end of the "
-                                   "ring channel and drives the trunk east to the partitions' clock pins")
+CTS_ROOT = ("BUFx16f_ASAP7_75t_L", "root buffer of the trees at both levels; the top's clock tree stage also "
+                                   "makes its own root buffer clk_ring_root of it")
 
 # the flow's hold repair reads no list of its own and picks among the
 # buffers that are not barred
