@@ -2,10 +2,331 @@ Integration notes
 =================
 
 A Skua-RS stop sits between its two ring neighbours, its core-pair agent and
-the chip's register network. The ring protocol works only when every stop and
-every agent keeps the rules below, and several of them guard against deadlock
-rather than against a wrong result. The ports and their handshakes are specified
-in :doc:`interface`.
+the chip's register network. The chip places 32 of them, one for each core
+pair, and joins them into the snoop ring. Each stop is delivered as one hard
+block, ``skua_rs``, which contains its four ``filter_bank`` partitions. The
+ring protocol works only when every stop and every agent keeps the rules below,
+and several of them guard against deadlock rather than against a wrong result.
+The ports and their handshakes are specified in :doc:`interface`.
+
+Figures marked as run 018's come from the signed-off layouts of run 018 and its
+records. They will be replaced by those of the final run.
+
+
+Instantiation
+-------------
+
+``skua_rs`` has no parameters, and every instance is the same block. The
+partition's one parameter, ``PUT_ENTRIES``, is fixed inside the hardened
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Connected to
+   * - ``ring_cw_out_*`` (east)
+     - ``ring_cw_in_*`` (west) of the clockwise neighbour, stop + 1
+   * - ``ring_ccw_out_*`` (west)
+     - ``ring_ccw_in_*`` (east) of the counterclockwise neighbour, stop - 1
+   * - ``agent_in_*``, ``agent_out_*`` (north)
+     - the core-pair agent, in ``clk_agent``
+   * - ``reg_*`` (south)
+     - the chip's register network, in ``clk_reg``
+   * - ``ring_stop_id`` (south)
+     - tied to the stop's number
+   * - ``clk_ring``, ``clk_agent``, ``clk_reg``
+     - the chip clock spine, the agent's clock and the register network's
+       clock
+   * - ``rst_ring_n``, ``rst_agent_n``, ``rst_reg_n``
+     - chip reset control
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (south)
+     - the chip's scan control and chains
+   * - ``VDD``, ``VSS``
+     - the chip's supply grid, on the M9 straps
+
+``ring_stop_id`` is tied to the stop's number, 0 to 31, unique on the ring. The
+stop registers it and decodes it a cycle later, so it must be stable while the
+ring reset is asserted and must never change while the ring runs. It sets the
+own mask bit, the directions, the homed addresses and ``STOP_ID``.
+
+The ports were timed with a ``BUFx4_ASAP7_75t_L`` driving every input and with
+10 fF on every ring output and 5 fF on the other outputs. The chip's drivers
+must be at least that strong and its loads no larger, or the ports must be
+timed again with the chip's own.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final layouts.
+The small views are committed under ``views/<level>/``. GDS, netlists and SPEF
+are never committed and stay in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Source
+   * - GDS
+     - the final DEF streamed with the kit's cell layouts; the top's GDS also
+       holds the partition's
+   * - LEF
+     - abstract of the routed layout; the partition's is the one that the top's
+       flow reads (``flow/common/views.tcl``)
+   * - Liberty SS, TT and FF
+     - timing model of the routed layout, one corner at a time; the
+       partition's come from the flow's own extraction with
+       ``constraints/filter_bank.views.sdc`` and are the ones that the top's
+       flow and sign-off read
+   * - netlist
+     - the routed layout
+   * - SPEF
+     - extraction of the routed layout at each corner
+   * - SDC
+     - the functional and shift constraints of the level, standalone
+   * - manifest
+     - the list of the views of the set
+
+
+Outline and pins
+----------------
+
+The stop of run 018 is 264.492 x 357.21 um (core 254.124 x 350.73 um). The four
+partitions, each 121.068 x 167.67 um, stand in a 2 x 2 array with the ring
+channel (11.82 um) between the rows and the vertical channel (11.95 um) between
+the columns.
+
+.. list-table:: Partitions in the stop (run 018, lower-left corners in um)
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Corner
+   * - ``u_bank0``
+     - south-west
+     - R0
+     - (5.184, 3.552)
+   * - ``u_bank1``
+     - south-east
+     - MY
+     - (138.204, 3.552)
+   * - ``u_bank2``
+     - north-west
+     - MX
+     - (5.184, 183.042)
+   * - ``u_bank3``
+     - north-east
+     - R180
+     - (138.204, 183.042)
+
+.. list-table:: Signal pins by edge (run 018, final DEF)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - west
+     - ``ring_cw_in_*``, ``ring_ccw_out_*``
+     - 238
+     - M4, M6
+     - y 156.24 to 185.05, around the ring channel
+   * - east
+     - ``ring_ccw_in_*``, ``ring_cw_out_*``
+     - 238
+     - M4, M6
+     - y 156.24 to 184.78, around the ring channel
+   * - north
+     - ``agent_in_*``, ``agent_out_*``, ``clk_agent``
+     - 229
+     - M5, M7
+     - x 117.76 to 152.22, over the vertical channel
+   * - south
+     - ``reg_*``, ``ring_stop_id``, ``scan_*``, ``clk_reg``, ``rst_ring_n``,
+       ``rst_agent_n``, ``rst_reg_n``
+     - 105
+     - M5, M7
+     - x 117.33 to 147.23, under the vertical channel
+   * - south, west end
+     - ``clk_ring``
+     - 1
+     - M7
+     - x 11.664
+
+The ring pins of each side stand around the ring channel, which carries the two
+ring buses across the stop. The neighbour stops are a core tile away, so each
+link crosses a tile (see `Neighbour stops`_).
+
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition is reached only through the top, but its views are handed over
+with the stop's. All its ports are in ``clk_ring``, and every port but the scan
+ports is registered inside. Its pin edge (north) faces the ring channel and its
+east edge the vertical channel in every orientation.
+
+.. list-table:: Ports of filter_bank, pins of run 018
+   :header-rows: 1
+
+   * - Ports
+     - Width
+     - Edge and layer
+   * - ``clk_ring``
+     - 1
+     - north, M5, 6 um from the east corner
+   * - ``result_cw_valid``, ``result_cw_flit``, ``result_cw_credit``,
+       and the same for ``result_ccw``
+     - 1, 112, 1
+     - north, M5
+   * - ``lookup_valid``, ``lookup_req0``, ``lookup_req1``, ``lookup_credit``
+     - 2, 58, 58, 1
+     - east, M4
+   * - ``result_local_valid``, ``result_local_flit``, ``result_local_credit``
+     - 1, 112, 1
+     - east, M4
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``,
+       ``csr_rdata``
+     - 1, 1, 4, 32, 1, 32
+     - east, M4
+   * - ``stop_id``, ``rst_n``
+     - 5, 1
+     - east, M4
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - east, M4
+
+The north edge holds 229 pins and the east edge 319, all of the east ones from
+4 to 48 um below the north corner. The partition's supply pins are its M6
+straps (31 of each net at a 5.4 um pitch), where the top's M7 straps land.
+
+
+Clocks
+------
+
+The three clocks are asynchronous, and the stop assumes no phase relation
+between them. The bounds on their ratios are given in :doc:`specification`
+(clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Supplied by
+     - Pin
+     - Timed to it
+   * - ``clk_ring``
+     - chip clock spine
+     - south edge, west end, M7
+     - ring ports, ``ring_stop_id``, scan chains 0 to 3
+   * - ``clk_agent``
+     - core-pair agent
+     - north edge, M5
+     - agent ports, scan chain 4
+   * - ``clk_reg``
+     - register network
+     - south edge, M7
+     - register port, scan chain 5
+
+Each port is timed to its clock with the input and output delays of
+:doc:`interface`, counted from the mean clock arrival at the stop's registers on
+those ports. The insertion delay inside the stop therefore does not enter the
+budgets, but the chip must know it to align the ring clock of neighbouring
+stops.
+
+The ring clock enters on M7 at the south-west corner (x = 11.664 um), as the
+specification puts it. In the layout of run 018 it runs east on M6 along the
+south edge to a first buffer at the vertical channel, north up the channel to
+the root buffer ``clk_ring_root`` just north of the ring channel by the die
+centre, and from there to the top's registers and, through two buffers each, to
+the four partitions' clock pins at the inner corners. The specification and
+the clock tree stage describe the root at the west end of the ring channel,
+with the trunk running north over the south-west partition. The figures below
+are those of the layout as built.
+
+.. list-table:: Clock arrival in run 018 (slow corner, ``make clock-skew`` and sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_ring``
+     - ``clk_agent``
+     - ``clk_reg``
+   * - insertion delay, least to most
+     - 407.1 to 477.1 ps
+     - 176.9 to 193.0 ps
+     - 58.6 to 59.5 ps
+   * - skew
+     - 70.0 ps through the hierarchy
+     - 16.1 ps
+     - 0.9 ps
+   * - mean arrival at the port registers
+     - 416.5 ps (476 registers)
+     - 181.8 ps (149 registers)
+     - 59.0 ps (83 registers)
+   * - spread of the port registers
+     - 10.0 ps
+     - 11.2 ps
+     - 0.6 ps
+   * - trunk, clock pin to partition clock pin
+     - 227.2 ps
+     -
+     -
+   * - inside a partition, through the hierarchy
+     - up to 249.9 ps, 38.3 ps skew
+     -
+     -
+   * - inside the partition, at its own sign-off
+     - 224.6 ps mean insertion, 22.6 ps skew
+     -
+     -
+
+The specification's limits for the ring clock are 600 ps of insertion through
+the hierarchy, 100 ps of skew and 30 ps of spread at the ring port registers.
+The arrivals were measured at the slow corner only.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Supplied by
+     - Reaches
+   * - ``rst_ring_n``
+     - chip reset control, chip-wide
+     - ``clk_ring``, ``clk_agent``, ``clk_reg``
+   * - ``rst_agent_n``
+     - chip reset control
+     - ``clk_agent``
+   * - ``rst_reg_n``
+     - chip reset control
+     - ``clk_reg``, ``clk_ring``
+
+Every reset is active low, may be asserted at any time and passes a reset
+synchronizer in every domain it reaches. Each must be held low for its minimum
+width with every clock it reaches running (:doc:`specification`, clocks, resets
+and modes). Apart from the ring reset's release across the stops, no order is
+required between the three resets and their release needs no timing. The
+effect of each reset alone, seen at the ports, is given in :doc:`interface`.
+
+The ring reset is chip-wide. The chip asserts ``rst_ring_n`` at all 32 stops
+together, holds it for the minimum width, and releases it at every stop within
+one ring cycle of the others. The ring is empty afterwards. A stop injects
+nothing in its first cycles after release, so a neighbour whose reset ends a
+cycle later loses no flit.
+
+The core pairs must be reset or flushed with the ring reset, because the
+cleared directories track no line. After it an agent holds no line and expects
+no answer to a request sent before the reset. Requests sent right after the
+reset are retried, or wait in the local queue, until the home's directory clear
+is done.
+
+An agent reset or a register reset alone needs no action at the other stops.
 
 
 .. _agent-obligations:
@@ -96,76 +417,6 @@ use.
      - 0
 
 
-Ring reset and the core pairs
------------------------------
-
-The ring reset is chip-wide. The chip asserts ``rst_ring_n`` at all 32 stops
-together, holds it for the minimum width, and releases it at every stop within
-one ring cycle of the others. The ring is empty afterwards. A stop injects
-nothing in its first cycles after release (see the reset behaviour in
-:doc:`interface`), so a neighbour whose reset ends a cycle later loses no
-flit.
-
-The core pairs must be reset or flushed with the ring reset, because the
-cleared directories track no line. After it an agent holds no line and expects
-no answer to a request sent before the reset. Requests sent right after the
-reset are retried, or wait in the local queue, until the home's directory clear
-is done.
-
-An agent reset or a register reset alone needs no action at the other stops.
-
-
-Clocks and resets at the boundary
----------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal
-     - Supplied by
-     - Timed at the stop's pins to
-   * - ``clk_ring``
-     - chip clock spine, south-west corner
-     - ring ports
-   * - ``clk_agent``
-     - core-pair agent, north edge
-     - agent ports
-   * - ``clk_reg``
-     - register network, south edge
-     - register port
-   * - ``rst_ring_n``, ``rst_agent_n``, ``rst_reg_n``
-     - chip reset control
-     - asynchronous
-
-The three clocks are asynchronous, and the stop assumes no phase relation
-between them. The bounds on their ratios are given in :doc:`specification`
-(clocks, resets and modes). Each port is timed to its clock as that clock
-arrives at the stop's pin, with the input and output delays given in
-:doc:`interface`. Resets may be asserted at any time and are synchronized
-inside the stop. Apart from the ring reset's release across the stops, their
-release needs no timing. The minimum reset widths are in :doc:`specification`.
-
-
-Stop number
------------
-
-``ring_stop_id`` is tied at the south edge to the stop's number, 0 to 31,
-unique on the ring. The stop registers it and decodes it a cycle later, so it
-must be stable while the ring reset is asserted and must never change while the
-ring runs. It sets the own mask bit, the directions, the homed addresses and
-``STOP_ID``.
-
-
-Scan
-----
-
-In the functional mode ``scan_en`` must be 0. In the shift mode all three
-clocks run at 10 ns, ``scan_en`` is 1 and the resets are held high. Chains 0 to
-3 are in ``clk_ring`` and run through the top and then through banks 0 to 3,
-chain 4 is in ``clk_agent`` and chain 5 in ``clk_reg``. The chains are stitched
-after synthesis, so their lengths are taken from the netlist.
-
-
 Neighbour stops
 ---------------
 
@@ -182,7 +433,125 @@ towards this one.
   plus the hold time.
 - Each stop keeps the clock arrival at its ring port registers close to their
   mean, as the specification's skew budget requires. The chip keeps the ring
-  clock at neighbouring stops aligned within what both budgets leave.
+  clock at neighbouring stops aligned within what both budgets leave, taking
+  the mean arrival at the port registers given under `Clocks`_ as the stop's
+  own delay.
 - A stop fills only empty slots, never fills a slot reserved by another stop,
   and answers a home request it cannot take with a ``RETRY`` in the same slot.
 - Every stop takes the chip-wide ring reset as described above.
+
+
+Scan and shift mode
+-------------------
+
+In the functional mode ``scan_en`` must be 0. In the shift mode all three
+clocks run at 10 ns, ``scan_en`` is 1 and the resets are held high. ``scan_en``
+is a static mode input: each mode holds it constant, and no path from it is
+timed. It reaches the scan flops and the clock gates' test enables through a
+buffer tree only. The scan ports are timed with 4 ns input and output delays in
+the shift mode, and like the other ports of their chain's clock in the
+functional mode.
+
+The chains are stitched at placement and re-ordered by clock leaf after the
+clock tree, so their order and lengths are taken from the layout. Each ring
+chain k enters ``u_bank0`` at ``scan_in[k]``, runs through chain k of banks 0,
+1, 2 and 3 in that order, then through the top's own ring-domain flops to
+``scan_out[k]``. Chains never mix clock domains, so no lockup latch is needed.
+The two flops of each reset synchronizer are on no chain.
+
+.. list-table:: Scan chains (run 018, placement check)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk_ring``
+     - 7,947 (1,624 in each partition, 1,451 in the top)
+   * - 1, 2, 3
+     - ``clk_ring``
+     - 7,952 each (1,625 in each partition, 1,452 in the top)
+   * - 4
+     - ``clk_agent``
+     - 206
+   * - 5
+     - ``clk_reg``
+     - 86
+
+The scan shift simulation passes every chain at both levels on the routed
+layouts of run 018.
+
+
+Supply and power
+----------------
+
+The stop has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps
+of its top-level mesh: 24 for each net, 1.6 um wide at a 10.8 um pitch, running
+from y = 2.151 to 352.899 um. The ``VDD`` straps are centred at x = 9.784 +
+10.8 n um and the ``VSS`` straps 2.6 um west of them (n = 0 to 23). The chip
+connects its supply to these straps, and sign-off feeds the grid there.
+
+The specification allows 3% static drop per rail (18.9 mV at 0.63 V), shared
+as 1.0% inside a partition, from its M6 supply pins, and 2.0% at the top, from
+the M9 pins to the partition pins and the top's own cells. The two shares take
+the whole 3%, so the drop in the chip's own grid, up to the M9 pins, is not
+part of it and must be covered by the chip's budget.
+
+.. list-table:: Drop and power in run 018 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - static drop, worst rail
+     - 0.52% (3.6 mV), limit 1.0%
+     - 1.57% ``VDD`` (11.0 mV), 1.49% ``VSS``, limit 2.0%
+   * - power over the sustained workload
+     - 37.8 mW each
+     - 190.4 mW in all, with each partition at 37.8 mW
+
+In run 018 the worst drops of the two levels add to 14.6 mV of the 18.9 mV.
+
+
+Routing over the stop
+---------------------
+
+The stop leaves none of M1 to M9 to the chip's wires. The top routes its
+signals on M2 to M7 over its whole area, M7 included over the partitions, and
+M8 and M9 carry its own supply mesh at a 10.8 um pitch, with the M9 straps as
+its pins. Over the partitions the top's horizontal wires also use M6 in a 50 um
+strip along each partition's pin edge. Chip wires that must pass the stop go
+round it.
+
+
+Open items
+----------
+
+These are open in run 018 and matter to the chip.
+
+- Hold margins are small: +8.3 ps at the fast corner at the top's sign-off and
+  +1.4 ps in flat timing through the hierarchy.
+- The SRAM and register file timing and power rest on the macros'
+  typical-only views, so the partition's slack, the timing views and both
+  power figures are estimates in that respect.
+- Coupling between the top's wires in the M6 strips and the partition's port
+  wiring below is modelled at neither level, because each level's extraction
+  sees only its own wires (review row A1.4).
+- The room in front of the partition pins and the top's M6 outside the strips
+  are not checked by the floorplan check (review row A1.6).
+- RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the
+  stage margins miss their targets at both levels, so the layer RC table and
+  the stage margin table handed over with the stop do not meet them
+  (``signoff/pending``).
+- The pins of run 018 differ from the pin tables of :doc:`specification` and
+  :doc:`interface` in two places. ``rst_ring_n`` sits with the south pins over
+  the vertical channel (x = 139.728 um), not at the west end, and
+  ``rst_agent_n`` sits on the south edge (x = 147.228 um), not the north. The
+  layout's positions are the ones given above.
+- The ring clock's trunk of run 018 runs along the south edge and up the
+  vertical channel to a root by the die centre, not over the south-west
+  partition to a root at the west end of the ring channel as the
+  specification describes. Its insertion and skew stay within the limits.
+- :doc:`interface` still gives the earlier order of the ring chains, with the
+  top's flops first. The order above is that of the layout.
+- The clock arrivals were measured at the slow corner only.
