@@ -126,8 +126,9 @@ resize them. Their SLVT twins and the other clock gates stay barred.
      - Repair may resize the instantiated clock gates.
 
 Barring ``FAx1`` took the top's worst setup slack at placement from -717.9 ps
-to -175.3 ps on ``clk_ring`` and from -862.5 ps to -56.0 ps on ``clk_agent``,
-for 1% more cells in the partition (run 002). In run 018 the partition's
+to -175.3 ps on ``clk_ring`` and from -862.5 ps to -56.0 ps on ``clk_agent``
+(run 002). The partition grew by 1% in cells, but its RTL changed between
+those runs as well. In run 018 the partition's
 6,499 flops are all scan flops (6,162 ``SDFHx1``, 204 ``SDFHx2``, 54
 ``SDFHx3``, 79 ``SDFHx4``), and its 98 clock gates are sized from ``ICGx1`` to
 ``ICGx4``. These counts are taken from the components of the final DEF.
