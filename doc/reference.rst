@@ -2,7 +2,7 @@ Technology set-up
 =================
 
 The technology set-up of both levels is generated from the installed ASAP7 kit
-each time the flow starts (``flow/tech.py``, run by ``make tech``). It only
+at build time (``flow/tech.py``, run by ``make tech``). It only
 removes or tightens: it bars cells, names the cells that the clock tree, the
 hold repair, the fill and the tie-off take, and limits the routing layers and
 the SLVT share. Nothing in it widens what the kit offers. A rule that matches
