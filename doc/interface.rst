@@ -183,8 +183,10 @@ Ports of skua_rs
      - south
      - chain outputs, 0 in the RTL (chains are stitched after synthesis)
 
-Ring chain k runs through the top's ring-domain flops of chain k and then
-through chain k of banks 0, 1, 2 and 3 in that order.
+Ring chain k runs from ``scan_in[k]`` through chain k of banks 0, 1, 2 and 3
+in that order, as the RTL joins them, and then through the top's ring-domain
+flops of chain k to ``scan_out[k]``. Within each level the flops of a chain are
+ordered by clock leaf after the clock tree is built.
 
 Every ring output is driven straight from a flop and every ring input is
 captured straight into the ingress register. The slot header travels with the
