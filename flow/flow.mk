@@ -94,7 +94,7 @@ $$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.
 $$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
 
 $(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \
-  scripts/check_floorplan.py scripts/slvt_share.py
+  scripts/check_floorplan.py scripts/def_shapes.py scripts/slvt_share.py
 	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def \
 	  --floorplan-def $(BUILD)/$(1)/floorplan.def \
 	  --lef-list $(BUILD)/tech/lef.txt $(extra_lef_$(1)) --config flow/$(1)/config.tcl \

@@ -7,6 +7,7 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+from def_shapes import Layout, ShapeError, place_rect, read_block, read_placements
 from netlist import lef_paths
 
 UTILIZATION_BAND = 0.02
@@ -16,6 +17,9 @@ CHANNEL_MAX = 12.0
 SRAM_CHANNEL_MIN = 10.0
 SCAN_ENABLE_ROOT_MAX = 16
 SCAN_ENABLE_FANOUT_MAX = 128
+# a wire turns to the next layer just outside the partition to reach a pin;
+# 0.5 um is ten tracks of M4 or M5, where review row A1.1 had two
+PIN_ROOM = 0.5
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 PASS_THROUGH = ("BUF", "INV", "CKINV", "HB")
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
@@ -344,6 +348,105 @@ def check_top_macros(check, design, lef, boxes):
             check.fail(f"register file {name} not at the vertical channel (x {centre:.1f})")
 
 
+# in front of every partition pin, on the pin's layer, the top keeps the room
+# free of macros, routing blockages and its own supply wiring
+def check_pin_room(check, def_path, lef_list, config, boxes):
+    master = config.get("partition_master")
+    if master is None:
+        check.fail("partition_master missing from the configuration")
+        return
+    try:
+        block = read_block(lef_list, master, 1000)
+        pins = [(pin, layer, rect) for pin, item in block["pins"].items() if item["use"] == "SIGNAL"
+                for layer, rect in item["shapes"]]
+        layers = sorted({layer for _, layer, _ in pins})
+        layout = Layout(def_path, lef_list, layers=layers)
+        placed = read_placements(def_path, master)
+    except ShapeError as error:
+        check.fail(f"pin room: {error}")
+        return
+    if layout.units != 1000:
+        check.fail(f"pin room: DEF at {layout.units} units a micron, expected 1000")
+        return
+    if not placed or not pins:
+        check.fail(f"pin room: no placed {master} or no signal pins in its view")
+        return
+    obstacles = [(layer, tuple(value / 1000 for value in rect), f"supply wiring of {net}")
+                 for net, special, layer, rect in layout.shapes if special]
+    obstacles += [(layer, tuple(value / 1000 for value in rect), "a routing blockage")
+                  for layer, rect in layout.blockages]
+    # the search reaches past the room so that the report gives the margin
+    reach = 4 * PIN_ROOM
+    blocked = defaultdict(list)
+    nearest = None
+    for inst, (origin, orient) in sorted(placed.items()):
+        size = block["size"]
+        outline = tuple(value / 1000 for value in place_rect((0, 0) + size, origin, orient, size))
+        own = [(layer, area, f"macro {name}") for name, area in boxes.items() if name != inst
+               for layer in layers]
+        for pin, layer, rect in pins:
+            x0, y0, x1, y1 = (value / 1000 for value in place_rect(rect, origin, orient, size))
+            if abs(y1 - outline[3]) < 0.001:
+                front, gap = (x0, y1, x1, y1 + reach), lambda area: area[1] - y1
+            elif abs(y0 - outline[1]) < 0.001:
+                front, gap = (x0, y0 - reach, x1, y0), lambda area: y0 - area[3]
+            elif abs(x1 - outline[2]) < 0.001:
+                front, gap = (x1, y0, x1 + reach, y1), lambda area: area[0] - x1
+            elif abs(x0 - outline[0]) < 0.001:
+                front, gap = (x0 - reach, y0, x0, y1), lambda area: x0 - area[2]
+            else:
+                check.fail(f"pin {pin} of {inst} is not on the partition's outline")
+                continue
+            for obstacle_layer, area, what in obstacles + own:
+                if obstacle_layer != layer or not overlap(front, area, 0):
+                    continue
+                free = max(gap(area), 0.0)
+                if nearest is None or free < nearest[0]:
+                    nearest = (free, what, inst, pin)
+                if free < PIN_ROOM:
+                    blocked[(inst, what)].append((free, pin, layer))
+    for (inst, what), hits in sorted(blocked.items()):
+        free, pin, layer = min(hits)
+        check.fail(f"{what} stands {free:.2f} um in front of {len(hits)} pins of {inst} on their layer, "
+                   f"first {pin} on {layer}, room {PIN_ROOM} um")
+    if not blocked:
+        closest = (f", nearest {nearest[1]} {nearest[0]:.2f} um in front of {nearest[2]} {nearest[3]}"
+                   if nearest else f", nothing within {reach} um")
+        check.note(f"partition pins: {len(pins)} of each of {len(placed)} partitions have {PIN_ROOM} um free "
+                   f"in front of them on {'/'.join(layers)}{closest}")
+
+
+# the vertical channel where the south partitions' east-edge pins end is held
+# to the configured cell density, so that the wires from the pins can turn
+# up the channel
+def check_pin_end_density(check, design, lef, config, boxes):
+    try:
+        span_end = float(config["pin_span_end"])
+        reach = float(config["pin_end_reach"])
+        limit = float(config["pin_end_density"]) / 100
+    except (KeyError, ValueError):
+        check.fail("pin_span_end, pin_end_reach or pin_end_density missing from the configuration")
+        return
+    if not all(name in boxes for name in TOP_BANKS):
+        return
+    ring_channel_bottom = max(boxes["u_bank0"][3], boxes["u_bank1"][3])
+    band = (max(boxes["u_bank0"][2], boxes["u_bank2"][2]), ring_channel_bottom - span_end - reach,
+            min(boxes["u_bank1"][0], boxes["u_bank3"][0]), ring_channel_bottom - span_end + reach)
+    used = 0.0
+    for name, item in design.components.items():
+        if item[0].startswith(PHYSICAL) or lef[item[0]]["class"] == "BLOCK" or item[2] is None:
+            continue
+        area = box(design, lef, name)
+        if overlap(area, band, 0):
+            used += (min(area[2], band[2]) - max(area[0], band[0])) * (min(area[3], band[3]) - max(area[1], band[1]))
+    density = used / ((band[2] - band[0]) * (band[3] - band[1]))
+    check.note(f"cells over {100 * density:.1f}% of the vertical channel {span_end - reach:.0f} to "
+               f"{span_end + reach:.0f} um south of the ring channel (at most {100 * limit:.0f}%)")
+    if density > limit:
+        check.fail(f"cells over {100 * density:.1f}% of the vertical channel at the end of the pin span, "
+                   f"above {100 * limit:.0f}%")
+
+
 def check_pins(check, design, level, top_layer_number, config):
     for name, pin in design.pins.items():
         for layer in pin["layers"]:
@@ -561,6 +664,8 @@ def main():
         check_bank_macros(check, design, lef, boxes, config)
     else:
         check_top_macros(check, design, lef, boxes)
+        check_pin_room(check, args.def_file, lef_paths(args.lef_list), config, boxes)
+        check_pin_end_density(check, design, lef, config, boxes)
     top_layer = check_layers(check, args.level, args.tech, limits)
     check_pins(check, design, args.level, top_layer, config)
     if args.level == "filter_bank":

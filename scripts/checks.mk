@@ -63,8 +63,23 @@ checks-faults:
 	  --fault tests/faults/reset_bank_clearing.patch --work $(CHECKS_DIR)/faults/reset_bank_clearing,\
 	  "RESET unknown lookup_credit")
 
+top_cases := tests/cases/top
+
 checks-faults-skua_rs:
-	$(call require,$(SCAN_DEF_skua_rs) $(SCAN_DEF_filter_bank) $(BUILD)/filter_bank/abstract/filter_bank.lef $(BUILD)/tech/lef.txt)
+	$(call require,$(SCAN_DEF_skua_rs) $(SCAN_DEF_filter_bank) $(BUILD)/filter_bank/abstract/filter_bank.lef $(BUILD)/tech/lef.txt \
+	  $(BUILD)/skua_rs/place.def $(BUILD)/skua_rs/floorplan.def $(BUILD)/filter_bank/views/filter_bank.lef)
+	$(call expect_failure,floorplan_pin_room,python3 scripts/check_floorplan.py --level skua_rs \
+	  --def $(top_cases)/crowded_pins.def --floorplan-def $(top_cases)/crowded_pins.def \
+	  --lef-list $(BUILD)/tech/lef.txt $(top_cases)/small_bank.lef --config flow/skua_rs/config.tcl \
+	  --tech $(BUILD)/tech/tech.tcl,"macro u_regfile stands 0.10 um in front of 3 pins of u_bank3" \
+	  "a routing blockage stands 0.20 um in front of 1 pins of u_bank0" \
+	  "supply wiring of VDD stands 0.30 um in front of 1 pins of u_bank1")
+	sed 's/^set pin_end_density .*/set pin_end_density 20/' flow/skua_rs/config.tcl > $(CHECKS_DIR)/faults/tight_pin_end.tcl
+	$(call expect_failure,floorplan_pin_end,python3 scripts/check_floorplan.py --level skua_rs \
+	  --def $(BUILD)/skua_rs/place.def --floorplan-def $(BUILD)/skua_rs/floorplan.def \
+	  --lef-list $(BUILD)/tech/lef.txt $(BUILD)/filter_bank/views/filter_bank.lef \
+	  --config $(CHECKS_DIR)/faults/tight_pin_end.tcl --tech $(BUILD)/tech/tech.tcl,\
+	  "of the vertical channel at the end of the pin span")
 	$(call expect_failure,scan_synchronizer,$(scan_shift_skua_rs) --break-synchronizer --work $(CHECKS_DIR)/faults/scan_synchronizer,\
 	  "is followed by")
 	$(call expect_failure,scan_mixed_domains,$(scan_shift_skua_rs) --mix-domains --work $(CHECKS_DIR)/faults/scan_mixed_domains,\
