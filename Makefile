@@ -33,7 +33,7 @@ model:
 # every step runs, and the target fails if any of them failed
 own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
-  flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
+  strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
   stage-margins-filter_bank stage-margins-skua_rs checks-faults checks-faults-skua_rs
 
 signoff:

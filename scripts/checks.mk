@@ -28,6 +28,16 @@ scan-check-skua_rs:
 	$(call require,$(SCAN_DEF_skua_rs) $(SCAN_DEF_filter_bank) $(BUILD)/filter_bank/abstract/filter_bank.lef $(BUILD)/tech/lef.txt)
 	$(scan_shift_skua_rs) --work $(CHECKS_DIR)/scan/skua_rs
 
+# the top's own wiring on the partitions' supply pin layer stays in the strips
+strips_report := $(BUILD)/skua_rs/final/strips.check
+strips_check = python3 scripts/check_strips.py --tech $(BUILD)/tech/tech.tcl --partition-config flow/filter_bank/config.tcl
+
+strips-check:
+	$(call require,$(BUILD)/skua_rs/final/final.def $(BUILD)/filter_bank/views/filter_bank.lef $(BUILD)/tech/lef.txt)
+	@$(strips_check) --def $(BUILD)/skua_rs/final/final.def \
+	  --lef-list $(BUILD)/tech/lef.txt $(BUILD)/filter_bank/views/filter_bank.lef > $(strips_report).new; \
+	status=$$?; cat $(strips_report).new; mv $(strips_report).new $(strips_report); exit $$status
+
 reset-check:
 	$(reset_check) --level filter_bank --work $(CHECKS_DIR)/reset/filter_bank
 	$(reset_check) --level skua_rs --work $(CHECKS_DIR)/reset/skua_rs
@@ -80,9 +90,14 @@ checks-faults-skua_rs:
 	  --lef-list $(BUILD)/tech/lef.txt $(BUILD)/filter_bank/views/filter_bank.lef \
 	  --config $(CHECKS_DIR)/faults/tight_pin_end.tcl --tech $(BUILD)/tech/tech.tcl,\
 	  "of the vertical channel at the end of the pin span")
+	$(call expect_failure,strips_crossed,$(strips_check) --def $(top_cases)/strips_crossed.def \
+	  --lef-list $(BUILD)/tech/lef.txt $(top_cases)/small_bank.lef,\
+	  "over u_bank1 outside its strip" "body_cross" "over u_bank2 outside its strip" "edge_graze" \
+	  "over u_bank3 outside its strip" "body_via" "supply wiring of VDD over u_bank2" \
+	  "supply wiring of VSS over u_bank1")
 	$(call expect_failure,scan_synchronizer,$(scan_shift_skua_rs) --break-synchronizer --work $(CHECKS_DIR)/faults/scan_synchronizer,\
 	  "is followed by")
 	$(call expect_failure,scan_mixed_domains,$(scan_shift_skua_rs) --mix-domains --work $(CHECKS_DIR)/faults/scan_mixed_domains,\
 	  "mixes clock domains")
 
-.PHONY: scan-check-filter_bank scan-check-skua_rs reset-check checks-faults checks-faults-skua_rs
+.PHONY: scan-check-filter_bank scan-check-skua_rs strips-check reset-check checks-faults checks-faults-skua_rs
