@@ -306,9 +306,21 @@ variants), and the Murphi message model is run by ``make model``.
        not the east span, the room in front of the pins or the top's M6 out of
        the strips.
      - low
-     - The east span is checked (east-edge pins within the configured span of
-       the pin edge). The room in front of the pins and the top's M6 stay open.
-     - ``make checks-faults`` (short span)
+     - The floorplan check holds the east span (east-edge pins within the
+       configured span of the pin edge). At the top it also holds the room in
+       front of every partition pin. Within 0.5 um of the pin on its own layer
+       no macro, routing blockage or top supply wire may stand, and cells may
+       cover no more than the configured 45% of the vertical channel where the
+       south partitions' east-edge pins end. The strip check of the routed top
+       holds every top shape on M6 over a partition inside that partition's
+       strip, and allows the top's supply there only as vias on the
+       partition's own supply pins. Cell density in front of the other pins
+       has no limit.
+     - ``make checks-faults`` (short span) and ``make checks-faults-skua_rs``
+       (pins blocked by a register file, a routing blockage and a supply
+       strap, a tighter cap at the end of the pin span, top wires and supply
+       over partition bodies), ``place.check`` and ``make strips-check`` on
+       run 018
    * - A1.7
      - Review of A1. The top no longer reads ``result_local_flit[111:80]``, but
        the partition still registers and drives them.

@@ -10,8 +10,8 @@ The specification, interface, integration notes, protocol models and the review 
 
 **Both levels are signed off (SIGNOFF PASS, run 018).** Figures are from the layouts of commit 964d698 (run 018) unless a row names another source; a clean rebuild of that commit at five threads (`make signoff THREADS=5`) gives the same final DEF at both levels, and later commits change documents, records and pictures only. The RTL is frozen at commit b4ed251.
 
-- **Closed:** the partition `filter_bank` and the top `skua_rs` give SIGNOFF PASS (run 018). The top routes with no router violation: the crossing of the channels and the end of the south pin spans, where detailed routing failed in run 017, now leave room (runs/018). The top's sign-off passes routing, LVS, parasitics, slew, slack in every mode and corner, equivalence and the RTL comparison (the scan chains now enter the partitions as the RTL joins them), and the IR drop at the register files (a denser M7/M8/M9 grid there). Flat timing through the hierarchy and the ring clock's insertion, skew and port-register spread pass. The scan chains are re-ordered by clock leaf after the tree, which took most hold buffers off the scan paths at both levels.
-- **Open:** RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the stage margins miss their targets at both levels. The top's clock tree is balanced on estimated wires and corrected on the global routes, and its hold repair inserts 4,628 buffers, most of them on the paths from the partitions' result ports into the result buffers. A control mutant at `filter_bank.sv:188` survives: it changes only the head multiplexer's branch for a lone second lookup lane, which the dispatch never sends, so no bench at the top's ports can catch it. The room in front of the partition pins and the top's M6 outside the strips are not checked by the floorplan check (review row A1.6), and coupling in the strips is modelled at neither level (A1.4). Every open item of the sign-off and of the own scripts stands in `signoff/pending`.
+- **Closed:** the partition `filter_bank` and the top `skua_rs` give SIGNOFF PASS (run 018). The top routes with no router violation: the crossing of the channels and the end of the south pin spans, where detailed routing failed in run 017, now leave room (runs/018). The top's sign-off passes routing, LVS, parasitics, slew, slack in every mode and corner, equivalence and the RTL comparison (the scan chains now enter the partitions as the RTL joins them), and the IR drop at the register files (a denser M7/M8/M9 grid there). Flat timing through the hierarchy and the ring clock's insertion, skew and port-register spread pass. The room in front of the partition pins (floorplan check) and the top's M6 over the partitions, which stays in their strips (strip check of the routed top), pass on run 018 (review row A1.6). The scan chains are re-ordered by clock leaf after the tree, which took most hold buffers off the scan paths at both levels.
+- **Open:** RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the stage margins miss their targets at both levels. The top's clock tree is balanced on estimated wires and corrected on the global routes, and its hold repair inserts 4,628 buffers, most of them on the paths from the partitions' result ports into the result buffers. A control mutant at `filter_bank.sv:188` survives: it changes only the head multiplexer's branch for a lone second lookup lane, which the dispatch never sends, so no bench at the top's ports can catch it. Coupling in the strips is modelled at neither level (A1.4). Every open item of the sign-off and of the own scripts stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,6 +52,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make filter_bank-final`, `make skua_rs-final` | a level to GDS, the partition with its views for the top |
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
+| `make strips-check` | the top's M6 over the partitions stays in their strips (routed top) |
 | `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins` | the own timing and correlation scripts |
 | `make checks-faults`, `make checks-faults-skua_rs` | each own check run on a bad input, which it must fail for the stated reason |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
