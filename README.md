@@ -2,7 +2,7 @@
 
 Skua-RS is the snoop-filter ring stop of a 64-core server chip, built on the ASAP7 kit. It passes ring flits between its neighbours in one cycle, delivers copies to its core pair through two-clock queues, and homes 1/32 of the line addresses in a snoop filter of four identical hardened `filter_bank` partitions (four 256x128 SRAMs each) under the top level `skua_rs` (four 64x64 register files). The ring clock is 943 ps at SS, 0.63 V, 100 C.
 
-![skua_rs, routed, with the four partitions as abstracts](doc/images/skua_rs.png)
+![skua_rs, routed (run 018): the partitions drawn as their M6 abstract with the strips open, cells in the channels, register files at the north end of the vertical channel](doc/images/skua_rs.png)
 
 The specification, interface, integration notes, protocol models and the review table are in `doc/`. Run records are in `runs/`, with one table of all runs in `runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
 
