@@ -2,6 +2,11 @@ include tools/analysis.mk
 
 BUILD ?= build
 ANALYSIS_DIR ?= $(BUILD)/analysis
+# tables and figures go under RESULTS/<level>; another run's build folder can
+# then be read as BUILD while the results stay in one's own
+RESULTS ?= $(BUILD)
+# the run that the data are of, named in the header of each generated table
+ANALYSIS_RUN ?=
 # sessions run one at a time unless CPUs are listed (ANALYSIS_CPUS=4,5,6,7),
 # one session pinned to each
 ANALYSIS_CPUS ?=
@@ -19,6 +24,8 @@ ROUTED_NETLIST_filter_bank ?= $(SIGNOFF_OUT_filter_bank)/layout/final.v
 ROUTED_NETLIST_skua_rs ?= $(SIGNOFF_OUT_skua_rs)/layout/final.v
 ROUTED_SPEF_filter_bank ?= $(SIGNOFF_OUT_filter_bank)/parasitics/{CORNER}.spef
 ROUTED_SPEF_skua_rs ?= $(SIGNOFF_OUT_skua_rs)/parasitics/{CORNER}.spef
+ROUTED_DATABASE_filter_bank ?= $(BUILD)/filter_bank/final/final.odb
+ROUTED_DATABASE_skua_rs ?= $(BUILD)/skua_rs/final/final.odb
 PARTITION_SLOW_VIEW ?= $(BUILD)/filter_bank/views/filter_bank_slow.lib
 analysis_platform = $(shell sed -n 's/^set tech_platform //p' $(BUILD)/tech/tech.tcl)
 slow_spef = $(subst {CORNER},SS,$(ROUTED_SPEF_$(1)))
@@ -46,9 +53,9 @@ rc-correlation: rc-correlation-filter_bank rc-correlation-skua_rs
 
 rc-correlation-%: $(BUILD)/tech/liberty_ss.txt
 	python3 scripts/rc_correlation.py --level $* --database $(BUILD)/$*/grt.odb \
-	  --routed-database $(BUILD)/$*/route.odb --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
-	  --extra-liberty $(extra_liberty_$*) --platform-rc $(analysis_platform)/setRC.tcl \
-	  --out $(BUILD)/$*/rc --work $(ANALYSIS_DIR)/rc/$* $(analysis_session)
+	  --routed-database $(ROUTED_DATABASE_$*) --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
+	  --extra-liberty $(extra_liberty_$*) --platform-rc $(analysis_platform)/setRC.tcl --run "$(ANALYSIS_RUN)" \
+	  --out $(RESULTS)/$*/rc --work $(ANALYSIS_DIR)/rc/$* $(analysis_session)
 
 stage-margins: stage-margins-filter_bank stage-margins-skua_rs
 
@@ -94,6 +101,10 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  --dumps $(cases)/rc_scattered --spef $(cases)/rc_scattered/extracted.spef \
 	  --platform-rc $(cases)/rc_scattered/platform_rc.tcl --min-layer-nets 2 \
 	  --out $(ANALYSIS_DIR)/faults/rc_scattered,"FAIL rc_within_10pct_share_toy 0.250 below 0.9")
+	$(call analysis_expect_failure,rc_breakdown_unmatched,python3 scripts/rc_correlation.py --level toy \
+	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/rc_breakdown_unmatched --spef $(cases)/rc_scattered/extracted.spef \
+	  --platform-rc $(cases)/rc_scattered/platform_rc.tcl --min-layer-nets 2 \
+	  --out $(ANALYSIS_DIR)/faults/rc_breakdown_unmatched,"FAIL breakdown: 1 judged nets missing from sensitivity_c.tsv" "n5 first")
 	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy --command "$(ANALYSIS_TIMER)" \
 	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps" \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import heapq
 import math
 import re
 import sys
@@ -117,6 +118,83 @@ def read_spef(path, wanted):
     return {net: tuple(values) for net, values in totals.items()}
 
 
+def read_paths(path, wanted):
+    """{net: (resistance from the driver to the load, total resistance)} in
+    kohm for the wanted nets ({net: (driver, load)}), the path taken as the
+    least resistive one through the net's resistors."""
+    if not path.is_file():
+        fail(f"{path} missing")
+    names = {}
+    unit = None
+    paths = {}
+    net = None
+    section = None
+    edges = {}
+    total = 0.0
+
+    def node(token):
+        if ":" in token:
+            head, pin = token.rsplit(":", 1)
+            return f"{plain(names.get(head, head))}/{pin}"
+        return plain(names.get(token, token))
+
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*R_UNIT"):
+                _, scale, name = line.split()
+                unit = float(scale) * UNITS[name.upper()]
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                token = line.split()[1]
+                name = plain(names.get(token, token))
+                net = name if name in wanted else None
+                edges = {}
+                total = 0.0
+                section = None
+            elif section == "names":
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+                elif line.startswith("*"):
+                    section = None
+            elif net is None:
+                continue
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                driver, load = wanted[net]
+                distance = {driver: 0.0}
+                queue = [(0.0, driver)]
+                found = None
+                while queue:
+                    reached, here = heapq.heappop(queue)
+                    if here == load:
+                        found = reached
+                        break
+                    if reached > distance.get(here, math.inf):
+                        continue
+                    for there, resistance in edges.get(here, {}).items():
+                        if reached + resistance < distance.get(there, math.inf):
+                            distance[there] = reached + resistance
+                            heapq.heappush(queue, (reached + resistance, there))
+                paths[net] = (found, total)
+                net = None
+            elif line.startswith("*"):
+                section = None
+            elif section == "res":
+                fields = line.split()
+                if len(fields) >= 4:
+                    if unit is None:
+                        fail(f"{path}: no R unit")
+                    first, second, resistance = node(fields[1]), node(fields[2]), float(fields[3]) * unit
+                    shortest = min(resistance, edges.get(first, {}).get(second, math.inf))
+                    edges.setdefault(first, {})[second] = shortest
+                    edges.setdefault(second, {})[first] = shortest
+                    total += resistance
+    return paths
+
+
 def read_platform(path):
     layers = {}
     vias = {}
@@ -132,18 +210,41 @@ def read_platform(path):
     return layers, vias
 
 
-def table_text(platform_layers, platform_vias, scales, level, nets):
-    lines = [f"# per-layer wire resistance (kohm/um) and capacitance (fF/um) for global-route",
-             f"# estimates of {level}: capacitance fitted on the extracted totals and",
-             f"# resistance on the wire delays of {nets} nets; a layer with too few nets",
-             "# on it keeps the platform's value"]
-    for layer, (r, c) in platform_layers.items():
-        fitted = f"R {layer}" in scales
-        note = "" if fitted else "  ;# platform"
-        lines.append(f"set_layer_rc -layer {layer} -resistance {r * scales.get(f'R {layer}', 1.0):.5e} "
-                     f"-capacitance {c * scales.get(f'C {layer}', 1.0):.5e}{note}")
-    for name, resistance in platform_vias.items():
-        lines.append(f"set_layer_rc -via {name} -resistance {resistance * scales.get('via', 1.0):.5e}")
+def layer_values(platform_layers, platform_vias, scales, raised=None):
+    """Per-layer (r, c) and per-via r of a table; raised ("R", "C" or "via")
+    takes every such value up by a fifth, for the sensitivity sessions."""
+    factor = {kind: 1.2 if kind == raised else 1.0 for kind in ("R", "C", "via")}
+    layers = {layer: (r * scales.get(f"R {layer}", 1.0) * factor["R"], c * scales.get(f"C {layer}", 1.0) * factor["C"])
+              for layer, (r, c) in platform_layers.items()}
+    vias = {name: r * scales.get("via", 1.0) * factor["via"] for name, r in platform_vias.items()}
+    return layers, vias
+
+
+def wire_rc(layers, mix):
+    """Length-weighted R and C per um over a layer mix, M1 left out."""
+    priced = {layer: length for layer, length in mix.items() if layer != "M1" and length > 0}
+    total = sum(priced.values())
+    if total <= 0:
+        return None
+    return (sum(layers[layer][0] * length for layer, length in priced.items()) / total,
+            sum(layers[layer][1] * length for layer, length in priced.items()) / total)
+
+
+def mix_text(mix):
+    total = sum(length for layer, length in mix.items() if layer != "M1")
+    return " ".join(f"{layer} {100 * length / total:.1f}%" for layer, length in mix.items()
+                    if layer != "M1" and length > 0)
+
+
+def table_text(layers, vias, mixes, header):
+    lines = list(header)
+    for layer, (r, c) in layers.items():
+        lines.append(f"set_layer_rc -layer {layer} -resistance {r:.5e} -capacitance {c:.5e}")
+    for name, resistance in vias.items():
+        lines.append(f"set_layer_rc -via {name} -resistance {resistance:.5e}")
+    for kind in ("signal", "clock"):
+        r, c = wire_rc(layers, mixes[kind])
+        lines.append(f"set_wire_rc -{kind} -resistance {r:.5e} -capacitance {c:.5e}")
     return "\n".join(lines) + "\n"
 
 
@@ -174,6 +275,165 @@ def resistance_per_um(per_layer, layers):
     return sum(layers[layer][0] * length for layer, length in per_layer.items() if layer in layers) / total
 
 
+def read_clocks(path):
+    if not path.is_file():
+        fail(f"{path} missing")
+    return {plain(name) for name in path.read_text().split()}
+
+
+def routed_mixes(routed, clocks, layers):
+    """Drawn length by layer of the routed signal nets and of the clock nets."""
+    mixes = {"signal": {}, "clock": {}}
+    counts = {"signal": 0, "clock": 0}
+    for net, (_, _, per_layer) in routed.items():
+        kind = "clock" if net in clocks else "signal"
+        counts[kind] += 1 if per_layer else 0
+        for layer, length in per_layer.items():
+            mixes[kind][layer] = mixes[kind].get(layer, 0.0) + length
+    for kind, mix in mixes.items():
+        unpriced = [layer for layer, length in mix.items() if layer not in layers and length > 0]
+        if unpriced:
+            fail(f"the routed {kind} nets have wire on {' '.join(unpriced)}, which the platform's file does not price")
+        if wire_rc(layers, mix) is None:
+            fail(f"no routed {kind} net has wire above M1")
+    return mixes, counts
+
+
+def sensitivity(base, probe, nets, loads):
+    """d ln(delay) / d ln(value) of each net's delay to its slowest load, for
+    values raised by a fifth."""
+    return np.array([math.log(max(probe[net][loads[net]], 1e-4) / max(base[net][loads[net]], 1e-4)) / math.log(1.2)
+                     for net in nets])
+
+
+CAUSES = ("layer", "length", "vias", "coupling", "tree")
+
+
+def breakdown(nets, loads, fitted, extracted, guides, routed, extraction, estimate, paths, layers, vias,
+              sensitivities, fit_nets, min_layer_nets):
+    """Part of each net's log delay ratio (fitted estimate over extraction)
+    that each cause explains. The estimate's delay is taken as log-linear in
+    its wire resistance and capacitance, with the slopes that the
+    sensitivity sessions measured on that net, and one factor at a time is
+    set to the drawn or extracted value:
+
+    - length: the guides' length against the drawn length; the guides count
+      about one gcell more per wire than the estimate lays, which the fitted
+      table takes up at the median, so the share is also given re-centred;
+    - layer: the fitted R and C per um at the guides' layer mix against those
+      at the drawn mix;
+    - vias: the guides' via count against the drawn one, on the share of the
+      estimate's resistance that its vias hold (slope to via resistance over
+      slope to all resistance);
+    - coupling: the coupling share that the fitted capacitance stands for
+      (the median extracted share of the fitted half's nets drawn mostly on
+      the same layer, by the guides' mix) against the net's extracted share;
+    - tree: the share of the net's resistance that lies on the way to the
+      slowest load, in the estimate's SPEF against the extraction's.
+
+    What is left of the log ratio is put to other causes (pins, the timer's
+    reduction, and the first-order model itself). As a bound, extracted_rc
+    is the part explained when the estimate takes the extraction's
+    resistance to the slowest load and its total capacitance at once."""
+    theta_r, theta_c, theta_v = (sensitivities[kind] for kind in ("R", "C", "via"))
+
+    def coupling_share(net):
+        ground, coupling, _ = extraction[net]
+        return coupling / (ground + coupling)
+
+    def main_layer(per_layer):
+        return max(((length, layer) for layer, length in per_layer.items() if layer != "M1"), default=(0, None))[1]
+
+    fit_shares = [coupling_share(net) for net in fit_nets if net in extraction and sum(extraction[net][:2]) > 0]
+    if not fit_shares:
+        fail("breakdown: no fitted net has extracted capacitance")
+    level_share = float(np.median(fit_shares))
+    by_layer = {}
+    for net in fit_nets:
+        if net in routed and net in extraction and sum(extraction[net][:2]) > 0:
+            by_layer.setdefault(main_layer(routed[net][2]), []).append(coupling_share(net))
+    layer_share = {layer: float(np.median(values)) if len(values) >= min_layer_nets else level_share
+                   for layer, values in by_layer.items()}
+    mean_via = float(np.mean(list(vias.values()))) if vias else 0.0
+
+    def mean_per_um(per_layer, column, table):
+        total = sum(per_layer.values())
+        return sum(table[layer][column] * length for layer, length in per_layer.items()) / total
+
+    rows = []
+    for index, net in enumerate(nets):
+        guide_total, guide_vias, guide_mix = guides[net]
+        drawn_total, drawn_vias, drawn_mix = routed[net]
+        if guide_total <= 0 or drawn_total <= 0 or sum(extraction[net][:2]) <= 0:
+            fail(f"breakdown: {net} has no guide, no drawn wire or no extracted capacitance")
+        rho_guide = mean_per_um(guide_mix, 0, layers)
+        rho_drawn = mean_per_um(drawn_mix, 0, layers)
+        priced_guide = {layer: length for layer, length in guide_mix.items() if layer != "M1"} or guide_mix
+        priced_drawn = {layer: length for layer, length in drawn_mix.items() if layer != "M1"} or drawn_mix
+        gamma_guide = mean_per_um(priced_guide, 1, layers)
+        gamma_drawn = mean_per_um(priced_drawn, 1, layers)
+        resistance_slope = theta_r[index] + theta_v[index]
+        via_share = theta_v[index] / resistance_slope if resistance_slope > 0 else 0.0
+        implied = sum(layer_share.get(layer, level_share) * length for layer, length in guide_mix.items()) / guide_total
+        extracted_share = coupling_share(net)
+
+        def part(resistance_ratio, capacitance_ratio):
+            return -(resistance_slope * math.log(resistance_ratio) + theta_c[index] * math.log(capacitance_ratio))
+
+        if guide_vias > 0:
+            via_ratio = (1 - via_share) + via_share * drawn_vias / guide_vias
+        else:
+            via_ratio = 1 + drawn_vias * mean_via / (guide_total * rho_guide)
+        parts = {
+            "length": part((1 - via_share) * drawn_total / guide_total + via_share, drawn_total / guide_total),
+            "layer": part((1 - via_share) * rho_drawn / rho_guide + via_share, gamma_drawn / gamma_guide),
+            "vias": -(theta_r[index] if guide_vias == 0 else resistance_slope) * math.log(via_ratio),
+            "coupling": part(1.0, (1 - implied) / (1 - extracted_share)),
+            "tree": part((paths["extraction"][net][0] / paths["extraction"][net][1])
+                         / (paths["estimate"][net][0] / paths["estimate"][net][1]), 1.0),
+        }
+        bound = part(paths["extraction"][net][0] / paths["estimate"][net][0],
+                     sum(extraction[net][:2]) / sum(estimate[net][:2]))
+        error = math.log(max(fitted[net][loads[net]], 1e-4) / extracted[net][loads[net]])
+        rows.append({"net": net, "error": error, "guide_um": guide_total, "drawn_um": drawn_total,
+                     "guide_vias": guide_vias, "drawn_vias": drawn_vias, "guide_r": rho_guide, "drawn_r": rho_drawn,
+                     "guide_c": gamma_guide, "drawn_c": gamma_drawn, "implied_coupling": implied,
+                     "extracted_coupling": extracted_share, "slope_r": theta_r[index], "slope_c": theta_c[index],
+                     "slope_via": theta_v[index], **parts, "other": error - sum(parts.values()),
+                     "extracted_rc": bound})
+    return rows
+
+
+def log_within(values, tolerance):
+    return float(np.mean(np.abs(np.exp(values) - 1) <= tolerance)) if len(values) else 0.0
+
+
+def cause_table(rows, tolerance):
+    """Per cause: the spread of its part, the share of nets within the
+    tolerance with that cause removed (and with the rest re-centred on 0, as
+    a refit of the table would do), and the nets on which it is the largest."""
+    errors_now = np.array([row["error"] for row in rows])
+    largest = {}
+    for row in rows:
+        cause = max(CAUSES + ("other",), key=lambda name: abs(row[name]))
+        largest[cause] = largest.get(cause, 0) + 1
+    table = []
+    for cause in ("none",) + CAUSES + ("all", "other", "extracted_rc"):
+        if cause == "none":
+            part = np.zeros(len(rows))
+        elif cause == "all":
+            part = np.array([sum(row[name] for name in CAUSES) for row in rows])
+        else:
+            part = np.array([row[cause] for row in rows])
+        left = errors_now - part
+        table.append({"cause": cause, "nets": len(rows), "part_p05": np.percentile(part, 5),
+                      "part_median": np.median(part), "part_p95": np.percentile(part, 95),
+                      "part_mean_abs": np.mean(np.abs(part)), "within_removed": log_within(left, tolerance),
+                      "within_removed_recentred": log_within(left - np.median(left), tolerance),
+                      "largest_on": largest.get(cause, 0) if cause in CAUSES + ("other",) else 0})
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -186,6 +446,7 @@ def main():
     parser.add_argument("--extra-liberty", nargs="*", default=[], help="slow views of hardened blocks")
     parser.add_argument("--platform-rc", required=True, help="the platform's set_layer_rc script")
     parser.add_argument("--table", help="fitted layer table to write (default OUT/layer_rc.tcl)")
+    parser.add_argument("--run", default="", help="name of the run whose data are read, for the table's header")
     parser.add_argument("--out", default="build/{level}/rc")
     parser.add_argument("--work", default="build/analysis/rc/{level}")
     parser.add_argument("--dumps", help="judge these session tables instead of running the sessions")
@@ -216,22 +477,19 @@ def main():
         return (work, tag, settings, ["scripts/rc_correlation.tcl"])
 
     if not args.dumps:
-        inputs = [args.database, args.netlist, args.spef, sdc, args.platform_rc] + args.extra_liberty
-        if args.routed_database:
-            inputs.append(args.routed_database)
-        missing = [path for path in inputs if not path or not Path(path).is_file()]
+        inputs = [args.database, args.routed_database, args.netlist, args.spef, sdc, args.platform_rc]
+        missing = [str(path) for path in inputs + args.extra_liberty if not path or not Path(path).is_file()]
         if missing:
-            fail(f"missing {' '.join(str(path) for path in missing)}")
+            fail(f"missing {' '.join(missing)}")
         for stale in set(work.glob("*.tsv")) | set(work.glob("*.tsv.*")) | set(work.glob("fit_*")):
             stale.unlink()
         extracted_settings = dict(common, rc_source="extracted", rc_netlist=args.netlist, rc_top=level,
                                   rc_spef=args.spef, rc_out=str(work / "extracted.tsv"))
+        routed_settings = dict(common, rc_source="routed", rc_database=args.routed_database,
+                               rc_out=str(work / "routed.tsv.lengths"))
         sessions = [estimate_session("estimate_platform", [args.platform_rc], 1),
-                    (work, "extracted", extracted_settings, ["scripts/rc_correlation.tcl"])]
-        if args.routed_database:
-            sessions.append((work, "routed", {"rc_source": "routed", "rc_database": args.routed_database,
-                                              "rc_out": str(work / "routed.tsv.lengths")},
-                             ["scripts/rc_correlation.tcl"]))
+                    (work, "extracted", extracted_settings, ["scripts/rc_correlation.tcl"]),
+                    (work, "routed", routed_settings, ["scripts/rc_correlation.tcl"])]
         problems = [error for error in run_all(sessions, args) if error]
         if problems:
             fail("; ".join(problems))
@@ -239,7 +497,8 @@ def main():
     platform, platform_drivers = read_delays(work / "estimate_platform.tsv")
     extracted, extracted_drivers = read_delays(work / "extracted.tsv")
     lengths = read_lengths(work / "estimate_platform.tsv.lengths")
-    routed = read_lengths(work / "routed.tsv.lengths") if (work / "routed.tsv.lengths").is_file() else {}
+    routed = read_lengths(work / "routed.tsv.lengths")
+    clocks = read_clocks(work / "routed.tsv.lengths.clocks")
 
     # nets that kept their driver and loads from global routing to sign-off
     long_nets = sorted(net for net in platform if lengths.get(net, (0,))[0] > args.min_length)
@@ -255,15 +514,42 @@ def main():
     unloaded = [net for net in nets if extracted[net][loads[net]] <= 0]
     if unloaded:
         fail(f"{len(unloaded)} nets have no extracted wire delay, {unloaded[0]} first")
+    undrawn = [net for net in nets if not routed.get(net, (0, 0, {}))[2]]
+    if undrawn:
+        fail(f"{len(undrawn)} nets have no drawn wire in the routed database, {undrawn[0]} first")
 
     # fit on one half of the nets, judge on the other
     fit_half = [net for net in nets if zlib.crc32(net.encode()) % 2 == 0]
     judge_half = [net for net in nets if zlib.crc32(net.encode()) % 2 == 1]
     platform_layers, platform_vias = read_platform(args.platform_rc)
+    mixes, mix_counts = routed_mixes(routed, clocks, platform_layers)
     layer_counts = {layer: sum(1 for net in fit_half if layer in lengths[net][2]) for layer in platform_layers}
     fitted_layers = [layer for layer, count in layer_counts.items() if count >= args.min_layer_nets]
     parameters = [f"R {layer}" for layer in fitted_layers] + [f"C {layer}" for layer in fitted_layers]
     parameters += ["via"] if platform_vias else []
+
+    def header():
+        source = f" from {args.run}" if args.run else ""
+        unset = [layer for layer in (f"M{index}" for index in range(1, 10)) if layer not in platform_layers]
+        lines = [f"# generated by scripts/rc_correlation.py (make rc-correlation-{level}){source}; do not edit",
+                 f"# global routes {args.database}, routed layout {args.routed_database},",
+                 f"# extraction {args.spef} (slow corner)",
+                 "# R in kohm/um and C in fF/um for the estimates after global routing: C fitted on the",
+                 f"# extracted totals and R and vias on the wire delays of {len(fit_half)} nets over "
+                 f"{args.min_length:g} um;",
+                 f"# platform values kept on {' '.join(sorted(set(platform_layers) - set(fitted_layers))) or 'no layer'}"
+                 f" (fewer than {args.min_layer_nets} such nets)"]
+        if unset:
+            lines.append(f"# {' '.join(unset)} not set, as in the platform's file")
+        lines.append("# set_wire_rc: the layer values weighted by the drawn length of the routed nets, M1 left out")
+        for kind in ("signal", "clock"):
+            lines.append(f"# {kind} ({mix_counts[kind]} nets, {sum(mixes[kind].values()):.0f} um): {mix_text(mixes[kind])}")
+        return lines
+
+    def write_table(path, values, raised=None):
+        layers, vias = layer_values(platform_layers, platform_vias, values, raised)
+        path.write_text(table_text(layers, vias, mixes, header()))
+        return str(path)
 
     # Capacitance is fitted first, on each net's total (ground and coupling)
     # as extracted: it is linear in the layer values, so one estimate with
@@ -277,18 +563,13 @@ def main():
     best = (within(errors(fit_half, loads, platform, extracted), args.tolerance), platform, dict(scales))
     history = [f"0\t{best[0]:.3f}\tplatform"]
     if not args.dumps:
-        def table_file(tag, values):
-            path = work / f"{tag}_table.tcl"
-            path.write_text(table_text(platform_layers, platform_vias, values, level, len(fit_half)))
-            return str(path)
-
         def probe_sessions(round_index, names, start):
             sessions = []
             for name in names:
                 raised = dict(start)
                 raised[name] *= 1.2
                 tag = f"fit_{round_index}_{parameters.index(name)}"
-                sessions.append(estimate_session(tag, [args.platform_rc, table_file(tag, raised)]))
+                sessions.append(estimate_session(tag, [write_table(work / f"{tag}_table.tcl", raised)]))
             problems = [error for error in run_all(sessions, args) if error]
             if problems:
                 fail("; ".join(problems))
@@ -318,7 +599,7 @@ def main():
             scales[name] = float(value)
         history.append("c\t-\t" + " ".join(f"{name}={scales[name]:.3f}" for name in capacitances))
         tag = "fit_0_step"
-        error = run_all([estimate_session(tag, [args.platform_rc, table_file(tag, scales)])], args)[0]
+        error = run_all([estimate_session(tag, [write_table(work / f"{tag}_table.tcl", scales)])], args)[0]
         if error:
             fail(error)
         start, _ = read_delays(work / f"{tag}.tsv")
@@ -340,7 +621,7 @@ def main():
             for name, value in zip(resistances, step):
                 trial_scales[name] *= math.exp(value)
             tag = f"fit_{round_index}_step"
-            error = run_all([estimate_session(tag, [args.platform_rc, table_file(tag, trial_scales)])], args)[0]
+            error = run_all([estimate_session(tag, [write_table(work / f"{tag}_table.tcl", trial_scales)])], args)[0]
             if error:
                 fail(error)
             trial, _ = read_delays(work / f"{tag}.tsv")
@@ -351,11 +632,18 @@ def main():
                 break
             best = (share, trial, trial_scales)
         scales = best[2]
+
+        # the table alone, as the flow will source it, and the same with every
+        # layer's R, every layer's C or every via raised by a fifth
         table_path.parent.mkdir(parents=True, exist_ok=True)
-        table_path.write_text(table_text(platform_layers, platform_vias, scales, level, len(fit_half)))
-        error = run_all([estimate_session("estimate_fitted", [args.platform_rc, str(table_path)])], args)[0]
-        if error:
-            fail(error)
+        write_table(table_path, scales)
+        sessions = [estimate_session("estimate_fitted", [str(table_path)])]
+        for kind in ("R", "C", "via"):
+            tag = f"sensitivity_{kind.lower()}"
+            sessions.append(estimate_session(tag, [write_table(work / f"{tag}_table.tcl", scales, kind)]))
+        problems = [error for error in run_all(sessions, args) if error]
+        if problems:
+            fail("; ".join(problems))
     fitted, _ = read_delays(work / "estimate_fitted.tsv")
     missing = [net for net in nets if net not in fitted or set(fitted[net]) != set(platform[net])]
     if missing:
@@ -380,42 +668,94 @@ def main():
     # where the error comes from: the estimate's own totals against the
     # extraction's, the extraction's split into ground and coupling, and the
     # layers that the guides promised against those drawn
-    estimate_spef = work / "estimate_fitted.tsv.spef"
-    extraction = read_spef(Path(args.spef), set(judge_half))
-    estimate = read_spef(estimate_spef, set(judge_half)) if estimate_spef.is_file() else {}
-    split = [net for net in judge_half if net in extraction and net in estimate]
-    if split:
-        capacitance = np.array([sum(estimate[net][:2]) / sum(extraction[net][:2]) - 1 for net in split])
-        resistance = np.array([estimate[net][2] / extraction[net][2] - 1 for net in split
-                               if extraction[net][2] > 0])
-        coupling = np.array([extraction[net][1] / sum(extraction[net][:2]) for net in split])
-        figures += [
-            (f"rc_capacitance_within_10pct_share_{level}", f"{within(capacitance, args.tolerance):.3f}"),
-            (f"rc_resistance_within_10pct_share_{level}", f"{within(resistance, args.tolerance):.3f}"),
-            (f"rc_extracted_coupling_share_median_{level}", f"{np.median(coupling):.3f}"),
-        ]
+    extraction = read_spef(Path(args.spef), set(nets))
+    estimate = read_spef(work / "estimate_fitted.tsv.spef", set(judge_half))
+    for name, table in (("extraction", extraction), ("fitted estimate", estimate)):
+        absent = [net for net in judge_half if net not in table]
+        if absent:
+            fail(f"{len(absent)} judged nets missing from the {name}'s parasitics, {absent[0]} first")
+    capacitance = np.array([sum(estimate[net][:2]) / sum(extraction[net][:2]) - 1 for net in judge_half])
+    resistance = np.array([estimate[net][2] / extraction[net][2] - 1 for net in judge_half if extraction[net][2] > 0])
+    coupling = np.array([extraction[net][1] / sum(extraction[net][:2]) for net in judge_half])
+    fitted_layers_rc, fitted_vias = layer_values(platform_layers, platform_vias, scales)
+    if args.dumps and table_path.is_file():
+        fitted_layers_rc, fitted_vias = read_platform(table_path)
+    mix = np.array([resistance_per_um(lengths[net][2], fitted_layers_rc)
+                    / resistance_per_um(routed[net][2], fitted_layers_rc) - 1 for net in judge_half])
+    length_ratio = np.array([lengths[net][0] / routed[net][0] for net in judge_half])
+    figures += [
+        (f"rc_capacitance_within_10pct_share_{level}", f"{within(capacitance, args.tolerance):.3f}"),
+        (f"rc_resistance_within_10pct_share_{level}", f"{within(resistance, args.tolerance):.3f}"),
+        (f"rc_extracted_coupling_share_median_{level}", f"{np.median(coupling):.3f}"),
+        (f"rc_layer_mix_within_10pct_share_{level}", f"{within(mix, args.tolerance):.3f}"),
+        (f"rc_guide_to_drawn_length_median_{level}", f"{np.median(length_ratio):.3f}"),
+        (f"rc_drawn_vias_per_guide_via_{level}",
+         f"{sum(routed[net][1] for net in judge_half) / max(1, sum(lengths[net][1] for net in judge_half)):.2f}"),
+    ]
     layer_rows = []
-    if routed:
-        fitted_table = {layer: (r * scales.get(f"R {layer}", 1.0), c) for layer, (r, c) in platform_layers.items()}
-        drawn = [net for net in judge_half if net in routed and routed[net][2]]
-        mix = np.array([resistance_per_um(lengths[net][2], fitted_table)
-                        / resistance_per_um(routed[net][2], fitted_table) - 1 for net in drawn])
-        length_ratio = np.array([lengths[net][0] / routed[net][0] for net in drawn])
-        figures += [
-            (f"rc_layer_mix_within_10pct_share_{level}", f"{within(mix, args.tolerance):.3f}"),
-            (f"rc_guide_to_drawn_length_median_{level}", f"{np.median(length_ratio):.3f}"),
-            (f"rc_drawn_vias_per_guide_via_{level}",
-             f"{sum(routed[net][1] for net in drawn) / max(1, sum(lengths[net][1] for net in drawn)):.2f}"),
-        ]
-        for layer in platform_layers:
-            guide = sum(lengths[net][2].get(layer, 0.0) for net in drawn)
-            wire = sum(routed[net][2].get(layer, 0.0) for net in drawn)
-            if guide or wire:
-                layer_rows.append((layer, guide, wire))
+    for layer in platform_layers:
+        guide = sum(lengths[net][2].get(layer, 0.0) for net in judge_half)
+        wire = sum(routed[net][2].get(layer, 0.0) for net in judge_half)
+        if guide or wire:
+            layer_rows.append((layer, guide, wire))
     for name in parameters if not args.dumps else []:
         figures.append((f"rc_fitted_scale_{level}_{name.replace(' ', '_')}", f"{scales[name]:.3f}"))
+    for kind in ("signal", "clock"):
+        r, c = wire_rc(fitted_layers_rc, mixes[kind])
+        figures += [(f"rc_wire_r_{kind}_{level}", f"{r:.5f}"), (f"rc_wire_c_{kind}_{level}", f"{c:.5f}")]
+
+    # error by cause on the judged half
+    base_delays, _ = read_delays(work / "estimate_fitted.tsv")
+    sensitivities = {}
+    for kind in ("R", "C", "via"):
+        probe, _ = read_delays(work / f"sensitivity_{kind.lower()}.tsv")
+        absent = [net for net in judge_half if net not in probe or loads[net] not in probe[net]]
+        if absent:
+            fail(f"breakdown: {len(absent)} judged nets missing from sensitivity_{kind.lower()}.tsv, {absent[0]} first")
+        sensitivities[kind] = sensitivity(base_delays, probe, judge_half, loads)
+    ends = {net: (extracted_drivers[net], loads[net]) for net in judge_half}
+    paths = {"extraction": read_paths(Path(args.spef), ends),
+             "estimate": read_paths(work / "estimate_fitted.tsv.spef", ends)}
+    for name, table in paths.items():
+        unresolved = [net for net in judge_half if table.get(net, (None,))[0] is None or table[net][1] <= 0]
+        if unresolved:
+            fail(f"breakdown: {len(unresolved)} judged nets have no resistive path from driver to load in the "
+                 f"{name}'s parasitics, {unresolved[0]} first")
+    rows = breakdown(judge_half, loads, fitted, extracted, lengths, routed, extraction, estimate, paths,
+                     fitted_layers_rc, fitted_vias, sensitivities, fit_half, args.min_layer_nets)
+    causes = cause_table(rows, args.tolerance)
+    for row in causes:
+        name = row["cause"]
+        if name == "none":
+            continue
+        if name not in ("other",):
+            figures.append((f"rc_cause_{name}_removed_within_10pct_share_{level}", f"{row['within_removed']:.3f}"))
+            figures.append((f"rc_cause_{name}_removed_recentred_within_10pct_share_{level}",
+                            f"{row['within_removed_recentred']:.3f}"))
+        figures += [(f"rc_cause_{name}_part_median_{level}", f"{row['part_median']:.3f}"),
+                    (f"rc_cause_{name}_part_p05_{level}", f"{row['part_p05']:.3f}"),
+                    (f"rc_cause_{name}_part_p95_{level}", f"{row['part_p95']:.3f}")]
+        if name in CAUSES + ("other",):
+            figures.append((f"rc_cause_{name}_largest_nets_{level}", str(row["largest_on"])))
 
     out.mkdir(parents=True, exist_ok=True)
+    generated = f"# generated by scripts/rc_correlation.py (make rc-correlation-{level})" + \
+        (f" from {args.run}" if args.run else "")
+    with open(out / "causes.tsv", "w") as handle:
+        handle.write(f"{generated}; parts are of ln(fitted estimate / extraction) of the wire delay, "
+                     f"judged half, {len(rows)} nets\n")
+        handle.write("cause\tnets\tpart_p05\tpart_median\tpart_p95\tpart_mean_abs\twithin_10pct_removed\t"
+                     "within_10pct_removed_recentred\tlargest_on_nets\n")
+        for row in causes:
+            handle.write(f"{row['cause']}\t{row['nets']}\t{row['part_p05']:.3f}\t{row['part_median']:.3f}\t"
+                         f"{row['part_p95']:.3f}\t{row['part_mean_abs']:.3f}\t{row['within_removed']:.3f}\t"
+                         f"{row['within_removed_recentred']:.3f}\t{row['largest_on']}\n")
+    with open(out / "causes_nets.tsv", "w") as handle:
+        columns = list(rows[0])
+        handle.write(f"{generated}\n" + "\t".join(columns) + "\n")
+        for row in rows:
+            handle.write("\t".join(value if isinstance(value, str) else f"{value:.4g}"
+                                   for value in (row[column] for column in columns)) + "\n")
     with open(out / "correlation.tsv", "w") as handle:
         handle.write("net\thalf\tlength_um\tload\tplatform_ps\tfitted_ps\textracted_ps\tfitted_error\t"
                      "ground_ff\tcoupling_ff\testimate_ff\n")
@@ -423,25 +763,25 @@ def main():
             load = loads[net]
             reference = extracted[net][load]
             half = "fit" if net in fit_half else "judge"
-            ground, coupling, _ = extraction.get(net, (float("nan"),) * 3)
+            ground, coupling_c, _ = extraction.get(net, (float("nan"),) * 3)
             estimate_c = sum(estimate[net][:2]) if net in estimate else float("nan")
             handle.write(f"{net}\t{half}\t{lengths[net][0]:.2f}\t{load}\t{platform[net][load]:.4f}\t"
                          f"{fitted[net][load]:.4f}\t{reference:.4f}\t{(fitted[net][load] - reference) / reference:.4f}\t"
-                         f"{ground:.3f}\t{coupling:.3f}\t{estimate_c:.3f}\n")
+                         f"{ground:.3f}\t{coupling_c:.3f}\t{estimate_c:.3f}\n")
     with open(out / "layers.tsv", "w") as handle:
         handle.write("layer\tguide_um\tdrawn_um\tplatform_r\tplatform_c\tfitted_r\tfitted_c\n")
         drawn_by_layer = {layer: (guide, wire) for layer, guide, wire in layer_rows}
         for layer, (r, c) in platform_layers.items():
             guide, wire = drawn_by_layer.get(layer, (0.0, 0.0))
             handle.write(f"{layer}\t{guide:.1f}\t{wire:.1f}\t{r:.4e}\t{c:.4e}\t"
-                         f"{r * scales.get(f'R {layer}', 1.0):.4e}\t{c * scales.get(f'C {layer}', 1.0):.4e}\n")
+                         f"{fitted_layers_rc[layer][0]:.4e}\t{fitted_layers_rc[layer][1]:.4e}\n")
     (out / "fit.tsv").write_text("round\tfit_half_share\tscales\n" + "\n".join(history) + "\n")
     (out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures))
     for key, value in figures:
         print(f"{key} {value}")
     if not args.dumps:
         print(f"rc correlation: fitted on {len(fit_half)} nets, judged on the other {len(judge_half)}; "
-              f"table {table_path}, nets {out / 'correlation.tsv'}")
+              f"table {table_path}, nets {out / 'correlation.tsv'}, causes {out / 'causes.tsv'}")
     if share < args.target:
         fail(f"rc_within_10pct_share_{level} {share:.3f} below {args.target:g}")
     print("rc correlation: PASS")

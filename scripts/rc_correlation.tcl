@@ -2,21 +2,37 @@
 # (rc_database, a global-routed database, rc_layer_rc, the layer tables to
 # source in order, rc_sdc and rc_liberty), "extracted" (rc_netlist, rc_top,
 # rc_spef, rc_sdc and rc_liberty) or "routed" (rc_database, a routed
-# database). The first two write the wire delay from each signal net's driver
-# to each of its loads at the slow corner, with clocks ideal in both; the
-# third writes the drawn length of each net by layer.
-
-if {$rc_source eq "routed"} {
-  read_db $rc_database
-  report_wire_length -net [get_nets *] -detailed_route -verbose -file $rc_out.new
-  file rename -force $rc_out.new $rc_out
-  puts "rc correlation: routed lengths written"
-  return
-}
+# database, rc_sdc and rc_liberty). The first two write the wire delay from
+# each signal net's driver to each of its loads at the slow corner, with
+# clocks ideal in both; the third writes the drawn length of each net by
+# layer and the names of the clock networks' nets.
 
 foreach path $rc_liberty {
   read_liberty $path
 }
+
+if {$rc_source eq "routed"} {
+  read_db $rc_database
+  read_sdc $rc_sdc
+  report_wire_length -net [get_nets *] -detailed_route -verbose -file $rc_out.new
+  set handle [open $rc_out.clocks.new w]
+  set clock_nets 0
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[sta::is_clock $pin]} {
+        puts $handle [get_full_name $net]
+        incr clock_nets
+        break
+      }
+    }
+  }
+  close $handle
+  file rename -force $rc_out.clocks.new $rc_out.clocks
+  file rename -force $rc_out.new $rc_out
+  puts "rc correlation: routed lengths written, $clock_nets clock nets"
+  return
+}
+
 if {$rc_source eq "estimate"} {
   read_db $rc_database
 } else {

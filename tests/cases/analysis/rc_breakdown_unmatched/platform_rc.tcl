@@ -1,0 +1,1 @@
+../rc_scattered/platform_rc.tcl
