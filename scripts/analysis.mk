@@ -64,8 +64,8 @@ stage-margins: stage-margins-filter_bank stage-margins-skua_rs
 stage-margins-%: $(BUILD)/tech/liberty_ss.txt
 	$(call layout_environment,$*) THREADS=1 python3 scripts/stage_margins.py --level $* \
 	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
-	  --extra-liberty $(extra_liberty_$*) --out $(BUILD)/$*/margins --work $(ANALYSIS_DIR)/margins/$* \
-	  --signoff-command "$(SIGNOFF_TIMER)" $(analysis_session)
+	  --extra-liberty $(extra_liberty_$*) --run "$(ANALYSIS_RUN)" --out $(RESULTS)/$*/margins \
+	  --work $(ANALYSIS_DIR)/margins/$* --signoff-command "$(SIGNOFF_TIMER)" $(analysis_session)
 
 # each bad input in tests/cases/analysis must fail its check, and for the reason given;
 # $(1) name, $(2) command, $(3) words that the output must hold
@@ -109,5 +109,9 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps" \
 	  "stage_loss_hold_buffered_misses_toy_cts 1")
+	$(call analysis_expect_failure,margins_unmatched,python3 scripts/stage_margins.py --level toy \
+	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/margins_unmatched --config $(cases)/margins_lost/config.tcl \
+	  --out $(ANALYSIS_DIR)/faults/margins_unmatched,"1 of 5 sign-off endpoints have no slack at place" \
+	  "stage_loss_misses_toy_place 1")
 
 .PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults

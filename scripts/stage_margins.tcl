@@ -2,7 +2,8 @@
 # (a database of the flow, loaded the way the flow loads it) or stage_liberty,
 # stage_netlist, stage_top, stage_spef and stage_sdc (the routed design with
 # its extraction). Writes the worst setup slack of every endpoint at the slow
-# corner, with the number of hold buffers on that path.
+# corner, with the number of hold buffers on that path, its startpoint and
+# the endpoint's cell.
 
 if {$stage_source eq "flow"} {
   source $::env(FLOW_DIR)/common/corners.tcl
@@ -42,6 +43,11 @@ foreach path [find_timing_paths -path_delay max {*}$corner -group_path_count 100
   }
   if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
     set clock [get_property $path endpoint_clock]
+    set pin [get_property $path endpoint]
+    set cell port
+    if {![get_property $pin is_port]} {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+    }
     set hold_cells 0
     foreach point [get_property $path points] {
       if {[string match hold* [get_full_name [get_property $point pin]]]} {
@@ -49,14 +55,15 @@ foreach path [find_timing_paths -path_delay max {*}$corner -group_path_count 100
       }
     }
     dict set worst $endpoint [list $slack [expr {$clock eq "" ? "unclocked" : [get_name $clock]}] \
-      [expr {$hold_cells / 2}]]
+      [expr {$hold_cells / 2}] [get_full_name [get_property $path startpoint]] $cell]
   }
 }
 
 set handle [open $stage_out.new w]
-puts $handle "endpoint\tclock\tslack_ps\thold_cells"
+puts $handle "endpoint\tclock\tslack_ps\thold_cells\tstartpoint\tcell"
 dict for {endpoint record} $worst {
-  puts $handle [format "%s\t%s\t%.2f\t%d" $endpoint [lindex $record 1] [lindex $record 0] [lindex $record 2]]
+  lassign $record slack clock hold_cells startpoint cell
+  puts $handle [format "%s\t%s\t%.2f\t%d\t%s\t%s" $endpoint $clock $slack $hold_cells $startpoint $cell]
 }
 close $handle
 file rename -force $stage_out.new $stage_out

@@ -1,2 +1,3 @@
 set setup_margin 10
 set place_setup_margin 100
+set sram_master fakeram_256x128

@@ -1,0 +1,1 @@
+../margins_lost/config.tcl
