@@ -67,6 +67,17 @@ stage-margins-%: $(BUILD)/tech/liberty_ss.txt
 	  --extra-liberty $(extra_liberty_$*) --run "$(ANALYSIS_RUN)" --out $(RESULTS)/$*/margins \
 	  --work $(ANALYSIS_DIR)/margins/$* --signoff-command "$(SIGNOFF_TIMER)" $(analysis_session)
 
+hold-buffers: hold-buffers-filter_bank hold-buffers-skua_rs
+
+# hold buffers by the class of path they sit on, after each stage from the tree on
+hold_stages_filter_bank := cts grt route final
+hold_stages_skua_rs := cts grt route eco final
+
+hold-buffers-%: $(BUILD)/tech/tech.tcl
+	python3 scripts/hold_buffers.py --level $* --build $(BUILD)/$* --stages $(hold_stages_$*) \
+	  --tech $(BUILD)/tech/tech.tcl --run "$(ANALYSIS_RUN)" --out $(RESULTS)/$*/hold --work $(ANALYSIS_DIR)/hold/$* \
+	  $(analysis_session)
+
 # each bad input in tests/cases/analysis must fail its check, and for the reason given;
 # $(1) name, $(2) command, $(3) words that the output must hold
 define analysis_expect_failure
@@ -87,7 +98,7 @@ toy_clock = --top toy_top --block toy_bank --instances u_bank0 --top-netlist $(c
   --block-netlist $(cases)/toy_bank.v --sdc '$(cases)/toy.{mode}.sdc' --local-clocks \
   --liberty slow=$(BUILD)/tech/liberty_ss.txt $(analysis_session)
 
-analysis-faults: $(BUILD)/tech/liberty_ss.txt
+analysis-faults: $(BUILD)/tech/liberty_ss.txt $(BUILD)/tech/tech.tcl
 	$(call analysis_expect_failure,flat_long_wire,python3 scripts/flat_timing.py $(toy_design) \
 	  --top-spef $(cases)/toy_top_long_wire.spef --block-spef $(cases)/toy_bank.spef \
 	  --out $(ANALYSIS_DIR)/faults/flat_long_wire,"FAIL flat_setup_wns_ps_func_slow -" "FAIL flat_setup_boundary_wns_ps_func_slow -")
@@ -113,5 +124,8 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/margins_unmatched --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_unmatched,"1 of 5 sign-off endpoints have no slack at place" \
 	  "stage_loss_misses_toy_place 1")
+	$(call analysis_expect_failure,hold_undriven,python3 scripts/hold_buffers.py --level toy --command "$(ANALYSIS_TIMER)" \
+	  --dumps $(cases)/hold_undriven --stages cts --config $(cases)/hold_undriven/config.tcl \
+	  --tech $(BUILD)/tech/tech.tcl --out $(ANALYSIS_DIR)/faults/hold_undriven,"hold3 takes net net20 with 0 drivers")
 
-.PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults
+.PHONY: flat-timing clock-skew rc-correlation stage-margins hold-buffers analysis-faults

@@ -1,0 +1,1 @@
+set sram_master fakeram_256x128

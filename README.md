@@ -52,7 +52,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make filter_bank-final`, `make skua_rs-final` | a level to GDS, the partition with its views for the top |
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
-| `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins` | the own timing and correlation scripts |
+| `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins`, `make hold-buffers` | the own timing and correlation scripts, and the hold buffers by path class |
 | `make checks-faults`, `make checks-faults-skua_rs` | each own check run on a bad input, which it must fail for the stated reason |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
 
