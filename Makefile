@@ -34,7 +34,8 @@ model:
 own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
-  stage-margins-filter_bank stage-margins-skua_rs checks-faults checks-faults-skua_rs
+  stage-margins-filter_bank stage-margins-skua_rs hold-buffers tech-lists-check checks-faults checks-faults-skua_rs \
+  tech-lists-faults
 
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs
