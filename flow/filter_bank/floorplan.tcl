@@ -82,12 +82,14 @@ place_pin -pin_name clk_ring -layer $pin_layer_vertical \
 # north edge over the top's result buffers in the ring channel, and the
 # lookup, local result, register and static pins down the east edge, which
 # faces the vertical channel with the dispatch and the local result buffers
-set inner_groups [list [get_ports {lookup_* result_local_* csr_* stop_id* rst_n scan_*}]]
+set inner_groups [list [get_ports {result_local_*}] [get_ports {lookup_*}] [get_ports {csr_* stop_id* rst_n scan_*}]]
 set outer_pins [get_ports {result_cw_* result_ccw_*}]
 
-# down the east edge from the pin edge: lookup pins next to the dispatch,
-# then the local results and last the register port and static pins, each
-# on a share of the span that follows its pin count
+# down the east edge from the pin edge: the local results, then the lookup
+# pins next to the dispatch, and last the register port and static pins, each
+# on a share of the span that follows its pin count. Left to the pin placer,
+# the lookups and stop_id bunched at the south end of the span and took the
+# top's vertical channel 20 gcell edges past its tracks there.
 set inner_count 0
 foreach group $inner_groups {
   incr inner_count [llength $group]
