@@ -42,6 +42,33 @@ flat-timing: $(BUILD)/tech/liberty_ss.txt
 clock-skew: $(BUILD)/tech/liberty_ss.txt
 	python3 scripts/clock_tree.py $(flat_design) --out $(ANALYSIS_DIR)/clock
 
+# the top's clock at the result buffers: hold buffers by path class, then the
+# result paths at both corners with the partition's view, flat, and at the
+# tree stage, each also with the hold buffers at zero delay
+CLOCK_STUDY_DIR ?= $(ANALYSIS_DIR)/clock_study
+PARTITION_FAST_VIEW ?= $(BUILD)/filter_bank/views/filter_bank_fast.lib
+PARTITION_LEF ?= $(BUILD)/filter_bank/views/filter_bank.lef
+TREE_DATABASE ?= $(BUILD)/skua_rs/cts.odb
+
+clock-study: $(BUILD)/tech/liberty_ss.txt
+	python3 scripts/hold_buffers.py --netlist $(ROUTED_NETLIST_skua_rs) --view $(PARTITION_FAST_VIEW) \
+	  --out $(CLOCK_STUDY_DIR)
+	python3 scripts/clock_study.py run --top-netlist $(ROUTED_NETLIST_skua_rs) \
+	  --top-spef '$(ROUTED_SPEF_skua_rs)' \
+	  --block-netlist $(ROUTED_NETLIST_filter_bank) --block-spef '$(ROUTED_SPEF_filter_bank)' \
+	  --database $(TREE_DATABASE) --lef $(PARTITION_LEF) --view-slow $(PARTITION_SLOW_VIEW) \
+	  --view-fast $(PARTITION_FAST_VIEW) --liberty-slow $(BUILD)/tech/liberty_ss.txt \
+	  --liberty-fast $(BUILD)/tech/liberty_ff.txt --tech $(BUILD)/tech/tech.tcl \
+	  --endpoints $(CLOCK_STUDY_DIR)/hold_endpoints.tsv --out $(CLOCK_STUDY_DIR) $(analysis_session)
+	python3 scripts/clock_study.py table --out $(CLOCK_STUDY_DIR)/tables \
+	  $(foreach tag,abstract flat,$(tag)_fast=$(CLOCK_STUDY_DIR)/$(tag)_fast.paths.json \
+	  $(tag)_fast_removed=$(CLOCK_STUDY_DIR)/$(tag)_fast.removed.paths.json \
+	  $(tag)_slow_setup=$(CLOCK_STUDY_DIR)/$(tag)_slow.paths.json \
+	  $(tag)_slow_hold=$(CLOCK_STUDY_DIR)/$(tag)_slow.hold.json) \
+	  tree_fast=$(CLOCK_STUDY_DIR)/tree_fast.paths.json tree_fast_removed=$(CLOCK_STUDY_DIR)/tree_fast.removed.paths.json \
+	  tree_slow_setup=$(CLOCK_STUDY_DIR)/tree_slow.paths.json \
+	  tree_slow_hold=$(CLOCK_STUDY_DIR)/tree_slow.hold.json
+
 rc-correlation: rc-correlation-filter_bank rc-correlation-skua_rs
 
 rc-correlation-%: $(BUILD)/tech/liberty_ss.txt
@@ -94,9 +121,15 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  --dumps $(cases)/rc_scattered --spef $(cases)/rc_scattered/extracted.spef \
 	  --platform-rc $(cases)/rc_scattered/platform_rc.tcl --min-layer-nets 2 \
 	  --out $(ANALYSIS_DIR)/faults/rc_scattered,"FAIL rc_within_10pct_share_toy 0.250 below 0.9")
+	$(call analysis_expect_failure,hold_buffers_none,python3 scripts/hold_buffers.py --netlist $(cases)/toy_top.v \
+	  --view $(cases)/toy_bank_view.lib --partition toy_bank --out $(ANALYSIS_DIR)/faults/hold_buffers_none,\
+	  "FAIL no instance matches")
+	$(call analysis_expect_failure,clock_study_no_paths,python3 scripts/clock_study.py table \
+	  empty=$(cases)/clock_no_paths.json --out $(ANALYSIS_DIR)/faults/clock_study_no_paths,\
+	  "FAIL $(cases)/clock_no_paths.json: no path")
 	$(call analysis_expect_failure,margins_lost,python3 scripts/stage_margins.py --level toy --command "$(ANALYSIS_TIMER)" \
 	  --dumps $(cases)/margins_lost --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_lost,"lose more than 25 ps from cts" "u_sram/addr_in[0] by 83.0 ps" \
 	  "stage_loss_hold_buffered_misses_toy_cts 1")
 
-.PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults
+.PHONY: flat-timing clock-skew clock-study rc-correlation stage-margins analysis-faults
