@@ -29,22 +29,22 @@ registers that drive the result ports, flat; the view's figure is its
 ``min_clock_tree_path`` at the pin's slew, which is the earliest sink with
 the early derate.
 
-============================================  ==========  ==========  ==========
-Routed, extracted (sign-off SPEF)             FF hold     SS hold     SS setup
-============================================  ==========  ==========  ==========
-top trunk, port to partition clock pin        105.9       162.1       184.7
-two chained BUFx4 at the partition pin        29.3        50.1        56.8
-partition insertion, flat                     124.7       201.7       236.6
-partition insertion, view (min arc)           124 to 128  200 to 206
-partition clock to result port, flat          52.1        99.5        121.1
-view arc, clock pin to result port            178.6       304.0       361.1
-flat insertion plus clock to output           176.8       301.2       357.7
-top, port to result buffer clock pin          279.9       448.3       388.7
-of it behind the entry's clock gate           54.0        93.6        79.2
-capture after the launch register clock       19.7        34.2
-hold slack, worst / median                    32.6 / 62.7 68.3 / 117.5
-setup slack, worst / median                                           119.3 / 640.0
-============================================  ==========  ==========  ==========
+============================================  ===========  ============  =============
+Routed, extracted (sign-off SPEF)             FF hold      SS hold       SS setup
+============================================  ===========  ============  =============
+top trunk, port to partition clock pin        105.9        162.1         184.7
+two chained BUFx4 at the partition pin        29.3         50.1          56.8
+partition insertion, flat                     124.7        201.7         236.6
+partition insertion, view (min arc)           124 to 128   200 to 206
+partition clock to result port, flat          52.1         99.5          121.1
+view arc, clock pin to result port            178.6        304.0         361.1
+flat insertion plus clock to output           176.8        301.2         357.7
+top, port to result buffer clock pin          279.9        448.3         388.7
+of it behind the entry's clock gate           54.0         93.6          79.2
+capture after the launch register clock       19.7         34.2
+hold slack, worst / median                    32.6 / 62.7  68.3 / 117.5
+setup slack, worst / median                                              119.3 / 640.0
+============================================  ===========  ============  =============
 
 The views are right at both corners: the fast view's arc from the clock pin to
 a result port is 1.8 ps over flat timing (3.4 ps at SS), and its early
@@ -117,17 +117,17 @@ the cells behind it. Slack is the worst hold slack at FF through the pins
 that the buffers drive, on the routed top with the partition's fast view,
 first as routed, then with every hold buffer timed as zero delay.
 
-=============================  =======  ======  ======  =========  ===============  ==========
+=============================  =======  ======  ======  =========  ===============  =======================
 Class                          Buffers  Tree    Global  Pins       Slack as routed  Without
                                         stage   routes             worst / median   worst / median, below 0
-=============================  =======  ======  ======  =========  ===============  ==========
+=============================  =======  ======  ======  =========  ===============  =======================
 result port to result buffer   2,189    347     1,842   1,909      35.4 / 78.3      -7.1 / 35.1, 18
 register file write data       777      739     38      163        18.2 / 26.4      -56.5 / -41.7, 155
 top input port to register     580      580     0       165        11.0 / 20.2      -42.6 / -28.7, 135
 scan link                      354      263     91      252        13.1 / 20.5      -29.2 / 6.8, 28
 other                          728      396     332     315        15.1 / 40.7      -25.8 / 17.8, 86
 all                            4,628    2,325   2,303
-=============================  =======  ======  ======  =========  ===============  ==========
+=============================  =======  ======  ======  =========  ===============  =======================
 
 The top input ports are the ring flit inputs into the slot registers and
 ``ring_stop_id``. Most buffers of ``other`` sit behind the ring-to-agent
