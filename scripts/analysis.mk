@@ -100,3 +100,4 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt
 	  "stage_loss_hold_buffered_misses_toy_cts 1")
 
 .PHONY: flat-timing clock-skew rc-correlation stage-margins analysis-faults
+include scripts/coupling.mk
