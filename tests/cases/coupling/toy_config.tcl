@@ -1,0 +1,1 @@
+set top_strip 5.0
