@@ -290,9 +290,15 @@ variants), and the Murphi message model is run by ``make model``.
      - Review of A1. Top wires in the strip couple to the partition's port
        wiring, and neither level's extraction sees the other's wires.
      - medium
-     - None in this pass. Listed as a risk in the specification (Floorplan and
-       clocking).
-     - Not covered
+     - Bounded on run 018 by a flat extraction of u_bank0's strip. The
+       partition's wires add up to 3.1 fF (16%) to a top net there and the
+       top's up to 2.4 fF to a partition net. With the coupling doubled for
+       setup and left out for hold, the worst slack falls by 2.0 ps at the top
+       and 1.4 ps in the partition. No endpoint through the strip loses more
+       than 18 ps, and none under +100 ps more than 5.3 ps. This is within the
+       existing margins, so nothing was changed. The other three strips and
+       later layouts are covered only where the study is run on them.
+     - ``make strip-coupling`` (runs/019), ``make coupling-faults``
    * - A1.5
      - Review of A1. ``stop_id`` of the north partitions is about 200 um from
        its port on the south edge and took the port's input budget; it missed
