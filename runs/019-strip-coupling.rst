@@ -22,21 +22,23 @@ keep their names behind a prefix and have no pins, and its supply wires join
 the level's own VDD and VSS. Both levels are then extracted alone and flat,
 and each level's nets are compared with their own extraction alone.
 
-=======================================  ==================================================
-Held in the flat model                   Left out
-=======================================  ==================================================
-all signal wires of both levels inside   wires of either level within 0.2 um of the
-u_bank0's outline (M1 to M6 of the       outline, which keeps the top's wires off the
-partition, M1 to M7 of the top)          partition pins' shapes; coupling across the
-                                         outline, such as channel wires beside the
-                                         partition's edge wiring
-both supply grids: the partition's       fill, which neither layout has
-M1/M2 rails and M5/M6 straps, the
-top's M7 to M9 straps
-the partition's nets outside the strip   the strips of u_bank1 to u_bank3, which are
-and the top's nets outside the outline,  placed mirrored; the script handles an unrotated
-unchanged                                instance only
-=======================================  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Held in the flat model
+     - Left out
+   * - every signal wire of both levels inside u_bank0's outline (M1 to M6 of
+       the partition, M1 to M7 of the top)
+     - wires of either level within 0.2 um of the outline, which keeps the
+       top's wires off the partition pins' shapes, and so the coupling across
+       the outline, such as channel wires beside the partition's edge wiring
+   * - both supply grids: the partition's M1/M2 rails and M5/M6 straps, and
+       the top's M7 to M9 straps
+     - fill, which neither layout has
+   * - the partition's nets outside the strip and the top's nets outside the
+       outline, as they are
+     - the strips of u_bank1 to u_bank3, which are placed mirrored (the script
+       handles an unrotated instance only)
 
 The extraction is OpenROAD's, with the platform's ``rcx_patterns.rules`` and
 the via resistances of its ``setRC.tcl``, as sign-off runs it. Each level
