@@ -44,8 +44,8 @@ The extraction is OpenROAD's, with the platform's ``rcx_patterns.rules`` and
 the via resistances of its ``setRC.tcl``, as sign-off runs it. Each level
 alone with sign-off's settings repeats sign-off's SPEF line for line apart
 from the date, and the script checks this net by net on every run. Sign-off's
-settings ground every coupling under 0.1 fF and lose part of it on the way:
-with every coupling kept the top's nets carry up to 1.55 fF more (4,417 nets
+settings ground every coupling under 0.1 fF and lose part of it on the way.
+With every coupling kept the top's nets carry up to 1.55 fF more (4,417 nets
 over 0.1 fF) and the partition's up to 0.81 fF (1,113 nets). Most couplings to
 the other level are that small, so the comparison keeps every coupling in
 both the alone and the flat extraction.
