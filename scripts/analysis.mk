@@ -162,3 +162,4 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt $(BUILD)/tech/tech.tcl
 	  --tech $(BUILD)/tech/tech.tcl --out $(ANALYSIS_DIR)/faults/hold_undriven,"hold3 takes net net20 with 0 drivers")
 
 .PHONY: flat-timing clock-skew clock-study rc-correlation stage-margins hold-buffers analysis-faults
+include scripts/coupling.mk
