@@ -4,6 +4,10 @@
 # overflowed global routing (runs/016)
 set_signoff_parts -noise_cures 0
 
-# detailed routing keeps to the layers of its guides, as the global-route
-# estimate assumes, rather than changing layers by slack (runs/011)
-set ::detailed_route_options {-no_timing}
+# where a level's config asks for it, detailed routing keeps to the layers of
+# its guides, as the global-route estimate assumes, rather than changing
+# layers by slack (runs/011)
+set ::detailed_route_options {}
+if {[info exists ::route_guide_layers] && $::route_guide_layers} {
+  set ::detailed_route_options {-no_timing}
+}
