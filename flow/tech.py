@@ -91,17 +91,19 @@ ASYNC_FLOP = ("DFFASRHQNx1_ASAP7_75t_L", "the reset synchronizers alone take an 
 LAYERS = {
     "filter_bank": {"signal": ("M2", "M6"), "clock": ("M4", "M6"), "pins_h": "M4", "pins_v": "M5",
                     "supply_pins": "M6"},
-    "skua_rs": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "pins_h": "M4", "pins_v": "M5",
+    "skua_rs": {"signal": ("M2", "M7"), "clock": ("M6", "M7"), "pins_h": "M4", "pins_v": "M5",
                 "supply_pins": "M9"},
 }
 LAYER_REASONS = {
     ("filter_bank", "signal"): "the specification's M1 to M6 for the partition; routing starts at M2, as in the "
                                "kit's platform",
-    ("filter_bank", "clock"): "clock nets from M4 up, as in the kit's platform; the tree is priced at M5",
+    ("filter_bank", "clock"): "clock nets from M4 up, as in the kit's platform; the tree is priced at the layer "
+                              "mix of its routed clock nets (tables/rc)",
     ("filter_bank", "pins"): "east-edge pins on M4 and pin-edge pins on M5",
     ("filter_bank", "supply_pins"): "the M6 straps are the partition's supply pins, where the top's M7 straps land",
     ("skua_rs", "signal"): "the specification's M1 to M7 for the top, with M8 and M9 for power only",
-    ("skua_rs", "clock"): "clock nets from M4 up, as in the kit's platform; the tree is priced at M5",
+    ("skua_rs", "clock"): "the tree's trunk on M6 and M7, where the router draws it: global routes on M4 and M5 "
+                          "put the top's register clocks 85 ps late (runs/021); leaf nets stay on M2 and M3",
     ("skua_rs", "pins"): "not read by the top's floorplan, which places the ring pins on M4 and M6, the north and "
                          "south pins on M5 and M7",
     ("skua_rs", "supply_pins"): "the M9 straps of the supply mesh are the stop's supply pins",

@@ -47,11 +47,11 @@ set cts_max_skew 30
 set setup_margin 10
 set hold_margin 12
 
-# hold is repaired on the global routes once the partitions' clock pins are
-# re-balanced to the top's registers (flow/skua_rs/global_route.tcl); before
-# that the repair took about 6,000 buffers (runs/016)
-set grt_hold_repair 1
-set grt_hold_margin 0
+# the global routes put the top's register clocks 50 to 90 ps late, where the
+# tree stage's estimate matches the extracted clock within a few ps
+# (runs/020), so hold is not repaired on them; the eco stage repairs what is
+# left on the extracted routes
+set grt_hold_repair 0
 
 # the top's global routes stay 2,000 to 4,000 track-gcells over the adjusted
 # capacity, all within the physical tracks (the reserves of M2 to M4 are for
@@ -65,11 +65,19 @@ set route_violations_allowed 1
 # setup slack that the repair on the routed top aims for, in ps
 set eco_setup_margin 5
 
-# clock buffers that re-balance the partitions' clock pins on global routes
+# clock buffers in front of the partitions' clock pins, added at the tree
+# stage until the paths from their result ports meet hold at the fast corner
+# by the margin (runs/020: the routed result paths came out up to 34 ps worse
+# than this estimate)
 set partition_clock_buffer BUFx4_ASAP7_75t_L
-set partition_clock_step 15.0
 set partition_clock_stages_max 8
+set partition_offset_margin 35
 set port_buffer BUFx4_ASAP7_75t_L
+
+# detailed routing changes layers by slack: held to its guides' layers, the
+# top's result-to-bus paths lost 75 ps more from global to detailed routing
+# and the routed repair left -175 ps (run 022)
+set route_guide_layers 0
 
 # routing
 set route_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.05 M6 0.05 M7 0.05}

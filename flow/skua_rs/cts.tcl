@@ -168,6 +168,7 @@ global_connect
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $flow_dir/skua_rs/partition_offset.tcl
 estimate_parasitics -placement
 report_tree $build/cts.tree.rpt
 report_corners $build/cts.timing.txt tree
