@@ -171,13 +171,15 @@ set low [expr {$ring_channel_bottom - $ring_pin_reach}]
 set high [expr {$ring_channel_top + $ring_pin_reach}]
 set_io_pin_constraint -pin_names [get_ports {ring_cw_in_* ring_ccw_out_*}] -region left:$low-$high
 set_io_pin_constraint -pin_names [get_ports {ring_ccw_in_* ring_cw_out_*}] -region right:$low-$high
-set_io_pin_constraint -pin_names [get_ports {agent_* clk_agent}] \
+set_io_pin_constraint -pin_names [get_ports {agent_* clk_agent rst_agent_n}] \
   -region top:[expr {$centre - $agent_pin_reach}]-[expr {$centre + $agent_pin_reach}]
-set_io_pin_constraint -pin_names [get_ports {reg_* scan_* ring_stop_id* clk_reg rst_*}] \
+set_io_pin_constraint -pin_names [get_ports {reg_* scan_* ring_stop_id* clk_reg rst_reg_n}] \
   -region bottom:[expr {$centre - $south_pin_reach}]-[expr {$centre + $south_pin_reach}]
 
-# the ring clock enters on M7 at the south-west corner, between the M7 straps
+# the ring clock enters on M7 at the south-west corner, between the M7 straps,
+# with the ring reset beside it
 place_pin -pin_name clk_ring -layer M7 -location [list [expr {$core_x0 + 6.48}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports rst_ring_n] -region bottom:$core_x0-[expr {$core_x0 + $south_pin_reach}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_spacing -min_distance_in_tracks
 
 source $flow_dir/common/scan_swap.tcl
