@@ -58,4 +58,8 @@ set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.10}
 # a few gcell edges a track over the adjusted capacity, all with free
 # physical tracks, which detailed routing takes up
 set grt_allow_congestion 1
+
+# detailed routing keeps to its guides' layers, which the estimate assumes;
+# the partition's slack allows it (run 022: 22 ps of flow setup slack)
+set route_guide_layers 1
 set port_buffer BUFx4_ASAP7_75t_L
