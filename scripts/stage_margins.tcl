@@ -11,7 +11,7 @@ if {$stage_source eq "flow"} {
   # placement is timed with the clock gate latency that the flow models there
   if {$stage_name eq "place" && [file exists $::env(FLOW_DIR)/common/gate_clocks.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
-    if {[info exists gate_clock_advance]} {
+    if {[info exists gate_clock_advance] || [info exists place_setup_uncertainty]} {
       source $::env(FLOW_DIR)/common/gate_clocks.tcl
     }
   }

@@ -3,13 +3,24 @@
 # enable is judged as if the gate were clocked with the registers, and loses
 # that delay once the tree stands. The registers get a latency of 0 of their
 # own, because an ideal latency on the gate would reach those behind it.
-set_clock_latency 0 [all_registers -clock_pins]
-set gate_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_clock_pins [get_pins [$inst getName]/CLK]
+if {[info exists gate_clock_advance]} {
+  set_clock_latency 0 [all_registers -clock_pins]
+  set gate_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $gate_clock_pins] > 0} {
+    set_clock_latency -$gate_clock_advance $gate_clock_pins
   }
 }
-if {[llength $gate_clock_pins] > 0} {
-  set_clock_latency -$gate_clock_advance $gate_clock_pins
+
+# setup before the tree also pays what the tree will add on every path, its
+# skew and the on-chip variation of the clock paths: the specification's
+# uncertainty plus an allowance for each clock
+if {[info exists place_setup_uncertainty]} {
+  dict for {clock parts} $place_setup_uncertainty {
+    set_clock_uncertainty -setup [tcl::mathop::+ {*}$parts] [get_clocks $clock]
+  }
 }

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/config.tcl
 load_stage pdn
-if {[info exists gate_clock_advance]} {
+if {[info exists gate_clock_advance] || [info exists place_setup_uncertainty]} {
   source $flow_dir/common/gate_clocks.tcl
 }
 

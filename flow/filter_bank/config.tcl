@@ -29,9 +29,13 @@ set inner_pin_span 44.0
 # placement and scan
 set place_density 0.62
 
-# placement repairs setup with the loss that the tree and routing take from
-# placement's slack in hand (99.9th percentile of runs/012's losses)
-set place_setup_margin 135
+# placement pays the tree's share of every path in its clock uncertainty, the
+# specification's 28 ps and 50 ps for the tree's skew and on-chip variation
+# (median loss of the register class from placement to the tree, run 022),
+# and repairs setup with the rest of the loss that the tree and routing take
+# (135 ps, the 99.9th percentile of runs/012's losses, less those 50 ps)
+set place_setup_uncertainty {clk_ring {28 50}}
+set place_setup_margin 85
 set scan_chains {clk_ring {0 1 2 3}}
 set scan_blocks {}
 

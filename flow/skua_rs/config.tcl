@@ -35,6 +35,14 @@ set pin_end_density 45
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
 set place_setup_margin 0
+
+# placement pays the tree's share of every ring path in its clock uncertainty,
+# the specification's 28 ps and 50 ps for the tree's skew and on-chip
+# variation (median loss of the register class from placement to the tree,
+# 50 ps in run 018 and 54 ps in run 022), and clock gates are clocked ahead
+# of their registers by what their enables lost beyond that (run 022)
+set place_setup_uncertainty {clk_ring {28 50}}
+set gate_clock_advance 65
 set scan_chains {clk_ring {0 1 2 3} clk_agent {4} clk_reg {5}}
 set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
 
