@@ -24,8 +24,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # scan_en is 0 in functional operation and 1 while the chains shift
 set_case_analysis $scan_enable [get_ports scan_en]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# loads
 set_load 10 [get_ports {ring_cw_out_* ring_ccw_out_*}]
 set_load 5 [get_ports {agent_in_ready agent_out_valid agent_out_flit* reg_ack reg_rdata* scan_out*}]
 

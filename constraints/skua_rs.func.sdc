@@ -3,6 +3,9 @@ set agent_period 833
 set reg_period 10000
 set scan_enable 0
 
+# inputs as driven from the chip
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
 source constraints/skua_rs.common.sdc
 
 # scan ports, timed like the other ports of their chain's domain

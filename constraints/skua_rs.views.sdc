@@ -1,0 +1,13 @@
+set ring_period 943
+set agent_period 833
+set reg_period 10000
+set scan_enable 0
+
+# No driving cells here: the timing model would count the clock ports' driver into every
+# arc, and the chip times its own drivers.
+source constraints/skua_rs.common.sdc
+
+# scan ports, as in the functional mode
+port_budget clk_ring 470 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+port_budget clk_agent 330 [get_ports {scan_in[4]}] [get_ports {scan_out[4]}]
+port_budget clk_reg 4000 [get_ports {scan_in[5]}] [get_ports {scan_out[5]}]
