@@ -11,7 +11,8 @@ foreach path [concat $tech_lef $::env(EXTRA_LEF)] {
 # clock to output
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {slow ss fast ff typical tt} $corner]
-foreach path [set tech_liberty_$libraries] {
+set blocks [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : ""}]
+foreach path [concat [set tech_liberty_$libraries] $blocks] {
   read_liberty $path
 }
 
@@ -21,10 +22,11 @@ read_sdc $::env(VIEW_SDC)
 source $tech_platform/setRC.tcl
 read_spef $build/final/final.spef
 
-file mkdir $build/views
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
+file mkdir $views
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
 # M6 obstructions of the partition's own, where it leaves M6 to the top's
@@ -82,14 +84,14 @@ if {$corner eq "slow" && [llength $strips] > 0} {
   set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] [expr {$low / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
 
-  set lef [open $build/views/$level.lef]
+  set lef [open $views/$level.lef]
   set text [read $lef]
   close $lef
   set name [$pin_layer getName]
   if {![regsub "(\n  OBS\n.*?\n    LAYER $name ;\n     )RECT \[^\n\]*\n" $text "\\1$rect\n" text]} {
-    error "views: no $name obstruction in $build/views/$level.lef"
+    error "views: no $name obstruction in $views/$level.lef"
   }
-  set lef [open $build/views/$level.lef w]
+  set lef [open $views/$level.lef w]
   puts -nonewline $lef $text
   close $lef
   puts "views: $name obstruction $rect, no signal wire in the strips"
