@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/analysis.mk
+include scripts/handoff.mk
 
 levels := filter_bank skua_rs
 
@@ -30,18 +31,23 @@ model:
 	$(MAKE) -C model
 
 # every level from the RTL to GDS, then the sign-off command and own scripts;
-# every step runs, and the target fails if any of them failed
+# every step runs, and the target fails if any of them failed. The small
+# hand-off views are built before each sign-off run, whose rebuilt check
+# compares them with the committed ones.
 own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
-  stage-margins-filter_bank stage-margins-skua_rs checks-faults checks-faults-skua_rs
+  stage-margins-filter_bank stage-margins-skua_rs checks-faults checks-faults-skua_rs \
+  handoff handoff-check handoff-faults
 
 signoff:
-	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs
+	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)
 	$(MAKE) filter_bank-final
 	@status=0; \
+	$(MAKE) handoff-views-filter_bank || status=1; \
 	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/filter_bank || status=1; \
 	$(MAKE) skua_rs-final || status=1; \
+	$(MAKE) handoff-views-skua_rs || status=1; \
 	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/skua_rs || status=1; \
 	for target in $(own_checks); do $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; done; \
 	exit $$status
