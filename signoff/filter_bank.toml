@@ -54,3 +54,17 @@ names = [
   "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"
 ]
 reason = "csr_wdata is shared by the four banks and the bank registers use bits 7:0 only"
+
+# the committed hand-off views against the ones built from this layout
+# (make handoff-views-filter_bank, which make signoff runs first)
+[[rebuilt]]
+committed = "views/filter_bank/*.lef"
+built = "build/handoff/filter_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/filter_bank/*.lib"
+built = "build/handoff/filter_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/filter_bank/*.sdc"
+built = "build/handoff/filter_bank/*.sdc"

@@ -101,3 +101,17 @@ reason = "request fields held from before the request level rises until the ackn
 scheme = "qualified"
 from = ["u_register_port.ring_rdata"]
 reason = "read data held from before the acknowledge level rises; taken into reg_rdata only when the synchronized acknowledge arrives"
+
+# the committed hand-off views against the ones built from this layout
+# (make handoff-views-skua_rs, which make signoff runs first)
+[[rebuilt]]
+committed = "views/skua_rs/*.lef"
+built = "build/handoff/skua_rs/*.lef"
+
+[[rebuilt]]
+committed = "views/skua_rs/*.lib"
+built = "build/handoff/skua_rs/*.lib"
+
+[[rebuilt]]
+committed = "views/skua_rs/*.sdc"
+built = "build/handoff/skua_rs/*.sdc"
