@@ -11,5 +11,6 @@ of the line addresses in four filter banks.
    specification
    interface
    integration
+   handoff
    models
    design_review

@@ -1,0 +1,317 @@
+Hand-off views
+==============
+
+Chip integration takes Skua-RS as two hardened levels: the partition
+``filter_bank``, placed four times, and the top ``skua_rs``, whose GDS already
+holds the four partitions. ``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` from the level's final layout
+(``build/<level>/final/``) and from its sign-off run (``build/signoff/<level>/``).
+The layout must have been signed off, because the manifest step refuses a GDS
+other than the one that sign-off read.
+
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Made from
+   * - ``<level>.gds``
+     - layout with fill, as signed off
+     - ``final/final.gds``
+   * - ``<level>.lef``
+     - abstract: pins with layers and edges, obstructions per layer
+     - final database, in the layout tool
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the functional mode, one corner each
+     - final database and the flow's extraction, one layout-tool session a
+       corner
+   * - ``<level>.v``
+     - netlist for timing and simulation, without fillers and taps
+     - final database
+   * - ``<level>.lvs.v``
+     - netlist for LVS, with every cell and the supply pins
+     - final database
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each extraction corner
+     - sign-off's extraction (``parasitics/<corner>.spef``)
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of each mode in standard SDC
+     - ``constraints/<level>.<mode>.sdc``, in an OpenSTA session
+   * - ``MANIFEST``
+     - run, layout commit, commit of the views, size and sha256 of each file
+     - all of the above
+   * - ``README.rst``
+     - routing over the blocks, models and modes
+     - ``views/README.rst``
+
+The SPEF files are the extraction that sign-off timed, not the flow's own. In
+run 018 sign-off wrote the same extraction for all three corners, so the three
+files of a level are equal. The layouts contain no decap cells, so the timing
+netlist leaves out only fillers and taps (every master without a signal pin).
+Apart from the order of the macros' pins it equals the netlist that sign-off
+wrote from the same layout.
+
+The notes that travel with the views (``views/README.rst``) state what the chip
+may route over each level and what the shift mode needs in place of the timing
+models.
+
+
+Committed views
+---------------
+
+The LEF, Liberty and standalone SDC files of both levels are committed in
+``views/<level>/``. ``make handoff-views`` builds them and copies them there.
+Their first lines name the run whose layouts they come from, which is set by
+``HANDOFF_RUN`` and ``HANDOFF_LAYOUT_COMMIT`` in ``scripts/handoff.mk``. These
+two settings are renewed in the same commit as the views.
+
+``make signoff`` builds the views of each level into ``build/handoff/`` before
+that level's sign-off run, and the ``[[rebuilt]]`` entries of
+``signoff/filter_bank.toml`` and ``signoff/skua_rs.toml`` compare them with the
+committed ones. A new layout therefore fails sign-off until its views are
+committed.
+
+To build from another build folder, name it and a folder of your own for the
+output, for example::
+
+   make handoff handoff-check BUILD=/var/cache/skua-rs/run018 HANDOFF_DIR=build/handoff
+
+The views of run 018 were made that way.
+
+
+Abstracts
+---------
+
+The LEF is written by the flow's views script (``flow/common/views.tcl``), so
+the partition's abstract keeps its M6 strip open as the top uses it. At the top
+the supply straps above the signal layers (M8 and M9) become pins of ``VDD``
+and ``VSS``, and only the space between them is obstructed on those layers.
+``scripts/handoff.py`` adds the M8 shapes and cuts the M8 and M9 obstructions,
+taking the straps from the layout's special wiring.
+
+
+Timing models
+-------------
+
+Each model is written in a session with one corner loaded from
+``constraints/<level>.views.sdc``, which holds the functional constraints
+without driving cells, because the model would otherwise count the clock
+port's driver into every arc. The top's models time the partitions by the
+partition views that the top was built with. The view step fails unless every
+clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``, which
+give the insertion delay.
+
+The models rest on the flow's extraction (``final/final.spef``), not on
+sign-off's, so that they can be built before sign-off runs and compared by it.
+
+
+Standalone constraints
+----------------------
+
+The project's constraints source the sign-off tool's helper
+(``/opt/signoff/sdc.tcl``), which counts each port budget from the register
+nearest the mean clock arrival. Integration does not have the helper, so the
+standalone files are written by OpenSTA's ``write_sdc`` after it has read the
+timing netlist, the flow's extraction and all three corners, and has sourced the
+project's constraints. Every value is then a number, and each port budget names
+its reference register with ``-reference_pin``. OpenSTA is used because the
+helper picks the register by a method of its own in each timer, and sign-off
+times in OpenSTA. The first line gives the units (``set_units -time ps
+-capacitance fF``).
+
+With the units and the reference registers set aside, the standalone files of
+run 018 hold line for line the constraints that sign-off's timer wrote back at
+each mode and corner (``timing/<mode>/<corner>/effective.sdc``). This was
+compared once, when the files were first made, and is not part of a check.
+
+``scripts/check_sdc.tcl`` then reads each file in a Tcl interpreter that knows
+only the standard SDC commands and the object queries. It fails on a
+``source``, on any other command, on a variable, on a command nested in another,
+and on a period or a delay that is not a number. ``list``, with which the timer
+groups objects, is allowed. The rule fails if the timer printed any warning
+other than the kit's own Liberty notes while it read the constraints.
+
+The kit's clock gate cells pass the clock only under a ``when`` condition
+(``(ENA) + (!ENA * SE)``). OpenSTA reads it as unknown once ``scan_en`` is held
+at 1 and then leaves every register behind a clock gate untimed in the shift
+mode. The standalone SDC is written, and the check below is run, with run-time
+copies of the kit's sequential libraries in which that condition is removed, as
+sign-off does. Integration must do the same in such a timer, or the shift
+mode's hold on the gated registers goes unchecked. Without the copies the
+partition's shift-mode hold read 2.5 ps (SS) and 2.1 ps (FF) better than
+sign-off's.
+
+
+Integration check
+-----------------
+
+``make handoff-check`` times each level as integration would, in OpenROAD
+sessions that open no layout database. A session reads the kit's LEF and the
+hand-off LEF of the level and of its partitions, the kit's Liberty of one corner
+with the hand-off models, the timing netlist, the SPEF of that corner and the
+standalone SDC of one mode. It times the design with on-chip variation, and
+recovery, removal and clock gating checks, as sign-off does. Every mode and
+corner gets a session of its own, up to ``HANDOFF_JOBS`` at a time.
+
+A session fails if a block's LEF and Liberty do not have the same pins in the
+same directions, if the top's LEF does not have exactly the netlist's ports, or
+if a driver of a loaded net has no parasitics. Outputs that the top leaves open
+and partition inputs that nothing reads are counted apart. The worst setup and
+hold slack are compared with ``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` of the level's sign-off ``report.json``. A
+missing figure, a session that stops or times out, and a report that cannot be
+read are failures.
+
+The tolerance is 2 ps, and only port paths need it. A port path moves by the
+difference between the clock arrivals at sign-off's reference register and at
+the one that the standalone file names. Sign-off picks its register anew at each
+corner on its own extraction, and the file names one register for all three
+corners, picked on the flow's extraction. Both lie near the mean arrival (the
+file's within 0.7 ps at every corner on the flow's extraction, as the generation
+log prints), and 2 ps allows about 1 ps for each. Every other path must agree to
+the 0.1 ps of the reports. How near the mean the file's register lies on
+sign-off's extraction is not measured. The largest difference found, 1.8 ps on
+the partition's ``stop_id`` input at SS, is within the tolerance but leaves
+little margin, and the mean arrival of the top's ring clock differs by about
+8 ps between the two extractions.
+
+The worst slack of run 018's views (``make handoff-check`` with ``BUILD``
+pointed at run 018), in ps, against sign-off's. Every hold slack agrees to
+0.1 ps. Each session also found the LEF and Liberty pins alike and every
+loaded net annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Sign-off setup
+     - Difference
+     - Hold
+     - Sign-off hold
+   * - ``filter_bank``
+     - func
+     - SS
+     - +96.1
+     - +98.0
+     - -1.8
+     - +34.0
+     - +34.0
+   * - ``filter_bank``
+     - func
+     - TT
+     - +147.7
+     - +149.1
+     - -1.3
+     - +22.0
+     - +22.0
+   * - ``filter_bank``
+     - func
+     - FF
+     - +171.6
+     - +172.5
+     - -0.9
+     - +12.6
+     - +12.6
+   * - ``filter_bank``
+     - shift
+     - SS
+     - +9153.1
+     - +9155.0
+     - -1.8
+     - +34.0
+     - +34.0
+   * - ``filter_bank``
+     - shift
+     - TT
+     - +9204.7
+     - +9206.1
+     - -1.3
+     - +22.0
+     - +22.0
+   * - ``filter_bank``
+     - shift
+     - FF
+     - +9228.6
+     - +9229.5
+     - -0.9
+     - +12.6
+     - +12.6
+   * - ``skua_rs``
+     - func
+     - SS
+     - +44.5
+     - +44.5
+     - 0.0
+     - +22.3
+     - +22.3
+   * - ``skua_rs``
+     - func
+     - TT
+     - +165.7
+     - +165.1
+     - +0.7
+     - +15.3
+     - +15.3
+   * - ``skua_rs``
+     - func
+     - FF
+     - +225.8
+     - +224.9
+     - +0.9
+     - +8.3
+     - +8.3
+   * - ``skua_rs``
+     - shift
+     - SS
+     - +228.1
+     - +228.1
+     - 0.0
+     - +22.3
+     - +22.3
+   * - ``skua_rs``
+     - shift
+     - TT
+     - +381.4
+     - +381.4
+     - 0.0
+     - +15.3
+     - +15.3
+   * - ``skua_rs``
+     - shift
+     - FF
+     - +472.2
+     - +472.2
+     - 0.0
+     - +8.3
+     - +8.3
+
+
+``make handoff-faults`` runs the checks on bad inputs, each of which must fail
+for its stated reason: an SDC with a ``source``, a variable, a non-numeric
+period, a helper command and a nested exception
+(``tests/cases/handoff/not_standalone.sdc``); the top's functional SDC with a
+900 ps ring clock; and the top's LEF without the pin ``reg_ack``.
+
+
+Limits
+------
+
+- The models hold the functional mode only. The shift mode is timed from the
+  netlist, as ``views/README.rst`` states.
+- The models leave out path exceptions with ``-to`` or ``-through``. At both
+  levels these bound the clock-domain crossings inside the block and do not
+  touch a port.
+- The standalone SDC names registers inside the block, so it applies to the
+  netlist and not to the models.
+- The three SPEF files of a level are one extraction. A corner-dependent
+  extraction would need the sign-off extraction to provide one.
+- The partition's M6 obstruction also covers its M6 supply pins below the strip,
+  so they can be reached only from M7.
