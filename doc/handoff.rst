@@ -113,15 +113,16 @@ sign-off's, so that they can be built before sign-off runs and compared by it.
 Standalone constraints
 ----------------------
 
-The project's constraints source the sign-off tool's helper
-(``/opt/signoff/sdc.tcl``), which counts each port budget from the register
-nearest the mean clock arrival. Integration does not have the helper, so the
+The project's constraints source a Tcl file of the sign-off tool
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` counts each port budget
+from the register nearest the mean clock arrival. Integration does not have that
+file, so the
 standalone files are written by OpenSTA's ``write_sdc`` after it has read the
 timing netlist, the flow's extraction and all three corners, and has sourced the
 project's constraints. Every value is then a number, and each port budget names
-its reference register with ``-reference_pin``. OpenSTA is used because the
-helper picks the register by a method of its own in each timer, and sign-off
-times in OpenSTA. The first line gives the units (``set_units -time ps
+its reference register with ``-reference_pin``. OpenSTA is used because
+``at_mean_arrival`` picks the register by a method of its own in each timer,
+and sign-off times in OpenSTA. The first line gives the units (``set_units -time ps
 -capacitance fF``).
 
 With the units and the reference registers set aside, the standalone files of
@@ -296,9 +297,9 @@ loaded net annotated.
 
 ``make handoff-faults`` runs the checks on bad inputs, each of which must fail
 for its stated reason: an SDC with a ``source``, a variable, a non-numeric
-period, a helper command and a nested exception
-(``tests/cases/handoff/not_standalone.sdc``); the top's functional SDC with a
-900 ps ring clock; and the top's LEF without the pin ``reg_ack``.
+period, a command of the project's constraints (``port_budget``) and a nested
+exception (``tests/cases/handoff/not_standalone.sdc``), the top's functional SDC
+with a 900 ps ring clock, and the top's LEF without the pin ``reg_ack``.
 
 
 Limits

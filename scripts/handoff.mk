@@ -7,9 +7,9 @@ HANDOFF_RUN ?= 018
 HANDOFF_LAYOUT_COMMIT ?= 964d698
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
-# The standalone SDC is written in OpenSTA, which sign-off times with: the
-# constraints' helper picks each port budget's reference register by a method
-# of its own in each timer, and this one picks as sign-off does.
+# The standalone SDC is written in OpenSTA, which sign-off times with.
+# at_mean_arrival picks each port budget's reference register by a method of
+# its own in each timer, and in this one it picks as in sign-off.
 HANDOFF_SDC_TIMER ?= sta -no_splash -exit
 # see doc/handoff.rst for the tolerance
 HANDOFF_TOLERANCE_PS ?= 2.0
