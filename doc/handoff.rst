@@ -73,13 +73,13 @@ two settings are renewed in the same commit as the views.
 ``make signoff`` builds the views of each level into ``build/handoff/`` before
 that level's sign-off run, and the ``[[rebuilt]]`` entries of
 ``signoff/filter_bank.toml`` and ``signoff/skua_rs.toml`` compare them with the
-committed ones. A new layout therefore fails sign-off until its views are
-committed.
+committed ones. A layout that changes the views therefore fails sign-off until
+its views are committed.
 
 To build from another build folder, name it and a folder of your own for the
 output, for example::
 
-   make handoff handoff-check BUILD=/var/cache/skua-rs/run018 HANDOFF_DIR=build/handoff
+   make handoff handoff-check BUILD=<build folder of the run> HANDOFF_DIR=build/handoff
 
 The views of run 018 were made that way.
 
