@@ -11,6 +11,7 @@ of the line addresses in four filter banks.
    specification
    interface
    integration
+   handoff
    models
    reference
    design_review
