@@ -13,7 +13,11 @@ if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose -allow_congestion
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_corners $build/grt.timing.txt routed
 

@@ -8,7 +8,8 @@
 # buffers, where the global routes put it 50 to 90 ps late (runs/020).
 proc result_hold_slack {name} {
   set worst ""
-  foreach path [find_timing_paths -path_delay min -corner fast -through [get_pins $name/result_*] \
+  foreach path [find_timing_paths -path_delay min -corner fast \
+      -through [get_pins $name/result_* -filter "direction == output"] \
       -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
