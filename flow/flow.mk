@@ -174,7 +174,7 @@ $(eval $(call back_end_rules,filter_bank))
 # pins as sinks, so it has a clock tree stage of its own
 extra_gds_skua_rs := $(BUILD)/filter_bank/final/final.gds
 cts_script_skua_rs := flow/skua_rs/cts.tcl
-cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl
+cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/skua_rs/partition_offset.tcl
 $(eval $(call back_end_rules,skua_rs))
 skua_rs-final: skua_rs-layout
 .PHONY: skua_rs-final
