@@ -28,9 +28,9 @@ TOP_EDGES = [
     (r"^(ring_cw_in_|ring_ccw_out_)", "west"),
     (r"^(ring_ccw_in_|ring_cw_out_)", "east"),
     (r"^agent_", "north"),
-    (r"^clk_agent$", "north"),
-    (r"^(reg_|scan_|ring_stop_id|clk_reg$|rst_)", "south"),
-    (r"^clk_ring$", "south"),
+    (r"^(clk_agent|rst_agent_n)$", "north"),
+    (r"^(reg_|scan_|ring_stop_id|clk_reg$|rst_reg_n$)", "south"),
+    (r"^(clk_ring|rst_ring_n)$", "south"),
 ]
 BANK_EDGES = [
     (r"^(result_cw_|result_ccw_|clk_ring$)", "north"),
