@@ -70,3 +70,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,2026-12-20,skua_rs,route,-35.2,-107.4,9.4,,0,,,plus a 45% density cap where the south pin spans end; clean after 19 rounds
 018,2026-12-20,skua_rs,eco,23.2,0,9.4,,0,,,repair on the routed top; port buffers for agent_in_ready and reg_ack; scan_en tree timed for slew
 018,2026-12-20,skua_rs,signoff,44.5,0,8.3,,0,4115,16573,SIGNOFF PASS; IR 1.57%; 190.4 mW with the partitions; flat setup +44.1 hold +1.4
+022,2026-12-20,filter_bank,final,77.5,0,33.9,,0,,,first pass: result_local_flit[111:80] gone (A1.7); fitted layer table in every stage; detailed routing held to the guides' layers; flow figures
+022,2026-12-20,skua_rs,grt,,,,20 edges short,,,,first pass: partition outline re-derived then frozen; global route 20 gcell edges short of physical tracks at the south end of the partitions' east pin span
+022,2026-12-20,skua_rs,grt,,,,0 edges short,,,,partition east-edge pins in groups (local results; lookups; register and static): 578 mm of wire as run 018
+022,2026-12-20,skua_rs,route,-227.0,-15815.2,20.4,,0,,,first pass: detailed routing held to the guides' layers; routed clean; routed repair left -175.5 ps
+022,2026-12-20,filter_bank,final,93.2,0,26.3,,0,,,second pass: refitted table; 50 ps placement allowance; flow figures
+022,2026-12-20,filter_bank,signoff,101.8,0,12.3,,0,5028,25449,SIGNOFF PASS; IR 0.49%; 37.96 mW; RC 43.6%; stage margins 5 / 3 endpoints over
+022,2026-12-20,skua_rs,cts,60.5,0,12.0,,,,,second pass: trunk on M6-M7; two BUFx4 in front of each partition clock pin at the tree stage; no hold repair on global routes
+022,2026-12-20,skua_rs,route,-66.9,-2046.8,-2.8,,0,,,second pass: detailed routing by slack; held to the guides' layers the same routes gave -210.4 ps
+022,2026-12-20,skua_rs,eco,18.2,0,1.7,,0,,,routed repair on the extraction, 2 rounds; 1677 hold buffers in all (4628 in run 018)
