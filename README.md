@@ -2,44 +2,48 @@
 
 Skua-RS is the snoop-filter ring stop of a 64-core server chip, built on the ASAP7 kit. It passes ring flits between its neighbours in one cycle, delivers copies to its core pair through two-clock queues, and homes 1/32 of the line addresses in a snoop filter of four identical hardened `filter_bank` partitions (four 256x128 SRAMs each) under the top level `skua_rs` (four 64x64 register files). The ring clock is 943 ps at SS, 0.63 V, 100 C.
 
-![skua_rs, routed (run 018): the partitions drawn as their M6 abstract with the strips open, cells in the channels, register files at the north end of the vertical channel](doc/images/skua_rs.png)
+![skua_rs, routed (run 022): the partitions drawn as their M6 abstract with the strips open, cells in the channels, register files at the north end of the vertical channel](doc/images/skua_rs.png)
 
 The specification, interface, integration notes, protocol models and the review table are in `doc/`. Run records are in `runs/`, with one table of all runs in `runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
 
 ## Status
 
-**Both levels are signed off (SIGNOFF PASS, run 018).** Figures are from the layouts of commit 964d698 (run 018) unless a row names another source; a clean rebuild of that commit at five threads (`make signoff THREADS=5`) gives the same final DEF at both levels, and later commits change documents, records and pictures only. The RTL is frozen at commit b4ed251.
+**Both levels are signed off (SIGNOFF PASS, run 022).** Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, documents, records, committed views and pictures only. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
 
-- **Closed:** the partition `filter_bank` and the top `skua_rs` give SIGNOFF PASS (run 018). The top routes with no router violation: the crossing of the channels and the end of the south pin spans, where detailed routing failed in run 017, now leave room (runs/018). The top's sign-off passes routing, LVS, parasitics, slew, slack in every mode and corner, equivalence and the RTL comparison (the scan chains now enter the partitions as the RTL joins them), and the IR drop at the register files (a denser M7/M8/M9 grid there). Flat timing through the hierarchy and the ring clock's insertion, skew and port-register spread pass. The room in front of the partition pins (floorplan check) and the top's M6 over the partitions, which stays in their strips (strip check of the routed top), pass on run 018 (review row A1.6). The scan chains are re-ordered by clock leaf after the tree, which took most hold buffers off the scan paths at both levels.
-- **Open:** RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the stage margins miss their targets at both levels. The top's clock tree is balanced on estimated wires and corrected on the global routes, and its hold repair inserts 4,628 buffers, most of them on the paths from the partitions' result ports into the result buffers. A control mutant at `filter_bank.sv:188` survives: it changes only the head multiplexer's branch for a lone second lookup lane, which the dispatch never sends, so no bench at the top's ports can catch it. Coupling in the strips is modelled at neither level (A1.4). Every open item of the sign-off and of the own scripts stands in `signoff/pending`.
+- **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 022, with the fitted layer table read by every estimating stage (`tables/rc/`), the top's clock trunk on M6 and M7, the partition clock offset set at the tree stage, and no clock buffers or hold repair on the top's global routes. The top routes with no router violation. Its hold buffers fell from 4,628 to 1,677, with none left on the paths from the partitions' result ports. Flat timing through the hierarchy passes in every mode. The scan shift simulation, the four-state reset check, the floorplan and strip checks, the cell-list check and the hand-off views check pass, and every own check fails on its bad input. The coupling between the top's wires in a strip and the partition's wiring (review row A1.4) is bounded on run 022 and leaves positive slack at both levels. Review rows A1.6 and A1.7 are closed. A probe of the final top at eight threads gave the same layout, and one with another router seed also routed clean.
+- **Open:** RC correlation misses its target at both levels (43.6% and 35.6% of nets within 10%, against 90%). The stage margins miss at both levels: the partition by 5 endpoints at placement and 3 after the tree, the top by 6,096 and 2,891. The top's ring port registers spread 30.9 ps from their mean, against 30 ps (`make clock-skew`; sign-off's own port-skew check passes). The top's layer table moved by up to 8.3% on refitting, so it is not yet a fixed point. The top's trunk still branches from the crossing of the channels rather than from the west end of the ring channel. A control mutant at `filter_bank.sv:188` survives, because no input at the top's ports reaches it. Release 1.0 has not been made. Every open item of the own scripts stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained lookups per 1,000 ring cycles | at least 1,995 | 2,000 | bench `+test=workload` |
-| lookup latency, ingress to egress | at most 7 cycles | 7 | bench `+test=latency` |
-| lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets` |
-| partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,821 | `synth/counts.txt` |
-| top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,573 | `synth/counts.txt` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
-| partition setup / hold, extracted | 0 or more | +98.0 ps (SS) / +12.6 ps (FF) | run 018 |
-| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 224.6 ps / 22.6 ps / 9.4 ps | run 018 |
-| partition IR drop | 1.0% share | 0.52% | run 018 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
-| top setup / hold, extracted, every mode and corner | 0 or more | +44.5 ps (SS) / +8.3 ps (FF) | run 018 |
-| top router violations | 0 | 0 | run 018 |
-| top IR drop, partitions at their own power | 2.0% share | 1.57% (VDD) / 1.49% (VSS), 190.4 mW in all | run 018 |
+| sustained lookups per 1,000 ring cycles | at least 1,995 | 2,000 | bench `+test=workload`, run 022 |
+| lookup latency, ingress to egress | at most 7 cycles | 7 | bench `+test=latency`, run 022 |
+| lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets`, run 022 |
+| partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,449 | `synth/counts.txt`, run 022 |
+| top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,574 | `synth/counts.txt`, run 022 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 022 |
+| partition setup / hold, extracted | 0 or more | +101.8 ps (SS) / +12.3 ps (FF) | run 022 |
+| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 213.4 ps / 25.2 ps / 10.4 ps | run 022 |
+| partition IR drop | 1.0% share | 0.49% | run 022 |
+| partition die area | 19,900 to 20,700 um2 | 20,299 um2 | run 022 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 022 |
+| top setup / hold, extracted, every mode and corner | 0 or more | +20.4 ps (SS) / +4.3 ps (FF) | run 022 |
+| top router violations | 0 | 0 | run 022 |
+| top IR drop, partitions at their own power | 2.0% share | 1.57%, 190.6 mW in all | run 022 |
+| top die area | 92,600 to 96,400 um2 | 94,479 um2 | run 022 |
 | utilization at the floorplan, partition / top | 53% | 53.0% / 52.9% | `place.check` of both levels |
 | core outline, partition / top | about 1.4:1, longer north-south | 116.7 x 163.4 um / 254.1 x 350.7 um | `place.check` |
 | channels between partitions | at most 12 um | 11.82 / 11.95 um | `place.check` |
-| SLVT share, partition / top (final) | at most 28% | 4.6% / 12.1% | `slvt_share.py` on run 018 |
-| flat timing through the hierarchy, setup / hold | 0 or more | +44.1 ps (SS) / +1.4 ps (FF), every mode | `make flat-timing` on run 018 |
-| ring clock insertion / skew through the hierarchy / top port registers | 600 ps / 100 ps / 30 ps | 477.1 ps / 70.0 ps / 10.0 ps | `make clock-skew` on run 018 |
-| RC correlation, partition / top | 90% of nets within 10% | 34.9% / 36.6% | `make rc-correlation` on run 018 |
-| stage margins, place / tree, partition and top | no endpoint over margin + 15 ps | partition 89 / 10, top 7,488 / 4,187 endpoints over | `make stage-margins` on run 018 |
-| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 018 |
-| coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 018 |
+| SLVT share, partition / top (final) | at most 28% | 15.0% / 2.3% | `slvt_share.py`, run 022 |
+| flat timing through the hierarchy, setup / hold | 0 or more | +22.4 ps (SS) / +2.0 ps (FF), every mode | `make flat-timing`, run 022 |
+| ring clock insertion / skew through the hierarchy | 600 ps / 100 ps | 448.4 ps / 51.0 ps | `make clock-skew`, run 022 |
+| top ring port registers from their mean | within 30 ps | 30.9 ps (**miss**) | `make clock-skew`, run 022 |
+| top hold buffers | | 1,677 (4,628 in run 018) | `make hold-buffers`, run 022 |
+| RC correlation, partition / top | 90% of nets within 10% | 43.6% / 35.6% (**miss**) | `make rc-correlation`, run 022 |
+| stage margins, place / tree | no endpoint over margin + 15 ps | partition 5 / 3, top 6,096 / 2,891 endpoints over (**miss**) | `make stage-margins`, run 022 |
+| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 022 |
+| coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 022 |
 
-The SRAM timing and power rest on the macros' typical-only views, so the partition's slack and both levels' power are estimates in that respect.
+The SRAM and register-file timing and power rest on the macros' typical-only views, so slack and power are estimates in that respect. The layer tables, margin tables and hold-buffer classes of the final run are in `tables/` (generated; each file names its generator), and the committed hand-off views in `views/`.
 
 ## Building
 
