@@ -14,4 +14,5 @@ of the line addresses in four filter banks.
    handoff
    models
    reference
+   tables
    design_review
