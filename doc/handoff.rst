@@ -50,11 +50,11 @@ Views
      - ``views/README.rst``
 
 The SPEF files are the extraction that sign-off timed, not the flow's own. In
-run 018 sign-off wrote the same extraction for all three corners, so the three
-files of a level are equal. The layouts contain no decap cells, so the timing
-netlist leaves out only fillers and taps (every master without a signal pin).
-Apart from the order of the macros' pins it equals the netlist that sign-off
-wrote from the same layout.
+runs 018 and 022 sign-off wrote the same extraction for all three corners, so
+the three files of a level are equal. The layouts contain no decap cells, so
+the timing netlist leaves out only fillers and taps (every master without a
+signal pin). On run 018 it was found equal, apart from the order of the
+macros' pins, to the netlist that sign-off wrote from the same layout.
 
 The notes that travel with the views (``views/README.rst``) state what the chip
 may route over each level and what the shift mode needs in place of the timing
@@ -68,7 +68,10 @@ The LEF, Liberty and standalone SDC files of both levels are committed in
 ``views/<level>/``. ``make handoff-views`` builds them and copies them there.
 Their first lines name the run whose layouts they come from, which is set by
 ``HANDOFF_RUN`` and ``HANDOFF_LAYOUT_COMMIT`` in ``scripts/handoff.mk``. These
-two settings are renewed in the same commit as the views.
+two settings are renewed in the same commit as the views. The committed views
+are those of run 022, rebuilt from its layouts (commit eaad4e4), but
+``scripts/handoff.mk`` still sets run 018 and commit 964d698, so both settings
+must be given on the command line until it is renewed.
 
 ``make signoff`` builds the views of each level into ``build/handoff/`` before
 that level's sign-off run, and the ``[[rebuilt]]`` entries of
@@ -81,7 +84,8 @@ output, for example::
 
    make handoff handoff-check BUILD=<build folder of the run> HANDOFF_DIR=build/handoff
 
-The views of run 018 were made that way.
+The views of run 018, whose check figures are given below, were made that
+way.
 
 
 Abstracts
@@ -128,7 +132,8 @@ and sign-off times in OpenSTA. The first line gives the units (``set_units -time
 With the units and the reference registers set aside, the standalone files of
 run 018 hold line for line the constraints that sign-off's timer wrote back at
 each mode and corner (``timing/<mode>/<corner>/effective.sdc``). This was
-compared once, when the files were first made, and is not part of a check.
+compared once, when the files were first made, and is not part of a check. No
+such comparison is recorded for the files of run 022.
 
 ``scripts/check_sdc.tcl`` then reads each file in a Tcl interpreter that knows
 only the standard SDC commands and the object queries. It fails on a
@@ -144,8 +149,8 @@ mode. The standalone SDC is written, and the check below is run, with run-time
 copies of the kit's sequential libraries in which that condition is removed, as
 sign-off does. Integration must do the same in such a timer, or the shift
 mode's hold on the gated registers goes unchecked. Without the copies the
-partition's shift-mode hold read 2.5 ps (SS) and 2.1 ps (FF) better than
-sign-off's.
+partition's shift-mode hold on run 018 read 2.5 ps (SS) and 2.1 ps (FF) better
+than sign-off's.
 
 
 Integration check
@@ -172,21 +177,22 @@ The tolerance is 2 ps, and only port paths need it. A port path moves by the
 difference between the clock arrivals at sign-off's reference register and at
 the one that the standalone file names. Sign-off picks its register anew at each
 corner on its own extraction, and the file names one register for all three
-corners, picked on the flow's extraction. Both lie near the mean arrival (the
-file's within 0.7 ps at every corner on the flow's extraction, as the generation
-log prints), and 2 ps allows about 1 ps for each. Every other path must agree to
-the 0.1 ps of the reports. How near the mean the file's register lies on
-sign-off's extraction is not measured. The largest difference found, 1.8 ps on
-the partition's ``stop_id`` input at SS, is within the tolerance but leaves
-little margin, and the mean arrival of the top's ring clock differs by about
-8 ps between the two extractions.
+corners, picked on the flow's extraction. Both lie near the mean arrival (on
+run 018 the file's lay within 0.7 ps at every corner on the flow's extraction,
+as the generation log prints), and 2 ps allows about 1 ps for each. Every other
+path must agree to the 0.1 ps of the reports. How near the mean the file's
+register lies on sign-off's extraction is not measured. On run 018 the largest
+difference found, 1.8 ps on the partition's ``stop_id`` input at SS, is within
+the tolerance but leaves little margin, and the mean arrival of the top's ring
+clock differs by about 8 ps between the two extractions.
 
-The worst slack of run 018's views (``make handoff-check`` with ``BUILD``
-pointed at run 018), in ps, against sign-off's. Every hold slack agrees to
-0.1 ps. Each session also found the LEF and Liberty pins alike and every
+No check of the committed views of run 022 is recorded yet. The table
+gives the worst slack of run 018's views (``make handoff-check`` with ``BUILD``
+pointed at run 018), in ps, against run 018's sign-off. Every hold slack agrees
+to 0.1 ps. Each session also found the LEF and Liberty pins alike and every
 loaded net annotated.
 
-.. list-table::
+.. list-table:: Integration check on run 018
    :header-rows: 1
 
    * - Level

@@ -9,8 +9,8 @@ ring protocol works only when every stop and every agent keeps the rules below,
 and several of them guard against deadlock rather than against a wrong result.
 The ports and their handshakes are specified in :doc:`interface`.
 
-Figures marked as run 018's come from the signed-off layouts of run 018 and its
-records. They will be replaced by those of the final run.
+Figures marked as run 022's come from the signed-off layouts of run 022, the
+final run, and its record.
 
 
 Instantiation
@@ -92,12 +92,12 @@ are never committed and stay in the build folder.
 Outline and pins
 ----------------
 
-The stop of run 018 is 264.492 x 357.21 um (core 254.124 x 350.73 um). The four
-partitions, each 121.068 x 167.67 um, stand in a 2 x 2 array with the ring
-channel (11.82 um) between the rows and the vertical channel (11.95 um) between
-the columns.
+The stop of run 022 is 264.492 x 357.21 um (core 254.124 x 350.73 um). The four
+partitions, each 121.068 x 167.67 um (the outline of the RTL freeze), stand in a
+2 x 2 array with the ring channel (11.82 um) between the rows and the vertical
+channel (11.95 um) between the columns.
 
-.. list-table:: Partitions in the stop (run 018, lower-left corners in um)
+.. list-table:: Partitions in the stop (run 022, lower-left corners in um)
    :header-rows: 1
 
    * - Instance
@@ -121,7 +121,7 @@ the columns.
      - R180
      - (138.204, 183.042)
 
-.. list-table:: Signal pins by edge (run 018, final DEF)
+.. list-table:: Signal pins by edge (run 022, final DEF)
    :header-rows: 1
 
    * - Edge
@@ -133,28 +133,27 @@ the columns.
      - ``ring_cw_in_*``, ``ring_ccw_out_*``
      - 238
      - M4, M6
-     - y 156.24 to 185.05, around the ring channel
+     - y 156.24 to 188.22, around the ring channel
    * - east
      - ``ring_ccw_in_*``, ``ring_cw_out_*``
      - 238
      - M4, M6
-     - y 156.24 to 184.78, around the ring channel
+     - y 156.24 to 188.24, around the ring channel
    * - north
-     - ``agent_in_*``, ``agent_out_*``, ``clk_agent``
-     - 229
+     - ``agent_in_*``, ``agent_out_*``, ``clk_agent``, ``rst_agent_n``
+     - 230
      - M5, M7
-     - x 117.76 to 152.22, over the vertical channel
+     - x 102.30 to 150.35, around the vertical channel
    * - south
-     - ``reg_*``, ``ring_stop_id``, ``scan_*``, ``clk_reg``, ``rst_ring_n``,
-       ``rst_agent_n``, ``rst_reg_n``
-     - 105
+     - ``reg_*``, ``ring_stop_id``, ``scan_*``, ``clk_reg``, ``rst_reg_n``
+     - 103
      - M5, M7
-     - x 117.33 to 147.23, under the vertical channel
+     - x 126.16 to 147.23, under the vertical channel
    * - south, west end
-     - ``clk_ring``
-     - 1
+     - ``clk_ring``, ``rst_ring_n``
+     - 2
      - M7
-     - x 11.664
+     - x 11.664 and 20.176
 
 The ring pins of each side stand around the ring channel, which carries the two
 ring buses across the stop. The neighbour stops are a core tile away, so each
@@ -169,7 +168,7 @@ with the stop's. All its ports are in ``clk_ring``, and every port but the scan
 ports is registered inside. Its pin edge (north) faces the ring channel and its
 east edge the vertical channel in every orientation.
 
-.. list-table:: Ports of filter_bank, pins of run 018
+.. list-table:: Ports of filter_bank, pins of run 022
    :header-rows: 1
 
    * - Ports
@@ -186,7 +185,7 @@ east edge the vertical channel in every orientation.
      - 2, 58, 58, 1
      - east, M4
    * - ``result_local_valid``, ``result_local_flit``, ``result_local_credit``
-     - 1, 112, 1
+     - 1, 80, 1
      - east, M4
    * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``,
        ``csr_rdata``
@@ -199,9 +198,15 @@ east edge the vertical channel in every orientation.
      - 1, 4, 4
      - east, M4
 
-The north edge holds 229 pins and the east edge 319, all of the east ones from
-4 to 48 um below the north corner. The partition's supply pins are its M6
-straps (31 of each net at a 5.4 um pitch), where the top's M7 straps land.
+The local result port carries bits 79 to 0 of the flit only, because the local
+port registers no mask (review row A1.7).
+
+The north edge holds 229 pins and the east edge 287, all of the east ones from
+4 to 48 um below the north corner. The east-edge pins stand in three groups,
+counted from the pin edge: the local result port (4.0 to 16.5 um), the lookup
+port (16.6 to 30.9 um), and the register, static and scan pins (34.8 to
+48.0 um). The partition's supply pins are its M6 straps (31 of each net at a
+5.4 um pitch), where the top's M7 straps land.
 
 
 Clocks
@@ -228,7 +233,7 @@ between them. The bounds on their ratios are given in :doc:`specification`
      - agent ports, scan chain 4
    * - ``clk_reg``
      - register network
-     - south edge, M7
+     - south edge, M5
      - register port, scan chain 5
 
 Each port is timed to its clock with the input and output delays of
@@ -238,16 +243,20 @@ budgets, but the chip must know it to align the ring clock of neighbouring
 stops.
 
 The ring clock enters on M7 at the south-west corner (x = 11.664 um), as the
-specification puts it. In the layout of run 018 it runs east on M6 along the
-south edge to a first buffer at the vertical channel, north up the channel to
-the root buffer ``clk_ring_root`` just north of the ring channel by the die
-centre, and from there to the top's registers and, through two buffers each, to
-the four partitions' clock pins at the inner corners. The specification and
-the clock tree stage describe the root at the west end of the ring channel,
-with the trunk running north over the south-west partition. The figures below
-are those of the layout as built.
+specification puts it. In the layout of run 022 it runs east on M6 along the
+south edge to a first buffer at the vertical channel, north on M7 up the
+channel to the root buffer ``clk_ring_root`` in the ring channel where the two
+channels cross, and from there to the top's registers and to the four
+partitions' clock pins at the inner corners. Two ``BUFx4`` stand in front of
+each partition clock pin. The tree stage sets them to delay the partition
+clocks, because without them the paths from the partitions' result ports to
+the top's registers miss hold at the fast corner. With them the top needs no
+hold buffer on those paths, and its hold buffers fell from 4,628 in run 018 to
+1,677. The specification and the clock tree stage describe the root at the
+west end of the ring channel, with the trunk running north over the south-west
+partition. The figures below are those of the layout as built.
 
-.. list-table:: Clock arrival in run 018 (slow corner, ``make clock-skew`` and sign-off)
+.. list-table:: Clock arrival in run 022 (slow corner, ``make clock-skew`` and sign-off)
    :header-rows: 1
 
    * - Figure
@@ -255,37 +264,42 @@ are those of the layout as built.
      - ``clk_agent``
      - ``clk_reg``
    * - insertion delay, least to most
-     - 407.1 to 477.1 ps
-     - 176.9 to 193.0 ps
-     - 58.6 to 59.5 ps
+     - 397.5 to 448.4 ps
+     - 155.4 to 195.2 ps
+     - 52.4 to 54.0 ps
    * - skew
-     - 70.0 ps through the hierarchy
-     - 16.1 ps
-     - 0.9 ps
+     - 51.0 ps through the hierarchy
+     - 39.8 ps
+     - 1.6 ps
    * - mean arrival at the port registers
-     - 416.5 ps (476 registers)
-     - 181.8 ps (149 registers)
-     - 59.0 ps (83 registers)
+     - 408.3 ps (476 registers)
+     - 164.3 ps (149 registers)
+     - 53.3 ps (83 registers)
    * - spread of the port registers
-     - 10.0 ps
-     - 11.2 ps
-     - 0.6 ps
+     - 30.9 ps
+     - 30.9 ps
+     - 0.9 ps
    * - trunk, clock pin to partition clock pin
-     - 227.2 ps
+     - 234.6 to 241.1 ps
      -
      -
    * - inside a partition, through the hierarchy
-     - up to 249.9 ps, 38.3 ps skew
+     - up to 207.3 ps, 25.2 ps skew
      -
      -
    * - inside the partition, at its own sign-off
-     - 224.6 ps mean insertion, 22.6 ps skew
+     - 213.4 ps mean insertion, 25.2 ps skew
      -
      -
 
 The specification's limits for the ring clock are 600 ps of insertion through
 the hierarchy, 100 ps of skew and 30 ps of spread at the ring port registers.
-The arrivals were measured at the slow corner only.
+The ring port registers miss the spread limit by 0.9 ps. The clockwise ingress
+slot registers arrive at about 438 ps and the egress registers at about 400 ps,
+because the tree does not balance the port registers as a group. Sign-off's
+port skew check counts its own set of port registers and measures 29.1 ps for
+the ring clock and 26.3 ps for the agent clock. The arrivals were measured at
+the slow corner only.
 
 
 Resets
@@ -459,7 +473,7 @@ chain k enters ``u_bank0`` at ``scan_in[k]``, runs through chain k of banks 0,
 ``scan_out[k]``. Chains never mix clock domains, so no lockup latch is needed.
 The two flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains (run 018, placement check)
+.. list-table:: Scan chains (run 022, placement check)
    :header-rows: 1
 
    * - Chain
@@ -478,8 +492,7 @@ The two flops of each reset synchronizer are on no chain.
      - ``clk_reg``
      - 86
 
-The scan shift simulation passes every chain at both levels on the routed
-layouts of run 018.
+The scan shift simulation passes every chain on the final layouts of run 022.
 
 
 Supply and power
@@ -497,20 +510,20 @@ the M9 pins to the partition pins and the top's own cells. The two shares take
 the whole 3%, so the drop in the chip's own grid, up to the M9 pins, is not
 part of it and must be covered by the chip's budget.
 
-.. list-table:: Drop and power in run 018 (sign-off)
+.. list-table:: Drop and power in run 022 (sign-off)
    :header-rows: 1
 
    * - Figure
      - Partition
      - Top
    * - static drop, worst rail
-     - 0.52% (3.6 mV), limit 1.0%
+     - 0.49% ``VDD`` (3.4 mV), 0.45% ``VSS``, limit 1.0%
      - 1.57% ``VDD`` (11.0 mV), 1.49% ``VSS``, limit 2.0%
    * - power over the sustained workload
-     - 37.8 mW each
-     - 190.4 mW in all, with each partition at 37.8 mW
+     - 37.96 mW each
+     - 190.64 mW in all, with each partition at 37.96 mW
 
-In run 018 the worst drops of the two levels add to 14.6 mV of the 18.9 mV.
+In run 022 the worst drops of the two levels add to 14.4 mV of the 18.9 mV.
 
 
 Routing over the stop
@@ -520,38 +533,35 @@ The stop leaves none of M1 to M9 to the chip's wires. The top routes its
 signals on M2 to M7 over its whole area, M7 included over the partitions, and
 M8 and M9 carry its own supply mesh at a 10.8 um pitch, with the M9 straps as
 its pins. Over the partitions the top's horizontal wires also use M6 in a 50 um
-strip along each partition's pin edge. Chip wires that must pass the stop go
-round it.
+strip along each partition's pin edge. The strip check finds every top shape
+on M6 over a partition inside that strip in run 022. Chip wires that must pass
+the stop go round it.
 
 
 Open items
 ----------
 
-These are open in run 018 and matter to the chip.
+These are open in run 022 and matter to the chip.
 
-- Hold margins are small: +8.3 ps at the fast corner at the top's sign-off and
-  +1.4 ps in flat timing through the hierarchy.
+- Hold margins are small: +4.3 ps at the fast corner at the top's sign-off and
+  +2.0 ps in flat timing through the hierarchy.
 - The SRAM and register file timing and power rest on the macros'
   typical-only views, so the partition's slack, the timing views and both
   power figures are estimates in that respect.
-- Coupling between the top's wires in the M6 strips and the partition's port
-  wiring below is modelled at neither level, because each level's extraction
-  sees only its own wires (review row A1.4).
-- The room in front of the partition pins and the top's M6 outside the strips
-  are not checked by the floorplan check (review row A1.6).
-- RC correlation (34.9% and 36.6% of nets within 10%, against 90%) and the
+- The ring port registers lie up to 30.9 ps from their mean arrival, against
+  the specification's 30 ps (see `Clocks`_).
+- RC correlation (43.6% and 35.6% of nets within 10%, against 90%) and the
   stage margins miss their targets at both levels, so the layer RC table and
   the stage margin table handed over with the stop do not meet them
-  (``signoff/pending``).
-- The pins of run 018 differ from the pin tables of :doc:`specification` and
-  :doc:`interface` in two places. ``rst_ring_n`` sits with the south pins over
-  the vertical channel (x = 139.728 um), not at the west end, and
-  ``rst_agent_n`` sits on the south edge (x = 147.228 um), not the north. The
-  layout's positions are the ones given above.
-- The ring clock's trunk of run 018 runs along the south edge and up the
-  vertical channel to a root by the die centre, not over the south-west
-  partition to a root at the west end of the ring channel as the
-  specification describes. Its insertion and skew stay within the limits.
-- :doc:`interface` still gives the earlier order of the ring chains, with the
-  top's flops first. The order above is that of the layout.
+  (``signoff/pending``). The margins that the top's data give (245 ps at
+  placement, 175 ps after the tree) are not in the flow, and the top's layer
+  table refitted on the final layout, which differs by up to 8.3% from the one
+  the flow used, is not in use.
+- The ring clock's trunk of run 022 runs along the south edge and up the
+  vertical channel to a root where the channels cross, on M6 and M7, not over
+  the south-west partition to a root at the west end of the ring channel as
+  the specification describes. Its insertion and skew stay within the limits.
+- Two clock buffers stand in front of each partition clock pin. Without them
+  the paths from the partitions' result ports miss hold at the fast corner by
+  up to 37 ps on the routed layout (run 020).
 - The clock arrivals were measured at the slow corner only.
