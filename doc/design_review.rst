@@ -290,15 +290,20 @@ variants), and the Murphi message model is run by ``make model``.
      - Review of A1. Top wires in the strip couple to the partition's port
        wiring, and neither level's extraction sees the other's wires.
      - medium
-     - Bounded on run 018 by a flat extraction of u_bank0's strip. The
-       partition's wires add up to 3.1 fF (16%) to a top net there and the
-       top's up to 2.4 fF to a partition net. With the coupling doubled for
-       setup and left out for hold, the worst slack falls by 2.0 ps at the top
-       and 1.4 ps in the partition. No endpoint through the strip loses more
-       than 18 ps, and none under +100 ps more than 5.3 ps. This is within the
-       existing margins, so nothing was changed. The other three strips and
-       later layouts are covered only where the study is run on them.
-     - ``make strip-coupling`` (runs/019), ``make coupling-faults``
+     - Bounded on run 022 by a flat extraction of u_bank0's strip, as in run
+       019. The partition's wires add up to 3.4 fF (15%) to a top net there
+       and the top's up to 1.9 fF to a partition net. With the coupling
+       doubled for setup and left out for hold, the top's worst setup slack at
+       SS is +17.0 ps (+21.0 ps with the top alone) and its worst hold at FF
+       +4.1 ps (+4.2 ps). The partition's are +86.5 ps (+90.5 ps) and
+       +12.3 ps (+12.2 ps). The largest loss through the strip is 32.8 ps, at
+       the top's ``scan_out[0]`` in the functional mode from +176.4 ps. Among
+       endpoints under +100 ps the largest is 17.1 ps at the top
+       (``u_ccw_bus.out_flit[55]``, +51.2 to +34.1 ps) and 6.2 ps in the
+       partition. Every figure stays positive, so nothing was changed. The
+       other three strips and later layouts are covered only where the study is
+       run on them.
+     - ``make strip-coupling`` (runs/019, runs/022), ``make coupling-faults``
    * - A1.5
      - Review of A1. ``stop_id`` of the north partitions is about 200 um from
        its port on the south edge and took the port's input budget; it missed
@@ -326,7 +331,9 @@ variants), and the Murphi message model is run by ``make model``.
        (pins blocked by a register file, a routing blockage and a supply
        strap, a tighter cap at the end of the pin span, top wires and supply
        over partition bodies), ``place.check`` and ``make strips-check`` on
-       run 018
+       run 022 (the top's ``place.check`` also lists ``rst_agent_n`` on the
+       north edge as a fault, against the check's pin table of that time,
+       which has since been corrected)
    * - A1.7
      - Review of A1. The top no longer reads ``result_local_flit[111:80]``, but
        the partition still registers and drives them.

@@ -10,7 +10,7 @@ no cell of the kit stops the set-up, so a renamed kit cell cannot slip through.
 
 The same script writes every list with the reason for each entry into
 ``tech/``, where the lists are committed as generated files for the partitions
-that follow. Figures below are those of run 018 unless another run is named.
+that follow. Figures below are those of run 022 unless another run is named.
 
 
 Libraries
@@ -128,10 +128,10 @@ resize them. Their SLVT twins and the other clock gates stay barred.
 Barring ``FAx1`` took the top's worst setup slack at placement from -717.9 ps
 to -175.3 ps on ``clk_ring`` and from -862.5 ps to -56.0 ps on ``clk_agent``
 (run 002). The partition grew by 1% in cells, but its RTL changed between
-those runs as well. In run 018 the partition's
-6,499 flops are all scan flops (6,162 ``SDFHx1``, 204 ``SDFHx2``, 54
-``SDFHx3``, 79 ``SDFHx4``), and its 98 clock gates are sized from ``ICGx1`` to
-``ICGx4``. These counts are taken from the components of the final DEF.
+those runs as well. In run 022 the partition's 6,467 flops are all scan flops
+(6,062 ``SDFHx1``, 302 ``SDFHx2``, 48 ``SDFHx3``, 55 ``SDFHx4``), and its 98
+clock gates are sized from ``ICGx1`` to ``ICGx5``. These counts are taken from
+the components of the final DEF.
 
 
 Clock tree cells
@@ -149,7 +149,9 @@ Clock tree cells
        makes its own root buffer ``clk_ring_root`` of it.
    * - ``BUFx4``, ``BUFx8``
      - branch
-     - Branch buffers of the trees at both levels.
+     - Branch buffers of the trees at both levels. The top's tree stage also
+       puts two ``BUFx4`` in front of each partition clock pin to delay the
+       partition clocks for hold on the result ports (run 020).
    * - ``BUFx12f``
      - branch
      - Largest branch buffer. The top also hangs each register file clock pin
@@ -158,30 +160,35 @@ Clock tree cells
 
 The list holds buffers only. The records give no reason for these sizes beyond
 their use in every tree since run 009. The tree builder works to a skew bound of
-30 ps at both levels, and clock wires are priced at M5.
+30 ps at both levels. Clock wires are priced at the layer mix of the level's
+routed clock nets, from its fitted layer table
+(``tables/rc/<level>/layer_rc.tcl``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 018, SS)
+   * - Figure (run 022, SS)
      - Partition
      - Top
    * - tree buffers in the final DEF (``BUFx4`` / ``BUFx8`` / ``BUFx12f`` /
        ``BUFx16f``)
-     - 142 / 163 / 131 / 63
-     - 73 / 256 / 128 / 38
+     - 6 / 235 / 174 / 45
+     - 28 / 97 / 208 / 42, and 8 ``BUFx4`` in front of the partition clock
+       pins
    * - insertion delay
-     - 224.6 ps (sign-off)
-     - 477.1 ps through the hierarchy (``make clock-skew``)
+     - 213.4 ps mean (sign-off)
+     - 397.5 to 448.4 ps through the hierarchy (``make clock-skew``)
    * - skew
-     - 22.6 ps
-     - 70.0 ps through the hierarchy
+     - 25.2 ps
+     - 51.0 ps through the hierarchy
    * - spread of the ring port registers
-     - 9.4 ps
-     - 10.0 ps
+     - 10.4 ps (sign-off)
+     - 30.9 ps (``make clock-skew``), 29.1 ps (sign-off)
 
 The tree buffer counts are those of the instances that the tree stages name
-(``clkbuf*``, with the top's root buffer ``clk_ring_root``).
+(``clkbuf*``, with the top's root buffer ``clk_ring_root``). The buffers in
+front of the partition clock pins are named ``u_bank<n>_clock_offset*``. The
+top's spread misses the specification's 30 ps (``signoff/pending``).
 
 
 Hold cells
@@ -198,10 +205,11 @@ Hold cells
      - The kit's hold buffers. They are barred in layout by the rule
        ``*xp*_ASAP7_75t_*``.
 
-The flow's hold repair (after the tree, on the global routes and, at the top,
-on the routed layout) reads no cell list. It picks among the buffers that are not barred, so the hold list only
-records the intent and the ``HB`` cells are never placed. In run 018 the hold
-buffers were these (counted from the final DEF by the repair's instance names):
+The flow's hold repair (after the tree at both levels, on the global routes in
+the partition and on the routed layout at the top) reads no cell list. It
+picks among the buffers that are not barred, so the hold list only records the
+intent and the ``HB`` cells are never placed. In run 022 the hold buffers were
+these (counted from the final DEF by the repair's instance names):
 
 .. list-table::
    :header-rows: 1
@@ -212,19 +220,50 @@ buffers were these (counted from the final DEF by the repair's instance names):
      - ``BUFx4``
      - other
    * - partition
-     - 1,760
-     - 1,229
-     - 531
+     - 1,825
+     - 1,278
+     - 547
      - none
    * - top
-     - 4,628
-     - 3,260
-     - 1,341
-     - 9 ``BUFx2`` and 18 ``BUFx3`` at SLVT
+     - 1,677
+     - 1,068
+     - 609
+     - none
+
+By the path that each buffer serves (``make hold-buffers``,
+``tables/hold/<level>/classes.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Partition
+     - Top
+   * - scan chain link
+     - 715
+     - 172
+   * - SRAM or register file port
+     - 86
+     - 864
+   * - register to register
+     - 452
+     - 542
+   * - input port
+     - 23
+     - 99
+   * - output port
+     - 549
+     - 0
+
+The partition's output-port buffers were added by the hold repair on the
+global routes (10 after the tree, 549 after global routing).
 
 Re-ordering the scan chains by clock leaf after the tree took the hold buffers
 from 5,704 to 1,760 in the partition and from 6,304 to 4,628 at the top
-(run 018).
+(run 018). In run 022 the top has no hold buffer on the paths from the
+partition result ports, which the two clock buffers in front of each partition
+clock pin now cover, and none on its output ports. Its hold buffers fell from
+4,628 to 1,677, because the top no longer repairs hold on the global routes.
 
 
 Fill, decap and tap cells
@@ -247,7 +286,7 @@ Fill, decap and tap cells
 
 The finishing stage places each filler with its SLVT twin, because the layout
 tool's filler placement needs a filler of each threshold voltage in the rows.
-No decap stands in either layout of run 018. The netlists written for the
+No decap stands in either layout of run 022. The netlists written for the
 equivalence check leave out the taps and fillers.
 
 
@@ -257,7 +296,7 @@ Tie cells
 ``TIEHIx1`` (pin ``H``) and ``TIELOx1`` (pin ``L``) are the only tie cells of
 the kit's LVT library. Synthesis ties constants to them. The synthesis script
 names the same two cells itself and does not read them from the set-up. Run
-018 has 281 ``TIEHIx1`` and 15 ``TIELOx1`` at the top and one of each in the
+022 has 282 ``TIEHIx1`` and 16 ``TIELOx1`` at the top and one of each in the
 partition.
 
 
@@ -273,7 +312,7 @@ set-up's scan flop.
 keeps. Only the ``reset_sync`` wrappers use it, and they stay off the scan
 chains, because the kit's scan flops have no asynchronous reset. The cell
 count check (``scripts/cell_counts.py``) fails a netlist in which any other
-instance has an asynchronous flop. Run 018 has 12 of them at the top, the two
+instance has an asynchronous flop. Run 022 has 12 of them at the top, the two
 stages of each of six reset synchronizers (one of them sized to SLVT by
 repair), and none in the partition.
 
@@ -296,9 +335,11 @@ Layer limits
        platform.
    * - clock layers
      - M4 to M6
-     - M4 to M7
-     - Clock nets from M4 up, as in the kit's platform. The tree is priced at
-       M5.
+     - M6 to M7
+     - In the partition, clock nets from M4 up, as in the kit's platform. The
+       top's trunk is routed on M6 and M7, where the router draws it, because
+       global routes on M4 and M5 put the top's register clocks 85 ps late
+       (run 021). Leaf nets stay on M2 and M3.
    * - pin layers
      - M4 and M5
      - M4 and M5
@@ -312,8 +353,8 @@ Layer limits
        land. The top's M9 straps are the stop's supply pins.
 
 The floorplan check holds each placed level to its signal layers. In the
-sign-off reports of run 018 the partition has no signal wire above M6 (31,102
-um on M6) and the top none above M7 (98,708 um on M7).
+sign-off reports of run 022 the partition has no signal wire above M6 (32,192
+um on M6) and the top none above M7 (108,202 um on M7).
 
 
 SLVT share
@@ -321,9 +362,10 @@ SLVT share
 
 At most 28% of the cells of each level may be SLVT, the specification's limit.
 ``scripts/slvt_share.py`` checks it after synthesis and at the placement check,
-and the final figures of run 018 were taken with it on the final DEF. It
-carries the same 28% as its own default and does not read
-``tech_slvt_share_max``.
+and the final figures of runs 018 and 022 were taken with it on the final DEF.
+It carries the same 28% as its own default and does not read
+``tech_slvt_share_max``. The top's placement check of run 022 stopped at a pin
+fault before the share was printed.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +390,14 @@ carries the same 28% as its own default and does not read
      - 4.6%
      - 12.1%
      - 018
+   * - placement
+     - 17.6%
+     - not recorded
+     - 022 (``place.check``)
+   * - final layout
+     - 15.0%
+     - 2.3%
+     - 022
 
 The repairs after placement swap cells between LVT and SLVT in both directions
 (the repair on global routes returned cells from SLVT to LVT in run 012), so the
