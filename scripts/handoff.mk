@@ -3,8 +3,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 # the run whose layouts the committed views in views/ are of; renew both
 # lines together with the views
-HANDOFF_RUN ?= 018
-HANDOFF_LAYOUT_COMMIT ?= 964d698
+HANDOFF_RUN ?= 022
+HANDOFF_LAYOUT_COMMIT ?= eaad4e4
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
 # The standalone SDC is written in OpenSTA, which sign-off times with.
