@@ -664,8 +664,12 @@ Top wires in the strip run over the partition's port wiring on M4 and M5, and
 the partition's views are extracted with M6 empty there, so neither level's
 extraction sees the coupling between them. No limit of the requirements asks
 for crosstalk, and the router's repair of nets that it judges too slow for the
-noise of the wires under them is turned off at the top (``tools/``). This is a
-known risk of the strip.
+noise of the wires under them is turned off at the top (``tools/``). A flat
+extraction of u_bank0's strip bounds the coupling (``make strip-coupling``):
+with it doubled for setup and removed for hold, the top of run 022 keeps
++17.0 ps of setup and +4.1 ps of hold, and the partition +86.5 ps and
++12.3 ps, so the existing margins cover it. It stays a risk of the strip to
+be measured again on each layout.
 
 ``clk_ring`` enters on M7 at the south-west corner, runs north over the
 south-west partition to the root buffer at the west end of the ring channel, and
