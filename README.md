@@ -58,7 +58,9 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
 | `make strips-check` | the top's M6 over the partitions stays in their strips (routed top) |
 | `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins`, `make hold-buffers` | the own timing and correlation scripts, and the hold buffers by path class |
-| `make checks-faults`, `make checks-faults-skua_rs` | each own check run on a bad input, which it must fail for the stated reason |
+| `make strip-coupling`, `make clock-study` | the coupling in a partition's strip from a flat extraction (run 019), and the top's clock at the result buffers (run 020) |
+| `make tech-lists`, `make tech-lists-check` | the cell lists and layer limits of `tech/` written from the kit, and checked against the committed ones |
+| `make checks-faults`, `make checks-faults-skua_rs`, `make analysis-faults`, `make tech-lists-faults` | each own check run on a bad input, which it must fail for the stated reason |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
 | `make handoff-views`, `make handoff-faults` | the committed views in `views/` renewed from the build, and the hand-off checks run on bad inputs |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
