@@ -160,9 +160,13 @@ mutants, all / control                   90% / 80%        90% / 95%
 
 The top's figures take each partition at its own run's 37.96 mW. After
 these runs the final DEFs were built once more from the same commit to
-restore the stages' thread stamps: both DEFs came out identical, the GDS
-streams differed only in their time stamps, and sign-off was run again on
-them (see the README for the verdicts).
+restore the stages' thread stamps: both DEFs came out identical, and the GDS
+streams differed only in their time stamps. Sign-off was run again on those
+streams, which are the hand-off's GDS, and gave SIGNOFF PASS at both levels
+with the same figures. A first repeat of the top had started before the
+partition's repeat had written its report, and its power, IR-drop and levels
+items stopped for want of that report; it was run again once the report
+stood.
 
 Own checks on the final layouts:
 
