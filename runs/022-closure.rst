@@ -263,6 +263,19 @@ detailed routing, none after the routed repair, and setup +13.4 ps (flow
 figure) against +18.2 ps. The flow stays pinned at five threads and the
 default seed.
 
+Hand-off views
+--------------
+
+``make handoff`` built both levels' views from the final files, and
+``make handoff-check`` timed them as integration would. The partition agrees
+with sign-off within 0.6 ps in every mode and corner. The top agrees in shift
+mode and in hold, but its functional setup reads +22.5, +140.1 and +206.4 ps
+against sign-off's +20.4, +142.9 and +210.3 ps at SS, TT and FF, over the
+2 ps tolerance. The difference lies on port paths: the standalone SDC names
+one reference register for the port budgets, picked on the flow's
+extraction, where sign-off picks one per corner on its own, and the top's
+port registers now spread 30.9 ps. The miss is listed in ``signoff/pending``.
+
 Not done
 --------
 
