@@ -1,4 +1,5 @@
-THREADS ?= 8
+# layouts repeat exactly only at a fixed thread count; run 022 was built at five
+THREADS ?= 5
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
