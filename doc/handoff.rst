@@ -39,9 +39,11 @@ Views
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of each extraction corner
      - sign-off's extraction (``parasitics/<corner>.spef``)
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of each mode in standard SDC
-     - ``constraints/<level>.<mode>.sdc``, in an OpenSTA session
+   * - ``<level>.<mode>.<corner>.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner (``SS``,
+       ``TT``, ``FF``) in standard SDC
+     - ``constraints/<level>.<mode>.sdc``, in an OpenSTA session of one corner
+       on the hand-off extraction
    * - ``MANIFEST``
      - run, layout commit, commit of the views, size and sha256 of each file
      - all of the above
@@ -69,9 +71,8 @@ The LEF, Liberty and standalone SDC files of both levels are committed in
 Their first lines name the run whose layouts they come from, which is set by
 ``HANDOFF_RUN`` and ``HANDOFF_LAYOUT_COMMIT`` in ``scripts/handoff.mk``. These
 two settings are renewed in the same commit as the views. The committed views
-are those of run 022, rebuilt from its layouts (commit eaad4e4), but
-``scripts/handoff.mk`` still sets run 018 and commit 964d698, so both settings
-must be given on the command line until it is renewed.
+are those of run 022, rebuilt from its layouts (commit eaad4e4), and
+``scripts/handoff.mk`` sets run 022 and commit eaad4e4.
 
 ``make signoff`` builds the views of each level into ``build/handoff/`` before
 that level's sign-off run, and the ``[[rebuilt]]`` entries of
@@ -84,8 +85,7 @@ output, for example::
 
    make handoff handoff-check BUILD=<build folder of the run> HANDOFF_DIR=build/handoff
 
-The views of run 018, whose check figures are given below, were made that
-way.
+The views of run 018 were made that way.
 
 
 Abstracts
@@ -119,21 +119,51 @@ Standalone constraints
 
 The project's constraints source a Tcl file of the sign-off tool
 (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` counts each port budget
-from the register nearest the mean clock arrival. Integration does not have that
-file, so the
-standalone files are written by OpenSTA's ``write_sdc`` after it has read the
-timing netlist, the flow's extraction and all three corners, and has sourced the
-project's constraints. Every value is then a number, and each port budget names
-its reference register with ``-reference_pin``. OpenSTA is used because
-``at_mean_arrival`` picks the register by a method of its own in each timer,
-and sign-off times in OpenSTA. The first line gives the units (``set_units -time ps
+from the register whose clock arrival lies nearest the mean arrival at the
+registers of that clock. Integration does not have that file, so the
+standalone files are written by the timer's ``write_sdc`` after it has read an
+extraction and one corner's libraries with the layout, and has sourced the
+project's constraints (``scripts/handoff_sdc.tcl``). Every value is then a
+number, and each port budget names its reference register with
+``-reference_pin``. The first line gives the units (``set_units -time ps
 -capacitance fF``).
+
+The session repeats sign-off's timing session in the three respects that
+decide which register is named:
+
+- One corner a session, so one file for each mode and corner. With several
+  corners loaded, ``at_mean_arrival`` picks the register whose worst distance
+  from the mean over the corners is least; sign-off times one corner a
+  session and picks at each corner the register nearest that corner's mean.
+- The layout in the session. ``at_mean_arrival`` leaves the macros' clock pins
+  out of the mean only where it finds them as blocks in a layout database.
+  Without one, a register file's clock pin counted as a register and was
+  named as the agent clock's reference.
+- An extraction made as sign-off's is (``flow/common/handoff_extract.tcl``):
+  the final DEF with the kit's rules, and the platform's via resistances set
+  on the cut layers.
+
+Both the extraction and the SDC session run in the open OpenROAD, the timer
+that sign-off runs; ``tools/README.rst`` gives what the layout tool did in
+their place. On the same DEF and rules the layout tool's extractor gave a
+median 12% more total capacitance per net than sign-off's extraction (22,847
+nets of run 022's top), while the open OpenROAD gave the same totals on every
+net. The flow's own extraction (``final/final.spef``, which the timing models
+rest on) is the layout tool's, so the flow's last figures are pessimistic
+against sign-off's in this respect.
+
+The files of run 022 name, at every mode and corner of both levels, the
+reference registers that sign-off's timer named in the constraints it wrote
+back (``timing/<mode>/<corner>/effective.sdc``). Before this, one file a mode,
+written in OpenSTA alone on the flow's extraction, gave the top's functional
+setup as +22.5, +140.1 and +206.4 ps against sign-off's +20.4, +142.9 and
++210.3 ps at SS, TT and FF. The three files of a mode differ only in their
+``-reference_pin`` names and their first line.
 
 With the units and the reference registers set aside, the standalone files of
 run 018 hold line for line the constraints that sign-off's timer wrote back at
 each mode and corner (``timing/<mode>/<corner>/effective.sdc``). This was
-compared once, when the files were first made, and is not part of a check. No
-such comparison is recorded for the files of run 022.
+compared once, when the files were first made, and is not part of a check.
 
 ``scripts/check_sdc.tcl`` then reads each file in a Tcl interpreter that knows
 only the standard SDC commands and the object queries. It fails on a
@@ -173,26 +203,20 @@ hold slack are compared with ``setup_slack_<mode>_<corner>_ns`` and
 missing figure, a session that stops or times out, and a report that cannot be
 read are failures.
 
-The tolerance is 2 ps, and only port paths need it. A port path moves by the
-difference between the clock arrivals at sign-off's reference register and at
-the one that the standalone file names. Sign-off picks its register anew at each
-corner on its own extraction, and the file names one register for all three
-corners, picked on the flow's extraction. Both lie near the mean arrival (on
-run 018 the file's lay within 0.7 ps at every corner on the flow's extraction,
-as the generation log prints), and 2 ps allows about 1 ps for each. Every other
-path must agree to the 0.1 ps of the reports. How near the mean the file's
-register lies on sign-off's extraction is not measured. On run 018 the largest
-difference found, 1.8 ps on the partition's ``stop_id`` input at SS, is within
-the tolerance but leaves little margin, and the mean arrival of the top's ring
-clock differs by about 8 ps between the two extractions.
+The tolerance is 0.5 ps. The standalone files name the reference registers
+that sign-off names (Standalone constraints, above), the SPEF is sign-off's
+extraction, and the netlist and views come from the same layout, so every path
+should agree to the 0.1 ps of the reports; 0.5 ps leaves room for rounding in
+the models' tables. Up to run 022 the tolerance was 2 ps, set for one file a
+mode whose reference registers differed from sign-off's; the top then missed
+it in functional setup by up to 3.9 ps.
 
-No check of the committed views of run 022 is recorded yet. The table
-gives the worst slack of run 018's views (``make handoff-check`` with ``BUILD``
-pointed at run 018), in ps, against run 018's sign-off. Every hold slack agrees
-to 0.1 ps. Each session also found the LEF and Liberty pins alike and every
-loaded net annotated.
+The table gives the worst slack of the committed views of run 022, in ps,
+against run 022's sign-off (``build/signoff/<level>/report.json``). Each
+session also found the LEF and Liberty pins alike and every loaded net
+annotated.
 
-.. list-table:: Integration check on run 018
+.. list-table:: Integration check on run 022 (``make handoff-check``)
    :header-rows: 1
 
    * - Level
@@ -200,112 +224,113 @@ loaded net annotated.
      - Corner
      - Setup
      - Sign-off setup
-     - Difference
      - Hold
      - Sign-off hold
+     - Largest difference
    * - ``filter_bank``
      - func
      - SS
-     - +96.1
-     - +98.0
-     - -1.8
-     - +34.0
-     - +34.0
+     - +101.8
+     - +101.8
+     - +26.7
+     - +26.7
+     - 0.0
    * - ``filter_bank``
      - func
      - TT
-     - +147.7
-     - +149.1
-     - -1.3
-     - +22.0
-     - +22.0
+     - +147.8
+     - +147.8
+     - +17.7
+     - +17.7
+     - 0.0
    * - ``filter_bank``
      - func
      - FF
-     - +171.6
-     - +172.5
-     - -0.9
-     - +12.6
-     - +12.6
+     - +169.2
+     - +169.2
+     - +12.3
+     - +12.3
+     - 0.0
    * - ``filter_bank``
      - shift
      - SS
-     - +9153.1
-     - +9155.0
-     - -1.8
-     - +34.0
-     - +34.0
+     - +9158.8
+     - +9158.8
+     - +26.7
+     - +26.7
+     - 0.0
    * - ``filter_bank``
      - shift
      - TT
-     - +9204.7
-     - +9206.1
-     - -1.3
-     - +22.0
-     - +22.0
+     - +9204.8
+     - +9204.8
+     - +17.7
+     - +17.7
+     - 0.0
    * - ``filter_bank``
      - shift
      - FF
-     - +9228.6
-     - +9229.5
-     - -0.9
-     - +12.6
-     - +12.6
+     - +9226.2
+     - +9226.2
+     - +12.3
+     - +12.3
+     - 0.0
    * - ``skua_rs``
      - func
      - SS
-     - +44.5
-     - +44.5
+     - +20.4
+     - +20.4
+     - +19.1
+     - +19.1
      - 0.0
-     - +22.3
-     - +22.3
    * - ``skua_rs``
      - func
      - TT
-     - +165.7
-     - +165.1
-     - +0.7
-     - +15.3
-     - +15.3
+     - +142.9
+     - +142.9
+     - +8.8
+     - +8.8
+     - 0.0
    * - ``skua_rs``
      - func
      - FF
-     - +225.8
-     - +224.9
-     - +0.9
-     - +8.3
-     - +8.3
+     - +210.3
+     - +210.3
+     - +4.3
+     - +4.3
+     - 0.0
    * - ``skua_rs``
      - shift
      - SS
-     - +228.1
-     - +228.1
+     - +216.5
+     - +216.5
+     - +19.1
+     - +19.1
      - 0.0
-     - +22.3
-     - +22.3
    * - ``skua_rs``
      - shift
      - TT
-     - +381.4
-     - +381.4
+     - +377.3
+     - +377.3
+     - +8.8
+     - +8.8
      - 0.0
-     - +15.3
-     - +15.3
    * - ``skua_rs``
      - shift
      - FF
-     - +472.2
-     - +472.2
+     - +460.8
+     - +460.8
+     - +4.3
+     - +4.3
      - 0.0
-     - +8.3
-     - +8.3
 
 
 ``make handoff-faults`` runs the checks on bad inputs, each of which must fail
 for its stated reason: an SDC with a ``source``, a variable, a non-numeric
 period, a command of the project's constraints (``port_budget``) and a nested
 exception (``tests/cases/handoff/not_standalone.sdc``), the top's functional SDC
-with a 900 ps ring clock, and the top's LEF without the pin ``reg_ack``.
+with a 900 ps ring clock (``skua_rs.func.SS.sdc``), and the top's LEF without
+the pin ``reg_ack``. All three were caught on run 022's views.
 
 
 Limits
@@ -317,7 +342,7 @@ Limits
   levels these bound the clock-domain crossings inside the block and do not
   touch a port.
 - The standalone SDC names registers inside the block, so it applies to the
-  netlist and not to the models.
+  netlist and not to the models, and each file holds for its own corner.
 - The three SPEF files of a level are one extraction. A corner-dependent
   extraction would need the sign-off extraction to provide one.
 - The partition's M6 obstruction also covers its M6 supply pins below the strip,

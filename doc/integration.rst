@@ -84,7 +84,9 @@ are never committed and stay in the build folder.
    * - SPEF
      - extraction of the routed layout at each corner
    * - SDC
-     - the functional and shift constraints of the level, standalone
+     - the functional and shift constraints of the level, standalone, one
+       file for each corner (``<level>.<mode>.<corner>.sdc``), each naming the
+       port budgets' reference registers that sign-off names at that corner
    * - manifest
      - the list of the views of the set
 

@@ -275,6 +275,8 @@ against sign-off's +20.4, +142.9 and +210.3 ps at SS, TT and FF, over the
 one reference register for the port budgets, picked on the flow's
 extraction, where sign-off picks one per corner on its own, and the top's
 port registers now spread 30.9 ps. The miss is listed in ``signoff/pending``.
+It was mended after this record, with one standalone file a mode and corner
+written as sign-off's timer writes them; see ``runs/023-release.rst``.
 
 Not done
 --------

@@ -7,12 +7,20 @@ HANDOFF_RUN ?= 022
 HANDOFF_LAYOUT_COMMIT ?= eaad4e4
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
-# The standalone SDC is written in OpenSTA, which sign-off times with.
-# at_mean_arrival picks each port budget's reference register by a method of
-# its own in each timer, and in this one it picks as in sign-off.
-HANDOFF_SDC_TIMER ?= sta -no_splash -exit
+# The standalone SDC is written in the open OpenROAD's timer, which sign-off
+# times with, in a session that holds the layout: at_mean_arrival leaves the
+# macros' clock pins out of the mean only where a layout database names them
+# as blocks, as in sign-off's sessions. In OpenSTA alone it counted the
+# register files' clock pins too and named one as the reference.
+HANDOFF_SDC_TIMER ?= openroad -no_splash -exit -threads 1
+# The standalone SDC is written on an extraction made as sign-off's is, in the
+# open OpenROAD that sign-off extracts with: the layout tool's extractor gave
+# 12% more capacitance (median over the top's nets of run 022) on the same DEF
+# and rules, and the port budgets' reference registers then differed from
+# sign-off's (doc/handoff.rst).
+HANDOFF_EXTRACTOR ?= openroad -no_splash -exit -threads $(THREADS)
 # see doc/handoff.rst for the tolerance
-HANDOFF_TOLERANCE_PS ?= 2.0
+HANDOFF_TOLERANCE_PS ?= 0.5
 
 handoff_levels := filter_bank skua_rs
 handoff_modes := func shift
@@ -41,10 +49,10 @@ handoff_block_lib_skua_rs_typical := $(BUILD)/filter_bank/views/filter_bank_typi
 handoff_block_lib_skua_rs_fast := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
 handoff_source = the final layout of run $(HANDOFF_RUN)
-handoff_sdc_liberty = $(foreach corner,$(handoff_corners),\
-  SDC_LIBERTY_$(corner)="$$$$(cat $(handoff_liberty_$(corner))) $(handoff_block_lib_$(1)_$(flow_corner_$(corner)))")
+# $(1) level, $(2) corner
+handoff_sdc_liberty = SDC_LIBERTY="$$$$(cat $(handoff_liberty_$(2))) $(handoff_block_lib_$(1)_$(flow_corner_$(2)))"
 handoff_small = $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
-  $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc)
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc))
 handoff_large = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).lvs.v \
   $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 
@@ -58,7 +66,7 @@ define handoff_rules
 # the layout, its extraction and the technology set-up, by content, so that
 # nothing here starts a layout run
 $(HANDOFF_WORK)/$(1)/inputs.sha: FORCE
-	@$$(call content_stamp,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef \
+	@$$(call content_stamp,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef \
 	  $(BUILD)/tech/tech.tcl $(BUILD)/tech/lef.txt $(tech_liberty_SS) $(tech_liberty_TT) $(tech_liberty_FF) \
 	  $(extra_lef_$(1)) $(foreach corner,slow typical fast,$(handoff_block_lib_$(1)_$(corner))),$(HANDOFF_RUN))
 
@@ -91,22 +99,36 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(HANDOFF_WORK)/$(1)/$(1)_$(flow_corner_
 	  --clock-pins $(handoff_clocks_$(1))
 )
 
-# standalone SDC: the timer reads the design at all three corners and the
-# project's constraints, and writes them out with every value resolved
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/$(1).v constraints/$(1).%.sdc $(constraint_files) \
-  $(foreach corner,$(handoff_corners),$(handoff_liberty_$(corner))) scripts/handoff_sdc.tcl scripts/check_sdc.tcl
-	@echo "$(1): standalone $$* SDC"
-	@SDC_TOP=$(1) SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SDC_SPEF=$(BUILD)/$(1)/final/final.spef \
-	  SDC_CONSTRAINTS=constraints/$(1).$$*.sdc SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1).$$*.sdc $(call handoff_sdc_liberty,$(1)) \
-	  $(HANDOFF_SDC_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*.sdc.log 2>&1 || \
-	  { grep -v '^Warning 1212' $(HANDOFF_WORK)/$(1)/$$*.sdc.log | tail -20; exit 1; }
-	@if grep -E '^(Error|Warning)' $(HANDOFF_WORK)/$(1)/$$*.sdc.log | grep -vE '^Warning (1212|1140)'; then \
-	  echo "$(1): the timer warned while reading constraints/$(1).$$*.sdc"; exit 1; fi
-	@grep '^reference' $(HANDOFF_WORK)/$(1)/$$*.sdc.log
-	python3 scripts/handoff.py view --kind sdc --raw $(HANDOFF_WORK)/$(1)/$(1).$$*.sdc --out $$@.new \
-	  --source "constraints/$(1).$$*.sdc and $$(handoff_source)"
+# the extraction that the standalone SDC is written on: the final DEF with the
+# kit's rules and the platform's via resistances
+$(HANDOFF_WORK)/$(1)/extracted.spef: $(HANDOFF_WORK)/$(1)/inputs.sha flow/common/handoff_extract.tcl
+	@echo "$(1): hand-off extraction"
+	@$(call layout_environment,$(1)) HANDOFF_SPEF=$$@.new $(HANDOFF_EXTRACTOR) flow/common/handoff_extract.tcl \
+	  > $(HANDOFF_WORK)/$(1)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/extract.log; exit 1; }
+	@$(layout_log_check) $(HANDOFF_WORK)/$(1)/extract.log
+	@mv $$@.new $$@
+
+# standalone SDC, one a mode and corner: the timer reads the design at one
+# corner with the project's constraints, and writes them out with every value
+# resolved, the port budgets' reference register picked at that corner
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),
+$(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc: $(HANDOFF_WORK)/$(1)/extracted.spef \
+  constraints/$(1).$(mode).sdc $(constraint_files) $(handoff_liberty_$(corner)) scripts/handoff_sdc.tcl scripts/check_sdc.tcl
+	@echo "$(1): standalone $(mode) SDC at $(corner)"
+	@SDC_LEF="$$$$(cat $(BUILD)/tech/lef.txt) $(extra_lef_$(1))" SDC_DEF=$(BUILD)/$(1)/final/final.def \
+	  SDC_SPEF=$(HANDOFF_WORK)/$(1)/extracted.spef SDC_CORNER=$(corner) \
+	  SDC_CONSTRAINTS=constraints/$(1).$(mode).sdc SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1).$(mode).$(corner).sdc \
+	  $(call handoff_sdc_liberty,$(1),$(corner)) \
+	  $(HANDOFF_SDC_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log 2>&1 || \
+	  { grep -v 'STA-1212' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log | tail -20; exit 1; }
+	@if grep -E '^(\[(ERROR|WARNING)|Error|Warning)' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log | grep -vE 'STA-(1212|1140)'; then \
+	  echo "$(1): the timer warned while reading constraints/$(1).$(mode).sdc"; exit 1; fi
+	@grep '^reference' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log
+	python3 scripts/handoff.py view --kind sdc --raw $(HANDOFF_WORK)/$(1)/$(1).$(mode).$(corner).sdc --out $$@.new \
+	  --source "constraints/$(1).$(mode).sdc at $(corner) and $$(handoff_source)"
 	tclsh scripts/check_sdc.tcl $$@.new
 	@mv $$@.new $$@
+))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs.sha
 	cp $(BUILD)/$(1)/final/final.gds $$@
@@ -120,7 +142,8 @@ $(HANDOFF_DIR)/$(1)/MANIFEST: $$(call handoff_small,$(1)) $$(call handoff_large,
 	python3 scripts/handoff.py manifest --level $(1) --folder $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN) \
 	  --layout-commit $(HANDOFF_LAYOUT_COMMIT) --commit "$$$$(git describe --always --dirty --abbrev=12)" \
 	  --note "parasitics: the sign-off extraction of run $(HANDOFF_RUN) ($(SIGNOFF_OUT_$(1))/parasitics), which was signed off" \
-	  --note "the Liberty views and the standalone SDC rest on the flow's own extraction (final/final.spef)" \
+	  --note "the Liberty views rest on the flow's own extraction (final/final.spef)" \
+	  --note "the standalone SDC files rest on the hand-off extraction: the kit's rules with the platform's via resistances" \
 	  --signoff-report $(SIGNOFF_OUT_$(1))/report.json \
 	  $$(notdir $$(call handoff_small,$(1)) $$(call handoff_large,$(1))) README.rst
 
@@ -140,7 +163,7 @@ handoff: $(foreach level,$(handoff_levels),handoff-$(level))
 handoff-views: $(foreach level,$(handoff_levels),handoff-views-$(level))
 	@for level in $(handoff_levels); do \
 	  mkdir -p views/$$level && rm -f views/$$level/*.lef views/$$level/*.lib views/$$level/*.sdc && \
-	  cp $(HANDOFF_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/$$level.*.sdc views/$$level/ && \
+	  cp $(HANDOFF_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/$$level.*.*.sdc views/$$level/ && \
 	  ls -l views/$$level; done
 
 # each level as integration reads it: netlist, LEF, Liberty, SPEF and the
@@ -151,7 +174,7 @@ handoff_check = python3 scripts/handoff_check.py --top $(1) --lef $$(cat $(BUILD
   --liberty $(foreach corner,$(handoff_corners),$(corner)=@$(handoff_liberty_$(corner)) \
     $(foreach level,$(2),$(corner)=$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib)) \
   --blocks $(2) --netlist $(HANDOFF_DIR)/$(1)/$(1).v --spef '$(HANDOFF_DIR)/$(1)/$(1)_{corner}.spef' \
-  --sdc '$(HANDOFF_DIR)/$(1)/$(1).{mode}.sdc' --report $(SIGNOFF_OUT_$(1))/report.json \
+  --sdc '$(HANDOFF_DIR)/$(1)/$(1).{mode}.{corner}.sdc' --report $(SIGNOFF_OUT_$(1))/report.json \
   --tolerance $(HANDOFF_TOLERANCE_PS) --command "$(HANDOFF_TIMER)" --jobs $(HANDOFF_JOBS)
 
 handoff-check: $(foreach level,$(handoff_levels),$(call handoff_small,$(level)) $(call handoff_large,$(level))) \
@@ -178,10 +201,10 @@ handoff-faults: $(call handoff_small,filter_bank) $(call handoff_small,skua_rs) 
 	  "set_false_path inside set_max_delay")
 	@mkdir -p $(handoff_faults)/period $(handoff_faults)/pin
 	sed 's/^create_clock -name clk_ring -period 943.000 /create_clock -name clk_ring -period 900.000 /' \
-	  $(HANDOFF_DIR)/skua_rs/skua_rs.func.sdc > $(handoff_faults)/period/skua_rs.func.sdc
-	@grep -q -- '-period 900.000' $(handoff_faults)/period/skua_rs.func.sdc
+	  $(HANDOFF_DIR)/skua_rs/skua_rs.func.SS.sdc > $(handoff_faults)/period/skua_rs.func.SS.sdc
+	@grep -q -- '-period 900.000' $(handoff_faults)/period/skua_rs.func.SS.sdc
 	$(call handoff_expect_failure,handoff_short_period,$(call handoff_check,skua_rs,filter_bank skua_rs) \
-	  --modes func --corners SS --sdc '$(handoff_faults)/period/skua_rs.{mode}.sdc' --work $(handoff_faults)/period,\
+	  --modes func --corners SS --sdc '$(handoff_faults)/period/skua_rs.{mode}.{corner}.sdc' --work $(handoff_faults)/period,\
 	  "FAIL setup func SS")
 	sed '/^  PIN reg_ack$$/,/^  END reg_ack$$/d' $(HANDOFF_DIR)/skua_rs/skua_rs.lef > $(handoff_faults)/pin/skua_rs.lef
 	@! grep -q 'PIN reg_ack$$' $(handoff_faults)/pin/skua_rs.lef

@@ -46,7 +46,7 @@ def run_session(arguments, mode, corner):
         "CHECK_LIBERTY": " ".join(files(arguments.liberty[corner])),
         "CHECK_NETLIST": arguments.netlist,
         "CHECK_SPEF": arguments.spef.replace("{corner}", corner),
-        "CHECK_SDC": arguments.sdc.replace("{mode}", mode),
+        "CHECK_SDC": arguments.sdc.replace("{mode}", mode).replace("{corner}", corner),
     }
     missing = [path for key in ("CHECK_LEF", "CHECK_LIBERTY", "CHECK_NETLIST", "CHECK_SPEF", "CHECK_SDC")
                for path in inputs[key].split() if not Path(path).is_file()]
@@ -83,7 +83,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=PATH or CORNER=@LIST")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="path with {corner}")
-    parser.add_argument("--sdc", required=True, help="path with {mode}")
+    parser.add_argument("--sdc", required=True, help="path with {mode} and {corner}")
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])

@@ -1,15 +1,17 @@
-set corners {SS TT FF}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach path $::env(SDC_LIBERTY_$corner) {
-    read_liberty -corner $corner $path
-  }
+# One corner a session, as sign-off times the modes, in a session that holds
+# the layout: the port budgets' reference register is the one nearest the mean
+# clock arrival at this corner, on the hand-off extraction, and at_mean_arrival
+# leaves the macros' clock pins out of the mean only where it finds them in a
+# layout database, as in sign-off's sessions.
+set corner $::env(SDC_CORNER)
+foreach path $::env(SDC_LEF) {
+  read_lef $path
 }
-read_verilog $::env(SDC_NETLIST)
-link_design $::env(SDC_TOP)
-foreach corner $corners {
-  read_spef -corner $corner $::env(SDC_SPEF)
+foreach path $::env(SDC_LIBERTY) {
+  read_liberty $path
 }
+read_def $::env(SDC_DEF)
+read_spef $::env(SDC_SPEF)
 
 # the port budgets count from the mean clock arrival at the port registers,
 # which the constraints find once the tree is built
@@ -43,13 +45,11 @@ foreach reference $references {
     continue
   }
   dict set seen $clock $pin 1
-  foreach corner $corners {
-    set arrival [sta::redirect_string_begin; report_arrival -scene $corner -digits 3 [get_pins $pin]; sta::redirect_string_end]
-    if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $arrival -> early late]} {
-      error "handoff_sdc: cannot read the arrival at $pin: $arrival"
-    }
-    set mean [mean_clock_arrival $clock $corner]
-    puts [format "reference %s %s %s: %.2f ps from the mean arrival %.2f ps" $clock $corner $pin \
-      [expr {($early + $late) / 2.0 - $mean}] $mean]
+  set arrival [sta::redirect_string_begin; report_arrival -digits 3 [get_pins $pin]; sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $arrival -> early late]} {
+    error "handoff_sdc: cannot read the arrival at $pin: $arrival"
   }
+  set mean [mean_clock_arrival $clock]
+  puts [format "reference %s %s %s: %.2f ps from the mean arrival %.2f ps" $clock $corner $pin \
+    [expr {($early + $late) / 2.0 - $mean}] $mean]
 }
