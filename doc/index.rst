@@ -16,3 +16,4 @@ of the line addresses in four filter banks.
    reference
    tables
    design_review
+   release-1.0

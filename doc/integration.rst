@@ -563,6 +563,12 @@ These are open in run 022 and matter to the chip.
   vertical channel to a root where the channels cross, on M6 and M7, not over
   the south-west partition to a root at the west end of the ring channel as
   the specification describes. Its insertion and skew stay within the limits.
+- The timing models rest on the flow's own extraction, which gave a median
+  12% more total capacitance per net than sign-off's extraction of the same
+  top layout (run 023). Their arcs inside the blocks may therefore be slower
+  than on sign-off's extraction, which was not measured.
+  The standalone SDC files hold one corner each, and a corner must be timed
+  with its own file (``doc/handoff.rst``).
 - Two clock buffers stand in front of each partition clock pin. Without them
   the paths from the partitions' result ports miss hold at the fast corner by
   up to 37 ps on the routed layout (run 020).

@@ -79,3 +79,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,2026-12-20,skua_rs,cts,60.5,0,12.0,,,,,second pass: trunk on M6-M7; two BUFx4 in front of each partition clock pin at the tree stage; no hold repair on global routes
 022,2026-12-20,skua_rs,route,-66.9,-2046.8,-2.8,,0,,,second pass: detailed routing by slack; held to the guides' layers the same routes gave -210.4 ps
 022,2026-12-20,skua_rs,eco,18.2,0,1.7,,0,,,routed repair on the extraction, 2 rounds; 1677 hold buffers in all (4628 in run 018)
+023,2026-12-21,filter_bank,release,101.8,0,12.3,,0,5028,25449,SIGNOFF PASS with --release on run 022's layouts (commit 202d0dd); a clean rebuild of commit ffa6a05 gave the same DEF and the same sign-off figures
+023,2026-12-21,skua_rs,release,20.4,0,4.3,,0,3711,16574,SIGNOFF PASS with --release on run 022's layouts (commit 202d0dd); a clean rebuild of commit ffa6a05 gave the same DEF and the same sign-off figures; hand-off views check 0.0 ps

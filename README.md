@@ -8,10 +8,10 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**Both levels are signed off (SIGNOFF PASS, run 022).** Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, documents, records, committed views and pictures only. Both final DEFs were rebuilt once more from that commit and came out identical, and sign-off was run again, with `--record`, on the GDS streamed from them, which is the GDS of the hand-off: SIGNOFF PASS at both levels, with the same figures. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
+**This is release 1.0 (tag `v1.0`).** Both levels are signed off (SIGNOFF PASS, run 022) and pass sign-off's release bars (`signoff run ... --release`) on the final layouts. The release note is `doc/release-1.0.rst`, and the release is recorded in `runs/023-release.rst`. Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, hand-off scripts, documents, records, committed views and pictures only. A clean checkout of commit ffa6a05 with an empty build folder rebuilt both layouts identically with `make signoff`, and sign-off gave every figure of its report the same, apart from the simulators' run times. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
 
-- **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 022, with the fitted layer table read by every estimating stage (`tables/rc/`), the top's clock trunk on M6 and M7, the partition clock offset set at the tree stage, and no clock buffers or hold repair on the top's global routes. The top routes with no router violation. Its hold buffers fell from 4,628 to 1,677, with none left on the paths from the partitions' result ports. Flat timing through the hierarchy passes in every mode. The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input. The hand-off views check (`make handoff-check`) reproduces sign-off's slack within 0.6 ps at every mode and corner of the partition and in the top's shift mode and hold. The coupling between the top's wires in a strip and the partition's wiring (review row A1.4) is bounded on run 022 and leaves positive slack at both levels. Review rows A1.6 and A1.7 are closed. A probe of the final top at eight threads gave the same layout, and one with another router seed also routed clean.
-- **Open:** RC correlation misses its target at both levels (43.6% and 35.6% of nets within 10%, against 90%). The stage margins miss at both levels: the partition by 5 endpoints at placement and 3 after the tree, the top by 6,096 and 2,891. The top's ring port registers spread 30.9 ps from their mean, against 30 ps (`make clock-skew`; sign-off's own port-skew check passes). The top's layer table moved by up to 8.3% on refitting, so it is not yet a fixed point. The top's trunk still branches from the crossing of the channels rather than from the west end of the ring channel. A control mutant at `filter_bank.sv:188` survives, because no input at the top's ports reaches it. The hand-off views check misses at the top in functional setup: the standalone SDC and views give +22.5, +140.1 and +206.4 ps against sign-off's +20.4, +142.9 and +210.3 ps at SS, TT and FF (tolerance 2 ps), because the port budgets' reference register is chosen once on the flow's extraction, where sign-off chooses it per corner on its own. Release 1.0 has not been made. Every open item of the own scripts stands in `signoff/pending`.
+- **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 022, with the fitted layer table read by every estimating stage (`tables/rc/`), the top's clock trunk on M6 and M7, the partition clock offset set at the tree stage, and no clock buffers or hold repair on the top's global routes. The top routes with no router violation. Its hold buffers fell from 4,628 to 1,677, with none left on the paths from the partitions' result ports. Flat timing through the hierarchy passes in every mode. The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input. The hand-off views check (`make handoff-check`) reproduces sign-off's slack to 0.0 ps at every mode and corner of both levels (tolerance 0.5 ps), with one standalone SDC a mode and corner that names the port budgets' reference registers as sign-off does. The coupling between the top's wires in a strip and the partition's wiring (review row A1.4) is bounded on run 022 and leaves positive slack at both levels. Review rows A1.6 and A1.7 are closed. A probe of the final top at eight threads gave the same layout, and one with another router seed also routed clean.
+- **Open:** RC correlation misses its target at both levels (43.6% and 35.6% of nets within 10%, against 90%). The stage margins miss at both levels: the partition by 5 endpoints at placement and 3 after the tree, the top by 6,096 and 2,891. The top's ring port registers spread 30.9 ps from their mean, against 30 ps (`make clock-skew`; sign-off's own port-skew check passes). The top's layer table moved by up to 8.3% on refitting, so it is not yet a fixed point. The top's trunk still branches from the crossing of the channels rather than from the west end of the ring channel. A control mutant at `filter_bank.sv:188` survives, because no input at the top's ports reaches it. Every open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `clock-skew`, `rc-correlation-*` and `stage-margins-*`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,6 +28,9 @@ The specification, interface, integration notes, protocol models and the review 
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 022 |
 | top setup / hold, extracted, every mode and corner | 0 or more | +20.4 ps (SS) / +4.3 ps (FF) | run 022 |
 | top router violations | 0 | 0 | run 022 |
+| release bars, both levels | `signoff run ... --release` passes | SIGNOFF PASS, nothing held open | run 023 on run 022's layouts, commit 202d0dd |
+| clean rebuild, both levels | same layouts and figures | identical DEFs; every sign-off figure equal but the simulators' run times | `make signoff` from a clean checkout of ffa6a05, run 023 |
+| hand-off views against sign-off's slack | within 0.5 ps, every mode and corner | 0.0 ps at both levels | `make handoff-check` on run 022's views, run 023 |
 | top IR drop, partitions at their own power | 2.0% share | 1.57%, 190.6 mW in all | run 022 |
 | top die area | 92,600 to 96,400 um2 | 94,479 um2 | run 022 |
 | utilization at the floorplan, partition / top | 53% | 53.0% / 52.9% | `place.check` of both levels |
@@ -61,7 +64,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make strip-coupling`, `make clock-study` | the coupling in a partition's strip from a flat extraction (run 019), and the top's clock at the result buffers (run 020) |
 | `make tech-lists`, `make tech-lists-check` | the cell lists and layer limits of `tech/` written from the kit, and checked against the committed ones |
 | `make checks-faults`, `make checks-faults-skua_rs`, `make analysis-faults`, `make tech-lists-faults` | each own check run on a bad input, which it must fail for the stated reason |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC of each mode and corner, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
 | `make handoff-views`, `make handoff-faults` | the committed views in `views/` renewed from the build, and the hand-off checks run on bad inputs |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
 
