@@ -8,7 +8,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**This is release 1.0 (tag `v1.0`).** Both levels are signed off (SIGNOFF PASS, run 022) and pass sign-off's release bars (`signoff run ... --release`) on the final layouts. The release note is `doc/release-1.0.rst`, and the release is recorded in `runs/023-release.rst`. Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, hand-off scripts, documents, records, committed views and pictures only. A clean checkout of commit ffa6a05 with an empty build folder rebuilt both layouts identically with `make signoff`, and sign-off gave every figure of its report the same, apart from the simulators' run times. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
+**This is release 1.0 (tag `v1.0`).** Both levels are signed off (SIGNOFF PASS, run 022) and pass sign-off's release bars (`signoff run ... --release`) on the final layouts. The release note is `doc/release-1.0.rst`, and the release is recorded in `runs/023-release.rst`. Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, hand-off scripts, the Makefile's default thread count (to the five of run 022), documents, records, committed views and pictures only. A clean checkout of commit ffa6a05 with an empty build folder rebuilt both layouts identically with `make signoff`, and sign-off gave every figure of its report the same, apart from the simulators' run times. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
 
 - **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 022, with the fitted layer table read by every estimating stage (`tables/rc/`), the top's clock trunk on M6 and M7, the partition clock offset set at the tree stage, and no clock buffers or hold repair on the top's global routes. The top routes with no router violation. Its hold buffers fell from 4,628 to 1,677, with none left on the paths from the partitions' result ports. Flat timing through the hierarchy passes in every mode. The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input. The hand-off views check (`make handoff-check`) reproduces sign-off's slack to 0.0 ps at every mode and corner of both levels (tolerance 0.5 ps), with one standalone SDC a mode and corner that names the port budgets' reference registers as sign-off does. The coupling between the top's wires in a strip and the partition's wiring (review row A1.4) is bounded on run 022 and leaves positive slack at both levels. Review rows A1.6 and A1.7 are closed. A probe of the final top at eight threads gave the same layout, and one with another router seed also routed clean.
 - **Open:** RC correlation misses its target at both levels (43.6% and 35.6% of nets within 10%, against 90%). The stage margins miss at both levels: the partition by 5 endpoints at placement and 3 after the tree, the top by 6,096 and 2,891. The top's ring port registers spread 30.9 ps from their mean, against 30 ps (`make clock-skew`; sign-off's own port-skew check passes). The top's layer table moved by up to 8.3% on refitting, so it is not yet a fixed point. The top's trunk still branches from the crossing of the channels rather than from the west end of the ring channel. A control mutant at `filter_bank.sv:188` survives, because no input at the top's ports reaches it. Every open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `clock-skew`, `rc-correlation-*` and `stage-margins-*`.
