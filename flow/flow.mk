@@ -46,7 +46,7 @@ extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 layer_rc = tables/rc/$(1)/layer_rc.tcl
 
 layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) \
-  LAYER_RC=$(call layer_rc,$(1)) \
+  LAYER_RC=$(call layer_rc,$(1)) CTS_SCRIPT=$(cts_script_$(1)) \
   THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
@@ -97,7 +97,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
 
 $$(eval $$(call layout_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/netlist.v flow/$(1)/config.tcl flow/common/scan_swap.tcl flow/common/setup.tcl))
 $$(eval $$(call layout_stage,$(1),pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.tcl))
-$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
+$$(eval $$(call layout_stage,$(1),preplace,flow/common/preplace.tcl,$(BUILD)/$(1)/pdn.odb flow/$(1)/config.tcl flow/common/scan_stitch.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
 
 $(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.def $(BUILD)/$(1)/floorplan.def flow/$(1)/config.tcl \
   scripts/check_floorplan.py scripts/def_shapes.py scripts/slvt_share.py
@@ -132,6 +132,8 @@ $(eval $(call level_rules,skua_rs))
 corner_setup := flow/common/corners.tcl
 
 define back_end_rules
+$$(eval $$(call layout_stage,$(1),trial,flow/common/tree_trial.tcl,$(BUILD)/$(1)/preplace.odb flow/$(1)/config.tcl $(corner_setup) $(cts_script_$(1)) $(cts_sources_$(1))))
+$$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/preplace.odb $(BUILD)/$(1)/trial.odb flow/$(1)/config.tcl flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
 $$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb flow/$(1)/config.tcl $(corner_setup) $(cts_sources_$(1))))
 $$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/route_regions.tcl) $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
@@ -174,7 +176,7 @@ $(eval $(call back_end_rules,filter_bank))
 # pins as sinks, so it has a clock tree stage of its own
 extra_gds_skua_rs := $(BUILD)/filter_bank/final/final.gds
 cts_script_skua_rs := flow/skua_rs/cts.tcl
-cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/skua_rs/partition_offset.tcl
+cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/skua_rs/partition_offset.tcl flow/skua_rs/port_balance.tcl
 $(eval $(call back_end_rules,skua_rs))
 skua_rs-final: skua_rs-layout
 .PHONY: skua_rs-final

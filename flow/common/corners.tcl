@@ -25,6 +25,7 @@ foreach path [concat $tech_liberty_ff $fast_extra] {
 proc load_stage {stage {tree_built 1}} {
   global build
   read_db $build/$stage.odb
+  set ::loaded_stage $stage
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC)
   set_wire_estimates

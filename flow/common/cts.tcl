@@ -1,9 +1,18 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/$level/config.tcl
-load_stage place 0
+# the placement stage's trial builds this tree on the placement ahead of its
+# last repair, and stops once the tree stands
+set tree_stage [expr {[info exists ::tree_trial] ? "trial" : "cts"}]
+load_stage [expr {$tree_stage eq "trial" ? "preplace" : "place"}] 0
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 set block [ord::get_db_block]
-file delete $build/cts.timing.txt
+file delete $build/$tree_stage.timing.txt
 
 # the macros' clock pins come off the tree before it is built and are hung
 # on the register tree after it, because the builder would otherwise put
@@ -116,6 +125,7 @@ dict for {name old_net} $macro_clocks {
   puts [format "cts: %s/%s on %s, fed from %s" $name $macro_clock_pin [$buffer getName] [$feed getName]]
   incr index
 }
+set ::scan_reorder_mode [expr {$tree_stage eq "trial" ? "leaves" : "count"}]
 source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 global_connect
@@ -124,8 +134,11 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-report_tree $build/cts.tree.rpt
-report_corners $build/cts.timing.txt tree
+report_tree $build/$tree_stage.tree.rpt
+report_corners $build/$tree_stage.timing.txt tree
+if {$tree_stage eq "trial"} {
+  return
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

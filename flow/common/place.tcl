@@ -1,25 +1,23 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/config.tcl
-load_stage pdn
-if {[info exists gate_clock_advance] || [info exists place_setup_uncertainty]} {
-  source $flow_dir/common/gate_clocks.tcl
-}
-
+load_stage preplace
+set ::loaded_stage trial_applied
+source $flow_dir/common/gate_clocks.tcl
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 
-# a quick spread to stitch the chains by, then the timing-driven placement
-global_placement -density $place_density -skip_io
-source $flow_dir/common/scan_stitch.tcl
-check_constraints $build/place.check_setup.rpt
-global_placement -incremental -timing_driven -density $place_density
-save_stage global_place
+# the chains take the order that the trial tree's leaves give them
+set ::scan_given_orders [read [open $build/trial.scan_order.tcl]]
+set ::scan_reorder_mode given
+source $flow_dir/common/scan_reorder.tcl
 
-# blockages that only cap the density are for global placement; detailed
-# placement reads the cells under them as misplaced
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
+# the tree stage builds its tree from the sinks that the trial tree had, so
+# the registers and clock gates stay where they are until placement ends
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend sinks $inst
   }
 }
 
@@ -27,11 +25,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# a level whose placement already misses by far repairs setup here, so that
-# the clock tree starts from paths that can close
+# setup is repaired as the trial tree will clock it
 if {[info exists place_setup_margin]} {
   repair_timing -setup -setup_margin $place_setup_margin
   detailed_placement
+}
+foreach inst $sinks {
+  $inst setPlacementStatus PLACED
 }
 global_connect
 check_placement -verbose

@@ -1,11 +1,15 @@
-# Once the clock tree stands, each chain's own flops are re-ordered by the
-# leaf net that clocks them: the flops of one leaf follow each other, nearest
-# first, and the leaves run out from the ports' edge and back. A shift path
-# between two flops of one leaf sees almost no skew, so only the links from
-# one leaf to the next can need a hold buffer. Stitched by location alone,
-# most links join two leaves, and about 4,100 of the top's hold buffers sat
-# on scan inputs (runs/018). Each chain keeps its flops, its ends and its
-# partitions; only the order of its own flops changes.
+# The chains are re-ordered by the leaf net that clocks them: the flops of one
+# leaf follow each other, nearest first, and the leaves run out from the
+# ports' edge and back. A shift path between two flops of one leaf sees almost
+# no skew, so only the links from one leaf to the next can need a hold buffer.
+# Stitched by location alone, most links join two leaves, and about 4,100 of
+# the top's hold buffers sat on scan inputs (runs/018). Each chain keeps its
+# flops, its ends and its partitions; only the order of its own flops changes.
+#
+# The order is found on a trial tree built on the placement and applied at
+# placement (scan_reorder_mode given), so that a scan input times the same
+# link from placement to sign-off. The tree stage only counts the links
+# between its own leaves (scan_reorder_mode count).
 source $flow_dir/common/scan_procs.tcl
 
 proc reorder_location {iterm} {
@@ -53,6 +57,72 @@ proc reorder_hops {net via_name depth} {
     }
   }
   return $hops
+}
+
+# leaves run out and back from the ports' edge as the stitch's columns do,
+# by their mean places; within a leaf each flop takes the nearest next
+proc leaf_order {block chain leaves entry_place} {
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sx 0.0
+    set sy 0.0
+    foreach flop $members {
+      set sx [expr {$sx + [lindex $flop 1]}]
+      set sy [expr {$sy + [lindex $flop 2]}]
+    }
+    lappend centres [list $leaf [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  }
+  set die [$block getDieArea]
+  set port_y [[[$block findBTerm "scan_out\[$chain\]"] getBBox] yMin]
+  set ports_north [expr {$port_y > ([$die yMin] + [$die yMax]) / 2}]
+
+  lassign $entry_place px py
+  set order {}
+  foreach centre [chain_order $centres $ports_north] {
+    set members [dict get $leaves [lindex $centre 0]]
+    while {[llength $members] > 0} {
+      set nearest 0
+      set nearest_distance -1
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        set flop [lindex $members $i]
+        set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+          set nearest $i
+          set nearest_distance $distance
+        }
+      }
+      set flop [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend order $flop
+      set px [lindex $flop 1]
+      set py [lindex $flop 2]
+    }
+  }
+  set order [keep_synchronizers_paired $order]
+  return $order
+}
+
+# the order found on the trial tree, which must hold exactly the chain's flops
+proc given_order {chain flops} {
+  if {![dict exists $::scan_given_orders $chain]} {
+    error "scan reorder: no order given for chain $chain"
+  }
+  set by_name {}
+  foreach flop $flops {
+    dict set by_name [lindex $flop 0] $flop
+  }
+  set order {}
+  foreach name [dict get $::scan_given_orders $chain] {
+    if {![dict exists $by_name $name]} {
+      error "scan reorder: chain $chain has no flop $name"
+    }
+    lappend order [dict get $by_name $name]
+    dict unset by_name $name
+  }
+  if {[dict size $by_name] > 0} {
+    error "scan reorder: the order of chain $chain leaves out [lindex [dict keys $by_name] 0]"
+  }
+  return $order
 }
 
 proc reorder_chain {block chain} {
@@ -124,45 +194,19 @@ proc reorder_chain {block chain} {
     }
   }
 
-  # leaves run out and back from the ports' edge as the stitch's columns do,
-  # by their mean places; within a leaf each flop takes the nearest next
-  set centres {}
-  dict for {leaf members} $leaves {
-    set sx 0.0
-    set sy 0.0
-    foreach flop $members {
-      set sx [expr {$sx + [lindex $flop 1]}]
-      set sy [expr {$sy + [lindex $flop 2]}]
-    }
-    lappend centres [list $leaf [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  set mode [expr {[info exists ::scan_reorder_mode] ? $::scan_reorder_mode : "leaves"}]
+  if {$mode eq "count"} {
+    puts [format "scan reorder: chain %d, %d flops on %d leaves, links between leaves %d" \
+      $chain [llength $flops] [dict size $leaves] $links_before]
+    dict set ::scan_leaf_links $chain $links_before
+    return
   }
-  set die [$block getDieArea]
-  set port_y [[[$block findBTerm "scan_out\[$chain\]"] getBBox] yMin]
-  set ports_north [expr {$port_y > ([$die yMin] + [$die yMax]) / 2}]
-
-  lassign $entry_place px py
-  set order {}
-  foreach centre [chain_order $centres $ports_north] {
-    set members [dict get $leaves [lindex $centre 0]]
-    while {[llength $members] > 0} {
-      set nearest 0
-      set nearest_distance -1
-      for {set i 0} {$i < [llength $members]} {incr i} {
-        set flop [lindex $members $i]
-        set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-          set nearest $i
-          set nearest_distance $distance
-        }
-      }
-      set flop [lindex $members $nearest]
-      set members [lreplace $members $nearest $nearest]
-      lappend order $flop
-      set px [lindex $flop 1]
-      set py [lindex $flop 2]
-    }
+  if {$mode eq "given"} {
+    set order [given_order $chain $flops]
+  } else {
+    set order [leaf_order $block $chain $leaves $entry_place]
   }
-  set order [keep_synchronizers_paired $order]
+  dict set ::scan_orders $chain [lmap flop $order {lindex $flop 0}]
   if {[llength $order] != [llength $flops]} {
     error "scan reorder: chain $chain lost flops"
   }

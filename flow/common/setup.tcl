@@ -25,6 +25,7 @@ proc load_stage {stage} {
   } else {
     read_db $build/$stage.odb
   }
+  set ::loaded_stage $stage
   read_sdc $::env(SDC)
   source $::env(LAYER_RC)
   set_dont_use $::tech_dont_use

@@ -50,6 +50,7 @@ set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
 # edge in um
 set hung_clock_pins {fakeregfile_64x64 {wclk rclk}}
 set regfile_clock_buffer BUFx12f_ASAP7_75t_L
+set regfile_clock_levels 2
 set root_inset 1.0
 set cts_max_skew 30
 set setup_margin 10
@@ -81,6 +82,14 @@ set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_stages_max 8
 set partition_offset_margin 35
 set port_buffer BUFx4_ASAP7_75t_L
+
+# the ring port registers are held within this of their mean at the tree
+# stage's estimate; the flat check on run 022 read 30.9 ps where this
+# estimate read 18.2 ps, so the target leaves that much under the 30 ps of the
+# specification
+set port_balance_target 12
+set port_balance_rounds 3
+set port_clock_buffer BUFx2_ASAP7_75t_L
 
 # detailed routing changes layers by slack: held to its guides' layers, the
 # top's result-to-bus paths lost 75 ps more from global to detailed routing

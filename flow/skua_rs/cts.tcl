@@ -1,10 +1,19 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/$level/config.tcl
-load_stage place 0
+# the placement stage's trial builds this tree on the placement ahead of its
+# last repair, and stops once the tree stands
+set tree_stage [expr {[info exists ::tree_trial] ? "trial" : "cts"}]
+load_stage [expr {$tree_stage eq "trial" ? "preplace" : "place"}] 0
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-file delete $build/cts.timing.txt
+file delete $build/$tree_stage.timing.txt
 
 # the clock port that a net comes from, through buffers, inverters and clock
 # gates; with gated 0, a clock gate on the way gives no port
@@ -107,9 +116,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root -max_skew $cts_max_skew
 
 # each register file pin gets a strong buffer of its own beside it, fed from
-# two levels above the nearest ungated leaf of its clock: the pin's load and
-# its hold of 50 ps on the write data want it clocked no later than the
-# registers around it
+# regfile_clock_levels levels above the nearest ungated leaf of its clock: the
+# pin's load and its hold of 50 ps on the write data want it clocked ahead of
+# the registers around it
 set index 0
 foreach entry $hung {
   lassign $entry name pin_name port
@@ -144,10 +153,13 @@ foreach entry $hung {
     }
   }
   set feed [[$leaf_buffer findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    set above [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$above getMaster] getName]]} {
-      set feed [[$above findITerm A] getNet]
+  for {set level 1} {$level < $regfile_clock_levels} {incr level} {
+    foreach iterm [$feed getITerms] {
+      set above [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$above getMaster] getName]]} {
+        set feed [[$above findITerm A] getNet]
+        break
+      }
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] "clkbuf_regfile_$index"]
@@ -161,6 +173,7 @@ foreach entry $hung {
   puts [format "cts: %s/%s on %s of %s, fed from %s" $name $pin_name [$buffer getName] $port [$feed getName]]
   incr index
 }
+set ::scan_reorder_mode [expr {$tree_stage eq "trial" ? "leaves" : "count"}]
 source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 global_connect
@@ -169,9 +182,13 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $flow_dir/skua_rs/partition_offset.tcl
+source $flow_dir/skua_rs/port_balance.tcl
 estimate_parasitics -placement
-report_tree $build/cts.tree.rpt
-report_corners $build/cts.timing.txt tree
+report_tree $build/$tree_stage.tree.rpt
+report_corners $build/$tree_stage.timing.txt tree
+if {$tree_stage eq "trial"} {
+  return
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -58,6 +58,11 @@ set_max_transition 300 [current_design]
 # the functional SDC holds scan_en by case analysis, so no earlier repair saw
 # the slew of its tree; sign-off judges it in both modes
 unset_case_analysis [get_ports scan_en]
+# the repair's own global routes may run over the adjusted capacity within
+# the physical tracks, as the level's global routes do
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
+}
 source $::env(ROUTED_REPAIR)
 repair_routed $eco_setup_margin
 save_stage eco

@@ -1,0 +1,71 @@
+# The tree balances the ring port registers with every other register, and
+# the ingress slot registers came out about 38 ps after the egress registers
+# (run 022), over the 30 ps that the ring ports allow from their mean. The
+# registers more than port_balance_target ahead of the latest get a clock
+# buffer of their own, one leaf net at a time, until the group lies within
+# that of its mean.
+proc port_register_clock_pins {inputs outputs} {
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend pins [get_full_name [get_cells -of_objects $pin]]/CLK
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend pins [get_full_name [get_cells -of_objects $pin]]/CLK
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc port_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] == 1} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        dict set arrivals $name $arrival
+      }
+    }
+  }
+  return $arrivals
+}
+
+estimate_parasitics -placement
+set port_pins [port_register_clock_pins {ring_cw_in_* ring_ccw_in_*} {ring_cw_out_* ring_ccw_out_*}]
+set block [ord::get_db_block]
+for {set round 0} {$round <= $port_balance_rounds} {incr round} {
+  set arrivals [port_arrivals $port_pins]
+  if {[dict size $arrivals] == 0} {
+    error "cts: no ring port register found"
+  }
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "cts: %d ring port registers, %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
+    [llength $times] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+  if {max($high - $mean, $mean - $low) <= $port_balance_target || $round == $port_balance_rounds} {
+    break
+  }
+  set early {}
+  dict for {name arrival} $arrivals {
+    if {$arrival < $high - $port_balance_target} {
+      set slash [string last / $name]
+      set iterm [[$block findInst [string range $name 0 $slash-1]] findITerm CLK]
+      dict lappend early [[$iterm getNet] getName] $name
+    }
+  }
+  set index 0
+  dict for {net names} $early {
+    insert_buffer -load_pins [get_pins [lmap name $names {string map {[ \\[ ] \\]} $name}]] \
+      -buffer_cell $port_clock_buffer -buffer_name port_clock_${round}_$index -net_name port_clock_${round}_$index
+    incr index
+  }
+  puts "cts: round $round delays [llength [concat {*}[dict values $early]]] ring port registers on $index leaf nets"
+  estimate_parasitics -placement
+}
