@@ -90,7 +90,7 @@ stage-margins: stage-margins-filter_bank stage-margins-skua_rs
 # environment comes along, with one thread a session
 stage-margins-%: $(BUILD)/tech/liberty_ss.txt
 	$(call layout_environment,$*) THREADS=1 python3 scripts/stage_margins.py --level $* \
-	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) \
+	  --netlist $(ROUTED_NETLIST_$*) --spef $(call slow_spef,$*) --liberty $(BUILD)/tech/liberty_ss.txt \
 	  --extra-liberty $(extra_liberty_$*) --run "$(ANALYSIS_RUN)" --out $(RESULTS)/$*/margins \
 	  --work $(ANALYSIS_DIR)/margins/$* --signoff-command "$(SIGNOFF_TIMER)" $(analysis_session)
 

@@ -3,16 +3,23 @@
 # stage_netlist, stage_top, stage_spef and stage_sdc (the routed design with
 # its extraction). Writes the worst setup slack of every endpoint at the slow
 # corner, with the number of hold buffers on that path, its startpoint and
-# the endpoint's cell.
+# the endpoint's cell, and the same paths in full into stage_paths.
 
 if {$stage_source eq "flow"} {
   source $::env(FLOW_DIR)/common/corners.tcl
   load_stage $stage_name [expr {$stage_name ne "place"}]
-  # placement is timed with the clock gate latency that the flow models there
+  # placement is timed with the clock model that the flow uses there
   if {$stage_name eq "place" && [file exists $::env(FLOW_DIR)/common/gate_clocks.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
     if {[info exists gate_clock_advance] || [info exists place_setup_uncertainty]} {
       source $::env(FLOW_DIR)/common/gate_clocks.tcl
+    }
+    # The tree allowance is part of the placement margin, so the slack is
+    # taken at the specification's own uncertainty, the first element.
+    if {[info exists place_setup_uncertainty]} {
+      dict for {clock parts} $place_setup_uncertainty {
+        set_clock_uncertainty -setup [lindex $parts 0] [get_clocks $clock]
+      }
     }
   }
   if {$stage_name eq "grt"} {
@@ -34,6 +41,7 @@ if {$stage_source eq "flow"} {
   set corner {}
 }
 
+# worst path of every endpoint
 set worst {}
 foreach path [find_timing_paths -path_delay max {*}$corner -group_path_count 100000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path endpoint]]
@@ -66,5 +74,10 @@ dict for {endpoint record} $worst {
   puts $handle [format "%s\t%s\t%.2f\t%d\t%s\t%s" $endpoint $clock $slack $hold_cells $startpoint $cell]
 }
 close $handle
+
+# the same paths point by point, for the loss by cause
+report_checks -path_delay max {*}$corner -group_path_count 100000000 -endpoint_path_count 1 \
+  -format full_clock -fields {input_pin} -digits 3 -no_line_splits > $stage_paths.new
+file rename -force $stage_paths.new $stage_paths
 file rename -force $stage_out.new $stage_out
 puts "stage margins: [dict size $worst] endpoints written"
