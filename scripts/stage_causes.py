@@ -30,6 +30,8 @@ class Path:
     arrival: float = None
     required: float = None
     slack: float = None
+    capture_clock: float = 0.0
+    crpr: float = 0.0
     setup: float = 0.0
 
 
@@ -46,6 +48,7 @@ def read_paths(path):
     current = None
     section = None
     time = None
+    clock_edge = None
 
     def error(number, line, reason="unparsed line"):
         return DumpError(f"{path}:{number}: {reason} '{line.strip()}'")
@@ -96,6 +99,7 @@ def read_paths(path):
                     current.arrival = value
                     section = "capture"
                     time = None
+                    clock_edge = None
                 elif point and increment is not None:
                     current.points.append((point.group(1).replace("\\", ""), point.group(2), (increment, value)))
                     time = value
@@ -109,9 +113,18 @@ def read_paths(path):
                     section = "summary"
                 elif point:
                     time = value
+                    current.capture_clock = value - clock_edge
                 elif increment is not None and CAPTURE_STEPS.match(description):
                     if description.startswith(("library", "data check")):
                         current.setup = -increment
+                    elif description == "clock reconvergence pessimism":
+                        current.crpr = increment
+                    elif description.startswith("clock ") and description != "clock uncertainty":
+                        if clock_edge is None:
+                            clock_edge = value
+                        current.capture_clock = value - clock_edge
+                    elif description == "max_delay":
+                        clock_edge = value
                     time = value
                 else:
                     raise error(number, text)
@@ -195,3 +208,10 @@ def split(stage, signoff):
         for cause, delay in segment_causes(stage.points, stage_first, stage_last, hold_only):
             parts[cause] -= delay
     return parts
+
+
+def capture_detail(stage, signoff):
+    """The capture part's clock arrival, reconvergence pessimism and setup
+    time, as loss; the rest of it is uncertainty and port delay."""
+    return {"capture_clock": stage.capture_clock - signoff.capture_clock, "crpr": stage.crpr - signoff.crpr,
+            "setup_time": signoff.setup - stage.setup}

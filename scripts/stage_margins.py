@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from flat_timing import liberty_files, run_all
-from stage_causes import CAUSES, DumpError, read_paths, split
+from stage_causes import CAUSES, DumpError, capture_detail, read_paths, split
 
 STAGES = ("place", "cts", "grt")
 JUDGED = ("place", "cts")
@@ -336,6 +336,7 @@ def main():
             continue
         loss = losses[stage]
         parts = {}
+        details = {}
         unsplit = []
         for endpoint in loss:
             if endpoint not in stage_paths or endpoint not in signoff_paths:
@@ -344,6 +345,7 @@ def main():
                 continue
             try:
                 parts[endpoint] = split(stage_paths[endpoint], signoff_paths[endpoint])
+                details[endpoint] = capture_detail(stage_paths[endpoint], signoff_paths[endpoint])
             except DumpError as error:
                 unsplit.append((endpoint, str(error)))
                 continue
@@ -354,14 +356,20 @@ def main():
         unsplit_names = {endpoint for endpoint, _ in unsplit}
         with open(out / f"{stage}_causes.tsv", "w") as handle:
             handle.write(f"endpoint\tclass\tlimit_ps\tloss_ps\t" + "\t".join(f"{cause}_ps" for cause in CAUSES)
-                         + "\tresidual_ps\tnote\n")
+                         + "\tresidual_ps\tcapture_clock_ps\tcrpr_ps\tsetup_time_ps\tstartpoint\tsignoff_startpoint\tnote\n")
             notes = dict(unsplit)
-            for endpoint in sorted(loss, key=loss.get, reverse=True):
+            notes.update((endpoint, f"no slack at {stage}") for endpoint in signoff if endpoint not in loss)
+            for endpoint in sorted(loss, key=loss.get, reverse=True) + sorted(set(signoff) - set(loss)):
                 split_parts = parts.get(endpoint)
                 values = "\t".join(f"{split_parts[cause]:.2f}" if split_parts else "-" for cause in CAUSES)
                 residual = f"{loss[endpoint] - sum(split_parts.values()):.2f}" if split_parts else "-"
-                handle.write(f"{endpoint}\t{classes[endpoint]}\t{limit[stage, endpoint]:g}\t{loss[endpoint]:.2f}\t"
-                             f"{values}\t{residual}\t{notes.get(endpoint, '-')}\n")
+                detail = "\t".join(f"{value:.2f}" for value in details[endpoint].values()) \
+                    if endpoint in details else "-\t-\t-"
+                starts = [paths[endpoint].points[0][0] if endpoint in paths else "-"
+                          for paths in (stage_paths, signoff_paths)]
+                lost = f"{loss[endpoint]:.2f}" if endpoint in loss else "-"
+                handle.write(f"{endpoint}\t{classes[endpoint]}\t{limit[stage, endpoint]:g}\t{lost}\t"
+                             f"{values}\t{residual}\t{detail}\t{starts[0]}\t{starts[1]}\t{notes.get(endpoint, '-')}\n")
         for kind in class_names + ["all"]:
             members = [endpoint for endpoint in loss if kind in ("all", classes[endpoint])]
             if not members:
