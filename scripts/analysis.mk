@@ -157,6 +157,13 @@ analysis-faults: $(BUILD)/tech/liberty_ss.txt $(BUILD)/tech/tech.tcl
 	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/margins_unmatched --config $(cases)/margins_lost/config.tcl \
 	  --out $(ANALYSIS_DIR)/faults/margins_unmatched,"1 of 5 sign-off endpoints have no slack at place" \
 	  "stage_loss_misses_toy_place 1")
+	$(call analysis_expect_failure,margins_unsplit,python3 scripts/stage_margins.py --level toy \
+	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/margins_unsplit --config $(cases)/margins_unsplit/config.tcl \
+	  --out $(ANALYSIS_DIR)/faults/margins_unsplit,"1 endpoints at place not split by cause within 0.5 ps" \
+	  "u_lookup.addr_reg[1]/D first: causes sum to 13.00 ps against a loss of 10.00 ps")
+	$(call analysis_expect_failure,margins_unparsed,python3 scripts/stage_margins.py --level toy \
+	  --command "$(ANALYSIS_TIMER)" --dumps $(cases)/margins_unparsed --config $(cases)/margins_unparsed/config.tcl \
+	  --out $(ANALYSIS_DIR)/faults/margins_unparsed,"margins_unparsed/cts.paths:41: unparsed line")
 	$(call analysis_expect_failure,hold_undriven,python3 scripts/hold_buffers.py --level toy --command "$(ANALYSIS_TIMER)" \
 	  --dumps $(cases)/hold_undriven --stages cts --config $(cases)/hold_undriven/config.tcl \
 	  --tech $(BUILD)/tech/tech.tcl --out $(ANALYSIS_DIR)/faults/hold_undriven,"hold3 takes net net20 with 0 drivers")
