@@ -112,8 +112,10 @@ def read_paths(path):
                     current.required = value
                     section = "summary"
                 elif point:
+                    # an ideal clock's pin is printed after the uncertainty, without an increment
+                    if increment is not None:
+                        current.capture_clock = value - clock_edge
                     time = value
-                    current.capture_clock = value - clock_edge
                 elif increment is not None and CAPTURE_STEPS.match(description):
                     if description.startswith(("library", "data check")):
                         current.setup = -increment
