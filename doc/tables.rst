@@ -364,6 +364,8 @@ stage (placement, the clock tree and global routing) and each class of
 endpoint it gives the setup slack lost from that stage to sign-off at the slow
 corner, with its percentiles, its worst endpoint, the margin the flow holds,
 the endpoints over that margin plus 15 ps and the margin derived from the loss.
+The cause table beside it splits the losses of placement and of the tree stage
+by cause.
 
 .. list-table:: Files of the stage margins
    :header-rows: 1
@@ -374,13 +376,20 @@ the endpoints over that margin plus 15 ps and the margin derived from the loss.
    * - ``tables/margins/<level>/margin_table.tsv``
      - Loss by stage and class: endpoints, endpoints without slack at the
        stage, loss at the 50th, 90th, 99th and 99.9th percentile and worst,
-       worst endpoint, flow margin, endpoints over the limit, of these those
-       with hold buffers on their sign-off path, least sign-off slack, derived
+       worst endpoint, margin (one value for each clock where the class has
+       endpoints of several), endpoints over the limit, of these those with
+       hold buffers on their sign-off path, least sign-off slack, derived
        margin.
+   * - ``tables/margins/<level>/cause_table.tsv``
+     - Loss by cause at placement and after the tree, by class: endpoints,
+       endpoints over the limit, endpoints that could not be split, mean loss
+       and mean of each cause over all endpoints and over those over the
+       limit, and the worst endpoint with its split.
    * - ``tables/margins/<level>/figures.txt``
-     - The same for all endpoints of each stage, with the misses under 100 ps
-       of sign-off slack, the margin that would hold every endpoint and the
-       margin that would hold those under 100 ps.
+     - The same for all endpoints of each stage, one figure a line: the
+       margin of each clock, the misses and those under 100 ps of sign-off
+       slack, the margin that would hold every endpoint and the one that would
+       hold those under 100 ps, and the endpoints not split by cause.
    * - ``tables/hold/<level>/classes.tsv``
      - Hold buffers after each stage from the tree on, by the class of path
        they sit on, and how many of them have a cell outside the set-up's
@@ -388,16 +397,30 @@ the endpoints over that margin plus 15 ps and the margin derived from the loss.
 
 ``make stage-margins-<level>`` runs ``scripts/stage_margins.py``. It loads
 ``place.odb``, ``cts.odb`` and ``grt.odb`` as the flow loads them, in the
-flow's environment and so with the level's layer table, and writes the worst
-setup slack of every endpoint at the slow corner. Placement is timed with the
-clock gate lead and the placement uncertainty of ``flow/<level>/config.tcl``
-(``flow/common/gate_clocks.tcl``). The tree stage is timed with the placement
-estimate and global routing with the global-route estimate. The routed netlist is timed with sign-off's extraction in OpenSTA, as sign-off
-does, because the layout tool's timer reads the partition's output ports 24
-to 30 ps short of it (run 012). The margins are read from the level's
-configuration. The script fails when an endpoint is over the limit at
-placement or after the tree, or has no slack there. Global routing is
-reported only.
+flow's environment and so with the level's layer table, and reports the worst
+setup path of every endpoint at the slow corner, once as a slack and once pin
+by pin. Placement is timed with the clock model of
+``flow/common/gate_clocks.tcl``, after which the setup uncertainty of each
+clock in ``place_setup_uncertainty`` is set back to its first element, the
+specification's uncertainty. The tree stage is timed with the placement
+estimate and global routing with the global-route estimate. The routed
+netlist is timed with sign-off's extraction in OpenSTA, as sign-off does,
+because the layout tool's timer reads the partition's output ports 24 to 30 ps
+short of it (run 012). The margins are read from the level's configuration.
+
+The script fails when an endpoint is over its limit at placement or after the
+tree, or has no slack there, when a loss there cannot be split by cause, and
+when a line of a path report is not understood. Global routing is reported
+only. The script also writes the loss of every endpoint
+(``<stage>_endpoints.tsv``) and, for placement and the tree, its split with
+both startpoints (``<stage>_causes.tsv``) into ``build/<level>/margins/``.
+These files are not committed.
+
+``BUILD`` can name the build folder of another run, with ``RESULTS`` and
+``ANALYSIS_DIR`` in one's own space. The rule depends on
+``$(BUILD)/tech/liberty_ss.txt``, which make rebuilds when ``flow/tech.py``
+has changed, so a folder that must not be written is read with ``make -o
+<build>/tech/liberty_ss.txt``.
 
 ``make hold-buffers`` runs ``scripts/hold_buffers.py`` for both levels. It
 counts the buffers that the hold repair names ``hold*`` after the tree, global
@@ -438,9 +461,8 @@ uncertainty and the clock gate lead are applied by
 ``flow/common/gate_clocks.tcl``, which ``flow/common/place.tcl`` sources after
 loading the power grid. It holds every register clock pin at a latency of 0 of
 its own, sets the clock pins of the clock gates early by
-``gate_clock_advance``, and sets
-the setup uncertainty of each listed clock to the sum of its parts. Neither
-reaches the tree stage.
+``gate_clock_advance``, and sets the setup uncertainty of each listed clock to
+the sum of its parts. Neither reaches the tree stage.
 
 .. list-table:: Margin settings (run 022)
    :header-rows: 1
@@ -466,21 +488,48 @@ reaches the tree stage.
      - 10 ps
      - setup repair after the tree and on the global routes
 
-The 28 ps are the specification's clock uncertainty. The rest models the tree
-at placement.
+The 28 ps are the specification's clock uncertainty. The 50 ps are the tree
+allowance, which models the tree at placement.
+
+.. list-table:: Stage margins held by the flow (run 022)
+   :header-rows: 1
+
+   * - Stage
+     - Partition
+     - Top
+   * - placement, ``clk_ring``
+     - 135 ps (50 + 85)
+     - 50 ps (50 + 0)
+   * - placement, ``clk_agent`` and ``clk_reg``
+     -
+     - 0 ps
+   * - tree and global routing, every clock
+     - 75 ps
+     - 10 ps
 
 Derivation
 ~~~~~~~~~~
 
 The requirements allow no endpoint of the final run to lose more setup slack
 from placement, or from the clock tree stage, to sign-off than that stage's
-margin plus 15 ps. For each endpoint that sign-off times, the loss is the
-stage's slack less sign-off's. An endpoint is over the limit when its loss
-exceeds the stage's margin plus 15 ps, or when the stage does not time it. The
-derived margin of a class is the least multiple of 5 ps that holds the class's
-99.9th percentile within it plus 15 ps, and 0 when the loss is smaller.
-``figures.txt`` also gives the margin that would hold every endpoint and the
-one that would hold every endpoint with under 100 ps of sign-off slack.
+margin plus 15 ps.
+
+- Margin. The margin of a stage is the extra setup uncertainty that the
+  stage's own repair holds. At placement it is the clock's tree allowance,
+  the elements of ``place_setup_uncertainty`` after the first, plus
+  ``place_setup_margin``. After the tree it is ``setup_margin``. A clock
+  without an allowance has the repair margin alone.
+- Loss. The loss of an endpoint is its slack at the stage, as the stage times
+  it but without the margin, less its sign-off slack in the functional mode at
+  the slow corner. Placement is therefore timed at the specification's
+  uncertainty, so that the allowance counts in the margin and not in the
+  slack.
+- Limit. An endpoint is over the limit when its loss exceeds the margin of
+  its clock plus 15 ps, or when the stage does not time it. Scan links and
+  register file pins count like every other endpoint.
+- Derived margin. The least multiple of 5 ps that holds the worst loss of the
+  class within it plus 15 ps, and 0 when the loss is smaller. The percentiles
+  are given for information.
 
 The settings came from these measurements:
 
@@ -493,16 +542,70 @@ The settings came from these measurements:
 - Clock gate lead, 65 ps at the top. The top's 42 clock gate enables lost 115
   ps from placement to the tree in the first pass of run 022, of which the
   allowance pays 50.
-- Placement margin, 85 ps at the partition. Run 012's trial D repaired
+- Placement margin, 135 ps at the partition. Run 012's trial D repaired
   placement with 135 ps (the worst placement loss of its trial C less 15 ps),
-  and the allowance now pays 50 ps of it.
+  of which the allowance now holds 50 ps and the repair 85 ps.
 - Tree margin, 75 ps at the partition. With the 15 ps it covers the worst
   loss after the tree (85.2 ps) of run 012's trial with a 45 ps margin.
-- The top's margins (0 ps at placement, 10 ps after the tree) were not
+- The top's repair margins (0 ps at placement, 10 ps after the tree) were not
   derived from the table.
+
+Loss by cause
+~~~~~~~~~~~~~
+
+The loss of an endpoint at placement and after the tree is split between its
+worst setup path at the stage and its worst setup path at sign-off. Both
+paths are read from the timers' path reports with every pin of the data path
+and, for a propagated clock, of the clock path.
+
+.. list-table:: Causes of a loss
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cause
+     - Part of the loss
+   * - launch
+     - Later arrival at the startpoint at sign-off. This is the clock arrival
+       at the clock pin of a register, and the clock arrival plus the input
+       delay at an input port.
+   * - capture
+     - Earlier required time at sign-off. It holds the clock arrival at the
+       capture pin, the reconvergence pessimism, the setup or recovery time
+       of the check and the uncertainty or output delay. ``<stage>_causes.tsv``
+       gives the clock arrival, the pessimism and the setup time apart.
+   * - wire
+     - Delay of the nets, and of the cells that are the same instance of the
+       same master on both paths, whose delay moves with load and slew.
+   * - cell
+     - Cells resized, added or removed that are not hold buffers (sizing,
+       buffering, restructuring), with the nets into and out of those added
+       or removed.
+   * - hold
+     - Hold buffers (instances named ``hold*``) added on the path, with their
+       nets and the net that they replace.
+   * - path
+     - The whole loss, when the two paths start at different startpoints.
+
+The two paths are aligned on the pins that they share. A step from one shared
+pin to the next that both paths take is wire, or cell where the instance has
+another master at sign-off. A stretch between shared pins in which the paths
+differ is hold when every cell in it is a hold buffer. Otherwise the hold
+buffers in it and their nets are hold and the rest is cell. The parts must add
+up to the loss within 0.5 ps. An endpoint whose parts do not is listed in the
+causes file with its residual, counted in the cause table as not split, and
+fails the check.
+
+Placement times ideal clocks, so at placement the launch and capture parts are
+each about the clock latency at sign-off and of opposite sign. Their sum is
+the change of skew.
 
 Results
 ~~~~~~~
+
+The figures of this section were measured again with the script as described
+above on the saved stages and sign-off outputs of run 022 (``make
+stage-margins-<level> ANALYSIS_RUN=022``). Every endpoint of both levels was
+split by cause, the largest residual being 0.01 ps.
 
 .. list-table:: Endpoints over margin plus 15 ps, by run
    :header-rows: 1
@@ -511,22 +614,27 @@ Results
      - Run 018
      - Run 022, first pass
      - Run 022, final
-   * - partition, placement (135 ps, then 85 ps)
+   * - partition, placement
      - 89
      - 172
      - 5
-   * - partition, tree (75 ps)
+   * - partition, tree
      - 10
      - 56
      - 3
-   * - top, placement (0 ps)
+   * - top, placement
      - 7,488
      - 8,029
-     - 6,096
-   * - top, tree (10 ps)
+     - 6,093
+   * - top, tree
      - 4,187
      - 5,967
      - 2,891
+
+The counts of run 018 and of the first pass of run 022 were made by the
+earlier script, which left the allowance in the placement uncertainty and
+judged the top's placement against 0 ps. For a ring clock endpoint that is the
+same test. The final top placement count was 6,096 under it.
 
 .. list-table:: Loss by stage on run 022 (``figures.txt``, ps)
    :header-rows: 1
@@ -537,22 +645,19 @@ Results
      - Worst
      - Over limit (with hold buffers)
      - Derived margin
-     - Margin for every endpoint
-     - Margin for those under 100 ps
+     - Derived margin, under 100 ps of sign-off slack
    * - partition, placement
-     - 85
-     - 93.7
-     - 326.3
+     - 135
+     - 143.7
+     - 376.3
      - 5 (3)
-     - 80
-     - 315
-     - 315
+     - 365
+     - 365
    * - partition, tree
      - 75
      - 62.0
      - 113.5
      - 3 (0)
-     - 50
      - 100
      - 100
    * - partition, global route
@@ -560,23 +665,20 @@ Results
      - 23.8
      - 41.6
      - 0 (0)
-     - 10
      - 30
      - 30
    * - top, placement
-     - 0
-     - 259.0
+     - 50 (``clk_ring``), 0
+     - 267.2
      - 4,018.1
-     - 6,096 (562)
-     - 245
+     - 6,093 (562)
      - 4,005
-     - 205
+     - 220
    * - top, tree
      - 10
      - 188.5
      - 268.3
      - 2,891 (173)
-     - 175
      - 255
      - 170
    * - top, global route
@@ -584,56 +686,58 @@ Results
      - 69.6
      - 231.5
      - 1,234 (125)
-     - 55
      - 220
      - 55
 
-The partition signs off 13,923 endpoints and the top 13,534. The
-partition's derived margins (80 ps at placement, 50 ps after the tree) lie
-within those the flow holds. The top's do not, and were not put into the flow.
+The partition signs off 13,923 endpoints and the top 13,534. The worst losses
+at placement are re-ordered scan links at both levels. Without them the
+derived placement margins are 145 ps at the partition (ring register D pins)
+and 310 ps at the top (register file inputs). The partition holds 135 ps at
+placement and 75 ps after the tree, short of the 145 ps and 100 ps derived.
+The top's derived margins were not put into the flow.
 
 .. list-table:: Partition by class on run 022 (``margin_table.tsv``, ps)
    :header-rows: 1
 
    * - Class
      - Endpoints
-     - Placement 99.9th percentile / derived
-     - Tree 99.9th percentile / derived
+     - Placement 99.9th percentile / worst / derived
+     - Tree 99.9th percentile / worst / derived
      - Over limit, placement / tree
    * - register D, ``clk_ring``
      - 6,467
-     - 96.0 / 85
-     - 80.1 / 70
+     - 146.0 / 157.2 / 145
+     - 80.1 / 113.5 / 100
      - 1 / 3
    * - clock gate enable
      - 98
-     - 70.7 / 60
-     - 49.6 / 35
+     - 120.7 / 120.7 / 110
+     - 49.6 / 49.6 / 35
      - 0 / 0
    * - SRAM input
      - 552
-     - 56.0 / 45
-     - 47.3 / 35
+     - 106.0 / 106.0 / 95
+     - 47.3 / 47.3 / 35
      - 0 / 0
    * - output port
      - 339
-     - 16.7 / 5
-     - 21.1 / 10
+     - 66.7 / 66.7 / 55
+     - 21.1 / 21.1 / 10
      - 0 / 0
    * - scan input, kept
      - 496
-     - 57.0 / 45
-     - 30.1 / 20
+     - 107.0 / 107.0 / 95
+     - 30.1 / 30.1 / 20
      - 0 / 0
    * - scan input, re-ordered
      - 5,971
-     - 56.7 / 45
-     - 31.1 / 20
+     - 106.7 / 376.3 / 365
+     - 31.1 / 39.8 / 25
      - 4 / 0
    * - all
      - 13,923
-     - 93.7 / 80
-     - 62.0 / 50
+     - 143.7 / 376.3 / 365
+     - 62.0 / 113.5 / 100
      - 5 / 3
 
 .. list-table:: Top by class on run 022 (``margin_table.tsv``, ps)
@@ -641,85 +745,259 @@ within those the flow holds. The top's do not, and were not put into the flow.
 
    * - Class
      - Endpoints
-     - Placement 99.9th percentile / derived
-     - Tree 99.9th percentile / derived
+     - Placement 99.9th percentile / worst / derived
+     - Tree 99.9th percentile / worst / derived
      - Over limit, placement / tree
    * - register D, ``clk_ring``
      - 5,806
-     - 182.4 / 170
-     - 175.6 / 165
-     - 5,169 / 1,892
+     - 232.4 / 243.3 / 230
+     - 175.6 / 185.1 / 175
+     - 5,168 / 1,892
    * - register D, ``clk_agent``
      - 208
-     - 126.7 / 115
-     - 107.0 / 95
+     - 126.7 / 126.7 / 115
+     - 107.0 / 107.0 / 95
      - 163 / 80
    * - register D, ``clk_reg``
      - 88
-     - 65.8 / 55
-     - 3.6 / 0
+     - 65.8 / 65.8 / 55
+     - 3.6 / 3.6 / 0
      - 50 / 0
    * - register reset
      - 12
-     - 168.5 / 155
-     - 155.2 / 145
-     - 8 / 2
+     - 168.5 / 168.5 / 155
+     - 155.2 / 155.2 / 145
+     - 6 / 2
    * - clock gate enable
      - 42
-     - 222.0 / 210
-     - 125.7 / 115
+     - 272.0 / 272.0 / 260
+     - 125.7 / 125.7 / 115
      - 35 / 27
    * - register file input
      - 308
-     - 321.9 / 310
-     - 268.3 / 255
+     - 321.9 / 321.9 / 310
+     - 268.3 / 268.3 / 255
      - 308 / 173
    * - partition input
      - 564
-     - 148.8 / 135
-     - 204.1 / 190
+     - 198.8 / 198.8 / 185
+     - 204.1 / 204.1 / 190
      - 106 / 457
    * - output port
      - 391
-     - 219.9 / 205
-     - 109.7 / 95
+     - 219.9 / 219.9 / 205
+     - 109.7 / 109.7 / 95
      - 65 / 58
    * - scan input, kept
      - 661
-     - 88.4 / 75
-     - 60.5 / 50
+     - 116.6 / 116.6 / 105
+     - 60.5 / 60.5 / 50
      - 9 / 9
    * - scan input, re-ordered
      - 5,454
-     - 202.7 / 190
-     - 73.9 / 60
+     - 245.9 / 4,018.1 / 4,005
+     - 73.9 / 200.3 / 190
      - 183 / 193
    * - all
      - 13,534
-     - 259.0 / 245
-     - 188.5 / 175
-     - 6,096 / 2,891
+     - 267.2 / 4,018.1 / 4,005
+     - 188.5 / 268.3 / 255
+     - 6,093 / 2,891
+
+.. list-table:: Top, loss by cause of the endpoints over the limit, run 022 (``cause_table.tsv``, mean ps)
+   :header-rows: 1
+
+   * - Stage and class
+     - Over limit
+     - Loss
+     - Launch
+     - Capture
+     - Wire
+     - Cell
+     - Hold
+     - Path
+   * - placement, register D, ``clk_ring``
+     - 5,168
+     - 104.9
+     - 365.2
+     - -317.3
+     - 20.5
+     - 8.8
+     - 3.7
+     - 24.0
+   * - placement, register D, ``clk_agent``
+     - 163
+     - 48.5
+     - 164.0
+     - -147.3
+     - 23.3
+     - 6.0
+     - 0.0
+     - 2.6
+   * - placement, register D, ``clk_reg``
+     - 50
+     - 58.7
+     - 58.2
+     - -55.4
+     - 0.3
+     - 31.2
+     - 24.3
+     - 0.0
+   * - placement, clock gate enable
+     - 35
+     - 159.5
+     - 376.5
+     - -307.0
+     - 63.5
+     - 4.3
+     - 0.0
+     - 22.2
+   * - placement, register file input
+     - 308
+     - 160.9
+     - 301.1
+     - -266.9
+     - 5.5
+     - 23.7
+     - 89.7
+     - 7.7
+   * - placement, partition input
+     - 106
+     - 95.3
+     - 455.6
+     - -416.7
+     - 20.3
+     - 36.2
+     - 0.0
+     - 0.0
+   * - placement, output port
+     - 65
+     - 45.3
+     - 208.5
+     - -218.0
+     - 39.6
+     - 11.9
+     - 0.0
+     - 3.4
+   * - placement, scan input, re-ordered
+     - 183
+     - 106.6
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 106.6
+   * - tree, register D, ``clk_ring``
+     - 1,892
+     - 62.1
+     - 8.5
+     - -11.6
+     - 19.3
+     - 15.5
+     - 0.0
+     - 30.5
+   * - tree, register D, ``clk_agent``
+     - 80
+     - 45.8
+     - 14.7
+     - -7.6
+     - 33.4
+     - 0.6
+     - 0.0
+     - 4.8
+   * - tree, clock gate enable
+     - 27
+     - 63.9
+     - 4.9
+     - -15.6
+     - 62.1
+     - 7.5
+     - 0.0
+     - 5.1
+   * - tree, register file input
+     - 173
+     - 50.7
+     - 20.5
+     - -12.9
+     - 25.8
+     - 15.4
+     - -0.1
+     - 1.9
+   * - tree, partition input
+     - 457
+     - 45.6
+     - 31.5
+     - -2.1
+     - 7.8
+     - 8.4
+     - 0.0
+     - 0.0
+   * - tree, output port
+     - 58
+     - 43.1
+     - 27.4
+     - -39.5
+     - 43.2
+     - 12.0
+     - 0.0
+     - 0.0
+   * - tree, scan input, re-ordered
+     - 193
+     - 37.0
+     - 26.5
+     - -22.4
+     - 27.7
+     - 5.2
+     - 0.0
+     - 0.0
+
+The top's classes with fewer than ten misses (register reset, kept scan
+inputs) are in ``cause_table.tsv`` only.
 
 The target is missed at both levels. At the partition, four of the five
 endpoints over the limit at placement are scan inputs whose chain link the
 re-order after the tree changes (worst ``u_put.g_entry[1].sharers[9]`` SI,
-326.3 ps), and three of the five have hold buffers on their sign-off path. The
-three over the limit after the tree are ring register D pins (worst
-``u_put.g_entry[20].record`` D, 113.5 ps), and all three keep at least
-101.2 ps of sign-off slack.
+376.3 ps), and three of the five have hold buffers on their sign-off path.
+The fifth, ``u_put.g_entry[20].record`` D (157.2 ps), has its worst path at
+placement from another register than at sign-off, so its loss is path change
+as well. The three over the limit after the tree are ring register D pins,
+all with at least 101.2 ps of sign-off slack. ``u_put.g_entry[20].record`` D
+loses 102.5 of its 113.5 ps to cell changes after the tree: ``rebuffer2221``
+went from BUFx24 to BUFx3 and two slew buffers (``load_slew7726`` and
+``load_slew7727``) were added in front of ``_43624_``. The other two,
+``u_put.g_entry[8].upper[0]`` and ``upper[1]`` D (108.4 and 108.5 ps), lose
+93.1 ps to wire, most of it in the INVx1 ``rebuffer1125``, whose delay doubles on its
+routed load.
 
-At the top, 5,169 of the 6,096 placement misses are ring register D pins, whose
-median loss is 42.9 ps with the allowance in place. Run 022 does not separate
-the causes of that loss. Every register file input is over the limit at
-placement, 258 of them with hold buffers on the path. After the tree the
-misses are mostly ring register D pins (1,892) and partition inputs (457), and
-the worst is a register file address pin (268.3 ps). Holding the derived
-margins of 245 ps at placement and 175 ps after the tree would repair every
-top path to about a quarter of the 943 ps period at placement. This was not
-tried.
+At the top, the placement loss of the ring register D pins is mostly clock
+skew at launch (``place_causes.tsv``). 3,587 of the 5,806 pins, and 3,583 of
+the 5,168 over the limit, are reached from the partitions' result ports. At
+sign-off the partition clock pins receive the clock 463.5 ps after the edge
+and the capturing registers 377.8 ps after it, while placement times both at
+0. Less 18.5 ps of reconvergence credit, the later launch costs these paths
+63.7 ps of their 95.6 ps mean loss. Paths from the top's own registers lose
+14.8 ps to skew and 40.7 ps to wire. 1,273 ring D pins have their worst path
+from another register at placement than at sign-off, and lose 103.7 ps to
+path change. After the tree the result paths gain 18.3 ps of clock, and the
+ring D misses are path change (30.5 ps), wire (19.3 ps) and cell (15.5 ps).
+
+The clock gate enables lose 71.4 ps of skew at placement with the 65 ps lead
+in place (launch 390.9 ps less capture 319.5 ps) and 62.1 ps of wire, out of
+138.9 ps. After the tree their misses are mainly wire (62.1 of 63.9 ps). Hold buffers are 56% of the register file inputs' placement
+loss (89.7 of 160.9 ps, 149.5 ps on the paths from input ports). The tree
+stage adds them, so after the tree their misses are wire (25.8 ps), cell
+(15.4 ps) and clock skew (7.6 ps). The partition inputs lose 31.5 ps to later
+launch after the tree. The top registers that drive them are clocked that
+much later at sign-off than in the tree stage's estimate, while the required
+time at the partition pins moves by 2.1 ps. Re-ordered scan inputs are path
+change at placement. The tree stage already has the links of sign-off, and
+after it their 193 misses are mainly wire (27.7 ps). The worst placement loss, ``u_register_port.held_wdata[30]`` SI
+(4,018.1 ps), is a ``clk_reg`` link that starts at ``scan_in[5]`` at
+sign-off.
 
 The margins were measured at the slow corner only. Global routing is outside
-the target and was not judged against it.
+the target and was not judged against it, and it was not split by cause.
 
 .. list-table:: Hold buffers of the final layouts, run 022 (``classes.tsv``)
    :header-rows: 1
@@ -787,17 +1065,21 @@ Stage margins
 ~~~~~~~~~~~~~
 
 1. Start from the per-class derived margins of the level that the new one
-   resembles. For a partition these are 80 ps at placement and 50 ps after the
-   tree on run 022, with the 50 ps allowance and the clock gate lead in place.
+   resembles. For a partition, run 022 gives 145 ps at placement (the ring
+   register D pins, with the re-ordered scan links set aside) and 100 ps after
+   the tree, with the 50 ps allowance and the clock gate lead in place. The
+   placement figure includes the allowance.
 2. Model the tree at placement rather than padding the margin. Set the
    allowance to the median loss of the register class from placement to the
    tree, and the clock gate lead to what the enables lose beyond it, or to the
-   gates' arrival ahead of the registers' mean after the tree.
+   gates' arrival ahead of the registers' mean after the tree. The cause table
+   shows how much of a class's loss is clock skew.
 3. After the first routed run, run ``make stage-margins-<level>`` and ``make
-   hold-buffers``, and set ``place_setup_margin`` and ``setup_margin`` from the
-   derived margins of all endpoints. Read the misses by class before raising a
-   margin. Re-ordered scan inputs and paths that took hold buffers after the
-   stage are not errors of the estimate.
+   hold-buffers``. Set ``place_setup_margin`` to the derived placement margin
+   less the allowance, and ``setup_margin`` to the derived tree margin. Read
+   the cause table before raising a margin. Path changes and hold buffers
+   added after the stage are not errors of the estimate, and a clock skew that
+   repeats is better modelled at placement than held as margin.
 
 Traps
 ~~~~~
@@ -832,11 +1114,29 @@ Traps
    * - Re-ordered scan links
      - The chains are re-ordered by clock leaf after the tree (run 018), so a
        scan input's path at placement starts at another flop than at
-       sign-off. Its loss reached 326.3 ps at the partition and 4,018.1 ps at
+       sign-off. Its loss reached 376.3 ps at the partition and 4,018.1 ps at
        the top in run 022.
-     - The margin script puts such inputs in classes of their own, so that
-       their loss can be told from the estimate's. No margin was raised for
-       them.
+     - The margin script puts such inputs in classes of their own and their
+       loss under path change, so that it can be told from the estimate's. No
+       margin was raised for them.
+   * - Allowance in the placement slack (run 022, first tables)
+     - Placement was timed with the allowance in the clock uncertainty, so the
+       allowance was hidden in the slack and the top's placement margin read
+       0 ps while 50 ps were held.
+     - The script sets the uncertainty back to the specification's before it
+       reads the slack, and counts the allowance in the margin.
+   * - Ideal partition clock pins at placement (run 022)
+     - Placement times every clock pin, the partitions' included, at an
+       ideal latency of 0, but at sign-off the partition clock pins receive
+       the clock 86 ps after the top's registers. The paths from the result ports lose 63.7 ps of clock at
+       placement, and they are 3,583 of the top's 5,168 ring D misses.
+     - Not modelled in run 022.
+   * - Worst path from another register at placement (run 022)
+     - Between sibling registers the worst path of an endpoint can start
+       elsewhere at placement than at sign-off (3,023 of the partition's
+       6,467 and 1,273 of the top's 5,806 ring D pins). Their whole loss is
+       path change, and their clock, wire and cell parts are not known.
+     - Read their loss as path change. The split covers the others.
    * - Clock gate lead at the tree stage (run 012)
      - Set inside ``load_stage``, the lead also reached the tree stage, where
        a pin latency stays ideal. The tree read -224.8 ps of setup and
