@@ -89,13 +89,15 @@ def read_paths(path):
             if section == "launch":
                 if description == "data arrival time" and increment is None:
                     # a propagated clock's path comes first, up to the startpoint
-                    starts = [index for index, point in enumerate(current.points) if instance(point) == current.start]
+                    starts = [index for index, entry in enumerate(current.points) if instance(entry) == current.start]
                     if not starts:
                         raise error(number, text, f"no point of the startpoint {current.start}")
                     current.points = current.points[starts[0]:]
                     if abs(value - current.points[-1][2][1]) > ROUNDING:
                         raise error(number, text, "arrival is not that of the last point")
-                    current.launch = current.points[0][2][1] - current.points[0][2][0]
+                    # the launch is the clock pin's arrival, or an input port's before its drive
+                    first = current.points[0]
+                    current.launch = first[2][1] - (first[2][0] if first[1] in PORTS else 0.0)
                     current.arrival = value
                     section = "capture"
                     time = None
@@ -193,8 +195,9 @@ def split(stage, signoff):
     if anchors[0] != (0, 0) or anchors[-1] != (len(stage.points) - 1, len(signoff.points) - 1):
         raise DumpError(f"{stage.points[-1][0]}: the two paths do not share their ends")
 
-    # the startpoint's own arc: an input port's drive, or none at a clock pin
-    parts["wire"] += signoff.points[0][2][0] - stage.points[0][2][0]
+    # an input port's drive
+    if stage.points[0][1] in PORTS:
+        parts["wire"] += signoff.points[0][2][0] - stage.points[0][2][0]
 
     for (stage_first, signoff_first), (stage_last, signoff_last) in zip(anchors, anchors[1:]):
         if stage_last - stage_first == 1 and signoff_last - signoff_first == 1:
