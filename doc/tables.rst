@@ -819,18 +819,18 @@ The top's derived margins were not put into the flow.
    * - placement, register D, ``clk_ring``
      - 5,168
      - 104.9
-     - 365.2
+     - 366.1
      - -317.3
-     - 20.5
+     - 19.6
      - 8.8
      - 3.7
      - 24.0
    * - placement, register D, ``clk_agent``
      - 163
      - 48.5
-     - 164.0
+     - 169.6
      - -147.3
-     - 23.3
+     - 17.6
      - 6.0
      - 0.0
      - 2.6
@@ -846,36 +846,36 @@ The top's derived margins were not put into the flow.
    * - placement, clock gate enable
      - 35
      - 159.5
-     - 376.5
+     - 377.4
      - -307.0
-     - 63.5
+     - 62.5
      - 4.3
      - 0.0
      - 22.2
    * - placement, register file input
      - 308
      - 160.9
-     - 301.1
+     - 301.4
      - -266.9
-     - 5.5
+     - 5.2
      - 23.7
      - 89.7
      - 7.7
    * - placement, partition input
      - 106
      - 95.3
-     - 455.6
+     - 456.8
      - -416.7
-     - 20.3
+     - 19.1
      - 36.2
      - 0.0
      - 0.0
    * - placement, output port
      - 65
      - 45.3
-     - 208.5
+     - 210.4
      - -218.0
-     - 39.6
+     - 37.6
      - 11.9
      - 0.0
      - 3.4
@@ -891,110 +891,115 @@ The top's derived margins were not put into the flow.
    * - tree, register D, ``clk_ring``
      - 1,892
      - 62.1
-     - 8.5
+     - 8.8
      - -11.6
-     - 19.3
+     - 19.0
      - 15.5
      - 0.0
      - 30.5
    * - tree, register D, ``clk_agent``
      - 80
      - 45.8
-     - 14.7
+     - 15.3
      - -7.6
-     - 33.4
+     - 32.9
      - 0.6
      - 0.0
      - 4.8
    * - tree, clock gate enable
      - 27
      - 63.9
-     - 4.9
+     - 5.3
      - -15.6
-     - 62.1
+     - 61.6
      - 7.5
      - 0.0
      - 5.1
    * - tree, register file input
      - 173
      - 50.7
-     - 20.5
+     - 20.6
      - -12.9
-     - 25.8
+     - 25.7
      - 15.4
      - -0.1
      - 1.9
    * - tree, partition input
      - 457
      - 45.6
-     - 31.5
+     - 32.2
      - -2.1
-     - 7.8
+     - 7.1
      - 8.4
      - 0.0
      - 0.0
    * - tree, output port
      - 58
      - 43.1
-     - 27.4
+     - 28.5
      - -39.5
-     - 43.2
+     - 42.0
      - 12.0
      - 0.0
      - 0.0
    * - tree, scan input, re-ordered
      - 193
      - 37.0
-     - 26.5
+     - 27.6
      - -22.4
-     - 27.7
+     - 26.6
      - 5.2
      - 0.0
      - 0.0
 
-The top's classes with fewer than ten misses (register reset, kept scan
-inputs) are in ``cause_table.tsv`` only.
+The top's classes with fewer than ten misses (register reset, kept scan inputs)
+are in ``cause_table.tsv`` only.
 
 The target is missed at both levels. At the partition, four of the five
 endpoints over the limit at placement are scan inputs whose chain link the
 re-order after the tree changes (worst ``u_put.g_entry[1].sharers[9]`` SI,
-376.3 ps), and three of the five have hold buffers on their sign-off path.
-The fifth, ``u_put.g_entry[20].record`` D (157.2 ps), has its worst path at
-placement from another register than at sign-off, so its loss is path change
-as well. The three over the limit after the tree are ring register D pins,
-all with at least 101.2 ps of sign-off slack. ``u_put.g_entry[20].record`` D
-loses 102.5 of its 113.5 ps to cell changes after the tree: ``rebuffer2221``
-went from BUFx24 to BUFx3 and two slew buffers (``load_slew7726`` and
+376.3 ps), and three of the five have hold buffers on their sign-off path. The
+fifth, ``u_put.g_entry[20].record`` D (157.2 ps), has its worst path at
+placement from another register than at sign-off, so its loss is path change as
+well. The three over the limit after the tree are ring register D pins, all
+with at least 101.2 ps of sign-off slack. ``u_put.g_entry[20].record`` D loses
+102.5 of its 113.5 ps to cell changes after the tree: ``rebuffer2221`` went
+from BUFx24 to BUFx3 and two slew buffers (``load_slew7726`` and
 ``load_slew7727``) were added in front of ``_43624_``. The other two,
 ``u_put.g_entry[8].upper[0]`` and ``upper[1]`` D (108.4 and 108.5 ps), lose
-93.1 ps to wire, most of it in the INVx1 ``rebuffer1125``, whose delay doubles on its
-routed load.
+92.4 ps to wire, most of it in the INVx1 ``rebuffer1125``, whose delay doubles
+on its routed load.
 
-At the top, the placement loss of the ring register D pins is mostly clock
-skew at launch (``place_causes.tsv``). 3,587 of the 5,806 pins, and 3,583 of
-the 5,168 over the limit, are reached from the partitions' result ports. At
-sign-off the partition clock pins receive the clock 463.5 ps after the edge
-and the capturing registers 377.8 ps after it, while placement times both at
-0. Less 18.5 ps of reconvergence credit, the later launch costs these paths
-63.7 ps of their 95.6 ps mean loss. Paths from the top's own registers lose
-14.8 ps to skew and 40.7 ps to wire. 1,273 ring D pins have their worst path
-from another register at placement than at sign-off, and lose 103.7 ps to
-path change. After the tree the result paths gain 18.3 ps of clock, and the
-ring D misses are path change (30.5 ps), wire (19.3 ps) and cell (15.5 ps).
+At the top, the placement loss of the ring register D pins is mostly clock skew
+at launch (``place_causes.tsv``). 3,587 of the 5,806 pins, and 3,583 of the
+5,168 over the limit, are reached from the partitions' result ports. At
+sign-off the partition clock pins receive the clock 464.7 ps after the edge and
+the capturing registers 377.8 ps after it, while placement times both at 0.
+Less 18.5 ps of reconvergence credit, the later launch costs these paths
+64.9 ps of their 95.6 ps mean loss. Paths from the top's own registers lose
+17.2 ps to skew and 38.3 ps to wire. 1,273 ring D pins have their worst path
+from another register at placement than at sign-off, and lose 103.7 ps to path
+change. After the tree the result paths gain 17.7 ps of clock, and the ring D
+misses are path change (30.5 ps), wire (19.0 ps) and cell (15.5 ps).
 
-The clock gate enables lose 71.4 ps of skew at placement with the 65 ps lead
-in place (launch 390.9 ps less capture 319.5 ps) and 62.1 ps of wire, out of
-138.9 ps. After the tree their misses are mainly wire (62.1 of 63.9 ps). Hold buffers are 56% of the register file inputs' placement
-loss (89.7 of 160.9 ps, 149.5 ps on the paths from input ports). The tree
-stage adds them, so after the tree their misses are wire (25.8 ps), cell
-(15.4 ps) and clock skew (7.6 ps). The partition inputs lose 31.5 ps to later
-launch after the tree. The top registers that drive them are clocked that
-much later at sign-off than in the tree stage's estimate, while the required
-time at the partition pins moves by 2.1 ps. Re-ordered scan inputs are path
-change at placement. The tree stage already has the links of sign-off, and
-after it their 193 misses are mainly wire (27.7 ps). The worst placement loss, ``u_register_port.held_wdata[30]`` SI
-(4,018.1 ps), is a ``clk_reg`` link that starts at ``scan_in[5]`` at
-sign-off.
+The clock gate enables lose 72.4 ps of skew at placement with the 65 ps lead in
+place (launch 391.9 ps less capture 319.5 ps) and 61.1 ps of wire, out of
+138.9 ps. After the tree their misses are mainly wire (61.6 of 63.9 ps).
+
+Hold buffers are 56% of the register file inputs' placement loss (89.7 of
+160.9 ps, and 149.5 ps on the paths from input ports). The tree stage adds
+them, so after the tree the misses of these pins are wire (25.7 ps), cell
+(15.4 ps) and clock skew (7.7 ps).
+
+The partition inputs lose 32.2 ps to later launch after the tree. The top
+registers that drive them are clocked that much later at sign-off than in the
+tree stage's estimate, while the required time at the partition pins moves by
+2.1 ps.
+
+Re-ordered scan inputs are path change at placement. The tree stage already has
+the links of sign-off, and after it their 193 misses are mainly wire (26.6 ps).
+The worst placement loss, ``u_register_port.held_wdata[30]`` SI (4,018.1 ps),
+is a ``clk_reg`` link that starts at ``scan_in[5]`` at sign-off.
 
 The margins were measured at the slow corner only. Global routing is outside
 the target and was not judged against it, and it was not split by cause.
@@ -1128,8 +1133,9 @@ Traps
    * - Ideal partition clock pins at placement (run 022)
      - Placement times every clock pin, the partitions' included, at an
        ideal latency of 0, but at sign-off the partition clock pins receive
-       the clock 86 ps after the top's registers. The paths from the result ports lose 63.7 ps of clock at
-       placement, and they are 3,583 of the top's 5,168 ring D misses.
+       the clock 87 ps after the top's registers. The paths from the result
+       ports lose 64.9 ps of clock at placement, and they are 3,583 of the
+       top's 5,168 ring D misses.
      - Not modelled in run 022.
    * - Worst path from another register at placement (run 022)
      - Between sibling registers the worst path of an endpoint can start
