@@ -991,10 +991,10 @@ Hold buffers are 56% of the register file inputs' placement loss (89.7 of
 them, so after the tree the misses of these pins are wire (25.7 ps), cell
 (15.4 ps) and clock skew (7.7 ps).
 
-The partition inputs lose 32.2 ps to later launch after the tree. The top
-registers that drive them are clocked that much later at sign-off than in the
-tree stage's estimate, while the required time at the partition pins moves by
-2.1 ps.
+The 457 partition inputs over the limit after the tree lose 32.2 ps of their
+45.6 ps to later launch. The top registers that drive them are clocked that
+much later at sign-off than in the tree stage's estimate, while the required
+time at the partition pins moves by 2.1 ps.
 
 Re-ordered scan inputs are path change at placement. The tree stage already has
 the links of sign-off, and after it their 193 misses are mainly wire (26.6 ps).
