@@ -27,12 +27,15 @@ if {[file exists $flow_dir/$level/global_route.tcl]} {
   source $flow_dir/$level/global_route.tcl
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {![info exists grt_setup_margin]} {
+  set grt_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $grt_setup_margin -skip_size_down
 if {![info exists grt_hold_margin]} {
   set grt_hold_margin $hold_margin
 }
 if {$grt_hold_repair} {
-  repair_timing -hold -hold_margin $grt_hold_margin
+  repair_timing -hold -hold_margin $grt_hold_margin -skip_size_down
 }
 detailed_placement
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} {

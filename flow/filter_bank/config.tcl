@@ -30,12 +30,12 @@ set inner_pin_span 44.0
 set place_density 0.62
 
 # placement pays the tree's share of every path in its clock uncertainty, the
-# specification's 28 ps and 50 ps for the tree's skew and on-chip variation
-# (median loss of the register class from placement to the tree, run 022),
-# and repairs setup with the rest of the loss that the tree and routing take
-# (135 ps, the 99.9th percentile of runs/012's losses, less those 50 ps)
+# specification's 28 ps and 50 ps for the tree's skew and on-chip variation,
+# and repairs setup with a further margin; together they cover the largest
+# loss of any endpoint from placement to sign-off (183.1 ps on the first pass
+# of run 024, with the trial tree's latencies)
 set place_setup_uncertainty {clk_ring {28 50}}
-set place_setup_margin 85
+set place_setup_margin 125
 set scan_chains {clk_ring {0 1 2 3}}
 set scan_blocks {}
 
@@ -43,12 +43,14 @@ set scan_blocks {}
 set macro_clock_pin clk
 set cts_max_skew 30
 
-# clock gates sit one branch above their registers: their clock pins arrived
-# 53 to 115 ps (median 82) ahead of the registers' mean after the tree
+# until the trial tree stands, clock gates are clocked ahead of their
+# registers by the median lead that the tree gives them (53 to 115 ps,
+# median 82, after the tree of run 012)
 set gate_clock_advance 80
 
-# repair after the tree holds back what routing and extraction take (runs/012)
-set setup_margin 75
+# repair after the tree holds back the largest loss of any endpoint from the
+# tree to sign-off (96.0 ps on the first pass of run 024)
+set setup_margin 90
 set hold_margin 15
 set grt_hold_repair 1
 

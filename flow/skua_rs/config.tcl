@@ -34,14 +34,16 @@ set pin_end_density 45
 
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
-set place_setup_margin 0
 
 # placement pays the tree's share of every ring path in its clock uncertainty,
 # the specification's 28 ps and 50 ps for the tree's skew and on-chip
-# variation (median loss of the register class from placement to the tree,
-# 50 ps in run 018 and 54 ps in run 022), and clock gates are clocked ahead
-# of their registers by what their enables lost beyond that (run 022)
+# variation, and repairs setup with a further margin; together they cover the
+# largest loss of any endpoint from placement to sign-off (237.6 ps on the
+# first pass of run 024, with the trial tree's latencies). Until the trial
+# tree stands, clock gates are clocked ahead of their registers by the median
+# lead that the tree gives them.
 set place_setup_uncertainty {clk_ring {28 50}}
+set place_setup_margin 180
 set gate_clock_advance 65
 set scan_chains {clk_ring {0 1 2 3} clk_agent {4} clk_reg {5}}
 set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
@@ -50,11 +52,21 @@ set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
 # edge in um
 set hung_clock_pins {fakeregfile_64x64 {wclk rclk}}
 set regfile_clock_buffer BUFx12f_ASAP7_75t_L
-set regfile_clock_levels 2
+# the write clock comes from a level higher up than the read clock: its
+# earlier edge meets the write ports' hold, where buffers on the address and
+# data pins had done so and cost them setup (run 024: 986 hold buffers after
+# the tree against 1,500, and 54 ps more setup at the tree stage); the read
+# clock launches read data, whose hold an earlier edge would break
+set regfile_clock_levels {wclk 3 rclk 2}
 set root_inset 1.0
 set cts_max_skew 30
-set setup_margin 10
 set hold_margin 12
+
+# repair after the tree holds back the largest loss of any endpoint from the
+# tree to sign-off (204.2 ps on the first pass of run 024); the global-route
+# stage, whose clock estimate runs late, keeps the small margin it had
+set setup_margin 195
+set grt_setup_margin 10
 
 # the global routes put the top's register clocks 50 to 90 ps late, where the
 # tree stage's estimate matches the extracted clock within a few ps

@@ -153,7 +153,7 @@ foreach entry $hung {
     }
   }
   set feed [[$leaf_buffer findITerm A] getNet]
-  for {set level 1} {$level < $regfile_clock_levels} {incr level} {
+  for {set level 1} {$level < [dict get $regfile_clock_levels $pin_name]} {incr level} {
     foreach iterm [$feed getITerms] {
       set above [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match BUF* [[$above getMaster] getName]]} {
@@ -190,9 +190,11 @@ if {$tree_stage eq "trial"} {
   return
 }
 
+# from the tree on, repair sizes no cell down: a cell made smaller on a
+# path that met takes slack that the placement's margin already counted
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 global_connect
 check_placement -verbose
