@@ -468,8 +468,9 @@ buffer tree only. The scan ports are timed with 4 ns input and output delays in
 the shift mode, and like the other ports of their chain's clock in the
 functional mode.
 
-The chains are stitched at placement and re-ordered by clock leaf after the
-clock tree, so their order and lengths are taken from the layout. Each ring
+The chains are stitched at placement and re-ordered there by the leaves of a
+trial clock tree, which the tree stage then builds again from the same sinks,
+so their order and lengths are taken from the layout. Each ring
 chain k enters ``u_bank0`` at ``scan_in[k]``, runs through chain k of banks 0,
 1, 2 and 3 in that order, then through the top's own ring-domain flops to
 ``scan_out[k]``. Chains never mix clock domains, so no lockup latch is needed.

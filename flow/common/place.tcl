@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $early_design_margin -cap_margin $early_design_margin
 detailed_placement
 
 # setup is repaired as the trial tree will clock it

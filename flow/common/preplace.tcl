@@ -24,7 +24,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $early_design_margin -cap_margin $early_design_margin
 detailed_placement
 
 # the tree builder spends skew on failing paths, so the trial tree is built

@@ -29,13 +29,20 @@ set inner_pin_span 44.0
 # placement and scan
 set place_density 0.62
 
+# repair_design keeps this share (percent) of the slew and load limits in hand
+# until global routing, whose longer wires otherwise make it buffer long nets
+# and size their drivers down after the stages whose margins were counted
+# (run 024: a register-port net into the partitions lost 160 ps that way)
+set early_design_margin 20
+
 # placement pays the tree's share of every path in its clock uncertainty, the
 # specification's 28 ps and 50 ps for the tree's skew and on-chip variation,
 # and repairs setup with a further margin; together they cover the largest
-# loss of any endpoint from placement to sign-off (183.1 ps on the first pass
-# of run 024, with the trial tree's latencies)
+# loss of any endpoint from placement to sign-off with some 20 ps to spare
+# (183.1 and 255.0 ps on the first and second passes of run 024, the second
+# on SRAM data inputs that took hold buffers after placement)
 set place_setup_uncertainty {clk_ring {28 50}}
-set place_setup_margin 125
+set place_setup_margin 210
 set scan_chains {clk_ring {0 1 2 3}}
 set scan_blocks {}
 
@@ -49,8 +56,9 @@ set cts_max_skew 30
 set gate_clock_advance 80
 
 # repair after the tree holds back the largest loss of any endpoint from the
-# tree to sign-off (96.0 ps on the first pass of run 024)
-set setup_margin 90
+# tree to sign-off (96.0 and 114.0 ps on the first and second passes of
+# run 024)
+set setup_margin 115
 set hold_margin 15
 set grt_hold_repair 1
 

@@ -35,15 +35,21 @@ set pin_end_density 45
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
 
+# repair_design keeps this share (percent) of the slew and load limits in hand
+# until global routing, whose longer wires otherwise make it buffer long nets
+# and size their drivers down after the stages whose margins were counted
+# (run 024: a register-port net into the partitions lost 160 ps that way)
+set early_design_margin 20
+
 # placement pays the tree's share of every ring path in its clock uncertainty,
 # the specification's 28 ps and 50 ps for the tree's skew and on-chip
 # variation, and repairs setup with a further margin; together they cover the
-# largest loss of any endpoint from placement to sign-off (237.6 ps on the
-# first pass of run 024, with the trial tree's latencies). Until the trial
+# largest loss of any endpoint from placement to sign-off with some 20 ps to
+# spare (237.6 and 255.6 ps on the first and second passes of run 024). Until the trial
 # tree stands, clock gates are clocked ahead of their registers by the median
 # lead that the tree gives them.
 set place_setup_uncertainty {clk_ring {28 50}}
-set place_setup_margin 180
+set place_setup_margin 215
 set gate_clock_advance 65
 set scan_chains {clk_ring {0 1 2 3} clk_agent {4} clk_reg {5}}
 set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
@@ -63,9 +69,10 @@ set cts_max_skew 30
 set hold_margin 12
 
 # repair after the tree holds back the largest loss of any endpoint from the
-# tree to sign-off (204.2 ps on the first pass of run 024); the global-route
-# stage, whose clock estimate runs late, keeps the small margin it had
-set setup_margin 195
+# tree to sign-off (204.2 and 225.7 ps on the first and second passes of
+# run 024); the global-route stage, whose clock estimate runs late, keeps the
+# small margin it had
+set setup_margin 230
 set grt_setup_margin 10
 
 # the global routes put the top's register clocks 50 to 90 ps late, where the

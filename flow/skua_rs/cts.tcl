@@ -192,7 +192,7 @@ if {$tree_stage eq "trial"} {
 
 # from the tree on, repair sizes no cell down: a cell made smaller on a
 # path that met takes slack that the placement's margin already counted
-repair_design
+repair_design -slew_margin $early_design_margin -cap_margin $early_design_margin
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
