@@ -195,12 +195,6 @@ proc reorder_chain {block chain} {
   }
 
   set mode [expr {[info exists ::scan_reorder_mode] ? $::scan_reorder_mode : "leaves"}]
-  if {$mode eq "count"} {
-    puts [format "scan reorder: chain %d, %d flops on %d leaves, links between leaves %d" \
-      $chain [llength $flops] [dict size $leaves] $links_before]
-    dict set ::scan_leaf_links $chain $links_before
-    return
-  }
   if {$mode eq "given"} {
     set order [given_order $chain $flops]
   } else {
@@ -260,9 +254,46 @@ proc reorder_chain {block chain} {
     $chain [llength $order] [dict size $leaves] $links_before $links_after $removed]
 }
 
+# the tree stage counts, for every scan input, whether the flop that drives
+# it through buffers and inverters hangs on another leaf; walking back from
+# each input holds where repair has shared a link's buffers with other loads
+proc leaf_links {block} {
+  set links 0
+  set inputs 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    incr inputs
+    if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]] &&
+        [[$driver findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr links
+    }
+  }
+  return [list $inputs $links]
+}
+
 set block [ord::get_db_block]
-dict for {clock chains} $scan_chains {
-  foreach chain $chains {
-    reorder_chain $block $chain
+if {[info exists ::scan_reorder_mode] && $::scan_reorder_mode eq "count"} {
+  lassign [leaf_links $block] inputs links
+  puts "scan reorder: $inputs scan inputs, links between leaves $links"
+} else {
+  dict for {clock chains} $scan_chains {
+    foreach chain $chains {
+      reorder_chain $block $chain
+    }
   }
 }
