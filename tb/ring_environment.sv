@@ -523,6 +523,25 @@ class ring_environment;
     send_now(held_ack_stops.pop_front(), held_acks.pop_front(), 0);
   endfunction
 
+  function int held_acks_of(int stop, line_t line);
+    int count;
+    count = 0;
+    foreach (held_acks[i]) if (held_ack_stops[i] == stop && line_of(held_acks[i]) == line) count++;
+    return count;
+  endfunction
+
+  // the oldest held acknowledgement of one stop for one line
+  function void release_ack(int stop, line_t line);
+    foreach (held_acks[i]) begin
+      if (held_ack_stops[i] == stop && line_of(held_acks[i]) == line) begin
+        send_now(stop, held_acks[i], 0);
+        held_acks.delete(i);
+        held_ack_stops.delete(i);
+        return;
+      end
+    end
+  endfunction
+
   // with offer_period set, offer_slots slots of every offer_period may bring the stop under test a
   // home request and the rest reach it empty. Each offered slot belongs to one sender distance and
   // is left to the stops nearer the home when its owner does not fill it, so that no stop starves.

@@ -477,6 +477,34 @@ module skua_rs_tb;
     if (!condition) board.error($sformatf("scenario not reached: %s", text));
   endtask
 
+  // A read held across a ring reset of minimum width. The register side sees the release after
+  // the two stages of its synchronizer, raises the request at the next edge, and takes the
+  // acknowledgement one edge after its two-flop synchronizer, so reg_ack cannot rise before the
+  // sixth clk_reg edge after the release.
+  task automatic read_across_ring_reset();
+    bit [31:0] value;
+    int edges;
+    fork
+      reg_read(REG_STOP_ID, value);
+      begin
+        @(posedge clk_reg);
+        #2;
+        rst_ring_n = 0;
+        #40;
+        rst_ring_n = 1;
+        edges = 0;
+        do begin
+          @(posedge clk_reg);
+          #0.1;
+          edges++;
+        end while (reg_ack !== 1'b1 && edges < reg_timeout);
+      end
+    join
+    if (value != OWN) board.error($sformatf("STOP_ID read across a minimum ring reset returned %0d", value));
+    if (edges < 6) board.error($sformatf("reg_ack rose at clk_reg edge %0d after the ring reset, before the sixth", edges));
+    $display("reset ring: read held across the reset acknowledged at clk_reg edge %0d after the release", edges);
+  endtask
+
   // ring reset
   task automatic run_reset_ring();
     bit [31:0] value;
@@ -516,6 +544,7 @@ module skua_rs_tb;
       end
     join
     if (value != OWN) board.error($sformatf("STOP_ID read withdrawn by the ring reset returned %0d", value));
+    read_across_ring_reset();
     wait_clear();
     ring_cycles(1500);
     expect_coverage(env.ring_retries_after_reset > 0, "home request retried while the banks clear");
@@ -774,6 +803,7 @@ module skua_rs_tb;
     expect_coverage(env.victim_with_request > 0, "victim sharer with its own request outstanding");
     expect_coverage(most_records > 0, "eviction records seen in PUT_USAGE");
     run_two_records();
+    run_record_order();
     run_full_set_rate();
   endtask
 
@@ -850,6 +880,112 @@ module skua_rs_tb;
       board.error($sformatf("writer's read of %010h did not snoop stop %0d, listed in the second record: %s", line,
                             sharer, flit_text(env.stops[writer].last_grant)));
     end
+  endtask
+
+  // with the stop idle both PUT_USAGE fields count the open records
+  task automatic expect_put_usage(int bank, string when);
+    bit [31:0] usage;
+    ring_cycles(20);
+    reg_read(bank_register(bank, BANK_PUT_USAGE), usage);
+    if (usage[15:8] != model.records_in_use(bank) || usage[7:0] != model.records_in_use(bank)) begin
+      board.error($sformatf("bank %0d PUT_USAGE %04h %s, with %0d records open", bank, usage[15:0], when,
+                            model.records_in_use(bank)));
+    end
+  endtask
+
+  task automatic wait_for_acks(int stop, line_t line, int count);
+    int cycles;
+    cycles = 0;
+    while (env.held_acks_of(stop, line) < count && cycles < 400) begin
+      ring_cycles(1);
+      cycles++;
+    end
+    expect_coverage(env.held_acks_of(stop, line) == count,
+                    $sformatf("%0d acknowledgements of %010h held at stop %0d", count, line, stop));
+  endtask
+
+  // a record kept open by its sharer's held acknowledgement, in a set of its own
+  task automatic add_filler(int bank, int set, int holder, int evictor, ref line_t fillers[$]);
+    line_t line;
+    line = make_line(25'h1d0000 + 25'(set), set, bank, OWN);
+    scripted(holder, OP_READ_SHARED, line);
+    scripted(evictor, OP_READ_SHARED, make_line(25'h1d1000 + 25'(set), set, bank, OWN));
+    wait_for_acks(holder, line, 1);
+    fillers.push_back(line);
+  endtask
+
+  // Two records of one line, the first listing two sharers and the second one of them, with the
+  // line allocated once between them. Records kept open below them set the PUT entry that the
+  // first record takes, and one of those is freed so that the second record lands below the
+  // first. The first acknowledgement of the common sharer must clear the older record, which
+  // then still lists the other sharer, so the record count tells which one it cleared.
+  task automatic record_order_case(int bank, int set, int first_entry, ref line_t fillers[$], ref int next_set);
+    int common;
+    int other;
+    int first_evictor;
+    int second_evictor;
+    int filler_holder;
+    int filler_evictor;
+    line_t line;
+    common = stop_at(3);
+    other = stop_at(-3);
+    first_evictor = stop_at(1);
+    second_evictor = stop_at(-1);
+    filler_holder = stop_at(2);
+    filler_evictor = stop_at(-2);
+
+    while (model.records_in_use(bank) < first_entry - 1) begin
+      add_filler(bank, next_set, filler_holder, filler_evictor, fillers);
+      next_set++;
+    end
+
+    line = make_line(25'h1c0000 + 25'(set), set, bank, OWN);
+    scripted(common, OP_READ_SHARED, line);
+    scripted(other, OP_READ_SHARED, line);
+    scripted(first_evictor, OP_READ_SHARED, make_line(25'h1c1000 + 25'(set), set, bank, OWN));
+    wait_for_acks(common, line, 1);
+    wait_for_acks(other, line, 1);
+
+    env.release_ack(filler_holder, fillers.pop_front());
+    wait_quiet(2000);
+    scripted(common, OP_READ_SHARED, line);
+    scripted(second_evictor, OP_READ_SHARED, make_line(25'h1c2000 + 25'(set), set, bank, OWN));
+    wait_for_acks(common, line, 2);
+    expect_coverage(model.records_listing(bank, line, common, 1) == 2 && model.records_listing(bank, line, other, 1) == 1,
+                    $sformatf("two records of %010h with %0d records below the first", line, first_entry - 1));
+
+    env.release_ack(common, line);
+    wait_quiet(2000);
+    expect_put_usage(bank, $sformatf("after the first of two acknowledgements of %010h from stop %0d", line, common));
+    env.release_ack(common, line);
+    env.release_ack(other, line);
+    wait_quiet(2000);
+  endtask
+
+  // the oldest-record choice for first records at PUT entries 7, 14 and 20, the last with the
+  // records at their cap
+  task automatic run_record_order();
+    int bank;
+    int next_set;
+    line_t fillers [$];
+    int entries [3] = '{7, 14, 20};
+    bank = 2;
+    next_set = 200;
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'hfe);
+    model.write_disable(bank, 8'hfe);
+    env.hold_stop_acks[stop_at(3)] = 1;
+    env.hold_stop_acks[stop_at(-3)] = 1;
+    env.hold_stop_acks[stop_at(2)] = 1;
+    foreach (entries[i]) record_order_case(bank, 250 + i, entries[i], fillers, next_set);
+    env.hold_stop_acks[stop_at(3)] = 0;
+    env.hold_stop_acks[stop_at(-3)] = 0;
+    env.hold_stop_acks[stop_at(2)] = 0;
+    env.release_acks();
+    wait_quiet(4000);
+    expect_put_usage(bank, "after every held acknowledgement");
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'h0);
+    model.write_disable(bank, 8'h0);
+    $display("record order: %0d records kept open below the cases", next_set - 200);
   endtask
 
   // full sets at a rate the ring can carry: one lookup in four allocates into a full set whose
