@@ -804,6 +804,7 @@ module skua_rs_tb;
     expect_coverage(most_records > 0, "eviction records seen in PUT_USAGE");
     run_two_records();
     run_record_order();
+    run_put_burst();
     run_full_set_rate();
   endtask
 
@@ -986,6 +987,70 @@ module skua_rs_tb;
     reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'h0);
     model.write_disable(bank, 8'h0);
     $display("record order: %0d records kept open below the cases", next_set - 200);
+  endtask
+
+  // The PUT near its fullest: a line gets a first record listing two sharers and is allocated
+  // again, records are kept open up to eleven, and eight allocations into full sets of their own
+  // then reach the bank from both neighbours, one a cycle on each bus, the last evicting the line
+  // again. Each of them writes a row and makes a record, so the rows still waiting to drain push
+  // the second record of the line up to PUT entry 22. The first acknowledgement of the common
+  // sharer must still clear the first record.
+  task automatic run_put_burst();
+    int bank;
+    int next_set;
+    int holder;
+    int common;
+    int other;
+    line_t line;
+    line_t fillers [$];
+    bank = 3;
+    next_set = 210;
+    holder = stop_at(4);
+    common = stop_at(3);
+    other = stop_at(-3);
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'hfe);
+    model.write_disable(bank, 8'hfe);
+    env.hold_stop_acks[stop_at(2)] = 1;
+    env.hold_stop_acks[holder] = 1;
+    env.hold_stop_acks[common] = 1;
+    env.hold_stop_acks[other] = 1;
+
+    line = make_line(25'h1a0000, 240, bank, OWN);
+    scripted(common, OP_READ_SHARED, line);
+    scripted(other, OP_READ_SHARED, line);
+    scripted(stop_at(1), OP_READ_SHARED, make_line(25'h1a1000, 240, bank, OWN));
+    wait_for_acks(common, line, 1);
+    wait_for_acks(other, line, 1);
+    scripted(common, OP_READ_SHARED, line);
+
+    while (model.records_in_use(bank) < RECORD_CAP - 9) begin
+      add_filler(bank, next_set, stop_at(2), stop_at(-2), fillers);
+      next_set++;
+    end
+    for (int k = 0; k < 7; k++) paced_issue(holder, OP_READ_SHARED, make_line(25'h1b0000 + 25'(k), 230 + k, bank, OWN));
+    wait_quiet(2000);
+
+    for (int k = 0; k < 7; k++) begin
+      env.issue(k[0] ? stop_at(1) : stop_at(-1), OP_READ_SHARED, make_line(25'h1b1000 + 25'(k), 230 + k, bank, OWN));
+    end
+    env.issue(stop_at(-1), OP_READ_SHARED, make_line(25'h1a2000, 240, bank, OWN));
+    wait_quiet(4000);
+    wait_for_acks(common, line, 2);
+    expect_coverage(model.records_in_use(bank) == RECORD_CAP - 1, "records one below their cap after the burst");
+    expect_put_usage(bank, "after the burst");
+
+    env.release_ack(common, line);
+    wait_quiet(2000);
+    expect_put_usage(bank, $sformatf("after the first of two acknowledgements of %010h from stop %0d", line, common));
+    env.hold_stop_acks[stop_at(2)] = 0;
+    env.hold_stop_acks[holder] = 0;
+    env.hold_stop_acks[common] = 0;
+    env.hold_stop_acks[other] = 0;
+    env.release_acks();
+    wait_quiet(4000);
+    expect_put_usage(bank, "after the burst's acknowledgements");
+    reg_write_word(bank_register(bank, BANK_WAY_DISABLE), 32'h0);
+    model.write_disable(bank, 8'h0);
   endtask
 
   // full sets at a rate the ring can carry: one lookup in four allocates into a full set whose
