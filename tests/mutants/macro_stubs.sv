@@ -1,0 +1,19 @@
+// ports alone: the lane proof looks at the lookup input registers, which no
+// clock gate or macro reaches
+module ICGx2_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+endmodule
+
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+endmodule
