@@ -477,7 +477,7 @@ module skua_rs_tb;
     if (!condition) board.error($sformatf("scenario not reached: %s", text));
   endtask
 
-  // A read held across a ring reset of minimum width. The register side sees the release after
+  // a read held across a ring reset of minimum width. The register side sees the release after
   // the two stages of its synchronizer, raises the request at the next edge, and takes the
   // acknowledgement one edge after its two-flop synchronizer, so reg_ack cannot rise before the
   // sixth clk_reg edge after the release.
@@ -915,7 +915,7 @@ module skua_rs_tb;
     fillers.push_back(line);
   endtask
 
-  // Two records of one line, the first listing two sharers and the second one of them, with the
+  // two records of one line, the first listing two sharers and the second one of them, with the
   // line allocated once between them. Records kept open below them set the PUT entry that the
   // first record takes, and one of those is freed so that the second record lands below the
   // first. The first acknowledgement of the common sharer must clear the older record, which
@@ -989,7 +989,7 @@ module skua_rs_tb;
     $display("record order: %0d records kept open below the cases", next_set - 200);
   endtask
 
-  // The PUT near its fullest: a line gets a first record listing two sharers and is allocated
+  // the PUT near its fullest: a line gets a first record listing two sharers and is allocated
   // again, records are kept open up to eleven, and eight allocations into full sets of their own
   // then reach the bank from both neighbours, one a cycle on each bus, the last evicting the line
   // again. Each of them writes a row and makes a record, so the rows still waiting to drain push
