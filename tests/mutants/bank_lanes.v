@@ -1,11 +1,11 @@
-// input_valid and stored_valid are exposed as ports of the partition by the
-// proof script; the head comes from lane 1 only when neither is set for lane 0
 module bank_lane_proof (
   input       clk_ring,
   input       rst_n,
   input [1:0] lookup_valid
 );
 
+  // exposed as partition ports by the proof script; the queue head comes from
+  // lane 1 only when neither is set for lane 0
   wire [1:0] input_valid;
   wire       stored_valid;
   reg        reset_seen = 1'b0;

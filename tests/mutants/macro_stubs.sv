@@ -1,11 +1,13 @@
-// ports alone: the lane proof looks at the lookup input registers, which no
-// clock gate or macro reaches
 module ICGx2_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,
   input  CLK
 );
+
+  // ports alone, since the lane proof looks only at the lookup input
+  // registers, which no clock gate or macro reaches
+
 endmodule
 
 module fakeram_256x128 (

@@ -1,5 +1,3 @@
-# proofs that surviving mutants cannot be reached from the ports of their
-# level, each with a bad input that its proof must reject
 MUTANT_PROOFS_DIR := build/mutants
 mutant_proof = (cd tests/mutants && sby -f $(1).sby $(2) -d $(abspath $(MUTANT_PROOFS_DIR))/$(1)_$(2) > /dev/null)
 

@@ -1,6 +1,3 @@
-// the register port with its reset synchronizers, once as designed (gold) and
-// once with the ring-side synchronizer of the register reset changed (gate);
-// the register block behind the port is left free and shared
 module register_reset_miter (
   input        clk_ring,
   input        clk_agent,
@@ -12,6 +9,7 @@ module register_reset_miter (
   input        reg_write,
   input [15:0] reg_addr,
   input [31:0] reg_wdata,
+  // the register block's answers, free and shared by both ports
   input        access_done,
   input [31:0] access_rdata
 );
@@ -38,6 +36,8 @@ module register_reset_miter (
   wire [15:0] gate_access_address;
   wire [31:0] gate_access_wdata;
 
+  // gold as designed, gate with the ring-side synchronizer of the register
+  // reset changed
   reset_control u_gold_resets (
     .clk_ring(clk_ring), .clk_agent(clk_agent), .clk_reg(clk_reg),
     .rst_ring_n(rst_ring_n), .rst_agent_n(rst_agent_n), .rst_reg_n(rst_reg_n),
