@@ -6,11 +6,12 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/analysis.mk
 include scripts/handoff.mk
+include tests/mutants/mutants.mk
 
 levels := filter_bank skua_rs
 
 # fast checks on every landing
-ci: ci-function ci-place ci-equivalence ci-early
+ci: ci-function ci-place ci-equivalence ci-early mutant-proofs mutant-proofs-faults
 	@echo "ci: all steps done"
 
 ci-function:
@@ -39,7 +40,8 @@ own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   $(BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
   stage-margins-filter_bank stage-margins-skua_rs hold-buffers strip-coupling tech-lists-check \
-  checks-faults checks-faults-skua_rs tech-lists-faults handoff handoff-check handoff-faults
+  checks-faults checks-faults-skua_rs tech-lists-faults handoff handoff-check handoff-faults \
+  mutant-proofs mutant-proofs-faults
 
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)

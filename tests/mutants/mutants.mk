@@ -1,4 +1,4 @@
-MUTANT_PROOFS_DIR := build/mutants
+MUTANT_PROOFS_DIR = $(BUILD)/mutants
 mutant_proof = (cd tests/mutants && sby -f $(1).sby $(2) -d $(abspath $(MUTANT_PROOFS_DIR))/$(1)_$(2) > /dev/null)
 
 # the register reset synchronizer with its first stage left out of the reset,
