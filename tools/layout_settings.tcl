@@ -11,3 +11,14 @@ set ::detailed_route_options {}
 if {[info exists ::route_guide_layers] && $::route_guide_layers} {
   set ::detailed_route_options {-no_timing}
 }
+
+# layers held at global routing; the flow releases them once the guides carry
+# them, because detailed routing that found the hold in the database began
+# with seven times the violations
+proc hold_nets_to_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+proc release_nets_from_layers {nets} {
+  set_net_routing -reset $nets
+}
