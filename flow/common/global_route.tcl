@@ -13,13 +13,55 @@ if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
 }
 
-if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
-  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose -allow_congestion
-} else {
-  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose
+proc route_all {} {
+  global build grt_allow_congestion
+  set options {}
+  if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+    set options -allow_congestion
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $build/grt.congestion.rpt -verbose {*}$options
 }
+
+route_all
 estimate_parasitics -global_routing
 report_corners $build/grt.timing.txt routed
+
+# late long nets on the upper layers. Detailed routing by slack moves them
+# there only after the repair has priced them on the guides' layers, so they
+# are held to those layers here and the design is routed again around them.
+if {[info exists critical_layers]} {
+  set late {}
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set slack [get_property $driver slack_max]
+      if {[string is double -strict $slack] && $slack < $critical_slack} {
+        dict set late [string map {\\ {}} [get_full_name $net]] $net
+      }
+    }
+  }
+  set critical {}
+  if {[dict size $late] > 0} {
+    report_wire_length -net [dict values $late] -global_route -file $build/grt.late.txt
+    set handle [open $build/grt.late.txt]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^grt: (\S+) (\S+)} $line -> name length]} {
+        set name [string map {\\ {}} $name]
+        if {[dict exists $late $name] && $length > $critical_length} {
+          lappend critical [dict get $late $name]
+        }
+      }
+    }
+    close $handle
+  }
+  puts "global_route: [llength $critical] of [dict size $late] late nets over $critical_length um held to $critical_layers"
+  if {[llength $critical] > 0} {
+    hold_nets_to_layers $critical $critical_layers
+    route_all
+    estimate_parasitics -global_routing
+    report_corners $build/grt.timing.txt layered
+  }
+}
 
 # repair on the global routes, after the level's own changes to them
 global_route -start_incremental
@@ -39,6 +81,20 @@ if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/grt.congestion.rpt
 } else {
   global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
+}
+
+# The guides keep the held layers, and the hold is released. Left in the
+# database, it made the top's detailed routing start with seven times the
+# violations and take four times as long. The nets of new buffers take a hold
+# over, so every net is released.
+if {[info exists critical] && [llength $critical] > 0} {
+  set signal_nets {}
+  foreach net [get_nets *] {
+    if {![[sta::sta_to_db_net $net] isSpecial]} {
+      lappend signal_nets $net
+    }
+  }
+  release_nets_from_layers $signal_nets
 }
 
 global_connect

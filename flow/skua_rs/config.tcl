@@ -82,10 +82,11 @@ set partition_clock_stages_max 8
 set partition_offset_margin 35
 set port_buffer BUFx4_ASAP7_75t_L
 
-# detailed routing changes layers by slack: held to its guides' layers, the
-# top's result-to-bus paths lost 75 ps more from global to detailed routing
-# and the routed repair left -175 ps (run 022)
-set route_guide_layers 0
+# detailed routing keeps to its guides' layers, which the estimate assumes.
+# Once the late long nets were held to M6 and M7 at global routing, this cost
+# 43 ps of setup against routing by slack on the same guides, and the routed
+# repair ended 20 ps better (runs/024).
+set route_guide_layers 1
 
 # routing
 set route_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
@@ -94,3 +95,9 @@ set route_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 # how far along each channel it reaches
 set crossing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15}
 set crossing_route_reach 8.0
+
+# nets over 50 um that miss setup at the first global route are held to M6
+# and M7, where routing by slack moved such nets in run 022
+set critical_slack 0.0
+set critical_length 50.0
+set critical_layers M6-M7
