@@ -313,13 +313,22 @@ one cause at a time is set to the drawn or extracted value.
      - 65.3%
 
 Removing the length or the coupling alone makes the share worse, because the
-fitted table already takes up their median (the guides are longer than the
-drawn wire, and the table is scaled down to match). Even with the extraction's
-own path resistance and total capacitance the estimate would bring only two
-thirds of the nets within 10%, so no per-layer table can reach 90%. The rest
-lies in how the delay is spread along the wire, in guides that run longer than
-the drawn wire and in the coupling, which the estimate lumps. The target stays
-open in ``signoff/pending``.
+fitted table already takes up their median. The guide length is the one that
+``report_wire_length -global_route`` gives, which counts one gcell (0.57 um)
+more for each wire than the routes lay. From gcell centre to gcell centre the
+guides are 0.98 (partition) and 1.02 (top) times the drawn wire (run 024).
+
+The last row is not timed. It keeps the estimator's own RC tree along the
+guides, scales all of a net's resistance and all of its capacitance so that
+its least resistance from driver to slowest load and its total capacitance
+equal the extraction's, and moves the net's delay by the slopes measured on
+that net, to first order. Timed, the same scaled trees bring 67.3% and 66.7%
+of the judged nets within 10% (run 024). An estimate along the guides whose
+totals were exactly right on every net would therefore still miss 10% on a
+third of the nets, because of how resistance and capacitance are spread along
+the wire and because the estimate lumps the coupling. This bounds the
+estimator, not the table: a table can bring a net within 10% with wrong
+totals. The target stays open in ``signoff/pending``.
 
 The table is a fixed point at the partition and not yet at the top. Refitted on
 the final layouts, every value of the partition's table moved by 4.2% or less
@@ -775,13 +784,15 @@ Layer RC table
    22 ps of flow setup slack for it and, with the fitted table in every
    stage, rose from 34.9% (run 018) to 42.7% of judged nets within 10%. The
    top lost 143 ps of setup (-210.4 ps against -66.9 ps after detailed
-   routing) and routes by slack.
+   routing) until its global routing held the late nets over 50 um to M6 and
+   M7 (run 024). It then lost 43 ps against routing by slack on the same
+   guides, and its routed repair ended at +35.2 ps.
 4. Keep clock trunks on the layers on which the router draws them, by the
    clock layer range of ``set_routing_layers``. The top's trunk is limited to
    M6 and M7 (``tech_clock_layers`` in ``flow/tech.py``).
 5. Expect the fit to stay well short of 90% of nets within 10%. On run 022
-   even the extraction's own path R and total C would bring only 66% of the
-   nets within 10%.
+   the estimator's own trees, given the extraction's path R and total C,
+   brought only 66% to 67% of the nets within 10%.
 
 Stage margins
 ~~~~~~~~~~~~~
