@@ -16,8 +16,8 @@ at five. Setup figures are the flow's, after its own extraction
 (``route.timing.txt``) and after the top's routed repair
 (``eco.timing.txt``). The correlation was judged with
 ``scripts/rc_correlation.py`` on the flow's own extraction and refitted on
-each run, so its figures compare among these runs only. Sign-off's extraction
-was not run on them.
+each run, and again on an extraction made as sign-off makes it (see below).
+Sign-off itself was not run.
 
 Which nets move
 ---------------
@@ -74,24 +74,37 @@ hold left in (T1), detailed routing began with 102,441 violations against
 Held and by slack on the same guides
 ------------------------------------
 
-=======  ==========================  ==========  ===============  ==========  ========  ==========  ===========
-Run      Guides                      Detailed    Setup SS after   After the   Detailed  Layer mix   Judged nets
-                                     routing     extraction, WNS  routed      routing   within 10%  within 10%
-                                                 / TNS (ps)       repair      (s)
-=======  ==========================  ==========  ===============  ==========  ========  ==========  ===========
-run 022  as released                 held        -210.4           --          --        62.7%       --
-B022     as released                 by slack    -66.9 / -2,047   +18.2       279       67.5%       34.1%
-T1h      late nets held, hold left   held        -109.1 / -678    --          1,096     68.5%       33.2%
-T1s      late nets held, hold left   by slack    -151.3 / -1,065  --          1,234     73.0%       33.6%
-T2h      late nets held, released    held        -28.2 / -28      +35.2       272       71.9%       36.5%
-T2s      late nets held, released    by slack    +14.9 / 0        +15.0       328       73.9%       35.4%
-=======  ==========================  ==========  ===============  ==========  ========  ==========  ===========
+=======  ==========================  ==========  ===============  ==========  ========  ===========  ===========
+Run      Guides                      Detailed    Setup SS after   After the   Detailed  Judged nets  Judged nets
+                                     routing     extraction, WNS  routed      routing   within 10%,  within 10%,
+                                                 / TNS (ps)       repair      (s)       flow's       sign-off's
+                                                                                        extraction   extraction
+=======  ==========================  ==========  ===============  ==========  ========  ===========  ===========
+run 022  as released                 held        -210.4           --          --        --           --
+B022     as released                 by slack    -66.9 / -2,047   +18.2       279       34.1%        35.8%
+T1h      late nets held, hold left   held        -109.1 / -678    --          1,096     33.2%        --
+T1s      late nets held, hold left   by slack    -151.3 / -1,065  --          1,234     33.6%        --
+T2h      late nets held, released    held        -28.2 / -28      +35.2       272       36.5%        37.4%
+T2s      late nets held, released    by slack    +14.9 / 0        +15.0       328       35.4%        36.6%
+=======  ==========================  ==========  ===============  ==========  ========  ===========  ===========
 
-Run 022's held route is that of its second pass, and its layer mix that of
-the first pass, which was held too. B022 is run 022's routed top judged the
-way these runs are. All routes ended with no violation. The flow as committed
-(T3) gave T2h's routed DEF byte for byte, and the same figures after the
-routed repair.
+==========================================  ==========  ==========  ==========
+Layer mix within 10%, sign-off's            B022        T2h         T2s
+extraction (flow's)
+==========================================  ==========  ==========  ==========
+nets whose drawn layers keep the guides'    65.2%       68.3%       68.4%
+R per um within 10%                         (67.5%)     (71.9%)     (73.9%)
+==========================================  ==========  ==========  ==========
+
+Run 022's held route is that of its second pass. Its first pass, also held,
+kept the layer mix within 10% on 62.7% of nets. B022 is run 022's routed top
+judged the way these runs are. Sign-off's extraction was made as the hand-off
+makes it (``flow/common/handoff_extract.tcl``, in OpenROAD) on each routed DEF
+before the routed repair; on B022 it gives 35.8% against the 35.6% that the
+record gives on the final layout. The layer mix differs between the two
+columns because each fit takes its own judged nets and table. All routes
+ended with no violation. The flow as committed (T3) gave T2h's routed DEF
+byte for byte, and the same figures after the routed repair.
 
 On the new guides the held route is 43 ps behind the route by slack, against
 143 ps on run 022's. Its one failing end is an input path
@@ -102,9 +115,11 @@ the first global route and so was not held. The routed repair took it to
 the same repair. The top therefore keeps to its guides' layers
 (``route_guide_layers 1``).
 
-The correlation gained little. Even held to its guides, the top's detailed
-routing kept the layer mix within 10% on only 71.9% of nets, against 78.0% at
-the partition, so most of the top's layer changes do not come from slack.
+The correlation gained 1.6 points of judged nets (35.8% to 37.4%) and 3.1
+points of layer mix. Even held to its guides, the top's detailed routing kept
+the layer mix within 10% on only 68.3% of nets, against 78.0% at the
+partition, and routed by slack on the same guides it kept as many, so most of
+the top's layer changes do not come from slack.
 
 Guide length
 ------------
@@ -186,8 +201,9 @@ sentence in ``doc/tables.rst`` is restated accordingly.
 Not done
 --------
 
-- Sign-off's extraction and timing were not run on the new layouts, and no
-  layout went past the routed repair.
+- Sign-off was not run on the new layouts, and no layout went past the
+  routed repair. The correlation on sign-off's way of extraction is of the
+  routed DEF before the repair, not of a final layout.
 - The nets over 50 um that were not late at the first global route
   (``_08883_``) are not held, so a late net can still be priced on slow
   layers until detailed routing.
