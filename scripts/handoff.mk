@@ -3,8 +3,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 # the run whose layouts the committed views in views/ are of; renew both
 # lines together with the views
-HANDOFF_RUN ?= 022
-HANDOFF_LAYOUT_COMMIT ?= eaad4e4
+HANDOFF_RUN ?= 024
+HANDOFF_LAYOUT_COMMIT ?= ebdb9dd
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
 # The standalone SDC is written in the open OpenROAD's timer, which sign-off
