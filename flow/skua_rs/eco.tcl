@@ -58,13 +58,89 @@ set_max_transition 300 [current_design]
 # the functional SDC holds scan_en by case analysis, so no earlier repair saw
 # the slew of its tree; sign-off judges it in both modes
 unset_case_analysis [get_ports scan_en]
+# Ring registers whose clock the routed trunk delays far behind the others
+# lose a level of the tree: the buffer above their leaf buffers is taken
+# out when it drives nothing else. In run 024 a trunk net that had to reach
+# the north edge through the partition's strip was drawn 238 um over a span
+# of 106 um, which the tree stage's estimate could not see, and put 14 top
+# registers 95 ps behind the mean and the ring clock's skew at 125 ps.
+set clock_late_limit 75
+extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+set arrivals {}
+foreach pin [all_registers -clock clk_ring -clock_pins] {
+  set full [get_full_name $pin]
+  set inst [$block findInst [string range $full 0 [string last / $full]-1]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [string is double -strict $arrival]} {
+    dict set arrivals $inst $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set late {}
+dict for {inst arrival} $arrivals {
+  if {$arrival >= $mean + $clock_late_limit} {
+    set leaf [net_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] && ![dict exists $late $leaf]} {
+      dict set late $leaf [list $inst $arrival]
+    }
+  }
+}
+set moved {}
+dict for {leaf record} $late {
+  lassign $record inst arrival
+  if {[dict exists $moved $leaf]} {
+    continue
+  }
+  set above_net [[$leaf findITerm A] getNet]
+  set above [net_driver $above_net]
+  if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+    continue
+  }
+  set only_buffers 1
+  foreach iterm [$above_net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set only_buffers 0
+    }
+  }
+  if {!$only_buffers || [llength [$above_net getBTerms]] > 0} {
+    continue
+  }
+  set feed [[$above findITerm A] getNet]
+  puts [format "eco: %s at %.1f ps, %.1f ps behind the ring registers' mean; %s taken out of its tree" \
+    [$inst getName] $arrival [expr {$arrival - $mean}] [$above getName]]
+  foreach iterm [$above_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict set moved [$iterm getInst] 1
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $above
+  odb::dbNet_destroy $above_net
+  if {[$feed getWire] ne "NULL"} {
+    odb::dbWire_destroy [$feed getWire]
+  }
+}
+unset_propagated_clock [all_clocks]
+
 # the repair's own global routes may run over the adjusted capacity within
 # the physical tracks, as the level's global routes do
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
 }
 source $::env(ROUTED_REPAIR)
-repair_routed $eco_setup_margin
+# the repair keeps 5 ps of hold in hand: with none, run 024 ended 1 ps short
+# at FF on a scan link, where the repair's extraction read +2.8 ps
+repair_routed $eco_setup_margin 5
 save_stage eco
 
 extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
