@@ -58,12 +58,12 @@ set scan_blocks {clk_ring {u_bank0 u_bank1 u_bank2 u_bank3}}
 # edge in um
 set hung_clock_pins {fakeregfile_64x64 {wclk rclk}}
 set regfile_clock_buffer BUFx12f_ASAP7_75t_L
-# both register file clocks are fed from two levels above the nearest leaf.
-# Fed from three, the write clocks met the write ports' hold with 986 hold
-# buffers after the tree instead of 1,500 (run 024, first pass), but on the
-# final layout their long input wires loaded the agent clock's small buffers
-# and put two agent port registers 60 ps from their mean, against 42 ps
-set regfile_clock_levels {wclk 2 rclk 2}
+# the write clock comes from a level higher up than the read clock: its
+# earlier edge meets the write ports' hold, where buffers on the address and
+# data pins had done so and cost them setup (run 024: 986 hold buffers after
+# the tree against 1,500, and 54 ps more setup at the tree stage); the read
+# clock launches read data, whose hold an earlier edge would break
+set regfile_clock_levels {wclk 3 rclk 2}
 set root_inset 1.0
 set cts_max_skew 30
 set hold_margin 12

@@ -130,6 +130,52 @@ dict for {leaf record} $late {
     odb::dbWire_destroy [$feed getWire]
   }
 }
+
+# the buffers of four sizes or smaller on those leaves' way up the tree are
+# made BUFx12f, whose delay depends less on the long wires they drive
+set upsized {}
+dict for {leaf record} $late {
+  set inst $leaf
+  for {set level 0} {$level < 4 && $inst ne ""} {incr level} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[regexp {^BUFx[234]_} [[$inst getMaster] getName]] && ![dict exists $upsized [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      dict set upsized [$inst getName] 1
+      foreach term {A Y} {
+        set net [[$inst findITerm $term] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+}
+# the register files' clock buffers hang long feed wires on the tree; a
+# small tree buffer that drives one is made BUFx12f as well, because in run
+# 024 two of them (BUFx4) put two agent port registers 60 ps behind their mean
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regfile_* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [regexp {^BUFx[234]_} [[$driver getMaster] getName]] && ![dict exists $upsized [$driver getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    dict set upsized [$driver getName] 1
+    foreach term {A Y} {
+      set net [[$driver findITerm $term] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+if {[dict size $upsized] > 0} {
+  puts "eco: [dict size $upsized] clock buffers made BUFx12f: [dict keys $upsized]"
+  detailed_placement
+}
 unset_propagated_clock [all_clocks]
 
 # the repair's own global routes may run over the adjusted capacity within
