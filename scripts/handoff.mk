@@ -4,7 +4,7 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 # the run whose layouts the committed views in views/ are of; renew both
 # lines together with the views
 HANDOFF_RUN ?= 024
-HANDOFF_LAYOUT_COMMIT ?= ebdb9dd
+HANDOFF_LAYOUT_COMMIT ?= 6167d09
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
 # The standalone SDC is written in the open OpenROAD's timer, which sign-off
