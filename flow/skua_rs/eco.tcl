@@ -184,9 +184,10 @@ if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
   puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
 }
 source $::env(ROUTED_REPAIR)
-# the repair keeps 5 ps of hold in hand: with none, run 024 ended 1 ps short
-# at FF on a scan link, where the repair's extraction read +2.8 ps
-repair_routed $eco_setup_margin 5
+# the repair keeps 20 ps of hold in hand: its extraction reads a scan link
+# between two of the top's leaves 14 ps better at FF than sign-off's, which
+# left run 024 1.0 ps short with no margin and 2.3 ps short with 5 ps
+repair_routed $eco_setup_margin 20
 save_stage eco
 
 extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
