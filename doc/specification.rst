@@ -671,10 +671,12 @@ with it doubled for setup and removed for hold, the top of run 022 keeps
 +12.3 ps, so the existing margins cover it. It stays a risk of the strip to
 be measured again on each layout.
 
-``clk_ring`` enters on M7 at the south-west corner, runs north over the
-south-west partition to the root buffer at the west end of the ring channel, and
-is buffered east along the channel to the four partition clock pins and the top
-registers. The SRAM clock pins are taken off the macro tree and hung on the
+``clk_ring`` enters on M7 at the south-west corner. The tree builder moves the
+root buffer to the crossing of the ring channel and the vertical channel, and
+the trunk reaches it east along the south edge and north up the vertical
+channel on M6 and M7. From the root the clock is buffered along both channels
+to the four partition clock pins, which lie at the inner corners beside it,
+and to the top registers. The SRAM clock pins are taken off the macro tree and hung on the
 register tree. ``clk_agent`` is local to the north end and ``clk_reg`` to the
 south end. The insertion delay and skew budgets are derived in
 `Sizes and margins`_.
@@ -868,9 +870,12 @@ boundary. The margins on each side exceed the 100 ps skew budget.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring clock runs about 160 um north over the south-west partition to the root
-and about 120 um east along the channel to the partition clock pins, about
-280 um of trunk.
+The ring clock runs about 130 um east along the south edge and 180 um north up
+the vertical channel to the root at the crossing of the channels, about 310 um
+of trunk, and the partition clock pins lie beside the root. On run 024 the
+trunk takes 195.6 to 220.9 ps to the partition clock pins, the partitions up
+to 254.9 ps from their pins to their flops, and the whole ring clock 413.1 to
+506.4 ps of insertion with 93.3 ps of skew (``make clock-skew``).
 
 .. list-table::
    :header-rows: 1

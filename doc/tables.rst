@@ -10,9 +10,10 @@ and the margin that would hold it. Both are generated from a signed-off run and
 committed under ``tables/`` with the data they were fitted on, so that later
 partitions can start from them.
 
-The figures in this chapter are read from the committed tables and run records.
-They are those of the final run 022 (its second pass) unless another run is
-named. None was measured again for this chapter.
+The figures in this chapter are read from the committed tables and run records,
+and each names its run. The committed tables are those of run 024's final
+layouts, and the layer tables in use were fitted on its second pass. None was
+measured again for this chapter.
 
 
 Layer RC table
@@ -459,21 +460,23 @@ are copies.
      - scan inputs whose worst path starts at the same flop at placement and
        at sign-off
    * - scan input, re-ordered
-     - scan inputs whose worst path starts elsewhere at sign-off, because the
-       chains are re-ordered after the tree
+     - scan inputs whose worst path starts elsewhere at sign-off, as when the
+       chains were re-ordered after the tree (up to run 022)
 
 Use in the flow
 ~~~~~~~~~~~~~~~
 
 The margins are settings of ``flow/<level>/config.tcl``. The placement
-uncertainty and the clock gate lead are applied by
-``flow/common/gate_clocks.tcl``, which ``flow/common/place.tcl`` sources after
-loading the power grid. It holds every register clock pin at a latency of 0 of
-its own, sets the clock pins of the clock gates early by
-``gate_clock_advance``, and sets the setup uncertainty of each listed clock to
-the sum of its parts. Neither reaches the tree stage.
+uncertainty and the clock model are applied by ``flow/common/gate_clocks.tcl``.
+Before the trial tree (``preplace``) it holds every register clock pin at a
+latency of 0 of its own and sets the clock pins of the clock gates early by
+``gate_clock_advance``. At the place stage, and when the margin script times
+the placement, it reads the trial tree's latencies instead
+(``build/<level>/trial.latency.tcl``, kept from run 024 in
+``tables/latency/``). In both it sets the setup uncertainty of each listed
+clock to the sum of its parts. None of it reaches the tree stage.
 
-.. list-table:: Margin settings (run 022)
+.. list-table:: Margin settings (run 024)
    :header-rows: 1
 
    * - Setting
@@ -487,34 +490,44 @@ the sum of its parts. Neither reaches the tree stage.
    * - ``gate_clock_advance``
      - 80 ps
      - 65 ps
-     - placement timing
+     - placement timing before the trial tree
    * - ``place_setup_margin``
-     - 85 ps
-     - 0 ps
-     - setup repair at placement
+     - 210 ps
+     - 215 ps
+     - setup repair at placement (``preplace`` and ``place``)
    * - ``setup_margin``
-     - 75 ps
+     - 115 ps
+     - 230 ps
+     - setup repair after the tree, and on the partition's global routes
+   * - ``grt_setup_margin``
+     - (``setup_margin``)
      - 10 ps
-     - setup repair after the tree and on the global routes
+     - setup repair on the global routes
+   * - ``early_design_margin``
+     - 20%
+     - 20%
+     - slew and load limits kept in hand by ``repair_design`` until global
+       routing
 
 The 28 ps are the specification's clock uncertainty. The 50 ps are the tree
-allowance, which models the tree at placement.
+allowance, which covers the on-chip variation of the clock paths that ideal
+clocks at placement leave out.
 
-.. list-table:: Stage margins held by the flow (run 022)
+.. list-table:: Stage margins held by the flow (run 024)
    :header-rows: 1
 
    * - Stage
      - Partition
      - Top
    * - placement, ``clk_ring``
-     - 135 ps (50 + 85)
-     - 50 ps (50 + 0)
+     - 260 ps (50 + 210)
+     - 265 ps (50 + 215)
    * - placement, ``clk_agent`` and ``clk_reg``
      -
-     - 0 ps
-   * - tree and global routing, every clock
-     - 75 ps
-     - 10 ps
+     - 215 ps
+   * - tree, every clock
+     - 115 ps
+     - 230 ps
 
 Derivation
 ~~~~~~~~~~
@@ -542,22 +555,23 @@ margin plus 15 ps.
 
 The settings came from these measurements:
 
-- Placement allowance, 50 ps at both levels. It is the median loss of the
-  register class from placement to the tree on the first pass of run 022, 50
-  ps at the partition and 54 ps at the top. Run 018 gave 50 ps at the top.
-- Clock gate lead, 80 ps at the partition. After the tree the gates' clock
-  pins arrived 53 to 115 ps (median 82) ahead of the registers' mean, and the
-  enables lost that delay (run 012).
-- Clock gate lead, 65 ps at the top. The top's 42 clock gate enables lost 115
-  ps from placement to the tree in the first pass of run 022, of which the
-  allowance pays 50.
-- Placement margin, 135 ps at the partition. Run 012's trial D repaired
-  placement with 135 ps (the worst placement loss of its trial C less 15 ps),
-  of which the allowance now holds 50 ps and the repair 85 ps.
-- Tree margin, 75 ps at the partition. With the 15 ps it covers the worst
-  loss after the tree (85.2 ps) of run 012's trial with a 45 ps margin.
-- The top's repair margins (0 ps at placement, 10 ps after the tree) were not
-  derived from the table.
+- Placement allowance, 50 ps at both levels. It was the median loss of the
+  register class from placement to the tree on the first pass of run 022,
+  50 ps at the partition and 54 ps at the top. With the trial tree's
+  latencies the skew part of that loss is modelled, and the allowance is
+  kept for the clock paths' on-chip variation.
+- Clock gate lead, 80 ps at the partition and 65 ps at the top, before the
+  trial tree only. After it each gate takes its own branch's lead.
+- Placement margin, 260 ps at the partition and 265 ps on ``clk_ring`` at the
+  top. The largest losses of the second pass of run 024 were 255.0 ps and
+  255.6 ps, and each margin holds that with about 20 ps to spare, because the
+  next run's repairs move the losses.
+- Tree margin, 115 ps at the partition and 230 ps at the top, from the
+  second pass's largest losses after the tree, 114.0 ps and 225.7 ps, in the
+  same way.
+- The top's global-route stage keeps 10 ps, because the global-route
+  estimate puts the top's clocks late and its repair would otherwise spend
+  area on paths that the extraction does not see late.
 
 Loss by cause
 ~~~~~~~~~~~~~
@@ -608,8 +622,39 @@ Placement times ideal clocks, so at placement the launch and capture parts are
 each about the clock latency at sign-off and of opposite sign. Their sum is
 the change of skew.
 
-Results
-~~~~~~~
+Results of run 024
+~~~~~~~~~~~~~~~~~~
+
+Run 024 builds placement on a trial tree, holds the margins above and sizes
+no cell down after placement (``runs/024-stage-margins.rst``). Its final
+layouts were measured with ``make stage-margins-<level> ANALYSIS_RUN=024``.
+
+.. list-table:: Final layouts of run 024
+   :header-rows: 1
+
+   * - Level and stage
+     - Margin
+     - Largest loss
+     - Endpoints over margin plus 15 ps
+   * - partition, placement
+     - 260 ps
+     - 214.1 ps (``u_compare.request[32]``)
+     - 0
+   * - partition, tree
+     - 115 ps
+     - 93.2 ps (``u_put.g_entry[11].upper[1]``)
+     - 0
+   * - top, placement
+     - 265 ps (``clk_ring``), 215 ps (other clocks)
+     - 292.2 ps (``u_ring_to_agent_queue.g_regfile[1].u_regfile.u_macro/raddr_in[5]``)
+     - 15, all register file inputs in ``clk_agent``
+   * - top, tree
+     - 230 ps
+     - 236.1 ps (``u_home_dispatch.lookup_request1[77]``)
+     - 0
+
+Results of run 022
+~~~~~~~~~~~~~~~~~~
 
 The figures of this section were measured again with the script as described
 above on the saved stages and sign-off outputs of run 022 (``make
@@ -1082,22 +1127,23 @@ Layer RC table
 Stage margins
 ~~~~~~~~~~~~~
 
-1. Start from the per-class derived margins of the level that the new one
-   resembles. For a partition, run 022 gives 145 ps at placement (the ring
-   register D pins, with the re-ordered scan links set aside) and 100 ps after
-   the tree, with the 50 ps allowance and the clock gate lead in place. The
-   placement figure includes the allowance.
-2. Model the tree at placement rather than padding the margin. Set the
-   allowance to the median loss of the register class from placement to the
-   tree, and the clock gate lead to what the enables lose beyond it, or to the
-   gates' arrival ahead of the registers' mean after the tree. The cause table
-   shows how much of a class's loss is clock skew.
+1. Start from the margins of the level that the new one resembles. Run 024
+   holds 260 ps at the partition's placement (50 ps of allowance and
+   210 ps of ``place_setup_margin``) and 115 ps after the tree, and 265 ps
+   and 230 ps at the top. The placement figure includes the allowance.
+2. Model the tree at placement rather than padding the margin. The trial
+   tree (``flow/common/tree_trial.tcl``) gives every register, clock gate and
+   macro clock pin the latency that the level's own tree stage will give it,
+   and the chains the order of its leaves, so only wire, cell and hold-buffer
+   changes are left for the margin. Lock the registers and clock gates at the
+   place stage, or the tree stage builds another tree.
 3. After the first routed run, run ``make stage-margins-<level>`` and ``make
    hold-buffers``. Set ``place_setup_margin`` to the derived placement margin
-   less the allowance, and ``setup_margin`` to the derived tree margin. Read
-   the cause table before raising a margin. Path changes and hold buffers
-   added after the stage are not errors of the estimate, and a clock skew that
-   repeats is better modelled at placement than held as margin.
+   less the allowance, and ``setup_margin`` to the derived tree margin, with
+   some 20 ps to spare, because the next run's repairs move the losses. Read
+   the cause table before raising a margin. Cells sized down after the stage
+   and nets buffered late for slew are better prevented (``-skip_size_down``
+   from the tree on, ``early_design_margin``) than held as margin.
 
 Traps
 ~~~~~
@@ -1130,13 +1176,14 @@ Traps
        The eco stage repairs on the extraction. The partition still repairs
        hold there.
    * - Re-ordered scan links
-     - The chains are re-ordered by clock leaf after the tree (run 018), so a
-       scan input's path at placement starts at another flop than at
-       sign-off. Its loss reached 376.3 ps at the partition and 4,018.1 ps at
-       the top in run 022.
-     - The margin script puts such inputs in classes of their own and their
-       loss under path change, so that it can be told from the estimate's. No
-       margin was raised for them.
+     - Re-ordered by clock leaf after the tree (run 018), a scan input's path
+       at placement started at another flop than at sign-off. Its loss
+       reached 376.3 ps at the partition and 4,018.1 ps at the top in
+       run 022.
+     - The chains are re-ordered at placement by the trial tree's leaves, and
+       the tree stage builds the same leaves (run 024: 566 and 413 links
+       between leaves in both stages). The margin script still puts inputs
+       whose link changed in a class of their own.
    * - Allowance in the placement slack (run 022, first tables)
      - Placement was timed with the allowance in the clock uncertainty, so the
        allowance was hidden in the slack and the top's placement margin read
