@@ -16,6 +16,8 @@ layout_settings = tools/layout_settings.tcl
 layout_tool_files = tools/check_log.py tools/layout_settings.tcl
 # the repair of a routed layout, for a level's eco stage
 routed_repair = tools/routed_repair.tcl
+# the hold repair of a level's hold stage
+hold_repair = tools/hold_repair.tcl
 
 # pictures come from the open tool, which reads the DEF
 picture_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
