@@ -45,9 +45,9 @@ extra_lib_fast_skua_rs := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 # wire estimates at every stage come from the level's fitted layer table
 layer_rc = tables/rc/$(1)/layer_rc.tcl
 
-layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) \
+layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech LAYOUT_SETTINGS=$(layout_settings) HOLD_SPEF=$(BUILD)/$(1)/eco.spef \
   LAYER_RC=$(call layer_rc,$(1)) CTS_SCRIPT=$(cts_script_$(1)) \
-  THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
+  THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) HOLD_REPAIR=$(hold_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))"
 
 $(BUILD)/tech/inputs.sha: FORCE
@@ -131,6 +131,22 @@ $(eval $(call level_rules,skua_rs))
 # level with an eco.tcl repairs its routed database in a stage of its own
 corner_setup := flow/common/corners.tcl
 
+# the stage that the finishing stage starts from
+last_routed_stage = $(if $(wildcard flow/$(1)/hold.tcl),hold,$(if $(wildcard flow/$(1)/eco.tcl),eco,route))
+
+# a level with a hold.tcl repairs hold on its eco stage's routes, timed on an
+# extraction made as sign-off's is (the open extractor, as for the hand-off)
+define hold_stage
+$(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco.def flow/common/handoff_extract.tcl $(tech_files)
+	@echo "$(1): eco extraction"
+	@$(call layout_environment,$(1)) EXTRACT_DEF=$(BUILD)/$(1)/eco.def HANDOFF_SPEF=$$@.new \
+	  $$(HANDOFF_EXTRACTOR) flow/common/handoff_extract.tcl > $(BUILD)/$(1)/eco.extract.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/eco.extract.log; exit 1; }
+	@$(layout_log_check) $(BUILD)/$(1)/eco.extract.log
+	@mv $$@.new $$@
+$(call layout_stage,$(1),hold,flow/$(1)/hold.tcl,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef flow/$(1)/config.tcl $(corner_setup) $(hold_repair))
+endef
+
 define back_end_rules
 $$(eval $$(call layout_stage,$(1),trial,flow/common/tree_trial.tcl,$(BUILD)/$(1)/preplace.odb flow/$(1)/config.tcl $(corner_setup) $(cts_script_$(1)) $(cts_sources_$(1))))
 $$(eval $$(call layout_stage,$(1),place,flow/common/place.tcl,$(BUILD)/$(1)/preplace.odb $(BUILD)/$(1)/trial.odb flow/$(1)/config.tcl flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/common/gate_clocks.tcl))
@@ -138,7 +154,8 @@ $$(eval $$(call layout_stage,$(1),cts,$(cts_script_$(1)),$(BUILD)/$(1)/place.odb
 $$(eval $$(call layout_stage,$(1),grt,flow/common/global_route.tcl,$(BUILD)/$(1)/cts.odb flow/$(1)/config.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/route_regions.tcl) $(corner_setup)))
 $$(eval $$(call layout_stage,$(1),route,flow/common/route.tcl,$(BUILD)/$(1)/grt.odb flow/$(1)/config.tcl $(corner_setup)))
 $$(if $$(wildcard flow/$(1)/eco.tcl),$$(eval $$(call layout_stage,$(1),eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/route.odb flow/$(1)/config.tcl $(corner_setup) $(routed_repair))))
-$$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/$$(if $$(wildcard flow/$(1)/eco.tcl),eco,route).odb flow/$(1)/config.tcl $(corner_setup)))
+$$(if $$(wildcard flow/$(1)/hold.tcl),$$(eval $$(call hold_stage,$(1))))
+$$(eval $$(call layout_stage,$(1),final/final,flow/common/finish.tcl,$(BUILD)/$(1)/$$(call last_routed_stage,$(1)).odb flow/$(1)/config.tcl $(corner_setup)))
 
 # the stream takes the cells' layouts from the kit; the SRAMs have none
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def $(extra_gds_$(1))

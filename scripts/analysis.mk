@@ -98,7 +98,7 @@ hold-buffers: hold-buffers-filter_bank hold-buffers-skua_rs
 
 # hold buffers by the class of path they sit on, after each stage from the tree on
 hold_stages_filter_bank := cts grt route final
-hold_stages_skua_rs := cts grt route eco final
+hold_stages_skua_rs := cts grt route eco hold final
 
 hold-buffers-%: $(BUILD)/tech/tech.tcl
 	python3 scripts/hold_buffers.py --level $* --build $(BUILD)/$* --stages $(hold_stages_$*) \

@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/config.tcl
-if {[file exists $flow_dir/$level/eco.tcl]} {
+if {[file exists $flow_dir/$level/hold.tcl]} {
+  load_stage hold
+} elseif {[file exists $flow_dir/$level/eco.tcl]} {
   load_stage eco
 } else {
   load_stage route

@@ -2,14 +2,19 @@
 # is: the final DEF with the kit's extraction rules, and the via resistances of
 # the platform's RC file set on the cut layers, which the technology LEF leaves
 # without one. It runs in the open OpenROAD (doc/handoff.rst, Standalone
-# constraints), which reads the DEF but not the flow's database.
+# constraints), which reads the DEF but not the flow's database. The top's
+# hold stage times its eco stage's DEF on the same extraction (EXTRACT_DEF).
 source $::env(TECH_DIR)/tech.tcl
 set_thread_count $::env(THREADS)
 
 foreach path [concat $tech_lef $::env(EXTRA_LEF)] {
   read_lef $path
 }
-read_def $::env(BUILD_DIR)/final/final.def
+if {[info exists ::env(EXTRACT_DEF)]} {
+  read_def $::env(EXTRACT_DEF)
+} else {
+  read_def $::env(BUILD_DIR)/final/final.def
+}
 set tech [ord::get_db_tech]
 
 set stream [open $tech_platform/setRC.tcl]
