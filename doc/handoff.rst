@@ -68,11 +68,12 @@ Committed views
 
 The LEF, Liberty and standalone SDC files of both levels are committed in
 ``views/<level>/``. ``make handoff-views`` builds them and copies them there.
-Their first lines name the run whose layouts they come from, which is set by
-``HANDOFF_RUN`` and ``HANDOFF_LAYOUT_COMMIT`` in ``scripts/handoff.mk``. These
-two settings are renewed in the same commit as the views. The committed views
-are those of run 022, rebuilt from its layouts (commit eaad4e4), and
-``scripts/handoff.mk`` sets run 022 and commit eaad4e4.
+Their first lines name the run whose layouts they come from, which is set for
+each level by ``HANDOFF_RUN_<level>`` and ``HANDOFF_LAYOUT_COMMIT_<level>`` in
+``scripts/handoff.mk``. These settings are renewed in the same commit as the
+views. The committed views are the partition's of run 024 (layout commit
+ebdb9dd) and the top's of run 026 (layout commit 446aa36), which is run
+024's top with a hold stage after its eco stage.
 
 ``make signoff`` builds the views of each level into ``build/handoff/`` before
 that level's sign-off run, and the ``[[rebuilt]]`` entries of

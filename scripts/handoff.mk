@@ -1,10 +1,13 @@
 BUILD ?= build
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
-# the run whose layouts the committed views in views/ are of; renew both
-# lines together with the views
-HANDOFF_RUN ?= 024
-HANDOFF_LAYOUT_COMMIT ?= 6167d09
+# the run whose layouts the committed views in views/ are of, and the commit
+# that the layout was built from, for each level; renew them together with
+# the views
+HANDOFF_RUN_filter_bank ?= 024
+HANDOFF_LAYOUT_COMMIT_filter_bank ?= ebdb9dd
+HANDOFF_RUN_skua_rs ?= 026
+HANDOFF_LAYOUT_COMMIT_skua_rs ?= 446aa36
 HANDOFF_JOBS ?= $(THREADS)
 HANDOFF_TIMER ?= openroad -no_splash -exit -threads 1
 # The standalone SDC is written in the open OpenROAD's timer, which sign-off
@@ -48,7 +51,7 @@ handoff_block_lib_skua_rs_slow := $(BUILD)/filter_bank/views/filter_bank_slow.li
 handoff_block_lib_skua_rs_typical := $(BUILD)/filter_bank/views/filter_bank_typical.lib
 handoff_block_lib_skua_rs_fast := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
-handoff_source = the final layout of run $(HANDOFF_RUN)
+handoff_source = the final layout of run $(HANDOFF_RUN_$(1))
 # $(1) level, $(2) corner
 handoff_sdc_liberty = SDC_LIBERTY="$$$$(cat $(handoff_liberty_$(2))) $(handoff_block_lib_$(1)_$(flow_corner_$(2)))"
 handoff_small = $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
@@ -68,7 +71,7 @@ define handoff_rules
 $(HANDOFF_WORK)/$(1)/inputs.sha: FORCE
 	@$$(call content_stamp,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef \
 	  $(BUILD)/tech/tech.tcl $(BUILD)/tech/lef.txt $(tech_liberty_SS) $(tech_liberty_TT) $(tech_liberty_FF) \
-	  $(extra_lef_$(1)) $(foreach corner,slow typical fast,$(handoff_block_lib_$(1)_$(corner))),$(HANDOFF_RUN))
+	  $(extra_lef_$(1)) $(foreach corner,slow typical fast,$(handoff_block_lib_$(1)_$(corner))),$(HANDOFF_RUN_$(1)))
 
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).lvs.v $(HANDOFF_WORK)/$(1)/supply.txt &: \
   $(HANDOFF_WORK)/$(1)/inputs.sha flow/common/handoff.tcl
@@ -90,12 +93,12 @@ $(HANDOFF_WORK)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.sha flow/common/vie
 $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/$(1)_slow.lib
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/$(1).lef $(HANDOFF_WORK)/$(1)/supply.txt scripts/handoff.py
-	python3 scripts/handoff.py view --kind lef --raw $$< --out $$@ --source "$$(handoff_source)" \
+	python3 scripts/handoff.py view --kind lef --raw $$< --out $$@ --source "$$(call handoff_source,$(1))" \
 	  --supply-shapes $(HANDOFF_WORK)/$(1)/supply.txt
 
 $(foreach corner,$(handoff_corners),
 $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(HANDOFF_WORK)/$(1)/$(1)_$(flow_corner_$(corner)).lib scripts/handoff.py
-	python3 scripts/handoff.py view --kind lib --raw $$< --out $$@ --source "$$(handoff_source)" \
+	python3 scripts/handoff.py view --kind lib --raw $$< --out $$@ --source "$$(call handoff_source,$(1))" \
 	  --clock-pins $(handoff_clocks_$(1))
 )
 
@@ -125,7 +128,7 @@ $(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc: $(HANDOFF_WORK)/$(1)/extracted.s
 	  echo "$(1): the timer warned while reading constraints/$(1).$(mode).sdc"; exit 1; fi
 	@grep '^reference' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log
 	python3 scripts/handoff.py view --kind sdc --raw $(HANDOFF_WORK)/$(1)/$(1).$(mode).$(corner).sdc --out $$@.new \
-	  --source "constraints/$(1).$(mode).sdc at $(corner) and $$(handoff_source)"
+	  --source "constraints/$(1).$(mode).sdc at $(corner) and $$(call handoff_source,$(1))"
 	tclsh scripts/check_sdc.tcl $$@.new
 	@mv $$@.new $$@
 ))
@@ -139,9 +142,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT_$(1))/parasitics/%.spef
 $(HANDOFF_DIR)/$(1)/MANIFEST: $$(call handoff_small,$(1)) $$(call handoff_large,$(1)) views/README.rst scripts/handoff.py \
   $(SIGNOFF_OUT_$(1))/report.json
 	cp views/README.rst $(HANDOFF_DIR)/$(1)/README.rst
-	python3 scripts/handoff.py manifest --level $(1) --folder $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN) \
-	  --layout-commit $(HANDOFF_LAYOUT_COMMIT) --commit "$$$$(git describe --always --dirty --abbrev=12)" \
-	  --note "parasitics: the sign-off extraction of run $(HANDOFF_RUN) ($(SIGNOFF_OUT_$(1))/parasitics), which was signed off" \
+	python3 scripts/handoff.py manifest --level $(1) --folder $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN_$(1)) \
+	  --layout-commit $(HANDOFF_LAYOUT_COMMIT_$(1)) --commit "$$$$(git describe --always --dirty --abbrev=12)" \
+	  --note "parasitics: the sign-off extraction of run $(HANDOFF_RUN_$(1)) ($(SIGNOFF_OUT_$(1))/parasitics), which was signed off" \
 	  --note "the Liberty views rest on the flow's own extraction (final/final.spef)" \
 	  --note "the standalone SDC files rest on the hand-off extraction: the kit's rules with the platform's via resistances" \
 	  --signoff-report $(SIGNOFF_OUT_$(1))/report.json \
