@@ -1,9 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of Skua-RS is the commit tagged ``v1.0``. Its layouts are those of
-run 022 (commit eaad4e4, five threads). A clean checkout of commit ffa6a05,
-whose flow the release keeps unchanged, rebuilt both layouts identically. The record of the release is ``runs/023-release.rst``.
+Release 1.0 of Skua-RS is commit 4f3afde; the repository holds no tag for
+it. Its layouts are those of run 022 (commit eaad4e4, five threads). A clean
+checkout of commit ffa6a05, whose flow the release keeps unchanged, rebuilt
+both layouts identically. The record of the release is
+``runs/023-release.rst``.
 
 
 Delivered

@@ -11,9 +11,11 @@ committed under ``tables/`` with the data they were fitted on, so that later
 partitions can start from them.
 
 The figures in this chapter are read from the committed tables and run records,
-and each names its run. The committed tables are those of run 024's final
-layouts, and the layer tables in use were fitted on its second pass. None was
-measured again for this chapter.
+and each names its run. The committed tables are those of the final layouts:
+the partition's of run 024 (which run 026 rebuilt byte for byte) and the
+top's of run 026 (run 024's top with a hold stage after its eco stage). The
+layer tables in use were fitted on run 024's second pass. None was measured
+again for this chapter.
 
 
 Layer RC table
@@ -652,6 +654,37 @@ layouts were measured with ``make stage-margins-<level> ANALYSIS_RUN=024``.
      - 230 ps
      - 236.1 ps (``u_home_dispatch.lookup_request1[77]``)
      - 0
+
+Results of run 026
+~~~~~~~~~~~~~~~~~~
+
+Run 026 adds a hold stage after the top's eco stage
+(``runs/026-hold-stage.rst``); the partition is run 024's. The top's final
+layout was measured with ``make stage-margins-skua_rs ANALYSIS_RUN=026``.
+
+.. list-table:: The top's final layout, run 026 against run 024
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Largest loss
+     - Endpoints over margin plus 15 ps
+   * - placement
+     - 265 ps (``clk_ring``), 215 ps (other clocks)
+     - 288.8 ps (``u_ring_to_agent_queue.g_regfile[1].u_regfile.u_macro/raddr_in[2]``)
+     - 17 (run 024: 15): 16 register file inputs in ``clk_agent`` and
+       ``u_agent_to_ring_queue.head_flit[102]/D``
+   * - tree
+     - 230 ps
+     - 265.8 ps (``u_agent_to_ring_queue.head_flit[102]/D``)
+     - 2 (run 024: 0)
+
+The new misses start at ``u_agent_to_ring_queue.g_regfile[1]``'s read clock.
+Their loss is wire (236.6 ps of the 265.8 ps): the hold stage's routing drew
+the register file's read data round the congestion where its new buffers
+stand, and the net into ``head_flit[102]`` went from 54.6 to 254.7 ps of wire
+delay at SS. Both endpoints keep 334 ps or more of setup slack at sign-off.
+The RC correlation of the top's final layout is 36.0% (36.6% on run 024).
 
 Results of run 022
 ~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006,2026-12-19,skua_rs,place,-946.8,-36721.4,,,,,,result buffer regions; dropped
 006,2026-12-19,skua_rs,place,50.1,0,,254613,,4572,19455,setup repair at placement; clk_agent 96.1; margins for ring pins; gap rows cut
 007,2026-12-20,skua_rs,place,95.4,0,,277039,,,,injection points in the RTL; no regions; clk_agent 212.3
-007,2026-12-20,skua_rs,place,63.9,0,,263700,,,19683,regions for each side's result buffers, injection points and bus ends; clk_agent 168.4
+007,2026-12-20,skua_rs,place,63.9,0,,263700,,,19683,"regions for each side's result buffers, injection points and bus ends; clk_agent 168.4"
 007,2026-12-20,skua_rs,place,60.7,0,,211739,,,,trial: partition centre-bound pins at the inner corner (scratch copy of the partition flow)
 007,2026-12-20,skua_rs,place,93.6,0,,53085,,,,trial: ring channel 23.76 um (past the limit); utilization 40.4%
 007,2026-12-20,skua_rs,place,73.6,0,,9645,,,,trial: ring channel 35.91 um (past the limit); utilization 31.2%
@@ -78,6 +78,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,2026-12-20,filter_bank,signoff,101.8,0,12.3,,0,5028,25449,SIGNOFF PASS; IR 0.49%; 37.96 mW; RC 43.6%; stage margins 5 / 3 endpoints over
 022,2026-12-20,skua_rs,cts,60.5,0,12.0,,,,,second pass: trunk on M6-M7; two BUFx4 in front of each partition clock pin at the tree stage; no hold repair on global routes
 022,2026-12-20,skua_rs,route,-66.9,-2046.8,-2.8,,0,,,second pass: detailed routing by slack; held to the guides' layers the same routes gave -210.4 ps
-022,2026-12-20,skua_rs,eco,18.2,0,1.7,,0,,,routed repair on the extraction, 2 rounds; 1677 hold buffers in all (4628 in run 018)
+022,2026-12-20,skua_rs,eco,18.2,0,1.7,,0,,,"routed repair on the extraction, 2 rounds; 1677 hold buffers in all (4628 in run 018)"
 023,2026-12-21,filter_bank,release,101.8,0,12.3,,0,5028,25449,SIGNOFF PASS with --release on run 022's layouts (commit 202d0dd); a clean rebuild of commit ffa6a05 gave the same DEF and the same sign-off figures
 023,2026-12-21,skua_rs,release,20.4,0,4.3,,0,3711,16574,SIGNOFF PASS with --release on run 022's layouts (commit 202d0dd); a clean rebuild of commit ffa6a05 gave the same DEF and the same sign-off figures; hand-off views check 0.0 ps
+024,2026-12-21,filter_bank,signoff,72.5,0,14.3,,0,5038,25449,third pass (ebdb9dd): SIGNOFF PASS; IR 0.49%; 38.09 mW; stage margins 0 / 0 over; RC 43.1%
+024,2026-12-21,skua_rs,eco,74.0,0,11.7,,0,,,fifth build (f87b789): flow's own extraction; eco keeps 20 ps of hold; two late leaves' tree level taken out
+024,2026-12-21,skua_rs,signoff,71.0,0,-2.2,,0,,16574,"hold at FF -2.2 ps on three scan links (slack group, rebuilt in run 026); the full run was cut off by the machine's shutdown; stage margins 15 / 0 over; RC 36.6%"
+026,2026-12-21,filter_bank,signoff,72.5,0,14.3,,0,5038,25449,run 024's partition rebuilt byte for byte on a new machine; SIGNOFF PASS and release bars
+026,2026-12-21,skua_rs,hold,41.3,0,11.7,,0,,,new hold stage on an extraction made as sign-off's: 33 buffers for 23 endpoints under 10 ps; routed clean in two calls; flow's own extraction
+026,2026-12-21,skua_rs,signoff,72.3,0,10.8,,0,3903,16574,sign-off slack and every other check pass; flat +65.6 / +10.7; stage margins 17 / 2 over; RC 36.0%
