@@ -4,35 +4,35 @@ filter_bank,bench_full_sets_lookups_per_kcycle,1600
 filter_bank,bench_full_sets_retries,0
 filter_bank,bench_lookup_latency_cycles,7
 filter_bank,bench_lookups_per_kcycle,2000
-filter_bank,bench_records_in_use_max,13
-filter_bank,cell_area_um2,5027.81
+filter_bank,bench_records_in_use_max,16
+filter_bank,cell_area_um2,5037.81
 filter_bank,core_area_um2,19070.8
 filter_bank,die_area_um2,20299.5
 filter_bank,excepted_endpoints,0
 filter_bank,exceptions,1
-filter_bank,hold_slack_ns,0.012257
+filter_bank,hold_slack_ns,0.014316
 filter_bank,period_ns,0.943
-filter_bank,power_mw,37.9644
-filter_bank,setup_slack_ns,0.101841
+filter_bank,power_mw,38.0921
+filter_bank,setup_slack_ns,0.07249
 filter_bank,synth_cells,25449
 filter_bank,timed_endpoints,27846
-filter_bank,wire_length_um,313312
+filter_bank,wire_length_um,318724
 skua_rs,bench_cycles,10382
 skua_rs,bench_full_sets_lookups_per_kcycle,1600
 skua_rs,bench_full_sets_retries,0
 skua_rs,bench_lookup_latency_cycles,7
 skua_rs,bench_lookups_per_kcycle,2000
-skua_rs,bench_records_in_use_max,13
-skua_rs,cell_area_um2,3710.57
+skua_rs,bench_records_in_use_max,16
+skua_rs,cell_area_um2,3903.08
 skua_rs,core_area_um2,89128.9
 skua_rs,die_area_um2,94479.2
 skua_rs,excepted_endpoints,528
 skua_rs,exceptions,11
-skua_rs,hold_slack_ns,0.004263
+skua_rs,hold_slack_ns,0.010757
 skua_rs,max_delays_ns,1.5
 skua_rs,period_ns,0.943
-skua_rs,power_mw,190.64
-skua_rs,setup_slack_ns,0.020397
+skua_rs,power_mw,191.498
+skua_rs,setup_slack_ns,0.072266
 skua_rs,synth_cells,16574
 skua_rs,timed_endpoints,27068
-skua_rs,wire_length_um,492020
+skua_rs,wire_length_um,477609
