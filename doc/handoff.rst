@@ -212,12 +212,12 @@ the models' tables. Up to run 022 the tolerance was 2 ps, set for one file a
 mode whose reference registers differed from sign-off's; the top then missed
 it in functional setup by up to 3.9 ps.
 
-The table gives the worst slack of the committed views of run 022, in ps,
-against run 022's sign-off (``build/signoff/<level>/report.json``). Each
-session also found the LEF and Liberty pins alike and every loaded net
-annotated.
+The table gives the worst slack of the committed views of run 026 (the
+partition's are run 024's, rebuilt byte for byte), in ps, against run 026's
+sign-off (``build/signoff/<level>/report.json``). Each session also found the
+LEF and Liberty pins alike and every loaded net annotated.
 
-.. list-table:: Integration check on run 022 (``make handoff-check``)
+.. list-table:: Integration check on run 026 (``make handoff-check``)
    :header-rows: 1
 
    * - Level
@@ -231,100 +231,99 @@ annotated.
    * - ``filter_bank``
      - func
      - SS
-     - +101.8
-     - +101.8
-     - +26.7
-     - +26.7
+     - +72.5
+     - +72.5
+     - +37.0
+     - +37.0
      - 0.0
    * - ``filter_bank``
      - func
      - TT
-     - +147.8
-     - +147.8
-     - +17.7
-     - +17.7
+     - +127.3
+     - +127.3
+     - +23.0
+     - +23.0
      - 0.0
    * - ``filter_bank``
      - func
      - FF
-     - +169.2
-     - +169.2
-     - +12.3
-     - +12.3
+     - +154.2
+     - +154.2
+     - +14.3
+     - +14.3
      - 0.0
    * - ``filter_bank``
      - shift
      - SS
-     - +9158.8
-     - +9158.8
-     - +26.7
-     - +26.7
+     - +9129.5
+     - +9129.5
+     - +37.0
+     - +37.0
      - 0.0
    * - ``filter_bank``
      - shift
      - TT
-     - +9204.8
-     - +9204.8
-     - +17.7
-     - +17.7
+     - +9184.3
+     - +9184.3
+     - +23.0
+     - +23.0
      - 0.0
    * - ``filter_bank``
      - shift
      - FF
-     - +9226.2
-     - +9226.2
-     - +12.3
-     - +12.3
+     - +9211.2
+     - +9211.2
+     - +14.3
+     - +14.3
      - 0.0
    * - ``skua_rs``
      - func
      - SS
-     - +20.4
-     - +20.4
-     - +19.1
-     - +19.1
+     - +72.3
+     - +72.3
+     - +28.7
+     - +28.7
      - 0.0
    * - ``skua_rs``
      - func
      - TT
-     - +142.9
-     - +142.9
-     - +8.8
-     - +8.8
+     - +177.7
+     - +177.7
+     - +15.8
+     - +15.8
      - 0.0
    * - ``skua_rs``
      - func
      - FF
-     - +210.3
-     - +210.3
-     - +4.3
-     - +4.3
+     - +230.4
+     - +230.4
+     - +10.8
+     - +10.8
      - 0.0
    * - ``skua_rs``
      - shift
      - SS
-     - +216.5
-     - +216.5
-     - +19.1
-     - +19.1
+     - +213.5
+     - +213.5
+     - +28.7
+     - +28.7
      - 0.0
    * - ``skua_rs``
      - shift
      - TT
-     - +377.3
-     - +377.3
-     - +8.8
-     - +8.8
+     - +380.6
+     - +380.6
+     - +15.8
+     - +15.8
      - 0.0
    * - ``skua_rs``
      - shift
      - FF
-     - +460.8
-     - +460.8
-     - +4.3
-     - +4.3
+     - +468.3
+     - +468.3
+     - +10.8
+     - +10.8
      - 0.0
-
 
 ``make handoff-faults`` runs the checks on bad inputs, each of which must fail
 for its stated reason: an SDC with a ``source``, a variable, a non-numeric

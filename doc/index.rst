@@ -17,3 +17,4 @@ of the line addresses in four filter banks.
    tables
    design_review
    release-1.0
+   release-1.1

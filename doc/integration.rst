@@ -9,8 +9,10 @@ ring protocol works only when every stop and every agent keeps the rules below,
 and several of them guard against deadlock rather than against a wrong result.
 The ports and their handshakes are specified in :doc:`interface`.
 
-Figures marked as run 022's come from the signed-off layouts of run 022, the
-final run, and its record.
+Figures marked as run 026's come from the layouts of run 026, release 1.1,
+and its record (``runs/026-hold-stage.rst``). Its partition is run 024's,
+rebuilt byte for byte, and its top is run 024's with a hold stage after the
+eco stage; both levels are signed off.
 
 
 Instantiation
@@ -94,12 +96,12 @@ are never committed and stay in the build folder.
 Outline and pins
 ----------------
 
-The stop of run 022 is 264.492 x 357.21 um (core 254.124 x 350.73 um). The four
+The stop of run 026 is 264.492 x 357.21 um (core 254.124 x 350.73 um). The four
 partitions, each 121.068 x 167.67 um (the outline of the RTL freeze), stand in a
 2 x 2 array with the ring channel (11.82 um) between the rows and the vertical
 channel (11.95 um) between the columns.
 
-.. list-table:: Partitions in the stop (run 022, lower-left corners in um)
+.. list-table:: Partitions in the stop (run 026, lower-left corners in um)
    :header-rows: 1
 
    * - Instance
@@ -123,7 +125,7 @@ channel (11.95 um) between the columns.
      - R180
      - (138.204, 183.042)
 
-.. list-table:: Signal pins by edge (run 022, final DEF)
+.. list-table:: Signal pins by edge (run 026, final DEF)
    :header-rows: 1
 
    * - Edge
@@ -170,7 +172,7 @@ with the stop's. All its ports are in ``clk_ring``, and every port but the scan
 ports is registered inside. Its pin edge (north) faces the ring channel and its
 east edge the vertical channel in every orientation.
 
-.. list-table:: Ports of filter_bank, pins of run 022
+.. list-table:: Ports of filter_bank, pins of run 026
    :header-rows: 1
 
    * - Ports
@@ -245,20 +247,19 @@ budgets, but the chip must know it to align the ring clock of neighbouring
 stops.
 
 The ring clock enters on M7 at the south-west corner (x = 11.664 um), as the
-specification puts it. In the layout of run 022 it runs east on M6 along the
+specification puts it. In the layout of run 026 it runs east on M6 along the
 south edge to a first buffer at the vertical channel, north on M7 up the
 channel to the root buffer ``clk_ring_root`` in the ring channel where the two
 channels cross, and from there to the top's registers and to the four
-partitions' clock pins at the inner corners. Two ``BUFx4`` stand in front of
-each partition clock pin. The tree stage sets them to delay the partition
-clocks, because without them the paths from the partitions' result ports to
-the top's registers miss hold at the fast corner. With them the top needs no
-hold buffer on those paths, and its hold buffers fell from 4,628 in run 018 to
-1,677. The specification and the clock tree stage describe the root at the
-west end of the ring channel, with the trunk running north over the south-west
-partition. The figures below are those of the layout as built.
+partitions' clock pins at the inner corners. One or two ``BUFx4`` stand in
+front of each partition clock pin. The tree stage sets them to delay the
+partition clocks, because without them the paths from the partitions' result
+ports to the top's registers miss hold at the fast corner. The top's ring port
+registers are balanced as a group at the tree stage, and the eco stage takes
+out one tree level above the registers at the north edge, whose trunk net the
+router draws through the partition's strip.
 
-.. list-table:: Clock arrival in run 022 (slow corner, ``make clock-skew`` and sign-off)
+.. list-table:: Clock arrival in run 026 (slow corner, ``make clock-skew`` and sign-off)
    :header-rows: 1
 
    * - Figure
@@ -266,42 +267,39 @@ partition. The figures below are those of the layout as built.
      - ``clk_agent``
      - ``clk_reg``
    * - insertion delay, least to most
-     - 397.5 to 448.4 ps
-     - 155.4 to 195.2 ps
-     - 52.4 to 54.0 ps
+     - 412.8 to 504.8 ps
+     - 140.1 to 163.8 ps
+     - 52.9 to 54.3 ps
    * - skew
-     - 51.0 ps through the hierarchy
-     - 39.8 ps
-     - 1.6 ps
+     - 92.0 ps through the hierarchy
+     - 23.7 ps
+     - 1.4 ps
    * - mean arrival at the port registers
-     - 408.3 ps (476 registers)
-     - 164.3 ps (149 registers)
-     - 53.3 ps (83 registers)
+     - 424.8 ps (476 registers)
+     - 147.6 ps (149 registers)
+     - 53.4 ps (83 registers)
    * - spread of the port registers
-     - 30.9 ps
-     - 30.9 ps
-     - 0.9 ps
+     - 7.6 ps
+     - 16.2 ps
+     - 1.0 ps
    * - trunk, clock pin to partition clock pin
-     - 234.6 to 241.1 ps
+     - 195.6 to 220.9 ps
      -
      -
    * - inside a partition, through the hierarchy
-     - up to 207.3 ps, 25.2 ps skew
+     - up to 254.9 ps, 36.2 ps skew
      -
      -
    * - inside the partition, at its own sign-off
-     - 213.4 ps mean insertion, 25.2 ps skew
+     - 245.3 ps mean insertion, 36.1 ps skew
      -
      -
 
 The specification's limits for the ring clock are 600 ps of insertion through
 the hierarchy, 100 ps of skew and 30 ps of spread at the ring port registers.
-The ring port registers miss the spread limit by 0.9 ps. The clockwise ingress
-slot registers arrive at about 438 ps and the egress registers at about 400 ps,
-because the tree does not balance the port registers as a group. Sign-off's
-port skew check counts its own set of port registers and measures 29.1 ps for
-the ring clock and 26.3 ps for the agent clock. The arrivals were measured at
-the slow corner only.
+Sign-off's port skew check counts its own set of port registers and measures
+9.3 ps at worst over the three clocks. The arrivals were measured at the slow
+corner only.
 
 
 Resets
@@ -476,7 +474,7 @@ chain k enters ``u_bank0`` at ``scan_in[k]``, runs through chain k of banks 0,
 ``scan_out[k]``. Chains never mix clock domains, so no lockup latch is needed.
 The two flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains (run 022, placement check)
+.. list-table:: Scan chains (run 026, placement check)
    :header-rows: 1
 
    * - Chain
@@ -484,10 +482,10 @@ The two flops of each reset synchronizer are on no chain.
      - Flops
    * - 0
      - ``clk_ring``
-     - 7,947 (1,624 in each partition, 1,451 in the top)
+     - 7,915 (1,616 in each partition, 1,451 in the top)
    * - 1, 2, 3
      - ``clk_ring``
-     - 7,952 each (1,625 in each partition, 1,452 in the top)
+     - 7,920 each (1,617 in each partition, 1,452 in the top)
    * - 4
      - ``clk_agent``
      - 206
@@ -495,7 +493,7 @@ The two flops of each reset synchronizer are on no chain.
      - ``clk_reg``
      - 86
 
-The scan shift simulation passes every chain on the final layouts of run 022.
+The scan shift simulation passes every chain on the final layouts of run 026.
 
 
 Supply and power
@@ -513,20 +511,20 @@ the M9 pins to the partition pins and the top's own cells. The two shares take
 the whole 3%, so the drop in the chip's own grid, up to the M9 pins, is not
 part of it and must be covered by the chip's budget.
 
-.. list-table:: Drop and power in run 022 (sign-off)
+.. list-table:: Drop and power in run 026 (sign-off)
    :header-rows: 1
 
    * - Figure
      - Partition
      - Top
    * - static drop, worst rail
-     - 0.49% ``VDD`` (3.4 mV), 0.45% ``VSS``, limit 1.0%
-     - 1.57% ``VDD`` (11.0 mV), 1.49% ``VSS``, limit 2.0%
+     - 0.49% (3.4 mV), limit 1.0%
+     - 1.57% (11.0 mV), limit 2.0%
    * - power over the sustained workload
-     - 37.96 mW each
-     - 190.64 mW in all, with each partition at 37.96 mW
+     - 38.09 mW each
+     - 191.5 mW in all: 39.1 mW of its own cells and register files, and each partition at 38.09 mW
 
-In run 022 the worst drops of the two levels add to 14.4 mV of the 18.9 mV.
+In run 026 the worst drops of the two levels add to 14.4 mV of the 18.9 mV.
 
 
 Routing over the stop
@@ -537,40 +535,31 @@ signals on M2 to M7 over its whole area, M7 included over the partitions, and
 M8 and M9 carry its own supply mesh at a 10.8 um pitch, with the M9 straps as
 its pins. Over the partitions the top's horizontal wires also use M6 in a 50 um
 strip along each partition's pin edge. The strip check finds every top shape
-on M6 over a partition inside that strip in run 022. Chip wires that must pass
+on M6 over a partition inside that strip in run 026. Chip wires that must pass
 the stop go round it.
 
 
 Open items
 ----------
 
-These are open in run 022 and matter to the chip.
+These are open in run 026 and matter to the chip.
 
-- Hold margins are small: +4.3 ps at the fast corner at the top's sign-off and
-  +2.0 ps in flat timing through the hierarchy.
+- Hold margins are small: +10.8 ps at the fast corner at the top's
+  sign-off and +10.7 ps in flat timing through the hierarchy.
 - The SRAM and register file timing and power rest on the macros'
   typical-only views, so the partition's slack, the timing views and both
   power figures are estimates in that respect.
-- The ring port registers lie up to 30.9 ps from their mean arrival, against
-  the specification's 30 ps (see `Clocks`_).
-- RC correlation (43.6% and 35.6% of nets within 10%, against 90%) and the
-  stage margins miss their targets at both levels, so the layer RC table and
-  the stage margin table handed over with the stop do not meet them
-  (``signoff/pending``). The margins that the top's data give (245 ps at
-  placement, 175 ps after the tree) are not in the flow, and the top's layer
-  table refitted on the final layout, which differs by up to 8.3% from the one
-  the flow used, is not in use.
-- The ring clock's trunk of run 022 runs along the south edge and up the
-  vertical channel to a root where the channels cross, on M6 and M7, not over
-  the south-west partition to a root at the west end of the ring channel as
-  the specification describes. Its insertion and skew stay within the limits.
+- RC correlation (43.1% and 36.0% of nets within 10%, against 90%) misses its
+  target at both levels, and the top's stage margins miss by 17 and 2
+  endpoints, so the layer RC table and the stage margin table handed over
+  with the stop do not meet them (``signoff/pending``).
 - The timing models rest on the flow's own extraction, which gave a median
   12% more total capacitance per net than sign-off's extraction of the same
   top layout (run 023). Their arcs inside the blocks may therefore be slower
   than on sign-off's extraction, which was not measured.
   The standalone SDC files hold one corner each, and a corner must be timed
   with its own file (``doc/handoff.rst``).
-- Two clock buffers stand in front of each partition clock pin. Without them
-  the paths from the partitions' result ports miss hold at the fast corner by
-  up to 37 ps on the routed layout (run 020).
+- One or two clock buffers stand in front of each partition clock pin.
+  Without them the paths from the partitions' result ports miss hold at the
+  fast corner by up to 37 ps on the routed layout (run 020).
 - The clock arrivals were measured at the slow corner only.

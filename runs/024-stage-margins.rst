@@ -1,5 +1,5 @@
 Stage margins at their causes
-============================
+=============================
 
 This run takes both levels through the flow three times, and the top twice
 more, and runs sign-off on the last build of each at five threads: the
@@ -280,14 +280,14 @@ Ring port registers and trunk
 ``make clock-skew`` on the final layouts (slow corner, through the
 hierarchy, sign-off's extraction):
 
-=========================================  ==========  ===========  ==========
-``clk_ring``                               run 022     third pass   final
-=========================================  ==========  ===========  ==========
-insertion, least to most (ps)              397.5-448.4 413.1-538.1  413.1-506.4
-skew through the hierarchy (ps)            51.0        125.0        93.3
-top trunk, largest (ps)                    241.1       221.0        220.9
-ring port registers from their mean (ps)   30.9        7.4          7.6
-=========================================  ==========  ===========  ==========
+=========================================  ===========  ===========  ===========
+``clk_ring``                               run 022      third pass   final
+=========================================  ===========  ===========  ===========
+insertion, least to most (ps)              397.5-448.4  413.1-538.1  413.1-506.4
+skew through the hierarchy (ps)            51.0         125.0        93.3
+top trunk, largest (ps)                    241.1        221.0        220.9
+ring port registers from their mean (ps)   30.9         7.4          7.6
+=========================================  ===========  ===========  ===========
 
 The port registers are balanced as a group at the tree stage
 (``port_balance.tcl``), which on the final tree found them within 6.5 ps of

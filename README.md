@@ -2,51 +2,52 @@
 
 Skua-RS is the snoop-filter ring stop of a 64-core server chip, built on the ASAP7 kit. It passes ring flits between its neighbours in one cycle, delivers copies to its core pair through two-clock queues, and homes 1/32 of the line addresses in a snoop filter of four identical hardened `filter_bank` partitions (four 256x128 SRAMs each) under the top level `skua_rs` (four 64x64 register files). The ring clock is 943 ps at SS, 0.63 V, 100 C.
 
-![skua_rs, routed (run 022): the partitions drawn as their M6 abstract with the strips open, cells in the channels, register files at the north end of the vertical channel](doc/images/skua_rs.png)
+![skua_rs, routed (run 026): the partitions drawn as their M6 abstract with the strips open, cells in the channels, register files at the north end of the vertical channel](doc/images/skua_rs.png)
 
 The specification, interface, integration notes, protocol models and the review table are in `doc/`. Run records are in `runs/`, with one table of all runs in `runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
 
 ## Status
 
-**This is release 1.0 (tag `v1.0`).** Both levels are signed off (SIGNOFF PASS, run 022) and pass sign-off's release bars (`signoff run ... --release`) on the final layouts. The release note is `doc/release-1.0.rst`, and the release is recorded in `runs/023-release.rst`. Figures are from the layouts of commit eaad4e4 (run 022, second pass, five threads) unless a row names another source; the commits after it change checks, hand-off scripts, the Makefile's default thread count (to the five of run 022), documents, records, committed views and pictures only. A clean checkout of commit ffa6a05 with an empty build folder rebuilt both layouts identically with `make signoff`, and sign-off gave every figure of its report the same, apart from the simulators' run times. The RTL was frozen at commit b4ed251, and one change has been made since for review row A1.7 (the specification's section RTL freeze). The run is recorded in `runs/022-closure.rst`; the studies behind it are runs 019 (coupling in the strips), 020 (the top's clock at the result buffers) and 021 (the global-route estimate of the top's clock).
+**This is release 1.1.** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
-- **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 022, with the fitted layer table read by every estimating stage (`tables/rc/`), the top's clock trunk on M6 and M7, the partition clock offset set at the tree stage, and no clock buffers or hold repair on the top's global routes. The top routes with no router violation. Its hold buffers fell from 4,628 to 1,677, with none left on the paths from the partitions' result ports. Flat timing through the hierarchy passes in every mode. The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input. The hand-off views check (`make handoff-check`) reproduces sign-off's slack to 0.0 ps at every mode and corner of both levels (tolerance 0.5 ps), with one standalone SDC a mode and corner that names the port budgets' reference registers as sign-off does. The coupling between the top's wires in a strip and the partition's wiring (review row A1.4) is bounded on run 022 and leaves positive slack at both levels. Review rows A1.6 and A1.7 are closed. A probe of the final top at eight threads gave the same layout, and one with another router seed also routed clean.
-- **Open:** RC correlation misses its target at both levels (43.6% and 35.6% of nets within 10%, against 90%). The stage margins miss at both levels: the partition by 5 endpoints at placement and 3 after the tree, the top by 6,096 and 2,891. The top's ring port registers spread 30.9 ps from their mean, against 30 ps (`make clock-skew`; sign-off's own port-skew check passes). The top's layer table moved by up to 8.3% on refitting, so it is not yet a fixed point. The top's trunk still branches from the crossing of the channels rather than from the west end of the ring channel. A control mutant at `filter_bank.sv:188` survives, because no input at the top's ports reaches it. Every open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `clock-skew`, `rc-correlation-*` and `stage-margins-*`.
+- **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 026 and pass the release bars. Setup and hold are met in both modes at SS, TT and FF at both levels, alone and in flat timing through the hierarchy. The top routes with no router violation. The top's hold stage times the routed top on an extraction made as sign-off's is and repairs hold at FF to 10 ps there: run 024's top had missed sign-off's hold by 2.2 ps, and flat timing by 7.5 ps, because the eco stage's repair timed on the router's own extraction. The partition meets the stage-margin target at both stages (0 / 0 endpoints over, run 024). The ring clock's port registers lie within 7.6 ps of their mean (30.9 ps in run 022), and the specification describes the trunk as built, with its measured insertion and skew. The surviving control mutant `filter_bank.sv:188` and the reset mutant `reset_sync.sv:12` are proved unable to change the top's ports (`make mutant-proofs`). The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input.
+- **Open:** RC correlation misses its target at both levels (43.1% and 36.0% of nets within 10%, against 90%), and neither layer table is a fixed point (a refit on the final layouts moves M2 resistance by 12.0% at the partition, M7 resistance by 11.0% and the vias by 10.8% at the top). The top's stage margins miss: 17 endpoints over at placement (16 register file inputs in `clk_agent`, mostly hold buffers added after placement) and 2 after the tree (register file read data into `u_agent_to_ring_queue.head_flit[102]` and `[100]`, whose nets the hold stage's routing drew round the channel's congestion; both keep 334 ps or more of setup slack). Four mutants survive without a test that catches them: `clock_gate.sv:8` at both levels (a sharers gate's clock stuck at 0 in the partition; `scan_en` inverted at a gate's SE pin at the top), `bank_put.sv:393` (`read_select` stuck at 1 in `read_owed`) in the partition, and `bank_registers.sv:62` (a lookup counter's bit 19 stuck at 0) at the top. Each open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `rc-correlation-*` and `stage-margins-skua_rs`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained lookups per 1,000 ring cycles | at least 1,995 | 2,000 | bench `+test=workload`, run 022 |
-| lookup latency, ingress to egress | at most 7 cycles | 7 | bench `+test=latency`, run 022 |
-| lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets`, run 022 |
-| partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,449 | `synth/counts.txt`, run 022 |
-| top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,574 | `synth/counts.txt`, run 022 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 022 |
-| partition setup / hold, extracted | 0 or more | +101.8 ps (SS) / +12.3 ps (FF) | run 022 |
-| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 213.4 ps / 25.2 ps / 10.4 ps | run 022 |
-| partition IR drop | 1.0% share | 0.49% | run 022 |
-| partition die area | 19,900 to 20,700 um2 | 20,299 um2 | run 022 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 022 |
-| top setup / hold, extracted, every mode and corner | 0 or more | +20.4 ps (SS) / +4.3 ps (FF) | run 022 |
-| top router violations | 0 | 0 | run 022 |
-| release bars, both levels | `signoff run ... --release` passes | SIGNOFF PASS, nothing held open | run 023 on run 022's layouts, commit 202d0dd |
-| clean rebuild, both levels | same layouts and figures | identical DEFs; every sign-off figure equal but the simulators' run times | `make signoff` from a clean checkout of ffa6a05, run 023 |
-| hand-off views against sign-off's slack | within 0.5 ps, every mode and corner | 0.0 ps at both levels | `make handoff-check` on run 022's views, run 023 |
-| top IR drop, partitions at their own power | 2.0% share | 1.57%, 190.6 mW in all | run 022 |
-| top die area | 92,600 to 96,400 um2 | 94,479 um2 | run 022 |
-| utilization at the floorplan, partition / top | 53% | 53.0% / 52.9% | `place.check` of both levels |
+| sustained lookups per 1,000 ring cycles | at least 1,995 | 2,000 | bench `+test=workload`, run 026 |
+| lookup latency, ingress to egress | at most 7 cycles | 7 | bench `+test=latency`, run 026 |
+| lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets`, run 026 |
+| partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,449 | `synth/counts.txt`, run 026 |
+| top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,574 | `synth/counts.txt`, run 026 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 026 (= run 024) |
+| partition setup / hold, extracted, every mode and corner | 0 or more | +72.5 ps (SS) / +14.3 ps (FF) | run 026 |
+| partition insertion / skew / port registers | 300 ps share / 100 ps / 30 ps | 245.3 ps / 36.1 ps / 9.0 ps | run 026 |
+| partition IR drop | 1.0% share | 0.49% (3.4 mV) | run 026 |
+| partition die area | 19,900 to 20,700 um2 | 20,299 um2 | run 026 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run 026 |
+| top setup / hold, extracted, every mode and corner | 0 or more | +72.3 ps (SS) / +10.8 ps (FF) | run 026 |
+| top router violations | 0 | 0 | run 026 |
+| release bars, both levels | `signoff run ... --release` passes | SIGNOFF PASS at both levels | run 026 |
+| clean rebuild, both levels | same layouts and figures | not yet compared: `make signoff` on a clean checkout of commit 9185744 was still running when this README was written | run 026 |
+| hand-off views against sign-off's slack | within 0.5 ps, every mode and corner | 0.0 ps at both levels, every mode and corner (24 figures) | `make handoff-check`, run 026 |
+| top IR drop, partitions at their own power | 2.0% share | 1.57% (11.0 mV); 39.1 mW of its own, 191.5 mW with the partitions | run 026 |
+| top die area | 92,600 to 96,400 um2 | 94,479 um2 | run 026 |
+| utilization at the floorplan, partition / top | 53% | 52.9% / 52.9% | `place.check` of both levels |
 | core outline, partition / top | about 1.4:1, longer north-south | 116.7 x 163.4 um / 254.1 x 350.7 um | `place.check` |
 | channels between partitions | at most 12 um | 11.82 / 11.95 um | `place.check` |
-| SLVT share, partition / top (final) | at most 28% | 15.0% / 2.3% | `slvt_share.py`, run 022 |
-| flat timing through the hierarchy, setup / hold | 0 or more | +22.4 ps (SS) / +2.0 ps (FF), every mode | `make flat-timing`, run 022 |
-| ring clock insertion / skew through the hierarchy | 600 ps / 100 ps | 448.4 ps / 51.0 ps | `make clock-skew`, run 022 |
-| top ring port registers from their mean | within 30 ps | 30.9 ps (**miss**) | `make clock-skew`, run 022 |
-| top hold buffers | | 1,677 (4,628 in run 018) | `make hold-buffers`, run 022 |
-| RC correlation, partition / top | 90% of nets within 10% | 43.6% / 35.6% (**miss**) | `make rc-correlation`, run 022 |
-| stage margins, place / tree | no endpoint over margin + 15 ps | partition 5 / 3, top 6,096 / 2,891 endpoints over (**miss**) | `make stage-margins`, run 022 |
-| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 022 |
-| coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 022 |
+| SLVT share, partition / top (final) | at most 28% | 11.0% / 9.0% | `slvt_share.py`, run 026 |
+| flat timing through the hierarchy, setup / hold | 0 or more | +65.6 ps (SS) / +10.7 ps (FF), both modes | `make flat-timing`, run 026 |
+| ring clock insertion / skew through the hierarchy | 600 ps / 100 ps | 412.8 to 504.8 ps / 92.0 ps | `make clock-skew`, run 026 |
+| top ring port registers from their mean | within 30 ps | 7.6 ps | `make clock-skew`, run 026 |
+| top hold buffers | | 2,732, of them 33 from the hold stage (2,699 in run 024, 1,677 in run 022) | `make hold-buffers`, run 026 |
+| RC correlation, partition / top | 90% of nets within 10% | 43.1% / 36.0% (**miss**) | `make rc-correlation`, runs 024 / 026 |
+| stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 17 / 2 endpoints over (**miss** at the top) | `make stage-margins`, runs 024 / 026 |
+| mutants caught, filter_bank | | 28 of 30, 20 of 20 control | run 026 |
+| mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 026 |
+| coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 026 |
 
-The SRAM and register-file timing and power rest on the macros' typical-only views, so slack and power are estimates in that respect. The layer tables, margin tables and hold-buffer classes of the final run are in `tables/` (generated; each file names its generator), and the committed hand-off views in `views/`.
+The SRAM and register-file timing and power rest on the macros' typical-only views, so slack and power are estimates in that respect. The layer tables, margin tables and hold-buffer classes of the final layouts are in `tables/` (generated; each file names its generator and run), and the committed hand-off views in `views/`.
 
 ## Building
 
@@ -54,10 +55,11 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks run on every change: bench, coverage and mutants at both levels, the partition's flow through placement with its floorplan and scan checks, equivalence of the placed netlist, and the early sign-off of both levels |
+| `make ci` | the checks run on every change: bench, coverage and mutants at both levels, the partition's flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the early sign-off of both levels, and the mutant proofs |
 | `make filter_bank-place`, `make skua_rs-place` | synthesis, floorplan, power grid and placement of one level |
 | `make filter_bank-final`, `make skua_rs-final` | a level to GDS, the partition with its views for the top |
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
+| `make mutant-proofs`, `make mutant-proofs-faults` | the proofs that two surviving top mutants cannot change the top's ports, and the same proofs on bad inputs, which must fail (`tests/mutants/`) |
 | `make scan-check-filter_bank`, `make scan-check-skua_rs`, `make reset-check` | the scan shift simulation and the four-state reset check |
 | `make strips-check` | the top's M6 over the partitions stays in their strips (routed top) |
 | `make flat-timing`, `make clock-skew`, `make rc-correlation`, `make stage-margins`, `make hold-buffers` | the own timing and correlation scripts, and the hold buffers by path class |
