@@ -94,5 +94,14 @@ Each is listed in ``signoff/pending`` with its figure.
 Clean rebuild
 -------------
 
-A clean checkout of commit 9185744 with an empty build folder was given
-``make signoff``; its result is not yet compared with this note's figures.
+A clean checkout of commit 9185744 (the flow of 446aa36 with the views and
+the sign-off record of run 026) with an empty build folder ran ``make
+signoff`` once, at five threads, in 1 h 56 min beside other runs. Both final
+DEFs came out byte-identical to run 026's; both levels gave SIGNOFF PASS,
+and all 98 figures of the partition's report and all 113 of the top's equal
+run 026's, apart from the simulators' run time. The own checks gave this
+note's figures (flat timing, clock tree, RC correlation, stage margins, hold
+buffers by class), the floorplan, strip, scan, reset and cell-list checks
+passed, and every fault target caught its bad input. ``make signoff`` ended
+with a failure on ``rc-correlation-*`` and ``stage-margins-skua_rs``, as it
+must while those misses stand.

@@ -197,6 +197,32 @@ those of run 024, whose layout is the same):
   mode and corner of both levels (24 figures).
 
 
+Clean rebuild
+-------------
+
+A new clone of commit 9185744 (the flow of 446aa36 with run 026's views
+and sign-off record) was given an empty build folder, and ``make signoff``
+ran once in it at five threads (1 h 56 min), beside this run's release runs:
+
+- The final DEFs of both levels, and the top's hold stage DEF, came out
+  byte-identical to this run's.
+- Sign-off: SIGNOFF PASS at both levels (29 and 30 items passed; N/A lock,
+  since a clean checkout holds no locked limits to compare). All 98 figures
+  of the partition's report and all 113 of the top's equal this run's,
+  apart from the simulators' run time.
+- Own checks: flat timing and the clock tree pass with this record's
+  figures; RC correlation 43.1% and 36.0%; stage margins 0 / 0 at the
+  partition and 17 / 2 at the top; hold-buffer classes equal to
+  ``tables/hold/``; the floorplan, strip, scan shift, reset and cell-list
+  checks pass; the strip coupling study (``make strip-coupling``) bounds
+  the worst slack with the coupling at +62.1 ps setup and +10.8 ps hold at
+  the top and +69.6 and +14.4 ps at the partition; every fault target was
+  caught; the hand-off check agreed with sign-off to 0.0 ps.
+- ``make signoff`` ended with a failure on ``rc-correlation-filter_bank``,
+  ``rc-correlation-skua_rs`` and ``stage-margins-skua_rs``, the listed
+  misses.
+
+
 Not done
 --------
 
@@ -208,6 +234,5 @@ Not done
   hold repair that places its buffers away from the channel's congestion,
   or that routes the register files' read data first, was not tried.
 - Four surviving mutants have no test that catches them (see Sign-off).
-- The strip coupling study (``make strip-coupling``) was not repeated.
 - The hold stage's margin (10 ps) and padding (four sites) were set from
   this run's data alone; no other value was tried.
