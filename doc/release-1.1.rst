@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 of Skua-RS is the commit that adds this note; the repository
-holds no tag for it, and the README names the commit. Its layouts are those of run 026: the partition of run 024 (layout
+Release 1.1 of Skua-RS is commit fa04cb2; the repository holds no tag for
+it. Its layouts are those of run 026: the partition of run 024 (layout
 commit ebdb9dd), which run 026 rebuilt byte for byte, and run 024's top with
 a hold stage after its eco stage (layout commit 446aa36). The record of the
 release is ``runs/026-hold-stage.rst``, and the stage-margin and correlation

@@ -8,7 +8,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**This is release 1.1.** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
+**This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
 - **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 026 and pass the release bars. Setup and hold are met in both modes at SS, TT and FF at both levels, alone and in flat timing through the hierarchy. The top routes with no router violation. The top's hold stage times the routed top on an extraction made as sign-off's is and repairs hold at FF to 10 ps there: run 024's top had missed sign-off's hold by 2.2 ps, and flat timing by 7.5 ps, because the eco stage's repair timed on the router's own extraction. The partition meets the stage-margin target at both stages (0 / 0 endpoints over, run 024). The ring clock's port registers lie within 7.6 ps of their mean (30.9 ps in run 022), and the specification describes the trunk as built, with its measured insertion and skew. The surviving control mutant `filter_bank.sv:188` and the reset mutant `reset_sync.sv:12` are proved unable to change the top's ports (`make mutant-proofs`). The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input.
 - **Open:** RC correlation misses its target at both levels (43.1% and 36.0% of nets within 10%, against 90%), and neither layer table is a fixed point (a refit on the final layouts moves M2 resistance by 12.0% at the partition, M7 resistance by 11.0% and the vias by 10.8% at the top). The top's stage margins miss: 17 endpoints over at placement (16 register file inputs in `clk_agent`, mostly hold buffers added after placement) and 2 after the tree (register file read data into `u_agent_to_ring_queue.head_flit[102]` and `[100]`, whose nets the hold stage's routing drew round the channel's congestion; both keep 334 ps or more of setup slack). Four mutants survive without a test that catches them: `clock_gate.sv:8` at both levels (a sharers gate's clock stuck at 0 in the partition; `scan_en` inverted at a gate's SE pin at the top), `bank_put.sv:393` (`read_select` stuck at 1 in `read_owed`) in the partition, and `bank_registers.sv:62` (a lookup counter's bit 19 stuck at 0) at the top. Each open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `rc-correlation-*` and `stage-margins-skua_rs` (as it did on the clean checkout).
