@@ -277,7 +277,7 @@ ports are in ``clk_ring``.
    * - ``csr_addr``
      - in
      - 4
-     - bank register number r
+     - bank register number r. Numbers 9 to 15 read 0 and ignore writes.
    * - ``csr_wdata``
      - in
      - 32
@@ -746,11 +746,13 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
    * - 0x0010
      - ``CW_INJECTED``
      - RO
-     - flits injected on the clockwise bus
+     - flits injected on the clockwise bus. A ``RETRY`` from the dispatch is
+       not counted.
    * - 0x0011
      - ``CCW_INJECTED``
      - RO
-     - flits injected on the counterclockwise bus
+     - flits injected on the counterclockwise bus. A ``RETRY`` from the
+       dispatch is not counted.
    * - 0x0012
      - ``AGENT_COPIES``
      - RO
@@ -774,7 +776,8 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
    * - 0x0017
      - ``LOCAL_REQUESTS``
      - RO
-     - local home requests dispatched
+     - home-bound flits (opcodes 0x1 to 0x4) from the agent taken by the
+       local dispatch
    * - 0x0100 + 0x10 b + r
      - bank b register r
      -
@@ -850,11 +853,11 @@ rising edge at which valid and ready are both 1. The sender holds valid and the
 flit unchanged from the cycle it raises valid until the transfer. The receiver
 may raise and drop ready freely.
 
-``agent_out`` delivers flits in the order they entered the ring-to-agent queue.
-The order between flits that enter the staging buffer in the same cycle is not
-specified. ``agent_in`` flits leave the agent-to-ring queue in order, and a head
-flit that waits (for a slot, or a local request for a lookup credit) holds back
-the flits behind it.
+``agent_out`` delivers flits in the order they entered the staging buffer. The
+order between flits that enter it in the same cycle is not specified.
+``agent_in`` flits leave the agent-to-ring queue in order, and a head flit that
+waits (for a slot, or a local request for a lookup credit) holds back the flits
+behind it.
 
 A ring copy is delivered with the ``dest_mask`` it carried at the ingress, own
 bit included. A local result carries the own bit alone.

@@ -418,6 +418,9 @@ which depends on no credit, and it then gets its credit by the rule above.
 A direction of a record counts as sent toward a stop once neither the record
 nor the staging register, while it holds that record, owes its flit. The
 acknowledgement search uses this with the direction of the acknowledging stop.
+For an acknowledgement, a back-invalidation flit counts as sent when it is on
+its result port in or before the cycle in which ``lookup_credit`` pulses for the
+acknowledgement, and a flit that leaves later does not.
 
 Hazards
 ~~~~~~~
@@ -715,14 +718,18 @@ stop still runs two lookups per cycle. That is 0.25 allocations per bank per
 cycle.
 
 A record lives from its result stage until the last acknowledgement passes the
-result stage. For a sharer 16 stops away this is 32 cycles on the ring, 7 cycles
-in the home pipeline (result to egress, and the acknowledgement from ingress to
-result) and about 11 to 14 cycles for the two queue crossings and the agent's
-reply, so 50 to 53 cycles in all.
+result stage. Every stop holds a passing flit in its ingress and egress
+registers, which is two ring cycles a stop, so a ``BACK_INV`` to a sharer d
+stops away and its acknowledgement back take 4d cycles on the ring. To this
+come 7 cycles in the home pipeline (result to egress, and the acknowledgement
+from ingress to result) and about 11 to 14 cycles for the two queue crossings
+and the agent's reply. With sharers spread evenly over the other 31 stops, which
+lie at distances 1 to 15 twice and 16 once, d averages 256 / 31 = 8.3. The ring
+then takes 33 cycles on average and a record lives 51 to 54 cycles.
 
 .. math::
 
-   N_{records} = 0.25 \times 53 \approx 13
+   N_{records} = 0.25 \times (51 \ldots 54) \approx 13
 
 The row updates of the four lookups between issue and result reserve at most
 eight entries, which is why eight are kept back. The record cap is
@@ -756,6 +763,11 @@ At 24 entries the cap lies within one standard deviation of the average
 (a Poisson spread of about 3.6), so retries become frequent in bursts of full
 sets and local requests stall. At 28 entries, the chosen size, the cap is about
 two deviations above the average, and at 32 three. The full-set bench run reports the records in use and the retries.
+
+The table and the chosen ``PUT_ENTRIES`` assume sharers spread evenly round the
+ring. When every sharer is 16 stops away, the ring takes 64 cycles, a record
+lives 82 to 85 cycles and about 21 records are in use, which is above the cap
+of 20 at 28 entries.
 
 Lookup queue and credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
