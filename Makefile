@@ -3,6 +3,7 @@ THREADS ?= 5
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/analysis.mk
 include scripts/handoff.mk
@@ -10,8 +11,8 @@ include tests/mutants/mutants.mk
 
 levels := filter_bank skua_rs
 
-# fast checks on every landing
-ci: ci-function ci-place ci-equivalence ci-early mutant-proofs mutant-proofs-faults
+# fast checks on every landing, for the frozen design and for its ECO
+ci: ci-function ci-place ci-equivalence ci-early mutant-proofs mutant-proofs-faults eco-ci
 	@echo "ci: all steps done"
 
 ci-function:
@@ -28,6 +29,15 @@ ci-early: filter_bank-place skua_rs-synth
 	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --early $(BUILD)/filter_bank/place.def --out $(BUILD)/ci/filter_bank-early
 	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --early $(BUILD)/skua_rs/synth/netlist.v --out $(BUILD)/ci/skua_rs-early
 
+# the ECO's function at both levels, and its partition through placement
+eco-ci: eco-source
+	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/filter_bank-eco-function
+	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/skua_rs-eco-function
+	$(eco_make) ci-place ci-equivalence
+	$(eco_make) skua_rs-synth
+	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --early $(ECO_BUILD)/filter_bank/place.def --out $(BUILD)/ci/filter_bank-eco-early
+	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --early $(ECO_BUILD)/skua_rs/synth/netlist.v --out $(BUILD)/ci/skua_rs-eco-early
+
 # protocol and pipeline models, outside CI
 model:
 	$(MAKE) -C model
@@ -43,6 +53,13 @@ own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   checks-faults checks-faults-skua_rs tech-lists-faults handoff handoff-check handoff-faults \
   mutant-proofs mutant-proofs-faults
 
+# the ECO's layouts get the same own checks, less those of the frozen
+# hand-off views and the frozen RTL's mutant proofs
+eco_own_checks := $(ECO_BUILD)/filter_bank/place.check $(ECO_BUILD)/skua_rs/place.check \
+  $(ECO_BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
+  strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
+  stage-margins-filter_bank stage-margins-skua_rs hold-buffers
+
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)
 	$(MAKE) filter_bank-final
@@ -53,6 +70,12 @@ signoff:
 	$(MAKE) handoff-views-skua_rs || status=1; \
 	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/skua_rs || status=1; \
 	for target in $(own_checks); do $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; done; \
+	rm -rf $(ECO_BUILD)/filter_bank $(ECO_BUILD)/skua_rs; \
+	$(MAKE) eco-filter_bank-final || status=1; \
+	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/filter_bank || status=1; \
+	$(MAKE) eco-skua_rs-final || status=1; \
+	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/skua_rs || status=1; \
+	for target in $(eco_own_checks); do $(eco_make) $$target || { echo "signoff: eco $$target failed"; status=1; }; done; \
 	exit $$status
 
 # pictures for the documents, drawn from the final layouts and committed. The
@@ -73,4 +96,4 @@ pictures:
 	  \( $(BUILD)/pictures/skua_rs.labels.png -fuzz 25% -fill none +opaque yellow -fill '#0a1e50' -opaque yellow \) \
 	  -composite $(picture_comment) doc/images/skua_rs.png
 
-.PHONY: ci ci-function ci-place ci-equivalence ci-early model signoff pictures
+.PHONY: ci ci-function ci-place ci-equivalence ci-early eco-ci model signoff pictures

@@ -14,9 +14,11 @@ VIEW_SDC_filter_bank ?= constraints/filter_bank.views.sdc
 content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).files && echo '$(3)' >> $(1).files && \
   sha256sum < $(1).files > $(1).new && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-rtl_common := rtl/common/skua_pkg.sv $(filter-out rtl/common/skua_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-rtl_filter_bank := $(rtl_common) $(sort $(wildcard rtl/bank/*.sv))
-rtl_skua_rs := $(rtl_filter_bank) $(sort $(wildcard rtl/top/*.sv))
+# the sources are read from the checkout, or from the ECO's patched copy
+SOURCE ?=
+rtl_common := $(SOURCE)rtl/common/skua_pkg.sv $(filter-out $(SOURCE)rtl/common/skua_pkg.sv,$(sort $(wildcard $(SOURCE)rtl/common/*.sv)))
+rtl_filter_bank := $(rtl_common) $(sort $(wildcard $(SOURCE)rtl/bank/*.sv))
+rtl_skua_rs := $(rtl_filter_bank) $(sort $(wildcard $(SOURCE)rtl/top/*.sv))
 
 parameters_filter_bank := $(if $(PUT_ENTRIES),PUT_ENTRIES=$(PUT_ENTRIES))
 parameters_skua_rs :=

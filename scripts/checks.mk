@@ -9,8 +9,12 @@ SCAN_STAGE ?= final/final
 SCAN_DEF_filter_bank ?= $(BUILD)/filter_bank/$(SCAN_STAGE).def
 SCAN_DEF_skua_rs ?= $(BUILD)/skua_rs/$(SCAN_STAGE).def
 
+# the ECO checks its patched copy through its own design files
+DESIGN_skua_rs ?= design.json
+DESIGN_filter_bank ?= designs/filter_bank.json
+
 scan_shift = CHECK_SIMULATOR_NETLIST="$(check_netlist_simulator)" OPENROAD="$(OPENROAD)" \
-  python3 scripts/scan_shift.py --lef-list $(BUILD)/tech/lef.txt --tech $(BUILD)/tech/tech.tcl --rtl-list design.json
+  python3 scripts/scan_shift.py --lef-list $(BUILD)/tech/lef.txt --tech $(BUILD)/tech/tech.tcl --rtl-list $(DESIGN_skua_rs)
 scan_shift_filter_bank = $(scan_shift) --level filter_bank --def $(SCAN_DEF_filter_bank)
 scan_shift_skua_rs = $(scan_shift) --level skua_rs --def $(SCAN_DEF_skua_rs) \
   --partition-def $(SCAN_DEF_filter_bank) --lef $(BUILD)/filter_bank/abstract/filter_bank.lef
@@ -39,8 +43,8 @@ strips-check:
 	status=$$?; cat $(strips_report).new; mv $(strips_report).new $(strips_report); exit $$status
 
 reset-check:
-	$(reset_check) --level filter_bank --work $(CHECKS_DIR)/reset/filter_bank
-	$(reset_check) --level skua_rs --work $(CHECKS_DIR)/reset/skua_rs
+	$(reset_check) --level filter_bank --design $(DESIGN_filter_bank) --work $(CHECKS_DIR)/reset/filter_bank
+	$(reset_check) --level skua_rs --design $(DESIGN_skua_rs) --work $(CHECKS_DIR)/reset/skua_rs
 
 # each bad input must fail its check, and for the reason given
 # $(1) name, $(2) command, $(3) words that the output must hold

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--work", required=True)
     parser.add_argument("--fault", help="patch applied to a copy of the RTL before the run")
+    parser.add_argument("--design", help="design JSON of the level, if not the checkout's own")
     args = parser.parse_args()
 
     level = args.level
@@ -41,7 +42,7 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    design = json.loads(Path(LEVELS[level]["design"]).read_text())
+    design = json.loads(Path(args.design or LEVELS[level]["design"]).read_text())
     sources = list(design["files"])
     cells = sorted(str(path) for path in Path(CELL_MODELS).glob("*.v"))
     if not cells:

@@ -1,0 +1,29 @@
+# ECO after the RTL freeze. The frozen sources and scripts stay as they are,
+# so make still rebuilds the frozen layouts in $(BUILD). The ECO's RTL and
+# testbench changes are patches, applied in name order to a copy of rtl/, tb/
+# and models/, and both levels are laid out again from that copy in
+# $(ECO_BUILD) with the same flow.
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+eco_patches := $(sort $(wildcard eco/*.patch))
+eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ \
+  DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json
+
+# the copy is made anew whenever a patch or a frozen source changes; the stages
+# after it rerun only where the content of their inputs moved
+$(ECO_SOURCE)/applied: $(eco_patches) $(eco_copied)
+	@echo "eco: patching a copy of the sources"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb models $(ECO_SOURCE)/
+	@for patch in $(eco_patches); do \
+	  patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; done
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# levels of the ECO, through the same rules as the frozen levels
+eco-%: eco-source
+	$(eco_make) $*
+
+.PHONY: eco-source

@@ -1,0 +1,100 @@
+{
+  "top": "filter_bank",
+  "files": [
+    "build/eco/src/rtl/common/skua_pkg.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/regfile_64x64_2clk.sv",
+    "build/eco/src/rtl/common/reset_sync.sv",
+    "build/eco/src/rtl/common/sram_256x128.sv",
+    "build/eco/src/rtl/common/sync_2ff.sv",
+    "build/eco/src/rtl/bank/bank_compare.sv",
+    "build/eco/src/rtl/bank/bank_lookup_queue.sv",
+    "build/eco/src/rtl/bank/bank_put.sv",
+    "build/eco/src/rtl/bank/bank_registers.sv",
+    "build/eco/src/rtl/bank/bank_result.sv",
+    "build/eco/src/rtl/bank/bank_way_parity.sv",
+    "build/eco/src/rtl/bank/filter_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_ring",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "skua_rs_tb",
+    "files": [
+      "build/eco/src/rtl/top/agent_head_router.sv",
+      "build/eco/src/rtl/top/agent_staging_buffer.sv",
+      "build/eco/src/rtl/top/agent_to_ring_queue.sv",
+      "build/eco/src/rtl/top/home_dispatch.sv",
+      "build/eco/src/rtl/top/local_result_arbiter.sv",
+      "build/eco/src/rtl/top/queue_parity.sv",
+      "build/eco/src/rtl/top/queue_pointer.sv",
+      "build/eco/src/rtl/top/queue_reset_handshake.sv",
+      "build/eco/src/rtl/top/register_block.sv",
+      "build/eco/src/rtl/top/register_port.sv",
+      "build/eco/src/rtl/top/reset_control.sv",
+      "build/eco/src/rtl/top/result_buffer.sv",
+      "build/eco/src/rtl/top/ring_bus.sv",
+      "build/eco/src/rtl/top/ring_to_agent_queue.sv",
+      "build/eco/src/rtl/top/skua_rs.sv",
+      "build/eco/src/rtl/top/stop_identity.sv",
+      "build/eco/src/models/fakeram_256x128.v",
+      "build/eco/src/models/fakeregfile_64x64.v",
+      "build/eco/src/tb/skua_tb_pkg.sv",
+      "build/eco/src/tb/tb_random.sv",
+      "build/eco/src/tb/directory_model.sv",
+      "build/eco/src/tb/stop_scoreboard.sv",
+      "build/eco/src/tb/ring_environment.sv",
+      "build/eco/src/tb/core_agent.sv",
+      "build/eco/src/tb/skua_rs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_ring",
+      "+test=reset_agent",
+      "+test=reset_reg",
+      "+test=flood",
+      "+test=full_sets",
+      "+test=local",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=full_sets +seed=2",
+      "+test=backpressure +seed=2"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/directory_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/filter_bank/config.tcl",
+    "sdc": [
+      "constraints/filter_bank.func.sdc",
+      "constraints/filter_bank.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
