@@ -357,6 +357,10 @@ use.
    own injection (``agent_in_ready``) or on any answer from the ring. It may be
    held low only for a bounded time. An agent that stops sinking fills the
    ring-to-agent queue, and every copy for it then circulates round the ring.
+   Its own home requests then wait in the banks for a local credit and hold up
+   the lookups behind them. Once a bank's local port counts as blocked
+   (:doc:`specification`, lookup queue and issue), requests of other stops
+   that would snoop the agent or evict a line it shares are retried there.
 2. Address each flit to exactly one stop (a one-hot ``dest_mask``). A request
    and a ``BINV_ACK`` go to the home of their line, ``line_addr[4:0]``.
 3. Keep at most one request outstanding per line for the whole stop, combining
@@ -369,27 +373,26 @@ use.
    outstanding at the home. The delay is the agent's choice but must be finite.
    A ``RETRY`` whose payload names ``BINV_ACK`` must be answered by sending that
    acknowledgement again, because the eviction record stays until it arrives.
-5. Answer every ``BACK_INV`` with one ``BINV_ACK`` to the home. An agent with
-   no request for the line outstanding, or with an ``EVICT`` outstanding, drops
-   its copy and answers at once. While a ``READ_SHARED`` or ``READ_UNIQUE`` of
-   the agent's own for that line is at the home, the ``BACK_INV`` is held as
-   obligation 7 describes, and its ``BINV_ACK`` is sent when it takes effect.
+5. Answer every ``BACK_INV`` with one ``BINV_ACK`` to the home, sent when the
+   ``BACK_INV`` takes effect. It takes effect at once, and drops the copy,
+   unless it is held as obligation 7 describes.
 6. Treat a result whose ``src_stop`` is another stop as a snoop.
    ``RESULT_SHARED`` downgrades the line to shared and ``RESULT_UNIQUE``
    invalidates it. The agent then sends one ``SNOOP_ACK`` to the requester, also
    for a line it does not hold.
-7. Hold a snoop or ``BACK_INV`` for a line whose own ``READ_SHARED`` or
-   ``READ_UNIQUE`` is at the home, without acknowledging it, until the read's
-   grant or ``RETRY`` arrives. After a ``RETRY`` every held flit takes effect
-   and is acknowledged at once, because the read was not ordered at the bank.
-   After a grant, a held or later flit whose lookup number (``payload[21:12]``,
-   compared modulo 1024) is lower than the grant's acts on the copy held before
-   the read and is acknowledged at once. A flit whose number is higher waits
-   until the read has its grant and all its snoop acknowledgements, and then
-   acts on the installed copy. A snoop or ``BACK_INV`` can overtake the grant
-   after a bounce, and this order keeps the agent from holding a copy that the
-   directory has already given to another stop. The rule is checked by the
-   message model (:doc:`models`).
+7. Order a snoop or ``BACK_INV`` for a line whose own ``READ_SHARED`` or
+   ``READ_UNIQUE`` is outstanding against that read by when it arrives. The
+   stop delivers the flits of each bank in the order the bank sent them, so
+   one that arrives before the read's grant or ``RETRY`` was handled by the
+   bank before the read. It acts at once on the copy held before the read and
+   is acknowledged at once. One that arrives after the grant is held, without
+   acknowledging it, until the read has its grant and all the snoop
+   acknowledgements that the grant counts, and then acts on the installed
+   copy. A ``BACK_INV`` can leave the home after results of later lookups, so
+   a held one may belong to an earlier eviction. It then drops the copy that
+   the read installed, which leaves a stale sharer as in obligation 9. No
+   lookup number is compared. The rule is checked by the message model
+   (:doc:`models`).
 8. Complete a read when its grant and as many ``SNOOP_ACK`` flits as the grant's
    snoop count have arrived. Acknowledgements can arrive before the grant.
 9. Send ``EVICT`` when a line is dropped. A line dropped without it leaves a
@@ -452,6 +455,15 @@ towards this one.
   own delay.
 - A stop fills only empty slots, never fills a slot reserved by another stop,
   and answers a home request it cannot take with a ``RETRY`` in the same slot.
+- A slot is back at a stop's ingress exactly 64 ring cycles after it left it,
+  two for each of the 32 stops. A stop relies on this to find the copies it
+  passed on and to deliver the flits of each bank to its agent in order, so
+  no register may be added to a link and the ring must hold all 32 stops.
+- A stop can have several marked slots on one bus at once. It makes one mark
+  at a time after its injection has waited 32 cycles, and as a home it also
+  marks the slots of its retries while its results wait (:doc:`specification`,
+  slot reservation). Other stops must not count on one mark per stop. They
+  pass every empty slot that another stop marked on unfilled, with its mark.
 - Every stop takes the chip-wide ring reset as described above.
 
 
@@ -472,7 +484,7 @@ so their order and lengths are taken from the layout. Each ring
 chain k enters ``u_bank0`` at ``scan_in[k]``, runs through chain k of banks 0,
 1, 2 and 3 in that order, then through the top's own ring-domain flops to
 ``scan_out[k]``. Chains never mix clock domains, so no lockup latch is needed.
-The two flops of each reset synchronizer are on no chain.
+The two asynchronously cleared flops of each reset synchronizer are on no chain.
 
 .. list-table:: Scan chains (run 026, placement check)
    :header-rows: 1

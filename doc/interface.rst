@@ -425,6 +425,12 @@ same bank. A ``RETRY`` from the dispatch replaces the request in its own slot,
 keeps the slot header and the fields above, and is addressed to ``src_stop``
 alone.
 
+The results of one bank leave each direction in lookup order, and each stop
+delivers the flits of one bank to its agent in the order the bank sent them.
+A destination therefore receives the results of one bank in lookup order, and
+a ``BACK_INV`` in its place among them or later. A ``RETRY`` from the dispatch
+does not pass through the bank and has no place in that order.
+
 Each bank numbers its ``READ_SHARED``, ``READ_UNIQUE`` and ``EVICT`` lookups in
 the order in which they reach its result stage, those answered with ``RETRY``
 included. The number is a 10-bit count that is 0 for the first such lookup
@@ -433,10 +439,9 @@ takes no number. Every result of the bank carries the number of its lookup in
 ``payload[21:12]``, and a ``BACK_INV`` carries the number of the lookup whose
 allocation made its eviction record, which is also the number of that
 lookup's grant. All flits of one message carry the same number. Numbers of
-different banks are unrelated. Two numbers of one bank are ordered by their
-difference modulo 1024, which is exact while the two lookups are fewer than
-512 numbered lookups apart. A ``RETRY`` from the dispatch has not been looked
-up and carries 0 in ``payload[21:12]``.
+different banks are unrelated. The number identifies a lookup, and because it
+wraps it cannot tell which of two flits was sent first. A ``RETRY`` from the
+dispatch has not been looked up and carries 0 in ``payload[21:12]``.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +636,9 @@ Where requests meet
    * - A ring request and a local request for one bank in one cycle
      - Ring requests go first. The local request takes a free lane if a credit
        remains after them, and otherwise waits at the head of the agent-to-ring
-       queue. It is never retried.
+       queue. It is never retried. After 16 refused cycles it goes first, and
+       ring requests to its bank are retried until it is taken (specification,
+       dispatch).
    * - Requests in one bank's queue, to the same set or the same line
      - Handled in queue order. A lookup waits until the older lookup to its set
        has inserted its update, and the outcome is the same as handling them one
@@ -653,9 +660,10 @@ Where requests meet
        both the ``BACK_INV`` and the snoop.
    * - A back-invalidation, or a snoop, reaching an agent with a request of its
        own for that line outstanding
-     - Handled by the agent as stated in :doc:`integration`. The order of grant,
-       snoop and ``BACK_INV`` at a destination is free after a bounce, and their
-       lookup numbers give the order in which the bank handled them.
+     - Handled by the agent as stated in :doc:`integration`. A snoop that
+       arrives before the grant was handled before the request, and one that
+       arrives after it was handled later. A ``BACK_INV`` that arrives after
+       the grant may have been handled before the request.
    * - Two eviction records for one line (the line was reallocated and evicted
        again)
      - An acknowledgement from s clears s from one record alone, the oldest of
@@ -672,6 +680,13 @@ Where requests meet
        last ``BACK_INV`` flit has left.
    * - An allocation when records are at their cap
      - ``RETRY`` from the bank, directory unchanged, counted in ``RETRIES``.
+   * - A ``READ_SHARED`` or ``READ_UNIQUE`` from another stop that issued
+       without a local credit, while the bank's local port counted as
+       blocked, and would snoop the own stop or evict a line that the own
+       stop shares
+     - ``RETRY`` from the bank, directory unchanged, counted in ``RETRIES``.
+       The conditions are given in :doc:`specification` (lookup queue and
+       issue).
    * - A request while the bank clears its directory
      - Ring requests are retried by the dispatch. A local request waits at the
        head of the agent-to-ring queue.
@@ -683,16 +698,40 @@ Where requests meet
        bank with a waiting flit one of the next six.
    * - A slot reserved by another stop becomes empty here
      - It passes on empty with its mark.
+   * - The dispatch retries a request in an unreserved slot while a bank
+       result for that bus waits
+     - The slot leaves with ``reserved`` set and the stop's number in
+       ``owner``, and is filled here when it comes back empty. The rule is
+       given in :doc:`specification` (slot reservation).
    * - Staging buffer full
      - A ring copy keeps its mask bit and passes on (counted in ``BOUNCES``). A
-       local result waits in its top buffer and holds the bank's credit.
+       local result waits in its top buffer and holds the bank's local credit.
+       Once refused, it takes the next free entry ahead of the copies
+       (specification, staging and agent queues). See the local result buffer
+       below.
+   * - A copy for the agent arrives while copies passed on from the same bus
+       are still on the ring
+     - It passes on too (counted in ``BOUNCES``) and queues behind them. The
+       copies passed on are taken in the order they first arrived, however
+       many circulations each makes, so the flits of one bank keep their
+       order. A copy that comes back is taken only when every copy that
+       first arrived before it has been taken and the staging buffer has
+       room, and otherwise passes on again. Copies are taken on arrival again
+       once the queue is empty.
    * - Ring-to-agent queue full
      - The staging buffer stops draining, with the outcome above.
    * - Agent-to-ring queue full
      - ``agent_in_ready`` is low.
-   * - Result buffer full
+   * - Ring result buffer full
      - The bank issues no request until a credit returns on that port, and the
        lookups behind it wait in the queue in order.
+   * - Local result buffer full
+     - The bank issues no request until a local credit returns, and the
+       lookups behind it wait in order. Once the top has held all three local
+       credits of the bank for 16 cycles, and until it has returned them all,
+       requests from other stops issue without one, and those that would send
+       a flit to the own stop are answered with ``RETRY``. A request from the
+       own stop still waits for a local credit.
    * - A ``BACK_INV`` waiting for a result credit while lookups issue
      - It leaves on a credit that no lookup has reserved, at first only while
        two are unreserved. Once it has waited ``URGENT_WAIT`` cycles, lookups
@@ -705,10 +744,11 @@ Where requests meet
      - Returns its value in one cycle of the access. Reads of several counters
        are not taken together.
    * - A register request during a reset
-     - During the register reset ``reg_ack`` stays low. During the ring reset the
-       request is not acknowledged until the ring domain is out of reset and is
-       then performed, also when it had already been performed before the
-       reset. A request still held high when a reset ends is served.
+     - During the register reset ``reg_ack`` stays low. During the ring reset,
+       from the second ``clk_reg`` edge after its assertion, the request is not
+       acknowledged until the ring domain is out of reset and is then
+       performed, also when it had already been performed before the reset. A
+       request still held high when a reset ends is served.
 
 
 Register port
@@ -803,7 +843,7 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
      - ``HITS``
      - RO
      - ``READ_SHARED``, ``READ_UNIQUE`` and ``EVICT`` lookups that hit an
-       entry
+       entry (a lookup answered with ``RETRY`` is not counted)
    * - 3
      - ``MISSES``
      - RO
@@ -820,7 +860,7 @@ is acknowledged. Unlisted addresses read 0 and ignore writes.
      - ``PARITY_ERRORS``
      - RO
      - lookups that read a way with bad parity from the SRAM (see parity
-       error above)
+       error above), except those answered with ``RETRY``
    * - 7
      - ``ERROR_INJECT``
      - RW
@@ -854,10 +894,12 @@ flit unchanged from the cycle it raises valid until the transfer. The receiver
 may raise and drop ready freely.
 
 ``agent_out`` delivers flits in the order they entered the staging buffer. The
-order between flits that enter it in the same cycle is not specified.
-``agent_in`` flits leave the agent-to-ring queue in order, and a head flit that
-waits (for a slot, or a local request for a lookup credit) holds back the flits
-behind it.
+order between flits that enter it in the same cycle is not specified. Copies
+from one ring bus enter it in the order they first reached the ingress, and
+local results in the order of their bank's port, so the flits that one bank
+sends to the stop are delivered in the order it sent them. ``agent_in`` flits
+leave the agent-to-ring queue in order, and a head flit that waits (for a slot,
+or a local request for a lookup credit) holds back the flits behind it.
 
 A ring copy is delivered with the ``dest_mask`` it carried at the ingress, own
 bit included. A local result carries the own bit alone.
@@ -885,7 +927,10 @@ Reset behaviour at the ports
      - Ring outputs carry empty slots (``valid``, ``reserved``, ``owner`` and
        ``flit`` all 0) from the second ``clk_ring`` edge after assertion at the
        latest. Ring inputs are ignored. ``agent_in_ready`` and
-       ``agent_out_valid`` are 0, see below. ``reg_ack`` does not rise.
+       ``agent_out_valid`` are 0, see below. From the second ``clk_reg``
+       edge after assertion ``reg_ack`` does not rise. At the first it may
+       still rise for an access completed before the reset, with that access's
+       read data.
      - Ring inputs are taken from the fourth ``clk_ring`` edge after release
        at the latest. The stop injects nothing in the first 8 ring cycles. Each
        bank clears its directory within 1,100 ring cycles, and until then its
@@ -894,7 +939,10 @@ Reset behaviour at the ports
    * - ``rst_agent_n``
      - ``agent_in_ready`` and ``agent_out_valid`` are 0, see below. The ring
        side runs on, and copies bounce once the ring-to-agent queue and staging
-       buffer are full.
+       buffer are full. The home serves every lookup that sends nothing to the
+       own stop. A ring request that would send a flit to the own stop is
+       answered with ``RETRY`` while the bank's local port counts as blocked
+       and has no local credit free.
      - Delivery resumes with every queued flit. A flit that was offered on
        ``agent_out`` and not taken is offered again, and none is delivered
        twice.
@@ -906,11 +954,12 @@ Reset behaviour at the ports
        not been seen may or may not have taken effect.
 
 No port accepts a transfer while the logic behind it is in reset. The agent
-ports drop ``agent_in_ready`` and ``agent_out_valid`` as soon as the ring or
-agent reset is asserted. A transfer at the first ``clk_agent`` edge after the
-assertion may or may not take place, and the queues agree with the agent on
-whether it did. From the second edge on both ports are inactive. The minimum
-reset widths are given in :doc:`specification` (clocks, resets and modes).
+ports drop ``agent_in_ready`` and ``agent_out_valid`` at the first ``clk_agent``
+edge after the ring or agent reset is asserted. A transfer at the first
+``clk_agent`` edge after the assertion may or may not take place, and the queues
+agree with the agent on whether it did. From the second edge on both ports are
+inactive. The minimum reset widths are given in :doc:`specification` (clocks,
+resets and modes).
 
 
 Throughput and latency

@@ -155,8 +155,9 @@ while the logic behind it is in reset.
      - ``clk_agent``
      - Holds ``agent_in_ready`` and ``agent_out_valid`` low until it ends. Both
        queues keep every flit, and delivery resumes after the reset. The ring
-       side goes on working, so copies bounce once the ring-to-agent queue and
-       staging buffer are full.
+       side goes on working. Copies bounce once the ring-to-agent queue and
+       staging buffer are full, and the home serves every lookup that sends
+       nothing to the own stop (see `Lookup queue and issue`_).
    * - ``rst_reg_n``
      - ``clk_reg``, ``clk_ring``
      - Resets the register front end and the ring-side handshake state and
@@ -171,9 +172,17 @@ reach ``clk_reg``. In the shift mode it is 40 ns for all three. The logic itself
 needs only a pulse that clears the reset synchronizers, which assert
 asynchronously.
 
-The agent ports are gated by the synchronizer outputs, so they close as soon as
-a reset that reaches them is asserted. The rest of each agent queue resets from
-a local copy of the synchronized reset, one edge of its clock later.
+A flop or memory that keeps its state across a reset sees that reset's
+assertion only at an edge of its own clock. For this a ``reset_sync`` has a
+second output from a flop that follows its first stage without an asynchronous
+clear, so it is asserted at the first clock edge after the reset and released
+with the synchronizer's own output. The agent queues and the register port keep
+state that the ring and agent resets do not clear, so these resets reach
+``clk_agent`` and ``clk_reg`` through that output alone. The agent ports are
+gated by it and close at that edge, and the rest of each agent queue resets from
+a local copy one edge of its clock later. The other synchronized resets keep
+their asynchronous assertion, because every flop whose logic they reach is
+cleared by them.
 
 The ring reset resets each agent queue as one unit. Both sides hold their ports
 inactive from the moment either side sees the reset, and each side leaves reset
@@ -181,7 +190,8 @@ only after a handshake shows that both sides have been in it. A short reset
 therefore never clears one pointer while the other side still offers entries.
 The register port is handled the same way. Its ring-side handshake state resets
 with either the ring or the register reset, each seen through a synchronizer,
-and a request is acknowledged only when both domains are out of reset. The
+and a request is acknowledged only when both domains are out of reset as seen
+at a ``clk_reg`` edge. The
 register block and the banks are reset only by the ring reset.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns and
@@ -218,13 +228,19 @@ agent queue.
 A home never bounces a request. When the target bank has no lookup credit, the
 request is answered in the same slot with a retry to the requester, which sends
 it again later. A copy for the core pair that the staging buffer cannot take
-keeps its mask bit, passes on and comes back after one circulation. Delivery
-order between a home and a destination is therefore not kept. Each bank
-numbers its lookups, and every result and back-invalidation carries the number
-of the lookup that sent it, so an agent with a read of a line at the home can
-tell whether a snoop or back-invalidation of that line was handled before or
-after its own read. The agent's rules for that case are among the protocol
-rules in :doc:`models`, and the message model checks them.
+keeps its mask bit, passes on and comes back after one circulation of 64 ring
+cycles. Until the copies that a stop has passed on from a bus are back and
+taken, it passes on every later copy of that bus as well, so each stop
+delivers the flits of one bank to its core pair in the order the bank sent
+them. An agent with a read of a line at the home can therefore tell by arrival
+whether a snoop of that line was handled before or after its own read, since
+one that arrives ahead of the grant was handled before it and one that arrives
+behind it was handled later. A back-invalidation can leave the bank after later results, so one that arrives
+behind the grant is handled as if it came later. The agent's rules for this
+are among the protocol rules in :doc:`models`, and the message model checks
+them. Each bank also numbers its lookups, and every result and
+back-invalidation carries the number of the lookup that sent it. The number
+wraps and is not used to order flits.
 
 A read-shared that downgrades an owner leaves the line in a fourth directory
 state, shared after downgrade. The old owner may still hold the line exclusive
@@ -232,9 +248,10 @@ until its downgrade arrives, so every later read-shared of the line snoops the
 other sharers while the line stays in that state.
 
 A stop can starve while ring traffic fills every slot. A stop whose injection
-has waited 32 cycles reserves the next passing slot, and that slot comes back
-to it empty. The flit format, opcodes and every directory outcome are in
-:doc:`interface`.
+has waited 32 cycles reserves the next passing slot, and that slot comes back to
+it empty. A home whose results wait also reserves the slots of its retries (see
+`Slot reservation`_). The flit format, opcodes and every directory outcome are
+in :doc:`interface`.
 
 
 Units and pipeline
@@ -280,13 +297,14 @@ captures the request at the ingress.
      - way data
      - partition
      - SRAM access (218 ps) and parity check, and beside them the eight-way
-       tag compare and the PUT search. Of the compare, only a hit and a valid
-       bit per way are registered, with the way words.
+       tag compare, the test of each way for a flit to the own stop and the
+       PUT search. Of the compare, only a hit, a valid bit and that test's bit
+       per way are registered, with the way words.
    * - 5
      - compare
      - partition
-     - hit, free way and victim choice, record cap, acknowledgement's record
-       update, target row read from the PUT
+     - hit, free way and victim choice, record cap and local-credit retry,
+       acknowledgement's record update, target row read from the PUT
    * - 6
      - result
      - partition
@@ -324,25 +342,57 @@ when all of the following hold:
 - no older lookup to the same set is between issue and its result stage,
 - for a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT``, two PUT entries are free
   beyond the two held by each such lookup in flight,
-- for the same opcodes, one result credit is unreserved on each of the three
-  result ports, or two on a port that an urgent back-invalidation waits for
-  (see `Back-invalidations`_).
+- for the same opcodes, one result credit is unreserved on each of the two
+  ring ports, or two on a ring port that an urgent back-invalidation waits
+  for (see `Back-invalidations`_),
+- for the same opcodes, one credit is also unreserved on the local port, or
+  two when an urgent back-invalidation waits for it, except for a lookup from
+  another stop (``src_stop`` not equal to the stop number) while the local
+  port counts as blocked.
 
 An issued lookup holds its two PUT entries (a row update and an eviction
 record) until the cycle after its result stage, because the free count is
-registered. It takes one credit on each result port, and the result stage
-returns those it did not use. A back-invalidation acknowledgement issues
-without PUT entries or credits, because it produces no flit and never
-allocates. The lookups between the bank input and the result register can
-therefore never overflow the PUT or a result buffer. A result port sends a flit
-only against a credit, and the top returns one credit for each flit that its
-buffer sends on.
+registered. It takes one credit on each ring port. It takes a local credit
+too when the last rule above finds one, and otherwise holds none, which
+happens only while the local port counts as blocked. The result stage
+returns the credits that the lookup did not use. A
+back-invalidation acknowledgement issues without PUT entries or credits,
+because it produces no flit and never allocates. The lookups between the bank
+input and the result register can therefore never overflow the PUT or a
+result buffer. A result port sends a flit only against a credit, and the top
+returns one credit for each flit that its buffer sends on.
+
+The bank counts the local flits that it has sent and the top has not yet
+credited back. The local port counts as blocked once that count has stood at
+``RESULT_BUFFER_DEPTH`` for 16 cycles in a row, and stays blocked until the
+count is back at 0. A short stall of the agent thus stalls issue as on the
+ring ports, and only a longer one lets lookups go on without the local port.
+
+A lookup from another stop that holds no local credit is answered with a
+``RETRY`` to its requester and changes nothing when its result would need
+the local port. That is the case for a ``READ_SHARED`` or ``READ_UNIQUE``
+
+- whose snoop includes the own stop, because the own stop is a sharer that
+  the hit snoops or is listed in an eviction record of the line, or because
+  a way read from the SRAM has bad parity, or
+- that allocates into a full set whose victim the own stop shares, so that
+  its eviction record would owe the local direction.
+
+The decision is taken at the compare stage, like the record-cap retry, and
+such a retry takes a lookup number. Beside the SRAM access each way is tested
+for the flit it would cause: for a way whose tag matches, whether the hit
+snoops the own stop, and for any other way, whether the own stop shares it. While the local port is blocked, as when
+the agent is in reset or holds ``agent_out`` low, the bank goes on with every
+lookup that sends nothing to the own stop. A request from the own stop waits
+at the head of its bank's lookup queue for a local credit, and the lookups
+behind it wait with it.
 
 Pending-update table
 ~~~~~~~~~~~~~~~~~~~~
 
 The SRAM has no write mask, so an entry holds a whole row: the set, the macro
-and both ways. Every hit of a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` and
+and both ways, and for each way whether the own stop is among its sharers,
+which the result stage works out as it inserts the row. Every hit of a ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` and
 every allocation inserts its row into the PUT at its result stage, changed or
 not, and a later update to the same row merges into the existing entry. Later
 lookups search the PUT beside their SRAM read and take a matching row from it
@@ -400,20 +450,41 @@ reserved.
 For its first 12 cycles in the staging register (``URGENT_WAIT``) a record is
 not urgent. Its flit then leaves only when at least two credits on its port are
 unreserved, so a lookup that issues in the same cycle still finds its own. The
-send thus never depends on the issue decision, which keeps that path short.
-From the 12th cycle on the record is urgent. A lookup then issues only when two
-credits are unreserved on each port that the record still owes, and the flit
-leaves on one unreserved credit. The unreserved credits of such a port can then
-only grow until the flit has left, and since a result holds its credit from
-issue until the top returns it, no more than three results in a row can use one
-port. A staged flit therefore leaves within 15 cycles, not counting the urgent
-cycles in which its port has no unreserved credit, and the bank checks this
-bound with an assertion. Those cycles end as the top sends on the flits that
-hold the port's credits.
+send thus never depends on the issue decision, which keeps that path short. From
+the 12th cycle on the record is urgent. A lookup then needs two unreserved
+credits on each port that the record still owes, and a lookup that issues
+without a local credit (see `Lookup queue and issue`_) takes none. The flit
+leaves on one unreserved credit. The unreserved credits of such a port can then only
+grow until the flit has left, and since a result holds its credit from issue
+until the top returns it, no more than three results in a row can use one port.
+A staged flit therefore leaves within 15 cycles, not counting the urgent cycles
+in which its port has no unreserved credit, and the bank checks this bound with
+an assertion. Those cycles end as the top sends on the flits that hold the
+port's credits. On the local port they last while the staging buffer takes no
+local result, and the records behind the staged one wait for as long.
 
 A record that owes a flit but is not yet staged needs no credit kept for it. It
 is loaded when the staging register is empty and the PUT read port is free,
 which depends on no credit, and it then gets its credit by the rule above.
+
+Owing records are staged in turn, starting from the PUT entry after the one
+last staged and wrapping from the highest entry to entry 0. The turn is kept as
+a registered mask of the entries after the last one staged, loaded with each
+record, so the choice is made from registers alone. A load that loses the PUT
+read port to the compare stage does not move the turn, and the choice is made
+again two cycles later.
+
+While a record owes a flit, the turn passes every other PUT entry at most once
+before it reaches the record's own. Between a record's result and its own
+back-invalidation flits at most ``PUT_ENTRIES - 1`` other records therefore
+send theirs, one of which may already be in the staging register when the
+record is made. Each of them holds the staging register for at most 16 cycles
+(the 15 above and the cycle of its last flit), and two more cycles pass before
+the next record is staged, one to choose it and one to load it. A record's last
+back-invalidation flit thus leaves its result port within ``18 * PUT_ENTRIES``
+cycles of its result, 504 cycles at 28 entries. This leaves out the same urgent
+cycles as the 15-cycle bound, and two cycles for each load that loses the read
+port.
 
 A direction of a record counts as sent toward a stop once neither the record
 nor the staging register, while it holds that record, owes its flit. The
@@ -475,6 +546,28 @@ the slot empty. A copy that the staging buffer cannot take in that cycle keeps
 its bit and passes on. A copy enters the staging buffer as it arrived, with its
 whole destination mask.
 
+Each bus keeps the order of its copies for the core pair. The slot of a copy
+passed on is back at the ingress exactly one circulation (64 cycles) later, so
+its position on the ring (the cycle count modulo 64) identifies the copy until
+it is taken. The bus queues the positions of the copies it passes on in the
+order they first arrived, and a 64-stage shift register marks the slots that
+carry them. While the queue is empty, a copy is taken if the staging buffer
+has room, and a copy that finds no room passes on and becomes the head. While
+the queue is not empty, a copy is taken only when it comes back in the head's
+slot and finds room, and its position then leaves the queue. Every other copy
+passes on. A new copy joins the tail, and a marked copy keeps its place, so a
+head that finds no room stays at the head for another circulation. Every
+queued copy occupies a slot of its own, so the queue never holds more than 64
+positions. The head is held in a register and the others in 63 entries with
+one read port.
+
+Whether a copy may be taken is registered. Each cycle the bus compares the
+position of the next slot with the head, or with the entry behind the head
+when the head is taken in that cycle, and permits every copy when the queue
+will be empty. The staging buffer folds the permission into the registered
+room flags that it selects with the copy's valid bit, so the pass-through path
+keeps the gates it had.
+
 Dispatch
 ~~~~~~~~
 
@@ -485,6 +578,12 @@ bank. The local request takes a free lane of its bank if a credit remains after
 the ring requests, and otherwise waits at the head of the agent-to-ring queue.
 It is never retried and never sent round the ring. A ring request whose bank has
 no credit or no free lane is replaced in its slot by a retry to its requester.
+
+A local request that has been refused in 16 consecutive cycles goes first from
+the next cycle until it is taken. It then takes lane 0 with the first credit of
+its bank, and every ring request to that bank is retried in the meantime. The
+wait count and the bank that goes first are registers, so the ring requests'
+take depends on registered credit flags alone.
 
 Injection
 ~~~~~~~~~
@@ -516,13 +615,22 @@ Slot reservation
 A stop whose injection on a bus has waited 32 cycles marks the next slot that
 leaves it valid and is not already reserved, setting ``reserved`` and writing
 its number into ``owner``. A slot leaves valid when it carries a passing flit, a
-retry, or a copy that keeps other mask bits or bounces. The stop then waits for
-that slot and marks no other. A reserved slot of another stop that becomes
-empty here is not filled and passes on empty with its mark. A reserved slot of this stop that is empty here is unmarked and filled
-by the waiting source that the claim order selects. The wait count restarts
-when the stop injects on that bus. A home flooded with requests gets slots back
-this way from its own retries, so a full lookup queue cannot hold its results
-off the ring.
+retry, or a copy that keeps other mask bits or bounces. The stop then makes no
+other such mark on that bus until a slot that it marked comes back to it
+empty. A reserved slot of another stop that becomes empty here is not filled
+and passes on empty with its mark. A reserved slot of this stop that is empty
+here is unmarked and filled by the waiting source that the claim order
+selects. The wait count restarts when the stop injects on that bus.
+
+The home also marks every slot of a bus in which its dispatch puts a
+``RETRY``, when the slot is not already reserved and a bank result for that
+bus was offered in the previous cycle and not sent. The requester takes its
+``RETRY``, and the slot passes the other stops empty and comes back to the
+home. A home flooded with requests thus gets a slot back for each retry while
+its results wait, so a full lookup queue cannot hold its results off the ring
+and a backlog drains once the requests slow down. A stop can therefore have
+several marked slots on a bus at once, and only the mark after a wait is
+limited to one.
 
 Staging and agent queues
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,11 +638,20 @@ Staging and agent queues
 The staging buffer in front of the ring-to-agent queue holds three flits. It
 takes up to two ring copies and one local result per cycle and drains one entry
 per cycle into the queue through a write register. Local results enter it round
-robin from the four banks' local buffers, one per cycle. Each agent queue holds
-64 entries of 128 bits in two register files and crosses its clock domain with
-Gray-coded pointers through ``sync_2ff``. Two read stages follow each queue,
-so at most 69 flits wait between the ring and ``agent_out`` and at most 66
-between ``agent_in`` and the ring.
+robin from the four banks' local buffers, one per cycle.
+
+The copies take the free entries first. A local result that is refused in a
+cycle goes first from the next cycle until it is taken. It then takes an entry
+in the first cycle that starts with one free, and the copies take only the
+entries left after it and bounce otherwise. Free entries are counted at the
+start of each cycle, so an entry that drains in a cycle is free from the next.
+The priority is a register, and the copies' take depends only on their valid
+bits and registered flags.
+
+Each agent queue holds 64 entries of 128 bits in two register files and crosses
+its clock domain with Gray-coded pointers through ``sync_2ff``. Two read stages
+follow each queue, so at most 69 flits wait between the ring and ``agent_out``
+and at most 66 between ``agent_in`` and the ring.
 
 An entry holds the flit and 14 even byte-parity bits. A parity error on a read
 is counted and the flit is still delivered. The errors of the ring-to-agent
@@ -806,6 +923,9 @@ Result buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
 A result credit is taken at issue (edge i) and returned by one of two routes.
+A local credit that a lookup takes follows the same routes. While the local
+port counts as blocked a lookup may hold none
+(see `Lookup queue and issue`_).
 
 .. list-table::
    :header-rows: 1
@@ -987,10 +1107,11 @@ error, on a scenario it did not reach, and on a figure outside its limit.
 
 Each stop's agent keeps the copies of the lines it requested and follows the
 agent obligations in :doc:`integration` with the protocol rules of
-:doc:`models`. A snoop or ``BACK_INV`` for a line whose read is at the home is
-held until the read's grant or ``RETRY`` and then ordered against the grant by
-lookup number. A read finishes only with its grant and all the snoop
-acknowledgements it counts, and a retried ``BINV_ACK`` is sent again.
+:doc:`models`. A snoop or ``BACK_INV`` for a line whose read is at the home acts
+at once, and one that arrives after the read's grant is held until the read
+finishes. The other stops keep the order of their copies as the stop under test
+does. A read finishes only with its grant and all the snoop acknowledgements
+it counts, and a retried ``BINV_ACK`` is sent again.
 
 Every run checks the following:
 
@@ -1000,7 +1121,13 @@ Every run checks the following:
 - The lookup number in ``payload[21:12]`` equals the model's count of the
   bank's numbered lookups. A local request is looked up some cycles after the
   agent hands it over, so while one of a bank is in flight only the rise of
-  that bank's numbers on each port is checked.
+  that bank's numbers on each ring port is checked.
+- The flits of each bank reach ``agent_out`` in the order the bank sent them.
+  For a bank of another stop this is the order in which that stop put them on
+  the ring. For a bank of the stop, local results keep lookup order, counted
+  from the model's count and the number on the flit so that the wrap does not
+  hide a late flit, and no result follows a ``BACK_INV`` of the same or a
+  later lookup.
 - An acknowledgement clears the oldest record of its line that lists its stop
   and has sent its ``BACK_INV`` toward it, and no other.
 - Passing flits, copies and slot marks follow the ring protocol, every copy
@@ -1039,23 +1166,38 @@ Every run checks the following:
      - Every stop floods two banks. Retries, slot reservations and results
        that keep leaving, then every bank's records at their cap. Then case
        F1: a sharer 16 stops away, a writer whose grant circulates once, and a
-       second writer whose snoop reaches the first before that grant (single
-       writer).
-   * - ``full_sets`` (seeds 1 and 2)
+       second writer whose snoop must reach the first writer after that grant
+       (single writer).
+   * - ``full_sets``
      - Hot sets where every allocation evicts, records at their cap, record
        hits, two records of one line and victims whose sharer has a request
-       outstanding. Then the two-record case and the full-set rate described
-       below.
+       outstanding. Then the two-record case, the full-set rate and the record
+       staging described below.
+   * - ``burst``
+     - Requests of the other stops for two sets of 12 lines in every bank at a
+       light load, a burst, and the light load again, which the home must then
+       serve as fast as it did before the burst (see below).
    * - ``local``
      - Local home requests, and own lines back-invalidated through the local
        port while ``agent_out`` stalls.
-   * - ``backpressure`` (seeds 1 and 2)
+   * - ``backpressure``
      - ``agent_out`` held off, ``agent_in`` faster than a bus, and full-rate
        grants with sparse agent flits, which at most two other flits may
-       overtake.
+       overtake. Then the agent holds a line of the stop shared, and with
+       ``agent_out`` held another stop's ``READ_UNIQUE`` snoops it through the
+       local port, at least 512 further lookups of the bank complete, and the
+       agent upgrades the line before ready returns. The same follows for a
+       line of a remote home, whose snoop bounces behind 72 queued copies while
+       520 lookups of that bank pass, every 32nd also for the agent. Each case
+       prints the lookups in between, and the agent must end as sole owner.
    * - ``registers``
      - Address sweep of every way, register map, way disables, parity error
        injection and a counter carry past 2\ :sup:`16`.
+   * - ``starvation``
+     - Six cases, each after a ring reset: a local request to a flooded bank,
+       local results against a stream of copies on one bus and on both, the
+       home under such a stream, and the home while the agent is held by its
+       reset and then by ``agent_out_ready``. The limits are given below.
 
 In the two-record case seven ways of bank 3 are disabled and stop A shares a
 line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
@@ -1073,22 +1215,107 @@ lookup sends one flit. The two buses give two egress slots per cycle, which
 bounds the stop at 2,000 lookups per 1,000 cycles. Every taken request frees its
 slot, but a result leaves on the other bus from its request and a ``BACK_INV``
 can leave later than its lookup. With a request in every slot such a flit finds
-only slots freed by later requests, so a backlog never drains and the ring, not
-the bank, sets the rate. Four slots of five therefore carry requests, an offered
-1,600 lookups per 1,000 cycles, and the fifth reaches the stop empty. Each
-offered slot belongs to one requester distance in turn, and a stop nearer the
-home may fill it when its owner does not, so acknowledgements from the stops
+only slots freed by later requests or marked on the home's retries, so the ring,
+not the bank, sets the rate. Four slots of five therefore carry requests, an
+offered 1,600 lookups per 1,000 cycles, and the fifth reaches the stop empty.
+Each offered slot belongs to one requester distance in turn, and a stop nearer
+the home may fill it when its owner does not, so acknowledgements from the stops
 next to the home are not starved.
 
 The stop must take every offered request without a dispatch retry
 (``full_sets_retries`` must be 0), and ``full_sets_lookups_per_kcycle`` must be
 at least 1,500. ``records_in_use_max`` reports the most records read from
-``PUT_USAGE``. With the result credit rule of the bank pipeline (a lookup
-needs one unreserved credit on each port, and a ``BACK_INV`` waits for a second
+``PUT_USAGE``. With the result credit rule of the bank pipeline (a lookup needs
+one unreserved credit on each ring port, and a ``BACK_INV`` waits for a second
 one until it is urgent) the stop takes all 1,600 offered lookups per 1,000
-cycles with no retry in both runs and both simulators. With the earlier rule,
-under which a port owing a ``BACK_INV`` needed two unreserved credits for every
-lookup, one of the runs saw 3 to 10 retries.
+cycles with no retry on seeds 1 and 2 in both simulators. With the earlier
+rule, under which a port owing a ``BACK_INV`` needed two unreserved credits for
+every lookup, one of the seeds saw 3 to 10 retries.
+
+In the record staging phase every lookup of banks 0 and 1 allocates into one of
+the sets that the full-set rate left full, and every victim has one sharer.
+Each of the two banks is offered a slot every two cycles, which its allocations
+share with the acknowledgements of their victims, so it allocates about once
+every four cycles. The slots of banks 2 and 3 reach the stop empty. Each record
+is timed at the ports from the result of its allocation to its ``BACK_INV``,
+which carry the same lookup number, and the ``BACK_INV`` flits of the bank's
+other records that leave meanwhile are counted. Staged oldest first or in turn
+over the PUT entries, a record sees each other entry staged at most once before
+its own. One more record may already sit in the staging register, and the flits
+of older records may still wait in the result buffers of both ring ports, three
+in each. At most ``PUT_ENTRIES`` + 6 (34) other records may therefore send
+their ``BACK_INV`` during the wait of one record. The phase lasts 3,000 cycles
+and must time at least 500 records.
+
+In the burst run the other 31 stops keep the rules of :doc:`integration` for
+neighbour stops. Each fills only empty slots that no other stop has reserved,
+reserves a slot after waiting 32 cycles, answers every snoop and ``BACK_INV``,
+and sends a retried request again 8 to 80 cycles later. Each of them sends new
+requests for two sets of 12 lines in every bank, ``READ_SHARED``,
+``READ_UNIQUE`` or ``EVICT`` as its copy allows, with a chance of 0.006 a
+cycle, about 0.19 requests a cycle in all. ``agent_out_ready`` stays 1 and the
+own agent sends requests as well. After 1,000 cycles to settle and a window of
+2,000 cycles, the chance is 0.03 for 1,000 cycles (about 0.93 requests a cycle,
+under half the rated two lookups) and then 0.006 again for 4,000 cycles.
+
+A home that keeps its rate serves the burst well within the first 2,000 cycles
+after it, so in the 2,000 cycles that follow requests must finish as fast as
+they are sent. At least three quarters of the requests sent in that window
+must finish in it, which leaves room for the 30 or so in flight at either end.
+At the end of the window at most 64 requests may be outstanding. A request that
+the home takes finishes within about one circulation and a retried one is sent
+again within 80 cycles, so a home at its rate holds the requests of about 150
+cycles, some 30.
+
+In the starvation run every figure is in ring cycles, counted from the cycle
+in which the bench hands a request to its queue. An uncontended local request is
+answered in about 25 cycles (two crossings of about 6, the dispatch and the
+lookup in 8, the local buffer and the staging buffer in 3), and a ring read from
+a stop at most 15 stops away completes in at most 67 (two stretches of at most
+30 stops at two cycles a stop, and the lookup).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Traffic
+     - Limit
+   * - Local request
+     - From 1 to 15 stops upstream, every clockwise slot brings a
+       ``READ_SHARED`` for a new line of bank 2. After 100 cycles the agent
+       offers a ``READ_UNIQUE`` of bank 2 and a ``SNOOP_ACK`` for another stop.
+       The flood lasts 1,200 cycles from the offer.
+     - Result at ``agent_out`` and ``SNOOP_ACK`` on the ring within 400
+   * - Local results
+     - Every clockwise slot brings a flit with opcode 0xD for this stop alone.
+       From cycle 200 the agent sends 20 ``READ_SHARED`` to its home, one every
+       50 cycles, over the four banks. A second pass has the copies on both
+       buses, so the staging buffer fills and copies bounce.
+     - Each result within 200
+   * - Home under copies
+     - The same copies, a ring ``READ_SHARED`` every 8 cycles on the
+       counterclockwise bus, and 16 local ``READ_SHARED`` at once.
+     - From 1,500 cycles after the local requests, 1,000 cycles in which no
+       ring read is retried and at least 100 are taken
+   * - Agent held
+     - The agent holds four lines of each bank. With ``rst_agent_n`` held low
+       (or, in a second pass, ``agent_out_ready``), 80 flits with opcode 0xE
+       fill the ring-to-agent queue and the staging buffer, other stops read
+       the 16 lines unique, which snoops the agent through every bank's local
+       port, and 39 ``READ_SHARED`` of other lines follow, one every 25 cycles.
+     - Each of the 39 within 300
+
+The local request may wait for its bank while ring requests are retried. A bank
+that allocates in every lookup issues about one lookup in two cycles, so the
+eight lookups queued ahead of the request take about 16 cycles, and the limit of
+400 leaves more than 300 cycles for the wait before the request is dispatched.
+A local result may wait in its buffer until a copy is refused, and the limit of
+200 leaves about 175 cycles for that wait. With 16 results queued at once the
+same wait gives about 90 cycles a result, which is why the home case looks at
+the ring reads only from 1,500 cycles on. The limit of 300 for the reads during
+an agent hold covers one dispatch retry, whose flit needs up to 62 cycles to
+reach its requester, who sends the request again within 31 cycles.
 
 RTL freeze
 ----------
@@ -1115,3 +1342,10 @@ Changes after the freeze:
      - Design review, row A1.7: the top had stopped reading bits 111 to 80, and
        the partition still registered and drove them (32 flops and 32 pins a
        partition).
+   * - Each ring bus marks the copies for the core pair that it passes on and
+       takes them back in order, so the flits of one bank reach the agent in
+       the order the bank sent them. Agents order snoops and back-invalidations
+       by arrival, not by lookup number.
+     - An order by the 10-bit lookup number is wrong for a flit that waits 512
+       or more lookups, which an agent reset or stall of any length allows
+       (:doc:`models`, planted fault 8).

@@ -95,8 +95,8 @@
       "+test=local",
       "+test=backpressure",
       "+test=registers",
-      "+test=full_sets +seed=2",
-      "+test=backpressure +seed=2"
+      "+test=burst",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

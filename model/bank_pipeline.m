@@ -1,8 +1,12 @@
 -- one bank, one clock rule per cycle. two stops send requests, and stop s
--- gets its flits on result port s. lines 0 and 1 share set 0 and evict each
--- other from its one way. line 2 is alone in set 1 and is only read by
--- stop 0, which is enough to keep a second row in the PUT. requests come in
--- rounds of three, and a round starts when the last one has drained.
+-- gets its flits on result port s. stop 1 is the home's own stop and port 1
+-- its local port, which a lookup from stop 0 may issue without while the
+-- port is blocked; such a lookup is retried if it would send on port 1
+-- without a credit there.
+-- lines 0 and 1 share set 0 and evict each other from its one way. line 2
+-- is alone in set 1 and is only read by stop 0, which is enough to keep a
+-- second row in the PUT. requests come in rounds of three, and a round
+-- starts when the last one has drained.
 -- FAULT selects a planted fault for make faults, 0 in every real run.
 
 const
@@ -15,6 +19,7 @@ const
   RESULT_CREDITS : 2;
   REQUESTS : 3;
   FAULT : 0;
+  LOCAL : 1;
 
 type
   stop_t : 0..STOPS-1;
@@ -44,6 +49,7 @@ type
     line : line_t;
     row : row_t;
     snooped : stop_set_t;
+    held : boolean;
   end;
 
   -- a row entry holds the newest row of its set, a record the victim line
@@ -89,6 +95,10 @@ var
   -- long enough to be urgent
   staging : 0..PUT_ENTRIES;
   urgent : boolean;
+
+  -- the top has held every port 1 credit for a while, and has not yet
+  -- returned them all
+  local_blocked : boolean;
 
   acks_owed : array [stop_t] of array [line_t] of 0..RECORD_CAP;
   budget : 0..REQUESTS;
@@ -200,12 +210,18 @@ begin
   return unreserved >= (urgent | FAULT = 10 ? 1 : 2);
 end;
 
+-- a lookup needs a credit on the ring port, and on the local port unless the
+-- port is blocked and the lookup comes from stop 0; every answer to stop 1
+-- leaves on the local port
 function may_issue(l : lookup_t; unreserved : stop_credits_t; urgent_owed : stop_set_t) : boolean;
 begin
   if !is_request(l) then return true; endif;
   if entries_free() < entries_reserved + 2 then return false; endif;
   for p : stop_t do
-    if FAULT != 2 & !credits_ready(unreserved[p], urgent_owed[p]) then return false; endif;
+    if FAULT != 2 & (p != LOCAL | l.stop = LOCAL | !local_blocked)
+       & !credits_ready(unreserved[p], urgent_owed[p]) then
+      return false;
+    endif;
   endfor;
   return !set_busy(set_of(l.line));
 end;
@@ -246,6 +262,8 @@ var r : row_t;
     snooped : stop_set_t;
     e : 0..PUT_ENTRIES;
     done : boolean;
+    retry : boolean;
+    local_sent : boolean;
 begin
   s := set_of(l.line);
   r := l.row;
@@ -308,28 +326,33 @@ begin
     endif;
   endswitch;
 
-  if !hit & l.opcode != EVICT then
-    if r.state != INVALID & records_in_use() >= record_cap() then
-      -- retry: no directory change
-      snooped := empty_set();
-    else
-      if r.state != INVALID then
-        e := free_entry();
-        assert e != PUT_ENTRIES "PUT overflow";
-        entry_used[e] := true;
-        undefine entries[e];
-        entries[e].kind := EVICTION;
-        entries[e].set := s;
-        entries[e].line := r.line;
-        entries[e].sharers := r.sharers;
-        entries[e].owed := r.sharers;
-        used := used + 1;
-      endif;
-      r.state := (l.opcode = READ_SHARED ? SHARED : EXCLUSIVE);
-      r.line := l.line;
-      r.sharers := empty_set();
-      r.sharers[l.stop] := true;
+  -- retry at the record cap, or for a flit to the local port that the lookup
+  -- holds no credit for: no directory change
+  retry := !hit & l.opcode != EVICT & r.state != INVALID & records_in_use() >= record_cap();
+  if l.opcode != EVICT & !l.held
+     & (snooped[LOCAL] | (!hit & r.state != INVALID & r.sharers[LOCAL])) then
+    retry := true;
+  endif;
+  if retry then
+    r := l.row;
+    snooped := empty_set();
+  elsif !hit & l.opcode != EVICT then
+    if r.state != INVALID then
+      e := free_entry();
+      assert e != PUT_ENTRIES "PUT overflow";
+      entry_used[e] := true;
+      undefine entries[e];
+      entries[e].kind := EVICTION;
+      entries[e].set := s;
+      entries[e].line := r.line;
+      entries[e].sharers := r.sharers;
+      entries[e].owed := r.sharers;
+      used := used + 1;
     endif;
+    r.state := (l.opcode = READ_SHARED ? SHARED : EXCLUSIVE);
+    r.line := l.line;
+    r.sharers := empty_set();
+    r.sharers[l.stop] := true;
   endif;
 
   if r != l.row then
@@ -343,14 +366,19 @@ begin
 
   send_flit(l.stop);
   result_ports[l.stop] := true;
+  local_sent := (l.stop = LOCAL);
   for p : stop_t do
     if snooped[p] then
       send_flit(p);
       result_ports[p] := true;
+      local_sent := local_sent | (p = LOCAL);
     endif;
   endfor;
+  assert !local_sent | l.held "local flit without a local credit";
   for p : stop_t do
-    credits_reserved[p] := credits_reserved[p] - 1;
+    if p != LOCAL | l.held then
+      credits_reserved[p] := credits_reserved[p] - 1;
+    endif;
   endfor;
   in_flight := in_flight - 1;
 end;
@@ -383,6 +411,7 @@ begin
   endfor;
   staging := PUT_ENTRIES;
   urgent := false;
+  local_blocked := false;
   budget := REQUESTS;
   in_flight := 0;
 end;
@@ -402,6 +431,7 @@ ruleset i : 0..1; o : opcode_t; p : stop_t; l : line_t do
     lane[i].line := l;
     undefine lane[i].row;
     undefine lane[i].snooped;
+    undefine lane[i].held;
     lane_full[i] := true;
     if o = BINV_ACK then
       acks_owed[p][l] := acks_owed[p][l] - 1;
@@ -422,16 +452,18 @@ ruleset p : stop_t do
   end;
 endruleset;
 
--- one clock edge; with hurry the staged record turns urgent at this edge,
--- which stands for any wait limit
+-- one clock edge; with hurry the staged record turns urgent at this edge, and
+-- with block the local port turns blocked once the top holds all its
+-- credits, which both stand for any wait limit
 
-ruleset hurry : boolean do
+ruleset hurry : boolean; block : boolean do
 rule "clock"
   (lane_full[0] | queue_count > 0 | stage_full[3] | stage_full[4] | stage_full[5]
    | drain_entry != PUT_ENTRIES
    | exists e : entry_t do entry_used[e] & (entries[e].kind = EVICTION | entries[e].dirty) endexists
    | exists e : entry_t do entry_used[e] & entries[e].kind = ROW endexists)
   & (!hurry | (staging != PUT_ENTRIES & !urgent))
+  & (!block | (!local_blocked & top_buffer[LOCAL] = RESULT_CREDITS))
 ==>
 var next3 : lookup_t;
     full3 : boolean;
@@ -529,10 +561,14 @@ begin
       queue_count := queue_count - 1;
       undefine queue[queue_count];
       lookup_credits := lookup_credits + 1;
+      next3.held := false;
       if is_request(next3) then
         entries_reserved := entries_reserved + 2;
+        next3.held := credits_ready(unreserved[LOCAL], urgent_owed[LOCAL]);
         for p : stop_t do
-          credits_reserved[p] := credits_reserved[p] + 1;
+          if p != LOCAL | next3.held then
+            credits_reserved[p] := credits_reserved[p] + 1;
+          endif;
         endfor;
       endif;
     endif;
@@ -564,6 +600,12 @@ begin
   endif;
   stage_full[3] := full3;
   if full3 then stage[3] := next3; else undefine stage[3]; endif;
+
+  if block then
+    local_blocked := true;
+  elsif top_buffer[LOCAL] = 0 then
+    local_blocked := false;
+  endif;
 
   -- dispatch registers into the queue, two writes a cycle
   for i : 0..1 do

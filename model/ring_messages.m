@@ -4,7 +4,15 @@
 -- when line 1 has holders, its own eviction record holds record space until
 -- it is released.
 
+-- flits of the home reach each agent in the order the home sent them, and
+-- the other flits in any order. an agent orders a snoop or BACK_INV against
+-- its own read by arrival: before the grant it is older than the read, and
+-- after the grant it is newer.
+
 -- OTHER_HOLDERS: line 1 never has holders (0), always has (1), or either (2)
+-- NUMBERS: values of the lookup number on the flits; 1 orders by the exact
+-- lookup order, more lets the number wrap, and a lookup of another line can
+-- take a number at any time
 -- FAULT: a planted fault for make faults, 0 in every real run
 
 const
@@ -15,6 +23,7 @@ const
   FLITS : 8;
   HELD_FLITS : 9;
   SERIALS : 10;
+  NUMBERS : 1;
   ACTIVE : 2;
   FAULT : 0;
 
@@ -27,6 +36,7 @@ type
   held_t : 0..HELD_FLITS-1;
   record_index_t : 0..RECORDS-1;
   serial_t : 0..SERIALS;
+  number_t : 0..NUMBERS-1;
 
   opcode_t : enum {
     READ_SHARED, READ_UNIQUE, EVICT, BINV_ACK,
@@ -39,8 +49,9 @@ type
 
   stop_set_t : array [stop_t] of boolean;
 
-  -- all flits are for line 0, dest is undefined on flits to the home, and
-  -- serial is the bank lookup that sent the flit
+  -- all flits are for line 0, dest is undefined on flits to the home,
+  -- serial is the place in the bank's order of the lookup that sent the
+  -- flit, and number is the lookup number that the flit carries
   message_t : record
     opcode : opcode_t;
     dest : stop_t;
@@ -48,6 +59,7 @@ type
     count : count_t;
     original : opcode_t;
     serial : serial_t;
+    number : number_t;
   end;
 
   agent_t : record
@@ -55,8 +67,10 @@ type
     data : value_t;
     request : opcode_t;
     unsent : boolean;
+    looked_up : boolean;
+    read_serial : serial_t;
     granted : boolean;
-    grant_serial : serial_t;
+    grant_number : number_t;
     expected : count_t;
     acks : count_t;
   end;
@@ -72,6 +86,7 @@ type
     sharers : stop_set_t;
     owed : stop_set_t;
     serial : serial_t;
+    number : number_t;
   end;
 
 var
@@ -81,6 +96,8 @@ var
 
   ring : array [slot_t] of message_t;
   ring_count : 0..FLITS;
+  inbox : array [stop_t] of array [slot_t] of message_t;
+  inbox_count : array [stop_t] of 0..FLITS;
   held : array [held_t] of message_t;
   held_count : 0..HELD_FLITS;
 
@@ -92,6 +109,7 @@ var
   outbox : array [stop_t] of message_t;
   outbox_full : array [stop_t] of boolean;
   serials_live : 0..SERIALS;
+  counter : number_t;
   draining : boolean;
   other_held : boolean;
 
@@ -133,6 +151,7 @@ begin
   m.count := 0;
   m.original := READ_SHARED;
   m.serial := 0;
+  m.number := 0;
   return m;
 end;
 
@@ -145,10 +164,11 @@ begin
   m.count := 0;
   m.original := READ_SHARED;
   m.serial := 0;
+  m.number := 0;
   return m;
 end;
 
-function back_inv(dest : stop_t; serial : serial_t) : message_t;
+function back_inv(dest : stop_t; serial : serial_t; number : number_t) : message_t;
 var m : message_t;
 begin
   undefine m;
@@ -157,6 +177,7 @@ begin
   m.count := 0;
   m.original := READ_SHARED;
   m.serial := serial;
+  m.number := number;
   return m;
 end;
 
@@ -172,10 +193,10 @@ begin
 end;
 
 -- stops are left out, because symmetry reduction permutes them
-function message_key(m : message_t) : 0..100000;
+function message_key(m : message_t) : 0..1000000;
 begin
-  return ((opcode_number(m.opcode) * STOPS + m.count) * 4
-          + (m.opcode = RETRY ? opcode_number(m.original) : 0)) * (SERIALS + 1) + m.serial;
+  return (((opcode_number(m.opcode) * STOPS + m.count) * 4
+           + (m.opcode = RETRY ? opcode_number(m.original) : 0)) * (SERIALS + 1) + m.serial) * NUMBERS + m.number;
 end;
 
 function home_bound(m : message_t) : boolean;
@@ -187,6 +208,12 @@ function is_snoop(m : message_t) : boolean;
 begin
   if m.opcode != RESULT_SHARED & m.opcode != RESULT_UNIQUE then return false; endif;
   return m.src != m.dest;
+end;
+
+-- the planted faults 8 and 9 let the bank's flits pass each other
+function ordered() : boolean;
+begin
+  return FAULT != 8 & FAULT != 9;
 end;
 
 -- flits in flight and flits held by agents are kept sorted, so that their
@@ -225,6 +252,44 @@ begin
   undefine ring[ring_count];
 end;
 
+procedure inbox_put(m : message_t);
+begin
+  assert inbox_count[m.dest] < FLITS "inbox overflow";
+  inbox[m.dest][inbox_count[m.dest]] := m;
+  inbox_count[m.dest] := inbox_count[m.dest] + 1;
+end;
+
+procedure inbox_take(s : stop_t);
+begin
+  for j : slot_t do
+    if j + 1 < inbox_count[s] then
+      inbox[s][j] := inbox[s][j + 1];
+    endif;
+  endfor;
+  inbox_count[s] := inbox_count[s] - 1;
+  undefine inbox[s][inbox_count[s]];
+end;
+
+-- a bank flit goes to the inbox of its agent, which keeps the order
+procedure send_to_agent(m : message_t);
+begin
+  if ordered() then
+    inbox_put(m);
+  else
+    ring_put(m);
+  endif;
+end;
+
+function in_flight() : 0..FLITS * (STOPS + 1);
+var n : 0..FLITS * (STOPS + 1);
+begin
+  n := ring_count;
+  for s : stop_t do
+    n := n + inbox_count[s];
+  endfor;
+  return n;
+end;
+
 procedure sort_held();
 var t : message_t;
 begin
@@ -247,23 +312,12 @@ begin
   sort_held();
 end;
 
-procedure held_take(i : held_t);
-begin
-  for j : held_t do
-    if j >= i & j + 1 < held_count then
-      held[j] := held[j + 1];
-    endif;
-  endfor;
-  held_count := held_count - 1;
-  undefine held[held_count];
-end;
-
 -- records
 
-function record_key(i : record_index_t) : 0..10000;
-var k : 0..10000;
+function record_key(i : record_index_t) : 0..1000000;
+var k : 0..1000000;
 begin
-  if !record_used[i] then return 10000; endif;
+  if !record_used[i] then return 1000000; endif;
   k := records[i].line;
   for s : stop_t do
     k := k * 2 + (records[i].sharers[s] ? 1 : 0);
@@ -271,7 +325,7 @@ begin
   for s : stop_t do
     k := k * 2 + (records[i].owed[s] ? 1 : 0);
   endfor;
-  return k * (SERIALS + 1) + records[i].serial;
+  return (k * (SERIALS + 1) + records[i].serial) * NUMBERS + records[i].number;
 end;
 
 procedure sort_records();
@@ -329,14 +383,19 @@ begin
     if i < held_count then used[held[i].serial] := true; endif;
   endfor;
   for s : stop_t do
+    for i : slot_t do
+      if i < inbox_count[s] then used[inbox[s][i].serial] := true; endif;
+    endfor;
+  endfor;
+  for s : stop_t do
     if outbox_full[s] then used[outbox[s].serial] := true; endif;
   endfor;
   for i : record_index_t do
     if record_used[i] then used[records[i].serial] := true; endif;
   endfor;
   for s : stop_t do
-    if !isundefined(agents[s].request) & agents[s].granted then
-      used[agents[s].grant_serial] := true;
+    if !isundefined(agents[s].request) & agents[s].looked_up then
+      used[agents[s].read_serial] := true;
     endif;
   endfor;
 
@@ -357,14 +416,19 @@ begin
     if i < held_count then held[i].serial := rank[held[i].serial]; endif;
   endfor;
   for s : stop_t do
+    for i : slot_t do
+      if i < inbox_count[s] then inbox[s][i].serial := rank[inbox[s][i].serial]; endif;
+    endfor;
+  endfor;
+  for s : stop_t do
     if outbox_full[s] then outbox[s].serial := rank[outbox[s].serial]; endif;
   endfor;
   for i : record_index_t do
     if record_used[i] then records[i].serial := rank[records[i].serial]; endif;
   endfor;
   for s : stop_t do
-    if !isundefined(agents[s].request) & agents[s].granted then
-      agents[s].grant_serial := rank[agents[s].grant_serial];
+    if !isundefined(agents[s].request) & agents[s].looked_up then
+      agents[s].read_serial := rank[agents[s].read_serial];
     endif;
   endfor;
   sort_ring();
@@ -378,8 +442,10 @@ procedure clear_request(var a : agent_t);
 begin
   undefine a.request;
   undefine a.unsent;
+  undefine a.looked_up;
+  undefine a.read_serial;
   undefine a.granted;
-  undefine a.grant_serial;
+  undefine a.grant_number;
   undefine a.expected;
   undefine a.acks;
 end;
@@ -404,6 +470,7 @@ procedure start_request(var a : agent_t; opcode : opcode_t);
 begin
   a.request := opcode;
   a.unsent := true;
+  a.looked_up := false;
   a.granted := false;
   a.expected := 0;
   a.acks := 0;
@@ -421,39 +488,43 @@ begin
   endif;
 end;
 
-procedure try_complete(s : stop_t);
+-- a snoop or BACK_INV that arrives while the own read is at the home was
+-- sent before the grant, so it acts at once on the copy held before the
+-- read. one that arrives after the grant waits until the read has all its
+-- snoop acks. fault 8 is the frozen rule: hold until the grant or retry,
+-- then order by the lookup numbers of the flits.
+function number_before(first : number_t; second : number_t) : boolean;
 begin
-  alias a : agents[s] do
-    if a.granted & a.acks = a.expected then
-      if a.state = INVALID then
-        a.data := memory;
-      endif;
-      a.state := (a.request = READ_UNIQUE ? EXCLUSIVE : SHARED);
-      clear_request(a);
-    endif;
-  endalias;
+  return (second + NUMBERS - first) % NUMBERS < NUMBERS / 2;
 end;
 
--- a snoop or BACK_INV that arrives while the own read is at the home waits
--- until the grant or retry shows where the read stands in the bank's order.
--- one older than the grant acts on the copy held before the read, and one
--- newer waits until the read has all its snoop acks.
 function may_act(m : message_t) : boolean;
 var a : agent_t;
 begin
   a := agents[m.dest];
   if idle(a) then return true; endif;
   if a.request = EVICT | a.unsent then return true; endif;
+  if FAULT = 8 then
+    if !a.granted then return false; endif;
+    if NUMBERS = 1 then return m.serial < a.read_serial; endif;
+    return number_before(m.number, a.grant_number);
+  endif;
   if FAULT = 4 & is_snoop(m) then return true; endif;
   if FAULT = 5 & m.opcode = BACK_INV then return true; endif;
-  if !a.granted then return false; endif;
-  return m.serial < a.grant_serial;
+  return !a.granted;
 end;
 
 procedure act(m : message_t);
 var s : stop_t;
 begin
   s := m.dest;
+  alias a : agents[s] do
+    if !idle(a) then
+      if (a.request = READ_SHARED | a.request = READ_UNIQUE) & !a.unsent & a.looked_up then
+        assert m.serial < a.read_serial "flit acted on before the read that it follows";
+      endif;
+    endif;
+  endalias;
   if m.opcode = BACK_INV then
     write_back(s, INVALID);
     ring_put(to_home(BINV_ACK, s));
@@ -465,6 +536,49 @@ begin
     endif;
     ring_put(make_message(SNOOP_ACK, m.src, s));
   endif;
+end;
+
+-- the held flits of an agent that may now act do so together, as an agent
+-- does at its grant, retry or completion
+procedure release_held(s : stop_t);
+var waiting : array [held_t] of message_t;
+    n : 0..HELD_FLITS;
+    kept : 0..HELD_FLITS;
+begin
+  n := 0;
+  kept := 0;
+  for i : held_t do
+    if i < held_count then
+      if held[i].dest = s & may_act(held[i]) then
+        waiting[n] := held[i];
+        n := n + 1;
+      else
+        held[kept] := held[i];
+        kept := kept + 1;
+      endif;
+    endif;
+  endfor;
+  for i : held_t do
+    if i >= kept then undefine held[i]; endif;
+  endfor;
+  held_count := kept;
+  for i : held_t do
+    if i < n then act(waiting[i]); endif;
+  endfor;
+end;
+
+procedure try_complete(s : stop_t);
+begin
+  alias a : agents[s] do
+    if a.granted & a.acks = a.expected then
+      if a.state = INVALID then
+        a.data := memory;
+      endif;
+      a.state := (a.request = READ_UNIQUE ? EXCLUSIVE : SHARED);
+      clear_request(a);
+      release_held(s);
+    endif;
+  endalias;
 end;
 
 -- home
@@ -483,18 +597,26 @@ begin
   return s;
 end;
 
-procedure send_result(opcode : opcode_t; r : stop_t; snooped : stop_set_t; serial : serial_t);
+procedure send_result(opcode : opcode_t; r : stop_t; snooped : stop_set_t; serial : serial_t; number : number_t);
 var m : message_t;
 begin
   m := make_message(opcode, r, r);
   m.count := popcount(snooped);
-  if opcode != RESULT_EVICT then m.serial := serial; endif;
+  if opcode != RESULT_EVICT then
+    m.serial := serial;
+    m.number := number;
+    assert !idle(agents[r]) & agents[r].request = (opcode = RESULT_SHARED ? READ_SHARED : READ_UNIQUE)
+           "lookup of a read that the agent does not have";
+    agents[r].looked_up := true;
+    agents[r].read_serial := serial;
+  endif;
   outbox[r] := m;
   outbox_full[r] := true;
   for s : stop_t do
     if snooped[s] then
       m := make_message(opcode, s, r);
       m.serial := serial;
+      m.number := number;
       outbox[s] := m;
       outbox_full[s] := true;
     endif;
@@ -502,7 +624,7 @@ begin
 end;
 
 -- one way, so a valid entry of the other line is the victim
-procedure make_record(serial : serial_t);
+procedure make_record(serial : serial_t; number : number_t);
 var i : 0..RECORDS;
 begin
   i := free_record();
@@ -511,6 +633,7 @@ begin
   records[i].sharers := directory.sharers;
   records[i].owed := directory.sharers;
   records[i].serial := (directory.line = 0 ? serial : 0);
+  records[i].number := (directory.line = 0 ? number : 0);
   sort_records();
 end;
 
@@ -526,12 +649,17 @@ var r : stop_t;
     snooped : stop_set_t;
     done : boolean;
     serial : serial_t;
+    number : number_t;
     retry : message_t;
 begin
   r := m.src;
   hit := directory.state != INVALID & directory.line = 0;
   assert serials_live < SERIALS "serial range too small";
   serial := serials_live + 1;
+  if m.opcode != BINV_ACK then
+    number := counter;
+    counter := (counter + 1) % NUMBERS;
+  endif;
 
   switch m.opcode
   case BINV_ACK:
@@ -563,7 +691,7 @@ begin
         undefine directory.line;
       endif;
     endif;
-    send_result(RESULT_EVICT, r, empty_set(), 0);
+    send_result(RESULT_EVICT, r, empty_set(), 0, 0);
 
   case READ_SHARED, READ_UNIQUE:
     snooped := record_sharers(0, r);
@@ -582,7 +710,7 @@ begin
           directory.state := SHARED;
         endif;
         directory.sharers[r] := true;
-        send_result(RESULT_SHARED, r, snooped, serial);
+        send_result(RESULT_SHARED, r, snooped, serial, number);
       else
         for s : stop_t do
           if directory.sharers[s] & s != r then snooped[s] := true; endif;
@@ -590,7 +718,7 @@ begin
         directory.state := EXCLUSIVE;
         directory.sharers := empty_set();
         directory.sharers[r] := true;
-        send_result(RESULT_UNIQUE, r, snooped, serial);
+        send_result(RESULT_UNIQUE, r, snooped, serial, number);
       endif;
 
     elsif record_needed(0) & records_in_use() = RECORDS then
@@ -601,7 +729,7 @@ begin
 
     else
       if record_needed(0) then
-        make_record(serial);
+        make_record(serial, number);
       endif;
       directory.line := 0;
       other_held := false;
@@ -609,10 +737,10 @@ begin
       directory.sharers[r] := true;
       if m.opcode = READ_SHARED then
         directory.state := SHARED;
-        send_result(RESULT_SHARED, r, snooped, serial);
+        send_result(RESULT_SHARED, r, snooped, serial, number);
       else
         directory.state := EXCLUSIVE;
-        send_result(RESULT_UNIQUE, r, snooped, serial);
+        send_result(RESULT_UNIQUE, r, snooped, serial, number);
       endif;
     endif;
   else
@@ -651,6 +779,9 @@ begin
   for i : held_t do
     if i < held_count & invalidates(held[i], s, downgrade_too) then return true; endif;
   endfor;
+  for i : slot_t do
+    if i < inbox_count[s] & invalidates(inbox[s][i], s, downgrade_too) then return true; endif;
+  endfor;
   if outbox_full[s] & invalidates(outbox[s], s, downgrade_too) then return true; endif;
   for i : record_index_t do
     if record_used[i] & records[i].line = 0 & records[i].owed[s] then return true; endif;
@@ -680,6 +811,8 @@ begin
   latest := 0;
   undefine ring;
   ring_count := 0;
+  undefine inbox;
+  for s : stop_t do inbox_count[s] := 0; endfor;
   undefine held;
   held_count := 0;
   directory.state := INVALID;
@@ -692,6 +825,7 @@ begin
   undefine outbox;
   for s : stop_t do outbox_full[s] := false; endfor;
   serials_live := 0;
+  counter := 0;
   draining := false;
   other_held := false;
 end;
@@ -731,7 +865,7 @@ ruleset s : stop_t do
   end;
 
   rule "send request"
-    !idle(agents[s]) & agents[s].unsent & ring_count < RING_FLITS
+    !idle(agents[s]) & agents[s].unsent & in_flight() < RING_FLITS
   ==>
   begin
     agents[s].unsent := false;
@@ -740,83 +874,94 @@ ruleset s : stop_t do
 
 endruleset;
 
--- delivery to an agent in any order, because a bounce lets later flits pass
+-- delivery to an agent
 
+procedure deliver(m : message_t);
+var s : stop_t;
+begin
+  s := m.dest;
+  alias a : agents[s] do
+    switch m.opcode
+
+    case RESULT_SHARED, RESULT_UNIQUE:
+      if m.src = s then
+        assert !idle(a) "grant without a request";
+        assert a.request = (m.opcode = RESULT_SHARED ? READ_SHARED : READ_UNIQUE) "grant of the wrong kind";
+        assert !a.unsent & !a.granted & a.looked_up "grant for a request not at the home";
+        a.granted := true;
+        a.grant_number := m.number;
+        a.expected := m.count;
+        assert a.acks <= a.expected "more snoop acks than snoops";
+        release_held(s);
+        try_complete(s);
+      elsif may_act(m) then
+        act(m);
+      else
+        held_put(m);
+      endif;
+
+    case BACK_INV:
+      if may_act(m) then
+        act(m);
+      else
+        held_put(m);
+      endif;
+
+    case RESULT_EVICT:
+      assert !idle(a) & a.request = EVICT & !a.unsent "evict result without an evict";
+      clear_request(a);
+
+    case RETRY:
+      if m.original = BINV_ACK then
+        ring_put(to_home(BINV_ACK, s));
+      else
+        assert !idle(a) & a.request = m.original & !a.unsent & !a.granted & a.acks = 0
+               "retry without a matching request";
+        a.unsent := true;
+        a.looked_up := false;
+        undefine a.read_serial;
+        release_held(s);
+      endif;
+
+    case SNOOP_ACK:
+      assert !idle(a) & (a.request = READ_SHARED | a.request = READ_UNIQUE) & !a.unsent
+             "snoop ack without a request";
+      a.acks := a.acks + 1;
+      if a.granted then
+        assert a.acks <= a.expected "more snoop acks than snoops";
+      endif;
+      try_complete(s);
+
+    else
+      error "unexpected opcode at an agent";
+    endswitch;
+  endalias;
+end;
+
+-- acks and dispatch retries reach an agent in any order
 ruleset i : slot_t do
   rule "deliver to agent"
     i < ring_count & !home_bound(ring[i])
   ==>
   var m : message_t;
-      s : stop_t;
   begin
     m := ring[i];
     ring_take(i);
-    s := m.dest;
-    alias a : agents[s] do
-      switch m.opcode
-
-      case RESULT_SHARED, RESULT_UNIQUE:
-        if m.src = s then
-          assert !idle(a) "grant without a request";
-          assert a.request = (m.opcode = RESULT_SHARED ? READ_SHARED : READ_UNIQUE) "grant of the wrong kind";
-          assert !a.unsent & !a.granted "grant for a request not at the home";
-          a.granted := true;
-          a.grant_serial := m.serial;
-          a.expected := m.count;
-          assert a.acks <= a.expected "more snoop acks than snoops";
-          try_complete(s);
-        elsif may_act(m) then
-          act(m);
-        else
-          held_put(m);
-        endif;
-
-      case BACK_INV:
-        if may_act(m) then
-          act(m);
-        else
-          held_put(m);
-        endif;
-
-      case RESULT_EVICT:
-        assert !idle(a) & a.request = EVICT & !a.unsent "evict result without an evict";
-        clear_request(a);
-
-      case RETRY:
-        if m.original = BINV_ACK then
-          ring_put(to_home(BINV_ACK, s));
-        else
-          assert !idle(a) & a.request = m.original & !a.unsent & !a.granted & a.acks = 0
-                 "retry without a matching request";
-          a.unsent := true;
-        endif;
-
-      case SNOOP_ACK:
-        assert !idle(a) & (a.request = READ_SHARED | a.request = READ_UNIQUE) & !a.unsent
-               "snoop ack without a request";
-        a.acks := a.acks + 1;
-        if a.granted then
-          assert a.acks <= a.expected "more snoop acks than snoops";
-        endif;
-        try_complete(s);
-
-      else
-        error "unexpected opcode at an agent";
-      endswitch;
-    endalias;
+    deliver(m);
     renumber();
   end;
 endruleset;
 
-ruleset i : held_t do
-  rule "release held flit"
-    i < held_count & may_act(held[i])
+-- bank flits reach an agent in the order the bank sent them
+ruleset s : stop_t do
+  rule "deliver bank flit to agent"
+    inbox_count[s] > 0
   ==>
   var m : message_t;
   begin
-    m := held[i];
-    held_take(i);
-    act(m);
+    m := inbox[s][0];
+    inbox_take(s);
+    deliver(m);
     renumber();
   end;
 endruleset;
@@ -868,12 +1013,12 @@ begin
 end;
 
 rule "inject result"
-  !outbox_empty() & ring_count + outbox_count() <= RING_FLITS
+  !outbox_empty() & in_flight() + outbox_count() <= RING_FLITS
 ==>
 begin
   for d : stop_t do
     if outbox_full[d] then
-      ring_put(outbox[d]);
+      send_to_agent(outbox[d]);
       outbox_full[d] := false;
       undefine outbox[d];
     endif;
@@ -882,10 +1027,10 @@ end;
 
 ruleset i : record_index_t; d : stop_t do
   rule "inject back-invalidation"
-    record_used[i] & records[i].owed[d] & ring_count < RING_FLITS
+    record_used[i] & records[i].owed[d] & in_flight() < RING_FLITS
   ==>
   begin
-    ring_put(back_inv(d, records[i].serial));
+    send_to_agent(back_inv(d, records[i].serial, records[i].number));
     records[i].owed[d] := false;
     sort_records();
   end;
@@ -903,8 +1048,9 @@ ruleset held_by_others : boolean do
   ==>
   begin
     if record_needed(1) then
-      make_record(serials_live + 1);
+      make_record(serials_live + 1, counter);
     endif;
+    counter := (counter + 1) % NUMBERS;
     directory.state := SHARED;
     directory.line := 1;
     directory.sharers := empty_set();
@@ -925,6 +1071,14 @@ ruleset i : record_index_t do
     renumber();
   end;
 endruleset;
+
+-- a lookup of another set of the bank takes a number
+rule "lookup of another set"
+  NUMBERS > 1 & !draining
+==>
+begin
+  counter := (counter + 1) % NUMBERS;
+end;
 
 -- ownership
 
@@ -956,12 +1110,25 @@ ruleset s : stop_t do
        | invalidation_pending(s, true));
 end;
 
+-- order: a snoop that waits for the read to complete is newer than the
+-- read. a BACK_INV can leave after later results, so one held after the
+-- grant may be older, and it then drops the copy the read installed.
+
+invariant "held snoops follow the read"
+  forall i : held_t do
+    i < held_count ->
+      (!isundefined(agents[held[i].dest].request)
+       & (agents[held[i].dest].request = READ_SHARED | agents[held[i].dest].request = READ_UNIQUE)
+       & ((agents[held[i].dest].granted & is_snoop(held[i]))
+          -> held[i].serial > agents[held[i].dest].read_serial))
+  endforall;
+
 -- deadlock: once new work stops, every state must drain to quiescence, so
 -- a state with no rule enabled is an error
 
 function quiescent() : boolean;
 begin
-  return ring_count = 0 & held_count = 0 & !lookup_full & outbox_empty() & records_in_use() = 0
+  return in_flight() = 0 & held_count = 0 & !lookup_full & outbox_empty() & records_in_use() = 0
          & forall s : stop_t do idle(agents[s]) endforall;
 end;
 

@@ -19,6 +19,8 @@ scan_shift_filter_bank = $(scan_shift) --level filter_bank --def $(SCAN_DEF_filt
 scan_shift_skua_rs = $(scan_shift) --level skua_rs --def $(SCAN_DEF_skua_rs) \
   --partition-def $(SCAN_DEF_filter_bank) --lef $(BUILD)/filter_bank/abstract/filter_bank.lef
 reset_check = CHECK_SIMULATOR="$(check_simulator)" python3 scripts/reset_check.py
+reset_structure = python3 scripts/reset_structure.py
+structure_cases := tests/cases/reset_structure
 
 # the checks read the layout as it stands and never start a layout run
 require = @for file in $(1); do \
@@ -45,6 +47,11 @@ strips-check:
 reset-check:
 	$(reset_check) --level filter_bank --design $(DESIGN_filter_bank) --work $(CHECKS_DIR)/reset/filter_bank
 	$(reset_check) --level skua_rs --design $(DESIGN_skua_rs) --work $(CHECKS_DIR)/reset/skua_rs
+
+# no flop or memory that a reset leaves alone may see that reset's
+# asynchronous assertion through logic; the RTL is read, no layout needed
+reset-structure:
+	$(reset_structure) --rtl-list design.json --work $(CHECKS_DIR)/reset_structure/skua_rs
 
 # each bad input must fail its check, and for the reason given
 # $(1) name, $(2) command, $(3) words that the output must hold
@@ -77,6 +84,16 @@ checks-faults:
 	  --fault tests/faults/reset_bank_clearing.patch --work $(CHECKS_DIR)/faults/reset_bank_clearing,\
 	  "RESET unknown lookup_credit")
 
+reset-structure-faults:
+	$(call expect_failure,structure_gated_port,$(reset_structure) --rtl-list $(structure_cases)/gated_port.json \
+	  --work $(CHECKS_DIR)/faults/structure_gated_port,\
+	  "VIOLATION rst_agent_n: count (flop D)" "held_data (clock gate u_gate ENA)" "u_store (macro wen_in)")
+	$(call expect_failure,structure_unsynchronized,$(reset_structure) --rtl-list $(structure_cases)/unsynchronized_reset.json \
+	  --work $(CHECKS_DIR)/faults/structure_unsynchronized,"no reset_sync takes reset in_valid")
+	$(call expect_failure,structure_unreadable,$(reset_structure) --rtl-list $(structure_cases)/unreadable.json \
+	  --work $(CHECKS_DIR)/faults/structure_unreadable,"the RTL could not be read")
+	$(reset_structure) --rtl-list $(structure_cases)/registered_port.json --work $(CHECKS_DIR)/reset_structure/registered_port
+
 top_cases := tests/cases/top
 
 checks-faults-skua_rs:
@@ -104,4 +121,5 @@ checks-faults-skua_rs:
 	$(call expect_failure,scan_mixed_domains,$(scan_shift_skua_rs) --mix-domains --work $(CHECKS_DIR)/faults/scan_mixed_domains,\
 	  "mixes clock domains")
 
-.PHONY: scan-check-filter_bank scan-check-skua_rs strips-check reset-check checks-faults checks-faults-skua_rs
+.PHONY: scan-check-filter_bank scan-check-skua_rs strips-check reset-check reset-structure reset-structure-faults \
+  checks-faults checks-faults-skua_rs

@@ -1,0 +1,8 @@
+module unreadable (
+  input  logic clk
+  output logic flag
+);
+
+  assign flag = clk
+
+endmodule
