@@ -343,3 +343,63 @@ variants), and the Murphi message model is run by ``make model``.
        section RTL freeze).
      - The bench at both levels, equivalence and the top's sign-off
 
+   * - E1
+     - Found at the ports after sign-off. Every clockwise slot brings a ring
+       request for one bank, and the agent's local request for that bank
+       never gets a lookup credit, so the flits behind it wait too.
+     - high
+     - Mended by the ECO (specification, section RTL freeze): a local
+       request refused in 16 consecutive cycles goes first.
+     - ``+test=starvation``, local request case
+   * - E2
+     - Found at the ports after sign-off. Ring copies to the core pair in
+       every slot keep every local result out of the staging buffer. The
+       local buffers fill and the home stops.
+     - high
+     - Mended by the ECO: a refused local result takes the next free entry
+       ahead of the copies.
+     - ``+test=starvation``, local result cases
+   * - E3
+     - Found at the ports after sign-off. With the agent in reset or
+       ``agent_out_ready`` low, three local flits waiting in a bank stop all
+       its lookups, and the dispatch retries every ring request to it.
+     - high
+     - Mended by the ECO: lookups of other stops issue without a local
+       credit while the local port counts as blocked, and a lookup that turns
+       out to need it is retried.
+     - ``+test=starvation``, agent reset and stall cases
+   * - E4
+     - Found at the ports after sign-off. A snoop held in the stop for more
+       than 512 lookups of its bank is ordered wrongly against the agent's
+       own grant by the 10-bit lookup number, and two stops end up holding a
+       line exclusive.
+     - high
+     - Mended by the ECO: each stop delivers the flits of one bank in the
+       order the bank sent them, and agents order by arrival.
+     - ``+test=backpressure`` (held and bounced snoop cases), the order check
+       at ``agent_out`` in every run, ``model/ring_messages.m`` with the
+       number wrap (fault 8)
+   * - E5
+     - Found at the ports after sign-off. Owing eviction records are staged
+       lowest entry first, so a record in a high entry waits hundreds of
+       cycles while later records are served.
+     - medium
+     - Mended by the ECO: owing records are staged in turn.
+     - ``+test=full_sets``, record staging phase
+   * - E6
+     - Found in the RTL's reset structure after sign-off. The asynchronous
+       assertion of the agent reset, and of the register port's copy of the
+       ring reset, reaches through logic flops and memories that these resets
+       do not clear.
+     - high
+     - Mended by the ECO: those resets reach logic from a flop of the
+       synchronizer, at a clock edge.
+     - ``make reset-structure``, which fails on the frozen RTL
+   * - E7
+     - Found at the ports after sign-off. After a 1,000-cycle burst at under
+       half the rated lookups, every slot reaching the home carries a request
+       that it retries, and the home does not recover.
+     - high
+     - Mended by the ECO: the home marks the slots of its retries while a
+       result waits for that bus, and gets them back empty.
+     - ``+test=burst``

@@ -1342,10 +1342,56 @@ Changes after the freeze:
      - Design review, row A1.7: the top had stopped reading bits 111 to 80, and
        the partition still registered and drove them (32 flops and 32 pins a
        partition).
-   * - Each ring bus marks the copies for the core pair that it passes on and
-       takes them back in order, so the flits of one bank reach the agent in
-       the order the bank sent them. Agents order snoops and back-invalidations
-       by arrival, not by lookup number.
+
+The ECO after the freeze is a patch of the RTL and a patch of the testbench in
+``eco/``, which ``make`` applies to a copy of the frozen sources. Both levels
+are laid out again from that copy with the same flow and the frozen top's
+outline, and signed off by their own configurations in ``signoff/eco/``. The
+frozen design still builds from the checkout as it was signed off. The ECO's
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The dispatch lets a local request that has been refused in 16
+       consecutive cycles go first, and retries the ring requests to its bank
+       meanwhile.
+     - A local request waited without bound while ring requests flooded its
+       bank (``+test=starvation``, local request case).
+   * - The staging buffer lets a refused local result take the next free
+       entry ahead of the ring copies.
+     - Ring copies to one core pair kept every local result out, which held
+       the local credits and stopped the home (``+test=starvation``, local
+       result cases).
+   * - A bank issues a lookup of another stop without a local credit while
+       its local port counts as blocked, and answers it with ``RETRY`` if its
+       result turns out to need that port.
+     - The home stopped serving every stop while the agent was in reset or
+       held ``agent_out_ready`` low (``+test=starvation``, agent reset and
+       stall cases).
+   * - Each ring bus queues the ring positions of the copies for the core
+       pair that it passes on and takes them back in first-arrival order, so
+       the flits of one bank reach the agent in the order the bank sent them.
+       Agents order snoops and back-invalidations by arrival, not by lookup
+       number.
      - An order by the 10-bit lookup number is wrong for a flit that waits 512
        or more lookups, which an agent reset or stall of any length allows
-       (:doc:`models`, planted fault 8).
+       (:doc:`models`, planted fault 8; ``+test=backpressure``, held and
+       bounced snoop cases, and the order check of every run).
+   * - The PUT stages owing eviction records in turn from the entry after the
+       one last staged.
+     - The lowest entry went first, so a record in a high entry could wait
+       hundreds of cycles for its ``BACK_INV`` (``+test=full_sets``, record
+       staging phase).
+   * - The agent reset and the register port's copy of the ring reset reach
+       logic through a flop of the reset synchronizer, so they assert at a
+       clock edge.
+     - Their asynchronous assertion reached pointers, flags and read data that
+       they do not clear (``make reset-structure``, which fails on the frozen
+       RTL).
+   * - The home also marks the slots in which its dispatch puts a ``RETRY``
+       while one of its results waits for that bus.
+     - After a burst the home's slots stayed full of requests that it retried,
+       and it did not return to its earlier rate (``+test=burst``).
