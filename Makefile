@@ -29,10 +29,13 @@ ci-early: filter_bank-place skua_rs-synth
 	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --early $(BUILD)/filter_bank/place.def --out $(BUILD)/ci/filter_bank-early
 	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --early $(BUILD)/skua_rs/synth/netlist.v --out $(BUILD)/ci/skua_rs-early
 
-# the ECO's function at both levels, and its partition through placement
+# the ECO's function at both levels, its reset structure, and its partition
+# through placement
 eco-ci: eco-source
 	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/filter_bank-eco-function
 	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/skua_rs-eco-function
+	$(eco_make) reset-structure
+	$(MAKE) reset-structure-faults
 	$(eco_make) ci-place ci-equivalence
 	$(eco_make) skua_rs-synth
 	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --early $(ECO_BUILD)/filter_bank/place.def --out $(BUILD)/ci/filter_bank-eco-early
@@ -58,7 +61,7 @@ own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
 eco_own_checks := $(ECO_BUILD)/filter_bank/place.check $(ECO_BUILD)/skua_rs/place.check \
   $(ECO_BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
-  stage-margins-filter_bank stage-margins-skua_rs hold-buffers
+  stage-margins-filter_bank stage-margins-skua_rs hold-buffers reset-structure reset-structure-faults
 
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)

@@ -51,7 +51,7 @@ reset-check:
 # no flop or memory that a reset leaves alone may see that reset's
 # asynchronous assertion through logic; the RTL is read, no layout needed
 reset-structure:
-	$(reset_structure) --rtl-list design.json --work $(CHECKS_DIR)/reset_structure/skua_rs
+	$(reset_structure) --rtl-list $(DESIGN_skua_rs) --work $(CHECKS_DIR)/reset_structure/skua_rs
 
 # each bad input must fail its check, and for the reason given
 # $(1) name, $(2) command, $(3) words that the output must hold
@@ -84,7 +84,10 @@ checks-faults:
 	  --fault tests/faults/reset_bank_clearing.patch --work $(CHECKS_DIR)/faults/reset_bank_clearing,\
 	  "RESET unknown lookup_credit")
 
+# the frozen RTL, before the ECO, is a bad input too
 reset-structure-faults:
+	$(call expect_failure,structure_frozen,$(reset_structure) --rtl-list design.json \
+	  --work $(CHECKS_DIR)/faults/structure_frozen,"VIOLATION rst_agent_n")
 	$(call expect_failure,structure_gated_port,$(reset_structure) --rtl-list $(structure_cases)/gated_port.json \
 	  --work $(CHECKS_DIR)/faults/structure_gated_port,\
 	  "VIOLATION rst_agent_n: count (flop D)" "held_data (clock gate u_gate ENA)" "u_store (macro wen_in)")
