@@ -7,7 +7,10 @@ ECO_BUILD ?= $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 eco_patches := $(sort $(wildcard eco/*.patch))
 eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
-eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ \
+# the frozen top's strips (5 rows south, 8 north; its floorplan log), so
+# that the ECO keeps its outline and the partitions' places
+eco_strip_rows := 5 8
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ STRIP_ROWS_skua_rs="$(eco_strip_rows)" \
   DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json
 
 # the copy is made anew whenever a patch or a frozen source changes; the stages

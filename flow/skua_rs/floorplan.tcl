@@ -48,6 +48,11 @@ set free [expr {$area / $target_utilization}]
 set strips [expr {($free + 4 * $bank_width * $bank_height) / $core_width - 2 * $bank_height - $channel}]
 set south_rows [expr {max(2, int(ceil((1 - $north_share) * $strips / $row_height)))}]
 set north_rows [expr {max(2, int(ceil($north_share * $strips / $row_height)))}]
+# an ECO keeps the frozen top's outline, so its strips take the rows they
+# have there whatever its own area asks for
+if {[info exists ::env(STRIP_ROWS)] && $::env(STRIP_ROWS) ne ""} {
+  lassign $::env(STRIP_ROWS) south_rows north_rows
+}
 set array_rows [expr {int(floor((2 * $bank_height + $channel_width) / $row_height))}]
 set rows [expr {$south_rows + $array_rows + $north_rows}]
 set core_height [expr {$rows * $row_height}]
