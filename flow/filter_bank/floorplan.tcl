@@ -105,6 +105,9 @@ set_io_pin_constraint -pin_names $outer_pins \
   -region top:[expr {$core_margin + $pin_edge_margin}]-[expr {$die_right - $clock_pin_inset - $pin_edge_margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude left:* -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(KEEP_PINS_LEF)] && $::env(KEEP_PINS_LEF) ne ""} {
+  source $flow_dir/common/keep_pins.tcl
+}
 
 source $flow_dir/common/scan_swap.tcl
 

@@ -186,6 +186,9 @@ set_io_pin_constraint -pin_names [get_ports {reg_* scan_* ring_stop_id* clk_reg 
 place_pin -pin_name clk_ring -layer M7 -location [list [expr {$core_x0 + 6.48}] 0] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports rst_ring_n] -region bottom:$core_x0-[expr {$core_x0 + $south_pin_reach}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_spacing -min_distance_in_tracks
+if {[info exists ::env(KEEP_PINS_LEF)] && $::env(KEEP_PINS_LEF) ne ""} {
+  source $flow_dir/common/keep_pins.tcl
+}
 
 source $flow_dir/common/scan_swap.tcl
 
