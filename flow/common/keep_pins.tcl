@@ -28,9 +28,16 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
     error "keep_pins: $name has no single shape in $::env(KEEP_PINS_LEF)"
   }
+  # the shape is written in database units, since a pin of an odd size
+  # placed by its centre comes out a unit off
   lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus PLACED
   incr kept
 }
 puts "keep_pins: $kept pins as in $::env(KEEP_PINS_LEF)"
