@@ -56,6 +56,16 @@ global_route -start_incremental
 source $::env(HOLD_REPAIR)
 repair_hold_missed $hold_stage_margin
 
+# a hold buffer adds load to its net, and on a long net from a small driver
+# that can break the slew limit (two pins at 0.46 and 0.42 ns on the ECO's
+# top, against 0.32), so such nets are repaired before the router runs
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "hold: $slew_misses slew and $load_misses load misses after the repair"
+if {$slew_misses > 0 || $load_misses > 0} {
+  repair_design
+}
+
 # The new buffers are placed with room round them, and only they and resized
 # cells move. Placed where the repair put them, 14 of the 33 (two on each of
 # the u_ring_to_agent_queue.write_stored paths) stood within 2 um of each
