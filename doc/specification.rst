@@ -1197,7 +1197,8 @@ Every run checks the following:
      - Six cases, each after a ring reset: a local request to a flooded bank,
        local results against a stream of copies on one bus and on both, the
        home under such a stream, and the home while the agent is held by its
-       reset and then by ``agent_out_ready``. The limits are given below.
+       reset, with the retry decisions of a blocked local port, and then by
+       ``agent_out_ready``. The limits are given below.
 
 In the two-record case seven ways of bank 3 are disabled and stop A shares a
 line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
@@ -1305,6 +1306,13 @@ a stop at most 15 stops away completes in at most 67 (two stretches of at most
        the 16 lines unique, which snoops the agent through every bank's local
        port, and 39 ``READ_SHARED`` of other lines follow, one every 25 cycles.
      - Each of the 39 within 300
+   * - Reads while blocked
+     - After the 39 reads under the agent reset, every bank's local port counts
+       as blocked with no local credit. Each of 64 rounds sends 16 ring reads
+       from stops at most four away to sets of one bank in which the agent keeps
+       seven lines (two of them exclusive), and two reads that evict remote
+       lines from a full set while acknowledgements are held.
+     - Every read is retried exactly when its result needs the local port
 
 The local request may wait for its bank while ring requests are retried. A bank
 that allocates in every lookup issues about one lookup in two cycles, so the
@@ -1316,6 +1324,15 @@ same wait gives about 90 cycles a result, which is why the home case looks at
 the ring reads only from 1,500 cycles on. The limit of 300 for the reads during
 an agent hold covers one dispatch retry, whose flit needs up to 62 cycles to
 reach its requester, who sends the request again within 31 cycles.
+
+While every port is blocked the model expects a ``RETRY`` for a ring read that
+would snoop the agent, evict a line that the agent holds or find a parity error,
+and the normal result for any other, so a missing ``RETRY`` fails as well as a
+wrong one. The held records place the rows of the later rounds in the upper
+entries of the pending-update table. The model judges a read when the stop takes
+it, so before the flag is cleared retried reads are held back and every queued
+read is answered. Each set sees one line besides the agent's seven to avoid
+evicting an agent's line that would be acknowledged after the release.
 
 RTL freeze
 ----------
