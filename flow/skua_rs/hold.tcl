@@ -52,6 +52,16 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# setup on the same extraction: the eco stage repairs on the layout tool's
+# own, which read 42 ps more setup slack at SS than this one on the ECO's
+# top (+16.1 against -26.5 ps); the frozen top had +67.0 ps here
+set setup_before [worst_slack -max]
+puts [format "hold: setup slack before the repair %.1f ps" $setup_before]
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $hold_stage_margin
+}
+
 # only the endpoints under the margin get buffers
 source $::env(HOLD_REPAIR)
 repair_hold_missed $hold_stage_margin
@@ -64,6 +74,14 @@ set load_misses [sta::max_capacitance_violation_count]
 puts "hold: $slew_misses slew and $load_misses load misses after the repair"
 if {$slew_misses > 0 || $load_misses > 0} {
   repair_design
+}
+
+# the ECO's top also keeps a share of the limits in hand on the nets that
+# the repairs left: sign-off's extraction of the ECO's routed top put two
+# long nets in the vertical channel over the limit (0.41 and 0.34 ns) that
+# read under it here
+if {[info exists ::env(HOLD_SLEW_MARGIN)] && $::env(HOLD_SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin $::env(HOLD_SLEW_MARGIN)
 }
 
 # The new buffers are placed with room round them, and only they and resized
