@@ -10,13 +10,9 @@ eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
 # the frozen top's strips (5 rows south, 8 north; its floorplan log), so
 # that the ECO keeps its outline and the partitions' places
 eco_strip_rows := 5 8
-# the share of the slew and load limits (percent) that the top's hold stage
-# keeps in hand after its repairs
-eco_slew_margin := 25
 # and every level keeps its signal pins where the frozen hand-off views have them
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ STRIP_ROWS_skua_rs="$(eco_strip_rows)" \
   KEEP_PINS_filter_bank=views/filter_bank/filter_bank.lef KEEP_PINS_skua_rs=views/skua_rs/skua_rs.lef \
-  HOLD_SLEW_MARGIN_skua_rs=$(eco_slew_margin) \
   DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json
 
 # the copy is made anew whenever a patch or a frozen source changes; the stages

@@ -76,14 +76,6 @@ if {$slew_misses > 0 || $load_misses > 0} {
   repair_design
 }
 
-# the ECO's top also keeps a share of the limits in hand on the nets that
-# the repairs left: sign-off's extraction of the ECO's routed top put two
-# long nets in the vertical channel over the limit (0.41 and 0.34 ns) that
-# read under it here
-if {[info exists ::env(HOLD_SLEW_MARGIN)] && $::env(HOLD_SLEW_MARGIN) ne ""} {
-  repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin $::env(HOLD_SLEW_MARGIN)
-}
-
 # The new buffers are placed with room round them, and only they and resized
 # cells move. Placed where the repair put them, 14 of the 33 (two on each of
 # the u_ring_to_agent_queue.write_stored paths) stood within 2 um of each
