@@ -87,3 +87,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026,2026-12-21,filter_bank,signoff,72.5,0,14.3,,0,5038,25449,run 024's partition rebuilt byte for byte on a new machine; SIGNOFF PASS and release bars
 026,2026-12-21,skua_rs,hold,41.3,0,11.7,,0,,,new hold stage on an extraction made as sign-off's: 33 buffers for 23 endpoints under 10 ps; routed clean in two calls; flow's own extraction
 026,2026-12-21,skua_rs,signoff,72.3,0,10.8,,0,3903,16574,sign-off slack and every other check pass; flat +65.6 / +10.7; stage margins 17 / 2 over; RC 36.0%
+027,2026-12-22,skua_rs,hold,-102.5,-534.3,5.6,,0,,18767,ECO with the floorplan's own strips (11 and 16 rows): staging buffer in the north strip; open extractor after the hold stage; six threads
+027,2026-12-22,skua_rs,hold,16.7,0,8.8,,0,,18767,ECO with the frozen strips; partition pins moved by the pin placer (frozen check failed); six threads
+027,2026-12-22,filter_bank,signoff,105.4,0,14.5,,0,5176,26461,ECO with the frozen pins; SIGNOFF OPEN: mutants 24 of 30 (26 needed); every other check passes
+027,2026-12-22,skua_rs,signoff,8.3,0,9.9,,0,4459,18767,"ECO with frozen outline and pins; SIGNOFF FAIL on clocks (port registers 66.3 ps, clock slew 117 ps at TT); 2 slew pins open; every other check passes"

@@ -17,6 +17,24 @@ filter_bank,setup_slack_ns,0.07249
 filter_bank,synth_cells,25449
 filter_bank,timed_endpoints,27846
 filter_bank,wire_length_um,318724
+filter_bank-eco,bench_cycles,10382
+filter_bank-eco,bench_full_sets_lookups_per_kcycle,1600
+filter_bank-eco,bench_full_sets_retries,0
+filter_bank-eco,bench_lookup_latency_cycles,7
+filter_bank-eco,bench_lookups_per_kcycle,2000
+filter_bank-eco,bench_records_in_use_max,13
+filter_bank-eco,cell_area_um2,5176.32
+filter_bank-eco,core_area_um2,19070.8
+filter_bank-eco,die_area_um2,20299.5
+filter_bank-eco,excepted_endpoints,0
+filter_bank-eco,exceptions,1
+filter_bank-eco,hold_slack_ns,0.014495
+filter_bank-eco,period_ns,0.943
+filter_bank-eco,power_mw,38.035
+filter_bank-eco,setup_slack_ns,0.105438
+filter_bank-eco,synth_cells,26461
+filter_bank-eco,timed_endpoints,28294
+filter_bank-eco,wire_length_um,323541
 skua_rs,bench_cycles,10382
 skua_rs,bench_full_sets_lookups_per_kcycle,1600
 skua_rs,bench_full_sets_retries,0
@@ -36,3 +54,22 @@ skua_rs,setup_slack_ns,0.072266
 skua_rs,synth_cells,16574
 skua_rs,timed_endpoints,27068
 skua_rs,wire_length_um,477609
+skua_rs-eco,bench_cycles,10382
+skua_rs-eco,bench_full_sets_lookups_per_kcycle,1600
+skua_rs-eco,bench_full_sets_retries,0
+skua_rs-eco,bench_lookup_latency_cycles,7
+skua_rs-eco,bench_lookups_per_kcycle,2000
+skua_rs-eco,bench_records_in_use_max,13
+skua_rs-eco,cell_area_um2,4458.91
+skua_rs-eco,core_area_um2,89128.9
+skua_rs-eco,die_area_um2,94479.2
+skua_rs-eco,excepted_endpoints,516
+skua_rs-eco,exceptions,11
+skua_rs-eco,hold_slack_ns,0.009914
+skua_rs-eco,max_delays_ns,1.5
+skua_rs-eco,period_ns,0.943
+skua_rs-eco,power_mw,192.714
+skua_rs-eco,setup_slack_ns,0.008343
+skua_rs-eco,synth_cells,18767
+skua_rs-eco,timed_endpoints,31196
+skua_rs-eco,wire_length_um,516462

@@ -8,6 +8,8 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
+**ECO after release 1.1 (run 027).** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts. The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze, review rows E1 to E7). Each mend has a test that fails on the frozen RTL and passes on the ECO (`runs/027-eco.rst`). The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. At the partition the ECO gives SIGNOFF OPEN: every check passes (setup +105.4 ps at SS, hold +14.5 ps at FF, frozen pins, pin order, outline and ports kept) but mutants, where the bench catches 24 of 30 against 26 (listed in `signoff/pending`). At the top it gives SIGNOFF FAIL on the clock tree (ring port registers spread 66.3 ps against 47.2 at SS, 117 ps of clock slew at TT on 342 clock pins against 60, from the port-register balance) with two pins over the slew limit (0.41 and 0.34 ns against 0.32) open, while setup (+8.3 ps at SS), hold (+9.9 ps at FF), mutants (28 of 30), the frozen ports, pins and outline and every other check pass. These misses stand in `signoff/pending`, so the ECO is not signed off. Pictures of the ECO layouts are `doc/images/*_eco.png`. Of the own scripts, the four-state reset check (both levels), the reset structure check, the scan shift check of both levels and the top's strip check pass on the ECO. Flat timing, clock skew, RC correlation, stage margins and hold buffers were not run on it, and the ECO has no hand-off views of its own yet. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+
 **This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
 - **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 026 and pass the release bars. Setup and hold are met in both modes at SS, TT and FF at both levels, alone and in flat timing through the hierarchy. The top routes with no router violation. The top's hold stage times the routed top on an extraction made as sign-off's is and repairs hold at FF to 10 ps there: run 024's top had missed sign-off's hold by 2.2 ps, and flat timing by 7.5 ps, because the eco stage's repair timed on the router's own extraction. The partition meets the stage-margin target at both stages (0 / 0 endpoints over, run 024). The ring clock's port registers lie within 7.6 ps of their mean (30.9 ps in run 022), and the specification describes the trunk as built, with its measured insertion and skew. The surviving control mutant `filter_bank.sv:188` and the reset mutant `reset_sync.sv:12` are proved unable to change the top's ports (`make mutant-proofs`). The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input.
@@ -43,6 +45,13 @@ The specification, interface, integration notes, protocol models and the review 
 | top hold buffers | | 2,732, of them 33 from the hold stage (2,699 in run 024, 1,677 in run 022) | `make hold-buffers`, run 026 |
 | RC correlation, partition / top | 90% of nets within 10% | 43.1% / 36.0% (**miss**) | `make rc-correlation`, runs 024 / 026 |
 | stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 17 / 2 endpoints over (**miss** at the top) | `make stage-margins`, runs 024 / 026 |
+| ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 | 2,000 / 7 / 0 | ECO bench, run 027 |
+| ECO: each fault's test fails before and passes after | every item | 7 of 7 (starvation, backpressure, full_sets, burst, order check, `make reset-structure`) | `runs/027-eco.rst` |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants 24 of 30 (**miss**), every other check passes | `signoff/eco/filter_bank.toml`, run 027 |
+| ECO partition setup / hold | 0 or more | +105.4 ps (SS) / +14.5 ps (FF) | run 027 |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port-register spread 66.3 ps, clock slew 117 ps) and 2 slew pins (**miss**), every other check passes | `signoff/eco/skua_rs.toml`, run 027 |
+| ECO top setup / hold | 0 or more | +8.3 ps (SS) / +9.9 ps (FF) | run 027 |
+| ECO outline, pins and pin order, both levels | as frozen | kept (sign-off's frozen check) | run 027 |
 | mutants caught, filter_bank | | 28 of 30, 20 of 20 control | run 026 |
 | mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 026 |
 | coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 026 |
@@ -55,7 +64,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks run on every change: bench, coverage and mutants at both levels, the partition's flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the early sign-off of both levels, and the mutant proofs |
+| `make ci` | the checks run on every change: bench, coverage and mutants at both levels, the partition's flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the early sign-off of both levels, and the mutant proofs, for the frozen design and for the ECO, with the ECO's reset structure check |
 | `make filter_bank-place`, `make skua_rs-place` | synthesis, floorplan, power grid and placement of one level |
 | `make filter_bank-final`, `make skua_rs-final` | a level to GDS, the partition with its views for the top |
 | `make model` | the Murphi protocol and pipeline models (needs the `rumur` package) |
@@ -68,6 +77,8 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make checks-faults`, `make checks-faults-skua_rs`, `make analysis-faults`, `make tech-lists-faults` | each own check run on a bad input, which it must fail for the stated reason |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC of each mode and corner, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
 | `make handoff-views`, `make handoff-faults` | the committed views in `views/` renewed from the build, and the hand-off checks run on bad inputs |
-| `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script; fails if any step failed |
+| `make eco-source`, `make eco-filter_bank-final`, `make eco-skua_rs-final` | the ECO: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, and each level laid out from it in `build/eco` with the frozen outline and pins; any level target runs on the ECO as `make eco-TARGET` |
+| `make reset-structure`, `make reset-structure-faults` | the check that no flop or memory that a reset does not clear sees that reset's asynchronous assertion through logic (on the ECO as `make eco-reset-structure`), and the same check on bad inputs and on the frozen RTL, which it must fail |
+| `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and then the same for the ECO with `signoff/eco/`; fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
