@@ -8,7 +8,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (run 027).** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts. The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze, review rows E1 to E7). Each mend has a test that fails on the frozen RTL and passes on the ECO (`runs/027-eco.rst`). The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. At the partition the ECO gives SIGNOFF OPEN: every check passes (setup +105.4 ps at SS, hold +14.5 ps at FF, frozen pins, pin order, outline and ports kept) but mutants, where the bench catches 24 of 30 against 26 (listed in `signoff/pending`). At the top it gives SIGNOFF FAIL on the clock tree (ring port registers spread 66.3 ps against 47.2 at SS, 117 ps of clock slew at TT on 342 clock pins against 60, from the port-register balance) with two pins over the slew limit (0.41 and 0.34 ns against 0.32) open, while setup (+8.3 ps at SS), hold (+9.9 ps at FF), mutants (28 of 30), the frozen ports, pins and outline and every other check pass. These misses stand in `signoff/pending`, so the ECO is not signed off. Pictures of the ECO layouts are `doc/images/*_eco.png`. Of the own scripts, the four-state reset check (both levels), the reset structure check, the scan shift check of both levels and the top's strip check pass on the ECO. Flat timing, clock skew, RC correlation, stage margins and hold buffers were not run on it, and the ECO has no hand-off views of its own yet. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (run 027, layouts from commit 4b66e09, bench from ade730e).** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts. The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze, review rows E1 to E7). Each mend has a test that fails on the frozen RTL and passes on the ECO (`runs/027-eco.rst`). The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. At the partition the ECO gives SIGNOFF OPEN: every check passes (setup +105.4 ps at SS, hold +14.5 ps at FF, frozen pins, pin order, outline and ports kept) but mutants, where the bench catches 24 of 30 against 26 (listed in `signoff/pending`). At the top it gives SIGNOFF FAIL on the clock tree (ring port registers spread 66.3 ps against 47.2 at SS, 117 ps of clock slew at TT on 342 clock pins against 60, from the port-register balance) with two pins over the slew limit (0.41 and 0.34 ns against 0.32) open, while setup (+8.3 ps at SS), hold (+9.9 ps at FF), mutants (28 of 30), the frozen ports, pins and outline and every other check pass. These misses stand in `signoff/pending`, so the ECO is not signed off. Pictures of the ECO layouts are `doc/images/*_eco.png`. Of the own scripts, the four-state reset check (both levels), the reset structure check, the scan shift check of both levels and the top's strip check pass on the ECO. Flat timing, clock skew, RC correlation, stage margins and hold buffers were not run on it, and the ECO has no hand-off views of its own yet. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
 **This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
