@@ -35,6 +35,15 @@ proc port_arrivals {names} {
   return $arrivals
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 estimate_parasitics -placement
 set port_pins [port_register_clock_pins {ring_cw_in_* ring_ccw_in_*} {ring_cw_out_* ring_ccw_out_*}]
 set block [ord::get_db_block]
@@ -52,6 +61,42 @@ for {set round 0} {$round <= $port_balance_rounds} {incr round} {
   if {max($high - $mean, $mean - $low) <= $port_balance_target || $round == $port_balance_rounds} {
     break
   }
+  # a leaf net whose port registers come more than the target after the mean
+  # is fed from one level higher up the tree: in the ECO's top one leaf of
+  # twelve slot registers came 25 ps after the other 464, and delaying those
+  # put up to 33 registers on one small buffer
+  set late {}
+  dict for {name arrival} $arrivals {
+    if {$arrival > $mean + $port_balance_target} {
+      set slash [string last / $name]
+      set leaf [net_driver [[[$block findInst [string range $name 0 $slash-1]] findITerm CLK] getNet]]
+      if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+        dict set late $leaf 1
+      }
+    }
+  }
+  set lifted 0
+  foreach leaf [dict keys $late] {
+    set above [net_driver [[$leaf findITerm A] getNet]]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      continue
+    }
+    set feed [[$above findITerm A] getNet]
+    set fed [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $feed
+    if {[llength [$fed getITerms]] == 1} {
+      odb::dbInst_destroy $above
+      odb::dbNet_destroy $fed
+    }
+    puts "cts: [$leaf getName] fed from [$feed getName], above [$above getName]"
+    incr lifted
+  }
+  if {$lifted > 0} {
+    estimate_parasitics -placement
+    continue
+  }
+
   set early {}
   dict for {name arrival} $arrivals {
     if {$arrival < $high - $port_balance_target} {
