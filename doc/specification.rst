@@ -1194,11 +1194,12 @@ Every run checks the following:
      - Address sweep of every way, register map, way disables, parity error
        injection and a counter carry past 2\ :sup:`16`.
    * - ``starvation``
-     - Six cases, each after a ring reset: a local request to a flooded bank,
+     - Seven cases, each after a ring reset: a local request to a flooded bank,
        local results against a stream of copies on one bus and on both, the
-       home under such a stream, and the home while the agent is held by its
+       home under such a stream, the home while the agent is held by its
        reset, with the retry decisions of a blocked local port, and then by
-       ``agent_out_ready``. The limits are given below.
+       ``agent_out_ready``, and rows of a blocked bank at chosen PUT entries.
+       The limits are given below.
 
 In the two-record case seven ways of bank 3 are disabled and stop A shares a
 line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
@@ -1313,6 +1314,14 @@ a stop at most 15 stops away completes in at most 67 (two stretches of at most
        seven lines (two of them exclusive), and two reads that evict remote
        lines from a full set while acknowledgements are held.
      - Every read is retried exactly when its result needs the local port
+   * - Rows while blocked
+     - With the agent in reset, three snoops block the local port of bank 1
+       and 16 ring reads of new lines, two at a time, are timed. Each of 20
+       rounds then keeps one more record open and sends a hit of way 6, whose
+       row takes the PUT entry above the records, and one cycle later a shared
+       read of way 7, which the agent shares.
+     - The 16 reads in 7 cycles from ingress to egress, and the read of way 7
+       answered, not retried
 
 The local request may wait for its bank while ring requests are retried. A bank
 that allocates in every lookup issues about one lookup in two cycles, so the
