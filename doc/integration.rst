@@ -255,7 +255,9 @@ partitions' clock pins at the inner corners. One or two ``BUFx4`` stand in
 front of each partition clock pin. The tree stage sets them to delay the
 partition clocks, because without them the paths from the partitions' result
 ports to the top's registers miss hold at the fast corner. The top's ring port
-registers are balanced as a group at the tree stage, and the eco stage takes
+registers are balanced as a group at the tree stage (a leaf whose port
+registers come late is fed from one level higher up the tree, and early ones
+get a clock buffer of their own), and the eco stage takes
 out one tree level above the registers at the north edge, whose trunk net the
 router draws through the partition's strip.
 
