@@ -91,3 +91,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,2026-12-22,skua_rs,hold,16.7,0,8.8,,0,,18767,ECO with the frozen strips; partition pins moved by the pin placer (frozen check failed); six threads
 027,2026-12-22,filter_bank,signoff,105.4,0,14.5,,0,5176,26461,ECO with the frozen pins; SIGNOFF OPEN: mutants 24 of 30 (26 needed); every other check passes
 027,2026-12-22,skua_rs,signoff,8.3,0,9.9,,0,4459,18767,"ECO with frozen outline and pins; SIGNOFF FAIL on clocks (port registers 66.3 ps, clock slew 117 ps at TT); 2 slew pins open; every other check passes"
+028,2026-12-22,skua_rs,cts,,,,,,,18767,"ECO top; late port-register leaf fed from higher up: estimated spread 25.3 to 7.0 ps, no port clock buffer"
+028,2026-12-22,filter_bank,signoff,105.4,0,14.5,,0,5176,26461,ECO partition rebuilt as run 027 with the new bench; SIGNOFF PASS; mutants 27 of 30
+028,2026-12-22,skua_rs,signoff,21.7,0,9.1,,0,4287,18767,ECO top; SIGNOFF PASS; port registers 13.7 ps at SS; clock slew 36.7 ps at TT; worst slew 0.3184 ns
