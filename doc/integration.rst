@@ -457,10 +457,11 @@ towards this one.
   own delay.
 - A stop fills only empty slots, never fills a slot reserved by another stop,
   and answers a home request it cannot take with a ``RETRY`` in the same slot.
-- A slot is back at a stop's ingress exactly 64 ring cycles after it left it,
-  two for each of the 32 stops. A stop relies on this to find the copies it
-  passed on and to deliver the flits of each bank to its agent in order, so
-  no register may be added to a link and the ring must hold all 32 stops.
+- A slot is captured at a stop's ingress exactly 64 ring cycles after that
+  stop last captured it, two for each of the 32 stops. A stop relies on this
+  to find the copies it passed on and to deliver the flits of each bank to its
+  agent in order, so no register may be added to a link and the ring must hold
+  all 32 stops.
 - A stop can have several marked slots on one bus at once. It makes one mark
   at a time after its injection has waited 32 cycles, and as a home it also
   marks the slots of its retries while its results wait (:doc:`specification`,
