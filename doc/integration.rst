@@ -359,10 +359,10 @@ use.
    own injection (``agent_in_ready``) or on any answer from the ring. It may be
    held low only for a bounded time. An agent that stops sinking fills the
    ring-to-agent queue, and every copy for it then circulates round the ring.
-   Its own home requests then wait in the banks for a local credit and hold up
-   the lookups behind them. Once a bank's local port counts as blocked
-   (:doc:`specification`, lookup queue and issue), requests of other stops
-   that would snoop the agent or evict a line it shares are retried there.
+   Its own home requests then wait in the banks for a local credit. Once a
+   bank's local port counts as blocked (:doc:`specification`, lookup queue and
+   issue), the lookups behind them go first, and requests of other stops that
+   would snoop the agent or evict a line it shares are retried there.
 2. Address each flit to exactly one stop (a one-hot ``dest_mask``). A request
    and a ``BINV_ACK`` go to the home of their line, ``line_addr[4:0]``.
 3. Keep at most one request outstanding per line for the whole stop, combining

@@ -709,15 +709,17 @@ Where requests meet
        Once refused, it takes the next free entry ahead of the copies
        (specification, staging and agent queues). See the local result buffer
        below.
-   * - A copy for the agent arrives while copies passed on from the same bus
-       are still on the ring
+   * - A result, ``RETRY`` or ``BACK_INV`` for the agent arrives while flits of
+       the same home (``line_addr[4:0]``) that the bus passed on are still on
+       the ring
      - It passes on too (counted in ``BOUNCES``) and queues behind them. The
-       copies passed on are taken in the order they first arrived, however
-       many circulations each makes, so the flits of one bank keep their
-       order. A copy that comes back is taken only when every copy that
-       first arrived before it has been taken and the staging buffer has
-       room, and otherwise passes on again. Copies are taken on arrival again
-       once the queue is empty.
+       flits of one home passed on are taken in the order they first arrived,
+       however many circulations each makes, so the flits of one bank keep
+       their order. One that comes back is taken only when every flit of its
+       home that first arrived before it has been taken and the staging
+       buffer has room, and otherwise passes on again. Every other copy, and
+       every flit of a home with none on the ring, is taken on arrival when
+       the staging buffer has room.
    * - Ring-to-agent queue full
      - The staging buffer stops draining, with the outcome above.
    * - Agent-to-ring queue full
@@ -731,7 +733,10 @@ Where requests meet
        credits of the bank for 16 cycles, and until it has returned them all,
        requests from other stops issue without one, and those that would send
        a flit to the own stop are answered with ``RETRY``. A request from the
-       own stop still waits for a local credit.
+       own stop still waits for a local credit, and at the head of the queue
+       it moves to the tail, so the lookups behind it go first. A
+       back-invalidation record that owes only its local flit then waits in
+       its table entry, and the records behind it leave.
    * - A ``BACK_INV`` waiting for a result credit while lookups issue
      - It leaves on a credit that no lookup has reserved, at first only while
        two are unreserved. Once it has waited ``URGENT_WAIT`` cycles, lookups
@@ -894,10 +899,11 @@ flit unchanged from the cycle it raises valid until the transfer. The receiver
 may raise and drop ready freely.
 
 ``agent_out`` delivers flits in the order they entered the staging buffer. The
-order between flits that enter it in the same cycle is not specified. Copies
-from one ring bus enter it in the order they first reached the ingress, and
-local results in the order of their bank's port, so the flits that one bank
-sends to the stop are delivered in the order it sent them. ``agent_in`` flits
+order between flits that enter it in the same cycle is not specified. The
+results, ``RETRY`` and ``BACK_INV`` flits of one home on one ring bus enter it
+in the order they first reached the ingress, other copies as they are taken,
+and local results in the order of their bank's port, so the flits that one
+bank sends to the stop are delivered in the order it sent them. ``agent_in`` flits
 leave the agent-to-ring queue in order, and a head flit that waits (for a slot,
 or a local request for a lookup credit) holds back the flits behind it.
 

@@ -229,10 +229,10 @@ A home never bounces a request. When the target bank has no lookup credit, the
 request is answered in the same slot with a retry to the requester, which sends
 it again later. A copy for the core pair that the staging buffer cannot take
 keeps its mask bit, passes on and comes back after one circulation of 64 ring
-cycles. Until the copies that a stop has passed on from a bus are back and
-taken, it passes on every later copy of that bus as well, so each stop
-delivers the flits of one bank to its core pair in the order the bank sent
-them. An agent with a read of a line at the home can therefore tell by arrival
+cycles. Until the flits of a home's banks that a stop has passed on from a
+bus are back and taken, it passes on every later flit of that home on that bus
+as well, so each stop delivers the flits of one bank to its core pair in the
+order the bank sent them. An agent with a read of a line at the home can therefore tell by arrival
 whether a snoop of that line was handled before or after its own read, since
 one that arrives ahead of the grant was handled before it and one that arrives
 behind it was handled later. A back-invalidation can leave the bank after later results, so one that arrives
@@ -381,11 +381,25 @@ the local port. That is the case for a ``READ_SHARED`` or ``READ_UNIQUE``
 The decision is taken at the compare stage, like the record-cap retry, and
 such a retry takes a lookup number. Beside the SRAM access each way is tested
 for the flit it would cause: for a way whose tag matches, whether the hit
-snoops the own stop, and for any other way, whether the own stop shares it. While the local port is blocked, as when
-the agent is in reset or holds ``agent_out`` low, the bank goes on with every
-lookup that sends nothing to the own stop. A request from the own stop waits
-at the head of its bank's lookup queue for a local credit, and the lookups
-behind it wait with it.
+snoops the own stop, and for any other way, whether the own stop shares it.
+While the local port is blocked, as when the agent is in reset or holds
+``agent_out`` low, the bank goes on with every lookup that sends nothing to the
+own stop.
+
+A ``READ_SHARED``, ``READ_UNIQUE`` or ``EVICT`` from the own stop always waits
+for a local credit, because every answer to it leaves on the local port. When
+it finds none at the head of the lookup queue while the local port counts as
+blocked, it moves to the tail of the queue, so the lookups behind it issue
+first. It moves only in a cycle in which at most one lookup enters the queue
+and another lookup is behind it or entering, and it keeps its lookup credit.
+Requests of the own stop can therefore issue in another order than they
+arrived. The agent keeps at most one request outstanding per line
+(:doc:`integration`, agent obligations), so two of them never meet on one
+line. A queue that holds only such requests moves its head in every cycle in
+which another lookup is behind it. Once all eight lookup credits of a bank are
+held by requests of the own stop that wait, the dispatch retries every
+request of another stop for that bank until the local port takes results
+again.
 
 Pending-update table
 ~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +475,11 @@ A staged flit therefore leaves within 15 cycles, not counting the urgent cycles
 in which its port has no unreserved credit, and the bank checks this bound with
 an assertion. Those cycles end as the top sends on the flits that hold the
 port's credits. On the local port they last while the staging buffer takes no
-local result, and the records behind the staged one wait for as long.
+local result. A staged record that owes only its local flit while the local
+port counts as blocked leaves the staging register and keeps that debt in its
+PUT entry, and no record that owes only the local direction is staged while
+the port is blocked. The records behind it are staged as usual, and its local
+flit leaves once the port is no longer blocked.
 
 A record that owes a flit but is not yet staged needs no credit kept for it. It
 is loaded when the staging register is empty and the PUT read port is free,
@@ -483,8 +501,9 @@ record is made. Each of them holds the staging register for at most 16 cycles
 the next record is staged, one to choose it and one to load it. A record's last
 back-invalidation flit thus leaves its result port within ``18 * PUT_ENTRIES``
 cycles of its result, 504 cycles at 28 entries. This leaves out the same urgent
-cycles as the 15-cycle bound, and two cycles for each load that loses the read
-port.
+cycles as the 15-cycle bound, two cycles for each load that loses the read
+port, and the cycles in which the local port counts as blocked for a record
+that owes the local direction.
 
 A direction of a record counts as sent toward a stop once neither the record
 nor the staging register, while it holds that record, owes its flit. The
@@ -546,27 +565,38 @@ the slot empty. A copy that the staging buffer cannot take in that cycle keeps
 its bit and passes on. A copy enters the staging buffer as it arrived, with its
 whole destination mask.
 
-Each bus keeps the order of its copies for the core pair. The slot of a copy
-passed on is back at the ingress exactly one circulation (64 cycles) later, so
-its position on the ring (the cycle count modulo 64) identifies the copy until
-it is taken. The bus queues the positions of the copies it passes on in the
-order they first arrived, and a 64-stage shift register marks the slots that
-carry them. While the queue is empty, a copy is taken if the staging buffer
-has room, and a copy that finds no room passes on and becomes the head. While
-the queue is not empty, a copy is taken only when it comes back in the head's
-slot and finds room, and its position then leaves the queue. Every other copy
-passes on. A new copy joins the tail, and a marked copy keeps its place, so a
-head that finds no room stays at the head for another circulation. Every
-queued copy occupies a slot of its own, so the queue never holds more than 64
-positions. The head is held in a register and the others in 63 entries with
-one read port.
+Each bus keeps the order of the flits that banks send to the core pair (the
+results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) for each home, which
+is ``line_addr[4:0]``. The slot of a copy passed on is back at the ingress
+exactly one circulation (64 cycles) later, so its position on the ring (the
+cycle count modulo 64) identifies the copy until it is taken. For each home
+the bus lists the positions of the bank flits it passed on in the order they
+first arrived. A bank flit whose home has an empty list is taken if the staging
+buffer has room, and otherwise passes on and starts the list. A bank flit
+whose home has a list passes on and joins its tail. A bank flit that comes back
+is taken when it is the first of its list and finds room, and the next position
+of the list then becomes the first. Otherwise it passes on again and keeps its
+place. Every other copy (``SNOOP_ACK`` and the other opcodes that agents send
+each other) is taken whenever the staging buffer has room. A stop therefore
+takes every copy on arrival again once the staging buffer has room and the
+lists of the homes that send to it are empty, which takes one circulation
+after the last flit that such a home sends less than a circulation after its
+previous one.
 
-Whether a copy may be taken is registered. Each cycle the bus compares the
-position of the next slot with the head, or with the entry behind the head
-when the head is taken in that cycle, and permits every copy when the queue
-will be empty. The staging buffer folds the permission into the registered
-room flags that it selects with the copy's valid bit, so the pass-through path
-keeps the gates it had.
+The lists are linked through the positions. A flag for each position marks
+the first position of a list, a 6-bit register for each position points to the
+next position of the same list, and each of the 32 homes has a flag that its
+list is not empty and a register with its last position. A 64-stage shift
+register marks the slots that carry copies passed on. Every listed copy
+occupies a slot of its own, so the lists hold at most 64 positions in all.
+
+Whether a copy that comes back is the first of its list is registered a cycle
+ahead, from the flag of the next position or from the next position of the
+list whose first copy is taken in that cycle. Whether a new bank flit's home
+has a list is read from the 32 flags with the home bits of the flit in the
+ingress register, beside the check of the destination mask. The staging
+buffer combines the permission with the registered room flags that it selects
+with the copy's valid bit.
 
 Dispatch
 ~~~~~~~~
@@ -1119,9 +1149,11 @@ Every run checks the following:
   direction and with the fields the model gives, and the results of one bank
   leave each port in lookup order.
 - The lookup number in ``payload[21:12]`` equals the model's count of the
-  bank's numbered lookups. A local request is looked up some cycles after the
-  agent hands it over, so while one of a bank is in flight only the rise of
-  that bank's numbers on each ring port is checked.
+  bank's numbered lookups. A request of the own stop takes its number when it
+  issues, which can be long after the agent hands it over, so the model gives
+  the bank's own lookups, in order, the counts that the numbers on the ring
+  ports leave free. A ring flit that leaves while own lookups of its bank are
+  unplaced has its number checked once they are placed.
 - The flits of each bank reach ``agent_out`` in the order the bank sent them.
   For a bank of another stop this is the order in which that stop put them on
   the ring. For a bank of the stop, local results keep lookup order, counted
@@ -1174,14 +1206,30 @@ Every run checks the following:
        outstanding. Then the two-record case, the full-set rate and the record
        staging described below.
    * - ``burst``
-     - Requests of the other stops for two sets of 12 lines in every bank at a
-       light load, a burst, and the light load again, which the home must then
-       serve as fast as it did before the burst (see below).
+     - First the copy recovery case: copies from other agents in a quarter and
+       then in half of the clockwise slots, with ``agent_out_ready`` held low
+       for 300 agent cycles in each, and then a ring of 31 stops that send the
+       agent about one flit every 64 cycles each while they read lines of the
+       home.
+       No copy may pass on with the staging buffer free from 1,000 cycles
+       after a stall, the stop must take 90% of the flits sent to its agent,
+       and the home must finish three quarters of the requests. Then requests
+       of the other stops for two sets of 12 lines in every bank at a light
+       load, a burst, and the light load again, which the home must then serve
+       as fast as it did before the burst (see below).
    * - ``local``
      - Local home requests, and own lines back-invalidated through the local
        port while ``agent_out`` stalls.
    * - ``backpressure``
-     - ``agent_out`` held off, ``agent_in`` faster than a bus, and full-rate
+     - First two cases with the agent in reset and a bank's local port
+       blocked by three snoops. In the first a record owes its ``BACK_INV`` to
+       the stop, and 25 allocations of other stops that evict lines only other
+       stops share must all be granted and send their ``BACK_INV`` within
+       2,000 cycles. In the second a ``READ_SHARED`` of the agent reaches the
+       bank after the port is blocked, and 20 reads of other stops must be
+       granted within 2,000 cycles, once with the reset and once with
+       ``agent_out_ready`` held low. Then ``agent_out`` held off, ``agent_in``
+       faster than a bus, and full-rate
        grants with sparse agent flits, which at most two other flits may
        overtake. Then the agent holds a line of the stop shared, and with
        ``agent_out`` held another stop's ``READ_UNIQUE`` snoops it through the
@@ -1397,8 +1445,8 @@ changes:
      - The home stopped serving every stop while the agent was in reset or
        held ``agent_out_ready`` low (``+test=starvation``, agent reset and
        stall cases).
-   * - Each ring bus queues the ring positions of the copies for the core
-       pair that it passes on and takes them back in first-arrival order, so
+   * - Each ring bus lists the ring positions of the flits of each home's
+       banks that it passes on and takes them back in first-arrival order, so
        the flits of one bank reach the agent in the order the bank sent them.
        Agents order snoops and back-invalidations by arrival, not by lookup
        number.
@@ -1421,3 +1469,21 @@ changes:
        while one of its results waits for that bus.
      - After a burst the home's slots stayed full of requests that it retried,
        and it did not return to its earlier rate (``+test=burst``).
+   * - The order of each ring bus applies to the flits of each home alone
+       (it had applied to every copy of the bus), and other copies are taken
+       whenever the staging buffer has room.
+     - Once one copy was passed on, every later copy of the bus passed on as
+       long as copies kept coming less than a circulation apart, and the stop
+       took fewer copies than it was offered (``+test=burst``, copy recovery
+       case).
+   * - A staged eviction record that owes only the local direction leaves the
+       staging register while the local port counts as blocked, and keeps the
+       debt in its PUT entry.
+     - The record held the staging register, so no later record sent its
+       ``BACK_INV`` and the record cap retried allocations that send nothing
+       to the own stop (``+test=backpressure``, blocked record case).
+   * - A request of the own stop that waits at the head of the lookup queue
+       for the blocked local port moves to the tail.
+     - It held up every lookup behind it, and the dispatch retried every
+       request for the bank (``+test=backpressure``, blocked own request
+       case).
