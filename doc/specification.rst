@@ -230,9 +230,9 @@ request is answered in the same slot with a retry to the requester, which sends
 it again later. A copy for the core pair that the staging buffer cannot take
 keeps its mask bit, passes on and comes back after one circulation of 64 ring
 cycles. Until the flits of a home's banks that a stop has passed on from a
-bus are back and taken, it passes on every later flit of that home on that bus
-as well, so each stop delivers the flits of one bank to its core pair in the
-order the bank sent them. An agent with a read of a line at the home can therefore tell by arrival
+bus are back and taken, it passes on every later flit of the homes in the same
+group on that bus as well, so each stop delivers the flits of one bank to its
+core pair in the order the bank sent them. An agent with a read of a line at the home can therefore tell by arrival
 whether a snoop of that line was handled before or after its own read, since
 one that arrives ahead of the grant was handled before it and one that arrives
 behind it was handled later. A back-invalidation can leave the bank after later results, so one that arrives
@@ -566,35 +566,36 @@ its bit and passes on. A copy enters the staging buffer as it arrived, with its
 whole destination mask.
 
 Each bus keeps the order of the flits that banks send to the core pair (the
-results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) for each home, which
-is ``line_addr[4:0]``. The slot of a copy passed on is back at the ingress
-exactly one circulation (64 cycles) later, so its position on the ring (the
-cycle count modulo 64) identifies the copy until it is taken. For each home
-the bus lists the positions of the bank flits it passed on in the order they
-first arrived. A bank flit whose home has an empty list is taken if the staging
-buffer has room, and otherwise passes on and starts the list. A bank flit
-whose home has a list passes on and joins its tail. A bank flit that comes back
+results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) within eight groups
+of four homes, given by ``line_addr[2:0]``. The slot of a copy passed on is
+back at the ingress exactly one circulation (64 cycles) later, so its position
+on the ring (the cycle count modulo 64) identifies the copy until it is taken.
+For each group the bus lists the positions of the bank flits it passed on in
+the order they first arrived. A bank flit whose group has an empty list is
+taken if the staging buffer has room, and otherwise passes on and starts the
+list. A bank flit whose group has a list passes on and joins its tail. A bank flit that comes back
 is taken when it is the first of its list and finds room, and the next position
 of the list then becomes the first. Otherwise it passes on again and keeps its
 place. Every other copy (``SNOOP_ACK`` and the other opcodes that agents send
 each other) is taken whenever the staging buffer has room. A stop therefore
 takes every copy on arrival again once the staging buffer has room and the
-lists of the homes that send to it are empty, which takes one circulation
-after the last flit that such a home sends less than a circulation after its
-previous one.
+lists of the groups that send to it are empty, which takes one circulation
+after the last flit that such a group sends less than a circulation after its
+previous one. Eight groups, not 32 homes, keep the lists small enough for the
+channel that holds the ring buses (run 029).
 
 The lists are linked through the positions. A flag for each position marks
 the first position of a list, a 6-bit register for each position points to the
-next position of the same list, and each of the 32 homes has a flag that its
-list is not empty and a register with its last position. A 64-stage shift
+next position of the same list, and each of the eight groups has a flag that
+its list is not empty and a register with its last position. A 64-stage shift
 register marks the slots that carry copies passed on. Every listed copy
 occupies a slot of its own, so the lists hold at most 64 positions in all.
 
 Whether a copy that comes back is the first of its list is registered a cycle
 ahead, from the flag of the next position or from the next position of the
-list whose first copy is taken in that cycle. Whether a new bank flit's home
-has a list is read from the 32 flags with the home bits of the flit in the
-ingress register, beside the check of the destination mask. The staging
+list whose first copy is taken in that cycle. Whether a new bank flit's group
+has a list is read from the eight flags with the low home bits of the flit in
+the ingress register, beside the check of the destination mask. The staging
 buffer combines the permission with the registered room flags that it selects
 with the copy's valid bit.
 
@@ -1445,8 +1446,8 @@ changes:
      - The home stopped serving every stop while the agent was in reset or
        held ``agent_out_ready`` low (``+test=starvation``, agent reset and
        stall cases).
-   * - Each ring bus lists the ring positions of the flits of each home's
-       banks that it passes on and takes them back in first-arrival order, so
+   * - Each ring bus lists the ring positions of the flits for the core pair
+       that it passes on and takes them back in first-arrival order, so
        the flits of one bank reach the agent in the order the bank sent them.
        Agents order snoops and back-invalidations by arrival, not by lookup
        number.
@@ -1469,9 +1470,9 @@ changes:
        while one of its results waits for that bus.
      - After a burst the home's slots stayed full of requests that it retried,
        and it did not return to its earlier rate (``+test=burst``).
-   * - The order of each ring bus applies to the flits of each home alone
-       (it had applied to every copy of the bus), and other copies are taken
-       whenever the staging buffer has room.
+   * - The order of each ring bus applies to the flits that banks send, in
+       eight groups of homes (it had applied to every copy of the bus), and
+       other copies are taken whenever the staging buffer has room.
      - Once one copy was passed on, every later copy of the bus passed on as
        long as copies kept coming less than a circulation apart, and the stop
        took fewer copies than it was offered (``+test=burst``, copy recovery

@@ -1,4 +1,4 @@
-The ECO's second RTL change: bank flits ordered by home on each ring bus, a record that owes only the blocked local port released from staging, and an own request that waits for the blocked local port moved to the tail of its lookup queue.
+The ECO's second RTL change: bank flits ordered by groups of homes on each ring bus, a record that owes only the blocked local port released from staging, and an own request that waits for the blocked local port moved to the tail of its lookup queue.
 
 diff --git a/rtl/bank/bank_lookup_queue.sv b/rtl/bank/bank_lookup_queue.sv
 index 1098587..27cd1fd 100644
@@ -237,10 +237,10 @@ index a149d39..edde9f5 100644
      .credit_return(credit_return),
      .credit_ok(credit_ok),
 diff --git a/rtl/top/ring_bus.sv b/rtl/top/ring_bus.sv
-index 014cac1..668c766 100644
+index 014cac1..4e2d5e4 100644
 --- a/rtl/top/ring_bus.sv
 +++ b/rtl/top/ring_bus.sv
-@@ -83,26 +83,29 @@ module ring_bus
+@@ -83,26 +83,31 @@ module ring_bus
    assign copy_flit = slot_flit;
  
    // copies for the agent keep their order
@@ -248,21 +248,23 @@ index 014cac1..668c766 100644
 -  // the same slot, so the queue holds slot positions in first-arrival order
 -  // and only the head's slot may be taken while it is not empty
 +  // the flits that a bank sends (results, retries and back-invalidations) are
-+  // ordered by the home of their line. a copy passed on is back at the
-+  // ingress exactly one circulation later in the same slot, so each home keeps
-+  // a list of the slot positions of its copies passed on, oldest first. a
-+  // copy is taken only while no older copy of its home is on the ring, and
-+  // other copies are taken whenever there is room
++  // ordered in eight groups of homes, by the low bits of the home. a copy
++  // passed on is back at the ingress exactly one circulation later in the
++  // same slot, so each group keeps a list of the slot positions of its copies
++  // passed on, oldest first. a copy is taken only while no older copy of its
++  // group is on the ring, and other copies are taken whenever there is room
    localparam int CIRCULATION = 2 * STOPS;
    localparam int POSITION_W = $clog2(CIRCULATION);
 -  localparam int WAITING = CIRCULATION - 1;
 -  localparam int QUEUED_W = $clog2(CIRCULATION + 1);
++  localparam int GROUPS = 8;
++  localparam int GROUP_W = $clog2(GROUPS);
  
    logic                   passed_on;
 -  logic                   allowed;
    logic                   returning;
 +  logic                   ordered;
-+  logic [STOP_W-1:0]      home;
++  logic [GROUP_W-1:0]     group;
    logic [CIRCULATION-1:0] bounce_marks;
    logic [POSITION_W-1:0]  position;
    logic [POSITION_W-1:0]  upcoming;
@@ -273,11 +275,11 @@ index 014cac1..668c766 100644
    assign returning = bounce_marks[CIRCULATION-1];
    assign upcoming = position + 1'b1;
 +  assign ordered = opcode inside {OP_RESULT_SHARED, OP_RESULT_UNIQUE, OP_RESULT_EVICT, OP_RETRY, OP_BACK_INV};
-+  assign home = slot_flit[LINE_LSB + HOME_LSB +: STOP_W];
++  assign group = slot_flit[LINE_LSB + HOME_LSB +: GROUP_W];
  
    // slot positions
    always_ff @(posedge clk) begin
-@@ -115,36 +118,31 @@ module ring_bus
+@@ -115,36 +120,33 @@ module ring_bus
      end
    end
  
@@ -306,24 +308,26 @@ index 014cac1..668c766 100644
 -  assign second = waiting[read_index];
 -
 -  for (genvar index = 0; index < WAITING; index++) begin : g_waiting
-+  // lists of positions passed on, one for each home
++  // lists of positions passed on, one for each group
 +  // oldest marks the first position of each list, and the next register of a
 +  // position points to the one queued after it
-+  logic [CIRCULATION-1:0]            oldest;
-+  logic [POSITION_W-1:0]             next_position [CIRCULATION];
-+  logic [STOPS-1:0]                  listed;
-+  logic [STOPS-1:0][POSITION_W-1:0]  last;
-+  logic [POSITION_W-1:0]             home_last;
-+  logic [POSITION_W-1:0]             after_this;
-+  logic                              home_listed;
-+  logic                              push;
-+  logic                              pop;
-+  logic                              pop_last;
++  logic [CIRCULATION-1:0]             oldest;
++  logic [POSITION_W-1:0]              next_position [CIRCULATION];
++  logic [GROUPS-1:0]                  listed;
++  logic [GROUPS-1:0][POSITION_W-1:0]  last;
++  logic [POSITION_W-1:0]              group_last;
++  logic [POSITION_W-1:0]              after_this;
++  logic                               group_listed;
++  logic                               push;
++  logic                               pop;
++  logic                               pop_last;
 +
++  assign group_listed = listed[group];
++  assign group_last = last[group];
 +  assign after_this = next_position[position];
 +  assign push = passed_on & ordered & ~returning;
 +  assign pop = copy_valid & copy_taken & ordered & returning;
-+  assign pop_last = home_last == position;
++  assign pop_last = group_last == position;
 +
 +  for (genvar index = 0; index < CIRCULATION; index++) begin : g_next
      logic                  load;
@@ -331,11 +335,11 @@ index 014cac1..668c766 100644
      logic [POSITION_W-1:0] stored;
  
 -    assign load = push & ~queue_empty & (write_index == POSITION_W'(index));
-+    assign load = push & home_listed & (home_last == POSITION_W'(index));
++    assign load = push & group_listed & (group_last == POSITION_W'(index));
  
      clock_gate u_clock_gate (
        .clk(clk),
-@@ -157,43 +155,87 @@ module ring_bus
+@@ -157,43 +159,66 @@ module ring_bus
        stored <= position;
      end
  
@@ -348,12 +352,12 @@ index 014cac1..668c766 100644
 -      head <= position;
 -    end else if (pop) begin
 -      head <= second;
-+  for (genvar index = 0; index < STOPS; index++) begin : g_list
++  for (genvar index = 0; index < GROUPS; index++) begin : g_list
 +    logic                  load;
 +    logic                  list_clk;
 +    logic [POSITION_W-1:0] stored;
 +
-+    assign load = push & (home == STOP_W'(index));
++    assign load = push & (group == GROUP_W'(index));
 +
 +    clock_gate u_clock_gate (
 +      .clk(clk),
@@ -383,17 +387,17 @@ index 014cac1..668c766 100644
 -      queued <= queued + QUEUED_W'(push) - QUEUED_W'(pop);
 -      if (push & ~queue_empty) begin
 -        write_index <= following(write_index);
-+      if (push) begin
-+        listed[home] <= 1'b1;
-+      end else if (pop & pop_last) begin
-+        listed[home] <= 1'b0;
-       end
+-      end
 -      if (pop & ~only_head) begin
 -        read_index <= following(read_index);
--      end
++      if (push) begin
++        listed[group] <= 1'b1;
++      end else if (pop & pop_last) begin
++        listed[group] <= 1'b0;
+       end
 -      if (queue_empty) begin
 -        allowed <= ~passed_on;
-+      if (push & ~home_listed) begin
++      if (push & ~group_listed) begin
 +        oldest[position] <= 1'b1;
        end else if (pop) begin
 -        allowed <= only_head | (second == upcoming);
@@ -407,46 +411,25 @@ index 014cac1..668c766 100644
      end
    end
  
-+  // the list state of the home of the slot in the ingress register, and the
-+  // permission to take its copy, are looked up a cycle ahead from the port's
-+  // flit, to keep the list search off the pass-through path. the slot in the
-+  // ingress register changes its own home's list in the same cycle
-+  logic                  arriving_ordered;
-+  logic [STOP_W-1:0]     arriving_home;
-+  logic                  same_home;
-+  logic                  arriving_listed;
-+  logic [POSITION_W-1:0] arriving_last;
-+  logic                  arriving_oldest;
-+  logic                  allowed;
-+
-+  assign arriving_ordered = in_flit[OPCODE_LSB +: OPCODE_W] inside {OP_RESULT_SHARED, OP_RESULT_UNIQUE, OP_RESULT_EVICT,
-+                                                                    OP_RETRY, OP_BACK_INV};
-+  assign arriving_home = in_flit[LINE_LSB + HOME_LSB +: STOP_W];
-+  assign same_home = arriving_home == home;
-+  assign arriving_listed = same_home ? (home_listed | push) & ~(pop & pop_last) : listed[arriving_home];
-+  assign arriving_last = same_home & push ? position : (same_home ? home_last : last[arriving_home]);
-+  assign arriving_oldest = oldest[upcoming] | (pop & ~pop_last & (after_this == upcoming));
++  // a copy that comes back may be taken when it is the oldest of its group,
++  // which is known a cycle ahead and kept in a register; a new copy when its
++  // group has none on the ring
++  logic oldest_here;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      home_listed <= 1'b0;
-+      allowed <= 1'b1;
++      oldest_here <= 1'b0;
 +    end else begin
-+      home_listed <= arriving_listed;
-+      allowed <= ~arriving_ordered | (bounce_marks[CIRCULATION-2] ? arriving_oldest : ~arriving_listed);
++      oldest_here <= oldest[upcoming] | (pop & ~pop_last & (after_this == upcoming));
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    home_last <= arriving_last;
-+  end
-+
-+  assign copy_allowed = allowed;
++  assign copy_allowed = ~ordered | (returning ? oldest_here : ~group_listed);
 +
    // take, retry or bounce
    logic                own_cleared;
    logic                retry;
-@@ -323,18 +365,15 @@ module ring_bus
+@@ -323,18 +348,15 @@ module ring_bus
    // 32 stops with a register at each end of every link
    logic copy_back;
    logic order_kept;
@@ -458,8 +441,8 @@ index 014cac1..668c766 100644
 -  assign order_kept = !(copy_valid && copy_taken) || queue_empty || (returning && position == head);
 -  assign marks_match = queue_empty == (bounce_marks == '0);
 -  assign queue_room = !push || queued != QUEUED_W'(CIRCULATION);
-+  assign order_kept = !(copy_valid && copy_taken && ordered) || (returning ? oldest[position] : !home_listed);
-+  assign list_kept = !(copy_valid && ordered && returning) || home_listed;
++  assign order_kept = !(copy_valid && copy_taken && ordered) || (returning ? oldest[position] : !group_listed);
++  assign list_kept = !(copy_valid && ordered && returning) || group_listed;
  
    copy_returns: assert property (@(posedge clk) disable iff (!rst_n) ##3 copy_back);
    copy_order: assert property (@(posedge clk) disable iff (!rst_n) ##3 order_kept);
