@@ -168,6 +168,13 @@ dict for {clock chains} $scan_chains {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
+
+    # where repair rebuilt the logic at a chain's last flop, it moved loads
+    # behind this buffer and fed the port round it, which the reorder cannot
+    # follow; SCAN_OUT_FIXED keeps repair off the port net
+    if {[info exists ::env(SCAN_OUT_FIXED)] && $::env(SCAN_OUT_FIXED) ne ""} {
+      $net setDoNotTouch 1
+    }
     set port [$out getBBox]
     $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax])}] \
       [expr {min(max([$port yMin], [$core yMin]), [$core yMax])}]
