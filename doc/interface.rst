@@ -710,7 +710,7 @@ Where requests meet
        (specification, staging and agent queues). See the local result buffer
        below.
    * - A result, ``RETRY`` or ``BACK_INV`` for the agent arrives while such
-       flits of a home with the same ``line_addr[2:0]`` that the bus passed on
+       flits of a home with the same ``line_addr[1:0]`` that the bus passed on
        are still on the ring
      - It passes on too (counted in ``BOUNCES``) and queues behind them. These
        flits are taken in the order they first arrived, however many
@@ -901,7 +901,7 @@ may raise and drop ready freely.
 ``agent_out`` delivers flits in the order they entered the staging buffer. The
 order between flits that enter it in the same cycle is not specified. The
 results, ``RETRY`` and ``BACK_INV`` flits of homes with the same
-``line_addr[2:0]`` on one ring bus enter it in the order they first reached
+``line_addr[1:0]`` on one ring bus enter it in the order they first reached
 the ingress, other copies as they are taken,
 and local results in the order of their bank's port, so the flits that one
 bank sends to the stop are delivered in the order it sent them. ``agent_in`` flits

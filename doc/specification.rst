@@ -566,8 +566,8 @@ its bit and passes on. A copy enters the staging buffer as it arrived, with its
 whole destination mask.
 
 Each bus keeps the order of the flits that banks send to the core pair (the
-results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) within eight groups
-of four homes, given by ``line_addr[2:0]``. The slot of a copy passed on is
+results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) within four groups
+of eight homes, given by ``line_addr[1:0]``. The slot of a copy passed on is
 back at the ingress exactly one circulation (64 cycles) later, so its position
 on the ring (the cycle count modulo 64) identifies the copy until it is taken.
 For each group the bus lists the positions of the bank flits it passed on in
@@ -581,21 +581,23 @@ each other) is taken whenever the staging buffer has room. A stop therefore
 takes every copy on arrival again once the staging buffer has room and the
 lists of the groups that send to it are empty, which takes one circulation
 after the last flit that such a group sends less than a circulation after its
-previous one. Eight groups, not 32 homes, keep the lists small enough for the
+previous one. Four groups, not 32 homes, keep the lists small enough for the
 channel that holds the ring buses (run 029).
 
-The lists are linked through the positions. A flag for each position marks
-the first position of a list, a 6-bit register for each position points to the
-next position of the same list, and each of the eight groups has a flag that
-its list is not empty and a register with its last position. A 64-stage shift
+The lists are linked through the positions. A 6-bit register for each
+position points to the next position of the same list, and each of the four
+groups has a flag that its list is not empty and registers with its first and
+last positions. A 64-stage shift
 register marks the slots that carry copies passed on. Every listed copy
 occupies a slot of its own, so the lists hold at most 64 positions in all.
 
 Whether a copy that comes back is the first of its list is registered a cycle
-ahead, from the flag of the next position or from the next position of the
-list whose first copy is taken in that cycle. Whether a new bank flit's group
-has a list is read from the eight flags with the low home bits of the flit in
-the ingress register, beside the check of the destination mask. The staging
+ahead, by comparing the next position with the first position of each list,
+or with the next position of the list whose first copy is taken in that
+cycle. A position is in one list at most, so a match names the copy's own
+list. Whether a new bank flit's group has a list is read from the four flags
+with the low home bits of the flit in the ingress register, beside the check
+of the destination mask. The staging
 buffer combines the permission with the registered room flags that it selects
 with the copy's valid bit.
 
@@ -1471,7 +1473,7 @@ changes:
      - After a burst the home's slots stayed full of requests that it retried,
        and it did not return to its earlier rate (``+test=burst``).
    * - The order of each ring bus applies to the flits that banks send, in
-       eight groups of homes (it had applied to every copy of the bus), and
+       four groups of homes (it had applied to every copy of the bus), and
        other copies are taken whenever the staging buffer has room.
      - Once one copy was passed on, every later copy of the bus passed on as
        long as copies kept coming less than a circulation apart, and the stop

@@ -237,7 +237,7 @@ index a149d39..edde9f5 100644
      .credit_return(credit_return),
      .credit_ok(credit_ok),
 diff --git a/rtl/top/ring_bus.sv b/rtl/top/ring_bus.sv
-index 014cac1..4e2d5e4 100644
+index 014cac1..3e49c57 100644
 --- a/rtl/top/ring_bus.sv
 +++ b/rtl/top/ring_bus.sv
 @@ -83,26 +83,31 @@ module ring_bus
@@ -248,7 +248,7 @@ index 014cac1..4e2d5e4 100644
 -  // the same slot, so the queue holds slot positions in first-arrival order
 -  // and only the head's slot may be taken while it is not empty
 +  // the flits that a bank sends (results, retries and back-invalidations) are
-+  // ordered in eight groups of homes, by the low bits of the home. a copy
++  // ordered in four groups of homes, by the low bits of the home. a copy
 +  // passed on is back at the ingress exactly one circulation later in the
 +  // same slot, so each group keeps a list of the slot positions of its copies
 +  // passed on, oldest first. a copy is taken only while no older copy of its
@@ -257,7 +257,7 @@ index 014cac1..4e2d5e4 100644
    localparam int POSITION_W = $clog2(CIRCULATION);
 -  localparam int WAITING = CIRCULATION - 1;
 -  localparam int QUEUED_W = $clog2(CIRCULATION + 1);
-+  localparam int GROUPS = 8;
++  localparam int GROUPS = 4;
 +  localparam int GROUP_W = $clog2(GROUPS);
  
    logic                   passed_on;
@@ -309,11 +309,11 @@ index 014cac1..4e2d5e4 100644
 -
 -  for (genvar index = 0; index < WAITING; index++) begin : g_waiting
 +  // lists of positions passed on, one for each group
-+  // oldest marks the first position of each list, and the next register of a
++  // each list has its first and last position, and the next register of a
 +  // position points to the one queued after it
-+  logic [CIRCULATION-1:0]             oldest;
 +  logic [POSITION_W-1:0]              next_position [CIRCULATION];
 +  logic [GROUPS-1:0]                  listed;
++  logic [GROUPS-1:0][POSITION_W-1:0]  first;
 +  logic [GROUPS-1:0][POSITION_W-1:0]  last;
 +  logic [POSITION_W-1:0]              group_last;
 +  logic [POSITION_W-1:0]              after_this;
@@ -339,38 +339,78 @@ index 014cac1..4e2d5e4 100644
  
      clock_gate u_clock_gate (
        .clk(clk),
-@@ -157,43 +159,66 @@ module ring_bus
+@@ -157,43 +159,81 @@ module ring_bus
        stored <= position;
      end
  
 -    assign waiting[index] = stored;
 +    assign next_position[index] = stored;
++  end
++
++  for (genvar index = 0; index < GROUPS; index++) begin : g_list
++    logic                  here;
++    logic                  first_load;
++    logic                  last_load;
++    logic                  first_clk;
++    logic                  last_clk;
++    logic [POSITION_W-1:0] first_stored;
++    logic [POSITION_W-1:0] last_stored;
++
++    assign here = group == GROUP_W'(index);
++    assign first_load = here & ((push & ~group_listed) | (pop & ~pop_last));
++    assign last_load = here & push;
++
++    clock_gate u_first_gate (
++      .clk(clk),
++      .enable(first_load),
++      .scan_en(scan_en),
++      .gated_clk(first_clk)
++    );
++
++    always_ff @(posedge first_clk) begin
++      first_stored <= push ? position : after_this;
++    end
++
++    clock_gate u_last_gate (
++      .clk(clk),
++      .enable(last_load),
++      .scan_en(scan_en),
++      .gated_clk(last_clk)
++    );
++
++    always_ff @(posedge last_clk) begin
++      last_stored <= position;
++    end
++
++    assign first[index] = first_stored;
++    assign last[index] = last_stored;
    end
  
--  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
 -    if (push & queue_empty) begin
 -      head <= position;
 -    end else if (pop) begin
 -      head <= second;
-+  for (genvar index = 0; index < GROUPS; index++) begin : g_list
-+    logic                  load;
-+    logic                  list_clk;
-+    logic [POSITION_W-1:0] stored;
++    if (!rst_n) begin
++      listed <= '0;
++    end else if (push) begin
++      listed[group] <= 1'b1;
++    end else if (pop & pop_last) begin
++      listed[group] <= 1'b0;
++    end
++  end
 +
-+    assign load = push & (group == GROUP_W'(index));
++  // a copy that comes back may be taken when it is the first of its list,
++  // which is known a cycle ahead and kept in a register, since a position is
++  // in one list at most; a new copy when its group has none on the ring
++  logic first_upcoming;
++  logic first_here;
 +
-+    clock_gate u_clock_gate (
-+      .clk(clk),
-+      .enable(load),
-+      .scan_en(scan_en),
-+      .gated_clk(list_clk)
-+    );
-+
-+    always_ff @(posedge list_clk) begin
-+      stored <= position;
++  always_comb begin
++    first_upcoming = pop & ~pop_last & (after_this == upcoming);
++    for (int index = 0; index < GROUPS; index++) begin
++      first_upcoming = first_upcoming | (listed[index] & (first[index] == upcoming));
      end
-+
-+    assign last[index] = stored;
    end
  
 -  // the staging buffer takes a copy only while allowed, which is registered
@@ -381,8 +421,7 @@ index 014cac1..4e2d5e4 100644
 -      read_index <= '0;
 -      write_index <= '0;
 -      allowed <= 1'b1;
-+      listed <= '0;
-+      oldest <= '0;
++      first_here <= 1'b0;
      end else begin
 -      queued <= queued + QUEUED_W'(push) - QUEUED_W'(pop);
 -      if (push & ~queue_empty) begin
@@ -390,46 +429,24 @@ index 014cac1..4e2d5e4 100644
 -      end
 -      if (pop & ~only_head) begin
 -        read_index <= following(read_index);
-+      if (push) begin
-+        listed[group] <= 1'b1;
-+      end else if (pop & pop_last) begin
-+        listed[group] <= 1'b0;
-       end
+-      end
 -      if (queue_empty) begin
 -        allowed <= ~passed_on;
-+      if (push & ~group_listed) begin
-+        oldest[position] <= 1'b1;
-       end else if (pop) begin
+-      end else if (pop) begin
 -        allowed <= only_head | (second == upcoming);
 -      end else begin
 -        allowed <= head == upcoming;
-+        oldest[position] <= 1'b0;
-+        if (~pop_last) begin
-+          oldest[after_this] <= 1'b1;
-+        end
-       end
+-      end
++      first_here <= first_upcoming;
      end
    end
  
-+  // a copy that comes back may be taken when it is the oldest of its group,
-+  // which is known a cycle ahead and kept in a register; a new copy when its
-+  // group has none on the ring
-+  logic oldest_here;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      oldest_here <= 1'b0;
-+    end else begin
-+      oldest_here <= oldest[upcoming] | (pop & ~pop_last & (after_this == upcoming));
-+    end
-+  end
-+
-+  assign copy_allowed = ~ordered | (returning ? oldest_here : ~group_listed);
++  assign copy_allowed = ~ordered | (returning ? first_here : ~group_listed);
 +
    // take, retry or bounce
    logic                own_cleared;
    logic                retry;
-@@ -323,18 +348,15 @@ module ring_bus
+@@ -323,18 +363,15 @@ module ring_bus
    // 32 stops with a register at each end of every link
    logic copy_back;
    logic order_kept;
@@ -441,7 +458,7 @@ index 014cac1..4e2d5e4 100644
 -  assign order_kept = !(copy_valid && copy_taken) || queue_empty || (returning && position == head);
 -  assign marks_match = queue_empty == (bounce_marks == '0);
 -  assign queue_room = !push || queued != QUEUED_W'(CIRCULATION);
-+  assign order_kept = !(copy_valid && copy_taken && ordered) || (returning ? oldest[position] : !group_listed);
++  assign order_kept = !(copy_valid && copy_taken && ordered) || (returning ? first[group] == position : !group_listed);
 +  assign list_kept = !(copy_valid && ordered && returning) || group_listed;
  
    copy_returns: assert property (@(posedge clk) disable iff (!rst_n) ##3 copy_back);
