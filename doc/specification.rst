@@ -1206,8 +1206,9 @@ Every run checks the following:
    * - ``full_sets``
      - Hot sets where every allocation evicts, records at their cap, record
        hits, two records of one line and victims whose sharer has a request
-       outstanding. Then the two-record case, the full-set rate and the record
-       staging described below.
+       outstanding. Then the two-record case, rows of bank 3 written behind a
+       row that waits to drain, each line read again, the full-set rate and
+       the record staging described below.
    * - ``burst``
      - First the copy recovery case: copies from other agents in a quarter and
        then in half of the clockwise slots, with ``agent_out_ready`` held low
@@ -1224,7 +1225,10 @@ Every run checks the following:
      - Local home requests, and own lines back-invalidated through the local
        port while ``agent_out`` stalls.
    * - ``backpressure``
-     - First two cases with the agent in reset and a bank's local port
+     - First a record of bank 0 placed in PUT entry 0 and released from
+       staging while the agent is in reset, whose ``BACK_INV`` must reach the
+       agent exactly once after the reset. Then two cases with the agent in
+       reset and a bank's local port
        blocked by three snoops. In the first a record owes its ``BACK_INV`` to
        the stop, and 25 allocations of other stops that evict lines only other
        stops share must all be granted and send their ``BACK_INV`` within
