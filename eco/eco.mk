@@ -12,7 +12,7 @@ eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
 eco_strip_rows := 5 8
 # and every level keeps its signal pins where the frozen hand-off views have them
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ STRIP_ROWS_skua_rs="$(eco_strip_rows)" \
-  KEEP_PINS_filter_bank=views/filter_bank/filter_bank.lef KEEP_PINS_skua_rs=views/skua_rs/skua_rs.lef SCAN_OUT_FIXED_skua_rs=1 \
+  KEEP_PINS_filter_bank=views/filter_bank/filter_bank.lef KEEP_PINS_skua_rs=views/skua_rs/skua_rs.lef SCAN_OUT_FIXED_skua_rs=1 GRT_DESIGN_MARGIN_filter_bank=30 \
   DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json
 
 # the copy is made anew whenever a patch or a frozen source changes; the stages

@@ -11,6 +11,52 @@ if {[file exists $flow_dir/$level/hold.tcl]} {
 file mkdir $build/final
 file delete $build/final/timing.txt
 
+# violations that the hold stage's router calls left: the nets named in them
+# lose their wires, get new guides, and are routed again with every other
+# wire kept, as an ECO on the routed top
+proc hold_route_violations {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
+}
+
+if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]} {
+  lassign [hold_route_violations $build/hold.drc.rpt] violations nets
+  if {$violations > 0} {
+    set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "finish: $violations router violations left by the hold stage, [llength $nets] nets routed again"
+    if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+      global_route -end_incremental -allow_congestion
+    } else {
+      global_route -end_incremental
+    }
+    lassign [split $tech_signal_layers($level) -] bottom top
+    for {set call 1} {$call <= 3} {incr call} {
+      file delete $build/final/route.drc.rpt
+      detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+        -verbose 1 {*}$::detailed_route_options
+      lassign [hold_route_violations $build/final/route.drc.rpt] violations nets
+      puts "finish: router call $call left $violations violations"
+      if {$violations == 0} {
+        break
+      }
+    }
+  }
+}
+
 # every gap in the rows gets a filler of its neighbours' threshold voltage;
 # decaps are left out after routing, because their metal can break spacing
 # to the wires already there

@@ -26,7 +26,18 @@ global_route -start_incremental
 if {[file exists $flow_dir/$level/global_route.tcl]} {
   source $flow_dir/$level/global_route.tcl
 }
-repair_design
+# GRT_DESIGN_MARGIN keeps a share (percent) of the slew and load limits in
+# hand for the detailed routes, and repairs the scan-enable nets as well,
+# which the ECO's partition needed at its scan-enable pins
+if {[info exists ::env(GRT_DESIGN_MARGIN)] && $::env(GRT_DESIGN_MARGIN) ne ""} {
+  # the functional SDC holds scan_en at 0, which hides its nets from repair;
+  # sign-off judges their slew too
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(GRT_DESIGN_MARGIN) -cap_margin $::env(GRT_DESIGN_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  repair_design
+}
 if {![info exists grt_setup_margin]} {
   set grt_setup_margin $setup_margin
 }
