@@ -12,8 +12,8 @@ file mkdir $build/final
 file delete $build/final/timing.txt
 
 # violations that the hold stage's router calls left: the nets named in them
-# lose their wires, get new guides, and are routed again with every other
-# wire kept, as an ECO on the routed top
+# and the nets of the cells within 2 um lose their wires, get new guides, and
+# are routed again with every other wire kept, as an ECO on the routed top
 proc hold_route_violations {path} {
   set stream [open $path]
   set text [read $stream]
@@ -22,14 +22,45 @@ proc hold_route_violations {path} {
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend nets $name
   }
-  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets] $boxes]
+}
+
+# the signal nets of every cell within reach of a violation, in microns
+proc nets_near {block boxes reach} {
+  set units [[$block getDb] getDbuPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($units)}]
+    set y0 [expr {[$box yMin] / double($units)}]
+    set x1 [expr {[$box xMax] / double($units)}]
+    set y1 [expr {[$box yMax] / double($units)}]
+    foreach area $boxes {
+      lassign $area a0 b0 a1 b1
+      if {$x1 >= $a0 - $reach && $x0 <= $a1 + $reach && $y1 >= $b0 - $reach && $y0 <= $b1 + $reach} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]} {
-  lassign [hold_route_violations $build/hold.drc.rpt] violations nets
+  lassign [hold_route_violations $build/hold.drc.rpt] violations nets boxes
   if {$violations > 0} {
     set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
     set block [ord::get_db_block]
+    set nets [lsort -unique [concat $nets [nets_near $block $boxes 2.0]]]
     global_route -start_incremental
     foreach name $nets {
       set net [$block findNet $name]
@@ -39,16 +70,17 @@ if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]
     }
     puts "finish: $violations router violations left by the hold stage, [llength $nets] nets routed again"
     if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+      puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
       global_route -end_incremental -allow_congestion
     } else {
       global_route -end_incremental
     }
     lassign [split $tech_signal_layers($level) -] bottom top
-    for {set call 1} {$call <= 3} {incr call} {
+    for {set call 1} {$call <= 6} {incr call} {
       file delete $build/final/route.drc.rpt
       detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
         -verbose 1 {*}$::detailed_route_options
-      lassign [hold_route_violations $build/final/route.drc.rpt] violations nets
+      lassign [hold_route_violations $build/final/route.drc.rpt] violations
       puts "finish: router call $call left $violations violations"
       if {$violations == 0} {
         break
