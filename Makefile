@@ -56,12 +56,14 @@ own_checks := $(BUILD)/filter_bank/place.check $(BUILD)/skua_rs/place.check \
   checks-faults checks-faults-skua_rs tech-lists-faults handoff handoff-check handoff-faults \
   mutant-proofs mutant-proofs-faults
 
-# the ECO's layouts get the same own checks, less those of the frozen
-# hand-off views and the frozen RTL's mutant proofs
+# the ECO's layouts get the frozen levels' layout, timing and hand-off checks;
+# the checks' bad-input cases, the cell-list check, the strip coupling study
+# and the frozen RTL's mutant proofs are not repeated
 eco_own_checks := $(ECO_BUILD)/filter_bank/place.check $(ECO_BUILD)/skua_rs/place.check \
   $(ECO_BUILD)/filter_bank/abstract/filter_bank.lef scan-check-filter_bank scan-check-skua_rs reset-check \
   strips-check flat-timing clock-skew rc-correlation-filter_bank rc-correlation-skua_rs \
-  stage-margins-filter_bank stage-margins-skua_rs hold-buffers reset-structure reset-structure-faults
+  stage-margins-filter_bank stage-margins-skua_rs hold-buffers reset-structure reset-structure-faults \
+  handoff handoff-check
 
 signoff:
 	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)
@@ -75,8 +77,10 @@ signoff:
 	for target in $(own_checks); do $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; done; \
 	rm -rf $(ECO_BUILD)/filter_bank $(ECO_BUILD)/skua_rs; \
 	$(MAKE) eco-filter_bank-final || status=1; \
+	$(eco_make) handoff-views-filter_bank || status=1; \
 	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/filter_bank || status=1; \
 	$(MAKE) eco-skua_rs-final || status=1; \
+	$(eco_make) handoff-views-skua_rs || status=1; \
 	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/skua_rs || status=1; \
 	for target in $(eco_own_checks); do $(eco_make) $$target || { echo "signoff: eco $$target failed"; status=1; }; done; \
 	exit $$status

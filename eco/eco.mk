@@ -11,13 +11,20 @@ eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
 # that the ECO keeps its outline and the partitions' places
 eco_strip_rows := 5 8
 # and every level keeps its signal pins where the frozen hand-off views have them
+# the run and layout commits that the ECO's committed views in views/eco/ are of
+eco_handoff := HANDOFF_RUN_filter_bank=029 HANDOFF_LAYOUT_COMMIT_filter_bank=90e7075 \
+  HANDOFF_RUN_skua_rs=029 HANDOFF_LAYOUT_COMMIT_skua_rs=90e7075 HANDOFF_VIEWS_TARGET=eco-handoff-views
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ STRIP_ROWS_skua_rs="$(eco_strip_rows)" \
   KEEP_PINS_filter_bank=views/filter_bank/filter_bank.lef KEEP_PINS_skua_rs=views/skua_rs/skua_rs.lef SCAN_OUT_FIXED_skua_rs=1 GRT_DESIGN_MARGIN_filter_bank=30 \
-  DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json
+  DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json $(eco_handoff)
 
-# the copy is made anew whenever a patch or a frozen source changes; the stages
-# after it rerun only where the content of their inputs moved
-$(ECO_SOURCE)/applied: $(eco_patches) $(eco_copied)
+# the copy is made anew whenever the list or the content of the patches or of
+# a frozen source changes; the stages after it rerun only where the content of
+# their inputs moved
+$(ECO_BUILD)/source.sha: FORCE
+	@$(call content_stamp,$@,$(eco_patches) $(eco_copied),$(eco_patches))
+
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.sha
 	@echo "eco: patching a copy of the sources"
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb models $(ECO_SOURCE)/
@@ -27,8 +34,18 @@ $(ECO_SOURCE)/applied: $(eco_patches) $(eco_copied)
 
 eco-source: $(ECO_SOURCE)/applied
 
+# the ECO's small hand-off views, built from its final layouts and committed
+# in views/eco/; its sign-off's rebuilt check compares the two
+eco-handoff-views: eco-source
+	$(eco_make) handoff-views-filter_bank handoff-views-skua_rs
+	@for level in filter_bank skua_rs; do \
+	  mkdir -p views/eco/$$level && rm -f views/eco/$$level/*.lef views/eco/$$level/*.lib views/eco/$$level/*.sdc && \
+	  cp $(ECO_BUILD)/handoff/$$level/$$level.lef $(ECO_BUILD)/handoff/$$level/$${level}_*.lib \
+	    $(ECO_BUILD)/handoff/$$level/$$level.*.*.sdc views/eco/$$level/ && \
+	  ls -l views/eco/$$level; done
+
 # levels of the ECO, through the same rules as the frozen levels
 eco-%: eco-source
 	$(eco_make) $*
 
-.PHONY: eco-source
+.PHONY: eco-source eco-handoff-views

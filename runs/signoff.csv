@@ -23,18 +23,18 @@ filter_bank-eco,bench_full_sets_retries,0
 filter_bank-eco,bench_lookup_latency_cycles,7
 filter_bank-eco,bench_lookups_per_kcycle,2000
 filter_bank-eco,bench_records_in_use_max,13
-filter_bank-eco,cell_area_um2,5176.32
+filter_bank-eco,cell_area_um2,5165.77
 filter_bank-eco,core_area_um2,19070.8
 filter_bank-eco,die_area_um2,20299.5
 filter_bank-eco,excepted_endpoints,0
 filter_bank-eco,exceptions,1
-filter_bank-eco,hold_slack_ns,0.014495
+filter_bank-eco,hold_slack_ns,0.013732
 filter_bank-eco,period_ns,0.943
-filter_bank-eco,power_mw,38.035
-filter_bank-eco,setup_slack_ns,0.105438
-filter_bank-eco,synth_cells,26461
+filter_bank-eco,power_mw,38.0908
+filter_bank-eco,setup_slack_ns,0.100071
+filter_bank-eco,synth_cells,26706
 filter_bank-eco,timed_endpoints,28294
-filter_bank-eco,wire_length_um,323541
+filter_bank-eco,wire_length_um,320672
 skua_rs,bench_cycles,10382
 skua_rs,bench_full_sets_lookups_per_kcycle,1600
 skua_rs,bench_full_sets_retries,0

@@ -52,6 +52,8 @@ handoff_block_lib_skua_rs_typical := $(BUILD)/filter_bank/views/filter_bank_typi
 handoff_block_lib_skua_rs_fast := $(BUILD)/filter_bank/views/filter_bank_fast.lib
 
 handoff_source = the final layout of run $(HANDOFF_RUN_$(1))
+# the target named in the views' first lines as the one that renews them
+HANDOFF_VIEWS_TARGET ?= handoff-views
 # $(1) level, $(2) corner
 handoff_sdc_liberty = SDC_LIBERTY="$$$$(cat $(handoff_liberty_$(2))) $(handoff_block_lib_$(1)_$(flow_corner_$(2)))"
 handoff_small = $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
@@ -94,12 +96,12 @@ $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/$(1)_slow.lib
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/$(1).lef $(HANDOFF_WORK)/$(1)/supply.txt scripts/handoff.py
 	python3 scripts/handoff.py view --kind lef --raw $$< --out $$@ --source "$$(call handoff_source,$(1))" \
-	  --supply-shapes $(HANDOFF_WORK)/$(1)/supply.txt
+	  --target $(HANDOFF_VIEWS_TARGET) --supply-shapes $(HANDOFF_WORK)/$(1)/supply.txt
 
 $(foreach corner,$(handoff_corners),
 $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(HANDOFF_WORK)/$(1)/$(1)_$(flow_corner_$(corner)).lib scripts/handoff.py
 	python3 scripts/handoff.py view --kind lib --raw $$< --out $$@ --source "$$(call handoff_source,$(1))" \
-	  --clock-pins $(handoff_clocks_$(1))
+	  --target $(HANDOFF_VIEWS_TARGET) --clock-pins $(handoff_clocks_$(1))
 )
 
 # the extraction that the standalone SDC is written on: the final DEF with the
@@ -128,7 +130,7 @@ $(HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc: $(HANDOFF_WORK)/$(1)/extracted.s
 	  echo "$(1): the timer warned while reading constraints/$(1).$(mode).sdc"; exit 1; fi
 	@grep '^reference' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).sdc.log
 	python3 scripts/handoff.py view --kind sdc --raw $(HANDOFF_WORK)/$(1)/$(1).$(mode).$(corner).sdc --out $$@.new \
-	  --source "constraints/$(1).$(mode).sdc at $(corner) and $$(call handoff_source,$(1))"
+	  --source "constraints/$(1).$(mode).sdc at $(corner) and $$(call handoff_source,$(1))" --target $(HANDOFF_VIEWS_TARGET)
 	tclsh scripts/check_sdc.tcl $$@.new
 	@mv $$@.new $$@
 ))

@@ -79,3 +79,17 @@ min = 1600
 [[goal]]
 figure = "bench_full_sets_retries"
 max = 0
+
+# the ECO's committed hand-off views against the ones built from this layout
+# (make eco-handoff-views, and make signoff before each ECO run)
+[[rebuilt]]
+committed = "views/eco/filter_bank/*.lef"
+built = "build/eco/handoff/filter_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/filter_bank/*.lib"
+built = "build/eco/handoff/filter_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/filter_bank/*.sdc"
+built = "build/eco/handoff/filter_bank/*.sdc"

@@ -126,3 +126,17 @@ min = 1600
 [[goal]]
 figure = "bench_full_sets_retries"
 max = 0
+
+# the ECO's committed hand-off views against the ones built from this layout
+# (make eco-handoff-views, and make signoff before each ECO run)
+[[rebuilt]]
+committed = "views/eco/skua_rs/*.lef"
+built = "build/eco/handoff/skua_rs/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/skua_rs/*.lib"
+built = "build/eco/handoff/skua_rs/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/skua_rs/*.sdc"
+built = "build/eco/handoff/skua_rs/*.sdc"
