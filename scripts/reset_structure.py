@@ -232,6 +232,14 @@ def evaluate(cell, inputs):
             return {"Y": ["x"] * width}
         index = to_int(select)
         return {"Y": a[index * width:(index + 1) * width]}
+    if cell_type == "$demux":
+        select = inputs["S"]
+        a_width = parameter(cell, "WIDTH", len(a))
+        slices = 1 << len(select)
+        if "x" in select:
+            return {"Y": ["0" if bit == "0" else "x" for bit in a] * slices}
+        index = to_int(select)
+        return {"Y": sum((a if slice_index == index else ["0"] * a_width for slice_index in range(slices)), [])}
     if cell_type in ("$reduce_or", "$reduce_bool"):
         return {"Y": extend([reduce_or(a)], width, False)}
     if cell_type == "$logic_not":
