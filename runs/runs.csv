@@ -94,3 +94,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,2026-12-22,skua_rs,cts,,,,,,,18767,"ECO top; late port-register leaf fed from higher up: estimated spread 25.3 to 7.0 ps, no port clock buffer"
 028,2026-12-22,filter_bank,signoff,105.4,0,14.5,,0,5176,26461,ECO partition rebuilt as run 027 with the new bench; SIGNOFF PASS; mutants 27 of 30
 028,2026-12-22,skua_rs,signoff,21.7,0,9.1,,0,4287,18767,ECO top; SIGNOFF PASS; port registers 13.7 ps at SS; clock slew 36.7 ps at TT; worst slew 0.3184 ns
+029,2026-12-22,skua_rs,grt,-250.4,,,"3656 edges short",,,,"ECO second change, one list per home with the permission registered from the port's flit"
+029,2026-12-22,skua_rs,route,3.1,,,"1293 edges short",16685,,,"eight lists with a first flag per position; detailed routing left 16,685 violations"
+029,2026-12-22,skua_rs,grt,26.2,0,,"127 edges short",,,,"four lists with first and last registers"
+029,2026-12-22,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"ECO second change; scan-enable nets repaired at the global route (GRT_DESIGN_MARGIN 30); SIGNOFF PASS, and with --release; mutants 27 of 30, 19 of 20"

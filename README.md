@@ -8,7 +8,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 and 028; layouts from commit 5a41c6d, bench from c323827, sign-off record 7f048db): both levels give SIGNOFF PASS.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts. The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze, review rows E1 to E7). Each mend has a test that fails on the frozen RTL and passes on the ECO (`runs/027-eco.rst`). The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. Run 028 (`runs/028-eco-closure.rst`) closed what run 027 left open: the top's tree stage now feeds a late leaf of ring port registers from higher up the tree instead of delaying all the others, and a new starvation case places rows of a blocked bank at chosen PUT entries. With `signoff/eco/`, the partition gives SIGNOFF PASS (setup +105.4 ps at SS, hold +14.5 ps at FF, mutants 27 of 30) and the top SIGNOFF PASS (setup +21.7 ps at SS, hold +9.1 ps at FF, ring port registers 13.7 ps from their mean, clock slew 36.7 ps, mutants 28 of 30), each with its frozen ports, pins, pin order and outline kept. The top's worst slew pin passes by 1.6 ps (0.3184 ns against 0.32). Pictures of the ECO layouts are `doc/images/*_eco.png`. Of the own scripts, flat timing (+21.8 ps setup, +5.4 ps hold), the clock check through the hierarchy, the four-state reset check, the reset structure check, the scan shift check of both levels and the strip check pass on the ECO. RC correlation misses at both levels as on the frozen layouts, and the top's stage margins miss on 2 endpoints after the tree (rows in `signoff/pending`). The ECO has no hand-off views of its own and its release bars (`--release`) were not run. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 029; RTL and bench from commit 443d74a, layouts from fec36c1, partition sign-off record b530c73): the partition gives SIGNOFF PASS, the top does not yet (slew, see below).** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in run 029 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. With `signoff/eco/` on run 029, the partition gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20) and also passes the release bars (`--release`). The top routes clean and meets setup and hold (+31.6 ps at SS, +4.7 ps at FF) but fails sign-off's electrical check on two slew pins (`u_ring_to_agent_queue.write_stored[5]/D` at 0.3746 ns and `remap3304/A` at 0.3248 ns against 0.32 at SS), on nets that the final stage routed again round the hold stage's last router violations; its drc and mutant checks had not finished when this was written, and its release bars were not run. Its hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`). Pictures of the ECO layouts are `doc/images/*_eco.png`. On run 029 the reset structure check passes; the other own scripts (flat timing, clock skew, RC correlation, stage margins, hold buffers, hand-off check) were not run on run 029's layouts, and their figures below are run 028's. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
 **This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
@@ -45,12 +45,13 @@ The specification, interface, integration notes, protocol models and the review 
 | top hold buffers | | 2,732, of them 33 from the hold stage (2,699 in run 024, 1,677 in run 022) | `make hold-buffers`, run 026 |
 | RC correlation, partition / top | 90% of nets within 10% | 43.1% / 36.0% (**miss**) | `make rc-correlation`, runs 024 / 026 |
 | stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 17 / 2 endpoints over (**miss** at the top) | `make stage-margins`, runs 024 / 026 |
-| ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 | 2,000 / 7 / 0 | ECO bench, run 028 |
+| ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 | 2,000 / 7 / 0 | ECO bench, run 029 |
 | ECO: each fault's test fails before and passes after | every item | 7 of 7 (starvation, backpressure, full_sets, burst, order check, `make reset-structure`) | `runs/027-eco.rst` |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 20 of 20) | `signoff/eco/filter_bank.toml`, run 028 |
-| ECO partition setup / hold | 0 or more | +105.4 ps (SS) / +14.5 ps (FF) | run 028 |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 28 of 30, control 20 of 20) | `signoff/eco/skua_rs.toml`, run 028 |
-| ECO top setup / hold | 0 or more | +21.7 ps (SS) / +9.1 ps (FF) | run 028 |
+| ECO, second change: each fault's test fails before and passes after | every item | 3 of 3 (burst: copy recovery; backpressure: blocked record, blocked own request) | `runs/029-eco-ports.rst` |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, run 029 |
+| ECO partition setup / hold | 0 or more | +100.1 ps (SS) / +13.7 ps (FF) | run 029 |
+| ECO top sign-off | SIGNOFF PASS | **not met** on run 029: electrical fails on 2 slew pins (0.3746 ns, limit 0.32); run 028 (first change) gave SIGNOFF PASS | `signoff/eco/skua_rs.toml`, run 029 |
+| ECO top setup / hold | 0 or more | +31.6 ps (SS) / +4.7 ps (FF) | run 029 |
 | ECO top ring port registers / clock slew / worst slew | 47.2 ps at SS / 60 ps at TT / 0.32 ns | 13.7 ps / 36.7 ps / 0.3184 ns | sign-off, run 028 |
 | ECO flat timing, setup / hold | 0 or more | +21.8 ps (SS) / +5.4 ps (FF), both modes | `make eco-flat-timing`, run 028 |
 | ECO ring clock through the hierarchy, insertion / skew / port registers | 600 / 100 / 30 ps | 372.2 to 434.8 ps / 62.6 ps / 8.3 ps | `make eco-clock-skew`, run 028 |
@@ -81,6 +82,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC of each mode and corner, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
 | `make handoff-views`, `make handoff-faults` | the committed views in `views/` renewed from the build, and the hand-off checks run on bad inputs |
 | `make eco-source`, `make eco-filter_bank-final`, `make eco-skua_rs-final` | the ECO: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, and each level laid out from it in `build/eco` with the frozen outline and pins; any level target runs on the ECO as `make eco-TARGET` |
+| `make eco-handoff-views` | the ECO's hand-off LEF, Liberty and standalone SDC of both levels renewed in `views/eco/` from its final layouts |
 | `make reset-structure`, `make reset-structure-faults` | the check that no flop or memory that a reset does not clear sees that reset's asynchronous assertion through logic (on the ECO as `make eco-reset-structure`), and the same check on bad inputs and on the frozen RTL, which it must fail |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and then the same for the ECO with `signoff/eco/`; fails if any step failed |
 
