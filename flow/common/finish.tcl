@@ -55,6 +55,49 @@ proc nets_near {block boxes reach} {
   return [lsort -unique $nets]
 }
 
+# the nets over the slew limit whose wire is more than twice as long as the
+# distance from their driver to the load over the limit, from the tool's
+# violator report; a line of the report that is not understood stops the run
+proc detoured_nets {block path} {
+  report_check_types -max_slew -violators > $path
+  set stream [open $path]
+  set lines [split [read $stream] \n]
+  close $stream
+  set detoured {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$|^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line match name]} {
+      error "finish: not understood in $path: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "finish: no single pin $name of $path"
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set net [$load getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$load getAvgXY] found lx ly
+    if {[[$net getWire] getLength] > 2 * (abs($dx - $lx) + abs($dy - $ly))} {
+      lappend detoured $net
+    }
+  }
+  return [lsort -unique $detoured]
+}
+
 if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]} {
   lassign [hold_route_violations $build/hold.drc.rpt] violations nets boxes
   if {$violations > 0} {
@@ -84,6 +127,102 @@ if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]
       puts "finish: router call $call left $violations violations"
       if {$violations == 0} {
         break
+      }
+    }
+
+    # The reroute takes detours round the crowded channel: on run 029's ECO
+    # top, net6143 (load_slew6909/Y to u_ring_to_agent_queue.write_stored[5])
+    # went from 83 to 217 um and net2897 from 119 to 230 um, and sign-off read
+    # 0.375 and 0.325 ns of slew at their loads, against 0.32. Slew is read
+    # again on an extraction of the rerouted layout. A net over the limit that
+    # the router drew more than twice the distance between its driver and the
+    # load over the limit loses its wire and is routed again alone, with every
+    # other wire in place: a buffer put on such a net by the repair goes where
+    # the pins are, not where the wire runs (net2897 then ran 286 um from the
+    # new buffers to its load), while routed alone it took 63 um. Other nets
+    # over the limit are repaired as an ECO: new buffers and resized cells
+    # move, with room kept round them, every other cell stays, and only the
+    # nets that they touch are routed again. The repair keeps 10% of the
+    # limits in hand: on net6143 this tool's extraction read 0.336 ns where
+    # sign-off read 0.375.
+    for {set round 1} {$round <= 3 && $violations == 0} {incr round} {
+      if {[info exists route_violations_allowed] && $route_violations_allowed} {
+        extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+      } else {
+        extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+      }
+      write_spef $build/final/reroute.spef
+      read_spef $build/final/reroute.spef
+      set_propagated_clock [all_clocks]
+      set slew_misses [sta::max_slew_violation_count]
+      set load_misses [sta::max_capacitance_violation_count]
+      puts "finish: round $round, $slew_misses slew and $load_misses load misses on the rerouted layout"
+      if {$slew_misses == 0 && $load_misses == 0} {
+        break
+      }
+      global_route -start_incremental
+      set detoured [detoured_nets $block $build/final/slew.rpt]
+      if {[llength $detoured] > 0} {
+        foreach net $detoured {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "finish: [llength $detoured] detoured nets over the slew limit routed again alone"
+      } else {
+        set masters {}
+        set places {}
+        foreach inst [$block getInsts] {
+          dict set masters [$inst getName] [[$inst getMaster] getName]
+          dict set places [$inst getName] [$inst getLocation]
+        }
+        repair_design -slew_margin 10 -cap_margin 10
+        set changed {}
+        set locked {}
+        foreach inst [$block getInsts] {
+          set name [$inst getName]
+          if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+          } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+          }
+        }
+        if {[llength $changed] > 0} {
+          set_placement_padding -instances [get_cells $changed] -left 4 -right 4
+        }
+        detailed_placement
+        foreach inst $locked {
+          $inst setPlacementStatus PLACED
+        }
+        set rerouted 0
+        foreach inst [$block getInsts] {
+          set name [$inst getName]
+          if {[lsearch -exact $changed $name] < 0 && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              incr rerouted
+            }
+          }
+        }
+        puts "finish: [llength $changed] cells added or resized, $rerouted more nets routed again"
+      }
+      if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+        global_route -end_incremental -allow_congestion
+      } else {
+        global_route -end_incremental
+      }
+      for {set call 1} {$call <= 6} {incr call} {
+        file delete $build/final/route.drc.rpt
+        detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+          -verbose 1 {*}$::detailed_route_options
+        lassign [hold_route_violations $build/final/route.drc.rpt] violations
+        puts "finish: slew round $round, router call $call left $violations violations"
+        if {$violations == 0} {
+          break
+        }
       }
     }
   }
