@@ -149,7 +149,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST: $$(call handoff_small,$(1)) $$(call handoff_large,
 	  --note "parasitics: the sign-off extraction of run $(HANDOFF_RUN_$(1)) ($(SIGNOFF_OUT_$(1))/parasitics), which was signed off" \
 	  --note "the Liberty views rest on the flow's own extraction (final/final.spef)" \
 	  --note "the standalone SDC files rest on the hand-off extraction: the kit's rules with the platform's via resistances" \
-	  --signoff-report $(SIGNOFF_OUT_$(1))/report.json \
+	  --signoff-report $(SIGNOFF_OUT_$(1))/report.json --build $(BUILD) \
 	  $$(notdir $$(call handoff_small,$(1)) $$(call handoff_large,$(1))) README.rst
 
 handoff-views-$(1): $$(call handoff_small,$(1))

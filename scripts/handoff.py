@@ -177,7 +177,7 @@ def manifest(arguments):
             inputs = json.loads(Path(arguments.signoff_report).read_text())["inputs"]
         except (OSError, ValueError, KeyError) as error:
             fail(f"cannot read the inputs of {arguments.signoff_report}: {error}")
-        key = f"build/{arguments.level}/final/final.gds"
+        key = f"{arguments.build}/{arguments.level}/final/final.gds"
         gds = next((row for row in rows if row[2].endswith(".gds")), None)
         if key not in inputs or gds is None:
             fail(f"no {key} in {arguments.signoff_report}, or no GDS in the hand-off")
@@ -243,6 +243,7 @@ def main():
     command.add_argument("--commit", required=True)
     command.add_argument("--note", action="append", default=[])
     command.add_argument("--signoff-report", help="report.json whose inputs name the signed-off GDS")
+    command.add_argument("--build", default="build", help="build folder under which sign-off named the level's GDS")
     command.add_argument("files", nargs="+")
     command.set_defaults(action=manifest)
 
