@@ -179,3 +179,6 @@ Left open
   of a bank are held by waiting own requests the dispatch retries other
   stops (specification, lookup queue and issue). A queue that holds only
   such requests moves its head every cycle.
+
+The top's slew failure is mended in run 030 (``runs/030-eco-top-slew.rst``),
+which also ran the own scripts above on both levels.

@@ -98,3 +98,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,2026-12-22,skua_rs,route,3.1,,,"1293 edges short",16685,,,"eight lists with a first flag per position; detailed routing left 16,685 violations"
 029,2026-12-22,skua_rs,grt,26.2,0,,"127 edges short",,,,"four lists with first and last registers"
 029,2026-12-22,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"ECO second change; scan-enable nets repaired at the global route (GRT_DESIGN_MARGIN 30); SIGNOFF PASS, and with --release; mutants 27 of 30, 19 of 20"
+029,2026-12-22,skua_rs,signoff,31.6,0,4.7,,,,18903,"ECO second change; electrical FAIL on 2 slew pins (0.3746 ns at SS) on nets that the final stage's reroute detoured; drc verdict not in"
+030,2026-12-23,skua_rs,final,50.5,0,6.3,,0,,,"final stage reads slew after the reroute: 2 detoured nets routed again alone, 16 cells from repair_design; 0 pins over in the flow's extraction"
+030,2026-12-23,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition, its GDS streamed again from the same DEF; SIGNOFF PASS"
+030,2026-12-23,skua_rs,signoff,29.4,0,4.9,,0,4366,18903,"ECO top; SIGNOFF PASS; worst slew 0.3093 ns; port registers 23.3 ps at SS; mutants 28 of 30, 19 of 20"
