@@ -8,7 +8,9 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 to 029; RTL and bench from commit 443d74a, layouts from fec36c1, partition sign-off record b530c73): the partition gives SIGNOFF PASS, the top does not yet (slew, see below).** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in run 029 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. With `signoff/eco/` on run 029, the partition gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20) and also passes the release bars (`--release`). The top routes clean and meets setup and hold (+31.6 ps at SS, +4.7 ps at FF) but fails sign-off's electrical check on two slew pins (`u_ring_to_agent_queue.write_stored[5]/D` at 0.3746 ns and `remap3304/A` at 0.3248 ns against 0.32 at SS), on nets that the final stage routed again round the hold stage's last router violations; its drc and mutant checks had not finished when this was written, and its release bars were not run. Its hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`). Pictures of the ECO layouts are `doc/images/*_eco.png`. On run 029 the reset structure check passes; the other own scripts (flat timing, clock skew, RC correlation, stage margins, hold buffers, hand-off check) were not run on run 029's layouts, and their figures below are run 028's. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 030; RTL and bench from commit 443d74a, partition layout from fec36c1 (run 029), top layout from 1282f2b (run 030), sign-off records of commit 3eec780): both levels give SIGNOFF PASS and pass the release bars.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in runs 029 and 030 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. With `signoff/eco/`, the partition of run 029 gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and so does the top of run 030 (setup +29.4 ps at SS, hold +4.9 ps at FF, worst slew 0.3093 ns against 0.32, mutants 28 of 30 and 19 of 20); both pass the release bars (`--release`). Run 029's top had failed sign-off's slew limit on two loads whose nets the final stage's reroute had drawn round the channel; run 030's final stage reads slew again after that reroute, routes such detoured nets again alone and repairs the rest (`runs/030-eco-top-slew.rst`). The hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`), and pictures of the ECO layouts are `doc/images/*_eco.png`. The own scripts ran on these layouts: flat timing, the clock through the hierarchy, scan shift, strips, hold buffers, reset structure and the hand-off check pass; RC correlation and the top's stage margins miss as listed below. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+
+- **ECO, open:** RC correlation misses at both levels (43.0% and 35.0% of nets within 10%), with the frozen layer tables. The top's stage margins miss at placement on two partition inputs (`u_bank3/stop_id[2]` and `u_bank2/stop_id[2]`, 307.7 and 307.3 ps against 280 ps, three hold cells each, 380 ps of setup slack left at sign-off). Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62`, `clock_gate.sv:8` and `filter_bank.sv:207` survive (`runs/029-eco-ports.rst`). Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). Each open item of the own scripts stands in `signoff/pending`.
 
 **This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
@@ -48,14 +50,19 @@ The specification, interface, integration notes, protocol models and the review 
 | ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 | 2,000 / 7 / 0 | ECO bench, run 029 |
 | ECO: each fault's test fails before and passes after | every item | 7 of 7 (starvation, backpressure, full_sets, burst, order check, `make reset-structure`) | `runs/027-eco.rst` |
 | ECO, second change: each fault's test fails before and passes after | every item | 3 of 3 (burst: copy recovery; backpressure: blocked record, blocked own request) | `runs/029-eco-ports.rst` |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, run 029 |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, run 029; again in run 030 on its GDS streamed again (SIGNOFF PASS, and with `--release`) |
 | ECO partition setup / hold | 0 or more | +100.1 ps (SS) / +13.7 ps (FF) | run 029 |
-| ECO top sign-off | SIGNOFF PASS | **not met** on run 029: electrical fails on 2 slew pins (0.3746 ns, limit 0.32); run 028 (first change) gave SIGNOFF PASS | `signoff/eco/skua_rs.toml`, run 029 |
-| ECO top setup / hold | 0 or more | +31.6 ps (SS) / +4.7 ps (FF) | run 029 |
-| ECO top ring port registers / clock slew / worst slew | 47.2 ps at SS / 60 ps at TT / 0.32 ns | 13.7 ps / 36.7 ps / 0.3184 ns | sign-off, run 028 |
-| ECO flat timing, setup / hold | 0 or more | +21.8 ps (SS) / +5.4 ps (FF), both modes | `make eco-flat-timing`, run 028 |
-| ECO ring clock through the hierarchy, insertion / skew / port registers | 600 / 100 / 30 ps | 372.2 to 434.8 ps / 62.6 ps / 8.3 ps | `make eco-clock-skew`, run 028 |
-| ECO outline, pins and pin order, both levels | as frozen | kept (sign-off's frozen check) | run 028 |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 28 of 30, control 19 of 20), and with `--release` | `signoff/eco/skua_rs.toml`, run 030 |
+| ECO top setup / hold | 0 or more | +29.4 ps (SS) / +4.9 ps (FF) | run 030 |
+| ECO top ring port registers / clock slew / worst slew | 47.2 ps at SS / 60 ps at TT / 0.32 ns | 23.3 ps / 35.1 ps / 0.3093 ns | sign-off, run 030 |
+| ECO top IR drop / router violations | 2.0% share / 0 | 1.57% (11.0 mV) / 0 | sign-off, run 030 |
+| ECO flat timing, setup / hold | 0 or more | +28.0 ps (SS) / +5.2 ps (FF), both modes | `make eco-flat-timing`, run 030 |
+| ECO ring clock through the hierarchy, insertion / skew / port registers | 600 / 100 / 30 ps | 344.6 to 440.9 ps / 96.3 ps / 23.3 ps | `make eco-clock-skew`, run 030 |
+| ECO hand-off views against sign-off's slack | within 0.5 ps | 0.0 ps at both levels, every mode and corner (24 figures) | `make eco-handoff-check`, run 030 |
+| ECO hold buffers, partition / top | | 1,936 / 2,125, of them 270 from the top's hold stage | `make eco-hold-buffers`, runs 029 / 030 |
+| ECO RC correlation, partition / top | 90% of nets within 10% | 43.0% / 35.0% (**miss**) | `make eco-rc-correlation-*`, runs 029 / 030 |
+| ECO stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 2 / 0 endpoints over (**miss** at the top) | `make eco-stage-margins-*`, runs 029 / 030 |
+| ECO outline, pins and pin order, both levels | as frozen | kept (sign-off's frozen check) | runs 029 / 030 |
 | mutants caught, filter_bank | | 28 of 30, 20 of 20 control | run 026 |
 | mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 026 |
 | coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 026 |
