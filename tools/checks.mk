@@ -6,4 +6,7 @@ checks_tools_mk_included := 1
 check_simulator = poppy sim
 check_netlist_simulator = poppy sim -nospecify
 
+# the bench on one seed, for the seed sweeps: $(1) file list, two threads a run
+seed_simulator = poppy sim --threads 2 -f $(1) --top skua_rs_tb
+
 endif
