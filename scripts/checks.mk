@@ -126,3 +126,25 @@ checks-faults-skua_rs:
 
 .PHONY: scan-check-filter_bank scan-check-skua_rs strips-check reset-check reset-structure reset-structure-faults \
   checks-faults checks-faults-skua_rs
+
+# the full-set rate run on other seeds than the bench's: the dispatch retries
+# that traffic of that shape sees (specification, testbench). Neither CI nor
+# sign-off runs it; each sweep writes a table of its seeds.
+SEEDS ?= 1-200
+seeds_dir := $(CHECKS_DIR)/seeds
+seed_sweep = python3 scripts/seed_sweep.py --seeds $(SEEDS) --out $(seeds_dir)
+# the RTL, bench and cell model files of a design file, one a line
+seed_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print("\n".join(d["files"] + d["bench"]["files"] + sys.argv[2:]))' $(1) $(wildcard models/cells/*.v) > $(2)
+
+full-set-seeds: eco-source
+	@mkdir -p $(seeds_dir)
+	@$(call seed_files,design.json,$(seeds_dir)/frozen.f)
+	@$(call seed_files,eco/design.json,$(seeds_dir)/eco.f)
+	$(seed_sweep) --jobs 4 --label frozen -- $(call seed_simulator,$(seeds_dir)/frozen.f) +seed={seed} +test=full_sets
+	$(seed_sweep) --jobs 4 --label eco -- $(call seed_simulator,$(seeds_dir)/eco.f) +seed={seed} +test=full_sets
+	verilator --binary --timing -j 8 -Wno-fatal -O2 --top-module skua_rs_tb -f $(seeds_dir)/eco.f \
+	  -Mdir $(seeds_dir)/verilator > $(seeds_dir)/verilator.log 2>&1 || { tail -20 $(seeds_dir)/verilator.log; exit 1; }
+	$(seed_sweep) --jobs 8 --label eco_verilator -- $(seeds_dir)/verilator/Vskua_rs_tb +seed={seed} +test=full_sets
+
+.PHONY: full-set-seeds
