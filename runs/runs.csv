@@ -102,3 +102,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030,2026-12-23,skua_rs,final,50.5,0,6.3,,0,,,"final stage reads slew after the reroute: 2 detoured nets routed again alone, 16 cells from repair_design; 0 pins over in the flow's extraction"
 030,2026-12-23,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition, its GDS streamed again from the same DEF; SIGNOFF PASS"
 030,2026-12-23,skua_rs,signoff,29.4,0,4.9,,0,4366,18903,"ECO top; SIGNOFF PASS; worst slew 0.3093 ns; port registers 23.3 ps at SS; mutants 28 of 30, 19 of 20"
+031,2026-12-23,skua_rs,bench,,,,,,,,"full-set window on seeds 1 to 200 (make full-set-seeds): release 9, ECO 14 (9 in Verilator) windows with 1 to 3 dispatch retries of 6,400 offered; Verilator seed 193 of the ECO fails on the bench's tag reuse"
