@@ -1281,12 +1281,17 @@ next to the home are not starved.
 
 The stop must take every offered request without a dispatch retry
 (``full_sets_retries`` must be 0), and ``full_sets_lookups_per_kcycle`` must be
-at least 1,500. ``records_in_use_max`` reports the most records read from
-``PUT_USAGE``. With the result credit rule of the bank pipeline (a lookup needs
-one unreserved credit on each ring port, and a ``BACK_INV`` waits for a second
-one until it is urgent) the stop takes all 1,600 offered lookups per 1,000
-cycles with no retry on seeds 1 and 2 in both simulators. With the earlier
-rule, under which a port owing a ``BACK_INV`` needed two unreserved credits for
+at least 1,500. Other traffic of the same shape can see up to 3 dispatch
+retries among the 6,400 lookups offered in the window: on seeds 1 to 200 of
+the full-set run, 14 windows in the simulator and 9 in Verilator saw 1 to 3,
+and the others none (``make full-set-seeds``, run 031). Each retried request
+is sent again and served, and the stop still takes the offered rate.
+``records_in_use_max`` reports the most records read from ``PUT_USAGE``. With
+the result credit rule of the bank pipeline (a lookup needs one unreserved
+credit on each ring port, and a ``BACK_INV`` waits for a second one until it
+is urgent) the stop takes all 1,600 offered lookups per 1,000 cycles with no
+retry on the bench's seeds 1 and 2 in both simulators. With the earlier rule,
+under which a port owing a ``BACK_INV`` needed two unreserved credits for
 every lookup, one of the seeds saw 3 to 10 retries.
 
 In the record staging phase every lookup of banks 0 and 1 allocates into one of

@@ -8,11 +8,11 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 to 030; RTL and bench from commit 443d74a, partition layout from fec36c1 (run 029), top layout from 1282f2b (run 030), sign-off records of commit 3eec780): both levels give SIGNOFF PASS and pass the release bars.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in runs 029 and 030 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry. With `signoff/eco/`, the partition of run 029 gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and so does the top of run 030 (setup +29.4 ps at SS, hold +4.9 ps at FF, worst slew 0.3093 ns against 0.32, mutants 28 of 30 and 19 of 20); both pass the release bars (`--release`). Run 029's top had failed sign-off's slew limit on two loads whose nets the final stage's reroute had drawn round the channel; run 030's final stage reads slew again after that reroute, routes such detoured nets again alone and repairs the rest (`runs/030-eco-top-slew.rst`). The hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`), and pictures of the ECO layouts are `doc/images/*_eco.png`. The own scripts ran on these layouts: flat timing, the clock through the hierarchy, scan shift, strips, hold buffers, reset structure and the hand-off check pass; RC correlation and the top's stage margins miss as listed below. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 030; RTL and bench from commit 443d74a, partition layout from fec36c1 (run 029), top layout from 1282f2b (run 030), sign-off records of commit 3eec780; the full-set seed sweep is run 031): both levels give SIGNOFF PASS and pass the release bars.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in runs 029 and 030 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window sees at most 3 retries of 6,400 offered (run 031). With `signoff/eco/`, the partition of run 029 gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and so does the top of run 030 (setup +29.4 ps at SS, hold +4.9 ps at FF, worst slew 0.3093 ns against 0.32, mutants 28 of 30 and 19 of 20); both pass the release bars (`--release`). Run 029's top had failed sign-off's slew limit on two loads whose nets the final stage's reroute had drawn round the channel; run 030's final stage reads slew again after that reroute, routes such detoured nets again alone and repairs the rest (`runs/030-eco-top-slew.rst`). The hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`), and pictures of the ECO layouts are `doc/images/*_eco.png`. The own scripts ran on these layouts: flat timing, the clock through the hierarchy, scan shift, strips, hold buffers, reset structure and the hand-off check pass; RC correlation and the top's stage margins miss as listed below. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
-- **ECO, open:** RC correlation misses at both levels (43.0% and 35.0% of nets within 10%), with the frozen layer tables. The top's stage margins miss at placement on two partition inputs (`u_bank3/stop_id[2]` and `u_bank2/stop_id[2]`, 307.7 and 307.3 ps against 280 ps, three hold cells each, 380 ps of setup slack left at sign-off). Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62`, `clock_gate.sv:8` and `filter_bank.sv:207` survive (`runs/029-eco-ports.rst`). Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). Each open item of the own scripts stands in `signoff/pending`.
+- **ECO, open:** RC correlation misses at both levels (43.0% and 35.0% of nets within 10%), with the frozen layer tables. The top's stage margins miss at placement on two partition inputs (`u_bank3/stop_id[2]` and `u_bank2/stop_id[2]`, 307.7 and 307.3 ps against 280 ps, three hold cells each, 380 ps of setup slack left at sign-off). Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62`, `clock_gate.sv:8` and `filter_bank.sv:207` survive (`runs/029-eco-ports.rst`). Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`.
 
-**This is release 1.1 (commit fa04cb2; later commits change documents only).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
+**This is release 1.1 (commit fa04cb2; later commits leave its RTL, bench and layouts as they were).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
 - **Closed:** `filter_bank` and `skua_rs` give SIGNOFF PASS on run 026 and pass the release bars. Setup and hold are met in both modes at SS, TT and FF at both levels, alone and in flat timing through the hierarchy. The top routes with no router violation. The top's hold stage times the routed top on an extraction made as sign-off's is and repairs hold at FF to 10 ps there: run 024's top had missed sign-off's hold by 2.2 ps, and flat timing by 7.5 ps, because the eco stage's repair timed on the router's own extraction. The partition meets the stage-margin target at both stages (0 / 0 endpoints over, run 024). The ring clock's port registers lie within 7.6 ps of their mean (30.9 ps in run 022), and the specification describes the trunk as built, with its measured insertion and skew. The surviving control mutant `filter_bank.sv:188` and the reset mutant `reset_sync.sv:12` are proved unable to change the top's ports (`make mutant-proofs`). The scan shift simulation, the four-state reset check, the floorplan and strip checks and the cell-list check pass, and every own check fails on its bad input.
 - **Open:** RC correlation misses its target at both levels (43.1% and 36.0% of nets within 10%, against 90%), and neither layer table is a fixed point (a refit on the final layouts moves M2 resistance by 12.0% at the partition, M7 resistance by 11.0% and the vias by 10.8% at the top). The top's stage margins miss: 17 endpoints over at placement (16 register file inputs in `clk_agent`, mostly hold buffers added after placement) and 2 after the tree (register file read data into `u_agent_to_ring_queue.head_flit[102]` and `[100]`, whose nets the hold stage's routing drew round the channel's congestion; both keep 334 ps or more of setup slack). Four mutants survive without a test that catches them: `clock_gate.sv:8` at both levels (a sharers gate's clock stuck at 0 in the partition; `scan_en` inverted at a gate's SE pin at the top), `bank_put.sv:393` (`read_select` stuck at 1 in `read_owed`) in the partition, and `bank_registers.sv:62` (a lookup counter's bit 19 stuck at 0) at the top. Each open item of the own scripts stands in `signoff/pending`, and `make signoff` therefore ends with a failure on `rc-correlation-*` and `stage-margins-skua_rs` (as it did on the clean checkout).
@@ -21,7 +21,7 @@ The specification, interface, integration notes, protocol models and the review 
 |---|---|---|---|
 | sustained lookups per 1,000 ring cycles | at least 1,995 | 2,000 | bench `+test=workload`, run 026 |
 | lookup latency, ingress to egress | at most 7 cycles | 7 | bench `+test=latency`, run 026 |
-| lookups with a quarter allocating into full sets | no retry at 1,600 offered | 1,600, 0 retries | bench `+test=full_sets`, run 026 |
+| lookups with a quarter allocating into full sets | no retry at 1,600 offered on the bench's seeds 1 and 2; other traffic of that shape at most 3 retries of 6,400 offered | 1,600, 0 retries on seeds 1 and 2; on seeds 1 to 200, 9 windows with 1 or 2 retries | bench `+test=full_sets`, run 026; `make full-set-seeds`, run 031 |
 | partition cells (synthesis, PUT_ENTRIES 28) | about 25,000 | 25,449 | `synth/counts.txt`, run 026 |
 | top cells (synthesis, partitions as blocks) | about 11,000, ceiling 22,000 | 16,574 | `synth/counts.txt`, run 026 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | run 026 (= run 024) |
@@ -47,7 +47,7 @@ The specification, interface, integration notes, protocol models and the review 
 | top hold buffers | | 2,732, of them 33 from the hold stage (2,699 in run 024, 1,677 in run 022) | `make hold-buffers`, run 026 |
 | RC correlation, partition / top | 90% of nets within 10% | 43.1% / 36.0% (**miss**) | `make rc-correlation`, runs 024 / 026 |
 | stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 17 / 2 endpoints over (**miss** at the top) | `make stage-margins`, runs 024 / 026 |
-| ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 | 2,000 / 7 / 0 | ECO bench, run 029 |
+| ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 on the bench's seed 1; full-set retries at most 3 of 6,400 offered on other seeds | 2,000 / 7 / 0; on seeds 1 to 200, 14 windows with 1 to 3 retries (9 in Verilator) | ECO bench, run 029; `make full-set-seeds`, run 031 |
 | ECO: each fault's test fails before and passes after | every item | 7 of 7 (starvation, backpressure, full_sets, burst, order check, `make reset-structure`) | `runs/027-eco.rst` |
 | ECO, second change: each fault's test fails before and passes after | every item | 3 of 3 (burst: copy recovery; backpressure: blocked record, blocked own request) | `runs/029-eco-ports.rst` |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, run 029; again in run 030 on its GDS streamed again (SIGNOFF PASS, and with `--release`) |
@@ -91,6 +91,7 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make eco-source`, `make eco-filter_bank-final`, `make eco-skua_rs-final` | the ECO: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, and each level laid out from it in `build/eco` with the frozen outline and pins; any level target runs on the ECO as `make eco-TARGET` |
 | `make eco-handoff-views` | the ECO's hand-off LEF, Liberty and standalone SDC of both levels renewed in `views/eco/` from its final layouts |
 | `make reset-structure`, `make reset-structure-faults` | the check that no flop or memory that a reset does not clear sees that reset's asynchronous assertion through logic (on the ECO as `make eco-reset-structure`), and the same check on bad inputs and on the frozen RTL, which it must fail |
+| `make full-set-seeds` | the full-set rate window on seeds 1 to 200 (`SEEDS=FIRST-LAST`), for the release and the ECO in the simulator and for the ECO in Verilator, with a table of each seed's retries in `build/checks/seeds/` (run 031); neither CI nor sign-off runs it |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and then the same for the ECO with `signoff/eco/`; fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
