@@ -634,10 +634,12 @@ Where requests meet
        counterclockwise one lane 1. If the bank has only one credit, the
        counterclockwise request is retried.
    * - A ring request and a local request for one bank in one cycle
-     - Ring requests go first. The local request takes a free lane if a credit
-       remains after them, and otherwise waits at the head of the agent-to-ring
-       queue. It is never retried. After 16 refused cycles it goes first, and
-       ring requests to its bank are retried until it is taken (specification,
+     - Ring requests go first. The local request takes a free lane if two
+       credits remain after them, so that one is left to the ring, and
+       otherwise waits at the head of the agent-to-ring queue. It is never
+       retried. After 16 refused cycles it goes first, and ring requests to
+       its bank are retried until it is taken. Cycles in which the bank's
+       local result buffer is full are not counted (specification,
        dispatch).
    * - Requests in one bank's queue, to the same set or the same line
      - Handled in queue order. A lookup waits until the older lookup to its set
@@ -734,7 +736,9 @@ Where requests meet
        requests from other stops issue without one, and those that would send
        a flit to the own stop are answered with ``RETRY``. A request from the
        own stop still waits for a local credit, and at the head of the queue
-       it moves to the tail, so the lookups behind it go first. A
+       it moves to the tail, so the lookups behind it go first. Such requests
+       hold at most seven of the bank's eight lookup credits, since the
+       dispatch leaves one to the ring. A
        back-invalidation record that owes only its local flit then waits in
        its table entry, and the records behind it leave.
    * - A ``BACK_INV`` waiting for a result credit while lookups issue

@@ -396,10 +396,10 @@ Requests of the own stop can therefore issue in another order than they
 arrived. The agent keeps at most one request outstanding per line
 (:doc:`integration`, agent obligations), so two of them never meet on one
 line. A queue that holds only such requests moves its head in every cycle in
-which another lookup is behind it. Once all eight lookup credits of a bank are
-held by requests of the own stop that wait, the dispatch retries every
-request of another stop for that bank until the local port takes results
-again.
+which another lookup is behind it. The dispatch leaves at least one lookup
+credit of each bank to the ring (see Dispatch), so requests of the own stop
+hold at most seven of the eight, and the lookups of other stops go on behind
+them however many of them wait.
 
 Pending-update table
 ~~~~~~~~~~~~~~~~~~~~
@@ -607,16 +607,21 @@ Dispatch
 The dispatch takes up to three home requests a cycle: one from each ingress and
 one local request from the head of the agent-to-ring queue. Ring requests come
 first, clockwise in lane 0 and counterclockwise in lane 1 when both go to one
-bank. The local request takes a free lane of its bank if a credit remains after
-the ring requests, and otherwise waits at the head of the agent-to-ring queue.
+bank. The local request takes a free lane of its bank if two credits remain after
+the ring requests, so that one is always left to the ring, and otherwise waits
+at the head of the agent-to-ring queue.
 It is never retried and never sent round the ring. A ring request whose bank has
 no credit or no free lane is replaced in its slot by a retry to its requester.
 
 A local request that has been refused in 16 consecutive cycles goes first from
-the next cycle until it is taken. It then takes lane 0 with the first credit of
-its bank, and every ring request to that bank is retried in the meantime. The
-wait count and the bank that goes first are registers, so the ring requests'
-take depends on registered credit flags alone.
+the next cycle until it is taken. It then takes lane 0 once its bank has two
+credits, and every ring request to that bank is retried in the meantime. A
+cycle in which the bank's local result buffer is full is not counted, and the
+request does not go first in it, because the own requests in that bank's
+lookup queue may then be waiting for the agent with credits that no ring
+request would free. The wait count and the bank that goes first are
+registers, so the ring requests' take depends on registered credit flags
+alone.
 
 Injection
 ~~~~~~~~~
@@ -1232,9 +1237,10 @@ Every run checks the following:
        blocked by three snoops. In the first a record owes its ``BACK_INV`` to
        the stop, and 25 allocations of other stops that evict lines only other
        stops share must all be granted and send their ``BACK_INV`` within
-       2,000 cycles. In the second a ``READ_SHARED`` of the agent reaches the
-       bank after the port is blocked, and 20 reads of other stops must be
-       granted within 2,000 cycles, once with the reset and once with
+       2,000 cycles. In the second one and then eight ``READ_SHARED`` of the
+       agent, as many as the bank has lookup credits, reach the bank after
+       the port is blocked, and 20 reads of other stops must be granted within
+       2,000 cycles, each time once with the reset and once with
        ``agent_out_ready`` held low. Then ``agent_out`` held off, ``agent_in``
        faster than a bus, and full-rate
        grants with sparse agent flits, which at most two other flits may
@@ -1255,6 +1261,16 @@ Every run checks the following:
        reset, with the retry decisions of a blocked local port, and then by
        ``agent_out_ready``, and rows of a blocked bank at chosen PUT entries.
        The limits are given below.
+   * - ``bank_order``
+     - Not one of the twelve runs of sign-off. Grants from the 124 banks of
+       the other homes in turn, in a quarter and then in half of the
+       clockwise slots, with ``agent_out_ready`` held low for 300 agent
+       cycles in each, and then the agent reading 600 lines of other homes
+       with 0.6 requests a cycle while the other stops read lines of the
+       home. From 1,000 cycles after a stall at most one grant in ten offered
+       may pass on, and the agent's reads must reach 645 grants in 2,000
+       cycles (90% of the frozen RTL's 716 on seed 1) with at most one copy
+       in ten passed on.
 
 In the two-record case seven ways of bank 3 are disabled and stop A shares a
 line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
@@ -1499,3 +1515,10 @@ changes:
      - It held up every lookup behind it, and the dispatch retried every
        request for the bank (``+test=backpressure``, blocked own request
        case).
+   * - The dispatch leaves one lookup credit of each bank to the ring, and a
+       local request does not count as refused, nor goes first, while its
+       bank's local result buffer is full.
+     - Eight requests of the own stop waiting for a blocked local port held
+       every lookup credit of their bank, and the dispatch retried every
+       request of another stop for it (``+test=backpressure``, eight own
+       requests case).

@@ -147,4 +147,11 @@ full-set-seeds: eco-source
 	  -Mdir $(seeds_dir)/verilator > $(seeds_dir)/verilator.log 2>&1 || { tail -20 $(seeds_dir)/verilator.log; exit 1; }
 	$(seed_sweep) --jobs 8 --label eco_verilator -- $(seeds_dir)/verilator/Vskua_rs_tb +seed={seed} +test=full_sets
 
-.PHONY: full-set-seeds
+# the ECO bench's bank_order run on the bench's seed, which is not among the
+# runs of sign-off and fails on the ECO (README, ECO open items)
+bank-order: eco-source
+	@mkdir -p $(seeds_dir)
+	@$(call seed_files,eco/design.json,$(seeds_dir)/eco.f)
+	$(call seed_simulator,$(seeds_dir)/eco.f) +seed=1 +test=bank_order +verbose
+
+.PHONY: full-set-seeds bank-order
