@@ -103,3 +103,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030,2026-12-23,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition, its GDS streamed again from the same DEF; SIGNOFF PASS"
 030,2026-12-23,skua_rs,signoff,29.4,0,4.9,,0,4366,18903,"ECO top; SIGNOFF PASS; worst slew 0.3093 ns; port registers 23.3 ps at SS; mutants 28 of 30, 19 of 20"
 031,2026-12-23,skua_rs,bench,,,,,,,,"full-set window on seeds 1 to 200 (make full-set-seeds): release 9, ECO 14 (9 in Verilator) windows with 1 to 3 dispatch retries of 6,400 offered; Verilator seed 193 of the ECO fails on the bench's tag reuse"
+032,2026-12-23,skua_rs,preplace,,,,,,,24212,"ECO third change trial: a chain of positions for each bank, a bank register and comparator at every position; top-level region 116.6%, placement refused"
+032,2026-12-23,skua_rs,grt,,,,"2215 edges short",,,19940,"trial: four lists lent to one bank each beside the four group lists; top-level region 88.0%; fails the bank_order run"
+032,2026-12-23,skua_rs,grt,,,,"6123 gcell edges short",,,22366,"trial: 128 bank marks a bus and 16 group lists, side regions sized at 0.65 density; after global routing's repair"
+032,2026-12-23,skua_rs,route,-216.8,,,,33634,,19963,"trial: 64 bank marks a bus and the four group lists, side regions at 0.65; detailed routing left 33,634 violations; Verilator bank_order 26.6% passed on"
+032,2026-12-23,skua_rs,grt,,,,"4273 gcell edges short",,,19963,"the same at the frozen 0.55 density; stopped at the first global route"
+032,2026-12-23,skua_rs,final,10.1,0,7.2,,0,,18927,"ECO third change, the dispatch's credit rule alone; 464 router violations after route, 0 after the eco and hold stages"
+032,2026-12-23,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition rebuilt byte for byte, new bench; SIGNOFF PASS, and with --release"
+032,2026-12-23,skua_rs,signoff,21.7,0,8.3,,0,4320,18927,"ECO third change; SIGNOFF PASS, and with --release; worst slew 0.3195 ns; clock slew 58.8 ps at TT; port registers 24.1 ps; mutants 28 of 30, 19 of 20"

@@ -60,16 +60,16 @@ skua_rs-eco,bench_full_sets_retries,0
 skua_rs-eco,bench_lookup_latency_cycles,7
 skua_rs-eco,bench_lookups_per_kcycle,2000
 skua_rs-eco,bench_records_in_use_max,13
-skua_rs-eco,cell_area_um2,4365.89
+skua_rs-eco,cell_area_um2,4319.51
 skua_rs-eco,core_area_um2,89128.9
 skua_rs-eco,die_area_um2,94479.2
 skua_rs-eco,excepted_endpoints,516
 skua_rs-eco,exceptions,11
-skua_rs-eco,hold_slack_ns,0.004857
+skua_rs-eco,hold_slack_ns,0.008332
 skua_rs-eco,max_delays_ns,1.5
 skua_rs-eco,period_ns,0.943
-skua_rs-eco,power_mw,192.211
-skua_rs-eco,setup_slack_ns,0.029426
-skua_rs-eco,synth_cells,18903
+skua_rs-eco,power_mw,192.337
+skua_rs-eco,setup_slack_ns,0.02174
+skua_rs-eco,synth_cells,18927
 skua_rs-eco,timed_endpoints,31496
-skua_rs-eco,wire_length_um,491670
+skua_rs-eco,wire_length_um,497876
