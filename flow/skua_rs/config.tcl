@@ -25,12 +25,20 @@ set south_pin_reach 15.0
 # from which a net counts as a broadcast control
 set region_density 0.55
 set broadcast_fanout 16
+# with an ECO's copy chains the side regions also take the registers of each
+# bus's copy decision, at a density that leaves the crossing of the channels
+# free
+set chain_side_density 0.58
+set chain_density 0.55
 
 # the end of the south partitions' east-edge pin span in the vertical
 # channel, measured from the ring channel, and the cell density held there
 set pin_span_end 51.0
 set pin_end_reach 12.0
 set pin_end_density 45
+# with an ECO's copy chains the channel carries more, and the end of the pin
+# span holds fewer cells
+set chain_pin_end_density 30
 
 # placement and scan; chains 0 to 3 run on through the partitions
 set place_density 0.62
@@ -107,7 +115,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 # estimate read 18.2 ps, so the target leaves that much under the 30 ps of the
 # specification
 set port_balance_target 12
-set port_balance_rounds 3
+set port_balance_rounds 6
 set port_clock_buffer BUFx2_ASAP7_75t_L
 
 # detailed routing changes layers by slack: held to its guides' layers, the

@@ -53,12 +53,19 @@ set north_rows [expr {max(2, int(ceil($north_share * $strips / $row_height)))}]
 if {[info exists ::env(STRIP_ROWS)] && $::env(STRIP_ROWS) ne ""} {
   lassign $::env(STRIP_ROWS) south_rows north_rows
 }
+# an ECO may widen the core by a column at the west and east edges, beside
+# the ring ports, for the ring buses' copy chains
+set column 0.0
+if {[info exists ::env(CHAIN_COLUMNS)] && $::env(CHAIN_COLUMNS) ne ""} {
+  set column $::env(CHAIN_COLUMNS)
+  set core_width [expr {$core_width + 2 * $column}]
+}
 set array_rows [expr {int(floor((2 * $bank_height + $channel_width) / $row_height))}]
 set rows [expr {$south_rows + $array_rows + $north_rows}]
 set core_height [expr {$rows * $row_height}]
 set ring_channel [expr {$array_rows * $row_height - 2 * $bank_height}]
-puts [format "floorplan: own cells and macros %.1f um2, core %.3f x %.3f um, channels %.3f and %.3f um, strips %d and %d rows" \
-  $area $core_width $core_height $channel $ring_channel $south_rows $north_rows]
+puts [format "floorplan: own cells and macros %.1f um2, core %.3f x %.3f um, channels %.3f and %.3f um, strips %d and %d rows, columns %.3f um" \
+  $area $core_width $core_height $channel $ring_channel $south_rows $north_rows $column]
 if {$channel > $channel_width || $ring_channel > $channel_width} {
   error "floorplan: a channel is wider than $channel_width um"
 }
@@ -77,11 +84,12 @@ source $tech_platform/openRoad/make_tracks.tcl
 set y_south [expr {$core_y0 + $south_rows * $row_height}]
 set ring_channel_bottom [expr {$y_south + $bank_height}]
 set ring_channel_top [expr {$ring_channel_bottom + $ring_channel}]
-set x_east [expr {$core_x0 + $bank_width + $channel}]
+set array_x0 [expr {$core_x0 + $column}]
+set x_east [expr {$array_x0 + $bank_width + $channel}]
 foreach {name x y orient} [list \
-  u_bank0 $core_x0 $y_south R0 \
+  u_bank0 $array_x0 $y_south R0 \
   u_bank1 $x_east $y_south MY \
-  u_bank2 $core_x0 $ring_channel_top MX \
+  u_bank2 $array_x0 $ring_channel_top MX \
   u_bank3 $x_east $ring_channel_top R180] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [dict get $banks $name] setPlacementStatus FIRM
@@ -162,6 +170,9 @@ create_blockage -region [list [expr {$x_east - $channel}] $regfile_bottom $regfi
 # router found no room there for the wires that turn up the channel from the
 # pins (runs/018). Global placement keeps its density down; the cap goes
 # before detailed placement.
+if {$column > 0} {
+  set pin_end_density $chain_pin_end_density
+}
 create_blockage -region [list [expr {$x_east - $channel}] [expr {$ring_channel_bottom - $pin_span_end - $pin_end_reach}] \
   $x_east [expr {$ring_channel_bottom - $pin_span_end + $pin_end_reach}]] -max_density $pin_end_density
 
@@ -171,7 +182,7 @@ tapcell -tapcell_master $tech_tap -endcap_master $tech_tap -distance $tap_distan
 # pins: ring ports on the west and east edges around the ring channel, agent
 # ports on the north edge and the register port, scan and static ports on the
 # south, both over the vertical channel
-set centre [expr {$core_x0 + $bank_width + $channel / 2.0}]
+set centre [expr {$array_x0 + $bank_width + $channel / 2.0}]
 set low [expr {$ring_channel_bottom - $ring_pin_reach}]
 set high [expr {$ring_channel_top + $ring_pin_reach}]
 set_io_pin_constraint -pin_names [get_ports {ring_cw_in_* ring_ccw_out_*}] -region left:$low-$high
@@ -188,6 +199,29 @@ set_io_pin_constraint -pin_names [get_ports rst_ring_n] -region bottom:$core_x0-
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_spacing -min_distance_in_tracks
 if {[info exists ::env(KEEP_PINS_LEF)] && $::env(KEEP_PINS_LEF) ne ""} {
   source $flow_dir/common/keep_pins.tcl
+  # with columns, the kept pins of the north and south edges move east by a
+  # column's width, and those of the east edge by both
+  if {$column > 0} {
+    set shift [expr {round($column * $dbu)}]
+    set die_east [[$block getDieArea] xMax]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      if {[$box xMin] == 0} {
+        continue
+      }
+      set dx [expr {[$box xMax] == $die_east - 2 * $shift ? 2 * $shift : $shift}]
+      set layer [$box getTechLayer]
+      set corners [list [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$corners
+      $bpin setPlacementStatus PLACED
+    }
+  }
 }
 
 source $flow_dir/common/scan_swap.tcl
@@ -209,8 +243,11 @@ foreach net [$block getNets] {
   }
 }
 
-proc region {name prefixes anchors side start low high} {
+proc region {name prefixes anchors side start low high {density ""} {cone 0}} {
   global drivers fanout broadcast_fanout region_density
+  if {$density eq ""} {
+    set density $region_density
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
@@ -251,6 +288,25 @@ proc region {name prefixes anchors side start low high} {
           break
         }
       }
+      # a cone region takes every gate fed by one of its cells, so that the
+      # logic between its registers stays with them, but no cell that another
+      # region took
+      if {$cone && !($inside && $fed)} {
+        if {[$inst getGroup] ne "NULL"} {
+          lappend rest $inst
+          continue
+        }
+        set inside 1
+        set fed 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [[$iterm getNet] getName]
+            if {[dict exists $drivers $net] && [dict exists $members [dict get $drivers $net]]} {
+              set fed 1
+            }
+          }
+        }
+      }
       if {$inside && $fed} {
         dict set members [$inst getName] $inst
         set grown 1
@@ -272,12 +328,13 @@ proc region {name prefixes anchors side start low high} {
 
   # the region runs along its channel from the start for as far as its cells
   # need at the region density
-  set length [expr {$area / $region_density / ($high - $low)}]
+  set length [expr {$area / $density / ($high - $low)}]
   switch $side {
     west {set box [list $start $low [expr {$start + $length}] $high]}
     east {set box [list [expr {$start - $length}] $low $start $high]}
     south {set box [list $low [expr {$start - $length}] $high $start]}
     north {set box [list $low $start $high [expr {$start + $length}]]}
+    column {set box [list $low [expr {$start - $length / 2}] $high [expr {$start + $length / 2}]]}
   }
   set region [odb::dbRegion_create $block $name]
   lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
@@ -288,13 +345,44 @@ proc region {name prefixes anchors side start low high} {
   }
   puts [format "floorplan: region %s holds %d cells, %.1f um2 in %.1f um2" $name [dict size $members] $area \
     [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) ** 2}]]
+  return [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
 }
 
-region west_side {g_results[0].u_cw_buffer. g_results[0].u_ccw_buffer. g_results[2].u_cw_buffer.
-  g_results[2].u_ccw_buffer. u_cw_bus.u_near. u_ccw_bus.u_far. u_cw_bus.slot_ u_ccw_bus.out_} \
-  {u_bank0 u_bank2} west $core_x0 $ring_channel_bottom $ring_channel_top
-region east_side {g_results[1].u_cw_buffer. g_results[1].u_ccw_buffer. g_results[3].u_cw_buffer.
-  g_results[3].u_ccw_buffer. u_cw_bus.u_far. u_ccw_bus.u_near. u_ccw_bus.slot_ u_cw_bus.out_} \
-  {u_bank1 u_bank3} east $core_x1 $ring_channel_bottom $ring_channel_top
+# with an ECO's copy chains, each side also holds the registers that its
+# ingress bus's copy decision and the chains' updates come from
+set west_more {}
+set east_more {}
+set side_density $region_density
+if {$column > 0} {
+  set side_density $chain_side_density
+  foreach part {bounce_marks first_here arriving_listed written pushed popped promoted tail_here after_this} {
+    lappend west_more u_cw_bus.$part
+    lappend east_more u_ccw_bus.$part
+  }
+}
+region west_side [concat {g_results[0].u_cw_buffer. g_results[0].u_ccw_buffer. g_results[2].u_cw_buffer.
+  g_results[2].u_ccw_buffer. u_cw_bus.u_near. u_ccw_bus.u_far. u_cw_bus.slot_ u_ccw_bus.out_} $west_more] \
+  {u_bank0 u_bank2} west $array_x0 $ring_channel_bottom $ring_channel_top $side_density
+region east_side [concat {g_results[1].u_cw_buffer. g_results[1].u_ccw_buffer. g_results[3].u_cw_buffer.
+  g_results[3].u_ccw_buffer. u_cw_bus.u_far. u_ccw_bus.u_near. u_ccw_bus.slot_ u_cw_bus.out_} $east_more] \
+  {u_bank1 u_bank3} east [expr {$core_x1 - $column}] $ring_channel_bottom $ring_channel_top $side_density
+
+# in columns, an ECO's copy chains of each ring bus stand beside its
+# ingress port, centred on the ring channel
+if {$column > 0} {
+  set ring_middle [expr {($ring_channel_bottom + $ring_channel_top) / 2}]
+  foreach name {west_chains east_chains} bus {u_cw_bus u_ccw_bus} low [list $core_x0 [expr {$core_x1 - $column}]] \
+    high [list $array_x0 $core_x1] {
+    set prefixes {}
+    foreach part {g_position held\[ head\[ tail\[ matched\[ position\[} {
+      lappend prefixes $bus.$part
+    }
+    # global placement keeps other cells out of the rest of the column, far
+    # from the channels that they serve (the injection control went there)
+    lassign [region $name $prefixes {} column $ring_middle $low $high $chain_density 1] x0 y0 x1 y1
+    create_blockage -region [list $x0 $core_y0 $x1 $y0] -soft
+    create_blockage -region [list $x0 $y1 $x1 $core_y1] -soft
+  }
+}
 
 save_stage floorplan

@@ -29,14 +29,22 @@ foreach inst [$block getInsts] {
 set core_west [[$block getCoreArea] xMin]
 set m5_offset [expr {fmod(($gap_west + $gap_east) / 2.0 / $dbu - 0.156 - $core_west / double($dbu), 5.4)}]
 
+# an ECO's columns move the partitions east by a column's width, and the
+# M7 to M9 straps move with them, so that they cross the vertical channel as
+# in the frozen layout
+set strap_shift 0.0
+if {[info exists ::env(CHAIN_COLUMNS)] && $::env(CHAIN_COLUMNS) ne ""} {
+  set strap_shift $::env(CHAIN_COLUMNS)
+}
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset [expr {fmod(1.0 + $strap_shift, 10.8)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset [expr {fmod(2.0 + $strap_shift, 10.8)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset [expr {fmod(2.0 + $strap_shift, 10.8)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

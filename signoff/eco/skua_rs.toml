@@ -103,12 +103,13 @@ scheme = "qualified"
 from = ["u_register_port.ring_rdata"]
 reason = "read data held from before the acknowledge level rises; taken into reg_rdata only when the synchronized acknowledge arrives"
 
-# the ECO changes logic only: the level keeps its outline, its pins and their
-# order, so the floorplans above and below it stand as frozen
+# the ECO's copy chains outgrow the frozen outline, so the core gains a column
+# at each side and the pins move with the partitions; the ports and the order
+# of the pins on each edge stay as frozen
 [frozen]
 start = "build/skua_rs/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a logic ECO, laid out again from the patched RTL inside the frozen outline and pins"
+keep = ["ports", "pin_order"]
+reason = "an ECO laid out again from the patched RTL, with a column at each side for the ring buses' copy chains and the frozen pins moved east with the partitions"
 
 # the ECO's own targets: throughput, latency and the full-set run as before
 [[goal]]
