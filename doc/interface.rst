@@ -712,16 +712,16 @@ Where requests meet
        (specification, staging and agent queues). See the local result buffer
        below.
    * - A result, ``RETRY`` or ``BACK_INV`` for the agent arrives while such
-       flits of a home with the same ``line_addr[1:0]`` that the bus passed on
-       are still on the ring
-     - It passes on too (counted in ``BOUNCES``) and queues behind them. These
-       flits are taken in the order they first arrived, however many
-       circulations each makes, so the flits of one bank keep their order. One
-       that comes back is taken only when every such flit that first arrived
+       flits of its own bank (the same ``line_addr[6:0]``) that the bus passed
+       on are still on the ring
+     - It passes on too (counted in ``BOUNCES``) and queues behind them. The
+       flits of one bank are taken in the order they first arrived, however
+       many circulations each makes, so they keep their order. One that comes
+       back is taken only when every flit of its bank that first arrived
        before it has been taken and the staging buffer has room, and otherwise
-       passes on again. Every other copy, and every such flit with none of its
-       group on the ring, is taken on arrival when the staging buffer has
-       room.
+       passes on again. Flits of different banks never wait for each other.
+       Every other copy, and every such flit with none of its bank on the
+       ring, is taken on arrival when the staging buffer has room.
    * - Ring-to-agent queue full
      - The staging buffer stops draining, with the outcome above.
    * - Agent-to-ring queue full
@@ -904,8 +904,8 @@ may raise and drop ready freely.
 
 ``agent_out`` delivers flits in the order they entered the staging buffer. The
 order between flits that enter it in the same cycle is not specified. The
-results, ``RETRY`` and ``BACK_INV`` flits of homes with the same
-``line_addr[1:0]`` on one ring bus enter it in the order they first reached
+results, ``RETRY`` and ``BACK_INV`` flits of one bank (the same
+``line_addr[6:0]``) on one ring bus enter it in the order they first reached
 the ingress, other copies as they are taken,
 and local results in the order of their bank's port, so the flits that one
 bank sends to the stop are delivered in the order it sent them. ``agent_in`` flits

@@ -345,11 +345,12 @@ following are therefore not checked by them.
   above is therefore argued, not checked. Runs with two record slots did not
   finish within seven minutes, with two stops or three.
 * How a stop keeps the order of its copies. The message model delivers the
-  bank's flits to each agent in order and does not model the queue of slots
+  bank's flits to each agent in order and does not model the chains of slots
   passed on, their circulation of 64 cycles or the staging buffer. Assertions
   of the ring bus check that logic in every bench run. A marked slot comes back
-  with its copy, no copy is taken while an older one is on the ring, the marks
-  agree with the queue, and the queue never overflows.
+  with its copy, no copy is taken while an older one of its bank is on the
+  ring, the marks agree with the chains, and the registered compares of banks
+  agree with the held positions.
 * A wrapping number of more than two values under the rules above, which took
   longer than the limit. The agents do not read the number.
 * Parity, way disables, the directory clear after reset, the register port and

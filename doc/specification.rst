@@ -229,10 +229,10 @@ A home never bounces a request. When the target bank has no lookup credit, the
 request is answered in the same slot with a retry to the requester, which sends
 it again later. A copy for the core pair that the staging buffer cannot take
 keeps its mask bit, passes on and comes back after one circulation of 64 ring
-cycles. Until the flits of a home's banks that a stop has passed on from a
-bus are back and taken, it passes on every later flit of the homes in the same
-group on that bus as well, so each stop delivers the flits of one bank to its
-core pair in the order the bank sent them. An agent with a read of a line at the home can therefore tell by arrival
+cycles. Until the flits of a bank that a stop has passed on from a bus are
+back and taken, it passes on every later flit of that bank on that bus as
+well, so each stop delivers the flits of one bank to its core pair in the
+order the bank sent them. An agent with a read of a line at the home can therefore tell by arrival
 whether a snoop of that line was handled before or after its own read, since
 one that arrives ahead of the grant was handled before it and one that arrives
 behind it was handled later. A back-invalidation can leave the bank after later results, so one that arrives
@@ -565,41 +565,40 @@ the slot empty. A copy that the staging buffer cannot take in that cycle keeps
 its bit and passes on. A copy enters the staging buffer as it arrived, with its
 whole destination mask.
 
-Each bus keeps the order of the flits that banks send to the core pair (the
-results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC) within four groups
-of eight homes, given by ``line_addr[1:0]``. The slot of a copy passed on is
+Each bus keeps the order of the flits that each bank sends to the core pair
+(the results, ``RETRY`` and ``BACK_INV``, opcodes 0x8 to 0xC), the bank being
+given by ``line_addr[6:0]`` (home and bank). The slot of a copy passed on is
 back at the ingress exactly one circulation (64 cycles) later, so its position
 on the ring (the cycle count modulo 64) identifies the copy until it is taken.
-For each group the bus lists the positions of the bank flits it passed on in
-the order they first arrived. A bank flit whose group has an empty list is
-taken if the staging buffer has room, and otherwise passes on and starts the
-list. A bank flit whose group has a list passes on and joins its tail. A bank flit that comes back
-is taken when it is the first of its list and finds room, and the next position
-of the list then becomes the first. Otherwise it passes on again and keeps its
-place. Every other copy (``SNOOP_ACK`` and the other opcodes that agents send
-each other) is taken whenever the staging buffer has room. A stop therefore
-takes every copy on arrival again once the staging buffer has room and the
-lists of the groups that send to it are empty, which takes one circulation
-after the last flit that such a group sends less than a circulation after its
-previous one. Four groups, not 32 homes, keep the lists small enough for the
-channel that holds the ring buses (run 029).
+The positions of the bank flits that the bus passed on form a chain for each
+bank, from its oldest flit to its newest. A bank flit whose bank has no chain
+is taken if the staging buffer has room, and otherwise passes on and starts
+the chain. A bank flit whose bank has a chain passes on and joins its tail. A
+bank flit that comes back is taken when it is the head of its chain and finds
+room, and the next position of the chain then becomes the head. Otherwise it
+passes on again and keeps its place. Every other copy (``SNOOP_ACK`` and the
+other opcodes that agents send each other) is taken whenever the staging
+buffer has room. Flits of different banks therefore never wait for each
+other, and a bank flit passes on with room only behind an older flit of its
+own bank that is still on the ring.
 
-The lists are linked through the positions. A 6-bit register for each
-position points to the next position of the same list, and each of the four
-groups has a flag that its list is not empty and registers with its first and
-last positions. A 64-stage shift
-register marks the slots that carry copies passed on. Every listed copy
-occupies a slot of its own, so the lists hold at most 64 positions in all.
+Each position has a held flag, head and tail flags, the 7-bit bank of its
+flit and a 6-bit register that points to the next position of the same
+chain. A 64-stage shift register marks the slots that carry copies passed on.
+Every held copy occupies a slot of its own, so the chains hold at most 64
+positions in all.
 
-Whether a copy that comes back is the first of its list is registered a cycle
-ahead, by comparing the next position with the first position of each list,
-or with the next position of the list whose first copy is taken in that
-cycle. A position is in one list at most, so a match names the copy's own
-list. Whether a new bank flit's group has a list is read from the four flags
-with the low home bits of the flit in the ingress register, beside the check
-of the destination mask. The staging
-buffer combines the permission with the registered room flags that it selects
-with the copy's valid bit.
+Three things are registered a cycle ahead so that the decision on a copy
+comes from registers. The bank field of the flit at the ingress port is
+compared with the bank of every held position, and the compares are gathered
+into four registers, one for each 16 positions. Whether a copy that comes back
+is the head of its chain is read for the next position, with a head made in
+that cycle. The tail flag and next position of the next slot's copy are read
+too, with a link made to it in that cycle. The decision of each cycle (pass,
+take, head made) is registered and written to the chain flags in the next
+cycle, and reads in that cycle see it. The staging buffer combines the
+permission with the registered room flags that it selects with the copy's
+valid bit.
 
 Dispatch
 ~~~~~~~~
@@ -775,6 +774,25 @@ along the vertical channel next to the banks' lookup pins. The local result
 buffers and the arbiter stand in the vertical channel, the four register files
 at its north end with the agent logic, and the register port with its front
 end at its south end.
+
+The ECO's top keeps the frozen strips and widens the core by a column of
+8.64 um at the west and east edges. The chains of the ring buses (the bank,
+next-position and flag registers of the 64 positions with their compares and
+multiplexers, about 690 um2 a bus) stand in these columns at 55% density,
+centred on the ring channel: the clockwise bus's at the west edge beside its
+ingress port, the counterclockwise bus's at the east. The rest of each column
+is kept free of other cells, which would stand far from the channels that
+they serve. The registers of each bus's copy decision stand in its side
+region of the ring channel. The partitions move east by the width of the west
+column, the M7 to M9 straps with them so that they cross the vertical channel
+as before, and every pin keeps its edge and order. The chains' wires run
+mostly along the column, and a column of 4 um, which the 53% utilization
+allows, could not route them, so the core is at 41%. This floorplan has not
+closed: its top routes with 22 router violations and +26.8 ps of setup at SS,
+but the hold stage leaves 19 violations at the mouth of the vertical channel
+below the ring channel, and the final stage's reroute did not converge
+(run 033). The signed-off ECO top is still the one of run 032, in the frozen
+outline and without the chains.
 
 Inside the partition the four SRAMs stand along the south edge in two pairs,
 each pair with its pin edges facing across a channel that holds the read-data
@@ -1222,7 +1240,8 @@ Every run checks the following:
        home.
        No copy may pass on with the staging buffer free from 1,000 cycles
        after a stall, the stop must take 90% of the flits sent to its agent,
-       and the home must finish three quarters of the requests. Then requests
+       and the home must finish three quarters of the requests. Then the
+       ``bank_order`` cases, as below. Then requests
        of the other stops for two sets of 12 lines in every bank at a light
        load, a burst, and the light load again, which the home must then serve
        as fast as it did before the burst (see below).
@@ -1262,15 +1281,21 @@ Every run checks the following:
        ``agent_out_ready``, and rows of a blocked bank at chosen PUT entries.
        The limits are given below.
    * - ``bank_order``
-     - Not one of the twelve runs of sign-off. Grants from the 124 banks of
-       the other homes in turn, in a quarter and then in half of the
-       clockwise slots, with ``agent_out_ready`` held low for 300 agent
-       cycles in each, and then the agent reading 600 lines of other homes
-       with 0.6 requests a cycle while the other stops read lines of the
-       home. From 1,000 cycles after a stall at most one grant in ten offered
-       may pass on, and the agent's reads must reach 645 grants in 2,000
-       cycles (90% of the frozen RTL's 716 on seed 1) with at most one copy
-       in ten passed on.
+     - Also run within ``burst``. Grants from the 124 banks of the other homes
+       in turn, in a quarter and then in half of the clockwise slots, with
+       ``agent_out_ready`` held low for 300 agent cycles in each, and then the
+       agent reading 600 lines of other homes with 0.6 requests a cycle while
+       the other stops read lines of the home, with the same stall after 3,000
+       cycles. A copy passed on behind an older flit of its own bank that is
+       still on the ring is not counted, and every other copy passed on is,
+       those that found no room too. In the 2,000 cycles from 1,000 cycles
+       after each stall, and in the 2,000 cycles before the stall of the
+       agent's reads, at most one copy taken in ten may be counted. The agent's
+       reads must reach 657 grants before that stall and 615 after it, 90% of
+       the frozen RTL's 730 and 683 on seed 1. Last, a result that passed on
+       with the staging buffer full is taken on its return at each of the 64
+       slot positions of each bus, with a result of its bank two slots behind
+       it, which must be taken on arrival and reach ``agent_out`` after it.
 
 In the two-record case seven ways of bank 3 are disabled and stop A shares a
 line. An allocation evicts the line (first record) while A's ``READ_UNIQUE`` is
@@ -1447,8 +1472,10 @@ Changes after the freeze:
 
 The ECO after the freeze is a patch of the RTL and a patch of the testbench in
 ``eco/``, which ``make`` applies to a copy of the frozen sources. Both levels
-are laid out again from that copy with the same flow and the frozen top's
-outline, and signed off by their own configurations in ``signoff/eco/``. The
+are laid out again from that copy with the same flow, the partition in its
+frozen outline and the top with a column at each side for the ring buses'
+chains (`Floorplan and clocking`_), and signed off by
+their own configurations in ``signoff/eco/``. The
 frozen design still builds from the checkout as it was signed off. The ECO's
 changes:
 
@@ -1473,7 +1500,7 @@ changes:
      - The home stopped serving every stop while the agent was in reset or
        held ``agent_out_ready`` low (``+test=starvation``, agent reset and
        stall cases).
-   * - Each ring bus lists the ring positions of the flits for the core pair
+   * - Each ring bus keeps the ring positions of the flits for the core pair
        that it passes on and takes them back in first-arrival order, so
        the flits of one bank reach the agent in the order the bank sent them.
        Agents order snoops and back-invalidations by arrival, not by lookup
@@ -1497,9 +1524,9 @@ changes:
        while one of its results waits for that bus.
      - After a burst the home's slots stayed full of requests that it retried,
        and it did not return to its earlier rate (``+test=burst``).
-   * - The order of each ring bus applies to the flits that banks send, in
-       four groups of homes (it had applied to every copy of the bus), and
-       other copies are taken whenever the staging buffer has room.
+   * - The order of each ring bus applies to the flits that banks send (it
+       had applied to every copy of the bus), and other copies are taken
+       whenever the staging buffer has room.
      - Once one copy was passed on, every later copy of the bus passed on as
        long as copies kept coming less than a circulation apart, and the stop
        took fewer copies than it was offered (``+test=burst``, copy recovery
@@ -1522,3 +1549,11 @@ changes:
        every lookup credit of their bank, and the dispatch retried every
        request of another stop for it (``+test=backpressure``, eight own
        requests case).
+   * - The flits of each bank that a ring bus passes on form a chain of their
+       own, so a flit waits only for older flits of its own bank. The chains
+       stand in a column at each side of the top, beside the ingress ports,
+       which widens the core by 17.28 um.
+     - A bank flit that found room passed on behind the flits of the other
+       banks of its group of eight homes for as long as the group kept
+       sending, after an agent stall and under the agent's reads of other
+       homes (``+test=bank_order``).

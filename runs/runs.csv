@@ -111,3 +111,16 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032,2026-12-23,skua_rs,final,10.1,0,7.2,,0,,18927,"ECO third change, the dispatch's credit rule alone; 464 router violations after route, 0 after the eco and hold stages"
 032,2026-12-23,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition rebuilt byte for byte, new bench; SIGNOFF PASS, and with --release"
 032,2026-12-23,skua_rs,signoff,21.7,0,8.3,,0,4320,18927,"ECO third change; SIGNOFF PASS, and with --release; worst slew 0.3195 ns; clock slew 58.8 ps at TT; port registers 24.1 ps; mutants 28 of 30, 19 of 20"
+033,2026-12-26,skua_rs,place,-187.9,,,,,,23209,"ECO fourth change trial: chains of slot positions for each bank, bank compared in the cycle; strips grown at 53%; copy decision 200 ps longer"
+033,2026-12-26,skua_rs,grt,,,,"11887 edges short",,,23209,"the same; chains placed freely across the south strip, links through the vertical channel"
+033,2026-12-26,skua_rs,route,,,,,52137,,23209,"a 4.05 um column each side at 53%, chains at 70%, compares registered from the port; router stopped after 5 passes (M5 and M7 shorts in the columns)"
+033,2026-12-26,skua_rs,route,,,,,12058,,23209,"south strip grown at 53% with the chains at its ends; repeaters of their links filled the mouth of the vertical channel; 12,684 after the eco stage"
+033,2026-12-26,skua_rs,route,,,,,12220,,23209,"chain regions over the whole south strip with their logic cones; all at the mouth of the vertical channel"
+033,2026-12-26,skua_rs,route,-182.0,,-6.7,,1058,,23209,"an 8.64 um column each side, no setup repair on the global routes; the eco stage stayed near 1,250 violations"
+033,2026-12-26,skua_rs,route,20.5,0,-29.3,,5432,,23209,"the same with the rest of each column kept free and setup repair on the global routes; the mouth of the vertical channel"
+033,2026-12-26,skua_rs,route,18.2,0,-1.6,,3105,,23209,"the same with the pin-end density at 30%"
+033,2026-12-26,skua_rs,route,26.8,0,11.4,,22,,23209,"the same with the M7 to M9 straps moved with the partitions"
+033,2026-12-26,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition rebuilt byte for byte; SIGNOFF PASS, and with --release"
+033,2026-12-26,skua_rs,eco,54.8,0,-22.8,,,,23209,"columns of 8.64 um, straps moved: 40 buffers and 725 hold buffers on the extracted routes"
+033,2026-12-26,skua_rs,hold,,,,,19,,23209,"four router calls, the later ones with the violating nets' wires destroyed; 19 violations left at the mouth of the vertical channel"
+033,2026-12-26,skua_rs,final,,,,,,,23209,"the reroute of the final stage's slew repair did not converge (1,100 to 3,100 violations a pass) and was stopped; not signed off"

@@ -143,21 +143,6 @@ for {set call 1} {$call <= 4} {incr call} {
   if {$violations == 0} {
     break
   }
-  # the nets of the violations left are routed again from scratch by the next
-  # call: on the ECO top of run 033 the router kept redrawing seven of them
-  # from its own wires at the mouth of the vertical channel
-  set stream [open $build/hold.drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $stream]]]
-  close $stream
-  set cleared 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "hold: $cleared nets of the violations to route again"
 }
 if {$violations > 0 && !([info exists route_violations_allowed] && $route_violations_allowed)} {
   error "hold: $violations router violations left"

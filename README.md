@@ -8,9 +8,9 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 to 032; RTL and bench from commit 88dd248, partition layout from fec36c1 (run 029, rebuilt byte for byte in run 032), top layout from 88dd248 (run 032), sign-off records of run 032 (this README's commit); the full-set seed sweep is run 031, on the ECO of run 030): both levels give SIGNOFF PASS and pass the release bars.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), and three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`): after an agent stall the ring buses passed on every copy for as long as copies kept coming, a staged eviction record owing its flit to a blocked local port held back every later record, and an own request waiting for that port held up its bank's lookup queue. A third RTL change (run 032, `runs/032-eco-credits.rst`) has the dispatch leave one lookup credit of each bank to the ring, so eight own requests waiting for a blocked local port no longer hold every credit of their bank while the dispatch retries the other stops. A further fault found then, a bank flit that finds room passed on behind the flits of other banks of its group of homes, is not mended (below). The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (checked again in runs 029 and 030 after each flow change). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources, and both levels are laid out again from that copy with the frozen outline and pins (`eco/eco.mk`, specification section RTL freeze). Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window sees at most 3 retries of 6,400 offered (run 031). With `signoff/eco/`, the partition (run 029's layout, rebuilt and signed off again in run 032 with the new bench) gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and so does the top of run 032 (setup +21.7 ps at SS, hold +8.3 ps at FF, worst slew 0.3195 ns against 0.32, clock slew 58.8 ps against 60 at TT, mutants 28 of 30 and 19 of 20); both pass the release bars (`--release`). Run 030's final stage reads slew again after the reroute of the hold stage's violations (`runs/030-eco-top-slew.rst`). The hand-off views of both levels are in `views/eco/` (`make eco-handoff-views`), and pictures of the ECO layouts are `doc/images/*_eco.png`. The own scripts ran on run 032's layouts: the clock through the hierarchy, scan shift, strips, hold buffers, reset structure and the hand-off check pass; flat timing, RC correlation and the top's stage margins miss as listed below. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 033; RTL and bench from commit 44e11e7; signed-off layouts: partition from fec36c1 (run 029, rebuilt byte for byte in runs 032 and 033) and top from 88dd248 (run 032, RTL of that commit, without the fourth change); the fourth change's top layout did not finish (run 033); the full-set seed sweep is run 031, on the ECO of run 030): the partition gives SIGNOFF PASS and passes the release bars on the current sources; the top with the fourth change has no finished layout and no sign-off.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`), and an own-request credit fault in a third (run 032, `runs/032-eco-credits.rst`). A fourth RTL change (run 033, `runs/033-eco-bank-chains.rst`) gives the flits of each bank that a ring bus passes on a chain of slot positions of their own, so a bank flit that finds room passes on only behind an older flit of its own bank. The bench's `bank_order` cases, which sign-off runs within the `burst` run, failed before it (seed 1: 405 counted passes against 401 copies taken after an agent stall, and 545 grants against a bound of 657 under the agent's reads of other homes) and pass with it (no counted pass after the stall; 85 of 1,327 and 79 of 1,297 copies counted and 712 and 714 grants before and after a stall of the agent's reads). The chains (about 690 um2 a bus) do not fit the frozen outline, and the top is laid out with a column of 8.64 um at each side beside the ring ports (`eco/eco.mk`, specification section Floorplan and clocking): it routes with 22 router violations and +26.8 ps of setup at SS, but the hold stage leaves 19 violations at the mouth of the vertical channel and the final stage's reroute does not converge, so that top is not signed off. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (the frozen top again in run 033 after the flow changes). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources. Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window saw at most 3 retries of 6,400 offered on the ECO of run 030 (run 031, not repeated since). With `signoff/eco/`, the partition gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and with `--release`, on run 033's sources. The top of run 032 gave SIGNOFF PASS and passed the release bars on the RTL of 88dd248 (setup +21.7 ps at SS, hold +8.3 ps at FF). On the current sources the top's function checks pass (`make ci`: mutants 28 of 30 and 20 of 20, coverage 99.4% of lines). The hand-off views in `views/eco/` are run 029's partition and run 032's top (`make eco-handoff-views`), and pictures of those layouts are `doc/images/*_eco.png`. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
-- **ECO, open:** A bank flit for the agent that finds room in the staging buffer passes on behind the flits of other banks of its group of eight homes for as long as the group's flits keep coming after one was passed on: after an agent stall 405 of 405 grants offered in a quarter of the slots pass on from 1,000 cycles after it, and under the agent's reads of other homes 1,183 copies pass on against 978 taken, with 545 grants against a bound of 645 (the bench's `bank_order` run, `make bank-order`, which fails; it is not among the twelve runs of sign-off). Every design tried that lets a bank flit wait only for its own bank added 150 um2 or more to the top, which no layout routed at the crossing of the channels, and even exact order for each bank passed on 13% of the copies of the agent's reads in Verilator against the bound of one in ten (`runs/032-eco-credits.rst`). Flat timing through the hierarchy misses hold at FF by 0.1 ps in both modes, at the `scan_out[1]` port against the chain register it feeds (sign-off's own hold slack is +8.3 ps). RC correlation misses at both levels (43.0% and 37.0% of nets within 10%), with the frozen layer tables. The top's stage margins miss on 21 endpoints at placement and 22 after the tree, worst `u_ring_to_agent_queue.u_write_pointer.binary[6]` (386.3 ps against 280 ps). The bench's runs take 114 s in all against the 40 s that sign-off advises, 70 s of it the registers run, whose counter carry needs about 50,000 cycles now that own requests no longer hold every lookup credit. Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62`, `clock_gate.sv:8` and `filter_bank.sv:207` survive (`runs/029-eco-ports.rst`). Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`.
+- **ECO, open:** The top with the fourth change has no finished layout and no sign-off: its routing leaves violations at the mouth of the vertical channel below the ring channel (19 after the hold stage), and its floorplan misses the 53% starting utilization (41%), the 1.4:1 shape (1.27:1) and the die area goal (100,652 um2 against 92,600 to 96,400 um2, which the limits fix for the frozen outline); no floorplan tried that meets those three routed (`runs/033-eco-bank-chains.rst`). The fault that the fourth change mends therefore stays open in the last signed-off top (run 032). Flat timing through the hierarchy misses hold at FF by 0.1 ps in both modes on run 032's top, at the `scan_out[1]` port against the chain register it feeds (sign-off's own hold slack is +8.3 ps), and that top's stage margins miss on 21 endpoints at placement and 22 after the tree, worst `u_ring_to_agent_queue.u_write_pointer.binary[6]` (386.3 ps against 280 ps); neither was measured on run 033's layout, which did not finish. RC correlation misses at both levels (43.0% and 37.0% of nets within 10%), with the frozen layer tables. The bench's runs take 84 s in all against the 40 s that sign-off advises. Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62` and `clock_gate.sv:8` survive. Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`.
 
 **This is release 1.1 (commit fa04cb2; later commits leave its RTL, bench and layouts as they were).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
@@ -50,10 +50,12 @@ The specification, interface, integration notes, protocol models and the review 
 | ECO: sustained lookups / latency / full-set retries | 1,995 / 7 / 0 on the bench's seed 1; full-set retries at most 3 of 6,400 offered on other seeds | 2,000 / 7 / 0; on seeds 1 to 200, 14 windows with 1 to 3 retries (9 in Verilator) on the ECO of run 030 | ECO bench, run 032; `make full-set-seeds`, run 031 |
 | ECO: each fault's test fails before and passes after | every item | 7 of 7 (starvation, backpressure, full_sets, burst, order check, `make reset-structure`) | `runs/027-eco.rst` |
 | ECO, second change: each fault's test fails before and passes after | every item | 3 of 3 (burst: copy recovery; backpressure: blocked record, blocked own request) | `runs/029-eco-ports.rst` |
-| ECO, third change: each fault's test fails before and passes after | every item | 1 of 2: eight own requests (backpressure) pass; the bank order (`bank_order`) fails (**miss**) | `runs/032-eco-credits.rst` |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, run 032 on run 029's layout rebuilt byte for byte |
+| ECO, third change: each fault's test fails before and passes after | every item | 1 of 2: eight own requests (backpressure) pass; the bank order (`bank_order`) failed | `runs/032-eco-credits.rst` |
+| ECO, fourth change: the bank order's test fails before and passes after | every item | fails on the ECO of run 032, passes on commit 44e11e7 (seeds 1 to 3, both simulators) | `runs/033-eco-bank-chains.rst` |
+| ECO top with the fourth change: finished layout and sign-off | SIGNOFF PASS | no finished layout: 19 router violations after the hold stage (**miss**) | run 033 |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 27 of 30, control 19 of 20), and with `--release` | `signoff/eco/filter_bank.toml`, runs 032 and 033 on run 029's layout rebuilt byte for byte |
 | ECO partition setup / hold | 0 or more | +100.1 ps (SS) / +13.7 ps (FF) | run 032 (= run 029) |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 28 of 30, control 19 of 20), and with `--release` | `signoff/eco/skua_rs.toml`, run 032 |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS (mutants 28 of 30, control 19 of 20), and with `--release`, on the RTL of 88dd248; not run on the fourth change, whose layout did not finish | `signoff/eco/skua_rs.toml`, run 032 |
 | ECO top setup / hold | 0 or more | +21.7 ps (SS) / +8.3 ps (FF) | run 032 |
 | ECO top ring port registers / clock slew / worst slew | 47.2 ps at SS / 60 ps at TT / 0.32 ns | 24.1 ps / 58.8 ps / 0.3195 ns | sign-off, run 032 |
 | ECO top IR drop / router violations | 2.0% share / 0 | 1.57% (11.0 mV) / 0; 192.3 mW with the partitions | sign-off, run 032 |
@@ -63,7 +65,7 @@ The specification, interface, integration notes, protocol models and the review 
 | ECO hold buffers, partition / top | | 1,936 / 1,739, of them 142 from the top's hold stage | `make eco-hold-buffers`, run 032 |
 | ECO RC correlation, partition / top | 90% of nets within 10% | 43.0% / 37.0% (**miss**) | `make eco-rc-correlation-*`, run 032 |
 | ECO stage margins, place / tree | no endpoint over margin + 15 ps | partition 0 / 0, top 21 / 22 endpoints over (**miss** at the top) | `make eco-stage-margins-*`, run 032 |
-| ECO outline, pins and pin order, both levels | as frozen | kept (sign-off's frozen check) | run 032 |
+| ECO outline, pins and pin order, both levels | as frozen | kept on run 032's layouts (sign-off's frozen check); run 033's top: 281.772 x 357.21 um with its pins moved with the partitions, order kept | runs 032, 033 |
 | mutants caught, filter_bank | | 28 of 30, 20 of 20 control | run 026 |
 | mutants caught, skua_rs | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 026 |
 | coverage, lines / branches, skua_rs | 90% | 99.2% / 98.8% | run 026 |
@@ -89,11 +91,11 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make checks-faults`, `make checks-faults-skua_rs`, `make analysis-faults`, `make tech-lists-faults` | each own check run on a bad input, which it must fail for the stated reason |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, standalone SDC of each mode and corner, manifest), and the check that they reproduce sign-off's slack (`doc/handoff.rst`) |
 | `make handoff-views`, `make handoff-faults` | the committed views in `views/` renewed from the build, and the hand-off checks run on bad inputs |
-| `make eco-source`, `make eco-filter_bank-final`, `make eco-skua_rs-final` | the ECO: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, and each level laid out from it in `build/eco` with the frozen outline and pins; any level target runs on the ECO as `make eco-TARGET` |
+| `make eco-source`, `make eco-filter_bank-final`, `make eco-skua_rs-final` | the ECO: the patches of `eco/` applied to a copy of the sources in `build/eco/src`, and each level laid out from it in `build/eco`, the partition with its frozen outline and pins and the top with a column of 8.64 um at each side and its pins moved with the partitions; any level target runs on the ECO as `make eco-TARGET` |
 | `make eco-handoff-views` | the ECO's hand-off LEF, Liberty and standalone SDC of both levels renewed in `views/eco/` from its final layouts |
 | `make reset-structure`, `make reset-structure-faults` | the check that no flop or memory that a reset does not clear sees that reset's asynchronous assertion through logic (on the ECO as `make eco-reset-structure`), and the same check on bad inputs and on the frozen RTL, which it must fail |
 | `make full-set-seeds` | the full-set rate window on seeds 1 to 200 (`SEEDS=FIRST-LAST`), for the release and the ECO in the simulator and for the ECO in Verilator, with a table of each seed's retries in `build/checks/seeds/` (run 031); neither CI nor sign-off runs it |
-| `make bank-order` | the ECO bench's `bank_order` run in the simulator on the bench's seed, which fails on the ECO (open item above); neither CI nor sign-off runs it |
+| `make bank-order` | the ECO bench's `bank_order` run alone in the simulator on the bench's seed, with its figures; sign-off and CI run its cases within the `burst` run |
 | `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and then the same for the ECO with `signoff/eco/`; fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
