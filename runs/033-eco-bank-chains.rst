@@ -174,7 +174,10 @@ The partition is unchanged by the fourth change. ``signoff run --record`` and
 ``--release`` with ``signoff/eco/filter_bank.toml`` on run 029's layout,
 rebuilt byte for byte: SIGNOFF PASS (30 passed) and SIGNOFF PASS with
 ``--release`` (31 passed), setup +100.1 ps at SS and hold +13.7 ps at FF, as in
-run 032.
+run 032. Its bench, which holds the top, then had an earlier step of the ring
+bus (compares registered, decisions not yet) and of the sixth bench patch;
+``make ci`` on commit 44e11e7 repeated the partition's function checks (bench,
+coverage, mutants) on the final sources and passed.
 
 
 Left open

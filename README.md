@@ -8,7 +8,7 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 to 033; RTL and bench from commit 44e11e7; signed-off layouts: partition from fec36c1 (run 029, rebuilt byte for byte in runs 032 and 033) and top from 88dd248 (run 032, RTL of that commit, without the fourth change); the fourth change's top layout did not finish (run 033); the full-set seed sweep is run 031, on the ECO of run 030): the partition gives SIGNOFF PASS and passes the release bars on the current sources; the top with the fourth change has no finished layout and no sign-off.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`), and an own-request credit fault in a third (run 032, `runs/032-eco-credits.rst`). A fourth RTL change (run 033, `runs/033-eco-bank-chains.rst`) gives the flits of each bank that a ring bus passes on a chain of slot positions of their own, so a bank flit that finds room passes on only behind an older flit of its own bank. The bench's `bank_order` cases, which sign-off runs within the `burst` run, failed before it (seed 1: 405 counted passes against 401 copies taken after an agent stall, and 545 grants against a bound of 657 under the agent's reads of other homes) and pass with it (no counted pass after the stall; 85 of 1,327 and 79 of 1,297 copies counted and 712 and 714 grants before and after a stall of the agent's reads). The chains (about 690 um2 a bus) do not fit the frozen outline, and the top is laid out with a column of 8.64 um at each side beside the ring ports (`eco/eco.mk`, specification section Floorplan and clocking): it routes with 22 router violations and +26.8 ps of setup at SS, but the hold stage leaves 19 violations at the mouth of the vertical channel and the final stage's reroute does not converge, so that top is not signed off. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (the frozen top again in run 033 after the flow changes). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources. Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window saw at most 3 retries of 6,400 offered on the ECO of run 030 (run 031, not repeated since). With `signoff/eco/`, the partition gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and with `--release`, on run 033's sources. The top of run 032 gave SIGNOFF PASS and passed the release bars on the RTL of 88dd248 (setup +21.7 ps at SS, hold +8.3 ps at FF). On the current sources the top's function checks pass (`make ci`: mutants 28 of 30 and 20 of 20, coverage 99.4% of lines). The hand-off views in `views/eco/` are run 029's partition and run 032's top (`make eco-handoff-views`), and pictures of those layouts are `doc/images/*_eco.png`. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 033; RTL and bench from commit 44e11e7; signed-off layouts: partition from fec36c1 (run 029, rebuilt byte for byte in runs 032 and 033) and top from 88dd248 (run 032, RTL of that commit, without the fourth change); the fourth change's top layout did not finish (run 033); the full-set seed sweep is run 031, on the ECO of run 030): the partition gives SIGNOFF PASS and passes the release bars; the top with the fourth change has no finished layout and no sign-off.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`), and an own-request credit fault in a third (run 032, `runs/032-eco-credits.rst`). A fourth RTL change (run 033, `runs/033-eco-bank-chains.rst`) gives the flits of each bank that a ring bus passes on a chain of slot positions of their own, so a bank flit that finds room passes on only behind an older flit of its own bank. The bench's `bank_order` cases, which sign-off runs within the `burst` run, failed before it (seed 1: 405 counted passes against 401 copies taken after an agent stall, and 545 grants against a bound of 657 under the agent's reads of other homes) and pass with it (no counted pass after the stall; 85 of 1,327 and 79 of 1,297 copies counted and 712 and 714 grants before and after a stall of the agent's reads). The chains (about 690 um2 a bus) do not fit the frozen outline, and the top is laid out with a column of 8.64 um at each side beside the ring ports (`eco/eco.mk`, specification section Floorplan and clocking): it routes with 22 router violations and +26.8 ps of setup at SS, but the hold stage leaves 19 violations at the mouth of the vertical channel and the final stage's reroute does not converge, so that top is not signed off. The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (the frozen top again in run 033 after the flow changes). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources. Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window saw at most 3 retries of 6,400 offered on the ECO of run 030 (run 031, not repeated since). With `signoff/eco/`, the partition gives SIGNOFF PASS (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20), and with `--release`, in run 033; its bench then held an earlier step of the fourth change's ring bus and bench, and `make ci` repeats its function checks on the current sources. The top of run 032 gave SIGNOFF PASS and passed the release bars on the RTL of 88dd248 (setup +21.7 ps at SS, hold +8.3 ps at FF). On the current sources the top's function checks pass (`make ci`: mutants 28 of 30 and 20 of 20, coverage 99.4% of lines). The hand-off views in `views/eco/` are run 029's partition and run 032's top (`make eco-handoff-views`), and pictures of those layouts are `doc/images/*_eco.png`. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
 - **ECO, open:** The top with the fourth change has no finished layout and no sign-off: its routing leaves violations at the mouth of the vertical channel below the ring channel (19 after the hold stage), and its floorplan misses the 53% starting utilization (41%), the 1.4:1 shape (1.27:1) and the die area goal (100,652 um2 against 92,600 to 96,400 um2, which the limits fix for the frozen outline); no floorplan tried that meets those three routed (`runs/033-eco-bank-chains.rst`). The fault that the fourth change mends therefore stays open in the last signed-off top (run 032). Flat timing through the hierarchy misses hold at FF by 0.1 ps in both modes on run 032's top, at the `scan_out[1]` port against the chain register it feeds (sign-off's own hold slack is +8.3 ps), and that top's stage margins miss on 21 endpoints at placement and 22 after the tree, worst `u_ring_to_agent_queue.u_write_pointer.binary[6]` (386.3 ps against 280 ps); neither was measured on run 033's layout, which did not finish. RC correlation misses at both levels (43.0% and 37.0% of nets within 10%), with the frozen layer tables. The bench's runs take 84 s in all against the 40 s that sign-off advises. Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62` and `clock_gate.sv:8` survive. Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`.
 
