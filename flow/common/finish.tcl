@@ -11,8 +11,9 @@ if {[file exists $flow_dir/$level/hold.tcl]} {
 file mkdir $build/final
 file delete $build/final/timing.txt
 
-# violations that the hold stage's router calls left: the nets named in them
-# and the nets of the cells within 2 um lose their wires, get new guides, and
+# violations that the hold stage's router calls left: first the nets named in
+# them with the short nets of the cells round them, and where that leaves any,
+# every net of the cells within 2 um, lose their wires, get new guides, and
 # are routed again with every other wire kept, as an ECO on the routed top
 proc hold_route_violations {path} {
   set stream [open $path]
@@ -55,55 +56,31 @@ proc nets_near {block boxes reach} {
   return [lsort -unique $nets]
 }
 
-# the nets over the slew limit whose wire is more than twice as long as the
-# distance from their driver to the load over the limit, from the tool's
-# violator report; a line of the report that is not understood stops the run
-proc detoured_nets {block path} {
-  report_check_types -max_slew -violators > $path
-  set stream [open $path]
-  set lines [split [read $stream] \n]
-  close $stream
-  set detoured {}
-  foreach line $lines {
-    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$|^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} {
+# detailed routing in up to a number of calls; after a call that leaves a few
+# violations, the nets named in them lose their wires and get new guides
+# before the next one, since a call that goes on from its own wires tends to
+# end where the last one did (5 violations in each of three calls of a slew
+# round on the ECO's top with the copy chains, run 034). After a call that
+# leaves more, the next goes on from its wires: in the crowded channel of that
+# top, the named nets of 1,357 violations routed again together left 3,282,
+# and each further call more. Returns the count left.
+set route_named_nets_max 10
+proc route_calls {label calls bottom top} {
+  global route_named_nets_max
+  global build grt_allow_congestion
+  set block [ord::get_db_block]
+  for {set call 1} {$call <= $calls} {incr call} {
+    file delete $build/final/route.drc.rpt
+    detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+      -verbose 1 {*}$::detailed_route_options
+    lassign [hold_route_violations $build/final/route.drc.rpt] violations nets
+    puts "finish: ${label}router call $call left $violations violations"
+    if {$violations == 0 || $call == $calls} {
+      break
+    }
+    if {[llength $nets] > $route_named_nets_max} {
       continue
     }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line match name]} {
-      error "finish: not understood in $path: $line"
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "finish: no single pin $name of $path"
-    }
-    set load [sta::sta_to_db_pin $pin]
-    set net [$load getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    lassign [$load getAvgXY] found lx ly
-    if {[[$net getWire] getLength] > 2 * (abs($dx - $lx) + abs($dy - $ly))} {
-      lappend detoured $net
-    }
-  }
-  return [lsort -unique $detoured]
-}
-
-if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]} {
-  lassign [hold_route_violations $build/hold.drc.rpt] violations nets boxes
-  if {$violations > 0} {
-    set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
-    set block [ord::get_db_block]
-    set nets [lsort -unique [concat $nets [nets_near $block $boxes 2.0]]]
     global_route -start_incremental
     foreach name $nets {
       set net [$block findNet $name]
@@ -111,41 +88,92 @@ if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "finish: $violations router violations left by the hold stage, [llength $nets] nets routed again"
     if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
-      puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
       global_route -end_incremental -allow_congestion
     } else {
       global_route -end_incremental
     }
+  }
+  return $violations
+}
+
+# the half perimeter of the box round a net's pins, in microns
+proc net_span {block net} {
+  set units [[$block getDb] getDbuPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+}
+
+if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]} {
+  lassign [hold_route_violations $build/hold.drc.rpt] violations nets boxes
+  if {$violations > 0} {
+    set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
+    set block [ord::get_db_block]
     lassign [split $tech_signal_layers($level) -] bottom top
-    for {set call 1} {$call <= 6} {incr call} {
-      file delete $build/final/route.drc.rpt
-      detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-        -verbose 1 {*}$::detailed_route_options
-      lassign [hold_route_violations $build/final/route.drc.rpt] violations
-      puts "finish: router call $call left $violations violations"
+    # The nets of the cells round two violations in the vertical channel of
+    # the ECO's top with the copy chains were 617; routed again together in
+    # that crowded channel they left 1,954 violations after six calls. The
+    # three long nets named in the violations (77 to 101 um between their
+    # pins), routed again with the nets of under 15 um of the cells within
+    # 3 um, 113 in all, left none (run 034). The wider set is the second try.
+    foreach reach {near 2.0} {
+      if {$reach eq "near"} {
+        foreach name [nets_near $block $boxes 3.0] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [net_span $block $net] <= 15.0} {
+            lappend nets $name
+          }
+        }
+      } else {
+        set nets [concat $nets [nets_near $block $boxes $reach]]
+      }
+      set nets [lsort -unique $nets]
+      global_route -start_incremental
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "finish: $violations router violations left by the hold stage, [llength $nets] nets routed again"
+      if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+        puts "global_route: overflow within the physical tracks accepted (grt_allow_congestion)"
+        global_route -end_incremental -allow_congestion
+      } else {
+        global_route -end_incremental
+      }
+      set violations [route_calls "" 6 $bottom $top]
+      lassign [hold_route_violations $build/final/route.drc.rpt] violations nets boxes
       if {$violations == 0} {
         break
       }
     }
 
-    # The reroute takes detours round the crowded channel: on run 029's ECO
-    # top, net6143 (load_slew6909/Y to u_ring_to_agent_queue.write_stored[5])
-    # went from 83 to 217 um and net2897 from 119 to 230 um, and sign-off read
-    # 0.375 and 0.325 ns of slew at their loads, against 0.32. Slew is read
-    # again on an extraction of the rerouted layout. A net over the limit that
-    # the router drew more than twice the distance between its driver and the
-    # load over the limit loses its wire and is routed again alone, with every
-    # other wire in place: a buffer put on such a net by the repair goes where
-    # the pins are, not where the wire runs (net2897 then ran 286 um from the
-    # new buffers to its load), while routed alone it took 63 um. Other nets
-    # over the limit are repaired as an ECO: new buffers and resized cells
-    # move, with room kept round them, every other cell stays, and only the
-    # nets that they touch are routed again. The repair keeps 10% of the
-    # limits in hand: on net6143 this tool's extraction read 0.336 ns where
-    # sign-off read 0.375.
-    for {set round 1} {$round <= 3 && $violations == 0} {incr round} {
+    # The reroute takes detours round the crowded channel, and sign-off reads
+    # slew on the rerouted layout (0.375 ns against 0.32 on one net of run
+    # 029's ECO top; 0.65 ns on a 15 um net drawn round the channel in run
+    # 034), so slew is read again on an extraction of the rerouted layout.
+    # Nets over the limit are repaired as an ECO: new buffers and resized
+    # cells move, with room kept round them, every other cell stays, and only
+    # the nets that they touch are routed again, until a round finds no miss.
+    # The repair keeps 10% of the limits in hand: on run 029's net6143 this
+    # tool's extraction read 0.336 ns where sign-off read 0.375.
+    for {set round 1} {$round <= 5 && $violations == 0} {incr round} {
       if {[info exists route_violations_allowed] && $route_violations_allowed} {
         extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
       } else {
@@ -161,69 +189,52 @@ if {[file exists $flow_dir/$level/hold.tcl] && [file exists $build/hold.drc.rpt]
         break
       }
       global_route -start_incremental
-      set detoured [detoured_nets $block $build/final/slew.rpt]
-      if {[llength $detoured] > 0} {
-        foreach net $detoured {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "finish: [llength $detoured] detoured nets over the slew limit routed again alone"
-      } else {
-        set masters {}
-        set places {}
-        foreach inst [$block getInsts] {
-          dict set masters [$inst getName] [[$inst getMaster] getName]
-          dict set places [$inst getName] [$inst getLocation]
-        }
-        repair_design -slew_margin 10 -cap_margin 10
-        set changed {}
-        set locked {}
-        foreach inst [$block getInsts] {
-          set name [$inst getName]
-          if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $name
-          } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-          }
-        }
-        if {[llength $changed] > 0} {
-          set_placement_padding -instances [get_cells $changed] -left 4 -right 4
-        }
-        detailed_placement
-        foreach inst $locked {
-          $inst setPlacementStatus PLACED
-        }
-        set rerouted 0
-        foreach inst [$block getInsts] {
-          set name [$inst getName]
-          if {[lsearch -exact $changed $name] < 0 && [dict get $places $name] eq [$inst getLocation]} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              incr rerouted
-            }
-          }
-        }
-        puts "finish: [llength $changed] cells added or resized, $rerouted more nets routed again"
+      set masters {}
+      set places {}
+      foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
       }
+      repair_design -slew_margin 10 -cap_margin 10
+      set changed {}
+      set locked {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+          lappend changed $name
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      if {[llength $changed] > 0} {
+        set_placement_padding -instances [get_cells $changed] -left 4 -right 4
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set rerouted 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[lsearch -exact $changed $name] < 0 && [dict get $places $name] eq [$inst getLocation]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+          }
+        }
+      }
+      puts "finish: [llength $changed] cells added or resized, $rerouted more nets routed again"
       if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
         global_route -end_incremental -allow_congestion
       } else {
         global_route -end_incremental
       }
-      for {set call 1} {$call <= 6} {incr call} {
-        file delete $build/final/route.drc.rpt
-        detailed_route -output_drc $build/final/route.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-          -verbose 1 {*}$::detailed_route_options
-        lassign [hold_route_violations $build/final/route.drc.rpt] violations
-        puts "finish: slew round $round, router call $call left $violations violations"
-        if {$violations == 0} {
-          break
-        }
-      }
+      set violations [route_calls "slew round $round, " 6 $bottom $top]
     }
   }
 }
