@@ -787,12 +787,13 @@ region of the ring channel. The partitions move east by the width of the west
 column, the M7 to M9 straps with them so that they cross the vertical channel
 as before, and every pin keeps its edge and order. The chains' wires run
 mostly along the column, and a column of 4 um, which the 53% utilization
-allows, could not route them, so the core is at 41%. This floorplan has not
-closed: its top routes with 22 router violations and +26.8 ps of setup at SS,
-but the hold stage leaves 19 violations at the mouth of the vertical channel
-below the ring channel, and the final stage's reroute did not converge
-(run 033). The signed-off ECO top is still the one of run 032, in the frozen
-outline and without the chains.
+allows, could not route them, so the core is at 41% and the die at
+100,652 um2, over the limits' die area goal of 92,600 to 96,400 um2, which is
+the frozen outline's. The vertical channel is crowded where it leaves the
+partitions' strips below the ring channel, and the finishing stage closes the
+last router violations there (run 034): the top routes with none and passes
+every sign-off check but that goal, so it is not signed off. The signed-off
+ECO top is the one of run 032, in the frozen outline and without the chains.
 
 Inside the partition the four SRAMs stand along the south edge in two pairs,
 each pair with its pin edges facing across a channel that holds the read-data

@@ -124,3 +124,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 033,2026-12-26,skua_rs,eco,54.8,0,-22.8,,,,23209,"columns of 8.64 um, straps moved: 40 buffers and 725 hold buffers on the extracted routes"
 033,2026-12-26,skua_rs,hold,,,,,19,,23209,"four router calls, the later ones with the violating nets' wires destroyed; 19 violations left at the mouth of the vertical channel"
 033,2026-12-26,skua_rs,final,,,,,,,23209,"the reroute of the final stage's slew repair did not converge (1,100 to 3,100 violations a pass) and was stopped; not signed off"
+034,2026-12-27,skua_rs,grt,,,,6405,,,24508,"run 033's column floorplan and scripts: vertical congestion 1,166 at the mouth of the vertical channel, 0 on run 032's top laid out again"
+034,2026-12-27,skua_rs,grt,-160.6,,,24671,,,24508,"regions holding the local result buffers beside their ports: the dispatch moved south; not kept"
+034,2026-12-27,skua_rs,route,,,,,,,24508,"cell density held to 45%, 35%, 45% with pin-end 45%, 55% south of the mouth: 3,489 to 26,479 violations after five passes against 1,540; not kept"
+034,2026-12-27,skua_rs,route,26.8,0,-13.5,,22,,24508,"the kept layout; 15 violations at the mouth, 7 at the partitions' edges"
+034,2026-12-27,skua_rs,hold,23.1,0,10.1,,2,,24508,"eco stage 40 buffers and 725 hold buffers (52 violations); hold stage 69 cells, router calls left 12, 12, 2, 2"
+034,2026-12-27,skua_rs,final,25.3,0,9.6,,0,,24508,"finishing stage of 6e6c106: 102 nets routed again, 0 violations; slew rounds 23, 3, 0 misses, each routed clean"
+034,2026-12-27,skua_rs,signoff,27.4,0,10.6,,0,5539,24508,"all checks pass but the die area goal (100,652 um2, at most 96,400): SIGNOFF OPEN with the miss in signoff/pending"
+034,2026-12-27,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition rebuilt byte for byte; SIGNOFF PASS on the current sources"
