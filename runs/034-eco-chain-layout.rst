@@ -119,8 +119,16 @@ TT, ring port registers within 11.7 ps of their mean at SS, IR drop 1.52%
 (10.6 mV), 194.6 mW with the partitions, mutants 28 of 30 and 20 of 20,
 coverage 99.4% of lines and 98.5% of branches, 24,508 cells at synthesis. The
 record's figures for ``skua_rs-eco`` in ``runs/signoff.csv`` are this run's.
-The die area goal stands as a miss in ``signoff/pending``, with which the top's
-verdict is SIGNOFF OPEN; the release bars (``--release``) were not run.
+The die area goal stands as a miss in ``signoff/pending``. With that row in
+place, a second full run on the same layout gives::
+
+  FAIL  goals        7 of 8 items passed
+          fail die_area_um2/max: 1.0065e+05 (at most 96400) [open: ...]
+  PASS  record       21 of 21 items passed
+  SIGNOFF OPEN skua_rs-eco (not signed off): 31 passed; open: goals;
+  not applicable: antenna, faults
+
+The release bars (``--release``) were not run.
 
 The partition (run 029's layout rebuilt byte for byte) gives SIGNOFF PASS with
 ``signoff/eco/filter_bank.toml`` on the current sources (31 passed; setup
