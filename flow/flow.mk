@@ -51,7 +51,8 @@ layout_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow TECH_DIR=$
   LAYER_RC=$(call layer_rc,$(1)) CTS_SCRIPT=$(cts_script_$(1)) \
   THREADS=$(THREADS) ROUTED_REPAIR=$(routed_repair) HOLD_REPAIR=$(hold_repair) SDC=$(SDC_$(1)) EXTRA_LEF="$(extra_lef_$(1))" EXTRA_LIBERTY="$(extra_lib_$(1))" \
   EXTRA_LIBERTY_FAST="$(extra_lib_fast_$(1))" STRIP_ROWS="$(STRIP_ROWS_$(1))" KEEP_PINS_LEF="$(KEEP_PINS_$(1))" \
-  SCAN_OUT_FIXED="$(SCAN_OUT_FIXED_$(1))" GRT_DESIGN_MARGIN="$(GRT_DESIGN_MARGIN_$(1))" CHAIN_COLUMNS="$(CHAIN_COLUMNS_$(1))"
+  SCAN_OUT_FIXED="$(SCAN_OUT_FIXED_$(1))" GRT_DESIGN_MARGIN="$(GRT_DESIGN_MARGIN_$(1))" CHAIN_COLUMNS="$(CHAIN_COLUMNS_$(1))" \
+  KEEP_RESET_TREES="$(KEEP_RESET_TREES_$(1))"
 
 $(BUILD)/tech/inputs.sha: FORCE
 	@$(call content_stamp,$@,flow/tech.py)
@@ -66,7 +67,7 @@ include flow/tech.mk
 # layout stage: $(1) level, $(2) stage, $(3) script, $(4) inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(4) $(tech_files) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) FORCE
-	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) $(call layer_rc,$(1))$(if $(KEEP_PINS_$(1)), flow/common/keep_pins.tcl $(KEEP_PINS_$(1))),$(THREADS)$(if $(STRIP_ROWS_$(1)), $(STRIP_ROWS_$(1)))$(if $(SCAN_OUT_FIXED_$(1)), scan-out-fixed)$(if $(GRT_DESIGN_MARGIN_$(1)), grt-design-margin-$(GRT_DESIGN_MARGIN_$(1)))$(if $(CHAIN_COLUMNS_$(1)), chain-columns $(CHAIN_COLUMNS_$(1))))
+	@$$(call content_stamp,$$@,$(3) $(4) $(layout_common) $(tech_files) $(layout_tool_files) $(constraint_files) $(SDC_$(1)) $(extra_lef_$(1)) $(extra_lib_$(1)) $(extra_lib_fast_$(1)) $(call layer_rc,$(1))$(if $(KEEP_PINS_$(1)), flow/common/keep_pins.tcl $(KEEP_PINS_$(1))),$(THREADS)$(if $(STRIP_ROWS_$(1)), $(STRIP_ROWS_$(1)))$(if $(SCAN_OUT_FIXED_$(1)), scan-out-fixed)$(if $(GRT_DESIGN_MARGIN_$(1)), grt-design-margin-$(GRT_DESIGN_MARGIN_$(1)))$(if $(CHAIN_COLUMNS_$(1)), chain-columns $(CHAIN_COLUMNS_$(1)))$(if $(KEEP_RESET_TREES_$(1)), keep-reset-trees))
 
 $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).odb &: $(BUILD)/$(1)/$(2).sha
 	@echo "$(1): $(2)"
@@ -196,7 +197,8 @@ $(eval $(call back_end_rules,filter_bank))
 # pins as sinks, so it has a clock tree stage of its own
 extra_gds_skua_rs := $(BUILD)/filter_bank/final/final.gds
 cts_script_skua_rs := flow/skua_rs/cts.tcl
-cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/skua_rs/partition_offset.tcl flow/skua_rs/port_balance.tcl
+cts_sources_skua_rs := flow/common/scan_reorder.tcl flow/common/scan_procs.tcl flow/skua_rs/partition_offset.tcl flow/skua_rs/port_balance.tcl \
+  flow/skua_rs/reset_trees.tcl
 $(eval $(call back_end_rules,skua_rs))
 skua_rs-final: skua_rs-layout
 .PHONY: skua_rs-final

@@ -13,6 +13,10 @@ foreach region [[ord::get_db_block] getRegions] {
 set_routing_layers -signal $tech_signal_layers($level) -clock $tech_clock_layers($level)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {$tree_stage eq "cts" && [info exists ::env(KEEP_RESET_TREES)] && $::env(KEEP_RESET_TREES) ne ""} {
+  source $flow_dir/skua_rs/reset_trees.tcl
+  keep_reset_trees $block
+}
 file delete $build/$tree_stage.timing.txt
 
 # the clock port that a net comes from, through buffers, inverters and clock
