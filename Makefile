@@ -65,25 +65,57 @@ eco_own_checks := $(ECO_BUILD)/filter_bank/place.check $(ECO_BUILD)/skua_rs/plac
   stage-margins-filter_bank stage-margins-skua_rs hold-buffers reset-structure reset-structure-faults \
   handoff handoff-check
 
+# make signoff builds the frozen levels and the ECO's side by side, each in
+# its own build folder, where the steps that run make follow one another.
+# Sign-off runs start as soon as their layouts stand; the ECO's runs compare
+# with the frozen final layouts and so wait for those too, and the own
+# scripts read the sign-off's extraction and so come last. A failed step is
+# written to $(signoff_failed) and the others go on; the target fails at the
+# end if any step failed. Each step's make runs alone (-j1), as every build
+# has run so far.
+signoff_failed = $(BUILD)/signoff.failed
+signoff_note = { echo "$(1)" >> $(signoff_failed); echo "signoff: $(1) failed"; }
+
 signoff:
-	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR)
-	$(MAKE) filter_bank-final
-	@status=0; \
-	$(MAKE) handoff-views-filter_bank || status=1; \
-	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/filter_bank || status=1; \
-	$(MAKE) skua_rs-final || status=1; \
-	$(MAKE) handoff-views-skua_rs || status=1; \
-	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/skua_rs || status=1; \
-	for target in $(own_checks); do $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; done; \
-	rm -rf $(ECO_BUILD)/filter_bank $(ECO_BUILD)/skua_rs; \
-	$(MAKE) eco-filter_bank-final || status=1; \
-	$(eco_make) handoff-views-filter_bank || status=1; \
-	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/filter_bank || status=1; \
-	$(MAKE) eco-skua_rs-final || status=1; \
-	$(eco_make) handoff-views-skua_rs || status=1; \
-	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/skua_rs || status=1; \
-	for target in $(eco_own_checks); do $(eco_make) $$target || { echo "signoff: eco $$target failed"; status=1; }; done; \
-	exit $$status
+	rm -rf $(BUILD)/filter_bank $(BUILD)/skua_rs $(HANDOFF_DIR) $(ECO_BUILD)/filter_bank $(ECO_BUILD)/skua_rs \
+	  $(ECO_BUILD)/handoff $(signoff_failed)
+	$(MAKE) -k -j4 signoff-frozen-checks signoff-eco-checks || $(call signoff_note,make signoff steps)
+	@if [ -s $(signoff_failed) ]; then echo "signoff: failed steps:"; cat $(signoff_failed); exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-frozen-filter_bank:
+	$(MAKE) -j1 filter_bank-final || { $(call signoff_note,filter_bank-final); exit 1; }
+	$(MAKE) -j1 handoff-views-filter_bank || $(call signoff_note,handoff-views-filter_bank)
+
+signoff-frozen-skua_rs: signoff-frozen-filter_bank
+	$(MAKE) -j1 skua_rs-final || { $(call signoff_note,skua_rs-final); exit 1; }
+	$(MAKE) -j1 handoff-views-skua_rs || $(call signoff_note,handoff-views-skua_rs)
+
+signoff-frozen-run-filter_bank: signoff-frozen-filter_bank
+	signoff run signoff/filter_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/filter_bank || $(call signoff_note,signoff filter_bank)
+
+signoff-frozen-run-skua_rs: signoff-frozen-skua_rs
+	signoff run signoff/skua_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/skua_rs || $(call signoff_note,signoff skua_rs)
+
+signoff-frozen-checks: signoff-frozen-run-filter_bank signoff-frozen-run-skua_rs
+	@for target in $(own_checks); do $(MAKE) -j1 $$target || $(call signoff_note,$$target); done
+
+signoff-eco-filter_bank:
+	$(MAKE) -j1 eco-filter_bank-final || { $(call signoff_note,eco filter_bank-final); exit 1; }
+	$(eco_make) -j1 handoff-views-filter_bank || $(call signoff_note,eco handoff-views-filter_bank)
+
+signoff-eco-skua_rs: signoff-eco-filter_bank
+	$(MAKE) -j1 eco-skua_rs-final || { $(call signoff_note,eco skua_rs-final); exit 1; }
+	$(eco_make) -j1 handoff-views-skua_rs || $(call signoff_note,eco handoff-views-skua_rs)
+
+signoff-eco-run-filter_bank: signoff-eco-filter_bank signoff-frozen-filter_bank
+	signoff run signoff/eco/filter_bank.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/filter_bank || $(call signoff_note,signoff eco filter_bank)
+
+signoff-eco-run-skua_rs: signoff-eco-skua_rs signoff-frozen-skua_rs
+	signoff run signoff/eco/skua_rs.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/skua_rs || $(call signoff_note,signoff eco skua_rs)
+
+signoff-eco-checks: signoff-eco-run-filter_bank signoff-eco-run-skua_rs
+	@for target in $(eco_own_checks); do $(eco_make) -j1 $$target || $(call signoff_note,eco $$target); done
 
 # pictures for the documents, drawn from the final layouts and committed. The
 # cells only show at 0.25 um a pixel or finer, so the top is drawn at that
@@ -105,4 +137,7 @@ pictures:
 	  \( $(BUILD)/pictures/skua_rs.labels.png -fuzz 25% -fill none +opaque yellow -fill '#0a1e50' -opaque yellow \) \
 	  -composite $(picture_comment) doc/images/skua_rs$(PICTURE_SUFFIX).png
 
-.PHONY: ci ci-function ci-place ci-equivalence ci-early eco-ci model signoff pictures
+.PHONY: ci ci-function ci-place ci-equivalence ci-early eco-ci model signoff pictures \
+  signoff-frozen-filter_bank signoff-frozen-skua_rs signoff-frozen-run-filter_bank signoff-frozen-run-skua_rs \
+  signoff-frozen-checks signoff-eco-filter_bank signoff-eco-skua_rs signoff-eco-run-filter_bank \
+  signoff-eco-run-skua_rs signoff-eco-checks

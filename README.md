@@ -96,6 +96,6 @@ Tools needed on the machine: the sign-off command `signoff`, and the synthesis, 
 | `make reset-structure`, `make reset-structure-faults` | the check that no flop or memory that a reset does not clear sees that reset's asynchronous assertion through logic (on the ECO as `make eco-reset-structure`), and the same check on bad inputs and on the frozen RTL, which it must fail |
 | `make full-set-seeds` | the full-set rate window on seeds 1 to 200 (`SEEDS=FIRST-LAST`), for the release and the ECO in the simulator and for the ECO in Verilator, with a table of each seed's retries in `build/checks/seeds/` (run 031); neither CI nor sign-off runs it |
 | `make bank-order` | the ECO bench's `bank_order` run alone in the simulator on the bench's seed, with its figures; sign-off and CI run its cases within the `burst` run |
-| `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and then the same for the ECO with `signoff/eco/`; fails if any step failed |
+| `make signoff` | both levels from RTL to GDS, the full sign-off of each, then every own script, and the same for the ECO with `signoff/eco/`, the frozen levels and the ECO's side by side (four steps at a time, each step's own make alone); lists the failed steps in `build/signoff.failed` and fails if any step failed |
 
 The test command for continuous integration is `make ci` (run by `.ci/run`). Tool-specific scripts, command lines and notes are kept in `tools/`.
