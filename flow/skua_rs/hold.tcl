@@ -55,11 +55,17 @@ global_route -start_incremental
 
 # setup on the same extraction: the eco stage repairs on the layout tool's
 # own, which read 42 ps more setup slack at SS than this one on the ECO's
-# top (+16.1 against -26.5 ps); the frozen top had +67.0 ps here
+# top (+16.1 against -26.5 ps); the frozen top had +67.0 ps here. Flat
+# timing through the hierarchy reads the ring ports' paths 15.6 to 19.5 ps
+# worse than the top's own sign-off (runs 034 and 035, whose +4.7 ps at
+# sign-off was -12.6 ps flat), so setup under that allowance is repaired
+# up to it before the hold repair
+set hold_stage_setup_margin 25
 set setup_before [worst_slack -max]
 puts [format "hold: setup slack before the repair %.1f ps" $setup_before]
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin $hold_stage_margin
+if {$setup_before < $hold_stage_setup_margin} {
+  repair_timing -setup -setup_margin $hold_stage_setup_margin
+  puts [format "hold: setup slack after its repair %.1f ps" [worst_slack -max]]
 }
 
 # only the endpoints under the margin get buffers
