@@ -131,7 +131,10 @@ Each domain has an active-low reset (``rst_ring_n``, ``rst_agent_n``,
 every domain it reaches. All other flops take a synchronous reset from a
 synchronizer output, because the kit's scan flops have no asynchronous reset.
 The partition receives the synchronized ring reset on ``rst_n``, driven from a
-flop in the top's ring domain.
+flop in the top's ring domain. At the ECO's top, each synchronizer output
+reaches its flops through the buffer tree that placement builds, and the
+layout keeps that tree as placed from the clock tree stage on, so that the
+reset paths are timed at placement as they are at sign-off.
 
 A reset of one domain alone has the effects below. No port accepts a transfer
 while the logic behind it is in reset.
@@ -790,10 +793,10 @@ mostly along the column, and a column of 4 um, which the 53% utilization
 allows, could not route them, so the core is at 41% and the die at
 100,652 um2, over the limits' die area goal of 92,600 to 96,400 um2, which is
 the frozen outline's. The vertical channel is crowded where it leaves the
-partitions' strips below the ring channel, and the finishing stage closes the
-last router violations there (run 034): the top routes with none and passes
-every sign-off check but that goal, so it is not signed off. The signed-off
-ECO top is the one of run 032, in the frozen outline and without the chains.
+partitions' strips below the ring channel. The top routes with no violation
+and passes every sign-off check but that goal (run 035), so it is not signed
+off. The signed-off ECO top is the one of run 032, in the frozen outline and
+without the chains.
 
 Inside the partition the four SRAMs stand along the south edge in two pairs,
 each pair with its pin edges facing across a channel that holds the read-data

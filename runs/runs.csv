@@ -132,3 +132,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 034,2026-12-27,skua_rs,final,25.3,0,9.6,,0,,24508,"finishing stage of 6e6c106: 102 nets routed again, 0 violations; slew rounds 23, 3, 0 misses, each routed clean"
 034,2026-12-27,skua_rs,signoff,27.4,0,10.6,,0,5539,24508,"all checks pass but the die area goal (100,652 um2, at most 96,400): SIGNOFF OPEN with the miss in signoff/pending"
 034,2026-12-27,filter_bank,signoff,100.1,0,13.7,,0,5166,26706,"run 029's partition rebuilt byte for byte; SIGNOFF PASS on the current sources"
+035,2026-12-27,skua_rs,cts,10.1,0,,,,,24508,"reset synchronizers' trees do-not-touch from the tree stage on (73 nets, 70 buffers); 32 ps lost at u_cw_bus.bounce_marks[1] against 130 ps on run 034"
+035,2026-12-27,skua_rs,grt,-31.4,-87.1,,0,,,24508,"no edge short after repair; 5,056 tracks over 115% (5,966 on run 034)"
+035,2026-12-27,skua_rs,route,5.9,0,-31.2,,0,,24508,"0 router violations after its passes"
+035,2026-12-27,skua_rs,hold,3.0,0,10.0,,0,,24508,"hold stage of 6c913e8: +6.8 ps setup before, +3.0 after the hold repair; sign-off +4.7 ps, flat timing -12.6 ps; not kept"
+035,2026-12-27,skua_rs,hold,18.5,0,10.0,,0,,24508,"hold stage of abf3a52: setup repaired to +20.0 ps before the hold repair, one router call, no violation; aimed at 35 ps (+16.8) and with more area allowed (+18.0) not kept"
+035,2026-12-27,skua_rs,signoff,16.2,0,10.1,,0,5627,24508,"all checks pass but the die area goal: SIGNOFF OPEN; stage margins 3 / 1 over; flat timing -0.5 ps setup at SS"
