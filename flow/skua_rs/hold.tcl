@@ -63,6 +63,29 @@ global_route -start_incremental
 set hold_stage_setup_margin 25
 set setup_before [worst_slack -max]
 puts [format "hold: setup slack before the repair %.1f ps" $setup_before]
+
+# The eco stage pads hold on the layout tool's own extraction, where setup
+# looks 42 ps better, so it may pad a net that also starts a late path. A
+# ring input's net feeds both the ingress register and the bank compares,
+# and in run 035 two such buffers on it held the compares at +20 ps. Hold
+# buffers on paths under the setup margin come out here, and the hold
+# repair below pads only the branches that miss hold.
+set late_hold_buffers {}
+foreach path [find_timing_paths -path_delay max -slack_max $hold_stage_setup_margin -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold\d+)/Y$} $pin -> name] && $name ni $late_hold_buffers} {
+      lappend late_hold_buffers $name
+    }
+  }
+}
+puts "hold: [llength $late_hold_buffers] hold buffers on paths under the setup margin: $late_hold_buffers"
+if {[llength $late_hold_buffers] > 0} {
+  remove_buffers {*}$late_hold_buffers
+  puts [format "hold: setup slack with them removed %.1f ps" [worst_slack -max]]
+  set setup_before [worst_slack -max]
+}
 if {$setup_before < $hold_stage_setup_margin} {
   repair_timing -setup -setup_margin $hold_stage_setup_margin
   puts [format "hold: setup slack after its repair %.1f ps" [worst_slack -max]]
