@@ -15,7 +15,7 @@ eco_copied := $(shell find rtl tb models -type f 2>/dev/null)
 eco_strip_rows := 5 8
 # the run and layout commits that the ECO's committed views in views/eco/ are of
 eco_handoff := HANDOFF_RUN_filter_bank=029 HANDOFF_LAYOUT_COMMIT_filter_bank=90e7075 \
-  HANDOFF_RUN_skua_rs=035 HANDOFF_LAYOUT_COMMIT_skua_rs=abf3a52 HANDOFF_VIEWS_TARGET=eco-handoff-views
+  HANDOFF_RUN_skua_rs=036 HANDOFF_LAYOUT_COMMIT_skua_rs=f779c3b HANDOFF_VIEWS_TARGET=eco-handoff-views
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCE=$(ECO_SOURCE)/ STRIP_ROWS_skua_rs="$(eco_strip_rows)" \
   KEEP_PINS_filter_bank=views/filter_bank/filter_bank.lef KEEP_PINS_skua_rs=views/skua_rs/skua_rs.lef SCAN_OUT_FIXED_skua_rs=1 CHAIN_COLUMNS_skua_rs=8.64 KEEP_RESET_TREES_skua_rs=1 GRT_DESIGN_MARGIN_filter_bank=30 \
   DESIGN_skua_rs=eco/design.json DESIGN_filter_bank=eco/filter_bank.json $(eco_handoff)
