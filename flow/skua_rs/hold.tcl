@@ -68,8 +68,9 @@ puts [format "hold: setup slack before the repair %.1f ps" $setup_before]
 # looks 42 ps better, so it may pad a net that also starts a late path. A
 # ring input's net feeds both the ingress register and the bank compares,
 # and in run 035 two such buffers on it held the compares at +20 ps. Hold
-# buffers on paths under the setup margin come out here, and the hold
-# repair below pads only the branches that miss hold.
+# buffers on paths under the setup margin come out here, ahead of the setup
+# repair, and the hold repair below pads again only what then misses hold
+# (in run 036 one BUFx2 where a BUFx4 and a BUFx2 had been).
 set late_hold_buffers {}
 foreach path [find_timing_paths -path_delay max -slack_max $hold_stage_setup_margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
