@@ -794,7 +794,7 @@ allows, could not route them, so the core is at 41% and the die at
 100,652 um2, over the limits' die area goal of 92,600 to 96,400 um2, which is
 the frozen outline's. The vertical channel is crowded where it leaves the
 partitions' strips below the ring channel. The top routes with no violation
-and passes every sign-off check but that goal (run 035), so it is not signed
+and passes every sign-off check but that goal (run 036), so it is not signed
 off. The signed-off ECO top is the one of run 032, in the frozen outline and
 without the chains.
 

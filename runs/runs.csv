@@ -138,3 +138,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,2026-12-27,skua_rs,hold,3.0,0,10.0,,0,,24508,"hold stage of 6c913e8: +6.8 ps setup before, +3.0 after the hold repair; sign-off +4.7 ps, flat timing -12.6 ps; not kept"
 035,2026-12-27,skua_rs,hold,18.5,0,10.0,,0,,24508,"hold stage of abf3a52: setup repaired to +20.0 ps before the hold repair, one router call, no violation; aimed at 35 ps (+16.8) and with more area allowed (+18.0) not kept"
 035,2026-12-27,skua_rs,signoff,16.2,0,10.1,,0,5627,24508,"all checks pass but the die area goal: SIGNOFF OPEN; stage margins 3 / 1 over; flat timing -0.5 ps setup at SS"
+036,2026-12-28,skua_rs,hold,2.5,0,10.0,,0,,,"hold stage of f779c3b on run 035's eco stage: 4 hold buffers on paths under 25 ps removed (+6.8 -> +14.2 ps), setup repaired to +25.2 ps on sign-off's kind of extraction; one router call, no violation; WNS on the layout tool's own extraction (u_ccw_bus.out_flit[92])"
+036,2026-12-28,skua_rs,signoff,23.8,0,10.1,,0,5626,24508,"all checks pass but the die area goal: SIGNOFF OPEN, and --release fails that goal alone; stage margins 2 / 1 over; flat timing +5.7 ps setup at SS, +10.2 ps hold at FF; make signoff from a clean checkout of be6d0e0 ran to its end"

@@ -60,16 +60,16 @@ skua_rs-eco,bench_full_sets_retries,0
 skua_rs-eco,bench_lookup_latency_cycles,7
 skua_rs-eco,bench_lookups_per_kcycle,2000
 skua_rs-eco,bench_records_in_use_max,13
-skua_rs-eco,cell_area_um2,5627.05
+skua_rs-eco,cell_area_um2,5626.41
 skua_rs-eco,core_area_um2,95189.5
 skua_rs-eco,die_area_um2,100652
 skua_rs-eco,excepted_endpoints,516
 skua_rs-eco,exceptions,11
-skua_rs-eco,hold_slack_ns,0.010135
+skua_rs-eco,hold_slack_ns,0.010113
 skua_rs-eco,max_delays_ns,1.5
 skua_rs-eco,period_ns,0.943
-skua_rs-eco,power_mw,194.636
-skua_rs-eco,setup_slack_ns,0.016172
+skua_rs-eco,power_mw,194.634
+skua_rs-eco,setup_slack_ns,0.02383
 skua_rs-eco,synth_cells,24508
 skua_rs-eco,timed_endpoints,37152
-skua_rs-eco,wire_length_um,586907
+skua_rs-eco,wire_length_um,586928
