@@ -140,3 +140,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,2026-12-27,skua_rs,signoff,16.2,0,10.1,,0,5627,24508,"all checks pass but the die area goal: SIGNOFF OPEN; stage margins 3 / 1 over; flat timing -0.5 ps setup at SS"
 036,2026-12-28,skua_rs,hold,2.5,0,10.0,,0,,,"hold stage of f779c3b on run 035's eco stage: 4 hold buffers on paths under 25 ps removed (+6.8 -> +14.2 ps), setup repaired to +25.2 ps on sign-off's kind of extraction; one router call, no violation; WNS on the layout tool's own extraction (u_ccw_bus.out_flit[92])"
 036,2026-12-28,skua_rs,signoff,23.8,0,10.1,,0,5626,24508,"all checks pass but the die area goal: SIGNOFF OPEN, and --release fails that goal alone; stage margins 2 / 1 over; flat timing +5.7 ps setup at SS, +10.2 ps hold at FF; make signoff from a clean checkout of be6d0e0 ran to its end"
+037,2026-12-28,skua_rs,signoff,23.8,0,10.1,,0,5626,24508,"make signoff from a clean checkout of 3142e0f ran to its end: four layouts byte for byte as in run 036, ECO top SIGNOFF OPEN on the die area goal alone, 7 failed steps all in signoff/pending; no new layout; staging buffer and home dispatch studied for the outline: at most 23 um2 more, 283 um2 found of 355 needed"

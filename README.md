@@ -8,9 +8,9 @@ The specification, interface, integration notes, protocol models and the review 
 
 ## Status
 
-**ECO after release 1.1 (runs 027 to 036; RTL and bench from commit 44e11e7; layouts: partition from fec36c1 (run 029, rebuilt byte for byte in runs 032 to 036) and top from f779c3b (run 036, with the fourth change); the full-set seed sweep is run 031, on the ECO of run 030): the partition gives SIGNOFF PASS and passes the release bars; the top with the fourth change passes every sign-off check but the die area goal, which stands as a miss in `signoff/pending`, so its verdict is SIGNOFF OPEN and it is not signed off.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`), and an own-request credit fault in a third (run 032, `runs/032-eco-credits.rst`). A fourth RTL change (run 033, `runs/033-eco-bank-chains.rst`) gives the flits of each bank that a ring bus passes on a chain of slot positions of their own, so a bank flit that finds room passes on only behind an older flit of its own bank. The bench's `bank_order` cases, which sign-off runs within the `burst` run, failed before it (seed 1: 405 counted passes against 401 copies taken after an agent stall, and 545 grants against a bound of 657 under the agent's reads of other homes) and pass with it (no counted pass after the stall; 85 of 1,327 and 79 of 1,297 copies counted and 712 and 714 grants before and after a stall of the agent's reads). The chains (about 690 um2 a bus) do not fit the frozen outline, and the top is laid out with a column of 8.64 um at each side beside the ring ports (`eco/eco.mk`, specification section Floorplan and clocking). Its routing is crowded where the vertical channel leaves the partitions' strips below the ring channel (run 034, `runs/034-eco-chain-layout.rst`). From the clock tree stage on, the top keeps the reset synchronizers' buffer trees as placement built them, which later repairs had taken apart on run 034's top, and the hold stage repairs setup under 25 ps on sign-off's kind of extraction; the top routes with no violation (run 035, `runs/035-eco-reset-trees.rst`). The hold stage first removes the hold buffers on paths under that margin, which the eco stage had put on the ring inputs' nets ahead of the bank compares, so that flat timing through the hierarchy, which takes the ring ports' budget from a later mean clock arrival than the top alone, is met (run 036, `runs/036-eco-hold-buffers.rst`). The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (both levels again in run 036, from a clean checkout of be6d0e0). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources. Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window saw at most 3 retries of 6,400 offered on the ECO of run 030 (run 031, not repeated since). With `signoff/eco/`, the partition gives SIGNOFF PASS on the current sources (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20) in run 034, and passed `--release` in run 033. The top of run 036 passes 30 of sign-off's checks (setup +23.8 ps at SS, hold +10.1 ps at FF, no router violation, LVS and DRC clean, mutants 28 of 30 and 20 of 20, coverage 99.4% of lines) and fails the die area goal (100,652 um2 against at most 96,400); with `--release` it fails the die area goal alone, and every other release bar passes (31 checks). The last top that gave SIGNOFF PASS is run 032's, on the RTL of 88dd248, without the fourth change. The hand-off views in `views/eco/` are run 029's partition and run 036's top (`make eco-handoff-views`), and pictures of those layouts are `doc/images/*_eco.png`. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
+**ECO after release 1.1 (runs 027 to 037; RTL and bench from commit 44e11e7; layouts: partition from fec36c1 (run 029, rebuilt byte for byte in runs 032 to 036) and top from f779c3b (run 036, with the fourth change); the full-set seed sweep is run 031, on the ECO of run 030): the partition gives SIGNOFF PASS and passes the release bars; the top with the fourth change passes every sign-off check but the die area goal, which stands as a miss in `signoff/pending`, so its verdict is SIGNOFF OPEN and it is not signed off.** Seven faults found at the ports after sign-off (local request and local result starvation, the home stopping during an agent reset or stall, the lookup-number wrap, the order of owing eviction records, reset assertion through logic, and a home that did not recover from a burst) are mended as one ECO (runs 027 and 028, `runs/027-eco.rst`, `runs/028-eco-closure.rst`), three faults of that ECO in a second RTL change (run 029, `runs/029-eco-ports.rst`), and an own-request credit fault in a third (run 032, `runs/032-eco-credits.rst`). A fourth RTL change (run 033, `runs/033-eco-bank-chains.rst`) gives the flits of each bank that a ring bus passes on a chain of slot positions of their own, so a bank flit that finds room passes on only behind an older flit of its own bank. The bench's `bank_order` cases, which sign-off runs within the `burst` run, failed before it (seed 1: 405 counted passes against 401 copies taken after an agent stall, and 545 grants against a bound of 657 under the agent's reads of other homes) and pass with it (no counted pass after the stall; 85 of 1,327 and 79 of 1,297 copies counted and 712 and 714 grants before and after a stall of the agent's reads). The chains (about 690 um2 a bus) do not fit the frozen outline, and the top is laid out with a column of 8.64 um at each side beside the ring ports (`eco/eco.mk`, specification section Floorplan and clocking). Its routing is crowded where the vertical channel leaves the partitions' strips below the ring channel (run 034, `runs/034-eco-chain-layout.rst`). From the clock tree stage on, the top keeps the reset synchronizers' buffer trees as placement built them, which later repairs had taken apart on run 034's top, and the hold stage repairs setup under 25 ps on sign-off's kind of extraction; the top routes with no violation (run 035, `runs/035-eco-reset-trees.rst`). The hold stage first removes the hold buffers on paths under that margin, which the eco stage had put on the ring inputs' nets ahead of the bank compares, so that flat timing through the hierarchy, which takes the ring ports' budget from a later mean clock arrival than the top alone, is met (run 036, `runs/036-eco-hold-buffers.rst`). The frozen RTL, bench and scripts stay as signed off, and `make` still rebuilds the release's layouts byte for byte (both levels again in run 037, from a clean checkout of 3142e0f). The ECO's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy of the sources. Each mend has a test that fails before it and passes after it. The ECO keeps 2,000 lookups per 1,000 cycles, the 7-cycle latency and the full-set run's 1,600 lookups without a retry on the bench's seed; on seeds 1 to 200 the full-set window saw at most 3 retries of 6,400 offered on the ECO of run 030 (run 031, not repeated since). With `signoff/eco/`, the partition gives SIGNOFF PASS on the current sources (setup +100.1 ps at SS, hold +13.7 ps at FF, mutants 27 of 30 and 19 of 20) in run 034, and passed `--release` in run 033. The top of run 036 passes 30 of sign-off's checks (setup +23.8 ps at SS, hold +10.1 ps at FF, no router violation, LVS and DRC clean, mutants 28 of 30 and 20 of 20, coverage 99.4% of lines) and fails the die area goal (100,652 um2 against at most 96,400); with `--release` it fails the die area goal alone, and every other release bar passes (31 checks). The last top that gave SIGNOFF PASS is run 032's, on the RTL of 88dd248, without the fourth change. The hand-off views in `views/eco/` are run 029's partition and run 036's top (`make eco-handoff-views`), and pictures of those layouts are `doc/images/*_eco.png`. `make ci` runs the ECO's function checks, reset structure check and partition through placement.
 
-- **ECO, open:** The top with the fourth change misses the die area goal (100,652 um2 against 92,600 to 96,400 um2, which the limits fix for the frozen outline), the 53% starting utilization (40.7%, the floorplan check of `make signoff` fails) and the 1.4:1 shape (1.27:1); no floorplan tried that meets those three routed (`runs/033-eco-bank-chains.rst`, `runs/034-eco-chain-layout.rst`), and the goal needs about 355 um2 less of the top's own cells at 55%, against about 260 um2 in the cuts found that keep the partitions, the targets and the bank-order rule (`runs/035-eco-reset-trees.rst`, `runs/036-eco-hold-buffers.rst`). Its sign-off is therefore open (SIGNOFF OPEN), and the bank order fault that the fourth change mends is not in a signed-off top; the last signed-off top is run 032's. On run 036's top the stage margins miss on 2 endpoints at placement and 1 after the tree, within the release's 17 and 2, worst `u_register_block.increment[12]` (292.2 ps against 280 ps) and `g_results[3].u_local_buffer.g_entry[2].stored[35]` (251.9 ps against 245 ps). RC correlation misses at both levels (43.0% and 36.6% of nets within 10%), with the frozen layer tables. The bench's runs take 69 s in all (102 s within `make signoff`) against the 40 s that sign-off advises. Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62` and `clock_gate.sv:8` survive. Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`. `make signoff` ran to its end from a clean checkout of be6d0e0 (run 036; later commits change records, documents and a comment of the hold stage, with which the stage gives the same layout): the frozen partition and top came out byte for byte, the partitions and the frozen top gave SIGNOFF PASS and the ECO top SIGNOFF OPEN (open: the die area goal), and the failed steps were the RC correlation of all four layouts, the stage margins of both tops and the ECO top's floorplan check, each listed in `signoff/pending`.
+- **ECO, open:** The top with the fourth change misses the die area goal (100,652 um2 against 92,600 to 96,400 um2, which the limits fix for the frozen outline), the 53% starting utilization (40.7%, the floorplan check of `make signoff` fails) and the 1.4:1 shape (1.27:1); no floorplan tried that meets those three routed (`runs/033-eco-bank-chains.rst`, `runs/034-eco-chain-layout.rst`), and the goal needs about 355 um2 less of the top's own cells at 55% (about 550 um2 at 53%), against about 283 um2 in the cuts found that keep the partitions, the targets and the bank-order rule: the four of run 035 (about 260 um2) and at most 23 um2 in the home dispatch's registers, while the staging buffer has none (`runs/035-eco-reset-trees.rst`, `runs/036-eco-hold-buffers.rst`, `runs/037-clean-signoff.rst`). Its sign-off is therefore open (SIGNOFF OPEN), and the bank order fault that the fourth change mends is not in a signed-off top; the last signed-off top is run 032's. On run 036's top the stage margins miss on 2 endpoints at placement and 1 after the tree, within the release's 17 and 2, worst `u_register_block.increment[12]` (292.2 ps against 280 ps) and `g_results[3].u_local_buffer.g_entry[2].stored[35]` (251.9 ps against 245 ps). RC correlation misses at both levels (43.0% and 36.6% of nets within 10%), with the frozen layer tables. The bench's runs take 69 s in all (102 s within `make signoff`) against the 40 s that sign-off advises. Mutants in PUT entries 25 to 27, `bank_put.sv:440`, and at the top `bank_registers.sv:62` and `clock_gate.sv:8` survive. Streaming writes the time into the GDS, so a GDS streamed again from the same DEF differs in its bytes and needs its sign-off run again (run 030 did so for the partition). A bench fault: in the full-set window an allocating request of stop 30 can reuse the tag of a line that stop read to fill the sets, and the bench then flags its own request (Verilator, seed 193 of 200, run 031); the bench's own seeds don't meet it, and `make full-set-seeds` therefore ends with that seed named. Each open item of the own scripts stands in `signoff/pending`. `make signoff` ran to its end from a clean checkout of 3142e0f (run 037, `runs/037-clean-signoff.rst`; later commits change only run records, this README and the die area row's reason in `signoff/pending`), as it had on be6d0e0 in run 036: all four layouts came out byte for byte as in run 036, the frozen partition and top as released, the partitions and the frozen top gave SIGNOFF PASS and the ECO top SIGNOFF OPEN (open: the die area goal), and the failed steps were the RC correlation of all four layouts, the stage margins of both tops and the ECO top's floorplan check, each listed in `signoff/pending`.
 
 **This is release 1.1 (commit fa04cb2; later commits leave its RTL, bench and layouts as they were).** Both levels are signed off (SIGNOFF PASS) and pass sign-off's release bars (`signoff run ... --release`) on the layouts of run 026. The release note is `doc/release-1.1.rst`; the repository holds no tags, so releases are named by commit. Figures are from run 026 unless a row names another source: its partition is run 024's (layout commit ebdb9dd), which run 026 rebuilt byte for byte on a new machine, and its top is run 024's with a hold stage after the eco stage (layout commit 446aa36). The commits after 446aa36 change the hand-off settings and views, the sign-off record, tables, records and documents only. The RTL was frozen at commit b4ed251, with one change since for review row A1.7 (the specification's section RTL freeze). The run records are `runs/024-stage-margins.rst` (stage margins and RC correlation at their causes) and `runs/026-hold-stage.rst` (the hold stage and the final sign-off); run 025 studied the top's layer assignment and the guides. Release 1.0 (commit 4f3afde, run 022) is described in `doc/release-1.0.rst`.
 
@@ -61,6 +61,7 @@ The specification, interface, integration notes, protocol models and the review 
 | ECO top IR drop / router violations | 2.0% share / 0 | 1.52% (10.6 mV) / 0; 194.6 mW with the partitions | sign-off, run 036 |
 | ECO flat timing, setup / hold | 0 or more | +5.7 ps (SS, func) / +10.2 ps (FF), both modes (run 035: -0.5 ps setup) | `make eco-flat-timing`, run 036 |
 | ECO ring clock through the hierarchy, insertion / skew / port registers | 600 / 100 / 30 ps | 349.1 to 447.6 ps / 98.5 ps / 11.7 ps | `make eco-clock-skew`, run 036 |
+| ECO: `make signoff` from a clean checkout | runs to its end; no failed step but those in `signoff/pending` | ran to its end on 3142e0f (20:11 to 23:03); four layouts byte for byte as in run 036; 7 failed steps, all in `signoff/pending`: RC correlation of the four layouts, stage margins of both tops, the ECO top's floorplan check (**miss**) | run 037 |
 | ECO hand-off views against sign-off's slack | within 0.5 ps | 0.0 ps at both levels, every mode and corner (24 figures) | `make eco-handoff-check`, run 036 |
 | ECO hold buffers, partition / top | | 1,936 / 2,300, of them 68 net from the top's hold stage | `make eco-hold-buffers`, run 036 |
 | ECO RC correlation, partition / top | 90% of nets within 10% | 43.0% / 36.6% (**miss**) | `make eco-rc-correlation-*`, run 036 |
